@@ -1,0 +1,172 @@
+Design review
+=============
+
+The plan was reviewed against the specification before design work began, and
+again after the slice pipeline was changed. Each review worked concrete cases
+through the plan and kept only the faults that it could show with a failing
+case. Every fault below is fixed in the plan, in *GANYMEDE-ATU interface* and
+in *Slice pipeline*. The last column names the testbench run, the Murphi model
+or the flow run that covers it. The testbench runs are those of *GANYMEDE-ATU
+design plan*, section Verification, and the two Murphi models are described in
+*Murphi models*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-1
+     - high
+     - Two misses to one line arrive one cycle apart. The second was matched
+       before the first allocated its miss entry, so it allocates another entry
+       and walks again, and its page can leave out of order. A request one
+       cycle behind the last replay of an entry likewise parks behind the entry
+       just freed and is never replayed.
+     - L1 corrects the matches registered in L0 with the allocation, park and
+       free made at the edge before.
+     - Pipeline model. ``+test=misses`` (back-to-back misses to one page and
+       to one line, a request one cycle behind the last replay).
+   * - DR-2
+     - high
+     - A host streams requests to one uncached page. The ordering buffer fills
+       while more requests are still between the ingress and the decision,
+       which then has nowhere to park them. Replays cannot enter L0 behind
+       them and the slice hangs, then both request ports.
+     - L0 takes a new request only with an entry free in the ordering buffer,
+       the miss table and both output queues beyond what the request in L1 may
+       take. The eight-entry input queue holds the requests in flight, so the
+       whole ``OB_DEPTH`` can be used. This replaces the first fix, a ready
+       reserve of about five, after SR-2.
+     - Pipeline model at full tables. ``+test=misses`` (a full ordering buffer,
+       a full miss table).
+   * - DR-3
+     - high
+     - The kit's SRAM model ORs each write into the row and reads unwritten
+       rows as unknown. The init sweep then leaves tags unknown, and a fifth
+       line into a set merges two tags and two entries.
+     - Every simulation uses the project's model
+       ``tb/models/fakeram_256x128.v``, which replaces the row. It is named
+       under ``[[macro]]`` at both levels.
+     - ``+test=replace``. The four-state simulation.
+   * - DR-4
+     - medium
+     - Page P misses, and page P + 1 of the same line is in the SRAM but parks
+       behind P's walk. Other pages of a line in flight do not hit under the
+       miss and wait far beyond the hit latency.
+     - A request parks only behind a parked request to its page, or on a line
+       in flight when it also misses in the SRAMs and the line buffer.
+     - ``+test=misses`` (a hit to another page of a line in flight, with its
+       latency checked). Pipeline model.
+   * - DR-5
+     - high
+     - With a toggle handshake between the ring and the core, a core reset
+       alone replays the last write and re-enables a host with reset values.
+       A ring reset alone writes cleared data into a live register.
+     - A four-phase handshake, each side reset to idle by its own reset. After
+       a core reset, a raised request is acknowledged without being applied. A
+       write that spans either reset is applied once and whole or dropped.
+     - ``+test=core_reset`` and ``+test=ring_reset`` (a configuration write
+       across each reset, the first access after it). Message model.
+   * - DR-6
+     - high
+     - A walk for host 5 is outstanding while host 5 is disabled, rewritten
+       and enabled again. The old line returns after the sweep has passed its
+       set, installs an entry of the old table, and old lines stay in the line
+       buffer.
+     - A host becomes disabled only when no request, miss entry or walk of it
+       remains, and the sweep also clears its line-buffer slots.
+     - ``+test=config`` (a reconfiguration with a slow walk outstanding).
+       Message model.
+   * - DR-7
+     - high
+     - Miss requests that wait in the output path block replays, the replays
+       hold both line-buffer slots, the walker holds lines that the slices
+       refuse, and nothing ever frees.
+     - The miss table presents its oldest unissued entry on ``miss_*``
+       directly, so a miss request never waits behind translations.
+     - Message model (deadlock). ``+test=misses`` (many misses with slow walk
+       answers).
+   * - DR-8
+     - medium
+     - The pass-through has no ready. With its valid on the core reset, beats
+       offered during a core reset alone are dropped.
+     - The stations have no reset and keep flowing through a core reset.
+     - ``+test=core_reset`` (every beat checked through the reset).
+   * - DR-9
+     - high
+     - The spine cut west of column 3 carried about 1,310 bits, the line
+       broadcast included, against about 1,490 usable M4 and M6 tracks before
+       any local wiring.
+     - The line broadcast runs on M6 over the south row with M7 drops. The
+       worst cut now carries about 840 bits (plan, section Spine tracks).
+     - Top global route congestion map and the routed slack of each bus
+       segment. Not covered yet, because the top has not been routed.
+   * - DR-10
+     - medium
+     - About 955 channel, walk and table-line pins fell in the 50 um east
+       spine segment, which has about 911 pin slots.
+     - The table-line pins and their input register move to the east edge
+       over the south row, which leaves 434 pins in the spine segment.
+     - The floorplan check's pin sides and the top global route. Not covered
+       yet.
+   * - DR-11
+     - medium
+     - When both ports send to one slice, port 1 waits a cycle. With hits
+       spread evenly over eight slices this happens one cycle in eight and
+       caps the unit at 1.875 translations a cycle.
+     - Each slice takes a request from both ports in the same cycle into its
+       input queue. Output queues of four entries absorb contention at the
+       column merge.
+     - ``+test=workload`` (hit throughput, at least 2,000 translations per
+       1,000 cycles).
+   * - SR-1
+     - high
+     - A fill can overwrite a line-buffer slot between a request's match in
+       L0 and its use in L1, and the request then takes an entry of another
+       line.
+     - The 32-bit entry is selected in L0 and registered with the match.
+     - Pipeline model (a fill into the slot at the edge of the match). No
+       directed testbench case yet.
+   * - SR-2
+     - high
+     - Replays entered L0 without regard to output-queue space, and the ready
+       reserve of about five could never be met by output queues of four
+       entries.
+     - A new request or a replay enters L0 only with room in both output
+       queues for it and for what is ahead of it. The input queue of eight
+       absorbs the arrivals over the ready delay.
+     - Pipeline model. ``+test=misses`` (full tables) and
+       ``+test=backpressure``.
+   * - SR-3
+     - high
+     - Table lines requested before a core reset return after it. They pin
+       line-buffer slots forever, or answer a reused walk ID with the wrong
+       line.
+     - The DRAM controller cancels outstanding walks on a core reset, which
+       is an integration requirement. The walker also drops a response with
+       no walk outstanding.
+     - ``+test=core_reset`` (walks outstanding across the reset, a stale
+       answer after it). Message model, with and without the cancellation.
+   * - SR-4
+     - high
+     - The limit was checked per page, while one walk fetches a line of 16
+       pages. With a limit of 20, a request for page 17 fetches pages 16 to
+       31, and a later request for page 25 hits that line and is translated
+       from memory beyond the table.
+     - A line wholly beyond the limit gets an error line and is never read. In
+       a line that the limit cuts, the walker zeroes the entries beyond it
+       before the broadcast, so they end with status INVALID.
+     - ``+test=errors`` (a limit inside a line, pages on both sides, in both
+       orders).
+   * - SR-5
+     - medium
+     - A host could be declared disabled while one of its requests still
+       waited in the ingress or between the ingress and its slice.
+     - The drain condition includes the ingress registers past the enable
+       check, and it must hold for four consecutive cycles.
+     - ``+test=config`` (a disable while a request is held before a slice by
+       a low ``lookup_ready``). Message model.
