@@ -1,0 +1,13 @@
+GANYMEDE-ATU
+============
+
+.. toctree::
+   :maxdepth: 1
+
+   plan
+   interface
+   slice_pipeline
+   budgets
+   models
+   design_review
+   integration
