@@ -474,13 +474,14 @@ enters L0 only with room in both output queues, and it never needs the ordering
 buffer or the miss table, so replays always drain.
 
 The requests already on their way when L0 stops are held in the input queue
-instead. ``lookup_ready`` is a register in the slice, and the ingress decides
-on it when it loads I1, one register before the input queue. A ready that is
-high after edge *n* lets each port load I1 at edges *n* + 1 and *n* + 2 before
-the low value that follows can stop it, and those requests reach the queue one
-cycle later. That is two requests from each of two ports, so ready is high only
-while the queue will have four free entries after the current cycle's arrivals.
-Eight entries then leave four for bursts, and the slice drains one a cycle.
+instead. ``lookup_ready`` is a register in the slice, and the ingress reads it
+when it loads I1, one register before the input queue. When the slice sets
+ready at an edge, the requests loaded into I1 at that same edge were decided on
+the old value and are not yet counted, and the ingress can load two more at the
+next edge on the new value. That is two requests from each of two ports over
+two cycles, so ready is high only while the queue will have four free entries
+after the current cycle's arrivals. An input queue of eight then leaves four
+entries for bursts, while the slice takes one a cycle.
 
 Credits
 ~~~~~~~
@@ -491,7 +492,7 @@ pulse is registered, the pulse is taken at the sender, and the sender sends
 again. With *N* credits a boundary carries *N*/4 beats a cycle.
 
 ===========================  =======  =============  =====================================
-boundary                     credits  beats a cycle  needed
+boundary                     credits  beats a cycle  rate needed
 ===========================  =======  =============  =====================================
 ``xlat``, slice to E0        2        0.5            0.5, since a column bus carries one a
                                                      cycle for two slices
