@@ -1,0 +1,127 @@
+Slice port budgets
+==================
+
+The slice is hardened once and placed eight times, so each of its ports gets
+one budget that holds at the worst of the eight places. A budget is the delay
+allowed outside the slice, counted from the mean clock arrival at the slice's
+registers, and the slice's constraints apply it as the port's input or output
+delay. The slice keeps the rest of the 1,250 ps cycle, less the 40 ps setup
+uncertainty.
+
+Every slice port is registered inside the slice, and the top registers each
+slice bus at its far end. A path across the boundary therefore has one register
+in each level and a long wire between them, with little logic on the way. The
+far ends are fixed by the floorplan in *GANYMEDE-ATU design plan*:
+
+=====================================  ==========================================
+slice ports                            top register
+=====================================  ==========================================
+``lookup0_*``, ``lookup1_*``,          ingress I1, west end of the spine
+``lookup_ready``
+``xlat_*``                             column merge E0, in the spine at the column
+``error_*``                            error merge, west end
+``miss_*``, ``fill_ready``             walker, east end
+``fill_valid``, ``fill_entry``,        line broadcast station, middle of the spine
+``fill_err``, ``fill_data``
+``sweep_*``, ``rst_n``                 configuration and reset synchronizer,
+                                       middle of the spine
+``scan_en``, ``test_mode``,            top pins in the south centre channel, or
+``scan_in``, ``scan_out``              the slice's next chain
+=====================================  ==========================================
+
+Distances
+---------
+
+The spine is about 600 um long, and the slices' pin edges face it. A bus from
+one end of the spine reaches the far edge of the farthest column after about
+590 um, which we round to 600 um. From the middle, the far column is about
+290 um along the spine. The line broadcast also drops from M6 over the south
+row and crosses the spine to the north row, so we count 400 um for it and
+350 um for the sweep and reset wires. The test pins sit on the south edge in
+the centre channel, 150 um below the spine and 290 um from the far column, so
+their wires are about 450 um long. The column merge is less than 100 um from
+both slices of its column.
+
+Planning figures
+----------------
+
+We measured a repeated wire in OpenSTA at the slow corner (SS, 0.63 V, 100 C)
+with the kit's LVT cells. A ``DFFHQNx2`` drove a chain of ``BUFx12f`` repeaters
+over 600 um of wire into a second flop, with the platform's resistance and
+capacitance per micron.
+
+=======================================================  ========
+case                                                     delay
+=======================================================  ========
+flop clock to output, driving the first repeater         55 ps
+600 um, 5 repeaters, platform average (placement) RC     400 ps
+600 um, 3 repeaters, M6 RC                               280 ps
+=======================================================  ========
+
+The flow times placed designs with the average RC, so we plan with 0.7 ps/um,
+which covers the placement estimate and leaves routed M6 (0.46 ps/um) some
+room. The other terms are:
+
+* 60 ps clock to output for a top register that launches, and 30 ps setup for
+  one that captures,
+* 50 ps for the clock offsets of the two registers from their levels' mean
+  arrivals,
+* 150 ps for the round-robin select in front of E0, the only logic that the top
+  places between a slice pin and its register,
+* the 5% late derate on all of it.
+
+For an input of the slice the estimate is 1.05 x (60 + 0.7 *d* + 50), and for
+an output it is 1.05 x (0.7 *d* + logic + 30 + 50). The budget adds about 20%
+to the estimate and is rounded to 50 ps, so the top keeps its margin on the long
+wires, where its placement is least certain. For example, the lookup bus over
+600 um comes to 1.05 x 530 = 557 ps, and we give it 650 ps, which leaves the
+slice 560 ps from its pin to the input queue.
+
+Budgets
+-------
+
+Functional mode, in ps, with the slice's share being 1,210 ps less the budget:
+
+================================================  ===  ========  ========  ======  =====
+ports                                             dir  distance  estimate  budget  slice
+================================================  ===  ========  ========  ======  =====
+``lookup0_*``, ``lookup1_*``                      in   600 um    557       650     560
+``lookup_ready``                                  out  600 um    525       650     560
+``xlat_valid``, ``xlat_hdr``                      out  100 um    315       400     810
+``xlat_ready``                                    in   100 um    189       250     960
+``error_valid``, ``error_hdr``                    out  600 um    525       650     560
+``error_ready``                                   in   600 um    557       650     560
+``miss_valid``, ``miss_entry``, ``miss_host``,    out  600 um    525       650     560
+``miss_line``
+``miss_ready``                                    in   600 um    557       650     560
+``fill_valid``, ``fill_entry``, ``fill_err``,     in   400 um    410       500     710
+``fill_data``
+``fill_ready``                                    out  600 um    525       650     560
+``sweep_valid``, ``sweep_host``, ``rst_n``        in   350 um    373       450     760
+``sweep_done``, ``sweep_busy``                    out  350 um    341       450     760
+``scan_en``, ``test_mode``, ``scan_in``           in   450 um    883       850     360
+``scan_out``                                      out  450 um    883       900     310
+================================================  ===  ========  ========  ======  =====
+
+Every minimum delay is 0 ps, so each level holds its own port registers
+without help from the other. Inputs are driven by a ``BUFx4_ASAP7_75t_R`` and
+outputs carry 4 fF, the same as the top's ordinary pins, since the top places
+a repeater next to each slice pin.
+
+In mode ``shift`` every slice port gets 4.5 ns. That is the top pins' 4 ns and
+the 450 um wire from the test pins, and it leaves the slice more than 5 ns.
+
+Test ports
+----------
+
+The test inputs are the one group that does not fit with margin. The top's
+own pins have 500 ps outside the block, so both levels share 710 ps, and at the
+planning rate the top's 450 um take 383 ps of it. We give the slice 360 ps for
+its ``scan_en`` tree of about 4,800 scan flops and the clock gates, which is
+four buffer levels with room for the wire. The top must then route these wires
+on M6 and M7, where 450 um of repeated wire take about 210 ps, and not count
+on the placement estimate.
+
+Sign-off's functional mode holds ``scan_en`` and ``test_mode`` low, so there
+these two budgets bind only the flow, which leaves them free to repair hold on
+the shift paths. ``scan_in`` and ``scan_out`` are timed in both modes.
