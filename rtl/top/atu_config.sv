@@ -1,0 +1,220 @@
+// Host configuration in the core domain. A ring write arrives through a
+// four-phase handshake: we acknowledge a synchronized request, apply it once,
+// and after a core reset acknowledge without applying any request that we
+// find raised. Each host moves through disabled, sweeping, enabled and
+// draining, and the unit counts the init sweeps after reset before it opens
+// its ports.
+module atu_config
+  import atu_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst_n,
+
+  input  logic                       ring_request,
+  output logic                       ring_ack,
+  input  logic [HOST_W-1:0]          ring_host,
+  input  logic [2:0]                 ring_field,
+  input  logic [BASE_W-1:0]          ring_data,
+
+  output logic [15:0][1:0]           host_state,
+  output logic [15:0]                host_enabled,
+
+  output logic                       table_write_valid,
+  output logic [HOST_W-1:0]          table_write_host,
+  output logic [2:0]                 table_write_field,
+  output logic [BASE_W-1:0]          table_write_data,
+
+  output logic                       sweep_valid,
+  output logic [HOST_W-1:0]          sweep_host,
+  input  logic [SLICES-1:0]          sweep_done,
+  input  logic [SLICES-1:0][15:0]    slice_busy,
+  input  logic [15:0]                ingress_busy,
+  input  logic [15:0]                walker_busy,
+
+  output logic                       init_done
+);
+
+  // Request synchronizer and the settling time after reset
+  logic       request_seen;
+  logic [1:0] settle;
+  logic       settled;
+  logic       discard;
+  logic       accepted;
+
+  atu_sync u_request_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .async_in(ring_request),
+    .sync_out(request_seen)
+  );
+
+  assign settled = settle == 2'd3;
+  assign accepted = settled && request_seen && !ring_ack;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settle <= 2'd0;
+      ring_ack <= 1'b0;
+      discard <= 1'b1;
+    end else if (!settled) begin
+      settle <= settle + 2'd1;
+    end else begin
+      if (accepted) begin
+        ring_ack <= 1'b1;
+      end else if (!request_seen) begin
+        ring_ack <= 1'b0;
+        discard <= 1'b0;
+      end
+    end
+  end
+
+  // Held ring data is stable while the request is raised
+  logic                write_valid;
+  logic [HOST_W-1:0]   write_host;
+  logic [2:0]          write_field;
+  logic [BASE_W-1:0]   write_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= accepted && !discard;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accepted) begin
+      write_host <= ring_host;
+      write_field <= ring_field;
+      write_data <= ring_data;
+    end
+  end
+
+  // Decoded write
+  logic [1:0] written_state;
+  logic       enable_write;
+  logic       disable_write;
+  logic       table_write;
+  logic       sweep_active;
+
+  assign written_state = host_state[write_host];
+  assign enable_write = write_valid && write_field == FIELD_CONTROL && write_data[0]
+                     && written_state == HOST_DISABLED && init_done && !sweep_active;
+  assign disable_write = write_valid && write_field == FIELD_CONTROL && !write_data[0]
+                      && written_state == HOST_ENABLED;
+  assign table_write = write_valid && (write_field == FIELD_BASE || write_field == FIELD_LIMIT)
+                    && written_state == HOST_DISABLED;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_write_valid <= 1'b0;
+    end else begin
+      table_write_valid <= table_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (table_write) begin
+      table_write_host <= write_host;
+      table_write_field <= write_field;
+      table_write_data <= write_data;
+    end
+  end
+
+  // Sweep done collection, for the init sweep and for host sweeps
+  logic [SLICES-1:0] done_pulse;
+  logic [SLICES-1:0] done_seen;
+  logic [SLICES-1:0] done_all;
+  logic              collecting;
+  logic              sweep_finished;
+
+  assign collecting = !init_done || sweep_active;
+  assign done_all = done_seen | done_pulse;
+  assign sweep_finished = sweep_active && &done_all;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_pulse <= '0;
+      done_seen <= '0;
+      init_done <= 1'b0;
+      sweep_active <= 1'b0;
+      sweep_valid <= 1'b0;
+    end else begin
+      done_pulse <= sweep_done;
+      sweep_valid <= enable_write;
+      if (collecting && &done_all) begin
+        done_seen <= '0;
+        init_done <= 1'b1;
+        sweep_active <= 1'b0;
+      end else if (collecting) begin
+        done_seen <= done_all;
+      end
+      if (enable_write) begin
+        sweep_active <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (enable_write) begin
+      sweep_host <= write_host;
+    end
+  end
+
+  // Drain condition: four quiet cycles in a row
+  logic [15:0]      quiet;
+  logic [15:0][1:0] quiet_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      quiet <= '0;
+    end else begin
+      quiet <= ~(ingress_busy | walker_busy | slice_busy[0] | slice_busy[1] | slice_busy[2]
+                 | slice_busy[3] | slice_busy[4] | slice_busy[5] | slice_busy[6] | slice_busy[7]);
+    end
+  end
+
+  // Host states
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      host_state <= {16{HOST_DISABLED}};
+      quiet_count <= '0;
+    end else begin
+      for (int host = 0; host < 16; host++) begin
+        if (host_state[host] == HOST_DRAINING && quiet[host]) begin
+          quiet_count[host] <= quiet_count[host] + 2'd1;
+        end else begin
+          quiet_count[host] <= 2'd0;
+        end
+
+        case (host_state[host])
+          HOST_DISABLED: begin
+            if (enable_write && write_host == 4'(host)) begin
+              host_state[host] <= HOST_SWEEPING;
+            end
+          end
+          HOST_SWEEPING: begin
+            if (sweep_finished && sweep_host == 4'(host)) begin
+              host_state[host] <= HOST_ENABLED;
+            end
+          end
+          HOST_ENABLED: begin
+            if (disable_write && write_host == 4'(host)) begin
+              host_state[host] <= HOST_DRAINING;
+            end
+          end
+          default: begin
+            if (quiet[host] && quiet_count[host] == 2'd3) begin
+              host_state[host] <= HOST_DISABLED;
+            end
+          end
+        endcase
+      end
+    end
+  end
+
+  for (genvar host = 0; host < 16; host++) begin : g_enabled
+    assign host_enabled[host] = host_state[host] == HOST_ENABLED;
+  end
+
+endmodule
