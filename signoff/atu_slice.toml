@@ -1,0 +1,79 @@
+# Translation slice, hardened once and placed eight times
+include = "signoff/atu_slice.limits.toml"
+design = "designs/atu_slice.json"
+
+[vars]
+results = "build/flow/atu_slice/results/asap7/atu_slice/base"
+
+[files]
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/atu_slice.sdc", "constraints/func_mode.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/atu_slice_shift.sdc"]
+
+# Port budgets, derived in the slice port budgets document
+[[timing.port]]
+name = ["lookup*", "error_*", "miss_*"]
+modes = ["func"]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = ["xlat_*"]
+modes = ["func"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = ["fill_*"]
+modes = ["func"]
+input_ns = [0.0, 0.50]
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = ["sweep_*", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["func"]
+input_ns = [0.0, 0.85]
+output_ns = [0.0, 0.90]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Memories
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched after placement, and scan_out is tied low in the RTL"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice has no test logic beyond its chains, and keeps the pin so that every slice takes the top's test wiring alike"

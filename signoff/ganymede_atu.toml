@@ -1,0 +1,39 @@
+# GANYMEDE-ATU top level with its eight hardened slices
+include = "signoff/ganymede_atu.limits.toml"
+design = "designs/ganymede_atu.json"
+
+[vars]
+results = "build/flow/ganymede_atu/results/asap7/ganymede_atu/base"
+slice = "build/flow/atu_slice/results/asap7/atu_slice/base"
+
+[files]
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/ganymede_atu.sdc", "constraints/func_mode.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ganymede_atu_shift.sdc"]
+
+# Memories and the hardened slice
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "atu_slice"
+lef = "$slice/atu_slice.lef"
+gds = "$slice/6_final.gds"
+lib = { slow = "$slice/atu_slice_slow.lib", typical = "$slice/atu_slice_typ.lib", fast = "$slice/atu_slice_fast.lib" }
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own flops are swapped for scan flops after the floorplan and stitched after placement"
