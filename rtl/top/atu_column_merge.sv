@@ -7,6 +7,7 @@ module atu_column_merge
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   input  logic [1:0]           xlat_valid,
   input  logic [1:0][HDR_W-1:0] xlat_hdr,
@@ -33,6 +34,8 @@ module atu_column_merge
     ) u_fifo (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
+      .load(xlat_valid[side]),
       .push(xlat_valid[side]),
       .push_data(xlat_hdr[side]),
       .pop(take[side]),

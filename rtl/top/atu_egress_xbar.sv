@@ -8,6 +8,7 @@ module atu_egress_xbar
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  logic [3:0]            column_valid,
   input  logic [3:0][HDR_W-1:0] column_hdr,
@@ -53,6 +54,8 @@ module atu_egress_xbar
     ) u_skid (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
+      .load(column_valid[column]),
       .push(column_valid[column] && !bypass[column]),
       .push_data(column_hdr[column]),
       .pop(taken[column] && skid_valid[column]),
@@ -95,6 +98,7 @@ module atu_egress_xbar
     ) u_port (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .in_valid(room[channel] && |request[channel]),
       .in_data(chosen_hdr),
       .in_room(room[channel]),

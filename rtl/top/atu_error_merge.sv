@@ -7,6 +7,7 @@ module atu_error_merge
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
 
   input  logic [SLICES-1:0]            slice_valid,
   input  logic [SLICES-1:0][CPL_W-1:0] slice_hdr,
@@ -38,6 +39,8 @@ module atu_error_merge
     ) u_fifo (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
+      .load(slice_valid[slice]),
       .push(slice_valid[slice]),
       .push_data(slice_hdr[slice]),
       .pop(take[slice]),
@@ -86,6 +89,7 @@ module atu_error_merge
   ) u_port (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_valid(merged_valid),
     .in_data(merged_hdr),
     .in_room(room),

@@ -1,9 +1,13 @@
-// Two-entry FIFO whose head is always in the same register
+// Two-entry FIFO with a clock gate per entry. The free entry may be loaded
+// without a push, which lets a caller load on a shallow condition and decide
+// the push later in the cycle.
 module atu_fifo2 #(
   parameter int WIDTH = 8
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             load,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
@@ -11,39 +15,61 @@ module atu_fifo2 #(
   output logic [WIDTH-1:0] head_data
 );
 
-  logic             tail_valid;
-  logic [WIDTH-1:0] tail_data;
-  logic head_load;
-  logic push_to_tail;
+  logic [1:0]       valid;
+  logic             write_slot;
+  logic             read_slot;
+  logic [WIDTH-1:0] entry_0;
+  logic [WIDTH-1:0] entry_1;
+  logic             entry_0_clk;
+  logic             entry_1_clk;
 
-  assign head_load = pop || !head_valid;
-  assign push_to_tail = push && (!head_load || tail_valid);
+  // Entries
+  atu_icg u_entry_0_gate (
+    .clk(clk),
+    .enable(load && !write_slot),
+    .scan_en(scan_en),
+    .gated_clk(entry_0_clk)
+  );
 
+  atu_icg u_entry_1_gate (
+    .clk(clk),
+    .enable(load && write_slot),
+    .scan_en(scan_en),
+    .gated_clk(entry_1_clk)
+  );
+
+  always_ff @(posedge entry_0_clk) begin
+    entry_0 <= push_data;
+  end
+
+  always_ff @(posedge entry_1_clk) begin
+    entry_1 <= push_data;
+  end
+
+  // Pointers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_valid <= 1'b0;
-      tail_valid <= 1'b0;
+      valid <= 2'b00;
+      write_slot <= 1'b0;
+      read_slot <= 1'b0;
     end else begin
-      if (head_load) begin
-        head_valid <= tail_valid || push;
-      end
-      if (tail_valid) begin
-        if (head_load) begin
-          tail_valid <= push;
+      for (int slot = 0; slot < 2; slot++) begin
+        if (push && write_slot == 1'(slot)) begin
+          valid[slot] <= 1'b1;
+        end else if (pop && read_slot == 1'(slot)) begin
+          valid[slot] <= 1'b0;
         end
-      end else begin
-        tail_valid <= push_to_tail;
+      end
+      if (push) begin
+        write_slot <= !write_slot;
+      end
+      if (pop) begin
+        read_slot <= !read_slot;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_load) begin
-      head_data <= tail_valid ? tail_data : push_data;
-    end
-    if (push_to_tail) begin
-      tail_data <= push_data;
-    end
-  end
+  assign head_valid = valid[read_slot];
+  assign head_data = read_slot ? entry_1 : entry_0;
 
 endmodule

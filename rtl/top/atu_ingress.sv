@@ -10,6 +10,7 @@ module atu_ingress
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
   input  logic                         init_done,
   input  logic [15:0]                  host_enabled,
 
@@ -134,13 +135,24 @@ module atu_ingress
       end
     end
 
+    // The skid loads on a register condition, ahead of the late head_load
+    logic skid_clk;
+
+    atu_icg u_skid_gate (
+      .clk(clk),
+      .enable(main_valid[port] && !skid_valid[port]),
+      .scan_en(scan_en),
+      .gated_clk(skid_clk)
+    );
+
     always_ff @(posedge clk) begin
       if (head_load) begin
         main_hdr[port] <= skid_valid[port] ? skid_hdr[port] : req_hdr[port];
       end
-      if (!head_load && !skid_valid[port]) begin
-        skid_hdr[port] <= req_hdr[port];
-      end
+    end
+
+    always_ff @(posedge skid_clk) begin
+      skid_hdr[port] <= req_hdr[port];
     end
   end
 
@@ -157,12 +169,22 @@ module atu_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int port = 0; port < 2; port++) begin
-      if (main_valid[port]) begin
-        lookup_hdr[port] <= main_hdr[port];
-      end
+  for (genvar port = 0; port < 2; port++) begin : g_broadcast
+    logic             broadcast_clk;
+    logic [HDR_W-1:0] broadcast_hdr;
+
+    atu_icg u_broadcast_gate (
+      .clk(clk),
+      .enable(main_valid[port]),
+      .scan_en(scan_en),
+      .gated_clk(broadcast_clk)
+    );
+
+    always_ff @(posedge broadcast_clk) begin
+      broadcast_hdr <= main_hdr[port];
     end
+
+    assign lookup_hdr[port] = broadcast_hdr;
   end
 
   // Hosts held in I1, for the drain condition

@@ -234,6 +234,7 @@ module atu_walker
   ) u_request_port (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_valid(|issued),
     .in_data({issue_addr, issue_id}),
     .in_room(request_room),
@@ -284,18 +285,12 @@ module atu_walker
                         && line_id[line] == response_id;
   end
 
-  // Line data, with the entries at or beyond the limit replaced by zero
+  // Line data
+  logic [WALK_LINES-1:0][LINE_ENTRIES-1:0] line_keep;
+
   for (genvar line = 0; line < WALK_LINES; line++) begin : g_line_data
-    logic                    line_clk;
-    logic [LINE_ENTRIES-1:0] keep;
-    logic [LINE_BITS-1:0]    kept;
-    logic [LINE_BITS-1:0]    stored;
-
-    assign keep = (line_cut[line] == 4'd0) ? '1 : (LINE_ENTRIES'(1) << line_cut[line]) - LINE_ENTRIES'(1);
-
-    for (genvar entry = 0; entry < LINE_ENTRIES; entry++) begin : g_cut
-      assign kept[entry*ENTRY_W +: ENTRY_W] = response_data[entry*ENTRY_W +: ENTRY_W] & {ENTRY_W{keep[entry]}};
-    end
+    logic                 line_clk;
+    logic [LINE_BITS-1:0] stored;
 
     atu_icg u_line_gate (
       .clk(clk),
@@ -305,10 +300,15 @@ module atu_walker
     );
 
     always_ff @(posedge line_clk) begin
-      stored <= kept;
+      stored <= response_data;
     end
 
     assign line_data[line] = stored;
+
+    // Entries kept below the limit; a cut of zero keeps the whole line
+    assign line_keep[line] = (line_cut[line] == 4'd0)
+                           ? '1
+                           : (LINE_ENTRIES'(1) << line_cut[line]) - LINE_ENTRIES'(1);
   end
 
   // Fill credits per slice
@@ -421,6 +421,7 @@ module atu_walker
     assign sending[line] = line_state[line] == LINE_SEND;
   end
 
+  // The entries at or beyond the limit leave as zero through the select
   always_comb begin
     sending_slice = '0;
     sending_entry = '0;
@@ -432,7 +433,11 @@ module atu_walker
       end
       sending_entry = sending_entry | (line_id[line][MISS_ID_W-1:0] & {MISS_ID_W{sending[line]}});
       sending_err = sending_err | (line_err[line] && sending[line]);
-      sending_data = sending_data | (line_data[line] & {LINE_BITS{sending[line]}});
+      for (int entry = 0; entry < LINE_ENTRIES; entry++) begin
+        sending_data[entry*ENTRY_W +: ENTRY_W] = sending_data[entry*ENTRY_W +: ENTRY_W]
+            | (line_data[line][entry*ENTRY_W +: ENTRY_W]
+               & {ENTRY_W{sending[line] && line_keep[line][entry]}});
+      end
     end
   end
 

@@ -455,6 +455,7 @@ module ganymede_atu
   atu_ingress u_ingress (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .init_done(init_done),
     .host_enabled(host_enabled),
     .req_valid({req1_valid, req0_valid}),
@@ -473,6 +474,7 @@ module ganymede_atu
   atu_error_merge u_error_merge (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .slice_valid(error_valid),
     .slice_hdr(error_hdr),
     .slice_ready(error_ready),
@@ -493,6 +495,7 @@ module ganymede_atu
     atu_column_merge u_column_merge (
       .clk(clk),
       .rst_n(core_rst_n),
+      .scan_en(scan_en),
       .xlat_valid({xlat_valid[column+4], xlat_valid[column]}),
       .xlat_hdr({xlat_hdr[column+4], xlat_hdr[column]}),
       .xlat_ready({xlat_ready[column+4], xlat_ready[column]}),
@@ -509,6 +512,7 @@ module ganymede_atu
   atu_egress_xbar u_egress_xbar (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .column_valid(column_valid),
     .column_hdr(column_hdr),
     .column_credit(column_credit),
