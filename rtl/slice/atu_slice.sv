@@ -242,7 +242,7 @@ module atu_slice
     .prepare(prepare),
     .prepare_host(hdr_host(decide_hdr)),
     .prepare_line(page_line(hdr_page(decide_hdr))),
-    .prepare_page(hdr_page(decide_hdr)[3:0]),
+    .prepare_page(decide_hdr[PAGE_LSB +: 4]),
     .alloc(alloc),
     .park(park),
     .park_select(park_select),

@@ -78,6 +78,7 @@ module atu_slice_lookup
 
   logic [PAGE_W-1:0]        head_page;
   logic [HOST_W-1:0]        head_host;
+  logic [31:0]              head_way;
   logic                     queues_room;
   logic                     l1_new;
   logic                     tables_room;
@@ -123,6 +124,7 @@ module atu_slice_lookup
 
   assign head_page = hdr_page(head_hdr);
   assign head_host = hdr_host(head_hdr);
+  assign head_way = tag_way(head_host, head_page);
 
   // L0 admission
   assign l1_new = l1_valid && !l1_replay;
@@ -152,7 +154,7 @@ module atu_slice_lookup
     l1_hdr <= take_replay ? replay_hdr : head_hdr;
     l1_entry <= replay_entry;
     l1_bank <= bank_of(head_page);
-    l1_way <= tag_way(head_host, head_page)[24:0];
+    l1_way <= head_way[24:0];
     l1_lb_hit <= lb_hit;
     l1_lb_err <= lb_err;
     l1_lb_entry <= lb_entry;
@@ -161,7 +163,7 @@ module atu_slice_lookup
     l1_line_ahead <= (head_host == hdr_host(l1_hdr))
                   && (page_line(head_page) == page_line(hdr_page(l1_hdr)));
     l1_page_ahead <= (head_host == hdr_host(l1_hdr))
-                  && (head_page[TABLE_PAGE_W-1:0] == hdr_page(l1_hdr)[TABLE_PAGE_W-1:0]);
+                  && (head_page[TABLE_PAGE_W-1:0] == l1_hdr[PAGE_LSB +: TABLE_PAGE_W]);
   end
 
   // Bypass of the last edge's allocate, park and free

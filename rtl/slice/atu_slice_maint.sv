@@ -71,6 +71,7 @@ module atu_slice_maint
   logic [ENTRY_W-1:0]  fill_entry_word;
   logic                last_row;
   logic [PAGE_W-1:0]   write_page;
+  logic [31:0]         write_way;
 
   assign last_row = row == '1;
 
@@ -116,11 +117,23 @@ module atu_slice_maint
       init_done <= 1'b0;
     end else begin
       case (state)
-        INIT: state <= last_row ? IDLE : INIT;
-        PREPARE: state <= FILL_READ;
-        FILL_READ: state <= FILL_WRITE;
-        SWEEP_READ: state <= SWEEP_WRITE;
-        default: state <= state_next;
+        INIT: begin
+          if (last_row) begin
+            state <= IDLE;
+          end
+        end
+        PREPARE: begin
+          state <= FILL_READ;
+        end
+        FILL_READ: begin
+          state <= FILL_WRITE;
+        end
+        SWEEP_READ: begin
+          state <= SWEEP_WRITE;
+        end
+        default: begin
+          state <= state_next;
+        end
       endcase
 
       if (state == INIT || state == SWEEP_WRITE) begin
@@ -155,6 +168,7 @@ module atu_slice_maint
   assign write_slot = !write_pending[0];
   assign write_entry = slot_entry[write_slot];
   assign write_page = PAGE_W'({entry_line[write_entry], entry_page[write_entry]});
+  assign write_way = tag_way(entry_host[write_entry], write_page);
 
   assign buffer_read = state == PREPARE;
   assign buffer_slot = write_slot;
@@ -165,7 +179,7 @@ module atu_slice_maint
     if (state == PREPARE) begin
       fill_bank <= bank_of(write_page);
       fill_set <= set_of(write_page);
-      fill_way <= tag_way(entry_host[write_entry], write_page)[24:0];
+      fill_way <= write_way[24:0];
       fill_entry_word <= buffer_entry;
     end
   end
