@@ -12,18 +12,37 @@ in *GANYMEDE-ATU design plan*.
 Hand-off views
 --------------
 
-=================  ============================================================
-view               content
-=================  ============================================================
-GDS                the routed block, slices included
-LEF                the block's abstract: outline, pins, obstructions on M1 to
-                   M7, and the M8/M9 power mesh
-Liberty            one timing model for each corner (SS, TT, FF), written from
-                   the routed block with extracted parasitics
-netlist            the final Verilog netlist with the scan chains stitched
-SPEF               the extracted parasitics for each corner
-SDC                the block's constraints for the modes ``func`` and ``shift``
-=================  ============================================================
+The flow writes each level's results under
+``build/flow/<level>/results/asap7/<level>/base``, and ``signoff`` writes the
+final netlist and the extracted parasitics of each level under
+``build/signoff/<level>``.
+
+=================  =========================================================  ==============================
+view               content                                                    written to
+=================  =========================================================  ==============================
+GDS                the routed block, slices included                          ``6_final.gds`` in the
+                                                                              flow's results
+LEF                the block's abstract: outline, pins, obstructions on M1    the flow's results, once the
+                   to M7, and the M8/M9 power mesh                            top's view step exists
+Liberty            one timing model for each corner (SS, TT, FF), written     the flow's results, once the
+                   from the routed block with extracted parasitics            top's view step exists
+netlist            the final Verilog netlist with the scan chains stitched    ``layout/final.v`` under
+                                                                              ``build/signoff``
+SPEF               the extracted parasitics for each corner                   ``parasitics/<corner>.spef``
+                                                                              under ``build/signoff``
+SDC                the block's constraints for the modes ``func`` and         ``constraints/``, committed
+                   ``shift``
+=================  =========================================================  ==============================
+
+The top's sign-off configuration reads the slice's abstract and timing models
+from the slice's results (``atu_slice.lef`` and ``atu_slice_slow.lib``,
+``_typ.lib`` and ``_fast.lib``). The flow steps that write these views for the
+slice and for the top, and a make target that copies every view into one
+folder, are not written yet. ``signoff`` empties its folder at every run, so
+the copy must be taken after the run that signs the block off. The SDC of mode ``func`` is
+``constraints/ganymede_atu.sdc`` with ``constraints/func_mode.sdc``, and that
+of mode ``shift`` is ``constraints/ganymede_atu_shift.sdc``. The per-slice
+budgets are in *Slice port budgets*.
 
 Port budgets
 ------------
@@ -96,10 +115,11 @@ answer to a new walk with the same ID. The walker drops a response whose ID
 has no walk outstanding, but it cannot detect a stale line once its ID has
 been issued again.
 
-The walker issues a read only when it has a register free for the answer, so
-outside reset and the init sweep ``walk_rsp_ready`` is high and the controller
-never has to hold a line. The controller must still follow valid and ready on
-both walk ports.
+The walker issues a read only when one of its four line registers is free for
+the answer, so at most four reads are outstanding, and outside reset and the
+init sweep ``walk_rsp_ready`` is high. Answers are matched by ID and may return
+in any order. The controller must still follow valid and ready on both walk
+ports.
 
 The channel ports carry translated headers. A translation leaves on the
 channel given by its device page bits 1:0, so every request to one page uses

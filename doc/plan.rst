@@ -70,7 +70,8 @@ closure.
 ========  ====================  ===============================================
 register  place                 what it holds
 ========  ====================  ===============================================
-I0        ingress, west end     the request port register
+I0        ingress, west end     the request port register, a two-entry skid
+                                so that ``req*_ready`` is a register
 I1        ingress, west end     the request after the enable check, the range
                                 check and the slice number, driven along the
                                 spine to all slices
@@ -129,13 +130,18 @@ beyond the limit are replaced with zero before the broadcast, so they end with
 status INVALID. The walk address is the host's table base plus the line index,
 and ``walk_req_id`` is the slice and miss entry.
 
-A walk is issued only while a line register is free for its answer, so
-``walk_rsp_ready`` never waits on a slice. A response whose ID has no walk
-outstanding is taken and dropped. The table-line pins and their input register
-sit on the east edge over the south row. The line is broadcast to all slices
-with a valid for its own slice, registered once more in a station at the middle
-of the spine, and sent only while the walker holds a fill credit for that
-slice.
+The walker has four line registers and issues a walk only while one is free
+for its answer, so ``walk_rsp_ready`` never waits on a slice and at most four
+walks are outstanding. Answers are matched to their line register by ID, in
+any order, and an answer whose ID has no walk outstanding is taken and dropped.
+The table-line pins and their input register sit on the east edge over the
+south row. A line is sent only while the walker holds a fill credit for its
+slice. It goes to a station in the middle of the spine, which registers it
+once more and broadcasts it to all slices with a valid for its own slice.
+
+The base and limit registers of the 16 hosts sit beside the walker, which
+reads them for the host of each miss. The configuration writes them over a
+narrow write bus.
 
 Column merge and crossbar
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -271,8 +277,8 @@ spine, middle                          ring node, configuration, reset
                                        synchronizers, clock entry, line
                                        broadcast station
 spine, at each column                  column merge
-spine, east end                        walker, crossbar, channel and walk-request
-                                       pins
+spine, east end                        walker, base and limit registers,
+                                       crossbar, channel and walk-request pins
 east margin over the south row         table-line pins and their input register
 north-row channels 0/1 and 2/3         pass-through stations 1 and 2
 centre channels                        clock trunk, ring wires (in from the south,
@@ -305,9 +311,9 @@ pass-through       577          west pins to east pins      2         M6 over th
                                                                       channels
 table line in      521          east pins to the input      none      M6 in the east margin
                                 register
-line broadcast     516, and 2   walker to every slice       1         M6 over the south row, M7
-                   a slice                                            drops at each column
-                                                                      through the spine to both
+line broadcast     516, and 2   walker to the middle        1         M6 over the south row, M7
+                   a slice      station, then to every                drops at each column
+                                slice                                 through the spine to both
                                                                       slices
 ingress fanout     2 x 96, and  I1 to every slice           none      M4 and M6 along the spine
                    3 a slice
@@ -423,19 +429,31 @@ column buses (98 a column west)        0       98     196    294    392
 miss requests (33 a slice west)        0       66     132    198    264
 fill valid and credit (2 a slice)      0       4      8      12     16
 sweep and busy (17 a slice, and 5)     0       39     73     39     0
-configuration to ingress and walker    32      32     57     57     57
-total                                  416     575    754    840    729
+configuration to ingress and walker    32      32     58     58     58
+total                                  416     575    755    841    730
 =====================================  ======  =====  =====  =====  =====
 
-The worst cut is between columns 2 and 3, with 840 bits against 1,460 tracks,
+The worst cut is between columns 2 and 3, with 841 bits against 1,460 tracks,
 or 58%. The rest is left for the spine's own logic and for detours around the
 column merges. A spine of 40 um would put the same cut at 72%, which we judge
 too close for the local wiring, and 50 um is the height we keep.
 
-The configuration row assumes a narrow write bus from the configuration
-registers to the walker's copy of base and limit. If base and limit are read
-from the configuration block instead, the row grows with the width of that
-read path.
+The configuration row counts the 42-bit write bus to the base and limit
+registers beside the walker and the walker's 16-bit report of hosts with walks
+outstanding. Placing those registers in the middle instead would put their
+67-bit read path in the east half of the spine.
+
+Over the rows
+~~~~~~~~~~~~~
+
+Over a row of 119 um, M6 has 1,859 tracks, and we again count a fifth as lost
+to the power vias from M8 down to the slices' M5 straps, which leaves about
+1,490. The pass-through takes 577 of them over the north row (39%). Over the
+south row the line broadcast runs twice in the east half, once from the walker
+to the middle station and once from the station to columns 2 and 3, so it
+takes 1,032 tracks there (69%) and 516 in the west half. The east half of the
+south row is therefore the densest M6 region of the top, and the place to
+watch in the top's global route.
 
 Pins
 ~~~~
@@ -486,27 +504,36 @@ entries for bursts, while the slice takes one a cycle.
 Credits
 ~~~~~~~
 
-Every slice port is registered at both ends. A credit then needs four edges to
-come back: the beat is taken at the receiver, the entry is freed and the credit
-pulse is registered, the pulse is taken at the sender, and the sender sends
-again. With *N* credits a boundary carries *N*/4 beats a cycle.
+Every slice port is registered at both ends, and a slice also registers each
+credit pulse before its counter takes it. A credit spent at one edge is
+therefore usable for a new beat five edges later. The beat is taken into the
+receiver's FIFO at the first edge, it leaves the FIFO and the credit pulse is
+registered at the second, the slice takes the pulse at the third, its counter
+at the fourth, and the next beat is sent at the fifth. With *N* credits a slice
+port carries *N*/5 beats a cycle.
 
-===========================  =======  =============  =====================================
-boundary                     credits  beats a cycle  rate needed
-===========================  =======  =============  =====================================
-``xlat``, slice to E0        2        0.5            0.5, since a column bus carries one a
-                                                     cycle for two slices
-``error``, slice to merge    2        0.5            below 0.5, since ``cpl`` carries one a
-                                                     cycle for the whole unit
-``miss``, slice to walker    1        0.25           below 0.125, since the walker issues
-                                                     one walk a cycle for eight slices
-``fill``, walker to slice    2        none           one a line-buffer slot, returned when
-                                                     the slot is unpinned
-===========================  =======  =============  =====================================
+============================  =======  =============  ====================================
+boundary                      credits  beats a cycle  rate needed
+============================  =======  =============  ====================================
+``xlat``, slice to E0         2        0.4            0.25 a slice for two translations a
+                                                      cycle over eight slices
+``error``, slice to merge     2        0.4            far less, since ``cpl`` carries one
+                                                      a cycle for the whole unit
+``miss``, slice to walker     1        0.2            at most one a cycle for all eight
+                                                      slices, which the walker takes
+column bus, E0 to crossbar    2        1              one a cycle, the bus's full rate
+``fill``, walker to slice     2        none           one a line-buffer slot
+============================  =======  =============  ====================================
 
-The fill credits count line-buffer slots rather than cover a round trip,
-because a slot stays pinned until the parked requests of its miss entry have
-replayed. The lookup port uses the level ready above instead of credits.
+The column bus loop is two edges, because the merge drives the bus straight
+from its FIFO head and the crossbar returns a credit in the cycle that the beat
+leaves the skid buffer or passes it. The fill credits count line-buffer slots
+rather than cover a round trip, since a slot stays pinned until the parked
+requests of its miss entry have replayed. The lookup port uses the level ready
+above instead of credits.
+
+Misses are limited further by the walker's four line registers. With a DRAM
+read latency of *L* cycles, the unit sustains 4/*L* walks a cycle.
 
 Hit latency
 ~~~~~~~~~~~
