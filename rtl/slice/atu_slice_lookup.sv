@@ -78,7 +78,7 @@ module atu_slice_lookup
 
   logic [PAGE_W-1:0]        head_page;
   logic [HOST_W-1:0]        head_host;
-  logic [31:0]              head_way;
+  logic [24:0]              head_way;
   logic                     queues_room;
   logic                     l1_new;
   logic                     tables_room;
@@ -124,7 +124,7 @@ module atu_slice_lookup
 
   assign head_page = hdr_page(head_hdr);
   assign head_host = hdr_host(head_hdr);
-  assign head_way = tag_way(head_host, head_page);
+  assign head_way = 25'(tag_way(head_host, head_page));
 
   // L0 admission
   assign l1_new = l1_valid && !l1_replay;
@@ -154,7 +154,7 @@ module atu_slice_lookup
     l1_hdr <= take_replay ? replay_hdr : head_hdr;
     l1_entry <= replay_entry;
     l1_bank <= bank_of(head_page);
-    l1_way <= head_way[24:0];
+    l1_way <= head_way;
     l1_lb_hit <= lb_hit;
     l1_lb_err <= lb_err;
     l1_lb_entry <= lb_entry;

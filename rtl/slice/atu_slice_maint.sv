@@ -71,7 +71,7 @@ module atu_slice_maint
   logic [ENTRY_W-1:0]  fill_entry_word;
   logic                last_row;
   logic [PAGE_W-1:0]   write_page;
-  logic [31:0]         write_way;
+  logic [24:0]         write_way;
 
   assign last_row = row == '1;
 
@@ -168,7 +168,7 @@ module atu_slice_maint
   assign write_slot = !write_pending[0];
   assign write_entry = slot_entry[write_slot];
   assign write_page = PAGE_W'({entry_line[write_entry], entry_page[write_entry]});
-  assign write_way = tag_way(entry_host[write_entry], write_page);
+  assign write_way = 25'(tag_way(entry_host[write_entry], write_page));
 
   assign buffer_read = state == PREPARE;
   assign buffer_slot = write_slot;
@@ -179,7 +179,7 @@ module atu_slice_maint
     if (state == PREPARE) begin
       fill_bank <= bank_of(write_page);
       fill_set <= set_of(write_page);
-      fill_way <= write_way[24:0];
+      fill_way <= write_way;
       fill_entry_word <= buffer_entry;
     end
   end
