@@ -103,6 +103,7 @@ module atu_slice
   logic [3:0]              entry_page [MISS_ENTRIES];
   logic [15:0]             miss_busy;
   logic                    fill_mark;
+  logic [MISS_ID_W-1:0]    fill_mark_entry;
   logic                    lb_hit;
   logic                    lb_err;
   logic [ENTRY_W-1:0]      lb_entry;
@@ -135,6 +136,8 @@ module atu_slice
   logic                    replay_decide;
   logic [MISS_ID_W-1:0]    decide_entry;
   logic [15:0]             lookup_busy;
+  logic [15:0]             xlat_busy;
+  logic [15:0]             error_busy;
   logic                    xlat_push;
   logic [HDR_W-1:0]        xlat_push_hdr;
   logic                    error_push;
@@ -253,7 +256,7 @@ module atu_slice
     .room_one(mt_room_one),
     .room_two(mt_room_two),
     .fill_mark(fill_mark),
-    .fill_entry(fill_entry),
+    .fill_entry(fill_mark_entry),
     .valid(entry_valid),
     .filled(entry_filled),
     .entry_host(entry_host),
@@ -278,6 +281,7 @@ module atu_slice
     .fill_data(fill_data),
     .fill_ready(fill_ready),
     .fill_mark(fill_mark),
+    .fill_mark_entry(fill_mark_entry),
     .entry_valid(entry_valid),
     .entry_filled(entry_filled),
     .entry_host(entry_host),
@@ -355,7 +359,8 @@ module atu_slice
   // Output queues
   atu_slice_out_queue #(
     .WIDTH(HDR_W),
-    .CREDITS(XLAT_CREDITS)
+    .CREDITS(XLAT_CREDITS),
+    .HOST_LSB(HOST_LSB)
   ) u_xlat_queue (
     .clk(clk),
     .rst_n(rst_n),
@@ -364,12 +369,14 @@ module atu_slice
     .credit_return(xlat_credit),
     .count(xlat_count),
     .out_valid(xlat_valid),
-    .out_data(xlat_hdr)
+    .out_data(xlat_hdr),
+    .host_busy(xlat_busy)
   );
 
   atu_slice_out_queue #(
     .WIDTH(CPL_W),
-    .CREDITS(ERROR_CREDITS)
+    .CREDITS(ERROR_CREDITS),
+    .HOST_LSB(0)
   ) u_error_queue (
     .clk(clk),
     .rst_n(rst_n),
@@ -378,7 +385,8 @@ module atu_slice
     .credit_return(error_credit),
     .count(error_count),
     .out_valid(error_valid),
-    .out_data(error_hdr)
+    .out_data(error_hdr),
+    .host_busy(error_busy)
   );
 
   // Hosts with work in the slice
@@ -386,7 +394,7 @@ module atu_slice
     if (!rst_n) begin
       sweep_busy <= '0;
     end else begin
-      sweep_busy <= queue_busy | lookup_busy | miss_busy;
+      sweep_busy <= queue_busy | lookup_busy | miss_busy | xlat_busy | error_busy;
     end
   end
 

@@ -18,6 +18,7 @@ module atu_slice_line_buffer
   input  logic [LINE_BITS-1:0]    fill_data,
   output logic                    fill_ready,
   output logic                    fill_mark,
+  output logic [MISS_ID_W-1:0]    fill_mark_entry,
   input  logic [MISS_ENTRIES-1:0] entry_valid,
   input  logic [MISS_ENTRIES-1:0] entry_filled,
   input  logic [HOST_W-1:0]       entry_host [MISS_ENTRIES],
@@ -54,8 +55,10 @@ module atu_slice_line_buffer
   logic [LINE_BITS-1:0]   data [LINE_SLOTS];
   logic                   older_slot;
   logic [LINE_SLOTS-1:0]  target;
-  logic                   fill_land;
-  logic                   fill_good;
+  logic [LINE_SLOTS-1:0]  land;
+  logic [LINE_SLOTS-1:0]  landed;
+  logic [MISS_ID_W-1:0]   landed_entry;
+  logic                   landed_good;
   logic [LINE_SLOTS-1:0]  unpin;
   logic [LINE_SLOTS-1:0]  slot_hit;
   logic [3:0]             select_page;
@@ -76,10 +79,14 @@ module atu_slice_line_buffer
     end
   end
 
-  // A fill for an entry that is not waiting for one is taken and dropped
-  assign fill_land = fill_valid && (target != '0);
-  assign fill_good = entry_valid[fill_entry] && !entry_filled[fill_entry];
-  assign fill_mark = fill_land && fill_good;
+  // The line lands straight from the port with the slot invalid and pinned.
+  // Host, line and the check of its miss entry follow a cycle later, so that
+  // the port drives nothing deeper than a write enable.
+  assign land = target & {LINE_SLOTS{fill_valid}};
+  assign landed_entry = slot_entry[landed[1]];
+  assign landed_good = entry_valid[landed_entry] && !entry_filled[landed_entry];
+  assign fill_mark = (landed != '0) && landed_good;
+  assign fill_mark_entry = landed_entry;
 
   // Unpin on the last replay
   always_comb begin
@@ -90,15 +97,14 @@ module atu_slice_line_buffer
 
   for (genvar s = 0; s < LINE_SLOTS; s++) begin : g_slot
     logic gated_clk;
+    logic [LINE_BITS-1:0] stored_data;
 
     atu_icg u_icg (
       .clk(clk),
-      .enable(fill_valid && target[s]),
+      .enable(land[s]),
       .scan_en(scan_en),
       .gated_clk(gated_clk)
     );
-
-    logic [LINE_BITS-1:0] stored_data;
 
     always_ff @(posedge gated_clk) begin
       stored_data <= fill_data;
@@ -107,11 +113,13 @@ module atu_slice_line_buffer
     assign data[s] = stored_data;
 
     always_ff @(posedge clk) begin
-      if (fill_land && target[s]) begin
-        host[s] <= entry_host[fill_entry];
-        line[s] <= entry_line[fill_entry];
+      if (land[s]) begin
         err[s] <= fill_err;
         slot_entry[s] <= fill_entry;
+      end
+      if (landed[s]) begin
+        host[s] <= entry_host[landed_entry];
+        line[s] <= entry_line[landed_entry];
       end
     end
 
@@ -119,12 +127,17 @@ module atu_slice_line_buffer
       if (!rst_n) begin
         valid[s] <= 1'b0;
         pinned[s] <= 1'b0;
+        landed[s] <= 1'b0;
         write_pending[s] <= 1'b0;
       end else begin
-        if (fill_land && target[s]) begin
-          valid[s] <= fill_good;
-          pinned[s] <= fill_good;
-          write_pending[s] <= fill_good && !fill_err;
+        landed[s] <= land[s];
+        if (land[s]) begin
+          valid[s] <= 1'b0;
+          pinned[s] <= 1'b1;
+        end else if (landed[s]) begin
+          valid[s] <= landed_good;
+          pinned[s] <= landed_good;
+          write_pending[s] <= landed_good && !err[s];
         end else begin
           if ((unpin[s] && err[s]) || (sweep_clear && host[s] == sweep_host)) begin
             valid[s] <= 1'b0;
@@ -143,7 +156,7 @@ module atu_slice_line_buffer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       older_slot <= 1'b0;
-    end else if (fill_land) begin
+    end else if (land != '0) begin
       older_slot <= target[0];
     end
   end
@@ -156,7 +169,7 @@ module atu_slice_line_buffer
       credits_owed <= '0;
       fill_ready <= 1'b0;
     end else begin
-      credits_owed <= credits_owed + {1'b0, |unpin} + {1'b0, fill_land && !fill_good} - {1'b0, credit_now};
+      credits_owed <= credits_owed + {1'b0, |unpin} + {1'b0, (landed != '0) && !landed_good} - {1'b0, credit_now};
       fill_ready <= credit_now;
     end
   end

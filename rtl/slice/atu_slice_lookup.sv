@@ -246,11 +246,14 @@ module atu_slice_lookup
   assign error_push = l2_error;
   assign error_hdr = {l2_status, hdr_tag(l2_hdr), hdr_host(l2_hdr)};
 
-  // Host of the request in L1
+  // Hosts of the requests in L1 and L2
   always_comb begin
     host_busy = '0;
     if (l1_valid) begin
       host_busy[hdr_host(l1_hdr)] = 1'b1;
+    end
+    if (l2_xlat || l2_error) begin
+      host_busy[hdr_host(l2_hdr)] = 1'b1;
     end
   end
 

@@ -3,7 +3,8 @@
 // L2. L0 admission keeps the four entries from overflowing.
 module atu_slice_out_queue #(
   parameter int WIDTH = 96,
-  parameter int CREDITS = 2
+  parameter int CREDITS = 2,
+  parameter int HOST_LSB = 0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -12,7 +13,8 @@ module atu_slice_out_queue #(
   input  logic             credit_return,
   output logic [2:0]       count,
   output logic             out_valid,
-  output logic [WIDTH-1:0] out_data
+  output logic [WIDTH-1:0] out_data,
+  output logic [15:0]      host_busy
 );
 
   localparam int DEPTH = 4;
@@ -52,6 +54,16 @@ module atu_slice_out_queue #(
       count <= count + {2'b00, enqueue} - {2'b00, send && from_queue};
       credits <= credits + {2'b00, credit_return} - {2'b00, send};
       out_valid <= send;
+    end
+  end
+
+  // Hosts waiting in the queue
+  always_comb begin
+    host_busy = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (3'(2'(i - int'(read_pointer))) < count) begin
+        host_busy[entry[i][HOST_LSB +: 4]] = 1'b1;
+      end
     end
   end
 
