@@ -23,32 +23,29 @@ module atu_slice_input_queue
 
   localparam int DEPTH = 8;
 
-  logic [2:0]             write_pointer;
+  logic [DEPTH-1:0]       write_select;
+  logic [DEPTH-1:0]       write_select_next;
   logic [DEPTH-1:0]       read_select;
   logic [3:0]             count;
+  logic [3:0]             count_base;
+  logic [3:0]             count_next;
+  logic                   ready_next;
   logic [DEPTH-1:0]       entry_valid;
   logic [HDR_W-1:0]       entry_hdr [DEPTH];
   logic [DEPTH-1:0]       write_port0;
   logic [DEPTH-1:0]       write_port1;
   logic [DEPTH-1:0]       write_entry;
-  logic [2:0]             second_pointer;
-  logic [3:0]             count_next;
 
-  // Write decode
-  assign second_pointer = write_pointer + {2'b00, lookup0_valid};
-
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      write_port0[i] = lookup0_valid && (write_pointer == 3'(i));
-      write_port1[i] = lookup1_valid && (second_pointer == 3'(i));
-    end
-  end
-
+  // Write decode from a one-hot pointer, so the valids drive two gate levels
+  assign write_select_next = {write_select[DEPTH-2:0], write_select[DEPTH-1]};
+  assign write_port0 = write_select & {DEPTH{lookup0_valid}};
+  assign write_port1 = (lookup0_valid ? write_select_next : write_select) & {DEPTH{lookup1_valid}};
   assign write_entry = write_port0 | write_port1;
 
   // Entry storage, one clock gate per entry
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic gated_clk;
+    logic [HDR_W-1:0] stored_hdr;
 
     atu_icg u_icg (
       .clk(clk),
@@ -57,8 +54,6 @@ module atu_slice_input_queue
       .gated_clk(gated_clk)
     );
 
-    logic [HDR_W-1:0] stored_hdr;
-
     always_ff @(posedge gated_clk) begin
       stored_hdr <= write_port0[i] ? lookup0_hdr : lookup1_hdr;
     end
@@ -66,24 +61,41 @@ module atu_slice_input_queue
     assign entry_hdr[i] = stored_hdr;
   end
 
-  // Pointers and valid bits
-  assign count_next = count + {3'd0, lookup0_valid} + {3'd0, lookup1_valid} - {3'd0, take};
+  // Occupancy and ready, with the arrivals applied last
+  assign count_base = count - {3'd0, take};
+
+  always_comb begin
+    if (lookup0_valid && lookup1_valid) begin
+      count_next = count_base + 4'd2;
+      ready_next = count_base <= 4'd2;
+    end else if (lookup0_valid || lookup1_valid) begin
+      count_next = count_base + 4'd1;
+      ready_next = count_base <= 4'd3;
+    end else begin
+      count_next = count_base;
+      ready_next = count_base <= 4'd4;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= '0;
+      write_select <= DEPTH'(1);
       read_select <= DEPTH'(1);
       count <= '0;
       entry_valid <= '0;
       lookup_ready <= 1'b0;
     end else begin
-      write_pointer <= write_pointer + {2'b00, lookup0_valid} + {2'b00, lookup1_valid};
+      if (lookup0_valid && lookup1_valid) begin
+        write_select <= {write_select_next[DEPTH-2:0], write_select_next[DEPTH-1]};
+      end else if (lookup0_valid || lookup1_valid) begin
+        write_select <= write_select_next;
+      end
       if (take) begin
         read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
       count <= count_next;
       entry_valid <= (entry_valid & ~(read_select & {DEPTH{take}})) | write_entry;
-      lookup_ready <= accept_enable && (count_next <= 4'd4);
+      lookup_ready <= accept_enable && ready_next;
     end
   end
 
