@@ -58,24 +58,6 @@ module atu_slice_lookup
   output logic [CPL_W-1:0]        error_hdr
 );
 
-  // Entry checks, 0 when the entry may be used
-  function automatic logic [STATUS_W-1:0] entry_status(
-    input logic [ENTRY_W-1:0] entry,
-    input logic [HOST_W-1:0]  host,
-    input logic               write
-  );
-    if (!entry_parity_ok(entry)) begin
-      return STATUS_PARITY;
-    end else if (!entry[ENTRY_VALID_BIT]) begin
-      return STATUS_INVALID;
-    end else if (entry[ENTRY_OWNER_LSB +: HOST_W] != host) begin
-      return STATUS_OWNER;
-    end else if (write ? !entry[ENTRY_WRITE_BIT] : !entry[ENTRY_READ_BIT]) begin
-      return STATUS_PERMISSION;
-    end
-    return '0;
-  endfunction
-
   logic [PAGE_W-1:0]        head_page;
   logic [HOST_W-1:0]        head_host;
   logic [24:0]              head_way;
@@ -104,11 +86,11 @@ module atu_slice_lookup
   logic [MISS_ENTRIES-1:0]  miss_hit;
   logic                     miss_any;
   logic                     same_page;
-  logic [ROW_W-1:0]         tag_row;
-  logic [ROW_W-1:0]         data_row;
-  logic [WAYS-1:0]          way_hit;
+  logic [1:0]               bank_hit;
+  logic [STATUS_W-1:0]      bank_status [2];
+  logic [DPAGE_W-1:0]       bank_dpage [2];
   logic                     tag_hit;
-  logic [STATUS_W-1:0]      way_status [WAYS];
+  logic [STATUS_W-1:0]      buffer_status;
   logic [STATUS_W-1:0]      sram_status;
   logic [DPAGE_W-1:0]       sram_dpage;
   logic [STATUS_W-1:0]      lb_status;
@@ -188,23 +170,32 @@ module atu_slice_lookup
     end
   end
 
-  // Tag compare and entry checks
-  assign tag_row = l1_bank ? tag_rdata[1] : tag_rdata[0];
-  assign data_row = l1_bank ? data_rdata[1] : data_rdata[0];
-
-  always_comb begin
-    sram_status = '0;
-    sram_dpage = '0;
-    for (int w = 0; w < WAYS; w++) begin
-      way_hit[w] = tag_row[w * 32 +: 25] == l1_way;
-      way_status[w] = entry_status(data_row[w * 32 +: ENTRY_W], hdr_host(l1_hdr), l1_hdr[WRITE_BIT]);
-      sram_status = sram_status | (way_status[w] & {STATUS_W{way_hit[w]}});
-      sram_dpage = sram_dpage | (data_row[w * 32 +: DPAGE_W] & {DPAGE_W{way_hit[w]}});
-    end
+  // Way compare in each bank, then the request's bank
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    atu_slice_way_compare u_compare (
+      .tag_row(tag_rdata[b]),
+      .data_row(data_rdata[b]),
+      .expected_way(l1_way),
+      .host(hdr_host(l1_hdr)),
+      .write(l1_hdr[WRITE_BIT]),
+      .hit(bank_hit[b]),
+      .status(bank_status[b]),
+      .dpage(bank_dpage[b])
+    );
   end
 
-  assign tag_hit = |way_hit;
-  assign lb_status = l1_lb_err ? STATUS_TABLE : entry_status(l1_lb_entry, hdr_host(l1_hdr), l1_hdr[WRITE_BIT]);
+  assign tag_hit = l1_bank ? bank_hit[1] : bank_hit[0];
+  assign sram_status = l1_bank ? bank_status[1] : bank_status[0];
+  assign sram_dpage = l1_bank ? bank_dpage[1] : bank_dpage[0];
+
+  atu_slice_entry_check u_buffer_check (
+    .entry(l1_lb_entry),
+    .host(hdr_host(l1_hdr)),
+    .write(l1_hdr[WRITE_BIT]),
+    .status(buffer_status)
+  );
+
+  assign lb_status = l1_lb_err ? STATUS_TABLE : buffer_status;
 
   // Decision
   assign use_sram = l1_new && !same_page && tag_hit;
