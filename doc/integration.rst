@@ -39,16 +39,20 @@ from the slice's results (``atu_slice.lef`` and ``atu_slice_slow.lib``,
 ``_typ.lib`` and ``_fast.lib``). The flow steps that write these views for the
 slice and for the top, and a make target that copies every view into one
 folder, are not written yet. ``signoff`` empties its folder at every run, so
-the copy must be taken after the run that signs the block off. The SDC of mode ``func`` is
-``constraints/ganymede_atu.sdc`` with ``constraints/func_mode.sdc``, and that
-of mode ``shift`` is ``constraints/ganymede_atu_shift.sdc``. The per-slice
-budgets are in *Slice port budgets*.
+the copy must be taken after the run that signs the block off.
+
+The SDC of mode ``func`` is ``constraints/ganymede_atu.sdc`` with
+``constraints/func_mode.sdc``, and that of mode ``shift`` is
+``constraints/ganymede_atu_shift.sdc``. The per-slice budgets are in *Slice
+port budgets*.
 
 Port budgets
 ------------
 
 Every budget is the delay allowed outside the block, counted from the mean
-clock arrival at the block's port registers. Our clock insertion delay is
+clock arrival at the block's port registers. The pass-through has no port
+register, so its budgets count from the clock at the two stations. Our clock
+insertion delay is
 therefore inside the block's share, and the Liberty arcs from the ``clk`` pin
 include it, so a chip-level timing run sees the budgets without further
 input.
