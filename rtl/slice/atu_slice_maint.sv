@@ -1,9 +1,8 @@
-// Maintenance engine: the only writer of the SRAMs. After reset it zeroes all
-// 256 rows of the four macros, then it serves table write-backs and host
-// sweeps, each a read and a write of one row, ahead of L0. L0 may take a
-// request only in a cycle where the engine is idle. A write-back spends one
-// extra cycle first, reading its entry out of the line buffer through the L0
-// entry select.
+// The maintenance engine is the only writer of the SRAMs. After reset it
+// zeroes all 256 rows of the four macros, then it serves table write-backs
+// and host sweeps, each a read and a write of one row, while L0 waits. A
+// write-back spends one extra cycle first, reading its entry out of the line
+// buffer through the L0 entry select.
 module atu_slice_maint
   import atu_pkg::*;
 (
@@ -55,6 +54,11 @@ module atu_slice_maint
 
   state_t              state;
   state_t              state_next;
+  state_t              state_after;
+  logic                fill_phase;
+  logic                fill_write;
+  logic                sweep_phase;
+  logic                sweep_write;
   logic [SET_W-1:0]    row;
   logic [15:0]         sweep_pending;
   logic                sweep_active;
@@ -106,35 +110,55 @@ module atu_slice_maint
   assign sweep_clear = decide && start_sweep;
   assign sweep_clear_host = pending_host;
 
-  // Sequencing
+  always_comb begin
+    case (state)
+      INIT: begin
+        if (last_row) begin
+          state_after = IDLE;
+        end else begin
+          state_after = INIT;
+        end
+      end
+      PREPARE: begin
+        state_after = FILL_READ;
+      end
+      FILL_READ: begin
+        state_after = FILL_WRITE;
+      end
+      SWEEP_READ: begin
+        state_after = SWEEP_WRITE;
+      end
+      default: begin
+        state_after = state_next;
+      end
+    endcase
+  end
+
+  // Sequencing, with the port controls decoded into their own registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= INIT;
+      lookup_allowed <= 1'b0;
+      port_active <= 1'b1;
+      port_write <= 1'b1;
+      fill_phase <= 1'b0;
+      fill_write <= 1'b0;
+      sweep_phase <= 1'b0;
+      sweep_write <= 1'b0;
       row <= '0;
       sweep_pending <= '0;
       sweep_active <= 1'b0;
       sweep_done <= 1'b0;
       init_done <= 1'b0;
     end else begin
-      case (state)
-        INIT: begin
-          if (last_row) begin
-            state <= IDLE;
-          end
-        end
-        PREPARE: begin
-          state <= FILL_READ;
-        end
-        FILL_READ: begin
-          state <= FILL_WRITE;
-        end
-        SWEEP_READ: begin
-          state <= SWEEP_WRITE;
-        end
-        default: begin
-          state <= state_next;
-        end
-      endcase
+      state <= state_after;
+      lookup_allowed <= state_after == IDLE;
+      port_active <= state_after != IDLE && state_after != PREPARE;
+      port_write <= state_after == INIT || state_after == FILL_WRITE || state_after == SWEEP_WRITE;
+      fill_phase <= state_after == FILL_READ || state_after == FILL_WRITE;
+      fill_write <= state_after == FILL_WRITE;
+      sweep_phase <= state_after == SWEEP_READ || state_after == SWEEP_WRITE;
+      sweep_write <= state_after == SWEEP_WRITE;
 
       if (state == INIT || state == SWEEP_WRITE) begin
         row <= row + 1'b1;
@@ -185,30 +209,19 @@ module atu_slice_maint
   end
 
   // SRAM port
-  assign lookup_allowed = state == IDLE;
-  assign port_active = state != IDLE && state != PREPARE;
-  assign port_write = state == INIT || state == FILL_WRITE || state == SWEEP_WRITE;
-  assign port_addr = (state == FILL_READ || state == FILL_WRITE) ? fill_set : row;
+  assign port_addr = fill_phase ? fill_set : row;
 
   always_comb begin
-    case (state)
-      INIT: begin
-        tag_enable = 2'b11;
-        data_enable = 2'b11;
-      end
-      FILL_READ, FILL_WRITE: begin
-        tag_enable = fill_bank ? 2'b10 : 2'b01;
-        data_enable = fill_bank ? 2'b10 : 2'b01;
-      end
-      SWEEP_READ, SWEEP_WRITE: begin
-        tag_enable = 2'b11;
-        data_enable = 2'b00;
-      end
-      default: begin
-        tag_enable = 2'b00;
-        data_enable = 2'b00;
-      end
-    endcase
+    if (fill_phase) begin
+      tag_enable = fill_bank ? 2'b10 : 2'b01;
+      data_enable = fill_bank ? 2'b10 : 2'b01;
+    end else if (sweep_phase) begin
+      tag_enable = 2'b11;
+      data_enable = 2'b00;
+    end else begin
+      tag_enable = {2{port_active}};
+      data_enable = {2{port_active}};
+    end
   end
 
   // Write data: zero at init, the new way on a write-back, cleared ways on a sweep
@@ -249,20 +262,16 @@ module atu_slice_maint
         end
       end
 
-      case (state)
-        FILL_WRITE: begin
-          tag_wdata[b] = fill_tag_row;
-          data_wdata[b] = fill_data_row;
-        end
-        SWEEP_WRITE: begin
-          tag_wdata[b] = sweep_tag_row;
-          data_wdata[b] = '0;
-        end
-        default: begin
-          tag_wdata[b] = '0;
-          data_wdata[b] = '0;
-        end
-      endcase
+      if (fill_write) begin
+        tag_wdata[b] = fill_tag_row;
+        data_wdata[b] = fill_data_row;
+      end else if (sweep_write) begin
+        tag_wdata[b] = sweep_tag_row;
+        data_wdata[b] = '0;
+      end else begin
+        tag_wdata[b] = '0;
+        data_wdata[b] = '0;
+      end
     end
   end
 

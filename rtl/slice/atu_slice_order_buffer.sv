@@ -1,9 +1,9 @@
-// Ordering buffer. Requests that wait for a table line are parked here with
-// their miss entry, and replay oldest first once that entry is filled. An age
-// matrix keeps arrival order, and both the next replay and the next free
-// entry are kept as registered one-hot vectors so that L0 only has to mux.
-// The header, miss entry and age row of the free entry are written whenever
-// L1 holds a new request, and only the valid bit waits for the decision.
+// Requests that wait for a table line are parked here with their miss entry,
+// and replay oldest first once that entry is filled. An age matrix keeps
+// arrival order, and the next replay and the next free entry are registered
+// one-hot vectors, so L0 only has to mux. The header, miss entry and age row
+// of the free entry are written whenever L1 holds a new request, and only the
+// valid bit waits for the decision.
 module atu_slice_order_buffer
   import atu_pkg::*;
 #(
