@@ -329,7 +329,8 @@ Power comes down from an M8/M9 mesh fed by bumps. Over the slices the mesh
 lands on the slices' M5 straps, and over the spine and channels it reaches the
 standard-cell rails through straps of the top. The static IR drop limit of 3%
 per rail is shared out as 1% inside a slice and 2% in the top, since the two
-drops add. Each SRAM is assumed to draw 2.5 mW, which is 80 mW for the 32.
+drops add. At the typical corner's 0.70 V these are 7 mV and 14 mV. Each SRAM
+is assumed to draw 2.5 mW, which is 80 mW for the 32.
 
 LVT cells are unrestricted. SLVT cells are at most 28% of the cells at each
 level.
