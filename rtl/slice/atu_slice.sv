@@ -93,7 +93,7 @@ module atu_slice
   logic                    mt_room_one;
   logic                    mt_room_two;
   logic [MISS_ENTRIES-1:0] mt_match;
-  logic                    mt_same_page;
+  logic                    ob_same_page;
   logic [MISS_ENTRIES-1:0] alloc_select;
   logic [MISS_ENTRIES-1:0] free_select;
   logic [MISS_ENTRIES-1:0] entry_valid;
@@ -186,7 +186,7 @@ module atu_slice
     .xlat_count(xlat_count),
     .error_count(error_count),
     .mt_match(mt_match),
-    .mt_same_page(mt_same_page),
+    .ob_same_page(ob_same_page),
     .lb_hit(lb_hit),
     .lb_err(lb_err),
     .lb_entry(lb_entry),
@@ -224,6 +224,9 @@ module atu_slice
     .park(park),
     .filled(entry_filled),
     .take_replay(take_replay),
+    .match(mt_match),
+    .match_page(head_page[3:0]),
+    .same_page(ob_same_page),
     .replay_valid(replay_valid),
     .replay_hdr(replay_hdr),
     .replay_entry(replay_entry),
@@ -239,9 +242,7 @@ module atu_slice
     .rst_n(rst_n),
     .match_host(hdr_host(head_hdr)),
     .match_line(page_line(head_page)),
-    .match_page(head_page[3:0]),
     .match(mt_match),
-    .match_same_page(mt_same_page),
     .prepare(prepare),
     .prepare_host(hdr_host(decide_hdr)),
     .prepare_line(page_line(hdr_page(decide_hdr))),

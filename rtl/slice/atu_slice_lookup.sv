@@ -29,7 +29,7 @@ module atu_slice_lookup
 
   // L0 matches
   input  logic [MISS_ENTRIES-1:0] mt_match,
-  input  logic                    mt_same_page,
+  input  logic                    ob_same_page,
   input  logic                    lb_hit,
   input  logic                    lb_err,
   input  logic [ENTRY_W-1:0]      lb_entry,
@@ -141,7 +141,7 @@ module atu_slice_lookup
     l1_lb_err <= lb_err;
     l1_lb_entry <= lb_entry;
     l1_mt_match <= mt_match;
-    l1_same_page <= mt_same_page;
+    l1_same_page <= ob_same_page;
     l1_line_ahead <= (head_host == hdr_host(l1_hdr))
                   && (page_line(head_page) == page_line(hdr_page(l1_hdr)));
     l1_page_ahead <= (head_host == hdr_host(l1_hdr))

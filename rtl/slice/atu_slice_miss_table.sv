@@ -1,5 +1,5 @@
 // Miss table: one entry for each table line in flight, with the count of its
-// parked requests and a mask of the pages parked behind it. Allocated entries
+// parked requests and the page that asked first. Allocated entries
 // queue in order for the walk port, which sends the oldest unissued one
 // whenever a miss credit is held. An entry is freed when its last parked
 // request is replayed through L1.
@@ -14,9 +14,7 @@ module atu_slice_miss_table
   // L0 match of the input queue head
   input  logic [HOST_W-1:0]       match_host,
   input  logic [LINE_W-1:0]       match_line,
-  input  logic [3:0]              match_page,
   output logic [MISS_ENTRIES-1:0] match,
-  output logic                    match_same_page,
 
   // L1 decision
   input  logic                    prepare,
@@ -55,7 +53,6 @@ module atu_slice_miss_table
 
   logic [COUNT_W-1:0]      parked [MISS_ENTRIES];
   logic [MISS_ID_W-1:0]    alloc_entry;
-  logic [15:0]             page_mask [MISS_ENTRIES];
   logic [MISS_ENTRIES-1:0] one_left;
   logic [MISS_ENTRIES-1:0] next_alloc;
   logic [3:0]              used;
@@ -65,14 +62,11 @@ module atu_slice_miss_table
   logic [3:0]              issue_count;
   logic [1:0]              credits;
   logic                    issue;
-  logic [15:0]             page_bit;
 
   // L0 match on host and line
   always_comb begin
-    match_same_page = 1'b0;
     for (int m = 0; m < MISS_ENTRIES; m++) begin
       match[m] = valid[m] && (entry_host[m] == match_host) && (entry_line[m] == match_line);
-      match_same_page = match_same_page || (match[m] && page_mask[m][match_page]);
     end
   end
 
@@ -104,8 +98,6 @@ module atu_slice_miss_table
     end
   end
 
-  assign page_bit = 16'(1) << prepare_page;
-
   // Entries
   for (genvar m = 0; m < MISS_ENTRIES; m++) begin : g_entry
     logic parked_here;
@@ -128,7 +120,6 @@ module atu_slice_miss_table
         valid[m] <= 1'b0;
         filled[m] <= 1'b0;
         parked[m] <= '0;
-        page_mask[m] <= '0;
       end else begin
         if (alloc && alloc_select[m]) begin
           valid[m] <= 1'b1;
@@ -146,12 +137,6 @@ module atu_slice_miss_table
           parked[m] <= parked[m] + 1'b1;
         end else if (replayed_here) begin
           parked[m] <= parked[m] - 1'b1;
-        end
-
-        if (free_select[m]) begin
-          page_mask[m] <= '0;
-        end else if (parked_here) begin
-          page_mask[m] <= page_mask[m] | page_bit;
         end
       end
     end

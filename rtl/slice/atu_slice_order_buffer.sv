@@ -18,6 +18,9 @@ module atu_slice_order_buffer
   input  logic                  park,
   input  logic [MISS_ENTRIES-1:0] filled,
   input  logic                  take_replay,
+  input  logic [MISS_ENTRIES-1:0] match,
+  input  logic [3:0]            match_page,
+  output logic                  same_page,
   output logic                  replay_valid,
   output logic [HDR_W-1:0]      replay_hdr,
   output logic [MISS_ID_W-1:0]  replay_entry,
@@ -128,6 +131,15 @@ module atu_slice_order_buffer
 
   assign room_one = used < COUNT_W'(DEPTH);
   assign room_two = used < COUNT_W'(DEPTH - 1);
+
+  // Same-page match of the input queue head: a parked request on the miss
+  // entry of the head's line, with the head's page
+  always_comb begin
+    same_page = 1'b0;
+    for (int i = 0; i < DEPTH; i++) begin
+      same_page = same_page || (valid[i] && match[entry[i]] && hdr[i][PAGE_LSB +: 4] == match_page);
+    end
+  end
 
   // Replay read-out
   always_comb begin
