@@ -1,0 +1,49 @@
+# atu_slice: ORFS settings, by stage
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export PROJECT_FLOW := $(PROJECT_ROOT)/flow
+
+export PLATFORM = asap7
+export DESIGN_NAME = atu_slice
+export DESIGN_NICKNAME = atu_slice
+
+# Design
+SLICE_RTL ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/slice/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/atu_pkg.sv \
+                       $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
+                       $(SLICE_RTL)
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/atu_slice.sdc
+
+# Cells, corners and the SRAM views
+export ASAP7_USE_VT = LVT RVT SLVT
+SRAM_LEF = $(PLATFORM_HOME)/asap7/lef/fakeram_256x128.lef
+SRAM_LIB = $(PLATFORM_HOME)/asap7/lib/NLDM/fakeram_256x128.lib
+export ADDITIONAL_LEFS = $(SRAM_LEF)
+export ADDITIONAL_LIBS = $(SRAM_LIB)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB)
+export LAYER_PARASITICS_FILE = $(PROJECT_FLOW)/lib/stage_setup.tcl
+
+# Synthesis
+export CORNER = WC
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+
+# Floorplan
+export DIE_AREA = 0 0 140.4 129.6
+export CORE_AREA = 1.08 1.08 139.32 128.52
+export FOOTPRINT_TCL = $(PROJECT_FLOW)/atu_slice/pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_FLOW)/atu_slice/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_FLOW)/atu_slice/floorplan.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(PROJECT_FLOW)/atu_slice/pdn.tcl
+export MAX_ROUTING_LAYER = M5
+
+# Placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/atu_slice/scan_stitch.tcl
+export HOLD_SLACK_MARGIN = 0.02

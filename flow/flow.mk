@@ -1,0 +1,37 @@
+# Physical flow: ORFS runs of the slice and the top, each in its own work folder
+
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_THREADS ?= 4
+
+# DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS itself, so the
+# whole list goes on the command line.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+SLICE_WORK := $(FLOW_ROOT)/build/flow/atu_slice
+SLICE_SDC ?= $(FLOW_ROOT)/constraints/atu_slice.sdc
+SLICE_FLOW = $(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/flow/atu_slice/config.mk \
+  WORK_HOME=$(SLICE_WORK) SDC_FILE=$(SLICE_SDC)
+SLICE_RESULTS := $(SLICE_WORK)/results/asap7/atu_slice/base
+
+.PHONY: slice-synth slice-floorplan slice-place slice-gp slice-report slice-clean
+slice-synth:
+	$(SLICE_FLOW) synth
+
+slice-floorplan:
+	$(SLICE_FLOW) floorplan
+
+slice-gp:
+	$(SLICE_FLOW) $(SLICE_RESULTS)/3_3_place_gp.odb
+
+slice-place:
+	$(SLICE_FLOW) place
+
+slice-clean:
+	rm -rf $(SLICE_WORK)
+
+slice-report:
+	$(SLICE_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/report.tcl \
+	  REPORT_STAGE=$(or $(STAGE),3_place) RUN_LOG_NAME_STEM=report_$(or $(STAGE),3_place)

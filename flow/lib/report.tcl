@@ -1,0 +1,65 @@
+# Timing, cell mix and utilization of one stage, run through ORFS's "make run"
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set stage $::env(REPORT_STAGE)
+load_design $stage.odb $stage.sdc
+if {[string match 3_* $stage]} {
+  estimate_parasitics -placement
+} else {
+  estimate_parasitics -global_routing
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Cells as the specification counts them: no taps, fill or decap
+set cells 0
+set flops 0
+set vt_counts [dict create L 0 R 0 SL 0]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master getType] eq "BLOCK"} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set name [$master getName]
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+    continue
+  }
+  incr cells
+  set cell_area [expr {$cell_area + $area}]
+  if {[$master isSequential] && ![string match ICG* $name]} {
+    incr flops
+  }
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} $name -> vt]} {
+    dict incr vt_counts $vt
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
+
+puts "== $::env(DESIGN_NAME) $stage"
+puts [format "cells %d (flops %d), LVT %d, RVT %d, SLVT %d (%.1f%%)" $cells $flops \
+  [dict get $vt_counts L] [dict get $vt_counts R] [dict get $vt_counts SL] \
+  [expr {100.0 * [dict get $vt_counts SL] / $cells}]]
+puts [format "cell area %.0f um2, macro area %.0f um2, core %.0f um2, utilization %.1f%%" \
+  $cell_area $macro_area $core_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+
+# The scene figures come in seconds
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  set figures {}
+  foreach check {max min} {
+    lappend figures [expr {1e12 * [sta::worst_slack_scene $scene $check]}]
+    lappend figures [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene $check]}]
+  }
+  puts [format "%s: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" $corner {*}$figures]
+}
+
+report_checks -scenes slow -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -scenes fast -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end
+report_checks -scenes slow -path_delay max -fields {fanout cap slew} -digits 1
+check_setup -unconstrained_endpoints
