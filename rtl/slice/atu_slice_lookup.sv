@@ -2,9 +2,9 @@
 // sends the head's set to its bank and registers everything that does not
 // need the SRAM: the line-buffer entry, the miss-table and same-page matches,
 // the expected tag way and the matches against the request ahead. L1 then
-// only compares four tag ways, picks the entry and checks it, after
-// correcting its matches with the allocate, park and free made at the last
-// edge. L2 holds the translated header or the error for the output queues.
+// only compares the tag ways, picks the entry and checks it, after correcting
+// its matches with the allocate, park and free made at the last edge. L2
+// holds the translated header or the error for the output queues.
 module atu_slice_lookup
   import atu_pkg::*;
 (
