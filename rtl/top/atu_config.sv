@@ -2,8 +2,8 @@
 // four-phase handshake: we acknowledge a synchronized request, apply it once,
 // and after a core reset acknowledge without applying any request that we
 // find raised. Each host moves through disabled, sweeping, enabled and
-// draining, and the unit counts the init sweeps after reset before it opens
-// its ports.
+// draining, and we count the slices' init sweeps after reset before the ports
+// open.
 module atu_config
   import atu_pkg::*;
 (
@@ -95,11 +95,10 @@ module atu_config
   logic       enable_write;
   logic       disable_write;
   logic       table_write;
-  logic       sweep_active;
 
   assign written_state = host_state[write_host];
   assign enable_write = write_valid && write_field == FIELD_CONTROL && write_data[0]
-                     && written_state == HOST_DISABLED && init_done && !sweep_active;
+                     && written_state == HOST_DISABLED;
   assign disable_write = write_valid && write_field == FIELD_CONTROL && !write_data[0]
                       && written_state == HOST_ENABLED;
   assign table_write = write_valid && (write_field == FIELD_BASE || write_field == FIELD_LIMIT)
@@ -121,6 +120,30 @@ module atu_config
     end
   end
 
+  // Sweeps run one at a time after the init sweep. A host that is enabled
+  // while another sweep runs, or before init ends, waits in the sweeping
+  // state for its turn, lowest host first.
+  logic [15:0]       waiting;
+  logic [HOST_W-1:0] next_host;
+  logic              sweep_active;
+  logic              sweep_start;
+
+  for (genvar host = 0; host < 16; host++) begin : g_waiting
+    assign waiting[host] = host_state[host] == HOST_SWEEPING
+                        && !(sweep_active && sweep_host == 4'(host));
+  end
+
+  always_comb begin
+    next_host = '0;
+    for (int host = 15; host >= 0; host--) begin
+      if (waiting[host]) begin
+        next_host = 4'(host);
+      end
+    end
+  end
+
+  assign sweep_start = init_done && !sweep_active && |waiting;
+
   // Sweep done collection, for the init sweep and for host sweeps
   logic [SLICES-1:0] done_pulse;
   logic [SLICES-1:0] done_seen;
@@ -141,7 +164,7 @@ module atu_config
       sweep_valid <= 1'b0;
     end else begin
       done_pulse <= sweep_done;
-      sweep_valid <= enable_write;
+      sweep_valid <= sweep_start;
       if (collecting && &done_all) begin
         done_seen <= '0;
         init_done <= 1'b1;
@@ -149,15 +172,15 @@ module atu_config
       end else if (collecting) begin
         done_seen <= done_all;
       end
-      if (enable_write) begin
+      if (sweep_start) begin
         sweep_active <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (enable_write) begin
-      sweep_host <= write_host;
+    if (sweep_start) begin
+      sweep_host <= next_host;
     end
   end
 

@@ -1,10 +1,11 @@
 // Request ingress at the west end of the spine. Each port lands in a
-// two-entry skid (I0), so req_ready is a register. The head of I0 is checked
-// (host enabled, page inside 2^28), and goes either to the broadcast register
-// I1 with a valid for its slice, in a cycle where that slice's lookup_ready is
-// high, or to a small error queue as a DISABLED or TABLE completion. Each port
-// stays in order, and an entry never passes an older entry of the other port
-// that is bound for the same slice, which keeps same-page order across ports.
+// two-entry skid (I0), so req_ready is a register, and the host's enable is
+// sampled as the request is accepted. The head of I0 goes either to the
+// broadcast register I1 with a valid for its slice, in a cycle where that
+// slice's lookup_ready is high, or to a small error queue as a DISABLED or
+// TABLE completion. An entry never passes an older entry of the other port
+// that is bound for the same slice or for the error queue, so both keep
+// acceptance order across the ports.
 module atu_ingress
   import atu_pkg::*;
 (
@@ -29,61 +30,73 @@ module atu_ingress
   output logic [15:0]                  busy_hosts
 );
 
-  // I0 skid per port
+  // Lane of an entry: its slice, or the error queue
+  localparam logic [3:0] ERROR_LANE = 4'b1000;
+
+  // I0 skid per port. The older counts give how many entries of the other
+  // port were accepted before this one; a tie counts port 0 as older.
   logic [1:0]            main_valid;
   logic [1:0][HDR_W-1:0] main_hdr;
+  logic [1:0]            main_denied;
   logic [1:0][1:0]       main_older;
   logic [1:0]            skid_valid;
   logic [1:0][HDR_W-1:0] skid_hdr;
+  logic [1:0]            skid_denied;
   logic [1:0][1:0]       skid_older;
 
-  // Checks on the head and the entry behind it
-  logic [1:0][2:0] main_slice;
-  logic [1:0][2:0] skid_slice;
-  logic [1:0]      refused;
-  logic [1:0][STATUS_W-1:0] status;
-  logic [1:0]      slice_ready;
-  logic [1:0]      blocked;
-  logic [1:0]      go;
-  logic [1:0]      go_error;
-  logic [1:0]      accept;
-
-  // Error queue
-  logic                 queue_head_valid;
-  logic [CPL_W-1:0]     queue_head;
-  logic                 queue_tail_valid;
-  logic [CPL_W-1:0]     queue_tail;
+  logic [1:0]            accept;
+  logic [1:0]            arrival_denied;
+  logic [1:0][2:0]       main_slice;
+  logic [1:0]            refused;
+  logic [1:0][3:0]       main_lane;
+  logic [1:0][3:0]       skid_lane;
+  logic [1:0]            blocked;
+  logic [1:0]            go;
+  logic [1:0]            go_error;
   logic [1:0][CPL_W-1:0] completion;
+
+  // Error queue state
+  logic queue_head_valid;
+  logic queue_tail_valid;
 
   for (genvar port = 0; port < 2; port++) begin : g_check
     logic [HOST_W-1:0] host;
     logic [PAGE_W-1:0] page;
+    logic [PAGE_W-1:0] skid_page;
+    logic              beyond;
+    logic              skid_refused;
+
+    assign accept[port] = req_valid[port] && req_ready[port];
+    assign arrival_denied[port] = !host_enabled[hdr_host(req_hdr[port])];
 
     assign host = hdr_host(main_hdr[port]);
     assign page = hdr_page(main_hdr[port]);
+    assign beyond = page[PAGE_W-1:TABLE_PAGE_W] != '0;
     assign main_slice[port] = slice_of(host, page);
-    assign skid_slice[port] = slice_of(hdr_host(skid_hdr[port]), hdr_page(skid_hdr[port]));
-    assign refused[port] = !host_enabled[host] || (page[PAGE_W-1:TABLE_PAGE_W] != '0);
-    assign status[port] = host_enabled[host] ? STATUS_TABLE : STATUS_DISABLED;
-    assign slice_ready[port] = lookup_ready[main_slice[port]];
-    assign completion[port] = {status[port], hdr_tag(main_hdr[port]), host};
-    assign accept[port] = req_valid[port] && req_ready[port];
+    assign refused[port] = main_denied[port] || beyond;
+    assign main_lane[port] = refused[port] ? ERROR_LANE : {1'b0, main_slice[port]};
+    assign completion[port] = {main_denied[port] ? STATUS_DISABLED : STATUS_TABLE, hdr_tag(main_hdr[port]), host};
+
+    assign skid_page = hdr_page(skid_hdr[port]);
+    assign skid_refused = skid_denied[port] || skid_page[PAGE_W-1:TABLE_PAGE_W] != '0;
+    assign skid_lane[port] = skid_refused ? ERROR_LANE : {1'b0, slice_of(hdr_host(skid_hdr[port]), skid_page)};
   end
 
-  // Cross-port order. Port 0 wins a tie, so it waits for any older port 1
-  // entry of its slice; port 1 may leave with an older port 0 head of its
-  // slice only in the same cycle, because the slice queues port 0 first.
-  assign blocked[0] = (main_older[0] != 2'd0 && main_slice[1] == main_slice[0])
-                   || (main_older[0] == 2'd2 && skid_slice[1] == main_slice[0]);
-  assign blocked[1] = (main_older[1] != 2'd0 && main_slice[0] == main_slice[1] && !go[0])
-                   || (main_older[1] == 2'd2 && skid_slice[0] == main_slice[1]);
+  // Cross-port order. Port 0 waits for any older port 1 entry of its lane;
+  // port 1 may leave with an older port 0 head of its lane only in the same
+  // cycle, because the slice and the error queue both take port 0 first.
+  assign blocked[0] = (main_older[0] != 2'd0 && main_lane[1] == main_lane[0])
+                   || (main_older[0] == 2'd2 && skid_lane[1] == main_lane[0]);
+  assign blocked[1] = (main_older[1] != 2'd0 && main_lane[0] == main_lane[1] && !go[0])
+                   || (main_older[1] == 2'd2 && skid_lane[0] == main_lane[1]);
 
   // Leaving I0. The error queue room is taken from its registered state only.
   assign go[0] = main_valid[0] && !blocked[0]
-              && (refused[0] ? !queue_tail_valid : slice_ready[0]);
+              && (refused[0] ? !queue_tail_valid : lookup_ready[main_slice[0]]);
   assign go_error[0] = go[0] && refused[0];
   assign go[1] = main_valid[1] && !blocked[1]
-              && (refused[1] ? (go_error[0] ? !queue_head_valid : !queue_tail_valid) : slice_ready[1]);
+              && (refused[1] ? (go_error[0] ? !queue_head_valid : !queue_tail_valid)
+                             : lookup_ready[main_slice[1]]);
   assign go_error[1] = go[1] && refused[1];
 
   // I0 update
@@ -94,6 +107,8 @@ module atu_ingress
     logic [1:0] arrival_older;
     logic [1:0] main_older_next;
     logic [1:0] skid_older_next;
+    logic       skid_clk;
+    logic [HDR_W-1:0] skid_stored;
 
     assign head_load = !main_valid[port] || go[port];
 
@@ -135,9 +150,17 @@ module atu_ingress
       end
     end
 
-    // The skid loads on a register condition, ahead of the late head_load
-    logic skid_clk;
+    always_ff @(posedge clk) begin
+      if (head_load) begin
+        main_hdr[port] <= skid_valid[port] ? skid_hdr[port] : req_hdr[port];
+        main_denied[port] <= skid_valid[port] ? skid_denied[port] : arrival_denied[port];
+      end
+      if (!skid_valid[port]) begin
+        skid_denied[port] <= arrival_denied[port];
+      end
+    end
 
+    // The skid loads on a register condition, ahead of the late head_load
     atu_icg u_skid_gate (
       .clk(clk),
       .enable(main_valid[port] && !skid_valid[port]),
@@ -145,15 +168,11 @@ module atu_ingress
       .gated_clk(skid_clk)
     );
 
-    always_ff @(posedge clk) begin
-      if (head_load) begin
-        main_hdr[port] <= skid_valid[port] ? skid_hdr[port] : req_hdr[port];
-      end
+    always_ff @(posedge skid_clk) begin
+      skid_stored <= req_hdr[port];
     end
 
-    always_ff @(posedge skid_clk) begin
-      skid_hdr[port] <= req_hdr[port];
-    end
+    assign skid_hdr[port] = skid_stored;
   end
 
   // I1 broadcast register
@@ -187,21 +206,33 @@ module atu_ingress
     assign lookup_hdr[port] = broadcast_hdr;
   end
 
-  // Hosts held in I1, for the drain condition
+  // Hosts past the enable check in I0 or I1, for the drain condition
+  logic [15:0] busy_now;
+
+  always_comb begin
+    busy_now = '0;
+    for (int port = 0; port < 2; port++) begin
+      busy_now[hdr_host(main_hdr[port])] = busy_now[hdr_host(main_hdr[port])]
+                                        || (main_valid[port] && !main_denied[port]);
+      busy_now[hdr_host(skid_hdr[port])] = busy_now[hdr_host(skid_hdr[port])]
+                                        || (skid_valid[port] && !skid_denied[port]);
+      busy_now[hdr_host(lookup_hdr[port])] = busy_now[hdr_host(lookup_hdr[port])] || |lookup_valid[port];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy_hosts <= '0;
     end else begin
-      for (int host = 0; host < 16; host++) begin
-        busy_hosts[host] <= (|lookup_valid[0] && hdr_host(lookup_hdr[0]) == 4'(host))
-                         || (|lookup_valid[1] && hdr_host(lookup_hdr[1]) == 4'(host));
-      end
+      busy_hosts <= busy_now;
     end
   end
 
   // Error queue: two entries, port 0 first when both ports refuse in one cycle
-  logic       queue_pop;
-  logic [1:0] queue_kept;
+  logic [CPL_W-1:0] queue_head;
+  logic [CPL_W-1:0] queue_tail;
+  logic             queue_pop;
+  logic [1:0]       queue_kept;
   logic [CPL_W-1:0] first_new;
 
   assign queue_pop = error_take && queue_head_valid;

@@ -20,14 +20,18 @@ module atu_ring_node
   output logic [BASE_W-1:0]    write_data
 );
 
-  // Host states, Gray coded so that each bit can be synchronized on its own
+  // Host states, Gray coded so that each bit can be synchronized on its own.
+  // These synchronizers and the acknowledge's are left out of the ring
+  // reset, so that they still follow the core when the reset ends: a status
+  // read right after it must see the true state, and a new write must wait
+  // for an acknowledge that is still high.
   logic [15:0][1:0] state_seen;
 
   for (genvar host = 0; host < 16; host++) begin : g_state
     for (genvar bit_index = 0; bit_index < 2; bit_index++) begin : g_bit
       atu_sync u_sync (
         .clk(ring_clk),
-        .rst_n(ring_rst_n),
+        .rst_n(1'b1),
         .async_in(host_state[host][bit_index]),
         .sync_out(state_seen[host][bit_index])
       );
@@ -38,7 +42,7 @@ module atu_ring_node
 
   atu_sync u_ack_sync (
     .clk(ring_clk),
-    .rst_n(ring_rst_n),
+    .rst_n(1'b1),
     .async_in(ack),
     .sync_out(ack_seen)
   );

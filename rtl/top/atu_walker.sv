@@ -7,7 +7,9 @@
 // walker holds a fill credit for that slice.
 module atu_walker
   import atu_pkg::*;
-(
+#(
+  parameter int WALK_LINES = 4
+) (
   input  logic                           clk,
   input  logic                           rst_n,
   input  logic                           scan_en,
@@ -43,7 +45,6 @@ module atu_walker
   output logic [15:0]                    busy_hosts
 );
 
-  localparam int WALK_LINES = 4;
   localparam int ID_W = 3 + MISS_ID_W;
 
   typedef enum logic [2:0] {
