@@ -312,8 +312,11 @@ port                 dir    width  meaning
 The top's ingress drives ``lookup0_hdr`` and ``lookup1_hdr`` to all slices and
 a separate pair of valids to each. The walker drives ``fill_data``,
 ``fill_entry`` and ``fill_err`` to all slices and a separate ``fill_valid`` to
-each. The ingress sends requests to a slice only in a cycle where its
-``lookup_ready`` is high, at most one per port.
+each. The ingress moves a request for a slice into its broadcast register only
+in a cycle where that slice's ``lookup_ready`` is high, at most one per port,
+and the request reaches the slice's input queue at the next edge. So after
+``lookup_ready`` falls the slice can still receive two requests in each of
+the next two cycles, which its reserve of four input-queue entries covers.
 
 Slice number and cache placement
 --------------------------------

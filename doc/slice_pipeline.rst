@@ -36,8 +36,8 @@ L0     One request is chosen: the oldest replay if one is ready, else the head
        matched against the line buffer (host and line of each valid slot, and
        the 32-bit entry at its page is selected from the matching slot),
        against the miss table (host and line) and against the ordering buffer
-       (an older parked request to the same host and page, through each miss
-       entry's parked-page mask). The request, the matches and the selected
+       (an older parked request to the same host and page, compared with each
+       valid ordering-buffer entry). The request, the matches and the selected
        line-buffer entry are registered at the edge at which the SRAM takes
        the address.
 L1     The SRAM rows come out of the macro. The decision is made in this one
@@ -62,8 +62,10 @@ The decision in L1, for a new request:
 5. Otherwise allocate a free miss entry for the line and park behind it.
 
 A replay skips steps 1 to 5: it always finds its line in the slot pinned to its
-miss entry, which was selected in L0. When the last parked request of an entry
-leaves L2, the entry is freed and its slot unpinned.
+miss entry, which was selected in L0. At the edge at which the last parked
+request of an entry leaves L1 for L2, the entry is freed, its slot unpinned
+and its fill credit returned. That is the same edge at which a park or an
+allocation by the decision takes effect, so one bypass stage covers all three.
 
 An entry that was used is checked as the interface gives (TABLE for an error
 line, then PARITY, INVALID, OWNER and PERMISSION), and L2 holds either the
@@ -118,7 +120,7 @@ first; the slot is pinned to the fill's miss entry, and the entry is marked
 filled. Unless it is an error line, the entry that the allocating request asked
 for is then written into its bank (a read and a write of the tag and data
 rows). Parked requests of a filled entry replay through L0 in arrival order,
-ahead of new requests. When the last one leaves L2, the entry is freed, its
+ahead of new requests. When the last one leaves L1, the entry is freed, its
 slot unpinned, and one fill credit returned. An error line's slot is marked
 invalid when it is unpinned.
 

@@ -49,10 +49,6 @@ module atu_slice
   output logic [SLICE_CHAINS-1:0] scan_out
 );
 
-  if (OB_DEPTH < 8 || OB_DEPTH > 20) begin : g_depth_check
-    $error("OB_DEPTH must be 8 to 20");
-  end
-
   // Input registers for credits and sweeps
   logic                    xlat_credit;
   logic                    error_credit;
