@@ -5,7 +5,7 @@
 module atu_slice
   import atu_pkg::*;
 #(
-  parameter int OB_DEPTH = 16
+  parameter int OB_DEPTH = 20
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
