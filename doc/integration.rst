@@ -148,7 +148,8 @@ ring. Software must keep these rules:
   other state is dropped.
 * A host is brought up by writing base and limit, then a control write with
   enable 1, and then status reads until the state is enabled (3). The sweep in
-  between takes about 520 core cycles.
+  between takes about 520 core cycles, and longer when sweeps of other hosts
+  are queued before it.
 * A host is taken down by a control write with enable 0 and status reads until
   the state is disabled (0). Its requests already accepted finish first.
 

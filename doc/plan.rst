@@ -34,9 +34,11 @@ The slice is a hardened partition, built once and placed eight times. Slices 0
 to 3 form the north row and slices 4 to 7 the south row, both numbered from
 west to east, so column *c* holds slices *c* and *c* + 4. The slice has no
 instance-specific parameter or strap. Its one sizing parameter is the
-ordering-buffer depth ``OB_DEPTH``, planned at 16 and accepted from 8 to 20.
-It is set once, after the first synthesis, to the depth that brings the slice
-nearest 22,000 cells.
+ordering-buffer depth ``OB_DEPTH``, planned at 16 and accepted from 8 to 20,
+and set once to the depth that brings the slice nearest 22,000 cells. The
+first mapped synthesis (Yosys with ABC against the ASAP7 LVT SS libraries)
+gave 15,636, 17,858 and 18,928 cells at depths 8, 16 and 20, all below the
+plan, so ``OB_DEPTH`` is 20.
 
 Widths, field positions and hash functions are in ``rtl/atu_pkg.sv``. The
 sign-off configurations are ``signoff/atu_slice.toml`` and
@@ -173,8 +175,10 @@ draining, and it becomes disabled only after four consecutive cycles in which
 no ingress register past the enable check, no slice and no walker holds a
 request, miss entry or walk of that host. Enabling it starts a sweep in every
 slice that clears the host's tag entries and line-buffer slots, and the host is
-enabled when all eight slices report done. Base and limit writes are applied
-only to a disabled host.
+enabled when all eight slices report done. The configuration runs one host
+sweep at a time and none before the init sweep has ended, so a host enabled
+meanwhile waits in the sweeping state. Base and limit writes are applied only
+to a disabled host.
 
 Pass-through stations
 ~~~~~~~~~~~~~~~~~~~~~
@@ -342,38 +346,40 @@ Slice outline
 ~~~~~~~~~~~~~
 
 The slice utilization is fixed at 54%, counted as standard cells and SRAMs over
-the slice core. Until the first synthesis, the cell area rests on the planned
-22,000 cells. We split them into register bits, counted from the tables of
-*Slice pipeline* at ``OB_DEPTH`` 16, and other cells.
+the slice core. The cell area rests on the planned 22,000 cells until the
+flow's synthesized count replaces it at RTL freeze. We split the cells into
+register bits, counted from the tables of *Slice pipeline* at ``OB_DEPTH`` 20,
+and other cells. A generic Yosys synthesis of the slice RTL has 5,248 flops,
+close to the count below.
 
 ============================================  ===========
 registers                                     bits
 ============================================  ===========
 input queue (8 x 96)                          768
 line buffer (2 x 546)                         1,092
-ordering buffer (16 x about 105)              1,680
+ordering buffer (20 x about 105)              2,100
 miss table (8 x about 41)                     328
 xlat and error queues and output registers    580
 L0 and L2 registers                           275
 miss, sweep and credit registers              82
-total                                         about 4,800
+total                                         about 5,200
 ============================================  ===========
 
 =================================================  ==============
 item                                               area
 =================================================  ==============
-4,800 scan flops at 0.365 um² (SDFHx1)             1,750 um²
-17,200 other cells at about 0.08 um²               1,390 um²
+5,200 scan flops at 0.365 um² (SDFHx1)             1,900 um²
+16,800 other cells at about 0.08 um²               1,360 um²
 four SRAMs at 16.72 x 84 um                        5,620 um²
-total                                              8,760 um²
-slice core at 54%                                  16,230 um²
+total                                              8,880 um²
+slice core at 54%                                  16,450 um²
 =================================================  ==============
 
 The average of 0.08 um² for the other cells is a cell about 0.30 um wide on the
 0.27 um row, between a NAND2xp5 and an AO22x1. We give the slice a width 17.5
 um greater than its height so that the die below comes out at 2:1, which makes
-the slice core 136 x 119 um. The SRAMs take 84 um of that height, which leaves
-a 35 um band for the pipeline logic along the spine-facing edge, and the two
+the slice core 137 x 120 um. The SRAMs take 84 um of that height, which leaves
+a 36 um band for the pipeline logic along the spine-facing edge, and the two
 SRAM pairs take about 87 um of the width with their compare channels. The first
 floorplans use 140 x 130 um, above the estimate, and the outline is set from
 the synthesized cell count at RTL freeze.
@@ -384,12 +390,12 @@ Die
 =========================================  ===========
 item                                       size
 =========================================  ===========
-four slices and three 10 um channels       576 um
+four slices and three 10 um channels       579 um
 west and east margins, 10 um each          20 um
-die width                                  596 um
-two slices and the 50 um spine             288 um
+die width                                  599 um
+two slices and the 50 um spine             290 um
 north and south margins, 5 um each         10 um
-die height                                 298 um
+die height                                 300 um
 =========================================  ===========
 
 The east margin holds the table-line input register (521 flops) over the south
@@ -405,7 +411,7 @@ rather than by wiring, and it stays within the specification's 12 um.
 
 The two station channels carry 577 flops of the pass-through each. At 0.365 um²
 a flop they need 210 um², and the 8 um between the slices' halos over a height
-of 119 um gives 950 um², so a station fills about a fifth of its channel and
+of 120 um gives 960 um², so a station fills about a fifth of its channel and
 still fits in 10 um. The bus itself passes over the station on M6.
 
 Spine tracks
@@ -447,9 +453,9 @@ outstanding. Placing those registers in the middle instead would put their
 Over the rows
 ~~~~~~~~~~~~~
 
-Over a row of 119 um, M6 has 1,859 tracks, and we again count a fifth as lost
-to the power vias from M8 down to the slices' M5 straps, which leaves about
-1,490. The pass-through takes 577 of them over the north row (39%). Over the
+Over a row of 120 um, M6 has 1,875 tracks, and we again count a fifth as lost
+to the power vias from M8 down to the slices' M5 straps, which leaves 1,500.
+The pass-through takes 577 of them over the north row (38%). Over the
 south row the line broadcast runs twice in the east half, once from the walker
 to the middle station and once from the station to columns 2 and 3, so it
 takes 1,032 tracks there (69%) and 516 in the west half. The east half of the
@@ -467,18 +473,18 @@ every edge.
 edge segment        length   slots   pins   share
 ==================  =======  ======  =====  ==========
 west, spine         50 um    911     217    24%
-west, north row     119 um   2,170   577    27%
+west, north row     120 um   2,190   577    26%
 east, spine         50 um    911     434    48%
-east, south row     119 um   2,170   521    24%
-east, north row     119 um   2,170   577    27%
+east, south row     120 um   2,190   521    24%
+east, north row     120 um   2,190   577    26%
 south, centre       10 um    182     46     25%
 north, centre       10 um    182     8      4%
 ==================  =======  ======  =====  ==========
 
 The east spine segment is the fullest, with the four channel ports (98 pins
 each) and the walk request (42). Moving the 521 table-line pins to the south
-row keeps it under half. Each slice has 899 pins on its 136 um spine-facing
-edge. M5 alone gives 1,420 slots there, so 63% are used, and M3 remains if the
+row keeps it under half. Each slice has 899 pins on its 137 um spine-facing
+edge. M5 alone gives 1,430 slots there, so 63% are used, and M3 remains if the
 fill pins need room under the broadcast's drop.
 
 Parking depth and input queue
