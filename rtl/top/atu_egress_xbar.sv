@@ -41,12 +41,8 @@ module atu_egress_xbar
                                      && head_hdr[column][CHANNEL_LSB +: 2] == 2'(channel);
     end
 
-    always_comb begin
-      taken[column] = 1'b0;
-      for (int channel = 0; channel < 4; channel++) begin
-        taken[column] = taken[column] || (grant[channel][column] && room[channel]);
-      end
-    end
+    assign taken[column] = (grant[0][column] && room[0]) || (grant[1][column] && room[1])
+                        || (grant[2][column] && room[2]) || (grant[3][column] && room[3]);
     assign bypass[column] = taken[column] && !skid_valid[column];
 
     atu_fifo2 #(

@@ -176,21 +176,17 @@ module atu_ingress
   end
 
   // I1 broadcast register
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lookup_valid <= '0;
-    end else begin
-      for (int port = 0; port < 2; port++) begin
-        for (int slice = 0; slice < SLICES; slice++) begin
-          lookup_valid[port][slice] <= go[port] && !refused[port] && main_slice[port] == 3'(slice);
-        end
-      end
-    end
-  end
-
   for (genvar port = 0; port < 2; port++) begin : g_broadcast
     logic             broadcast_clk;
     logic [HDR_W-1:0] broadcast_hdr;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        lookup_valid[port] <= '0;
+      end else begin
+        lookup_valid[port] <= (go[port] && !refused[port]) ? SLICES'(1) << main_slice[port] : '0;
+      end
+    end
 
     atu_icg u_broadcast_gate (
       .clk(clk),

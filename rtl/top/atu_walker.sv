@@ -1,5 +1,5 @@
 // Table walker at the east end. Each slice's miss request lands in a one-entry
-// register, and a round robin takes one a cycle when one of the four line
+// register, and a round robin takes one a cycle when one of the line
 // registers is free, so every walk has room for its answer. Two stages look up
 // the host's base and limit, answer a line wholly beyond the limit with an
 // error line and compute the walk address of the others. A returned line is
@@ -314,13 +314,20 @@ module atu_walker
 
   // Fill credits per slice
   logic [SLICES-1:0][1:0] fill_credits;
+  logic [SLICES-1:0]      credit_left;
   logic [WALK_LINES-1:0]  send_request;
   logic [WALK_LINES-1:0]  send_grant;
   logic [SLICES-1:0]      send_slice;
 
+  // Slice of each line, as a one-hot
+  logic [WALK_LINES-1:0][SLICES-1:0]    line_slice_bit;
+  logic [WALK_LINES-1:0][MISS_ID_W-1:0] line_entry;
+
   for (genvar line = 0; line < WALK_LINES; line++) begin : g_send
+    assign line_slice_bit[line] = SLICES'(1) << line_id[line][ID_W-1:MISS_ID_W];
+    assign line_entry[line] = line_id[line][MISS_ID_W-1:0];
     assign send_request[line] = line_state[line] == LINE_READY
-                             && fill_credits[line_id[line][ID_W-1:MISS_ID_W]] != 2'd0;
+                             && |(line_slice_bit[line] & credit_left);
   end
 
   atu_rr_arbiter #(
@@ -336,10 +343,12 @@ module atu_walker
   always_comb begin
     send_slice = '0;
     for (int line = 0; line < WALK_LINES; line++) begin
-      if (send_grant[line]) begin
-        send_slice[line_id[line][ID_W-1:MISS_ID_W]] = 1'b1;
-      end
+      send_slice = send_slice | (line_slice_bit[line] & {SLICES{send_grant[line]}});
     end
+  end
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_credit
+    assign credit_left[slice] = fill_credits[slice] != 2'd0;
   end
 
   always_ff @(posedge clk) begin
@@ -423,22 +432,25 @@ module atu_walker
   end
 
   // The entries at or beyond the limit leave as zero through the select
+  logic [WALK_LINES-1:0][LINE_BITS-1:0] sending_part;
+
+  for (genvar line = 0; line < WALK_LINES; line++) begin : g_select
+    for (genvar entry = 0; entry < LINE_ENTRIES; entry++) begin : g_entry
+      assign sending_part[line][entry*ENTRY_W +: ENTRY_W] = line_data[line][entry*ENTRY_W +: ENTRY_W]
+                                                         & {ENTRY_W{sending[line] && line_keep[line][entry]}};
+    end
+  end
+
   always_comb begin
     sending_slice = '0;
     sending_entry = '0;
     sending_err = 1'b0;
     sending_data = '0;
     for (int line = 0; line < WALK_LINES; line++) begin
-      if (sending[line]) begin
-        sending_slice[line_id[line][ID_W-1:MISS_ID_W]] = 1'b1;
-      end
-      sending_entry = sending_entry | (line_id[line][MISS_ID_W-1:0] & {MISS_ID_W{sending[line]}});
+      sending_slice = sending_slice | (line_slice_bit[line] & {SLICES{sending[line]}});
+      sending_entry = sending_entry | (line_entry[line] & {MISS_ID_W{sending[line]}});
       sending_err = sending_err | (line_err[line] && sending[line]);
-      for (int entry = 0; entry < LINE_ENTRIES; entry++) begin
-        sending_data[entry*ENTRY_W +: ENTRY_W] = sending_data[entry*ENTRY_W +: ENTRY_W]
-            | (line_data[line][entry*ENTRY_W +: ENTRY_W]
-               & {ENTRY_W{sending[line] && line_keep[line][entry]}});
-      end
+      sending_data = sending_data | sending_part[line];
     end
   end
 
