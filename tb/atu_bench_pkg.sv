@@ -7,6 +7,13 @@ package atu_bench_pkg;
   longint cycle;
   int unsigned failures;
 
+  bit verbose;
+
+  function automatic void note(input string message);
+    if (verbose)
+      $display("cycle %0d: %s", cycle, message);
+  endfunction
+
   function automatic void fail(input string message);
     failures++;
     $display("BENCH FAIL cycle %0d: %s", cycle, message);
@@ -98,6 +105,7 @@ package atu_bench_pkg;
   int unsigned walk_latency_override [logic [27:0]];
   longint answered_cycle [logic [27:0]];
   bit stale_request;
+  bit stale_taken;
   logic [5:0] stale_id;
   line_data_t stale_data;
 
@@ -136,6 +144,7 @@ package atu_bench_pkg;
     walk_latency_override.delete();
     answered_cycle.delete();
     stale_request = 1'b0;
+    stale_taken = 1'b0;
     stale_id = '0;
     stale_data = '0;
   endfunction

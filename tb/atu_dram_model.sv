@@ -163,6 +163,8 @@ module atu_dram_model
           id_busy[answer.id] = 1'b0;
           walks_pending--;
           walks_by_host[answer.host]--;
+        end else begin
+          stale_taken = 1'b1;
         end
         answering = 1'b0;
       end

@@ -465,6 +465,19 @@ module ganymede_atu_tb;
     end
   endtask
 
+  task automatic wait_taken(input request item, input int limit);
+    int waited;
+    waited = 0;
+    while (!item.accepted && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!item.accepted) begin
+      fail($sformatf("the ports did not take %s within %0d cycles", describe(item), limit));
+      end_run();
+    end
+  endtask
+
   // Resets
   // The link layer drops what it has not handed over when the core resets.
   function automatic void drop_port_requests();
@@ -543,6 +556,7 @@ module ganymede_atu_tb;
     aborted = 1'b1;
     while (aborted)
       u_ring.read_status(host, state, aborted);
+    note($sformatf("host %0d reads as %s", host, state_name(state)));
   endtask
 
   task automatic await_enabled(input int host);
@@ -647,6 +661,7 @@ module ganymede_atu_tb;
   int unsigned mix_beyond;
   int unsigned mix_huge;
   int unsigned mix_off;
+  int unsigned conflict_percent;
   int unsigned gap_percent;
   bit background_on;
 
@@ -666,6 +681,15 @@ module ganymede_atu_tb;
     mix_off = off;
   endfunction
 
+  // Eight lines of a host whose pages meet in the same two sets of each
+  // bank, so that requests to them keep replacing ways and refetching lines
+  function automatic page_t conflict_page(input int host, input int slice, input int tag, input int entry);
+    page_t page;
+    page = line_page(line_in_slice(host, slice, 40), entry);
+    page[TABLE_PAGE_W-1:12] = 16'(tag + 1);
+    return page;
+  endfunction
+
   function automatic void random_request();
     int host;
     int pick;
@@ -675,7 +699,9 @@ module ganymede_atu_tb;
     host = traffic_hosts[stimulus.below(traffic_hosts.size())];
     pick = stimulus.below(mix_hot + mix_fresh + mix_fault + mix_beyond + mix_huge + mix_off);
     write = stimulus.chance(40);
-    if (pick < mix_hot) begin
+    if (stimulus.chance(conflict_percent)) begin
+      page = conflict_page(host, stimulus.below(SLICES), stimulus.below(8), stimulus.below(4));
+    end else if (pick < mix_hot) begin
       page = hot_pages[host][stimulus.below(hot_pages[host].size())];
     end else if (pick < mix_hot + mix_fresh) begin
       page = fresh_page(host, stimulus.below(SLICES), stimulus.below(LINE_ENTRIES));
@@ -703,6 +729,8 @@ module ganymede_atu_tb;
     end
   endtask
 
+  bit background_running;
+
   task automatic background_traffic();
     while (background_on) begin
       while (port_queue[0].size() + port_queue[1].size() > 4)
@@ -711,6 +739,21 @@ module ganymede_atu_tb;
       if (stimulus.chance(gap_percent))
         wait_cycles(1 + stimulus.below(4));
     end
+    background_running = 1'b0;
+  endtask
+
+  task automatic start_background();
+    background_on = 1'b1;
+    background_running = 1'b1;
+    fork
+      background_traffic();
+    join_none
+  endtask
+
+  task automatic stop_background();
+    background_on = 1'b0;
+    while (background_running)
+      @(negedge clk);
   endtask
 
   // Run: workload
@@ -940,8 +983,9 @@ module ganymede_atu_tb;
     build_hot_pages(1, 32);
     traffic_hosts = '{0, 1};
     set_mix(30, 70, 0, 0, 0, 0);
+    conflict_percent = 30;
     gap_percent = 0;
-    random_traffic(400);
+    random_traffic(600);
     wait_quiet(10000);
   endtask
 
@@ -1057,6 +1101,8 @@ module ganymede_atu_tb;
     longint last_accept;
     int accepted_before;
     bit stalled;
+    request probes [$];
+    longint probe_deadline;
 
     bring_up(6);
     for (int host = 0; host < 6; host++)
@@ -1068,10 +1114,7 @@ module ganymede_atu_tb;
     traffic_hosts = '{0, 1, 2, 3};
     set_mix(70, 15, 5, 3, 2, 5);
     gap_percent = 30;
-    background_on = 1'b1;
-    fork
-      background_traffic();
-    join_none
+    start_background();
 
     // Host 5: base and limit writes while enabled are dropped
     u_ring.write_register(FIELD_BASE, 5, 40'(table_base(5, 3)));
@@ -1081,7 +1124,7 @@ module ganymede_atu_tb;
 
     // Host 4: fill one slice's ordering buffer behind a slow walk, so that
     // later requests wait before the slice, then disable the host
-    background_on = 1'b0;
+    stop_background();
     wait_accepted(2000);
     slow_page = fresh_page(4, 1, 7);
     walk_latency_override[line_key(4'd4, page_line(slow_page))] = 1500;
@@ -1105,10 +1148,7 @@ module ganymede_atu_tb;
 
     begin_change(4, 1'b0);
     u_ring.write_register(FIELD_CONTROL, 4, 40'd0);
-    background_on = 1'b1;
-    fork
-      background_traffic();
-    join_none
+    start_background();
     for (int reads = 0; reads < 20; reads++) begin
       read_state(4, state);
       if (state != HOST_ENABLED)
@@ -1117,9 +1157,10 @@ module ganymede_atu_tb;
     if (state != HOST_DRAINING)
       fail($sformatf("config: host 4 reads as %s with a walk outstanding, expected draining", state_name(state)));
 
-    // Base and limit writes while draining are dropped
+    // Base, limit and enable writes while draining are dropped
     u_ring.write_register(FIELD_BASE, 4, 40'(table_base(4, 2)));
     u_ring.write_register(FIELD_LIMIT, 4, 40'd32);
+    u_ring.write_register(FIELD_CONTROL, 4, 40'd1);
     read_state(4, state);
     if (state != HOST_DRAINING)
       fail($sformatf("config: host 4 reads as %s after the writes during draining, expected draining",
@@ -1130,8 +1171,12 @@ module ganymede_atu_tb;
     for (int index = 0; index < 8; index++)
       void'(send(4, hot_pages[4][index], 1'b0, -1));
 
-    // Re-enable host 4 with a sweep while the others run; a base write
-    // during the sweep is dropped
+    // Re-enable host 4 with a sweep while the others run. Base and disable
+    // writes during the sweep are dropped, and requests are refused. The
+    // sweep holds the slices' SRAM ports, so the ports are cleared first and
+    // the probes can reach the ingress.
+    stop_background();
+    wait_accepted(4000);
     begin_change(4, 1'b1);
     u_ring.write_register(FIELD_CONTROL, 4, 40'd1);
     for (int reads = 0; reads < 20; reads++) begin
@@ -1141,12 +1186,29 @@ module ganymede_atu_tb;
     end
     if (state != HOST_SWEEPING)
       fail($sformatf("config: host 4 reads as %s after enabling, expected sweeping", state_name(state)));
+    for (int index = 0; index < 4; index++)
+      probes.push_back(send(4, hot_pages[4][index + 4], 1'b1, -1));
     u_ring.write_register(FIELD_BASE, 4, 40'(table_base(4, 3)));
+    u_ring.write_register(FIELD_CONTROL, 4, 40'd0);
+    probe_deadline = cycle;
     read_state(4, state);
     if (state != HOST_SWEEPING)
-      fail($sformatf("config: host 4 reads as %s after a base write during its sweep, expected sweeping",
+      fail($sformatf("config: host 4 reads as %s after base and disable writes during its sweep, expected sweeping",
                      state_name(state)));
+    check_probes(probes, probe_deadline);
+    start_background();
     await_enabled(4);
+
+    // An enable of an enabled host and a disable of a disabled one are
+    // dropped: host 0 stays enabled without a sweep, host 7 stays disabled
+    u_ring.write_register(FIELD_CONTROL, 0, 40'd1);
+    u_ring.write_register(FIELD_CONTROL, 7, 40'd0);
+    read_state(0, state);
+    if (state != HOST_ENABLED)
+      fail($sformatf("config: host 0 reads as %s after a second enable", state_name(state)));
+    read_state(7, state);
+    if (state != HOST_DISABLED)
+      fail($sformatf("config: host 7 reads as %s after a disable", state_name(state)));
     for (int index = 0; index < 24; index++)
       void'(send(4, hot_pages[4][index], 1'(index), -1));
     void'(send(4, slow_page, 1'b0, -1));
@@ -1156,18 +1218,37 @@ module ganymede_atu_tb;
     // arrives while the host drains, and nothing of the old table may be
     // used once it is enabled again.
     for (int index = 0; index < 24; index++)
-      void'(send(5, hot_pages[5][index], 1'b0, -1));
-    wait_accepted(2000);
+      held = send(5, hot_pages[5][index], 1'b0, -1);
+    wait_taken(held, 2000);
     wait_cycles(200);
     slow_page = fresh_page(5, 6, 3);
     walk_latency_override[line_key(4'd5, page_line(slow_page))] = 600;
     void'(send(5, slow_page, 1'b0, 0));
-    void'(send(5, slow_page + 1, 1'b0, 1));
-    wait_accepted(200);
+    held = send(5, slow_page + 1, 1'b0, 1);
+    wait_taken(held, 400);
     wait_cycles(40);
-    disable_host(5, draining_reads);
-    if (draining_reads == 0)
-      fail("config: host 5 was never seen draining during its slow walk");
+    stop_background();
+    wait_accepted(4000);
+    begin_change(5, 1'b0);
+    u_ring.write_register(FIELD_CONTROL, 5, 40'd0);
+    for (int reads = 0; reads < 20; reads++) begin
+      read_state(5, state);
+      if (state != HOST_ENABLED)
+        break;
+    end
+    if (state != HOST_DRAINING)
+      fail($sformatf("config: host 5 reads as %s with a walk outstanding, expected draining", state_name(state)));
+    probes.delete();
+    for (int index = 0; index < 4; index++)
+      probes.push_back(send(5, hot_pages[5][index], 1'(index), -1));
+    wait_cycles(20);
+    probe_deadline = cycle;
+    read_state(5, state);
+    if (state != HOST_DRAINING)
+      fail($sformatf("config: host 5 reads as %s right after the draining probes", state_name(state)));
+    check_probes(probes, probe_deadline);
+    start_background();
+    await_disabled(5, draining_reads);
     place_table(4'd5, table_base(5, 1), TABLE_PAGES - 29'd5);
     u_ring.write_register(FIELD_BASE, 5, 40'(table_base(5, 1)));
     u_ring.write_register(FIELD_LIMIT, 5, 40'(TABLE_PAGES - 29'd5));
@@ -1176,13 +1257,31 @@ module ganymede_atu_tb;
       void'(send(5, line_page(page_line(slow_page), entry), 1'(entry), -1));
     for (int index = 0; index < 24; index++)
       void'(send(5, hot_pages[5][index], 1'(index), -1));
-    wait_accepted(4000);
 
-    background_on = 1'b0;
-    wait_quiet(4000);
+    stop_background();
+    wait_quiet(8000);
     if (window_passed == 0 || window_refused == 0)
       fail($sformatf("config: %0d requests passed and %0d were refused during host changes", window_passed,
                      window_refused));
+  endtask
+
+  // Probes sent between two reads of the same draining or sweeping state
+  // must all be refused.
+  task automatic check_probes(input request probes [$], input longint deadline);
+    int waited;
+    waited = 0;
+    foreach (probes[index]) begin
+      if (!probes[index].accepted || probes[index].accept_cycle >= deadline) begin
+        fail($sformatf("config: %s was not taken before the second state read", describe(probes[index])));
+        continue;
+      end
+      while (!probes[index].left && waited < 2000) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (probes[index].may_pass)
+        fail($sformatf("config: %s passed while its host was draining or sweeping", describe(probes[index])));
+    end
   endtask
 
   // Run: core reset alone in mid-traffic
@@ -1202,10 +1301,7 @@ module ganymede_atu_tb;
     set_mix(50, 40, 0, 4, 2, 4);
     gap_percent = 10;
     passthrough_valid_percent = 80;
-    background_on = 1'b1;
-    fork
-      background_traffic();
-    join_none
+    start_background();
     wait_cycles(600);
 
     // A base write for host 6 that is still crossing when the reset comes
@@ -1213,7 +1309,7 @@ module ganymede_atu_tb;
     mark = u_ring.queue_write(FIELD_BASE, 6, 40'(crossing_base));
     u_ring.wait_sent(mark);
     @(negedge ring_clk);
-    background_on = 1'b0;
+    stop_background();
     if (walks_pending == 0 || outstanding == 0)
       fail($sformatf("core_reset: %0d walks and %0d requests in flight at the reset, expected some of each",
                      walks_pending, outstanding));
@@ -1231,10 +1327,11 @@ module ganymede_atu_tb;
     wait_core_ready();
     for (int port = 0; port < PORTS; port++)
       if (!early[port].accepted || early[port].accept_cycle != first_ready_cycle[port])
-        fail($sformatf("core_reset: the request waiting at port %0d was not taken in the first ready cycle %0d",
-                       port, first_ready_cycle[port]));
+        fail($sformatf("core_reset: the request waiting at port %0d was not taken in the first ready cycle %0d (%s)",
+                       port, first_ready_cycle[port], early[port].accepted ?
+                       $sformatf("taken in cycle %0d", early[port].accept_cycle) : "not taken"));
     wait_quiet(200);
-    if (stale_request)
+    if (!stale_taken)
       fail("core_reset: the stale table line was never taken");
 
     // The base write for host 6 was raised across the reset, so the core
@@ -1259,9 +1356,30 @@ module ganymede_atu_tb;
     build_hot_pages(6, 24);
     traffic_hosts = '{0, 1, 2, 3, 6};
     set_mix(60, 40, 0, 0, 0, 0);
+    conflict_percent = 20;
     dram_latency_min = 10;
-    dram_latency_max = 40;
+    dram_latency_max = 60;
     random_traffic(600);
+
+    // A second reset with the request ports busy, then host 7 enabled
+    // without a limit write: its limit is the reset value of zero, so every
+    // request to it ends with TABLE. Its base is zero too, and a walk there
+    // would land in the retired table of host 6 and fail.
+    start_background();
+    wait_cycles(200 + stimulus.below(200));
+    assert_core_reset();
+    wait_cycles(10 + stimulus.below(20));
+    release_core_reset();
+    wait_core_ready();
+    for (int host = 0; host < 4; host++)
+      configure_host(host, table_base(host, 2), TABLE_PAGES);
+    enable_hosts(0, 4);
+    enable_hosts(7, 1);
+    for (int index = 0; index < 8; index++)
+      void'(send(7, fresh_page(7, index, index), 1'(index), -1));
+    traffic_hosts = '{0, 1, 2, 3};
+    wait_cycles(1500);
+    stop_background();
     wait_quiet(4000);
   endtask
 
@@ -1273,6 +1391,7 @@ module ganymede_atu_tb;
     logic [BASE_W-1:0] crossing_base;
     longint mark;
     int draining_reads;
+    request held;
 
     bring_up(4);
     configure_host(6, table_base(6, 0), TABLE_PAGES);
@@ -1282,10 +1401,7 @@ module ganymede_atu_tb;
     traffic_hosts = '{0, 1, 2, 3};
     set_mix(70, 25, 0, 3, 2, 0);
     gap_percent = 20;
-    background_on = 1'b1;
-    fork
-      background_traffic();
-    join_none
+    start_background();
     wait_cycles(300);
 
     // Reset in the middle of a status read: the node takes the command byte
@@ -1328,8 +1444,8 @@ module ganymede_atu_tb;
     for (int index = 0; index < 24; index++)
       void'(send(6, hot_pages[6][index], 1'(index), -1));
     void'(send(6, PAGE_W'(TABLE_PAGES - 29'd3), 1'b0, -1));
-    void'(send(6, PAGE_W'(TABLE_PAGES - 29'd4), 1'b0, -1));
-    wait_accepted(2000);
+    held = send(6, PAGE_W'(TABLE_PAGES - 29'd4), 1'b0, -1);
+    wait_taken(held, 2000);
 
     // Reset while a disable of host 2 is crossing: the host ends enabled or
     // disabled, and stays so
@@ -1361,7 +1477,7 @@ module ganymede_atu_tb;
     end
 
     random_traffic(300);
-    background_on = 1'b0;
+    stop_background();
     wait_quiet(4000);
   endtask
 
@@ -1374,6 +1490,7 @@ module ganymede_atu_tb;
     end
     traffic_hosts = '{0, 1, 2, 3};
     set_mix(55, 25, 8, 5, 3, 4);
+    conflict_percent = 20;
     gap_percent = 15;
     dram_latency_min = 8;
     dram_latency_max = 120;
@@ -1484,18 +1601,16 @@ module ganymede_atu_tb;
     traffic_hosts = '{0, 1, 2, 3, 4, 5};
     set_mix(40 + stimulus.below(40), 10 + stimulus.below(30), stimulus.below(10), stimulus.below(6),
             stimulus.below(4), stimulus.below(6));
-    gap_percent = stimulus.below(40);
+    gap_percent = stimulus.below(30);
+    conflict_percent = stimulus.below(40);
     dram_latency_min = 4 + stimulus.below(20);
     dram_latency_max = dram_latency_min + stimulus.below(200);
-    background_on = 1'b1;
-    fork
-      background_traffic();
-    join_none
-    for (int step = 0; step < 3; step++) begin
+    start_background();
+    for (int step = 0; step < 4; step++) begin
       channel_ready_percent = 40 + stimulus.below(61);
       completion_ready_percent = 40 + stimulus.below(61);
       dram_ready_percent = 40 + stimulus.below(61);
-      wait_cycles(800);
+      wait_cycles(1500);
       host = 4 + step % 2;
       disable_host(host, draining_reads);
       if (stimulus.chance(50)) begin
@@ -1505,7 +1620,7 @@ module ganymede_atu_tb;
       end
       enable_hosts(host, 1);
     end
-    background_on = 1'b0;
+    stop_background();
     wait_quiet(8000);
   endtask
 
@@ -1518,13 +1633,16 @@ module ganymede_atu_tb;
     run_seed = 1;
     void'($value$plusargs("seed=%d", run_seed));
     reset_bench();
+    verbose = $test$plusargs("verbose");
     reset_model(run_seed);
     stimulus = new(run_seed);
     cycle_random = new(run_seed ^ 64'hc3c3);
     u_dram.seed(run_seed);
     u_ring.seed(run_seed);
     background_on = 1'b0;
+    background_running = 1'b0;
     gap_percent = 0;
+    conflict_percent = 0;
     set_mix(100, 0, 0, 0, 0, 0);
     for (int host = 0; host < HOSTS; host++) begin
       hot_pages[host].delete();
