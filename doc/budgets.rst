@@ -125,3 +125,23 @@ on the placement estimate.
 Sign-off's functional mode holds ``scan_en`` and ``test_mode`` low, so there
 these two budgets bind only the flow, which leaves them free to repair hold on
 the shift paths. ``scan_in`` and ``scan_out`` are timed in both modes.
+
+First check
+-----------
+
+We timed the first placed slice (``OB_DEPTH`` 20) against these budgets at SS,
+with placement parasitics and an ideal clock. Every group met its budget. The
+tightest were:
+
+=================  =========  ==================================================
+ports              slack      where the slice spends its share
+=================  =========  ==================================================
+``scan_en``        22 ps      the tree to the scan enables of every flop
+``lookup0_valid``  33 ps      the input-queue count behind the valids
+``scan_out``       92 ps      an ordering-buffer flop at the end of a chain
+``lookup1_valid``  126 ps     the input-queue count
+=================  =========  ==================================================
+
+Every other group had more than 270 ps. The clock tree will move these figures
+by the offset of each port register from the mean arrival, which the 50 ps
+allowance covers only on the top's side.
