@@ -142,6 +142,6 @@ ports              slack      where the slice spends its share
 ``lookup1_valid``  126 ps     the input-queue count
 =================  =========  ==================================================
 
-Every other group had more than 270 ps. The clock tree will move these figures
-by the offset of each port register from the mean arrival, which the 50 ps
-allowance covers only on the top's side.
+Every other group had more than 270 ps. Once the clock tree is built, each
+port register's offset from the slice's mean arrival comes out of these
+slacks.
