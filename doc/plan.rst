@@ -562,7 +562,8 @@ checks every beat at the east and west ports against the reference model
 ``model/atu_ref_pkg.sv``, with scoreboards that hold each page to its order and
 allow every other reordering. It configures hosts with real ring frames and
 waits for them by status reads. Each run ends in ``BENCH PASS`` or
-``BENCH FAIL``.
+``BENCH FAIL``, and ``make bench`` builds the testbench with Verilator and
+runs all of them.
 
 ========================  ====================================================
 run                       what it covers
@@ -590,6 +591,8 @@ run                       what it covers
                           mixed in
 ``+test=replace``         more than four lines into one set of one bank, read
                           back
+``+test=random +seed=1``  random traffic, faults, ready and DRAM latency, with
+and ``+seed=2``           hosts disabled, rewritten and enabled again under it
 ========================  ====================================================
 
 The slice's message protocol and its pipeline are model-checked in Murphi
