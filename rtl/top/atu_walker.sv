@@ -1,15 +1,13 @@
 // Table walker at the east end. Each slice's miss request lands in a one-entry
-// register, and a round robin takes one a cycle when one of the line
-// registers is free, so every walk has room for its answer. Two stages look up
-// the host's base and limit, answer a line wholly beyond the limit with an
-// error line and compute the walk address of the others. A returned line is
-// matched by its id, cut at the limit, and broadcast to its slice while the
-// walker holds a fill credit for that slice.
+// register, and a round robin takes one a cycle from the slices for which we
+// hold a fill credit. Taking a miss spends that credit at once, so its answer
+// can always go straight out on the broadcast and walk_rsp_ready never waits.
+// Two stages look up the host's base and limit, answer a line wholly beyond
+// the limit with an error line and compute the walk address of the others. A
+// returned line is matched by its id, cut at the limit and broadcast.
 module atu_walker
   import atu_pkg::*;
-#(
-  parameter int WALK_LINES = 4
-) (
+(
   input  logic                           clk,
   input  logic                           rst_n,
   input  logic                           scan_en,
@@ -45,16 +43,27 @@ module atu_walker
   output logic [15:0]                    busy_hosts
 );
 
-  localparam int ID_W = 3 + MISS_ID_W;
+  // One walk slot for each fill credit of each slice
+  localparam int SLOTS = SLICES * FILL_CREDITS;
+  localparam int SLOT_W = $clog2(SLOTS);
 
-  typedef enum logic [2:0] {
-    LINE_FREE,
-    LINE_ALLOC,
-    LINE_ISSUE,
-    LINE_WAIT,
-    LINE_READY,
-    LINE_SEND
-  } line_state_t;
+  // Walks between the arbiter and the walk_req port register, at most
+  localparam logic [1:0] REQUESTS_IN_FLIGHT = 2'd2;
+
+  typedef enum logic [1:0] {
+    SLOT_FREE,
+    SLOT_LOOKUP,
+    SLOT_WAIT,
+    SLOT_ERROR
+  } slot_state_t;
+
+  // Fill credits per slice
+  logic [SLICES-1:0][1:0] fill_credits;
+  logic [SLICES-1:0]      credit_left;
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_credit
+    assign credit_left[slice] = fill_credits[slice] != 2'd0;
+  end
 
   // Miss registers
   logic [SLICES-1:0]                miss_held;
@@ -63,27 +72,10 @@ module atu_walker
   logic [SLICES-1:0][LINE_W-1:0]    held_line;
   logic [SLICES-1:0]                miss_grant;
   logic [SLICES-1:0]                miss_take;
+  logic [1:0]                       requests_pending;
+  logic                             request_room;
+  logic                             can_take;
 
-  // Line registers
-  line_state_t [WALK_LINES-1:0]             line_state;
-  logic [WALK_LINES-1:0][ID_W-1:0]          line_id;
-  logic [WALK_LINES-1:0][HOST_W-1:0]        line_host;
-  logic [WALK_LINES-1:0][WALK_ADDR_W-1:0]   line_addr;
-  logic [WALK_LINES-1:0][3:0]               line_cut;
-  logic [WALK_LINES-1:0]                    line_err;
-  logic [WALK_LINES-1:0][LINE_BITS-1:0]     line_data;
-  logic [WALK_LINES-1:0]                    line_free;
-  logic [WALK_LINES-1:0]                    alloc;
-  logic                                     can_take;
-
-  for (genvar line = 0; line < WALK_LINES; line++) begin : g_free
-    assign line_free[line] = line_state[line] == LINE_FREE;
-  end
-
-  assign can_take = |line_free;
-  assign alloc = line_free & (~line_free + WALK_LINES'(1));
-
-  // Miss intake
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       miss_held <= '0;
@@ -104,42 +96,59 @@ module atu_walker
     end
   end
 
+  assign can_take = requests_pending != REQUESTS_IN_FLIGHT && request_room;
+
   atu_rr_arbiter #(
     .N(SLICES)
   ) u_miss_arbiter (
     .clk(clk),
     .rst_n(rst_n),
-    .request(miss_held),
+    .request(miss_held & credit_left),
     .advance(can_take),
     .grant(miss_grant)
   );
 
   assign miss_take = can_take ? miss_grant : '0;
 
-  // Stage B: the chosen miss, looking up its host's base and limit
-  logic                  b_valid;
-  logic [2:0]            b_slice;
-  logic [MISS_ID_W-1:0]  b_entry;
-  logic [HOST_W-1:0]     b_host;
-  logic [LINE_W-1:0]     b_line;
-  logic [WALK_LINES-1:0] b_alloc;
+  // Walk slots
+  slot_state_t [SLOTS-1:0]             slot_state;
+  logic [SLOTS-1:0][MISS_ID_W-1:0]     slot_entry;
+  logic [SLOTS-1:0][HOST_W-1:0]        slot_host;
+  logic [SLOTS-1:0][3:0]               slot_cut;
+
+  // The chosen miss and its slot. A slice with a credit left always has a
+  // free slot, because a slot is freed when its line goes out and the credit
+  // only comes back after that.
   logic [2:0]            chosen_slice;
   logic [MISS_ID_W-1:0]  chosen_entry;
   logic [HOST_W-1:0]     chosen_host;
   logic [LINE_W-1:0]     chosen_line;
+  logic                  chosen_second;
+  logic [SLOT_W-1:0]     chosen_slot;
 
   always_comb begin
     chosen_slice = '0;
     chosen_entry = '0;
     chosen_host = '0;
     chosen_line = '0;
+    chosen_second = 1'b0;
     for (int slice = 0; slice < SLICES; slice++) begin
       chosen_slice = chosen_slice | (3'(slice) & {3{miss_grant[slice]}});
       chosen_entry = chosen_entry | (held_entry[slice] & {MISS_ID_W{miss_grant[slice]}});
       chosen_host = chosen_host | (held_host[slice] & {HOST_W{miss_grant[slice]}});
       chosen_line = chosen_line | (held_line[slice] & {LINE_W{miss_grant[slice]}});
+      chosen_second = chosen_second || (miss_grant[slice] && slot_state[2*slice] != SLOT_FREE);
     end
   end
+
+  assign chosen_slot = {chosen_slice, chosen_second};
+
+  // Stage B: looking up the host's base and limit
+  logic                  b_valid;
+  logic [SLOT_W-1:0]     b_slot;
+  logic [MISS_ID_W-1:0]  b_entry;
+  logic [HOST_W-1:0]     b_host;
+  logic [LINE_W-1:0]     b_line;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -150,11 +159,10 @@ module atu_walker
   end
 
   always_ff @(posedge clk) begin
-    b_slice <= chosen_slice;
+    b_slot <= chosen_slot;
     b_entry <= chosen_entry;
     b_host <= chosen_host;
     b_line <= chosen_line;
-    b_alloc <= alloc;
   end
 
   assign table_host = b_host;
@@ -168,14 +176,13 @@ module atu_walker
 
   // Stage C: walk address
   logic                   c_valid;
-  logic [ID_W-1:0]        c_id;
-  logic [HOST_W-1:0]      c_host;
+  logic [SLOT_W-1:0]      c_slot;
+  logic [MISS_ID_W-1:0]   c_entry;
   logic [LINE_W-1:0]      c_line;
   logic [BASE_W-1:0]      c_base;
   logic                   c_beyond;
   logic [3:0]             c_cut;
-  logic [WALK_LINES-1:0]  c_alloc;
-  logic [WALK_ADDR_W-1:0] c_addr;
+  logic                   c_request;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -186,67 +193,49 @@ module atu_walker
   end
 
   always_ff @(posedge clk) begin
-    c_id <= {b_slice, b_entry};
-    c_host <= b_host;
+    c_slot <= b_slot;
+    c_entry <= b_entry;
     c_line <= b_line;
     c_base <= table_base;
     c_beyond <= b_beyond;
     c_cut <= b_cut;
-    c_alloc <= b_alloc;
   end
 
-  assign c_addr = walk_addr(c_base, c_line);
+  assign c_request = c_valid && !c_beyond;
 
-  // Walk requests, round robin over the lines waiting to issue
-  logic [WALK_LINES-1:0]  issue_request;
-  logic [WALK_LINES-1:0]  issue_grant;
-  logic [WALK_LINES-1:0]  issued;
-  logic                   request_room;
-  logic [WALK_ADDR_W-1:0] issue_addr;
-  logic [ID_W-1:0]        issue_id;
-
-  for (genvar line = 0; line < WALK_LINES; line++) begin : g_issue
-    assign issue_request[line] = line_state[line] == LINE_ISSUE;
-  end
-
-  atu_rr_arbiter #(
-    .N(WALK_LINES)
-  ) u_issue_arbiter (
-    .clk(clk),
-    .rst_n(rst_n),
-    .request(issue_request),
-    .advance(request_room),
-    .grant(issue_grant)
-  );
-
-  assign issued = request_room ? issue_grant : '0;
-
-  always_comb begin
-    issue_addr = '0;
-    issue_id = '0;
-    for (int line = 0; line < WALK_LINES; line++) begin
-      issue_addr = issue_addr | (line_addr[line] & {WALK_ADDR_W{issue_grant[line]}});
-      issue_id = issue_id | (line_id[line] & {ID_W{issue_grant[line]}});
-    end
-  end
+  // walk_req port. Taking a miss only while fewer than two walks are on their
+  // way to the port register keeps its hold register free for stage C.
+  logic request_sent;
+  logic request_skipped;
 
   atu_port_out #(
-    .WIDTH(WALK_ADDR_W + ID_W)
+    .WIDTH(WALK_ADDR_W + 6)
   ) u_request_port (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .in_valid(|issued),
-    .in_data({issue_addr, issue_id}),
+    .in_valid(c_request),
+    .in_data({walk_addr(c_base, c_line), c_slot[SLOT_W-1:1], c_entry}),
     .in_room(request_room),
     .out_valid(walk_req_valid),
     .out_data({walk_req_addr, walk_req_id}),
     .out_ready(walk_req_ready)
   );
 
+  assign request_sent = walk_req_valid && walk_req_ready;
+  assign request_skipped = c_valid && c_beyond;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      requests_pending <= 2'd0;
+    end else begin
+      requests_pending <= requests_pending + 2'(|miss_take) - 2'(request_sent) - 2'(request_skipped);
+    end
+  end
+
   // Table-line input register
   logic                 response_valid;
-  logic [ID_W-1:0]      response_id;
+  logic [5:0]           response_id;
   logic                 response_err;
   logic [LINE_BITS-1:0] response_data;
   logic                 response_clk;
@@ -277,80 +266,55 @@ module atu_walker
     response_data <= walk_rsp_data;
   end
 
-  // A response whose id has no walk outstanding matches no line and is dropped
-  logic [WALK_LINES-1:0] matched;
+  // A response whose id has no walk outstanding matches no slot and is dropped
+  logic [SLOTS-1:0] matched;
+  logic [SLOTS-1:0] error_ready;
+  logic [SLOTS-1:0] error_first;
+  logic [SLOTS-1:0] error_sent;
 
-  for (genvar line = 0; line < WALK_LINES; line++) begin : g_match
-    assign matched[line] = response_valid
-                        && line_state[line] == LINE_WAIT
-                        && line_id[line] == response_id;
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_match
+    assign matched[slot] = response_valid
+                        && slot_state[slot] == SLOT_WAIT
+                        && response_id == {3'(slot / FILL_CREDITS), slot_entry[slot]};
+    assign error_ready[slot] = slot_state[slot] == SLOT_ERROR;
   end
 
-  // Line data
-  logic [WALK_LINES-1:0][LINE_ENTRIES-1:0] line_keep;
+  // Error lines beyond the limit go out in cycles without a response
+  assign error_first = error_ready & (~error_ready + SLOTS'(1));
+  assign error_sent = response_valid ? '0 : error_first;
 
-  for (genvar line = 0; line < WALK_LINES; line++) begin : g_line_data
-    logic                 line_clk;
-    logic [LINE_BITS-1:0] stored;
-
-    atu_icg u_line_gate (
-      .clk(clk),
-      .enable(matched[line] && !response_err),
-      .scan_en(scan_en),
-      .gated_clk(line_clk)
-    );
-
-    always_ff @(posedge line_clk) begin
-      stored <= response_data;
-    end
-
-    assign line_data[line] = stored;
-
-    // Entries kept below the limit; a cut of zero keeps the whole line
-    assign line_keep[line] = (line_cut[line] == 4'd0)
-                           ? '1
-                           : (LINE_ENTRIES'(1) << line_cut[line]) - LINE_ENTRIES'(1);
-  end
-
-  // Fill credits per slice
-  logic [SLICES-1:0][1:0] fill_credits;
-  logic [SLICES-1:0]      credit_left;
-  logic [WALK_LINES-1:0]  send_request;
-  logic [WALK_LINES-1:0]  send_grant;
-  logic [SLICES-1:0]      send_slice;
-
-  // Slice of each line, as a one-hot
-  logic [WALK_LINES-1:0][SLICES-1:0]    line_slice_bit;
-  logic [WALK_LINES-1:0][MISS_ID_W-1:0] line_entry;
-
-  for (genvar line = 0; line < WALK_LINES; line++) begin : g_send
-    assign line_slice_bit[line] = SLICES'(1) << line_id[line][ID_W-1:MISS_ID_W];
-    assign line_entry[line] = line_id[line][MISS_ID_W-1:0];
-    assign send_request[line] = line_state[line] == LINE_READY
-                             && |(line_slice_bit[line] & credit_left);
-  end
-
-  atu_rr_arbiter #(
-    .N(WALK_LINES)
-  ) u_send_arbiter (
-    .clk(clk),
-    .rst_n(rst_n),
-    .request(send_request),
-    .advance(1'b1),
-    .grant(send_grant)
-  );
-
-  always_comb begin
-    send_slice = '0;
-    for (int line = 0; line < WALK_LINES; line++) begin
-      send_slice = send_slice | (line_slice_bit[line] & {SLICES{send_grant[line]}});
+  // Slot state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        slot_state[slot] <= SLOT_FREE;
+      end
+    end else begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (|miss_take && chosen_slot == SLOT_W'(slot)) begin
+          slot_state[slot] <= SLOT_LOOKUP;
+        end else if (c_valid && c_slot == SLOT_W'(slot)) begin
+          slot_state[slot] <= c_beyond ? SLOT_ERROR : SLOT_WAIT;
+        end else if (matched[slot] || error_sent[slot]) begin
+          slot_state[slot] <= SLOT_FREE;
+        end
+      end
     end
   end
 
-  for (genvar slice = 0; slice < SLICES; slice++) begin : g_credit
-    assign credit_left[slice] = fill_credits[slice] != 2'd0;
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (|miss_take && chosen_slot == SLOT_W'(slot)) begin
+        slot_entry[slot] <= chosen_entry;
+        slot_host[slot] <= chosen_host;
+      end
+      if (c_valid && c_slot == SLOT_W'(slot)) begin
+        slot_cut[slot] <= c_cut;
+      end
+    end
   end
 
+  // Credits are spent when a miss is taken and return from the slices
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int slice = 0; slice < SLICES; slice++) begin
@@ -358,100 +322,34 @@ module atu_walker
       end
     end else begin
       for (int slice = 0; slice < SLICES; slice++) begin
-        fill_credits[slice] <= fill_credits[slice] - 2'(send_slice[slice]) + 2'(fill_ready[slice]);
+        fill_credits[slice] <= fill_credits[slice] - 2'(miss_take[slice]) + 2'(fill_ready[slice]);
       end
     end
   end
 
-  // Line state
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int line = 0; line < WALK_LINES; line++) begin
-        line_state[line] <= LINE_FREE;
-      end
-    end else begin
-      for (int line = 0; line < WALK_LINES; line++) begin
-        case (line_state[line])
-          LINE_FREE: begin
-            if (alloc[line] && |miss_take) begin
-              line_state[line] <= LINE_ALLOC;
-            end
-          end
-          LINE_ALLOC: begin
-            if (c_valid && c_alloc[line]) begin
-              line_state[line] <= c_beyond ? LINE_READY : LINE_ISSUE;
-            end
-          end
-          LINE_ISSUE: begin
-            if (issued[line]) begin
-              line_state[line] <= LINE_WAIT;
-            end
-          end
-          LINE_WAIT: begin
-            if (matched[line]) begin
-              line_state[line] <= LINE_READY;
-            end
-          end
-          LINE_READY: begin
-            if (send_grant[line]) begin
-              line_state[line] <= LINE_SEND;
-            end
-          end
-          default: begin
-            line_state[line] <= LINE_FREE;
-          end
-        endcase
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int line = 0; line < WALK_LINES; line++) begin
-      if (c_valid && c_alloc[line]) begin
-        line_id[line] <= c_id;
-        line_host[line] <= c_host;
-        line_addr[line] <= c_addr;
-        line_cut[line] <= c_cut;
-        line_err[line] <= c_beyond;
-      end else if (matched[line]) begin
-        line_err[line] <= response_err;
-      end
-    end
-  end
-
-  // Broadcast register, loaded the cycle after a line is chosen
-  logic [WALK_LINES-1:0] sending;
-  logic                  broadcast_clk;
-  logic [SLICES-1:0]     sending_slice;
-  logic [MISS_ID_W-1:0]  sending_entry;
-  logic                  sending_err;
-  logic [LINE_BITS-1:0]  sending_data;
-
-  for (genvar line = 0; line < WALK_LINES; line++) begin : g_sending
-    assign sending[line] = line_state[line] == LINE_SEND;
-  end
-
-  // The entries at or beyond the limit leave as zero through the select
-  logic [WALK_LINES-1:0][LINE_BITS-1:0] sending_part;
-
-  for (genvar line = 0; line < WALK_LINES; line++) begin : g_select
-    for (genvar entry = 0; entry < LINE_ENTRIES; entry++) begin : g_entry
-      assign sending_part[line][entry*ENTRY_W +: ENTRY_W] = line_data[line][entry*ENTRY_W +: ENTRY_W]
-                                                         & {ENTRY_W{sending[line] && line_keep[line][entry]}};
-    end
-  end
+  // Broadcast register. The entries at or beyond the limit leave as zero.
+  logic [SLICES-1:0]       sending_slice;
+  logic [MISS_ID_W-1:0]    sending_entry;
+  logic [3:0]              sending_cut;
+  logic [LINE_ENTRIES-1:0] keep;
+  logic [LINE_BITS-1:0]    kept;
+  logic                    broadcast_clk;
 
   always_comb begin
     sending_slice = '0;
     sending_entry = '0;
-    sending_err = 1'b0;
-    sending_data = '0;
-    for (int line = 0; line < WALK_LINES; line++) begin
-      sending_slice = sending_slice | (line_slice_bit[line] & {SLICES{sending[line]}});
-      sending_entry = sending_entry | (line_entry[line] & {MISS_ID_W{sending[line]}});
-      sending_err = sending_err | (line_err[line] && sending[line]);
-      sending_data = sending_data | sending_part[line];
+    sending_cut = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      sending_slice[slot / FILL_CREDITS] = sending_slice[slot / FILL_CREDITS] || matched[slot] || error_sent[slot];
+      sending_entry = sending_entry | (slot_entry[slot] & {MISS_ID_W{matched[slot] || error_sent[slot]}});
+      sending_cut = sending_cut | (slot_cut[slot] & {4{matched[slot]}});
     end
+  end
+
+  assign keep = (sending_cut == 4'd0) ? '1 : (LINE_ENTRIES'(1) << sending_cut) - LINE_ENTRIES'(1);
+
+  for (genvar entry = 0; entry < LINE_ENTRIES; entry++) begin : g_cut
+    assign kept[entry*ENTRY_W +: ENTRY_W] = response_data[entry*ENTRY_W +: ENTRY_W] & {ENTRY_W{keep[entry]}};
   end
 
   always_ff @(posedge clk) begin
@@ -462,33 +360,34 @@ module atu_walker
     end
   end
 
+  always_ff @(posedge clk) begin
+    fill_entry <= sending_entry;
+    fill_err <= response_valid ? response_err : 1'b1;
+  end
+
+  // An error line carries no data, so the line register loads only on a response
   atu_icg u_broadcast_gate (
     .clk(clk),
-    .enable(|sending),
+    .enable(response_valid),
     .scan_en(scan_en),
     .gated_clk(broadcast_clk)
   );
 
   always_ff @(posedge broadcast_clk) begin
-    fill_entry <= sending_entry;
-    fill_err <= sending_err;
-    fill_data <= sending_data;
+    fill_data <= kept;
   end
 
-  // Hosts with a miss, a walk or a line here, for the drain condition
+  // Hosts with a miss or a walk here, for the drain condition
   logic [15:0] busy_now;
 
   always_comb begin
     busy_now = '0;
     for (int host = 0; host < 16; host++) begin
-      busy_now[host] = (b_valid && b_host == 4'(host)) || (c_valid && c_host == 4'(host));
       for (int slice = 0; slice < SLICES; slice++) begin
         busy_now[host] = busy_now[host] || (miss_held[slice] && held_host[slice] == 4'(host));
       end
-      for (int line = 0; line < WALK_LINES; line++) begin
-        busy_now[host] = busy_now[host]
-                      || (line_state[line] != LINE_FREE && line_state[line] != LINE_ALLOC
-                          && line_host[line] == 4'(host));
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        busy_now[host] = busy_now[host] || (slot_state[slot] != SLOT_FREE && slot_host[slot] == 4'(host));
       end
     end
   end

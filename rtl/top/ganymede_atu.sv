@@ -536,12 +536,7 @@ module ganymede_atu
   logic                 walker_fill_err;
   logic [LINE_BITS-1:0] walker_fill_data;
 
-  // Line registers of the walker, and so the most walks in flight
-  localparam int WALK_LINES = 4;
-
-  atu_walker #(
-    .WALK_LINES(WALK_LINES)
-  ) u_walker (
+  atu_walker u_walker (
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
