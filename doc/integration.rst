@@ -119,10 +119,11 @@ answer to a new walk with the same ID. The walker drops a response whose ID
 has no walk outstanding, but it cannot detect a stale line once its ID has
 been issued again.
 
-The walker issues a read only when one of its four line registers is free for
-the answer, so at most four reads are outstanding, and outside reset and the
-init sweep ``walk_rsp_ready`` is high. Answers are matched by ID and may return
-in any order. The controller must still follow valid and ready on both walk
+The walker issues a read only when the slice that asked for it has a
+line-buffer slot reserved for the answer, so at most two reads for each slice
+(16 in all) are outstanding, and outside reset and the init sweep
+``walk_rsp_ready`` is high. Answers are matched by ID and may return in any
+order. The controller must still follow valid and ready on both walk
 ports.
 
 The channel ports carry translated headers. A translation leaves on the

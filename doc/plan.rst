@@ -132,14 +132,16 @@ beyond the limit are replaced with zero before the broadcast, so they end with
 status INVALID. The walk address is the host's table base plus the line index,
 and ``walk_req_id`` is the slice and miss entry.
 
-The walker has four line registers and issues a walk only while one is free
-for its answer, so ``walk_rsp_ready`` never waits on a slice and at most four
-walks are outstanding. Answers are matched to their line register by ID, in
-any order, and an answer whose ID has no walk outstanding is taken and dropped.
-The table-line pins and their input register sit on the east edge over the
-south row. A line is sent only while the walker holds a fill credit for its
-slice. It goes to a station in the middle of the spine, which registers it
-once more and broadcasts it to all slices with a valid for its own slice.
+The walker takes a miss only while it holds a fill credit for the miss's
+slice, and spends the credit as it takes the miss. Every answer can then go
+straight to the broadcast register, so ``walk_rsp_ready`` never waits on a
+slice, and each slice has at most two walks outstanding, one for each of its
+line-buffer slots. Answers are matched to their walk by ID, in any order, and
+an answer whose ID has no walk outstanding is taken and dropped. The
+table-line pins and their input register sit on the east edge over the south
+row. The broadcast register feeds a station in the middle of the spine, which
+registers the line once more and sends it to all slices with a valid for its
+own slice.
 
 The base and limit registers of the 16 hosts sit beside the walker, which
 reads them for the host of each miss. The configuration writes them over a
@@ -221,7 +223,7 @@ tree at the ring node.
 
 Clock gates are the kit's integrated gate behind the wrapper ``atu_icg``. We
 gate only wide register banks that load rarely (line-buffer slots,
-ordering-buffer entries, the walker's line registers, base and limit), each
+ordering-buffer entries, the line broadcast registers, base and limit), each
 from an enable that comes from registers or shallow logic. The wrapper's test
 enable is ``scan_en``, so every gated register shifts.
 
@@ -529,7 +531,8 @@ boundary                      credits  beats a cycle  rate needed
 ``miss``, slice to walker     1        0.2            at most one a cycle for all eight
                                                       slices, which the walker takes
 column bus, E0 to crossbar    2        1              one a cycle, the bus's full rate
-``fill``, walker to slice     2        none           one a line-buffer slot
+``fill``, walker to slice     2        none           one a line-buffer slot, spent
+                                                      when the walker takes the miss
 ============================  =======  =============  ====================================
 
 The column bus loop is two edges, because the merge drives the bus straight
@@ -539,8 +542,9 @@ rather than cover a round trip, since a slot stays pinned until the parked
 requests of its miss entry have replayed. The lookup port uses the level ready
 above instead of credits.
 
-Misses are limited further by the walker's four line registers. With a DRAM
-read latency of *L* cycles, the unit sustains 4/*L* walks a cycle.
+Misses are limited further by the fill credits, which allow two walks
+outstanding for each slice. With a DRAM read latency of *L* cycles, a slice
+sustains 2/*L* walks a cycle and the unit 16/*L*.
 
 Hit latency
 ~~~~~~~~~~~
