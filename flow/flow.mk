@@ -16,7 +16,7 @@ SLICE_FLOW = $(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/flow/atu_slice/config.mk \
   WORK_HOME=$(SLICE_WORK) SDC_FILE=$(SLICE_SDC)
 SLICE_RESULTS := $(SLICE_WORK)/results/asap7/atu_slice/base
 
-.PHONY: slice-synth slice-floorplan slice-place slice-gp slice-report slice-clean
+.PHONY: slice-synth slice-floorplan slice-place slice-gp slice-report slice-views slice-clean
 slice-synth:
 	$(SLICE_FLOW) synth
 
@@ -35,3 +35,51 @@ slice-clean:
 slice-report:
 	$(SLICE_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/report.tcl \
 	  REPORT_STAGE=$(or $(STAGE),3_place) RUN_LOG_NAME_STEM=report_$(or $(STAGE),3_place)
+
+# One session a corner: with several loaded, every view gets the slow clock-to-output
+SLICE_VIEW_SOURCE ?= 3_place
+slice-views:
+	for corner in slow typ fast; do \
+	  $(SLICE_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/views.tcl CORNERS=$$corner \
+	    VIEW_SOURCE=$(SLICE_VIEW_SOURCE) RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
+
+TOP_WORK := $(FLOW_ROOT)/build/flow/ganymede_atu
+TOP_SDC ?= $(FLOW_ROOT)/constraints/ganymede_atu.sdc
+TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/flow/ganymede_atu/config.mk \
+  WORK_HOME=$(TOP_WORK) SDC_FILE=$(TOP_SDC)
+TOP_RESULTS := $(TOP_WORK)/results/asap7/ganymede_atu/base
+
+.PHONY: top-synth top-floorplan top-place top-gp top-report top-clean
+top-synth:
+	$(TOP_FLOW) synth
+
+top-floorplan:
+	$(TOP_FLOW) floorplan
+
+top-gp:
+	$(TOP_FLOW) $(TOP_RESULTS)/3_3_place_gp.odb
+
+top-place:
+	$(TOP_FLOW) place
+
+top-report:
+	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/report.tcl \
+	  REPORT_STAGE=$(or $(STAGE),3_place) RUN_LOG_NAME_STEM=report_$(or $(STAGE),3_place)
+
+top-clean:
+	rm -rf $(TOP_WORK)
+
+# Floorplan and scan check of a placed database; CHECK_EDITS applies a
+# script of edits first, as the failing case in tests/cases does
+CHECK_STAGE ?= 3_place
+.PHONY: slice-check top-check
+slice-check:
+	$(SLICE_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/check_floorplan.tcl \
+	  CHECK_ODB=$(SLICE_RESULTS)/$(CHECK_STAGE).odb CHECK_EDITS=$(CHECK_EDITS) \
+	  RUN_LOG_NAME_STEM=check_$(CHECK_STAGE)
+
+top-check:
+	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/check_floorplan.tcl \
+	  CHECK_ODB=$(TOP_RESULTS)/$(CHECK_STAGE).odb CHECK_EDITS=$(CHECK_EDITS) \
+	  RUN_LOG_NAME_STEM=check_$(CHECK_STAGE)

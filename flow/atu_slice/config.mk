@@ -24,6 +24,7 @@ export ADDITIONAL_LIBS = $(SRAM_LIB)
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB)
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIB)
 export LAYER_PARASITICS_FILE = $(PROJECT_FLOW)/lib/stage_setup.tcl
 
 # Synthesis

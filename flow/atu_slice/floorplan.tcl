@@ -19,6 +19,7 @@ set row_height 0.27
 set rows_below [expr {int(($core_top - $sram_height - $core_bottom) / $row_height)}]
 set sram_y [expr {$core_bottom + $rows_below * $row_height}]
 
+set srams [dict create]
 set slots [dict create \
   tag0 [list $core_left MY] \
   data0 [list [expr {$core_left + $sram_width + $channel}] R0] \
@@ -42,7 +43,47 @@ foreach inst [$block getInsts] {
   dict unset slots $slot
   place_macro -macro_name $name -location [list $x $sram_y] -orientation $orientation
   utl::info FLW 7012 "SRAM $name at ($x, $sram_y) $orientation as $slot."
+  dict set srams $slot $name
 }
 if {[dict size $slots] != 0} {
   utl::error FLW 7013 "No SRAM found for [dict keys $slots]."
+}
+
+# Each bank's way compare and select goes into its channel: the cells that
+# the bank's read data reaches and the other bank's does not, which stops
+# at the bank select
+set halo 2.0
+set channel_bottom $sram_y
+set channel_top [expr {$sram_y + $sram_height}]
+set channels [dict create \
+  0 [list [expr {$core_left + $sram_width + $halo}] [expr {$core_left + $sram_width + $channel - $halo}]] \
+  1 [list [expr {$core_right - $sram_width - $channel + $halo}] [expr {$core_right - $sram_width - $halo}]]]
+foreach bank {0 1} {
+  set cone($bank) {}
+  foreach role {tag data} {
+    set sram [get_cells [dict get $srams $role$bank]]
+    foreach cell [get_fanout -from [get_pins -of_objects $sram -filter "direction == output"] -only_cells -flat] {
+      lappend cone($bank) [[sta::sta_to_db_inst $cell] getName]
+    }
+  }
+  set cone($bank) [lsort -unique $cone($bank)]
+}
+foreach bank {0 1} {
+  set other [expr {1 - $bank}]
+  lassign [dict get $channels $bank] x0 x1
+  set region [odb::dbRegion_create $block compare$bank]
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($channel_bottom * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($channel_top * $dbu)}]
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region compare$bank]
+  set count 0
+  foreach name $cone($bank) {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getType] eq "BLOCK" || $name in $cone($other)} {
+      continue
+    }
+    $group addInst $inst
+    incr count
+  }
+  utl::info FLW 7014 [format "Bank %d compare: %d cells fenced into x %.2f to %.2f um." $bank $count $x0 $x1]
 }

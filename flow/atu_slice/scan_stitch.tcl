@@ -1,3 +1,16 @@
-# Four chains through the placed flops
+# Four chains, cut from one path through the placed flops
 source $::env(PROJECT_FLOW)/lib/scan.tcl
-scan_stitch 4 {scan_in[%d]} {scan_out[%d]}
+
+set block [ord::get_db_block]
+set path [scan_serpentine [scan_flops] 4.0]
+set total [llength $path]
+for {set chain 0} {$chain < 4} {incr chain} {
+  set members [lrange $path [expr {$chain * $total / 4}] [expr {($chain + 1) * $total / 4 - 1}]]
+  set in_term [$block findBTerm "scan_in\[$chain\]"]
+  set source [$in_term getNet]
+  if {$source eq "NULL"} {
+    set source [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $in_term connect $source
+  }
+  scan_connect_chain $source $members "scan_out\[$chain\]"
+}

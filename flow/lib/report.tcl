@@ -62,4 +62,9 @@ foreach corner {slow fast} {
 report_checks -scenes slow -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
 report_checks -scenes fast -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end
 report_checks -scenes slow -path_delay max -fields {fanout cap slew} -digits 1
+
+# Register to register, where the ports' budgets do not decide
+set internal [list -from [all_registers -clock_pins] -to [all_registers -data_pins]]
+report_checks -scenes slow -path_delay max {*}$internal -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -scenes slow -path_delay max {*}$internal -fields {fanout cap slew} -digits 1
 check_setup -unconstrained_endpoints

@@ -19,6 +19,7 @@ proc scan_swap_flops { scan_enable } {
     foreach pin {D CLK QN} {
       dict set nets $pin [[$inst findITerm $pin] getNet]
     }
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set scan_inst [odb::dbInst_create $block $scan_master $name]
     dict for {pin net} $nets {
@@ -27,6 +28,9 @@ proc scan_swap_flops { scan_enable } {
       }
     }
     [$scan_inst findITerm SE] connect $enable_net
+    if {$group ne "NULL"} {
+      $group addInst $scan_inst
+    }
     incr swapped
   }
 
@@ -46,87 +50,109 @@ proc scan_swap_flops { scan_enable } {
   utl::info FLW 7021 "Swapped $swapped flops to SDFH."
 }
 
+# Scan flops clocked from a clock port, through clock gates and buffers
+proc scan_flops_of_clock { clock_port } {
+  set block [ord::get_db_block]
+  set nets [list [[$block findBTerm $clock_port] getNet]]
+  set flops {}
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] && [$iterm getSigType] ne "CLOCK"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[string match SDFH* $master_name]} {
+        lappend flops $inst
+      } elseif {[regexp {^(ICG|BUF|CKBUF|HB)} $master_name]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $flops
+}
+
 proc inst_center { inst } {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Orders every scan flop along horizontal bands, alternating direction from
-# band to band, and cuts that path into equal chains. A chain must not end on
-# a synchronizer's first stage (its output would become a scan port path
-# from an asynchronous input), so such a flop is moved one place back.
-proc scan_stitch { chain_count in_pattern out_pattern {band_um 4.0} } {
-  set block [ord::get_db_block]
-  set dbu [$block getDefUnits]
-  set band [expr {int($band_um * $dbu)}]
-
+# Orders flops along horizontal bands, alternating direction from band to band
+proc scan_serpentine { insts band_um } {
+  set band [expr {int($band_um * [[ord::get_db_block] getDefUnits])}]
   set keyed {}
-  foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
-      continue
-    }
+  foreach inst $insts {
     lassign [inst_center $inst] x y
     set row [expr {$y / $band}]
-    set along [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $row $along $inst]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
   }
-  set path {}
+  set ordered {}
   foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend path [lindex $entry 2]
+    lappend ordered [lindex $entry 2]
   }
-  set total [llength $path]
-  if {$total < $chain_count} {
-    utl::error FLW 7030 "Only $total scan flops for $chain_count chains."
+  return $ordered
+}
+
+# Threads SI through members from the source net, and moves the output port
+# onto the last QN. A chain must not end on a synchronizer's first stage,
+# whose output would then be a path from an asynchronous input to a port,
+# so such a flop trades places with the one before it.
+proc scan_connect_chain { source members out_port } {
+  set block [ord::get_db_block]
+  set tail [lindex $members end]
+  if {[string match *first_stage* [$tail getName]]} {
+    set members [lreplace $members end-1 end $tail [lindex $members end-1]]
   }
 
-  for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set first [expr {$chain * $total / $chain_count}]
-    set last [expr {($chain + 1) * $total / $chain_count - 1}]
-    set members [lrange $path $first $last]
-    set tail [lindex $members end]
-    if {[string match *first_stage* [$tail getName]]} {
-      set members [lreplace $members end-1 end $tail [lindex $members end-1]]
-    }
-
-    set in_term [$block findBTerm [format $in_pattern $chain]]
-    set out_term [$block findBTerm [format $out_pattern $chain]]
-    set previous [$in_term getNet]
+  set previous $source
+  foreach inst $members {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set previous [[$inst findITerm QN] getNet]
     if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block [format $in_pattern $chain]]
-      $in_term connect $previous
+      set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+      [$inst findITerm QN] connect $previous
     }
-    foreach inst $members {
-      set si [$inst findITerm SI]
-      $si disconnect
-      $si connect $previous
-      set previous [[$inst findITerm QN] getNet]
-      if {$previous eq "NULL"} {
-        set previous [odb::dbNet_create $block "[$inst getName]_scan_q"]
-        [$inst findITerm QN] connect $previous
-      }
-    }
-
-    # The RTL ties the scan outputs low; drop the tie cell with its net
-    set old_net [$out_term getNet]
-    $out_term disconnect
-    if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
-      set loads 0
-      set ties {}
-      foreach iterm [$old_net getITerms] {
-        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-          lappend ties [$iterm getInst]
-        } else {
-          incr loads
-        }
-      }
-      if {$loads == 0} {
-        foreach tie $ties {
-          odb::dbInst_destroy $tie
-        }
-        odb::dbNet_destroy $old_net
-      }
-    }
-    $out_term connect $previous
-    utl::info FLW 7031 "Scan chain $chain: [llength $members] flops, [[lindex $members 0] getName] to [[lindex $members end] getName]."
   }
+
+  # What drove the port before (a tie cell in the RTL's scan outputs) goes if nothing else uses it
+  set out_term [$block findBTerm $out_port]
+  set old_net [$out_term getNet]
+  $out_term disconnect
+  if {$old_net ne "NULL" && $old_net ne $source && [llength [$old_net getBTerms]] == 0} {
+    set ties {}
+    set others 0
+    foreach iterm [$old_net getITerms] {
+      if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        lappend ties [$iterm getInst]
+      } else {
+        incr others
+      }
+    }
+    if {$others == 0} {
+      foreach tie $ties {
+        odb::dbInst_destroy $tie
+      }
+      odb::dbNet_destroy $old_net
+    }
+  }
+  $out_term connect $previous
+  utl::info FLW 7031 "Scan chain to $out_port: [llength $members] flops, [[lindex $members 0] getName] to [[lindex $members end] getName]."
+}
+
+proc scan_flops { } {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  return $flops
 }

@@ -1,0 +1,14 @@
+# Layout picture of one database, headless (QT_QPA_PLATFORM=offscreen)
+
+read_db $::env(PICTURE_ODB)
+
+# Cells, macros, pins and signal wires; no supply nets or rows
+set options {
+  {Nets/Power false} {Nets/Ground false} {Rows/* false} {Instances/Physical/Welltap false}
+  {{Misc/Scale bar} true} {Misc/Regions true}
+}
+set arguments {}
+foreach option $options {
+  lappend arguments -display_option $option
+}
+save_image -width 1000 {*}$arguments $::env(PICTURE_PNG)
