@@ -219,10 +219,6 @@ package atu_ref_pkg;
     return {1'b0, page_line(page), 4'd0} >= host_limit[host];
   endfunction
 
-  function automatic logic [WALK_ADDR_W-1:0] walk_address_of(input logic [HOST_W-1:0] host, input page_t page);
-    return walk_addr(host_base[host], page_line(page));
-  endfunction
-
   // The walker replaces each entry at or beyond the limit with zero.
   function automatic entry_t walked_entry(input logic [HOST_W-1:0] host, input page_t page);
     if (page >= PAGE_W'(host_limit[host]))

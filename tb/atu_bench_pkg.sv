@@ -374,6 +374,8 @@ package atu_bench_pkg;
     end
     if (!expected)
       fail($sformatf("completion %s for %s, which expects %s", status_name(status), describe(item), expectation(item)));
+    if (beat !== completion(item.header, status))
+      fail($sformatf("completion 0x%h for %s is not {status, tag, host}", beat, describe(item)));
 
     if (status == STATUS_DISABLED) begin
       item.may_pass = 1'b0;

@@ -158,7 +158,6 @@ module ganymede_atu_tb;
   bit completion_held;
   completion_t completion_held_hdr;
   longint completion_first;
-  longint channel_beats;
 
   // Pass-through
   logic [PT_W:0] passthrough_history [2];
@@ -199,7 +198,6 @@ module ganymede_atu_tb;
     end
     completion_held = 1'b0;
     completion_first = 0;
-    channel_beats = 0;
     passthrough_history[0] = '0;
     passthrough_history[1] = '0;
     marker_request = 1'b0;
@@ -310,7 +308,6 @@ module ganymede_atu_tb;
       if (ch_valid[channel] === 1'b1 && ready) begin
         if (checks_on)
           check_translation(channel, ch_hdr[channel], channel_first[channel]);
-        channel_beats++;
         channel_held[channel] = 1'b0;
       end else begin
         channel_held[channel] = ch_valid[channel] === 1'b1;
@@ -876,6 +873,7 @@ module ganymede_atu_tb;
     request first;
     request hit;
     request miss;
+    page_t neighbour;
     int hit_latency;
     int walks_before;
     logic [27:0] key;
@@ -931,14 +929,27 @@ module ganymede_atu_tb;
     page = fresh_page(0, 3, 1);
     void'(send(0, page, 1'b0, 0));
     wait_quiet(500);
+    neighbour = fresh_page(0, 3, 4);
     void'(send(0, fresh_page(0, 3, 4), 1'b0, 0));
-    void'(send(0, fresh_page(0, 3, 4), 1'b0, 0));
+    void'(send(0, neighbour, 1'b0, 0));
     wait_quiet(500);
     first = send(0, page, 1'b0, 0);
     wait_quiet(500);
     hit_latency = int'(first.valid_cycle - first.accept_cycle);
     if (walks_of(0, page) != 1)
       fail("misses: a page installed by its walk missed again");
+
+    // Two hits for one slice in one cycle: neither waits at the ports, and
+    // port 1's request follows port 0's by one cycle
+    first = send(0, neighbour, 1'b0, 0);
+    hit = send(0, page, 1'b0, 1);
+    wait_quiet(500);
+    if (first.accept_cycle != hit.accept_cycle)
+      fail("misses: two requests for one slice in one cycle were not taken together");
+    if (first.valid_cycle - first.accept_cycle > longint'(hit_latency) ||
+        hit.valid_cycle - hit.accept_cycle > longint'(hit_latency + 1))
+      fail($sformatf("misses: two hits for one slice in one cycle took %0d and %0d cycles, a lone hit %0d",
+                     first.valid_cycle - first.accept_cycle, hit.valid_cycle - hit.accept_cycle, hit_latency));
 
     other = page + 2;
     walks_before = walks_of(0, other);
@@ -1162,7 +1173,7 @@ module ganymede_atu_tb;
     u_ring.write_register(FIELD_LIMIT, 4, 40'd32);
     u_ring.write_register(FIELD_CONTROL, 4, 40'd1);
     read_state(4, state);
-    if (state != HOST_DRAINING)
+    if (state != state_after_control(HOST_DRAINING, 1'b1) || register_write_applies(state))
       fail($sformatf("config: host 4 reads as %s after the writes during draining, expected draining",
                      state_name(state)));
     await_disabled(4, draining_reads);
@@ -1192,7 +1203,7 @@ module ganymede_atu_tb;
     u_ring.write_register(FIELD_CONTROL, 4, 40'd0);
     probe_deadline = cycle;
     read_state(4, state);
-    if (state != HOST_SWEEPING)
+    if (state != state_after_control(HOST_SWEEPING, 1'b0) || register_write_applies(state))
       fail($sformatf("config: host 4 reads as %s after base and disable writes during its sweep, expected sweeping",
                      state_name(state)));
     check_probes(probes, probe_deadline);
@@ -1204,10 +1215,10 @@ module ganymede_atu_tb;
     u_ring.write_register(FIELD_CONTROL, 0, 40'd1);
     u_ring.write_register(FIELD_CONTROL, 7, 40'd0);
     read_state(0, state);
-    if (state != HOST_ENABLED)
+    if (state != state_after_control(HOST_ENABLED, 1'b1))
       fail($sformatf("config: host 0 reads as %s after a second enable", state_name(state)));
     read_state(7, state);
-    if (state != HOST_DISABLED)
+    if (state != state_after_control(HOST_DISABLED, 1'b0))
       fail($sformatf("config: host 7 reads as %s after a disable", state_name(state)));
     for (int index = 0; index < 24; index++)
       void'(send(4, hot_pages[4][index], 1'(index), -1));
