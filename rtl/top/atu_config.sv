@@ -1,9 +1,8 @@
 // Host configuration in the core domain. A ring write arrives through a
-// four-phase handshake: we acknowledge a synchronized request, apply it once,
-// and after a core reset acknowledge without applying any request that we
-// find raised. Each host moves through disabled, sweeping, enabled and
-// draining, and we count the slices' init sweeps after reset before the ports
-// open.
+// four-phase handshake, and we apply it once as we acknowledge it. After a
+// core reset we acknowledge any request that we find raised without applying
+// it. Each host moves through disabled, sweeping, enabled and draining, and
+// the ports open once every slice has finished its init sweep.
 module atu_config
   import atu_pkg::*;
 (
@@ -184,7 +183,7 @@ module atu_config
     end
   end
 
-  // Drain condition: four quiet cycles in a row
+  // Four quiet cycles in a row end a drain
   logic [15:0]      quiet;
   logic [15:0][1:0] quiet_count;
 

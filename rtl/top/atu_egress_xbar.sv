@@ -32,7 +32,7 @@ module atu_egress_xbar
   logic [3:0]            taken;
   logic [3:0]            bypass;
 
-  // Column heads: the skid if it holds a beat, else the bus
+  // Column heads, from the skid if it holds a beat and else from the bus
   for (genvar column = 0; column < 4; column++) begin : g_column
     assign head_valid[column] = skid_valid[column] || column_valid[column];
     assign head_hdr[column] = skid_valid[column] ? skid_hdr[column] : column_hdr[column];

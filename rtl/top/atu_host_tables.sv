@@ -19,7 +19,7 @@ module atu_host_tables
   logic [15:0][BASE_W-1:0]  base;
   logic [15:0][LIMIT_W-1:0] limit;
 
-  // One clock gate per register; each stays open during reset so that it clears
+  // Each register has its own clock gate, held open during reset so that it clears
   for (genvar host = 0; host < 16; host++) begin : g_host
     logic               base_clk;
     logic               limit_clk;

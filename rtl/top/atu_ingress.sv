@@ -34,7 +34,7 @@ module atu_ingress
   localparam logic [3:0] ERROR_LANE = 4'b1000;
 
   // I0 skid per port. The older counts give how many entries of the other
-  // port were accepted before this one; a tie counts port 0 as older.
+  // port were accepted before this one, and a tie counts port 0 as older.
   logic [1:0]            main_valid;
   logic [1:0][HDR_W-1:0] main_hdr;
   logic [1:0]            main_denied;
@@ -82,8 +82,8 @@ module atu_ingress
     assign skid_lane[port] = skid_refused ? ERROR_LANE : {1'b0, slice_of(hdr_host(skid_hdr[port]), skid_page)};
   end
 
-  // Cross-port order. Port 0 waits for any older port 1 entry of its lane;
-  // port 1 may leave with an older port 0 head of its lane only in the same
+  // Cross-port order. Port 0 waits for any older port 1 entry of its lane.
+  // Port 1 may leave with an older port 0 head of its lane only in the same
   // cycle, because the slice and the error queue both take port 0 first.
   assign blocked[0] = (main_older[0] != 2'd0 && main_lane[1] == main_lane[0])
                    || (main_older[0] == 2'd2 && skid_lane[1] == main_lane[0]);
@@ -206,13 +206,13 @@ module atu_ingress
   logic [15:0] busy_now;
 
   always_comb begin
-    busy_now = '0;
-    for (int port = 0; port < 2; port++) begin
-      busy_now[hdr_host(main_hdr[port])] = busy_now[hdr_host(main_hdr[port])]
-                                        || (main_valid[port] && !main_denied[port]);
-      busy_now[hdr_host(skid_hdr[port])] = busy_now[hdr_host(skid_hdr[port])]
-                                        || (skid_valid[port] && !skid_denied[port]);
-      busy_now[hdr_host(lookup_hdr[port])] = busy_now[hdr_host(lookup_hdr[port])] || |lookup_valid[port];
+    for (int host = 0; host < 16; host++) begin
+      busy_now[host] = (main_valid[0] && !main_denied[0] && hdr_host(main_hdr[0]) == 4'(host))
+                    || (main_valid[1] && !main_denied[1] && hdr_host(main_hdr[1]) == 4'(host))
+                    || (skid_valid[0] && !skid_denied[0] && hdr_host(skid_hdr[0]) == 4'(host))
+                    || (skid_valid[1] && !skid_denied[1] && hdr_host(skid_hdr[1]) == 4'(host))
+                    || (|lookup_valid[0] && hdr_host(lookup_hdr[0]) == 4'(host))
+                    || (|lookup_valid[1] && hdr_host(lookup_hdr[1]) == 4'(host));
     end
   end
 
@@ -224,7 +224,7 @@ module atu_ingress
     end
   end
 
-  // Error queue: two entries, port 0 first when both ports refuse in one cycle
+  // Error queue of two entries, port 0 first when both ports refuse in one cycle
   logic [CPL_W-1:0] queue_head;
   logic [CPL_W-1:0] queue_tail;
   logic             queue_pop;

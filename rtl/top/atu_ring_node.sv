@@ -21,10 +21,10 @@ module atu_ring_node
 );
 
   // Host states, Gray coded so that each bit can be synchronized on its own.
-  // These synchronizers and the acknowledge's are left out of the ring
-  // reset, so that they still follow the core when the reset ends: a status
-  // read right after it must see the true state, and a new write must wait
-  // for an acknowledge that is still high.
+  // These synchronizers and the acknowledge's are left out of the ring reset,
+  // so that they still follow the core when it ends. A status read right after
+  // the reset then sees the true state, and a new write waits for an
+  // acknowledge that is still high.
   logic [15:0][1:0] state_seen;
 
   for (genvar host = 0; host < 16; host++) begin : g_state

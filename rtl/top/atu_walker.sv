@@ -1,10 +1,10 @@
 // Table walker at the east end. Each slice's miss request lands in a one-entry
 // register, and a round robin takes one a cycle from the slices for which we
 // hold a fill credit. Taking a miss spends that credit at once, so its answer
-// can always go straight out on the broadcast and walk_rsp_ready never waits.
-// Two stages look up the host's base and limit, answer a line wholly beyond
-// the limit with an error line and compute the walk address of the others. A
-// returned line is matched by its id, cut at the limit and broadcast.
+// can always go straight out on the line broadcast and walk_rsp_ready never
+// waits. Three stages look up the host's base and limit, then either issue
+// the walk or answer a line wholly beyond the limit with an error line, and a
+// returned line is matched by its id and cut at the limit.
 module atu_walker
   import atu_pkg::*;
 (
@@ -167,7 +167,7 @@ module atu_walker
 
   assign table_host = b_host;
 
-  // Limit check: wholly at or beyond the limit, or cut by it
+  // Lines wholly at or beyond the limit, and lines that it cuts
   logic       b_beyond;
   logic [3:0] b_cut;
 
@@ -203,8 +203,26 @@ module atu_walker
 
   assign c_request = c_valid && !c_beyond;
 
+  // Stage D: the walk request, registered after the address adder
+  logic                   d_valid;
+  logic [WALK_ADDR_W-1:0] d_addr;
+  logic [5:0]             d_id;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      d_valid <= 1'b0;
+    end else begin
+      d_valid <= c_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    d_addr <= walk_addr(c_base, c_line);
+    d_id <= {c_slot[SLOT_W-1:1], c_entry};
+  end
+
   // walk_req port. Taking a miss only while fewer than two walks are on their
-  // way to the port register keeps its hold register free for stage C.
+  // way to the port register keeps its hold register free for stage D.
   logic request_sent;
   logic request_skipped;
 
@@ -214,8 +232,8 @@ module atu_walker
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .in_valid(c_request),
-    .in_data({walk_addr(c_base, c_line), c_slot[SLOT_W-1:1], c_entry}),
+    .in_valid(d_valid),
+    .in_data({d_addr, d_id}),
     .in_room(request_room),
     .out_valid(walk_req_valid),
     .out_data({walk_req_addr, walk_req_id}),

@@ -98,7 +98,7 @@ module ganymede_atu
   logic [SLICES-1:0][SLICE_CHAINS-1:0] slice_scan_in;
   logic [SLICES-1:0][SLICE_CHAINS-1:0] slice_scan_out;
 
-  // Scan: top chain k runs through chains 2*(k%2) and 2*(k%2)+1 of slice k/2
+  // Top scan chain k runs through chains 2*(k%2) and 2*(k%2)+1 of slice k/2
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_scan
     assign slice_scan_in[slice] = {slice_scan_out[slice][2], scan_in[2*slice+1],
                                    slice_scan_out[slice][0], scan_in[2*slice]};
@@ -106,7 +106,7 @@ module ganymede_atu
     assign scan_out[2*slice+1] = slice_scan_out[slice][3];
   end
 
-  // Slices: north row 0 to 3 and south row 4 to 7, west to east
+  // Slices, north row 0 to 3 and south row 4 to 7, west to east
   atu_slice u_slice_0 (
     .clk(clk),
     .rst_n(core_rst_n),
