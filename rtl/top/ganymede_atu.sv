@@ -57,7 +57,7 @@ module ganymede_atu
 
   // Resets
   logic core_rst_n;
-  logic ring_core_rst_n;
+  logic ring_sync_rst_n;
 
   atu_reset_sync u_core_reset_sync (
     .clk(clk),
@@ -68,7 +68,7 @@ module ganymede_atu
   atu_reset_sync u_ring_reset_sync (
     .clk(ring_clk),
     .async_rst_n(ring_rst_n),
-    .sync_rst_n(ring_core_rst_n)
+    .sync_rst_n(ring_sync_rst_n)
   );
 
   // Slice ports
@@ -400,7 +400,7 @@ module ganymede_atu
 
   atu_ring_node u_ring_node (
     .ring_clk(ring_clk),
-    .ring_rst_n(ring_core_rst_n),
+    .ring_rst_n(ring_sync_rst_n),
     .ring_in(ring_in),
     .ring_out(ring_out),
     .host_state(host_state),
