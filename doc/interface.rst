@@ -222,14 +222,19 @@ enabled       3           requests are translated
 draining      2           new requests refused with DISABLED; older ones finish
 ============  ==========  ====================================================
 
+* The enable is sampled when a request is accepted at the pins. A request
+  accepted while its host is enabled completes normally, and one accepted in
+  any other state ends with DISABLED.
 * A control write with enable 0 moves an enabled host to draining. It becomes
-  disabled once, for four consecutive cycles, no ingress register past the
-  enable check, no slice and no walker reports a request, miss entry or walk
-  of the host.
+  disabled once, for four consecutive cycles, no ingress register, no slice
+  and no walker reports a request, miss entry or walk of the host.
 * A control write with enable 1 moves a disabled host to sweeping. Every slice
   clears the host's tag entries (256 rows in each bank) and line-buffer slots,
   and the host becomes enabled when all eight slices report done. A sweep
-  takes about 520 cycles.
+  takes about 520 cycles. Sweeps run one host at a time, and none starts
+  before the init sweep after a core reset has ended. A host enabled while
+  another sweep or the init sweep runs stays in sweeping and waits its turn,
+  lowest host number first.
 * A base or limit write is applied only while the host is disabled, and is
   dropped in any other state. A control write that would not change the
   state as above is dropped.
@@ -247,8 +252,9 @@ domain by a two-flop synchronizer. All registers reset synchronously.
   configuration: all hosts are disabled, base and limit are zero. Every slice
   then runs an init sweep of 256 cycles that clears its tag SRAMs.
   ``req0_ready``, ``req1_ready``, ``walk_rsp_ready`` and every ``chN_valid``
-  and ``cpl_valid`` stay low from the assertion of ``rst_n`` until every slice
-  has finished the sweep.
+  and ``cpl_valid`` stay low until every slice has finished the sweep. They
+  fall at the third ``clk`` edge after ``rst_n`` is asserted (two synchronizer
+  stages, then the port register).
 * The DRAM controller must cancel every outstanding table-line read when
   ``rst_n`` is asserted and must not return a line for a read issued before
   it. As a second guard, the walker takes and drops a line whose
