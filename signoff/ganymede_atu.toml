@@ -53,30 +53,20 @@ reason = "the ring reset pin is asynchronous and enters a two-flop synchronizer 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["ring_request"]
+from = ["u_ring_node.request"]
 reason = "the four-phase write request from the ring node into the core"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["ring_ack"]
+from = ["u_config.ring_ack"]
 reason = "the core's acknowledge of a ring write, back into the ring node"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.g_state[*].g_bit[*].u_sync.async_in"]
+from = ["u_config.host_state"]
 reason = "the host states are Gray coded, so each bit is synchronized on its own for status reads"
 
 [[crossing]]
 scheme = "qualified"
-from = ["ring_write_host*", "ring_write_field*", "ring_write_data*"]
+from = ["u_ring_node.write_host", "u_ring_node.write_field", "u_ring_node.write_data"]
 reason = "the ring node holds the write until it is acknowledged, and the core takes it only when the synchronized request is accepted"
-
-[[crossing]]
-scheme = "static"
-from = ["u_slice_*.xlat_hdr*"]
-reason = "translation bits 47:36 are zero, tied inside the slice because the device page has 24 bits, so their slice pins carry no clock"
-
-[[allow]]
-what = "constant_output"
-names = ["ch0_hdr[12]", "ch0_hdr[13]", "ch1_hdr[13]", "ch2_hdr[12]"]
-reason = "a translation leaves on the channel given by its device page bits 1:0, which are header bits 13:12, so their zeros are fixed on each channel"
