@@ -166,7 +166,8 @@ design plan*, section Verification, and the two Murphi models are described in
      - medium
      - A host could be declared disabled while one of its requests still
        waited in the ingress or between the ingress and its slice.
-     - The drain condition includes the ingress registers past the enable
-       check, and it must hold for four consecutive cycles.
+     - The enable is sampled when a request is accepted, the drain condition
+       includes every ingress register, and it must hold for four consecutive
+       cycles.
      - ``+test=config`` (a disable while a request is held before a slice by
        a low ``lookup_ready``). Message model.

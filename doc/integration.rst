@@ -82,9 +82,10 @@ Clocks and resets
 other. Both pins are on the south edge in the centre channel of the south row,
 beside ``rst_n`` and ``ring_rst_n``. The resets are asynchronous inputs and are
 synchronized inside the block, so they need no timing relation to the clocks.
-The two resets may be asserted separately. After ``rst_n`` is released, the
-request ports, ``walk_rsp_ready`` and every output valid stay low for the
-256-cycle init sweep and the synchronizer delay.
+The two resets may be asserted separately. The request ports' ready,
+``walk_rsp_ready``, ``cpl_valid`` and every ``chN_valid`` fall at the third
+``clk`` edge after ``rst_n`` is asserted, and stay low until the 256-cycle
+init sweep after its release has ended.
 
 Pass-through bus
 ----------------

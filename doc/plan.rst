@@ -107,12 +107,13 @@ Ingress
 ~~~~~~~
 
 The ingress sits at the west end of the spine. For each request port it holds
-the pin register I0, checks that the host is enabled and that page bits 35:28
-are zero, and computes the slice. A request moves on into I1 only in a cycle in
+the pin register I0, samples the host's enable as the request is accepted,
+checks that page bits 35:28 are zero, and computes the slice. A request moves on into I1 only in a cycle in
 which its slice's ``lookup_ready`` is high. Both ports may send to one slice in
 the same cycle, and port 0's request is then the older. A request that fails
 the enable or range check goes to the error merge instead. The ingress also
-reports which hosts have a request in I1, for the drain condition below.
+reports which hosts have a request in any of its registers, for the drain
+condition below.
 
 Error merge
 ~~~~~~~~~~~
@@ -174,12 +175,12 @@ Host states
 
 A host is enabled, draining, disabled or sweeping. Disabling a host moves it to
 draining, and it becomes disabled only after four consecutive cycles in which
-no ingress register past the enable check, no slice and no walker holds a
-request, miss entry or walk of that host. Enabling it starts a sweep in every
+no ingress register, no slice and no walker holds a request, miss entry or
+walk of that host. Enabling it starts a sweep in every
 slice that clears the host's tag entries and line-buffer slots, and the host is
 enabled when all eight slices report done. The configuration runs one host
 sweep at a time and none before the init sweep has ended, so a host enabled
-meanwhile waits in the sweeping state. Base and limit writes are applied only
+meanwhile waits in the sweeping state, lowest host number first. Base and limit writes are applied only
 to a disabled host.
 
 Pass-through stations
