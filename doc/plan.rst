@@ -334,7 +334,9 @@ timing, which has not been run yet.
 
 Power comes down from an M8/M9 mesh fed by bumps. Over the slices the mesh
 lands on the slices' M5 straps, and over the spine and channels it reaches the
-standard-cell rails through straps of the top. The static IR drop limit of 3%
+standard-cell rails through straps of the top. The mesh has a 25 um pitch, and
+the top's straps below it run on M7 every 21.6 um, M6 every 10.8 um and M5
+every 5.4 um. The static IR drop limit of 3%
 per rail is shared out as 1% inside a slice and 2% in the top, since the two
 drops add. At the typical corner's 0.70 V these are 7 mV and 14 mV. Each SRAM
 is assumed to draw 2.5 mW, which is 80 mW for the 32.
@@ -421,8 +423,10 @@ Spine tracks
 ~~~~~~~~~~~~
 
 The spine's horizontal layers for long buses are M4 (48 nm pitch) and M6 (64 nm
-pitch). In 50 um they give 1,042 and 781 tracks. We count a fifth of them as
-lost to power straps and their vias, which leaves about 1,460 tracks.
+pitch). In 50 um they give 1,042 and 781 tracks. The M6 straps take about 7%
+of the M6 tracks, and the via stacks from the M5 straps down to the rails block
+M4 tracks at every strap, so we count a fifth of both as lost to power. That
+leaves about 1,460 tracks.
 
 The buses that run along the spine change from column to column, so we count
 each cut between columns. The pass-through and the line broadcast run over the
