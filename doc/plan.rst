@@ -108,9 +108,10 @@ Ingress
 
 The ingress sits at the west end of the spine. For each request port it holds
 the pin register I0, samples the host's enable as the request is accepted,
-checks that page bits 35:28 are zero, and computes the slice. A request moves on into I1 only in a cycle in
-which its slice's ``lookup_ready`` is high. Both ports may send to one slice in
-the same cycle, and port 0's request is then the older. A request that fails
+checks that page bits 35:28 are zero, and computes the slice. A request moves
+on into I1 only in a cycle in which its slice's ``lookup_ready`` is high. Both
+ports may send to one slice in the same cycle, and port 0's request is then
+the older. A request that fails
 the enable or range check goes to the error merge instead. The ingress also
 reports which hosts have a request in any of its registers, for the drain
 condition below.
@@ -626,8 +627,9 @@ IR drop              the slice's drop and the top's drop at the slice straps
                      together within 3%
 utilization          each slice at 54%
 SLVT share           at most 28% SLVT cells at each level
-floorplan            utilization, keep-outs, pin sides, macro orientation,
-                     chains and routing layers of the placed design
+floorplan            ``flow/check_floorplan.tcl``: utilization, keep-outs, pin
+                     sides, macro orientation, chains and routing layers of
+                     the placed design
 ===================  ==========================================================
 
 ``signoff`` judges each level with its own configuration: the testbench on RTL
