@@ -14,6 +14,7 @@ module ganymede_atu_tb;
   localparam real RING_PERIOD_NS = 10.0;
   localparam int FAILURE_STOP = 20;
   localparam int DISABLED_HOST = 9;
+  localparam logic [LIMIT_W-1:0] FULL_TABLE = 29'h1000_0000;
 
   // Clocks and resets
   real period_ns;
@@ -279,8 +280,10 @@ module ganymede_atu_tb;
         presenting[port] = 1'b1;
       end
       req_valid[port] = presenting[port];
-      req_hdr[port] = presenting[port] ? presented[port].header : {cycle_random.next(), cycle_random.next(),
-                                                                   cycle_random.next()};
+      if (presenting[port])
+        req_hdr[port] = presented[port].header;
+      else
+        req_hdr[port] = {cycle_random.next(), cycle_random.next(), cycle_random.next()};
       if (checks_on && $isunknown(req_ready[port]))
         fail($sformatf("req%0d_ready is unknown", port));
       if (presenting[port] && req_ready[port] === 1'b1) begin
@@ -542,10 +545,17 @@ module ganymede_atu_tb;
     return BASE_W'(host + 1) << 26 | BASE_W'(generation) << 24;
   endfunction
 
+  // The order of the two writes alternates, so that a base write that also
+  // reached the limit, or the other way round, is not hidden by the second.
   task automatic configure_host(input int host, input logic [BASE_W-1:0] base, input logic [LIMIT_W-1:0] limit);
     place_table(4'(host), base, limit);
-    u_ring.write_register(FIELD_BASE, host, 40'(base));
-    u_ring.write_register(FIELD_LIMIT, host, 40'(limit));
+    if ((host % 2 != 0) != base[24]) begin
+      u_ring.write_register(FIELD_LIMIT, host, 40'(limit));
+      u_ring.write_register(FIELD_BASE, host, 40'(base));
+    end else begin
+      u_ring.write_register(FIELD_BASE, host, 40'(base));
+      u_ring.write_register(FIELD_LIMIT, host, 40'(limit));
+    end
   endtask
 
   task automatic read_state(input int host, output logic [1:0] state);
@@ -659,6 +669,7 @@ module ganymede_atu_tb;
   int unsigned mix_huge;
   int unsigned mix_off;
   int unsigned conflict_percent;
+  int off_host;
   int unsigned gap_percent;
   bit background_on;
 
@@ -710,7 +721,7 @@ module ganymede_atu_tb;
     end else if (pick < mix_hot + mix_fresh + mix_fault + mix_beyond + mix_huge) begin
       page = {8'(1 + stimulus.below(255)), 28'(stimulus.next())};
     end else begin
-      host = DISABLED_HOST;
+      host = off_host;
       page = {8'd0, 28'(stimulus.next())};
     end
     void'(send(host, page, write, -1));
@@ -874,6 +885,7 @@ module ganymede_atu_tb;
     request hit;
     request miss;
     page_t neighbour;
+    page_t buffered [SLICES][6];
     int hit_latency;
     int walks_before;
     logic [27:0] key;
@@ -909,18 +921,39 @@ module ganymede_atu_tb;
     // A request at every offset around the last replay of an entry. The
     // replays follow the line's arrival, so a sweep of the delay after the
     // answer puts one request right behind the last replay.
-    for (int delay = 0; delay < 24; delay++) begin
-      page = fresh_page(0, delay % SLICES, 5);
+    for (int trial = 0; trial < 48; trial++) begin
+      page = fresh_page(0, trial % SLICES, 5);
       key = line_key(4'd0, page_line(page));
       void'(send(0, page, 1'b0, 0));
       void'(send(0, page, 1'b1, 1));
       void'(send(0, page, 1'b0, 0));
       while (!answered_cycle.exists(key))
         @(negedge clk);
-      wait_cycles(delay);
-      void'(send(0, (delay % 2) != 0 ? page : page + 1, 1'b0, 0));
+      wait_cycles(trial / 2);
+      void'(send(0, trial % 2 == 0 ? page : page + 1, 1'b0, trial / 2 % 2));
       wait_quiet(1000);
     end
+
+    // Six misses in each slice, answered in order of allocation; the last two
+    // lines to arrive are in the line buffer, so their other pages must not
+    // walk again
+    for (int slice = 0; slice < SLICES; slice++)
+      for (int index = 0; index < 6; index++) begin
+        page = fresh_page(1, slice, index);
+        buffered[slice][index] = page;
+        walk_latency_override[line_key(4'd1, page_line(page))] = 60 + 20 * index;
+        void'(send(1, page, 1'b0, -1));
+      end
+    wait_quiet(2000);
+    walks_before = walks_total;
+    for (int slice = 0; slice < SLICES; slice++)
+      for (int index = 4; index < 6; index++)
+        for (int entry = 1; entry < 4; entry++)
+          void'(send(1, buffered[slice][index] + PAGE_W'(entry), 1'(entry), -1));
+    wait_quiet(2000);
+    if (walks_total != walks_before)
+      fail($sformatf("misses: %0d walks for pages of the two lines last fetched into each slice",
+                     walks_total - walks_before));
 
     // Hit under miss: page A of a line is in the SRAM, the line has left the
     // line buffer, and page B of that line misses with a slow walk
@@ -1269,6 +1302,13 @@ module ganymede_atu_tb;
     for (int index = 0; index < 24; index++)
       void'(send(5, hot_pages[5][index], 1'(index), -1));
 
+    // Every host disabled at once under traffic
+    for (int host = 0; host < 6; host++) begin
+      begin_change(host, 1'b0);
+      u_ring.write_register(FIELD_CONTROL, host, 40'd0);
+    end
+    for (int host = 0; host < 6; host++)
+      await_disabled(host, draining_reads);
     stop_background();
     wait_quiet(8000);
     if (window_passed == 0 || window_refused == 0)
@@ -1499,6 +1539,20 @@ module ganymede_atu_tb;
       build_hot_pages(host, 32);
       plant_faults(host);
     end
+    // Slice errors in a burst while cpl is mostly stalled, so that every
+    // slice's error queue fills. The planted lines are fetched first and then
+    // hit in the line buffers.
+    for (int slice = 0; slice < SLICES; slice++)
+      void'(send(0, fault_pages[0][slice * LINE_ENTRIES], 1'b0, -1));
+    wait_quiet(2000);
+    completion_ready_percent = 10;
+    for (int index = 0; index < 320; index++) begin
+      while (port_queue[0].size() + port_queue[1].size() > 8)
+        @(negedge clk);
+      void'(send(0, fault_pages[0][stimulus.below(SLICES * LINE_ENTRIES)], stimulus.chance(50), -1));
+    end
+    wait_quiet(8000);
+
     traffic_hosts = '{0, 1, 2, 3};
     set_mix(55, 25, 8, 5, 3, 4);
     conflict_percent = 20;
@@ -1523,7 +1577,9 @@ module ganymede_atu_tb;
     int target_slice;
     page_t page;
 
-    bring_up(6);
+    for (int host = 0; host < 6; host++)
+      configure_host(host, table_base(host, 0), host == 1 ? FULL_TABLE : TABLE_PAGES);
+    enable_hosts(0, 6);
 
     // Six lines into one set: four tags of host 0 and two of host 5, whose
     // fold differs, so the page bits [6:4] in its tag differ too
@@ -1597,19 +1653,56 @@ module ganymede_atu_tb;
       for (int index = 0; index < 10; index++)
         void'(send(hosts[(index * 3 + round) % 10], pages[(index * 3 + round) % 10], 1'(index), -1));
     wait_quiet(4000);
+
+    // Two lines that differ in one bit of page[27:12], for every bit, in both
+    // banks of every slice. Host 1 maps the whole 2^28 pages for this. Both
+    // are fetched, the line buffers are cleared, and both are read again, so
+    // a tag compare that misses the bit hands one line the other's entry.
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      for (int slice = 0; slice < SLICES; slice++)
+        for (int bank = 0; bank < 2; bank++) begin
+          page = line_page(line_in_slice(1, slice, 30), bank + 4 * (bit_index % 4));
+          void'(send(1, page, 1'b0, -1));
+          page[12 + bit_index] = 1'b1;
+          void'(send(1, page, 1'b1, -1));
+        end
+      wait_quiet(2000);
+      for (int slice = 0; slice < SLICES; slice++) begin
+        void'(send(1, fresh_page(1, slice, 0), 1'b0, -1));
+        void'(send(1, fresh_page(1, slice, 0), 1'b0, -1));
+      end
+      wait_quiet(2000);
+      for (int slice = 0; slice < SLICES; slice++)
+        for (int bank = 0; bank < 2; bank++) begin
+          page = line_page(line_in_slice(1, slice, 30), bank + 4 * (bit_index % 4));
+          page[12 + bit_index] = 1'b1;
+          void'(send(1, page, 1'b0, -1));
+          page[12 + bit_index] = 1'b0;
+          void'(send(1, page, 1'b1, -1));
+        end
+      wait_quiet(2000);
+    end
   endtask
 
   // Run: random traffic and host changes
   task automatic run_random();
     int draining_reads;
     int host;
+    int generation [HOSTS];
 
-    bring_up(6);
-    for (int number = 0; number < 6; number++) begin
+    // Fifteen hosts, most with limits that cut a line, and host 15 off
+    off_host = 15;
+    for (int number = 0; number < 15; number++) begin
+      generation[number] = 0;
+      configure_host(number, table_base(number, 0), TABLE_PAGES - 29'(number * 5));
+    end
+    enable_hosts(0, 15);
+    traffic_hosts.delete();
+    for (int number = 0; number < 15; number++) begin
       build_hot_pages(number, 16 + stimulus.below(32));
       plant_faults(number);
+      traffic_hosts.push_back(number);
     end
-    traffic_hosts = '{0, 1, 2, 3, 4, 5};
     set_mix(40 + stimulus.below(40), 10 + stimulus.below(30), stimulus.below(10), stimulus.below(6),
             stimulus.below(4), stimulus.below(6));
     gap_percent = stimulus.below(30);
@@ -1617,20 +1710,28 @@ module ganymede_atu_tb;
     dram_latency_min = 4 + stimulus.below(20);
     dram_latency_max = dram_latency_min + stimulus.below(200);
     start_background();
+
     for (int step = 0; step < 4; step++) begin
       channel_ready_percent = 40 + stimulus.below(61);
       completion_ready_percent = 40 + stimulus.below(61);
       dram_ready_percent = 40 + stimulus.below(61);
       wait_cycles(1500);
-      host = 4 + step % 2;
+      host = stimulus.below(15);
       disable_host(host, draining_reads);
       if (stimulus.chance(50)) begin
-        place_table(4'(host), table_base(host, 1 + step), TABLE_PAGES - 29'(stimulus.below(64)));
-        u_ring.write_register(FIELD_BASE, host, 40'(host_base[host]));
-        u_ring.write_register(FIELD_LIMIT, host, 40'(host_limit[host]));
+        generation[host] = (generation[host] + 1) % 4;
+        configure_host(host, table_base(host, generation[host]), TABLE_PAGES - 29'(stimulus.below(64)));
       end
       enable_hosts(host, 1);
     end
+
+    // Every host disabled at once under traffic
+    for (int number = 0; number < 15; number++) begin
+      begin_change(number, 1'b0);
+      u_ring.write_register(FIELD_CONTROL, number, 40'd0);
+    end
+    for (int number = 0; number < 15; number++)
+      await_disabled(number, draining_reads);
     stop_background();
     wait_quiet(8000);
   endtask
@@ -1654,8 +1755,10 @@ module ganymede_atu_tb;
     background_running = 1'b0;
     gap_percent = 0;
     conflict_percent = 0;
+    off_host = DISABLED_HOST;
     set_mix(100, 0, 0, 0, 0, 0);
     for (int host = 0; host < HOSTS; host++) begin
+      next_tag[host] = TAG_W'(stimulus.next());
       hot_pages[host].delete();
       fault_pages[host].delete();
       for (int slice = 0; slice < SLICES; slice++)
