@@ -181,8 +181,8 @@ walk of that host. Enabling it starts a sweep in every
 slice that clears the host's tag entries and line-buffer slots, and the host is
 enabled when all eight slices report done. The configuration runs one host
 sweep at a time and none before the init sweep has ended, so a host enabled
-meanwhile waits in the sweeping state, lowest host number first. Base and limit writes are applied only
-to a disabled host.
+meanwhile waits in the sweeping state, lowest host number first. Base and
+limit writes are applied only to a disabled host.
 
 Pass-through stations
 ~~~~~~~~~~~~~~~~~~~~~
