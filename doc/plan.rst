@@ -337,10 +337,12 @@ Power comes down from an M8/M9 mesh fed by bumps. Over the slices the mesh
 lands on the slices' M5 straps, and over the spine and channels it reaches the
 standard-cell rails through straps of the top. The mesh has a 25 um pitch, and
 the top's straps below it run on M7 every 21.6 um, M6 every 10.8 um and M5
-every 5.4 um. The static IR drop limit of 3%
-per rail is split into 1% inside a slice and 2% in the top, since the two
-drops add. At the typical corner's 0.70 V these are 7 mV and 14 mV. Each SRAM
-is assumed to draw 2.5 mW, which is 80 mW for the 32.
+every 5.4 um.
+
+The static IR drop limit of 3% per rail is split into 1% inside a slice and 2%
+in the top, since the two drops add. At the typical corner's 0.70 V these are
+7 mV and 14 mV. Each SRAM is assumed to draw 2.5 mW, which is 80 mW for the
+32.
 
 LVT cells are unrestricted. SLVT cells are at most 28% of the cells at each
 level.
