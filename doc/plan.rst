@@ -621,8 +621,9 @@ script               check
 ===================  ==========================================================
 scan shift           a simulation that shifts a pattern through every chain of
                      the final netlist at both levels
-four-state           a short Icarus simulation in which no control output is
-                     unknown after reset
+four-state           ``tests/four_state/four_state_tb.sv``: a short Icarus
+                     simulation in which no control output is unknown after
+                     reset
 flat timing          setup and hold of the flat netlist of both levels with
                      their extracted parasitics, in both modes
 IR drop              the slice's drop and the top's drop at the slice straps
