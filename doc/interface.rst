@@ -206,7 +206,8 @@ to zero. A write crosses from the ring to the core through a four-phase
 request and acknowledge handshake, and takes up to 12 ``ring_clk`` cycles, so
 software leaves at least two idle frames (12 bytes) between write frames. A
 write frame that arrives while the previous write is still crossing is
-dropped.
+dropped. A status read does not cross, so status frames need no idle bytes
+between them or after a write.
 
 Host states
 -----------
@@ -252,12 +253,14 @@ domain by a two-flop synchronizer. All registers reset synchronously.
   configuration: all hosts are disabled, base and limit are zero. Every slice
   then runs an init sweep of 256 cycles that clears its tag SRAMs.
   ``req0_ready``, ``req1_ready``, ``walk_rsp_ready`` and every ``chN_valid``
-  and ``cpl_valid`` stay low until every slice has finished the sweep. They
-  fall at the third ``clk`` edge after ``rst_n`` is asserted (two synchronizer
-  stages, then the port register).
+  and ``cpl_valid`` stay low until every slice has finished the sweep, and
+  ``walk_req_valid`` stays low until a slice misses after it. They fall at the
+  third ``clk`` edge after ``rst_n`` is asserted (two synchronizer stages,
+  then the port register).
 * The DRAM controller must cancel every outstanding table-line read when
-  ``rst_n`` is asserted and must not return a line for a read issued before
-  it. As a second guard, the walker takes and drops a line whose
+  ``rst_n`` is asserted, including a read that it takes in the two cycles
+  before ``walk_req_valid`` falls, and must not return a line for any of
+  them. As a second guard, the walker takes and drops a line whose
   ``walk_rsp_id`` has no walk outstanding.
 * A ring reset clears the ring node and any write in flight in the ring
   domain. The core keeps its configuration. ``ring_out`` is zero while the
