@@ -7,7 +7,11 @@ CHECK_RTL = rtl/atu_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard
             $(sort $(wildcard rtl/top/*.sv))
 CHECK_MODELS = $(sort $(wildcard tb/models/*.v))
 
-.PHONY: four-state four-state-fault
+.PHONY: checks checks-fault four-state four-state-fault
+
+checks: four-state scan-shift
+
+checks-fault: four-state-fault scan-shift-fault
 
 # Four-state reset check
 FOUR_STATE_DIR := $(CHECKS_DIR)/four_state
@@ -44,3 +48,101 @@ four-state-fault:
 	  echo "four-state-fault: the check missed the reset taken out by $(FOUR_STATE_PATCH)"; exit 1; \
 	fi
 	@echo "four-state-fault: the missing reset is detected"
+
+# Scan shift simulation of the placed (later routed) netlists
+SCAN_DIR := $(BUILD)/scan
+SCAN_JOBS ?= 4
+SCAN_STAGE ?= 3_place
+SCAN_SLICE_ODB ?= $(BUILD)/flow/atu_slice/results/asap7/atu_slice/base/$(SCAN_STAGE).odb
+SCAN_TOP_ODB ?= $(BUILD)/flow/ganymede_atu/results/asap7/ganymede_atu/base/$(SCAN_STAGE).odb
+SCAN_BREAK := tests/cases/scan_break_chain.tcl
+SCAN_MODELS := tb/models/fakeram_256x128.v tb/models/ICGx2_ASAP7_75t_L.v
+
+.PHONY: scan-shift scan-shift-slice scan-shift-top scan-shift-fault
+
+scan-shift: scan-shift-slice scan-shift-top
+
+# Cell models from the kit's Liberty. It has no model of the clock gate, which comes from tb/models.
+SCAN_LIBERTY = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,LVT RVT SLVT,\
+                 $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_*.lib*)))
+
+$(SCAN_DIR)/cells.v:
+	@mkdir -p $(SCAN_DIR)
+	@test -n "$(strip $(SCAN_LIBERTY))" || { echo "scan-shift: no ASAP7 Liberty found under FLOW_HOME"; exit 1; }
+	@TMPDIR=/tmp yosys -q -l $(SCAN_DIR)/cells.log \
+	  -p "$(foreach lib,$(SCAN_LIBERTY),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.tmp" \
+	  > /dev/null && mv $@.tmp $@
+
+# Netlists written from the databases
+$(SCAN_DIR)/slice/atu_slice.v: $(SCAN_SLICE_ODB) tests/scan/write_netlist.tcl
+	@mkdir -p $(@D)
+	@SCAN_ODB=$< SCAN_NETLIST=$@ openroad -no_init -exit tests/scan/write_netlist.tcl > $(@D)/netlist.log 2>&1 \
+	  || { tail -20 $(@D)/netlist.log; rm -f $@; exit 1; }
+
+$(SCAN_DIR)/top/ganymede_atu.v: $(SCAN_TOP_ODB) tests/scan/write_netlist.tcl
+	@mkdir -p $(@D)
+	@SCAN_ODB=$< SCAN_NETLIST=$@ openroad -no_init -exit tests/scan/write_netlist.tcl > $(@D)/netlist.log 2>&1 \
+	  || { tail -20 $(@D)/netlist.log; rm -f $@; exit 1; }
+
+# Chains counted in each netlist; the top passes through the slices' chains
+$(SCAN_DIR)/slice/chains.args: $(SCAN_DIR)/slice/atu_slice.v tests/scan/chains.tcl
+	@tclsh tests/scan/chains.tcl $< 4 > $@.tmp 2> $(@D)/chains.log && mv $@.tmp $@ \
+	  || { cat $(@D)/chains.log; rm -f $@.tmp; exit 1; }
+
+$(SCAN_DIR)/top/chains.args: $(SCAN_DIR)/top/ganymede_atu.v $(SCAN_DIR)/slice/chains.args tests/scan/chains.tcl
+	@tclsh tests/scan/chains.tcl $< 16 atu_slice $(SCAN_DIR)/slice/chains.args > $@.tmp 2> $(@D)/chains.log && mv $@.tmp $@ \
+	  || { cat $(@D)/chains.log; rm -f $@.tmp; exit 1; }
+
+# $(1) is the work folder, $(2) the design and its chain count as defines, $(3) the netlists
+define scan_shift_build
+@verilator --binary --timing -j $(SCAN_JOBS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+  --x-initial unique --x-assign unique $(2) --top-module scan_shift_tb \
+  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --output-split 5000 \
+  -Mdir $(1)/obj -o ../scan_shift $(SCAN_DIR)/cells.v $(SCAN_MODELS) $(3) tests/scan/scan_shift_tb.sv \
+  > $(1)/build.log 2>&1 || { grep -m 20 '%Error' $(1)/build.log; exit 1; }
+endef
+
+# Flops start at random values, so a chain that does not shift cannot pass on reset values
+define scan_shift_run
+@$(1)/scan_shift $$(cat $(1)/chains.args) +verilator+seed+1 +verilator+rand+reset+2 > $(1)/run.log 2>&1 \
+  || { tail -20 $(1)/run.log; exit 1; }
+endef
+
+SLICE_SCAN_DEFINES := -DSCAN_DESIGN=atu_slice -DSCAN_CHAINS=4
+TOP_SCAN_DEFINES := -DSCAN_DESIGN=ganymede_atu -DSCAN_CHAINS=16 -DSCAN_RING_CLOCK
+
+$(SCAN_DIR)/slice/scan_shift: $(SCAN_DIR)/slice/atu_slice.v $(SCAN_DIR)/cells.v $(SCAN_MODELS) tests/scan/scan_shift_tb.sv
+	$(call scan_shift_build,$(@D),$(SLICE_SCAN_DEFINES),$<)
+
+$(SCAN_DIR)/top/scan_shift: $(SCAN_DIR)/top/ganymede_atu.v $(SCAN_DIR)/slice/atu_slice.v $(SCAN_DIR)/cells.v \
+                            $(SCAN_MODELS) tests/scan/scan_shift_tb.sv
+	$(call scan_shift_build,$(@D),$(TOP_SCAN_DEFINES),$< $(SCAN_DIR)/slice/atu_slice.v)
+
+scan-shift-slice: $(SCAN_DIR)/slice/scan_shift $(SCAN_DIR)/slice/chains.args
+	$(call scan_shift_run,$(SCAN_DIR)/slice)
+	@grep -h '^scan chains: .*flops' $(SCAN_DIR)/slice/chains.log | tail -1
+	@grep '^SCAN-SHIFT' $(SCAN_DIR)/slice/run.log
+	@grep -q '^SCAN-SHIFT PASS' $(SCAN_DIR)/slice/run.log && ! grep -q '^SCAN-SHIFT FAIL' $(SCAN_DIR)/slice/run.log
+
+scan-shift-top: $(SCAN_DIR)/top/scan_shift $(SCAN_DIR)/top/chains.args
+	$(call scan_shift_run,$(SCAN_DIR)/top)
+	@grep -h '^scan chains: .*flops' $(SCAN_DIR)/top/chains.log | tail -1
+	@grep '^SCAN-SHIFT' $(SCAN_DIR)/top/run.log
+	@grep -q '^SCAN-SHIFT PASS' $(SCAN_DIR)/top/run.log && ! grep -q '^SCAN-SHIFT FAIL' $(SCAN_DIR)/top/run.log
+
+# The slice netlist with one chain broken, which must fail
+SCAN_FAULT_DIR := $(SCAN_DIR)/slice_fault
+
+scan-shift-fault: $(SCAN_DIR)/slice/atu_slice.v $(SCAN_DIR)/cells.v
+	@rm -rf $(SCAN_FAULT_DIR) && mkdir -p $(SCAN_FAULT_DIR)
+	@tclsh $(SCAN_BREAK) $< $(SCAN_FAULT_DIR)/atu_slice.v
+	@tclsh tests/scan/chains.tcl $(SCAN_FAULT_DIR)/atu_slice.v 4 > $(SCAN_FAULT_DIR)/chains.args 2> $(SCAN_FAULT_DIR)/chains.log \
+	  || { cat $(SCAN_FAULT_DIR)/chains.log; echo "scan-shift-fault: the chains of the broken netlist cannot be counted"; exit 1; }
+	$(call scan_shift_build,$(SCAN_FAULT_DIR),$(SLICE_SCAN_DEFINES),$(SCAN_FAULT_DIR)/atu_slice.v)
+	$(call scan_shift_run,$(SCAN_FAULT_DIR))
+	@grep -m 3 '^SCAN-SHIFT FAIL' $(SCAN_FAULT_DIR)/run.log || true
+	@grep '^SCAN-SHIFT \(PASS\|FAIL:\)' $(SCAN_FAULT_DIR)/run.log || true
+	@if grep -q '^SCAN-SHIFT PASS' $(SCAN_FAULT_DIR)/run.log || ! grep -q '^SCAN-SHIFT FAIL' $(SCAN_FAULT_DIR)/run.log; then \
+	  echo "scan-shift-fault: the check missed the chain broken by $(SCAN_BREAK)"; exit 1; \
+	fi
+	@echo "scan-shift-fault: the broken chain is detected"
