@@ -16,7 +16,7 @@ SLICE_FLOW = $(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/flow/atu_slice/config.mk \
   WORK_HOME=$(SLICE_WORK) SDC_FILE=$(SLICE_SDC)
 SLICE_RESULTS := $(SLICE_WORK)/results/asap7/atu_slice/base
 
-.PHONY: slice-synth slice-floorplan slice-place slice-gp slice-report slice-views slice-clean
+.PHONY: slice-synth slice-floorplan slice-place slice-gp slice-report slice-views slice-congestion slice-clean
 slice-synth:
 	$(SLICE_FLOW) synth
 
@@ -50,7 +50,7 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/flow/ganymede_atu/config.mk \
   WORK_HOME=$(TOP_WORK) SDC_FILE=$(TOP_SDC)
 TOP_RESULTS := $(TOP_WORK)/results/asap7/ganymede_atu/base
 
-.PHONY: top-synth top-floorplan top-place top-gp top-report top-clean
+.PHONY: top-synth top-floorplan top-place top-gp top-report top-congestion top-clean
 top-synth:
 	$(TOP_FLOW) synth
 
@@ -62,6 +62,14 @@ top-gp:
 
 top-place:
 	$(TOP_FLOW) place
+
+slice-congestion:
+	$(SLICE_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/congestion.tcl \
+	  REPORT_STAGE=$(or $(STAGE),3_place) RUN_LOG_NAME_STEM=congestion_$(or $(STAGE),3_place)
+
+top-congestion:
+	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/congestion.tcl \
+	  REPORT_STAGE=$(or $(STAGE),3_place) RUN_LOG_NAME_STEM=congestion_$(or $(STAGE),3_place)
 
 top-report:
 	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/report.tcl \
@@ -83,3 +91,21 @@ top-check:
 	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/check_floorplan.tcl \
 	  CHECK_ODB=$(TOP_RESULTS)/$(CHECK_STAGE).odb CHECK_EDITS=$(CHECK_EDITS) \
 	  RUN_LOG_NAME_STEM=check_$(CHECK_STAGE)
+
+# CI: the slice through global placement, held to its constraints, macros,
+# supplies, floorplan and scan chains
+.PHONY: flow-ci
+flow-ci: slice-gp
+	$(SLICE_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/ci_checks.tcl CI_STAGE=3_3_place_gp \
+	  RUN_LOG_NAME_STEM=ci_checks
+	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk slice-check CHECK_STAGE=3_3_place_gp
+
+# Pictures of the placed levels for the run records, cut to eight colours
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(FLOW_ROOT)/flow/lib/picture.tcl
+.PHONY: pictures
+pictures:
+	PICTURE_ODB=$(SLICE_RESULTS)/3_place.odb PICTURE_PNG=$(FLOW_ROOT)/runs/slice_placed.png $(PICTURE)
+	PICTURE_ODB=$(TOP_RESULTS)/3_place.odb PICTURE_PNG=$(FLOW_ROOT)/runs/top_placed.png $(PICTURE)
+	for picture in slice_placed top_placed; do \
+	  magick $(FLOW_ROOT)/runs/$$picture.png -colors 8 PNG8:$(FLOW_ROOT)/runs/$$picture.png || exit 1; \
+	done

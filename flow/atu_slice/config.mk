@@ -46,5 +46,5 @@ export MAX_ROUTING_LAYER = M5
 
 # Placement
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/atu_slice/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/atu_slice/after_global_place.tcl
 export HOLD_SLACK_MARGIN = 0.02

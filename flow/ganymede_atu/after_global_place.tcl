@@ -36,3 +36,16 @@ for {set share 0} {$share < 16} {incr share} {
   set port "scan_out\[$chain\]"
   scan_connect_chain [[$block findBTerm $port] getNet] $members $port
 }
+
+# The fences have placed their groups by now. The detailed placer keeps every
+# cell outside a group out of a fence, and the repair buffers that landed in
+# the channels would then have no row to go to, so the fences are removed.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+# Buffers from timing-driven placement have no supply pins connected yet
+global_connect

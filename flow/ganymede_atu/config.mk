@@ -47,5 +47,5 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 export PLACE_DENSITY = 0.55
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/ganymede_atu/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/ganymede_atu/after_global_place.tcl
 export HOLD_SLACK_MARGIN = 0.02
