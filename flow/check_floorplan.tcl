@@ -126,27 +126,45 @@ if {$block_name eq "atu_slice"} {
   }
 }
 
-# Keep-outs: no standard cell within the halo of a macro
+# Keep-outs: no row, and once cells are legalized no cell, within the halo of a macro
 set halo [expr {round($halo_um * $dbu)}]
-set intruders {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "BLOCK" || ![$inst isPlaced]} {
-    continue
-  }
-  set box [$inst getBBox]
+proc near_macro { box } {
+  upvar #0 macros macros halo halo
   foreach macro $macros {
     set keep [$macro getBBox]
     if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo
         && [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
-      lappend intruders "[$inst getName] near [$macro getName]"
-      break
+      return [$macro getName]
+    }
+  }
+  return ""
+}
+set rows_near 0
+foreach row [$block getRows] {
+  if {[near_macro [$row getBBox]] ne ""} {
+    incr rows_near
+  }
+}
+if {$rows_near > 0} {
+  fail "$rows_near rows reach into the $halo_um um keep-out of a macro"
+}
+set legalized [regexp {^(3_5|3_place|[4-6]_)} [file tail $::env(CHECK_ODB)]]
+set intruders {}
+if {$legalized} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK" || ![$inst isPlaced]} {
+      continue
+    }
+    set macro [near_macro [$inst getBBox]]
+    if {$macro ne ""} {
+      lappend intruders "[$inst getName] near $macro"
     }
   }
 }
 if {[llength $intruders] > 0} {
   fail "[llength $intruders] cells inside the $halo_um um keep-out, such as [lindex $intruders 0]"
-} else {
-  pass "no cell within $halo_um um of a macro"
+} elseif {$rows_near == 0} {
+  pass "no row[expr {$legalized ? " and no cell" : ""}] within $halo_um um of a macro"
 }
 
 # Pin sides

@@ -45,7 +45,10 @@ export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(PROJECT_FLOW)/ganymede_atu/pdn.tcl
 export MAX_ROUTING_LAYER = M7
 
-# Placement
+# Placement: the placer's routability mode inflated the spine's cells
+# fourfold and did not converge in 4,000 iterations, so congestion is judged
+# by global route instead
 export PLACE_DENSITY = 0.55
+export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/ganymede_atu/after_global_place.tcl
 export HOLD_SLACK_MARGIN = 0.02
