@@ -114,9 +114,16 @@ TOP_SCAN_DEFINES := -DSCAN_DESIGN=ganymede_atu -DSCAN_CHAINS=16 -DSCAN_RING_CLOC
 $(SCAN_DIR)/slice/scan_shift: $(SCAN_DIR)/slice/atu_slice.v $(SCAN_DIR)/cells.v $(SCAN_MODELS) tests/scan/scan_shift_tb.sv
 	$(call scan_shift_build,$(@D),$(SLICE_SCAN_DEFINES),$<)
 
-$(SCAN_DIR)/top/scan_shift: $(SCAN_DIR)/top/ganymede_atu.v $(SCAN_DIR)/slice/atu_slice.v $(SCAN_DIR)/cells.v \
+# At the top each slice is a shift register a chain, of the length and
+# inversion counted in the slice netlist, which scan-shift-slice simulates.
+# With the eight slice netlists in, Verilator took nine minutes over the top.
+$(SCAN_DIR)/top/atu_slice_chains.v: $(SCAN_DIR)/slice/atu_slice.v $(SCAN_DIR)/slice/chains.args tests/scan/slice_chain_model.tcl
+	@mkdir -p $(@D)
+	@tclsh tests/scan/slice_chain_model.tcl $< $(SCAN_DIR)/slice/chains.args $@
+
+$(SCAN_DIR)/top/scan_shift: $(SCAN_DIR)/top/ganymede_atu.v $(SCAN_DIR)/top/atu_slice_chains.v $(SCAN_DIR)/cells.v \
                             $(SCAN_MODELS) tests/scan/scan_shift_tb.sv
-	$(call scan_shift_build,$(@D),$(TOP_SCAN_DEFINES),$< $(SCAN_DIR)/slice/atu_slice.v)
+	$(call scan_shift_build,$(@D),$(TOP_SCAN_DEFINES),$< $(SCAN_DIR)/top/atu_slice_chains.v)
 
 scan-shift-slice: $(SCAN_DIR)/slice/scan_shift $(SCAN_DIR)/slice/chains.args
 	$(call scan_shift_run,$(SCAN_DIR)/slice)
@@ -124,7 +131,7 @@ scan-shift-slice: $(SCAN_DIR)/slice/scan_shift $(SCAN_DIR)/slice/chains.args
 	@grep '^SCAN-SHIFT' $(SCAN_DIR)/slice/run.log
 	@grep -q '^SCAN-SHIFT PASS' $(SCAN_DIR)/slice/run.log && ! grep -q '^SCAN-SHIFT FAIL' $(SCAN_DIR)/slice/run.log
 
-scan-shift-top: $(SCAN_DIR)/top/scan_shift $(SCAN_DIR)/top/chains.args
+scan-shift-top: scan-shift-slice $(SCAN_DIR)/top/scan_shift $(SCAN_DIR)/top/chains.args
 	$(call scan_shift_run,$(SCAN_DIR)/top)
 	@grep -h '^scan chains: .*flops' $(SCAN_DIR)/top/chains.log | tail -1
 	@grep '^SCAN-SHIFT' $(SCAN_DIR)/top/run.log

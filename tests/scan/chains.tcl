@@ -61,6 +61,16 @@ foreach statement [split $text ";"] {
     dict lappend sinks [net_name $right] [list port [net_name $left]]
     continue
   }
+  if {[regexp {^output (?:\[(\d+):(\d+)\] )?(\S+)$} $statement -> high low port]} {
+    if {$high eq ""} {
+      dict lappend sinks $port [list port $port]
+    } else {
+      for {set bit [expr {min($high, $low)}]} {$bit <= max($high, $low)} {incr bit} {
+        dict lappend sinks "$port\[$bit\]" [list port "$port\[$bit\]"]
+      }
+    }
+    continue
+  }
   if {[regexp {^(module|endmodule|input|output|inout|wire)\M} $statement]} {
     set statement [regsub {^endmodule ?} $statement ""]
     if {$statement eq "" || [regexp {^(module|input|output|inout|wire)\M} $statement]} {
@@ -99,7 +109,7 @@ proc is_scan_flop { master } {
 }
 
 # The next element of a chain from a net: the SI of a scan flop, a block's
-# scan input or an output port, found through buffers and inverters
+# scan input or a scan output port, found through buffers and inverters
 proc next_elements { net } {
   global sinks masters
   set found {}
@@ -113,7 +123,9 @@ proc next_elements { net } {
     }
     foreach sink [dict get $sinks $current] {
       if {[lindex $sink 0] eq "port"} {
-        lappend found [list port [lindex $sink 1] $inverts]
+        if {[string match "scan_out\\\[*" [lindex $sink 1]]} {
+          lappend found [list port [lindex $sink 1] $inverts]
+        }
         continue
       }
       lassign $sink - instance pin
