@@ -54,8 +54,8 @@ capacitance per micron.
 case                                                     delay
 =======================================================  ========
 flop clock to output, driving the first repeater         55 ps
-600 um, 5 repeaters, platform average (placement) RC     400 ps
-600 um, 3 repeaters, M6 RC                               280 ps
+then 600 um, 5 repeaters, platform average RC            400 ps
+then 600 um, 3 repeaters, M6 RC                          280 ps
 =======================================================  ========
 
 The flow times placed designs with the average RC, so we plan with 0.7 ps/um,
@@ -66,8 +66,8 @@ room. The other terms are:
   one that captures,
 * 50 ps for the clock offsets of the two registers from their levels' mean
   arrivals,
-* 150 ps for the round-robin select in front of E0, the only logic that the top
-  places between a slice pin and its register,
+* 150 ps for the write select of the column merge's receive FIFO (E0), the
+  only logic that the top places between a slice pin and its register,
 * the 5% late derate on all of it.
 
 For an input of the slice the estimate is 1.05 x (60 + 0.7 *d* + 50), and for
