@@ -1,0 +1,50 @@
+# GANYMEDE-ATU build: bench, models, flow and sign-off
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+BUILD := build
+SIGNOFF := signoff
+
+-include tb/bench.mk
+-include model/murphi/model.mk
+-include flow/flow.mk
+-include tests/checks.mk
+
+.PHONY: help lock function ci signoff
+
+help:
+	@echo "make bench      testbench runs on the RTL (Verilator)"
+	@echo "make model      Murphi models (rumur), outside CI"
+	@echo "make ci         what CI runs on every landing"
+	@echo "make signoff    every level from a clean checkout to GDS, then sign-off"
+
+lock:
+	$(SIGNOFF) lock
+
+# Bench, design and lock checks at both levels
+function:
+	$(SIGNOFF) run signoff/atu_slice.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/ganymede_atu.toml --only lock,design,bench
+
+# What CI runs on every landing: the function checks with mutants at both
+# levels beside the slice flow through global placement, then the early
+# constraint runs on the placed slice and the synthesized top
+CI := $(BUILD)/ci
+CI_SIGNOFF_CORES := 4
+
+ci:
+	rm -rf $(CI) && mkdir -p $(CI)
+	$(SIGNOFF) lock
+	set -o pipefail; \
+	  ( $(SIGNOFF) run signoff/ganymede_atu.toml --only lock,design,bench,mutants -j $(CI_SIGNOFF_CORES) \
+	      --out $(CI)/top_function > $(CI)/top_function.log 2>&1; echo $$? > $(CI)/top_function.rc ) & \
+	  ( $(SIGNOFF) run signoff/atu_slice.toml --only lock,design,bench,mutants -j $(CI_SIGNOFF_CORES) \
+	      --out $(CI)/slice_function > $(CI)/slice_function.log 2>&1; echo $$? > $(CI)/slice_function.rc ) & \
+	  flow_status=0; \
+	  $(MAKE) flow-ci slice-place slice-views top-synth FLOW_THREADS=4 > $(CI)/flow.log 2>&1 || flow_status=$$?; \
+	  wait; \
+	  tail -3 $(CI)/top_function.log $(CI)/slice_function.log; \
+	  tail -30 $(CI)/flow.log; \
+	  test $$flow_status -eq 0 && test "$$(cat $(CI)/top_function.rc)" = 0 && test "$$(cat $(CI)/slice_function.rc)" = 0
+	$(SIGNOFF) run signoff/atu_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb --out $(CI)/slice_early
+	$(SIGNOFF) run signoff/ganymede_atu.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(CI)/top_early
