@@ -147,23 +147,24 @@ Results
 ``make model`` builds every verifier with ``gcc -O2 -mcx16 -pthread`` into
 ``build/model`` and runs each with 4 threads and a limit of 300 s. It fails
 if a model fails or runs too long, and also if one of the three copies below,
-each with one rule taken out, stops failing. The figures are from one run on
-the project machine.
+each with one rule taken out, stops failing. The figures are from the last
+run on the project machine, shared with other jobs. The message model took
+116 s in an earlier run.
 
 ===============================  ===========  =====  =============================
 run                              states       time   result
 ===============================  ===========  =====  =============================
-message model                    4,828,804    116 s  no error
+message model                    4,828,804    140 s  no error
 pipeline model                   6,439,528     85 s  no error
-message, DRAM keeps reads          565,299      4 s  fails, as expected
-message, overlapping sweeps            551      0 s  fails, as expected
-pipeline, room without L2           74,162      0 s  fails, as expected
+message, DRAM keeps reads          516,526      4 s  fails, as expected
+message, overlapping sweeps            613      0 s  fails, as expected
+pipeline, room without L2           15,928      1 s  fails, as expected
 ===============================  ===========  =====  =============================
 
-Building the five verifiers takes about 5 minutes in series, so ``make -j4
-model`` is the usual call. With several threads the checker may report a
-different first trace for a failing copy, so the state counts of those runs
-vary.
+Building the five verifiers took about three minutes in series, and ``make
+-j4 model`` builds them side by side. With several threads the checker may
+report a different first trace for a failing copy, so the state counts of
+those runs vary from run to run.
 
 Faults found
 ------------
