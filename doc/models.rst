@@ -101,9 +101,9 @@ be 0, its data must come from its own line and page (or its line must be an
 error line, for TABLE), and every younger request to its page moves up by
 one. A request that leaves twice drives a position below zero.
 
-Deadlock is checked with a drain mode. At any state the ingress can stop for
-good, and from then on the receivers return every credit at once and the
-walker sends every fill as soon as it may. The checker runs with stuttering
+Deadlock is checked with a drain mode. At any state the ingress can stop
+sending, and from then on until the slice is idle the receivers return every
+credit at once and the walker sends every fill as soon as it may. The checker runs with stuttering
 deadlock detection, so a draining slice that stops in a state other than
 idle is an error. A livelock, a loop of states that are not idle, would not be
 caught.
@@ -231,8 +231,9 @@ Stale lines after a core reset
 outstanding reads when ``rst_n`` is asserted. Without that rule
 (``DRAM_CANCELS`` false) the model fails in two ways. First, a host whose
 walk was outstanding at the reset can be re-enabled and disabled while the
-read of its old table is still in the DRAM controller. Second, with that check
-left out, the old line comes back as the answer to a new walk:
+read of its old table is still in the DRAM controller. Second, in a copy
+that also leaves out that drain check, the old line comes back as the answer
+to a new walk:
 
 1. Host 0 is enabled, a request to its line 0 misses in slice 0, takes miss
    entry 0 and the walk with id {0, 0} is issued.
@@ -263,7 +264,7 @@ test  sequence and expected outcome
       before its init sweep has ended.
 2     Enable host A and then host B with two idle frames between the
       writes. B stays sweeping until A's sweep is done, then B's sweep runs.
-      A is enabled after about 520 cycles and B after about 1,040.
+      A is enabled about 520 cycles after its write and B about 1,040.
 3     After the two initial xlat credits are used, hold ``xlat_ready`` low
       and send seven lookups to one page already in the SRAM, one a cycle.
       Every translation must come out once, in order, when credits return.
