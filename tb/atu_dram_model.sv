@@ -115,6 +115,7 @@ module atu_dram_model
       latency += source.below(dram_latency_max - dram_latency_min + 1);
     item.due = now + longint'(latency);
     reads.push_back(item);
+    note($sformatf("walk %0d for line 0x%0h of host %0d", id, item.line, item.host));
 
     walks_pending++;
     walks_by_host[item.host]++;

@@ -1655,32 +1655,38 @@ module ganymede_atu_tb;
     wait_quiet(4000);
 
     // Two lines that differ in one bit of page[27:12], for every bit, in both
-    // banks of every slice. Host 1 maps the whole 2^28 pages for this. Both
-    // are fetched, the line buffers are cleared, and both are read again, so
-    // a tag compare that misses the bit hands one line the other's entry.
+    // banks of every slice, each pair in a set of its own. Host 1 maps the
+    // whole 2^28 pages for this. Both are fetched, the line buffers are
+    // cleared with lines of host 3 in other sets, and both are read again.
+    // They must hit the SRAMs, and the scoreboard sees any entry handed to
+    // the wrong one.
     for (int bit_index = 0; bit_index < 16; bit_index++) begin
       for (int slice = 0; slice < SLICES; slice++)
         for (int bank = 0; bank < 2; bank++) begin
-          page = line_page(line_in_slice(1, slice, 30), bank + 4 * (bit_index % 4));
+          page = line_page(line_in_slice(1, slice, bit_index + 16 * bank), bank + 4 * (bit_index % 4));
           void'(send(1, page, 1'b0, -1));
           page[12 + bit_index] = 1'b1;
           void'(send(1, page, 1'b1, -1));
         end
       wait_quiet(2000);
       for (int slice = 0; slice < SLICES; slice++) begin
-        void'(send(1, fresh_page(1, slice, 0), 1'b0, -1));
-        void'(send(1, fresh_page(1, slice, 0), 1'b0, -1));
+        void'(send(3, fresh_page(3, slice, 15), 1'b0, -1));
+        void'(send(3, fresh_page(3, slice, 15), 1'b0, -1));
       end
       wait_quiet(2000);
+      walks_before = walks_total;
       for (int slice = 0; slice < SLICES; slice++)
         for (int bank = 0; bank < 2; bank++) begin
-          page = line_page(line_in_slice(1, slice, 30), bank + 4 * (bit_index % 4));
+          page = line_page(line_in_slice(1, slice, bit_index + 16 * bank), bank + 4 * (bit_index % 4));
           page[12 + bit_index] = 1'b1;
           void'(send(1, page, 1'b0, -1));
           page[12 + bit_index] = 1'b0;
           void'(send(1, page, 1'b1, -1));
         end
       wait_quiet(2000);
+      if (walks_total != walks_before)
+        fail($sformatf("replace: %0d of the lines that differ in page bit %0d missed on a second read",
+                       walks_total - walks_before, 12 + bit_index));
     end
   endtask
 
