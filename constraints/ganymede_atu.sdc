@@ -14,12 +14,6 @@ set_clock_uncertainty -hold 10 [get_clocks ring_clk]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# Constant slice outputs
-# Translation bits 47:36 are tied to zero inside every slice, which the slice's
-# timing model cannot show. We state it here, so that the column merges' copies
-# of those bits are not read as unclocked.
-set_case_analysis 0 [get_pins -regexp {u_slice_\d/xlat_hdr\[(3[6-9]|4[0-7])\]}]
-
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]

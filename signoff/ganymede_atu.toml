@@ -70,3 +70,11 @@ reason = "the host states are Gray coded, so each bit is synchronized on its own
 scheme = "qualified"
 from = ["u_ring_node.write_host", "u_ring_node.write_field", "u_ring_node.write_data"]
 reason = "the ring node holds the write until it is acknowledged, and the core takes it only when the synchronized request is accepted"
+
+[[allow]]
+what = "constant_output"
+names = ["ch0_hdr[36]", "ch0_hdr[37]", "ch0_hdr[38]", "ch0_hdr[39]", "ch0_hdr[40]", "ch0_hdr[41]", "ch0_hdr[42]", "ch0_hdr[43]", "ch0_hdr[44]", "ch0_hdr[45]", "ch0_hdr[46]", "ch0_hdr[47]",
+         "ch1_hdr[36]", "ch1_hdr[37]", "ch1_hdr[38]", "ch1_hdr[39]", "ch1_hdr[40]", "ch1_hdr[41]", "ch1_hdr[42]", "ch1_hdr[43]", "ch1_hdr[44]", "ch1_hdr[45]", "ch1_hdr[46]", "ch1_hdr[47]",
+         "ch2_hdr[36]", "ch2_hdr[37]", "ch2_hdr[38]", "ch2_hdr[39]", "ch2_hdr[40]", "ch2_hdr[41]", "ch2_hdr[42]", "ch2_hdr[43]", "ch2_hdr[44]", "ch2_hdr[45]", "ch2_hdr[46]", "ch2_hdr[47]",
+         "ch3_hdr[36]", "ch3_hdr[37]", "ch3_hdr[38]", "ch3_hdr[39]", "ch3_hdr[40]", "ch3_hdr[41]", "ch3_hdr[42]", "ch3_hdr[43]", "ch3_hdr[44]", "ch3_hdr[45]", "ch3_hdr[46]", "ch3_hdr[47]"]
+reason = "a translation carries the 24-bit device page in bits 35:12, so address bits 47:36 of every channel header are zero"

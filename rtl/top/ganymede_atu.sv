@@ -491,13 +491,22 @@ module ganymede_atu
   logic [3:0][HDR_W-1:0] column_hdr;
   logic [3:0]            column_credit;
 
+  // A translation carries a 24-bit device page, so address bits 47:36 are
+  // zero. We give the merges the constant rather than the slices' pins, so no
+  // register along the egress holds those bits.
+  logic [SLICES-1:0][HDR_W-1:0] xlat_hdr_merged;
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_xlat_hdr
+    assign xlat_hdr_merged[slice] = {xlat_hdr[slice][HDR_W-1:48], 12'd0, xlat_hdr[slice][35:0]};
+  end
+
   for (genvar column = 0; column < 4; column++) begin : g_column
     atu_column_merge u_column_merge (
       .clk(clk),
       .rst_n(core_rst_n),
       .scan_en(scan_en),
       .xlat_valid({xlat_valid[column+4], xlat_valid[column]}),
-      .xlat_hdr({xlat_hdr[column+4], xlat_hdr[column]}),
+      .xlat_hdr({xlat_hdr_merged[column+4], xlat_hdr_merged[column]}),
       .xlat_ready({xlat_ready[column+4], xlat_ready[column]}),
       .column_valid(column_valid[column]),
       .column_hdr(column_hdr[column]),
