@@ -93,14 +93,16 @@ the others.
 Stalls
 ------
 
-* L0 takes a new request from the input queue only when the ordering buffer,
-  the miss table and both output queues each have a free entry for it beyond
-  those that the request already in L1 may take. So every request that enters
-  L0 can park, allocate or leave, and the usable parking depth is
+* L0 takes a new request from the input queue only when the ordering buffer
+  and the miss table each have a free entry for it beyond what the request
+  already in L1 may take, and both output queues have a free entry for it
+  beyond what the requests in L1 and L2 may take. The result in L2 enters its
+  queue one edge later, so it must be counted too. Every request that enters
+  L0 can then park, allocate or leave, and the usable parking depth is
   ``OB_DEPTH``.
-* A replay enters L0 only when both output queues have room for it beyond
-  the request already in L1. A replay never needs the ordering buffer or the
-  miss table, so replays always drain and free their entries.
+* A replay enters L0 only under the same output-queue rule. A replay never
+  needs the ordering buffer or the miss table, so replays always drain and
+  free their entries.
 * A fill, an init sweep row and a host sweep row take the SRAM port of their
   bank ahead of L0. While one of them reads or writes a bank, L0 takes
   nothing. A fill is a read and a write of one row in each of the bank's two
