@@ -73,13 +73,22 @@ $(SCAN_DIR)/cells.v:
 	  -p "$(foreach lib,$(SCAN_LIBERTY),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.tmp" \
 	  > /dev/null && mv $@.tmp $@
 
-# Netlists written from the databases
-$(SCAN_DIR)/slice/atu_slice.v: $(SCAN_SLICE_ODB) tests/scan/write_netlist.tcl
+# Netlists written from the databases. Each netlist also depends on a file
+# naming its database, so that a change of stage writes it again.
+.PHONY: scan-sources
+scan-sources:
+	@mkdir -p $(SCAN_DIR)/slice $(SCAN_DIR)/top
+	@echo $(abspath $(SCAN_SLICE_ODB)) | cmp -s - $(SCAN_DIR)/slice/source || echo $(abspath $(SCAN_SLICE_ODB)) > $(SCAN_DIR)/slice/source
+	@echo $(abspath $(SCAN_TOP_ODB)) | cmp -s - $(SCAN_DIR)/top/source || echo $(abspath $(SCAN_TOP_ODB)) > $(SCAN_DIR)/top/source
+
+$(SCAN_DIR)/slice/source $(SCAN_DIR)/top/source: scan-sources
+
+$(SCAN_DIR)/slice/atu_slice.v: $(SCAN_SLICE_ODB) $(SCAN_DIR)/slice/source tests/scan/write_netlist.tcl
 	@mkdir -p $(@D)
 	@SCAN_ODB=$< SCAN_NETLIST=$@ openroad -no_init -exit tests/scan/write_netlist.tcl > $(@D)/netlist.log 2>&1 \
 	  || { tail -20 $(@D)/netlist.log; rm -f $@; exit 1; }
 
-$(SCAN_DIR)/top/ganymede_atu.v: $(SCAN_TOP_ODB) tests/scan/write_netlist.tcl
+$(SCAN_DIR)/top/ganymede_atu.v: $(SCAN_TOP_ODB) $(SCAN_DIR)/top/source tests/scan/write_netlist.tcl
 	@mkdir -p $(@D)
 	@SCAN_ODB=$< SCAN_NETLIST=$@ openroad -no_init -exit tests/scan/write_netlist.tcl > $(@D)/netlist.log 2>&1 \
 	  || { tail -20 $(@D)/netlist.log; rm -f $@; exit 1; }
