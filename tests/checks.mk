@@ -75,13 +75,15 @@ $(SCAN_DIR)/cells.v:
 
 # Netlists written from the databases. Each netlist also depends on a file
 # naming its database, so that a change of stage writes it again.
-.PHONY: scan-sources
-scan-sources:
-	@mkdir -p $(SCAN_DIR)/slice $(SCAN_DIR)/top
-	@echo $(abspath $(SCAN_SLICE_ODB)) | cmp -s - $(SCAN_DIR)/slice/source || echo $(abspath $(SCAN_SLICE_ODB)) > $(SCAN_DIR)/slice/source
-	@echo $(abspath $(SCAN_TOP_ODB)) | cmp -s - $(SCAN_DIR)/top/source || echo $(abspath $(SCAN_TOP_ODB)) > $(SCAN_DIR)/top/source
+$(SCAN_DIR)/slice/source: FORCE
+	@mkdir -p $(@D)
+	@echo $(abspath $(SCAN_SLICE_ODB)) | cmp -s - $@ || echo $(abspath $(SCAN_SLICE_ODB)) > $@
 
-$(SCAN_DIR)/slice/source $(SCAN_DIR)/top/source: scan-sources
+$(SCAN_DIR)/top/source: FORCE
+	@mkdir -p $(@D)
+	@echo $(abspath $(SCAN_TOP_ODB)) | cmp -s - $@ || echo $(abspath $(SCAN_TOP_ODB)) > $@
+
+FORCE:
 
 $(SCAN_DIR)/slice/atu_slice.v: $(SCAN_SLICE_ODB) $(SCAN_DIR)/slice/source tests/scan/write_netlist.tcl
 	@mkdir -p $(@D)
