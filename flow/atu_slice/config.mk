@@ -14,6 +14,7 @@ export VERILOG_FILES = $(PROJECT_ROOT)/rtl/atu_pkg.sv \
                        $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
                        $(SLICE_RTL)
 export SDC_FILE ?= $(PROJECT_ROOT)/constraints/atu_slice.sdc
+export BLOCK_SDC := $(SDC_FILE)
 
 # Cells, corners and the SRAM views
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -47,4 +48,13 @@ export MAX_ROUTING_LAYER = M5
 # Placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/atu_slice/after_global_place.tcl
-export HOLD_SLACK_MARGIN = 0.02
+
+# Clock tree: SRAMs join the flops' tree, and timing is repaired only once
+# the SDC has been read again against the built tree
+export PRE_CTS_TCL = $(PROJECT_FLOW)/atu_slice/clock.tcl
+export POST_CTS_TCL = $(PROJECT_FLOW)/atu_slice/clock_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Repair margins in ps. Hold inside a block reads a few ps worse in flat
+# timing across both levels than in the block alone.
+export HOLD_SLACK_MARGIN = 6

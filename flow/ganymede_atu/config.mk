@@ -51,4 +51,3 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.55
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/ganymede_atu/after_global_place.tcl
-export HOLD_SLACK_MARGIN = 0.02

@@ -52,8 +52,10 @@ proc place_pin_row { order edge layer from_um to_um } {
     utl::error FLW 7041 "$count pins between $from_um and $to_um um on the $edge edge are closer than two $layer tracks."
   }
 
+  # The pin runs into the die, across the edge
   set die [$block getDieArea]
   set width [expr {[$tech_layer getWidth] / double($dbu)}]
+  set size [expr {$edge in {south north} ? [list $width 0.192] : [list 0.192 $width]}]
   set index 0
   foreach name $names {
     set along [expr {$from_um * $dbu + $index * $step}]
@@ -65,8 +67,8 @@ proc place_pin_row { order edge layer from_um to_um } {
       west { set location [list [expr {[$die xMin] / double($dbu)}] $along] }
       east { set location [list [expr {[$die xMax] / double($dbu)}] $along] }
     }
-    place_pin -pin_name $name -layer $layer -location $location \
-      -pin_size [list $width 0.192] -force_to_die_boundary
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size \
+      -force_to_die_boundary
     incr index
   }
   utl::info FLW 7042 [format "%d pins on the %s edge from %.1f to %.1f um on %s, %.3f um apart." \

@@ -3,11 +3,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(REPORT_STAGE)
 load_design $stage.odb $stage.sdc
-if {[string match 3_* $stage]} {
-  estimate_parasitics -placement
-} else {
-  estimate_parasitics -global_routing
+if {[string index $stage 0] >= 4} {
+  set_propagated_clock [all_clocks]
 }
+estimate_parasitics -placement
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -49,15 +48,25 @@ puts [format "cell area %.0f um2, macro area %.0f um2, core %.0f um2, utilizatio
   $cell_area $macro_area $core_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 
 # The scene figures come in seconds
-foreach corner {slow fast} {
-  set scene [sta::find_scene $corner]
-  set figures {}
-  foreach check {max min} {
-    lappend figures [expr {1e12 * [sta::worst_slack_scene $scene $check]}]
-    lappend figures [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene $check]}]
+proc report_corners { label } {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    set figures {}
+    foreach check {max min} {
+      lappend figures [expr {1e12 * [sta::worst_slack_scene $scene $check]}]
+      lappend figures [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene $check]}]
+    }
+    puts [format "%s, %s: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" \
+      $label $corner {*}$figures]
   }
-  puts [format "%s: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" $corner {*}$figures]
 }
+
+# The flow's SDC leaves scan_en and test_mode free, so its worst paths are
+# often scan_en's tree to every SE pin. Sign-off's functional mode holds both
+# at 0, and the figures that follow are taken that way too.
+report_corners "flow SDC"
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+report_corners "func"
 
 report_checks -scenes slow -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
 report_checks -scenes fast -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end
