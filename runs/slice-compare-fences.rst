@@ -29,7 +29,8 @@ cells (flops)                      21,169 (4,802)    22,514 (5,248)
 cell area, utilization             3,386 um², 51.1%  3,639 um², 52.5%
 cells in the two channels          2,611             2,459
 read-data nets, total HPWL         12,890 um         12,201 um
-SS setup WNS, all paths            +21.6 ps          -27.9 ps
+SS setup WNS, functional mode      +33.4 ps          +51.4 ps
+SS setup WNS, scan_en free         +21.6 ps          -27.9 ps
 SS setup WNS, register to register +195.6 ps         +269.6 ps
 SS setup WNS, SRAM read to L2      +297.5 ps         +292.9 ps
 FF hold WNS (no clock tree yet)    -4.8 ps           -4.8 ps
@@ -38,11 +39,12 @@ global route overflow              not run           0 (M3 at 34.9%)
 =================================  ================  ================
 
 The fences moved little, because the placer was close already: the read-data
-nets became 5% shorter. The worst setup path in both runs is ``scan_en`` to
-the SE pins of every flop, a tree of about 330 ps behind the 850 ps input
-budget. Sign-off's functional mode holds ``scan_en`` at 0 and shift runs at
-10 ns, so this path exists only in the flow's SDC, which leaves ``scan_en``
-free for hold repair. Register-to-register slack rose to +269.6 ps::
+nets became 5% shorter. With ``scan_en`` free, as the flow's SDC leaves it
+for hold repair, the worst setup path in both runs is ``scan_en`` to the SE
+pins of every flop, a tree of about 330 ps behind the 850 ps input budget.
+Sign-off's functional mode holds ``scan_en`` at 0 and shift runs at 10 ns,
+so that path exists only in the flow, and the functional figures are the
+ones that count. Register-to-register slack rose to +269.6 ps::
 
   u_order_buffer.g_entry[8].stored_hdr[78]$_DFF_P_/SE  1157.57 1185.46  -27.89 (VIOLATED)
   u_lookup.l1_lb_entry[3]$_DFF_P_/D                    1172.57  902.96  269.61 (MET)
