@@ -13,6 +13,7 @@ module scan_shift_tb;
   `SCAN_DESIGN dut (
     .clk(clk),
 `ifdef SCAN_RING_CLOCK
+    // The ring flops end one top chain behind core flops, so ring_clk runs with clk
     .ring_clk(clk),
     .ring_rst_n(1'b1),
 `endif
