@@ -6,7 +6,6 @@ package atu_bench_pkg;
   // Run state
   longint cycle;
   int unsigned failures;
-
   bit verbose;
 
   function automatic void note(input string message);
@@ -82,7 +81,6 @@ package atu_bench_pkg;
   int unsigned next_serial;
   logic [TAG_W-1:0] next_tag [HOSTS];
   int unsigned outstanding;
-  int unsigned outstanding_by_host [HOSTS];
 
   // Statistics
   int unsigned accepted_count;
@@ -92,7 +90,6 @@ package atu_bench_pkg;
   int unsigned channel_count [4];
   int unsigned window_passed;
   int unsigned window_refused;
-  int last_latency;
 
   // DRAM controller model settings and walk bookkeeping
   int unsigned dram_latency_min;
@@ -122,7 +119,6 @@ package atu_bench_pkg;
       toward_enabled[host] = 1'b0;
       window_number[host] = 0;
       next_tag[host] = '0;
-      outstanding_by_host[host] = 0;
       walks_by_host[host] = 0;
     end
     accepted_count = 0;
@@ -134,7 +130,6 @@ package atu_bench_pkg;
       channel_count[index] = 0;
     window_passed = 0;
     window_refused = 0;
-    last_latency = 0;
     dram_latency_min = 16;
     dram_latency_max = 40;
     dram_ready_percent = 100;
@@ -211,7 +206,6 @@ package atu_bench_pkg;
     if (item.may_refuse || item.outcome.kind == RESULT_INGRESS_ERROR)
       ingress_queue.push_back(item);
     outstanding++;
-    outstanding_by_host[item.host]++;
     accepted_count++;
   endfunction
 
@@ -306,7 +300,6 @@ package atu_bench_pkg;
     by_tag.delete(request_key(item.host, item.tag));
     item.left = 1'b1;
     outstanding--;
-    outstanding_by_host[item.host]--;
   endfunction
 
   function automatic request find_request(input logic [HOST_W-1:0] host, input logic [TAG_W-1:0] tag,
@@ -346,7 +339,6 @@ package atu_bench_pkg;
     check_window(item, 1'b1);
     item.valid_cycle = first_valid;
     retire(item, LEFT_TRANSLATED);
-    last_latency = int'(first_valid - item.accept_cycle);
     translated_count++;
     channel_count[channel]++;
   endfunction
@@ -401,8 +393,6 @@ package atu_bench_pkg;
     page_queues.delete();
     ingress_queue.delete();
     outstanding = 0;
-    for (int host = 0; host < HOSTS; host++)
-      outstanding_by_host[host] = 0;
   endfunction
 
   // Once the host reads as disabled, nothing that passed its enable check may

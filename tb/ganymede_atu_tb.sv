@@ -479,6 +479,7 @@ module ganymede_atu_tb;
   endtask
 
   // Resets
+  //
   // The link layer drops what it has not handed over when the core resets.
   function automatic void drop_port_requests();
     for (int port = 0; port < PORTS; port++) begin
@@ -491,6 +492,8 @@ module ganymede_atu_tb;
     end
   endfunction
 
+  // Reset edges land just after a falling edge, so the bench knows which
+  // rising edge first sees them.
   task automatic assert_core_reset();
     @(negedge clk);
     #(period_ns / 8.0);
@@ -867,6 +870,10 @@ module ganymede_atu_tb;
     wait_cycles(2000);
     translations_per_kcycle = int'(longint'(translated_count - translations_start) * 1000 / (cycle - window_start));
     wait_quiet(20000);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (channel_count[channel] < translated_count / 5)
+        fail($sformatf("workload: channel %0d carried %0d of %0d translations", channel, channel_count[channel],
+                       translated_count));
 
     $display("FIGURE hit_translations_per_kcycle %0d", translations_per_kcycle);
     $display("FIGURE hit_latency_cycles %0d", hit_latency);
