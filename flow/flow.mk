@@ -107,8 +107,9 @@ flow-ci: slice-gp
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(FLOW_ROOT)/flow/lib/picture.tcl
 .PHONY: pictures
 pictures:
-	PICTURE_ODB=$(SLICE_RESULTS)/3_place.odb PICTURE_PNG=$(FLOW_ROOT)/runs/slice_placed.png $(PICTURE)
-	PICTURE_ODB=$(TOP_RESULTS)/3_place.odb PICTURE_PNG=$(FLOW_ROOT)/runs/top_placed.png $(PICTURE)
-	for picture in slice_placed top_placed; do \
-	  magick $(FLOW_ROOT)/runs/$$picture.png -colors 8 PNG8:$(FLOW_ROOT)/runs/$$picture.png || exit 1; \
-	done
+	PICTURE_ODB=$(SLICE_RESULTS)/3_place.odb PICTURE_PNG=$(FLOW_ROOT)/runs/slice_placed.png \
+	  PICTURE_WIDTH=560 $(PICTURE)
+	PICTURE_ODB=$(TOP_RESULTS)/3_place.odb PICTURE_PNG=$(FLOW_ROOT)/runs/top_placed.png \
+	  PICTURE_WIDTH=2400 $(PICTURE)
+	magick $(FLOW_ROOT)/runs/slice_placed.png -colors 8 PNG8:$(FLOW_ROOT)/runs/slice_placed.png
+	magick $(FLOW_ROOT)/runs/top_placed.png -resize 1000x -colors 8 PNG8:$(FLOW_ROOT)/runs/top_placed.png

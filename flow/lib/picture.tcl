@@ -11,5 +11,6 @@ set arguments {}
 foreach option $options {
   lappend arguments -display_option $option
 }
-# 560 pixels is about the narrowest at which the viewer still draws standard cells
-save_image -width 560 {*}$arguments $::env(PICTURE_PNG)
+# The viewer leaves out standard cells below about 4 pixels per um, so the
+# picture is drawn at that scale and shrunk afterwards
+save_image -width $::env(PICTURE_WIDTH) {*}$arguments $::env(PICTURE_PNG)

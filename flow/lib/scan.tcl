@@ -102,13 +102,20 @@ proc scan_serpentine { insts band_um } {
 # Threads SI through members from the source net, and moves the output port
 # onto the last QN. A chain must not end on a synchronizer's first stage,
 # whose output would then be a path from an asynchronous input to a port,
-# so such a flop trades places with the one before it.
+# so the last flop that is not one moves to the end. Synchronizers sit
+# side by side (the ring node has 32), so that can be several places back.
 proc scan_connect_chain { source members out_port } {
   set block [ord::get_db_block]
-  set tail [lindex $members end]
-  if {[string match *first_stage* [$tail getName]]} {
-    set members [lreplace $members end-1 end $tail [lindex $members end-1]]
+  for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
+    if {![string match *first_stage* [[lindex $members $index] getName]]} {
+      break
+    }
   }
+  if {$index < 0} {
+    utl::error FLW 7032 "Chain to $out_port holds only synchronizer first stages."
+  }
+  set last [lindex $members $index]
+  set members [concat [lreplace $members $index $index] [list $last]]
 
   set previous $source
   foreach inst $members {
