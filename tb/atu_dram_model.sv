@@ -114,6 +114,7 @@ module atu_dram_model
     else if (dram_latency_max > dram_latency_min)
       latency += source.below(dram_latency_max - dram_latency_min + 1);
     item.due = now + longint'(latency);
+    issued_cycle[line_key(item.host, item.line)] = now;
     reads.push_back(item);
     note($sformatf("walk %0d for line 0x%0h of host %0d", id, item.line, item.host));
 

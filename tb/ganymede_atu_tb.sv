@@ -10,6 +10,7 @@ module ganymede_atu_tb;
   localparam int HIT_LATENCY_LIMIT = 9;
   localparam int PASSTHROUGH_LATENCY = 2;
   localparam int INIT_SWEEP_CYCLES = 256;
+  localparam int HOST_SWEEP_CYCLES = 512;
   localparam logic [LIMIT_W-1:0] TABLE_PAGES = 29'h10000;
   localparam real RING_PERIOD_NS = 10.0;
   localparam int FAILURE_STOP = 20;
@@ -884,6 +885,148 @@ module ganymede_atu_tb;
       fail($sformatf("pass-through latency is %0d cycles, expected %0d", marker_latency, PASSTHROUGH_LATENCY));
   endtask
 
+  // The line of every miss entry in the line buffer
+  //
+  // Each slice misses eight lines of host 1 at once, one for each miss
+  // entry, answered 40 cycles apart. Twenty cycles after each answer the
+  // entry has been freed, and the line is one of the last two to arrive, so
+  // another page of it must hit the line buffer without a walk.
+  task automatic line_buffer_entries();
+    page_t lines [SLICES][MISS_ENTRIES];
+    logic [27:0] key;
+    bit probed [SLICES][MISS_ENTRIES];
+    int waiting;
+    int waited;
+
+    for (int index = 0; index < MISS_ENTRIES; index++)
+      for (int slice = 0; slice < SLICES; slice++) begin
+        lines[slice][index] = fresh_page(1, slice, 2);
+        walk_latency_override[line_key(4'd1, page_line(lines[slice][index]))] = 60 + 40 * index;
+        probed[slice][index] = 1'b0;
+        void'(send(1, lines[slice][index], 1'b0, -1));
+      end
+    waiting = SLICES * MISS_ENTRIES;
+    waited = 0;
+    while (waiting > 0 && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+      for (int index = 0; index < MISS_ENTRIES; index++)
+        for (int slice = 0; slice < SLICES; slice++) begin
+          key = line_key(4'd1, page_line(lines[slice][index]));
+          if (!probed[slice][index] && answered_cycle.exists(key) && cycle >= answered_cycle[key] + 20) begin
+            void'(send(1, lines[slice][index] + 1, 1'(index), -1));
+            probed[slice][index] = 1'b1;
+            waiting--;
+          end
+        end
+    end
+    if (waiting > 0)
+      fail($sformatf("misses: %0d of the lines missed eight to a slice were not answered", waiting));
+    wait_quiet(1000);
+    for (int index = 0; index < MISS_ENTRIES; index++)
+      for (int slice = 0; slice < SLICES; slice++)
+        if (walks_of(1, lines[slice][index]) != 1)
+          fail($sformatf("misses: line 0x%0h of host 1, miss %0d of eight in slice %0d, walked %0d times",
+                         page_line(lines[slice][index]), index + 1, slice, walks_of(1, lines[slice][index])));
+  endtask
+
+  // Fill into the line-buffer slot that a lookup matches
+  //
+  // Lines A, B and C of host 0 are fetched into slice 0 in turn, so that C
+  // lands in A's slot while A is unpinned and the older. A request R for
+  // another page of A, which is in the line buffer only, is sent at every
+  // offset in the window below around the cycle at which the DRAM model
+  // presents C. Up to the edge at which C is written, R matches A in L0 and
+  // must leave with A's entry. From the next edge on it misses and walks A
+  // again. Each sweep must see both outcomes, so it covers the edge itself.
+  // A trial always makes four fills (R's walk of A or a spare line), so A
+  // takes one slot in every trial of a sweep, and the second sweep, one fill
+  // later, takes the other slot.
+  localparam int FILL_SWEEP_FIRST = -8;
+  localparam int FILL_SWEEP_LAST = 6;
+  localparam int FILL_SWEEP_LATENCY = 24;
+
+  task automatic fill_edge_sweep();
+    page_t line_a;
+    page_t line_c;
+    logic [27:0] key;
+    int walks_before;
+    longint presented;
+    bit seen_buffer;
+    bit seen_walk;
+
+    dram_latency_min = 20;
+    dram_latency_max = 20;
+    for (int pass = 0; pass < 2; pass++) begin
+      seen_buffer = 1'b0;
+      seen_walk = 1'b0;
+      if (pass == 1) begin
+        void'(send(0, fresh_page(0, 0, 0), 1'b0, 0));
+        wait_quiet(500);
+      end
+
+      for (int offset = FILL_SWEEP_FIRST; offset <= FILL_SWEEP_LAST; offset++) begin
+        line_a = fresh_page(0, 0, 3);
+        void'(send(0, line_a, 1'b0, 0));
+        wait_quiet(500);
+        void'(send(0, fresh_page(0, 0, 6), 1'b0, 0));
+        wait_quiet(500);
+
+        line_c = fresh_page(0, 0, 9);
+        key = line_key(4'd0, page_line(line_c));
+        walk_latency_override[key] = FILL_SWEEP_LATENCY;
+        walks_before = walks_of(0, line_a);
+        void'(send(0, line_c, 1'b0, 0));
+        while (!issued_cycle.exists(key))
+          @(negedge clk);
+        presented = issued_cycle[key] + FILL_SWEEP_LATENCY;
+        while (cycle < presented + offset)
+          @(negedge clk);
+        void'(send(0, line_a + 8, 1'(offset), 1));
+        wait_quiet(500);
+
+        if (walks_of(0, line_a) == walks_before) begin
+          seen_buffer = 1'b1;
+          void'(send(0, fresh_page(0, 0, 12), 1'b0, 0));
+          wait_quiet(500);
+        end else begin
+          seen_walk = 1'b1;
+        end
+        note($sformatf("fill sweep %0d, offset %0d: %s", pass, offset,
+                       walks_of(0, line_a) == walks_before ? "line-buffer hit" : "walked again"));
+      end
+
+      if (!seen_buffer || !seen_walk)
+        fail($sformatf("misses: fill sweep %0d saw %s only, so it missed the edge at which the fill lands", pass,
+                       seen_buffer ? "line-buffer hits" : "walks"));
+    end
+  endtask
+
+  // Replay order across the ordering buffer
+  //
+  // Slice 0 parks three requests for page Z, one for page Y, fourteen more
+  // for Z and a last one for Y. A single park just before leaves entry 0 or
+  // 1 as the next free one, and either way the nineteen requests take
+  // ordering-buffer entries 0 to 18 with Y in entries 3 and 18. Y's line
+  // returns first, so its two requests are the only ready replays and must
+  // leave one at a time, entry 3 first.
+  task automatic replay_age_order();
+    page_t slow;
+    page_t fast;
+
+    dram_latency_min = 20;
+    dram_latency_max = 20;
+    void'(send(0, fresh_page(0, 0, 1), 1'b0, 0));
+    wait_quiet(500);
+    slow = fresh_page(0, 0, 4);
+    fast = fresh_page(0, 0, 8);
+    walk_latency_override[line_key(4'd0, page_line(slow))] = 400;
+    walk_latency_override[line_key(4'd0, page_line(fast))] = 150;
+    for (int index = 0; index < 19; index++)
+      void'(send(0, index == 3 || index == 18 ? fast : slow, 1'(index % 2), 0));
+    wait_quiet(2000);
+  endtask
+
   // Run: misses and hit under miss
   task automatic run_misses();
     page_t page;
@@ -925,21 +1068,41 @@ module ganymede_atu_tb;
         fail($sformatf("misses: %0d walks for back-to-back misses to the line of page 0x%0h", walks_of(1, page), page));
     end
 
-    // A request at every offset around the last replay of an entry. The
-    // replays follow the line's arrival, so a sweep of the delay after the
-    // answer puts one request right behind the last replay.
+    // A request at every offset around the last replay of an entry, in every
+    // slice at once. The replays follow the line's arrival, so a sweep of the
+    // delay after each slice's answer puts one request right behind the last
+    // replay.
     for (int trial = 0; trial < 48; trial++) begin
-      page = fresh_page(0, trial % SLICES, 5);
-      key = line_key(4'd0, page_line(page));
-      void'(send(0, page, 1'b0, 0));
-      void'(send(0, page, 1'b1, 1));
-      void'(send(0, page, 1'b0, 0));
-      while (!answered_cycle.exists(key))
+      page_t pages [SLICES];
+      logic [27:0] keys [SLICES];
+      bit sent [SLICES];
+      int waiting;
+
+      for (int slice = 0; slice < SLICES; slice++) begin
+        pages[slice] = fresh_page(0, slice, 5);
+        keys[slice] = line_key(4'd0, page_line(pages[slice]));
+        sent[slice] = 1'b0;
+        void'(send(0, pages[slice], 1'b0, 0));
+        void'(send(0, pages[slice], 1'b1, 1));
+        void'(send(0, pages[slice], 1'b0, 0));
+      end
+      waiting = SLICES;
+      while (waiting > 0) begin
         @(negedge clk);
-      wait_cycles(trial / 2);
-      void'(send(0, trial % 2 == 0 ? page : page + 1, 1'b0, trial / 2 % 2));
+        for (int slice = 0; slice < SLICES; slice++)
+          if (!sent[slice] && answered_cycle.exists(keys[slice]) &&
+              cycle >= answered_cycle[keys[slice]] + longint'(trial / 2)) begin
+            void'(send(0, trial % 2 == 0 ? pages[slice] : pages[slice] + 1, 1'b0, (trial / 2 + slice) % 2));
+            sent[slice] = 1'b1;
+            waiting--;
+          end
+      end
       wait_quiet(1000);
     end
+
+    line_buffer_entries();
+    fill_edge_sweep();
+    replay_age_order();
 
     // Six misses in each slice, answered in order of allocation; the last two
     // lines to arrive are in the line buffer, so their other pages must not
@@ -1318,9 +1481,86 @@ module ganymede_atu_tb;
       await_disabled(host, draining_reads);
     stop_background();
     wait_quiet(8000);
+
+    back_to_back_enables(3, 2);
     if (window_passed == 0 || window_refused == 0)
       fail($sformatf("config: %0d requests passed and %0d were refused during host changes", window_passed,
                      window_refused));
+  endtask
+
+  // Two hosts enabled back to back with new tables
+  //
+  // Both hosts first fetch a line into every slice, so that each slice holds
+  // a line of each in its line buffer and their first pages in the SRAMs.
+  // Both are disabled and given new tables, then enabled with the usual gap
+  // between the writes. The second sweep may start only when the first has
+  // ended, both hosts must end enabled, and every old line is read again and
+  // must translate from the new table.
+  task automatic back_to_back_enables(input int first, input int second);
+    int hosts [2];
+    page_t lines [2][SLICES];
+    logic [1:0] state;
+    longint last_sweeping;
+    int draining_reads;
+    int reads;
+    request probes [$];
+
+    hosts = '{first, second};
+    foreach (hosts[index])
+      configure_host(hosts[index], table_base(hosts[index], 1), TABLE_PAGES);
+    enable_hosts(first, 1);
+    enable_hosts(second, 1);
+    for (int slice = 0; slice < SLICES; slice++)
+      foreach (hosts[index]) begin
+        lines[index][slice] = fresh_page(hosts[index], slice, 5);
+        void'(send(hosts[index], lines[index][slice], 1'b0, -1));
+      end
+    wait_quiet(2000);
+    foreach (hosts[index])
+      disable_host(hosts[index], draining_reads);
+    foreach (hosts[index])
+      configure_host(hosts[index], table_base(hosts[index], 2), TABLE_PAGES);
+
+    foreach (hosts[index]) begin
+      begin_change(hosts[index], 1'b1);
+      u_ring.write_register(FIELD_CONTROL, hosts[index], 40'd1);
+    end
+    foreach (hosts[index])
+      probes.push_back(send(hosts[index], lines[index][0], 1'b1, index));
+
+    last_sweeping = cycle;
+    reads = 0;
+    do begin
+      read_state(first, state);
+      reads++;
+      if (state == HOST_SWEEPING)
+        last_sweeping = cycle;
+    end while (state != HOST_ENABLED && reads < 400);
+    if (state != HOST_ENABLED) begin
+      fail($sformatf("config: host %0d did not become enabled, it reads as %s", first, state_name(state)));
+      end_run();
+    end
+    settle(first, 1'b1);
+    read_state(second, state);
+    if (state != HOST_SWEEPING)
+      fail($sformatf("config: host %0d reads as %s when host %0d, enabled just before it, has finished its sweep",
+                     second, state_name(state), first));
+    await_enabled(second);
+    if (cycle < last_sweeping + longint'(HOST_SWEEP_CYCLES))
+      fail($sformatf("config: host %0d was enabled %0d cycles after host %0d last read as sweeping, so the sweeps overlapped",
+                     second, cycle - last_sweeping, first));
+    foreach (probes[index]) begin
+      while (!probes[index].left)
+        @(negedge clk);
+      if (probes[index].may_pass)
+        fail($sformatf("config: %s passed while its host was sweeping", describe(probes[index])));
+    end
+
+    for (int slice = 0; slice < SLICES; slice++)
+      foreach (hosts[index])
+        for (int entry = 5; entry < 8; entry++)
+          void'(send(hosts[index], lines[index][slice] + PAGE_W'(entry - 5), 1'(entry), -1));
+    wait_quiet(2000);
   endtask
 
   // Probes sent between two reads of the same draining or sweeping state
@@ -1340,6 +1580,58 @@ module ganymede_atu_tb;
       if (probes[index].may_pass)
         fail($sformatf("config: %s passed while its host was draining or sweeping", describe(probes[index])));
     end
+  endtask
+
+  // An enable that reaches the core during the init sweep. The host must
+  // read as sweeping until the init sweep and then its own sweep have run,
+  // and requests taken before then are refused.
+  task automatic enable_during_init(input int host);
+    longint released;
+    longint earliest;
+    logic [1:0] state;
+    request probes [$];
+    int reads;
+
+    released = cycle;
+    begin_change(host, 1'b1);
+    u_ring.write_register(FIELD_CONTROL, host, 40'd1);
+    if (cycle >= released + longint'(INIT_SWEEP_CYCLES))
+      fail($sformatf("core_reset: the enable of host %0d crossed %0d cycles after the reset, after the init sweep",
+                     host, cycle - released));
+    for (int index = 0; index < 4; index++)
+      probes.push_back(send(host, fresh_page(host, index, index), 1'(index), -1));
+    wait_core_ready();
+
+    earliest = released + longint'(INIT_SWEEP_CYCLES + HOST_SWEEP_CYCLES);
+    reads = 0;
+    do begin
+      read_state(host, state);
+      reads++;
+      if (state != HOST_SWEEPING && state != HOST_ENABLED)
+        fail($sformatf("core_reset: host %0d reads as %s after its enable", host, state_name(state)));
+    end while (state != HOST_ENABLED && reads < 400);
+    if (state != HOST_ENABLED) begin
+      fail($sformatf("core_reset: host %0d enabled during the init sweep never became enabled", host));
+      end_run();
+    end
+    if (cycle < earliest)
+      fail($sformatf("core_reset: host %0d read as enabled %0d cycles after the reset, before the init sweep and its own sweep could end",
+                     host, cycle - released));
+    settle(host, 1'b1);
+    note($sformatf("host %0d first read as enabled %0d cycles after the reset", host, cycle - released));
+
+    reads = 0;
+    foreach (probes[index]) begin
+      if (!probes[index].accepted || probes[index].accept_cycle >= earliest)
+        continue;
+      reads++;
+      while (!probes[index].left)
+        @(negedge clk);
+      if (probes[index].may_pass)
+        fail($sformatf("core_reset: %s passed while its host was waiting for its sweep", describe(probes[index])));
+    end
+    if (reads == 0)
+      fail($sformatf("core_reset: no request of host %0d was taken while it waited for its sweep", host));
   endtask
 
   // Run: core reset alone in mid-traffic
@@ -1428,11 +1720,10 @@ module ganymede_atu_tb;
     assert_core_reset();
     wait_cycles(10 + stimulus.below(20));
     release_core_reset();
-    wait_core_ready();
+    enable_during_init(7);
     for (int host = 0; host < 4; host++)
       configure_host(host, table_base(host, 2), TABLE_PAGES);
     enable_hosts(0, 4);
-    enable_hosts(7, 1);
     for (int index = 0; index < 8; index++)
       void'(send(7, fresh_page(7, index, index), 1'(index), -1));
     traffic_hosts = '{0, 1, 2, 3};
@@ -1539,9 +1830,142 @@ module ganymede_atu_tb;
     wait_quiet(4000);
   endtask
 
+  // Translation credits withheld
+  //
+  // Every chN_ready is held low while hits to slice 0 fill the egress, the
+  // slice's output queue and its input queue. In the second round host 7
+  // first parks a page behind a slow walk in miss entry 0, so that its
+  // replays meet full queues, and host 7 is disabled while they wait. That
+  // miss entry is then all that reports it, and it must stay draining. The
+  // third round sends hits to every slice, which fills every column merge.
+  // Every header must leave once and in page order when ready returns.
+  task automatic withheld_credits();
+    page_t warm [3];
+    page_t spread [SLICES];
+    page_t cold;
+    logic [27:0] key;
+    request parked;
+    int draining_reads;
+
+    dram_latency_min = 20;
+    dram_latency_max = 20;
+    for (int index = 0; index < 3; index++) begin
+      warm[index] = fresh_page(0, 0, 4 * index + 1);
+      void'(send(0, warm[index], 1'b0, -1));
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      spread[slice] = fresh_page(1, slice, 6);
+      void'(send(1, spread[slice], 1'b0, -1));
+    end
+    wait_quiet(500);
+
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1)
+        miss_entry_zero();
+      channel_ready_percent = 0;
+      if (round == 1) begin
+        cold = fresh_page(7, 0, 2);
+        key = line_key(4'd7, page_line(cold));
+        walk_latency_override[key] = 80;
+        for (int index = 0; index < 7; index++)
+          parked = send(7, cold, 1'(index % 2), index % 2);
+        wait_taken(parked, 200);
+        wait_cycles(4);
+      end
+      for (int index = 0; index < 30; index++)
+        void'(send(0, warm[index % 3], 1'(index % 2), index % 2));
+      if (round == 1) begin
+        while (!answered_cycle.exists(key))
+          @(negedge clk);
+        begin_change(7, 1'b0);
+        u_ring.write_register(FIELD_CONTROL, 7, 40'd0);
+        expect_draining(7, "its replays wait for output room");
+      end else begin
+        wait_cycles(60);
+      end
+      if (ports_idle())
+        fail("backpressure: the request ports took every hit while no channel was ready");
+      channel_ready_percent = 100 - 50 * round;
+      if (round == 1)
+        await_disabled(7, draining_reads);
+      wait_quiet(1000);
+    end
+
+    channel_ready_percent = 0;
+    for (int index = 0; index < 24 * SLICES; index++)
+      void'(send(1, spread[index % SLICES], 1'(index / SLICES), index % 2));
+    wait_cycles(80);
+    if (ports_idle())
+      fail("backpressure: the request ports took every hit while no channel was ready");
+    channel_ready_percent = 100;
+    wait_quiet(1000);
+  endtask
+
+  // Miss entries are offered lowest first, other than the one on offer. Two
+  // lines missed together in slice 0 and then a single one leave entry 0 on
+  // offer for the next miss, whatever the offer was before.
+  task automatic miss_entry_zero();
+    void'(send(0, fresh_page(0, 0, 11), 1'b0, 0));
+    void'(send(0, fresh_page(0, 0, 12), 1'b0, 1));
+    wait_quiet(500);
+    void'(send(0, fresh_page(0, 0, 13), 1'b0, 0));
+    wait_quiet(500);
+  endtask
+
+  // Host 5 is disabled while one completion of it waits in slice 0's error
+  // queue behind a held cpl. Four completions of host 0 go first, spaced so
+  // that each leaves the slice on a credit and the error merge and cpl port
+  // register are full. Host 5's completion is then the only one queued, and
+  // four rounds place it in each of the four queue entries in turn.
+  task automatic held_completions();
+    page_t refused;
+    page_t page;
+    int draining_reads;
+
+    refused = fresh_page(0, 0, 5);
+    page = fresh_page(5, 0, 3);
+    force_entry(4'd0, refused, FAULT_NO_WRITE);
+    force_entry(4'd5, page, FAULT_OWNER);
+    void'(send(0, refused, 1'b1, 0));
+    void'(send(5, page, 1'b0, 1));
+    wait_quiet(500);
+
+    for (int round = 0; round < 4; round++) begin
+      completion_ready_percent = 0;
+      for (int index = 0; index < 4; index++) begin
+        void'(send(0, refused, 1'b1, 0));
+        wait_cycles(10);
+      end
+      void'(send(5, page, 1'(round % 2), 0));
+      wait_cycles(20);
+      begin_change(5, 1'b0);
+      u_ring.write_register(FIELD_CONTROL, 5, 40'd0);
+      expect_draining(5, "its completion waits in the error queue");
+      completion_ready_percent = 100;
+      await_disabled(5, draining_reads);
+      wait_quiet(500);
+      enable_hosts(5, 1);
+    end
+  endtask
+
+  task automatic expect_draining(input int host, input string reason);
+    logic [1:0] state;
+    for (int reads = 0; reads < 3; reads++) begin
+      read_state(host, state);
+      if (state != HOST_DRAINING)
+        fail($sformatf("backpressure: host %0d reads as %s while %s", host, state_name(state), reason));
+    end
+  endtask
+
   // Run: random ready everywhere
   task automatic run_backpressure();
     bring_up(4);
+    configure_host(5, table_base(5, 0), TABLE_PAGES);
+    configure_host(7, table_base(7, 0), TABLE_PAGES);
+    enable_hosts(5, 1);
+    enable_hosts(7, 1);
+    withheld_credits();
+    held_completions();
     for (int host = 0; host < 4; host++) begin
       build_hot_pages(host, 32);
       plant_faults(host);
@@ -1661,41 +2085,54 @@ module ganymede_atu_tb;
         void'(send(hosts[(index * 3 + round) % 10], pages[(index * 3 + round) % 10], 1'(index), -1));
     wait_quiet(4000);
 
-    // Two lines that differ in one bit of page[27:12], for every bit, in both
-    // banks of every slice, each pair in a set of its own. Host 1 maps the
-    // whole 2^28 pages for this. Both are fetched, the line buffers are
-    // cleared with lines of host 3 in other sets, and both are read again.
-    // They must hit the SRAMs, and the scoreboard sees any entry handed to
-    // the wrong one.
+    // Tag aliases: four lines of host 1 in a set, which differ in page bit B,
+    // in a second bit C, or in both, for every bit B of page[27:12], in both
+    // banks of every slice. Host 1 maps the whole 2^28 pages for this. The
+    // four are fetched one at a time, so they take ways 0 to 3 of a fresh
+    // set, and a second set of each bank takes them with the first two and
+    // the last two swapped. Every way then holds a line next to one that
+    // differs from it only in bit B, with B set in one and clear in the
+    // other. The line buffers are emptied with error lines of host 3, which
+    // write no SRAM, and all four are read again. They must hit the SRAMs,
+    // and the scoreboard sees any entry handed to the wrong one.
     for (int bit_index = 0; bit_index < 16; bit_index++) begin
-      for (int slice = 0; slice < SLICES; slice++)
-        for (int bank = 0; bank < 2; bank++) begin
-          page = line_page(line_in_slice(1, slice, bit_index + 16 * bank), bank + 4 * (bit_index % 4));
-          void'(send(1, page, 1'b0, -1));
-          page[12 + bit_index] = 1'b1;
-          void'(send(1, page, 1'b1, -1));
-        end
-      wait_quiet(2000);
-      for (int slice = 0; slice < SLICES; slice++) begin
-        void'(send(3, fresh_page(3, slice, 15), 1'b0, -1));
-        void'(send(3, fresh_page(3, slice, 15), 1'b0, -1));
+      for (int round = 0; round < 4; round++) begin
+        for (int slice = 0; slice < SLICES; slice++)
+          for (int bank = 0; bank < 2; bank++)
+            for (int order = 0; order < 2; order++)
+              void'(send(1, alias_page(slice, bank, order, bit_index, order == 0 ? round : round ^ 1), 1'(round), -1));
+        wait_quiet(2000);
       end
+      for (int slice = 0; slice < SLICES; slice++)
+        for (int index = 0; index < 2; index++)
+          void'(send(3, line_page(line_in_slice(3, slice, 600 + 2 * bit_index + index), 15), 1'b0, -1));
       wait_quiet(2000);
       walks_before = walks_total;
-      for (int slice = 0; slice < SLICES; slice++)
-        for (int bank = 0; bank < 2; bank++) begin
-          page = line_page(line_in_slice(1, slice, bit_index + 16 * bank), bank + 4 * (bit_index % 4));
-          page[12 + bit_index] = 1'b1;
-          void'(send(1, page, 1'b0, -1));
-          page[12 + bit_index] = 1'b0;
-          void'(send(1, page, 1'b1, -1));
-        end
+      for (int round = 3; round >= 0; round--)
+        for (int slice = 0; slice < SLICES; slice++)
+          for (int bank = 0; bank < 2; bank++)
+            for (int order = 0; order < 2; order++)
+              void'(send(1, alias_page(slice, bank, order, bit_index, round), 1'(round + 1), -1));
       wait_quiet(2000);
       if (walks_total != walks_before)
         fail($sformatf("replace: %0d of the lines that differ in page bit %0d missed on a second read",
                        walks_total - walks_before, 12 + bit_index));
     end
   endtask
+
+  // Alias number 0 to 3 of one set: bit B of page[27:12] from its bit 0 and
+  // a second bit from its bit 1. The two orders use lines of their own, and
+  // the sets (page bits [11:7] from 20 to 31 and 0 to 3, page bits [3:1]
+  // from 0 to 7) are used by nothing else in the run.
+  function automatic page_t alias_page(input int slice, input int bank, input int order, input int bit_index,
+                                       input int number);
+    page_t page;
+    page = line_page(line_in_slice(1, slice, 20 + bit_index / 4 + 4 * bank + 8 * order),
+                     bank + 2 * (2 * (bit_index % 4) + order));
+    page[12 + bit_index] = number[0];
+    page[12 + (bit_index + 8) % 16] = number[1];
+    return page;
+  endfunction
 
   // Run: random traffic and host changes
   task automatic run_random();
