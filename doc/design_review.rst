@@ -29,7 +29,8 @@ design plan*, section Verification, and the two Murphi models are described in
      - L1 corrects the matches registered in L0 with the allocation, park and
        free made at the edge before.
      - Pipeline model. ``+test=misses`` (back-to-back misses to one page and
-       to one line, a request one cycle behind the last replay).
+       to one line, a request at every offset around the last replay of an
+       entry in every slice).
    * - DR-2
      - high
      - A host streams requests to one uncached page. The ordering buffer fills
@@ -42,7 +43,7 @@ design plan*, section Verification, and the two Murphi models are described in
        whole ``OB_DEPTH`` can be used. This replaces the first fix, a ready
        reserve of about five, after SR-2.
      - Pipeline model at full tables. ``+test=misses`` (a full ordering buffer,
-       a full miss table).
+       a full miss table, replays in age order across the ordering buffer).
    * - DR-3
      - high
      - The kit's SRAM model ORs each write into the row and reads unwritten
@@ -79,8 +80,8 @@ design plan*, section Verification, and the two Murphi models are described in
        buffer.
      - A host becomes disabled only when no request, miss entry or walk of it
        remains, and the sweep also clears its line-buffer slots.
-     - ``+test=config`` (a reconfiguration with a slow walk outstanding).
-       Message model.
+     - ``+test=config`` (a reconfiguration with a slow walk outstanding, and
+       two hosts given new tables and enabled back to back). Message model.
    * - DR-7
      - high
      - Miss requests that wait in the output path block replays, the replays
@@ -129,8 +130,10 @@ design plan*, section Verification, and the two Murphi models are described in
        L0 and its use in L1, and the request then takes an entry of another
        line.
      - The 32-bit entry is selected in L0 and registered with the match.
-     - Pipeline model (a fill into the slot at the edge of the match). No
-       directed testbench case yet.
+     - Pipeline model (a fill into the slot at the edge of the match).
+       ``+test=misses`` (a lookup of a page that only the line buffer holds,
+       swept over the cycles around a fill of the same host into its slot,
+       in both slots).
    * - SR-2
      - high
      - Replays entered L0 without regard to output-queue space, and the ready
@@ -140,7 +143,8 @@ design plan*, section Verification, and the two Murphi models are described in
        queues for it and for what is ahead of it. The input queue of eight
        absorbs the arrivals over the ready delay.
      - Pipeline model. ``+test=misses`` (full tables) and
-       ``+test=backpressure``.
+       ``+test=backpressure`` (every channel held while hits to one slice,
+       and then replays, meet full output queues).
    * - SR-3
      - high
      - Table lines requested before a core reset return after it. They pin
@@ -170,4 +174,6 @@ design plan*, section Verification, and the two Murphi models are described in
        includes every ingress register, and it must hold for four consecutive
        cycles.
      - ``+test=config`` (a disable while a request is held before a slice by
-       a low ``lookup_ready``). Message model.
+       a low ``lookup_ready``). ``+test=backpressure`` (a disable while only a
+       miss entry or a queued completion of the host is left in a slice).
+       Message model.
