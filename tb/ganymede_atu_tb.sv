@@ -938,7 +938,8 @@ module ganymede_atu_tb;
   // offset in the window below around the cycle at which the DRAM model
   // presents C. Up to the edge at which C is written, R matches A in L0 and
   // must leave with A's entry. From the next edge on it misses and walks A
-  // again. Each sweep must see both outcomes, so it covers the edge itself.
+  // again. Each sweep must see both outcomes, so it covers the edge itself,
+  // which has fallen at offset -1 in our runs.
   // A trial always makes four fills (R's walk of A or a spare line), so A
   // takes one slot in every trial of a sweep, and the second sweep, one fill
   // later, takes the other slot.
@@ -1560,6 +1561,37 @@ module ganymede_atu_tb;
       foreach (hosts[index])
         for (int entry = 5; entry < 8; entry++)
           void'(send(hosts[index], lines[index][slice] + PAGE_W'(entry - 5), 1'(entry), -1));
+    wait_quiet(2000);
+    idle_disable(second, first, lines[0][0]);
+  endtask
+
+  // A host with nothing in flight is disabled while hits of another host
+  // stream through slice 0 on both ports. Its drain must not wait for the
+  // other host's traffic, so it reads as disabled within three reads.
+  task automatic idle_disable(input int host, input int other, input page_t page);
+    logic [1:0] state;
+    int reads;
+    request last;
+
+    void'(send(other, page, 1'b0, 0));
+    wait_quiet(500);
+    for (int index = 0; index < 400; index++)
+      last = send(other, page, 1'(index % 3 == 0), index % 2);
+    wait_cycles(20);
+    begin_change(host, 1'b0);
+    u_ring.write_register(FIELD_CONTROL, host, 40'd0);
+    reads = 0;
+    do begin
+      read_state(host, state);
+      reads++;
+    end while (state != HOST_DISABLED && reads < 3);
+    if (state != HOST_DISABLED)
+      fail($sformatf("config: idle host %0d still reads as %s while host %0d streams through slice 0", host,
+                     state_name(state), other));
+    if (last.accepted)
+      fail("config: the stream of hits ended before the disabled host was read");
+    check_host_drained(host);
+    settle(host, 1'b0);
     wait_quiet(2000);
   endtask
 
