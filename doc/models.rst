@@ -253,45 +253,46 @@ Directed tests
 --------------
 
 Each trace above, and the cases that the checks below found, gives a test.
+The last column names the testbench run that holds it.
 
-====  ======================================================================
-test  sequence and expected outcome
-====  ======================================================================
-1     Core reset, then a control write enabling host H that reaches the core
+====  ==========================================================================  ==============================
+test  sequence and expected outcome                                               run
+====  ==========================================================================  ==============================
+1     Core reset, then a control write enabling host H that reaches the core      ``core_reset``
       during the init sweep. The host reads back as sweeping until the init
       sweep and then its own sweep are done (about 256 + 520 cycles), its
       requests get DISABLED until then, and no slice sees ``sweep_valid``
       before its init sweep has ended.
-2     Enable host A and then host B with two idle frames between the
+2     Enable host A and then host B with two idle frames between the              ``config``
       writes. B stays sweeping until A's sweep is done, then B's sweep runs.
       A is enabled about 520 cycles after its write and B about 1,040.
-3     After the two initial xlat credits are used, hold ``xlat_ready`` low
+3     After the two initial xlat credits are used, hold ``xlat_ready`` low        ``backpressure``
       and send seven lookups to one page already in the SRAM, one a cycle.
       Every translation must come out once, in order, when credits return.
       The same with parked requests replaying into a full queue.
-4     A walk outstanding at a core reset, a DRAM model that cancels it, the
+4     A walk outstanding at a core reset, a DRAM model that cancels it, the       ``core_reset``
       host reconfigured with a new base and enabled, and the same request
       again (same slice, miss entry 0, so the same ``walk_req_id``). The
       translation comes from the new table.
-5     After a core reset, a table line whose ``walk_rsp_id`` has no walk
+5     After a core reset, a table line whose ``walk_rsp_id`` has no walk          ``core_reset``
       outstanding. The walker takes it and drops it, and nothing changes.
-6     Two lookups to two pages of one uncached line on consecutive cycles
+6     Two lookups to two pages of one uncached line on consecutive cycles         ``misses``
       (or on both ports in one cycle). Exactly one walk for the line, and
       both requests translated after the fill.
-7     A request to page P, a miss, and a second request to P that arrives
-      while the line is on its way, timed so that it enters L0 the cycle after
+7     A request to page P, a miss, and a second request to P that arrives         ``misses``
+      while the line is on its way, timed so that it enters L0 the cycle aft      er
       the last replay of the entry. Sweep its arrival over a few cycles
       around the fill, with a good line and with an error line. It leaves
       once, after the first, with the line-buffer entry (or TABLE for an
       error line), and never parks.
-8     A line-buffer slot holding line M unpinned and the oldest, a fill of
+8     A line-buffer slot holding line M unpinned and the oldest, a fill of        ``misses``
       another line N, and a lookup to M timed to enter L0 in the cycle in
-      which the fill is written into that slot. The lookup is translated with
+      which the fill is written into that slot. The lookup is translated wit      h
       M's entry.
-9     A core reset after the core has applied a write but before the ring has
+9     A core reset after the core has applied a write but before the ring ha      s  ``core_reset``, ``ring_reset``
       seen the acknowledge, and a ring reset right after a write is raised.
       The write is applied once or not at all.
-====  ======================================================================
+====  ==========================================================================  ==============================
 
 Checks of the models
 --------------------
