@@ -40,6 +40,7 @@ export CORE_AREA = 1.08 1.08 610.52 318.12
 export FOOTPRINT_TCL = $(PROJECT_FLOW)/ganymede_atu/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_FLOW)/ganymede_atu/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_FLOW)/ganymede_atu/floorplan.tcl
+export POST_TAPCELL_TCL = $(PROJECT_FLOW)/ganymede_atu/stations.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(PROJECT_FLOW)/ganymede_atu/pdn.tcl

@@ -1,4 +1,4 @@
-# Top floorplan: the slices in two rows about the spine, and fences for the logic tied to a place
+# Top floorplan: the slices in two rows about the spine, and a fence for the table-line register
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -32,46 +32,19 @@ for {set slice 0} {$slice < 8} {incr slice} {
   }
 }
 
-# Fences: each holds the cells whose names match its patterns
-proc fence { name box_um patterns } {
-  set block [ord::get_db_block]
-  set dbu [$block getDefUnits]
-  set region [odb::dbRegion_create $block $name]
-  lassign $box_um x0 y0 x1 y1
-  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
-  $region setRegionType INCLUSIVE
-  set group [odb::dbGroup_create $region $name]
-  set count 0
-  foreach inst [$block getInsts] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
-        $group addInst $inst
-        incr count
-        break
-      }
-    }
-  }
-  if {$count == 0} {
-    utl::error FLW 7051 "Fence $name matches no cell."
-  }
-  utl::info FLW 7052 "Fence $name: $count cells in $box_um."
-}
-
-set north_top [expr {$north_y + $slice_height}]
-set south_top [expr {$south_y + $slice_height}]
-proc channel_x { west_column } {
-  upvar margin_x margin_x slice_width slice_width channel channel
-  set x0 [expr {$margin_x + ($west_column + 1) * $slice_width + $west_column * $channel}]
-  return [list $x0 [expr {$x0 + $channel}]]
-}
-
-# Pass-through stations in the north-row channels 0/1 and 2/3
-lassign [channel_x 0] x0 x1
-fence pt_station_1 [list $x0 $north_y $x1 $north_top] {u_pt_station_1.*}
-lassign [channel_x 2] x0 x1
-fence pt_station_2 [list $x0 $north_y $x1 $north_top] {u_pt_station_2.*}
-
 # Table-line input register in the east margin over the south row, beside its pins
 set east_x [expr {$margin_x + 4 * $slice_width + 3 * $channel}]
-fence line_input [list $east_x $south_y [expr {$die_width - 1.08}] $south_top] {u_walker.response_*}
+set region [odb::dbRegion_create $block line_input]
+odb::dbBox_create $region [expr {round($east_x * $dbu)}] [expr {round($south_y * $dbu)}] \
+  [expr {round(($die_width - 1.08) * $dbu)}] [expr {round(($south_y + $slice_height) * $dbu)}]
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region line_input]
+foreach inst [$block getInsts] {
+  if {[string match u_walker.response_* [$inst getName]]} {
+    $group addInst $inst
+  }
+}
+if {[llength [$group getInsts]] == 0} {
+  utl::error FLW 7051 "No cell of the table-line register found."
+}
+utl::info FLW 7052 "Table-line register: [llength [$group getInsts]] cells fenced into the east margin."

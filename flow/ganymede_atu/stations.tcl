@@ -1,0 +1,100 @@
+# Pass-through stations, bit by bit beside their pins: after tap cells, before the grid
+
+# Station bit b stands in the row nearest to the pin of bit b, so the 577
+# wires of each segment run straight along M6 over the north row. Left to
+# the placer, the stations bunched in part of the channel and the bundle
+# overflowed M6 between them. Two flops share a row, and the rest of the row
+# is left for their inverters and for repair.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set flops_per_row 2
+
+proc station_flops { prefix } {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[regexp "^${prefix}\\.out_data\\\\\\\[(\\d+)\\\\\\\]" $name -> bit]} {
+      dict set flops $bit $inst
+    } elseif {[string match "${prefix}.out_valid*" $name]} {
+      dict set flops valid $inst
+    }
+  }
+  return $flops
+}
+
+proc pin_y { name } {
+  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+  return [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc place_station { prefix pin_prefix x0 x1 } {
+  upvar flops_per_row flops_per_row
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+
+  # Rows of the channel and what the tap cells already hold in them
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $x0 && [$box xMax] <= $x1} {
+      dict set rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient] 0]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[dict exists $rows [$box yMin]] && [$box xMin] < $x1 && [$box xMax] > $x0} {
+      lassign [dict get $rows [$box yMin]] left right orient used
+      if {[$box xMin] - $left < $right - [$box xMax]} {
+        set left [$box xMax]
+      } else {
+        set right [$box xMin]
+      }
+      dict set rows [$box yMin] [list $left $right $orient $used]
+    }
+  }
+  set row_ys [lsort -integer [dict keys $rows]]
+
+  set flops [station_flops $prefix]
+  set placed 0
+  dict for {bit inst} $flops {
+    set pin [expr {$bit eq "valid" ? "${pin_prefix}_valid" : "${pin_prefix}_data\[$bit\]"}]
+    set target [pin_y $pin]
+
+    # The free row nearest to the pin
+    set best ""
+    foreach y $row_ys {
+      lassign [dict get $rows $y] left right orient used
+      if {$used >= $flops_per_row} {
+        continue
+      }
+      if {$best eq "" || abs($y - $target) < abs($best - $target)} {
+        set best $y
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 7070 "No row left in the channel for $prefix bit $bit."
+    }
+    lassign [dict get $rows $best] left right orient used
+    set width [[$inst getMaster] getWidth]
+    set x [expr {$left + $used * $width}]
+    $inst setOrient $orient
+    $inst setLocation $x $best
+    $inst setPlacementStatus FIRM
+    dict set rows $best [list $left $right $orient [expr {$used + 1}]]
+    incr placed
+  }
+  utl::info FLW 7071 "$prefix: $placed flops placed beside their pins."
+}
+
+set core [$block getCoreArea]
+set slice_master [[ord::get_db] findMaster atu_slice]
+set slice_width [$slice_master getWidth]
+set margin [expr {round(10.0 * $dbu)}]
+set channel [expr {round(10.0 * $dbu)}]
+foreach {prefix pin_prefix west_column} {u_pt_station_1 pt_in 0 u_pt_station_2 pt_out 2} {
+  set x0 [expr {$margin + ($west_column + 1) * $slice_width + $west_column * $channel}]
+  place_station $prefix $pin_prefix $x0 [expr {$x0 + $channel}]
+}
