@@ -6,3 +6,8 @@ slice-cts-1,atu_slice,4_cts,,,,,,,slice-clock-tree.rst
 slice-cts-2,atu_slice,4_cts,12.6,0.0,-5.2,,,4165,slice-clock-tree.rst
 slice-cts-3,atu_slice,4_1_cts failed,,,,,,,slice-clock-tree.rst
 slice-cts-4,atu_slice,4_cts,35.2,0.0,5.7,,,4285,slice-clock-tree.rst
+top-place-1,ganymede_atu,3_3_place_gp stopped,,,,,,,top-place.rst
+top-place-2,ganymede_atu,3_place,111.9,0.0,-1.2,,,5848,top-place.rst
+top-place-3,ganymede_atu,3_place,80.4,0.0,-1.3,,,5682,top-place.rst
+top-place-4,ganymede_atu,3_place,82.5,0.0,-1.2,1599,,5682,top-place.rst
+top-place-5,ganymede_atu,3_place,81.8,0.0,-2.0,1924,,5653,top-place.rst
