@@ -32,20 +32,26 @@ slice-place:
 slice-cts:
 	$(SLICE_FLOW) cts
 
-slice-clean:
-	rm -rf $(SLICE_WORK)
-
 slice-report:
 	$(SLICE_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/report.tcl \
 	  REPORT_STAGE=$(or $(STAGE),3_place) RUN_LOG_NAME_STEM=report_$(or $(STAGE),3_place)
 
-# One session a corner: with several loaded, every view gets the slow clock-to-output
-SLICE_VIEW_SOURCE ?= 3_place
+slice-congestion:
+	$(SLICE_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/congestion.tcl \
+	  REPORT_STAGE=$(or $(STAGE),3_place) RUN_LOG_NAME_STEM=congestion_$(or $(STAGE),3_place)
+
+# One session a corner: with several loaded, every view gets the slow
+# clock-to-output. The views come from the clock tree database, so their arcs
+# carry the slice's own insertion delay.
+SLICE_VIEW_SOURCE ?= 4_cts
 slice-views:
 	for corner in slow typ fast; do \
 	  $(SLICE_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/views.tcl CORNERS=$$corner \
 	    VIEW_SOURCE=$(SLICE_VIEW_SOURCE) RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
+
+slice-clean:
+	rm -rf $(SLICE_WORK)
 
 TOP_WORK := $(FLOW_ROOT)/build/flow/ganymede_atu
 TOP_SDC ?= $(FLOW_ROOT)/constraints/ganymede_atu.sdc
@@ -65,10 +71,6 @@ top-gp:
 
 top-place:
 	$(TOP_FLOW) place
-
-slice-congestion:
-	$(SLICE_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/congestion.tcl \
-	  REPORT_STAGE=$(or $(STAGE),3_place) RUN_LOG_NAME_STEM=congestion_$(or $(STAGE),3_place)
 
 top-congestion:
 	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/congestion.tcl \

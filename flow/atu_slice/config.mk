@@ -8,11 +8,10 @@ export DESIGN_NAME = atu_slice
 export DESIGN_NICKNAME = atu_slice
 
 # Design
-SLICE_RTL ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/slice/*.sv))
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES = $(PROJECT_ROOT)/rtl/atu_pkg.sv \
                        $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
-                       $(SLICE_RTL)
+                       $(sort $(wildcard $(PROJECT_ROOT)/rtl/slice/*.sv))
 export SDC_FILE ?= $(PROJECT_ROOT)/constraints/atu_slice.sdc
 export BLOCK_SDC := $(SDC_FILE)
 
