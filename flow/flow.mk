@@ -41,10 +41,11 @@ slice-congestion:
 	  REPORT_STAGE=$(or $(STAGE),3_place) RUN_LOG_NAME_STEM=congestion_$(or $(STAGE),3_place)
 
 # One session a corner: with several loaded, every view gets the slow
-# clock-to-output. The views come from the clock tree database, so their arcs
-# carry the slice's own insertion delay.
-SLICE_VIEW_SOURCE ?= 4_cts
+# clock-to-output. SLICE_VIEW_SOURCE=4_cts writes them from the clock tree
+# database, whose arcs carry the slice's own insertion delay.
+SLICE_VIEW_SOURCE ?= 3_place
 slice-views:
+	$(SLICE_FLOW) $(SLICE_RESULTS)/$(SLICE_VIEW_SOURCE).odb
 	for corner in slow typ fast; do \
 	  $(SLICE_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/views.tcl CORNERS=$$corner \
 	    VIEW_SOURCE=$(SLICE_VIEW_SOURCE) RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
