@@ -106,6 +106,12 @@ flow-ci: slice-gp
 	  RUN_LOG_NAME_STEM=ci_checks
 	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk slice-check CHECK_STAGE=3_3_place_gp
 
+# The CI gate must fail on constraints that name a port the slice lacks
+.PHONY: flow-ci-fault
+flow-ci-fault: slice-gp
+	! $(SLICE_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/ci_checks.tcl CI_STAGE=3_3_place_gp \
+	  SDC_FILE=$(FLOW_ROOT)/tests/cases/ci_checks_bad_slice.sdc RUN_LOG_NAME_STEM=ci_checks_fault
+
 # Pictures of the placed levels for the run records, cut to eight colours
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(FLOW_ROOT)/flow/lib/picture.tcl
 .PHONY: pictures

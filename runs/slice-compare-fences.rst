@@ -22,21 +22,21 @@ fences and the detailed placer*). Run ``slice-place-3`` is the fixed one. Its
 RTL differs from run 1 (``OB_DEPTH`` went from 16 to 20, 446 more flops), so
 the comparison below is not a controlled one.
 
-=================================  ================  ================
-figure                             slice-place-1     slice-place-3
-=================================  ================  ================
-cells (flops)                      21,169 (4,802)    22,514 (5,248)
-cell area, utilization             3,386 um², 51.1%  3,639 um², 52.5%
-cells in the two channels          2,611             2,459
-read-data nets, total HPWL         12,890 um         12,201 um
-SS setup WNS, functional mode      +33.4 ps          +51.4 ps
-SS setup WNS, scan_en free         +21.6 ps          -27.9 ps
-SS setup WNS, register to register +195.6 ps         +269.6 ps
-SS setup WNS, SRAM read to L2      +297.5 ps         +292.9 ps
-FF hold WNS (no clock tree yet)    -4.8 ps           -4.8 ps
-SLVT share                         9.9%              10.4%
-global route overflow              not run           0 (M3 at 34.9%)
-=================================  ================  ================
+====================================  ================  ================
+figure                                slice-place-1     slice-place-3
+====================================  ================  ================
+cells (flops)                         21,169 (4,802)    22,514 (5,248)
+cell area, utilization                3,386 um², 51.1%  3,639 um², 52.5%
+cells in the two channels             2,611             2,459
+read-data nets, total HPWL            12,890 um         12,201 um
+SS setup WNS, functional mode         +33.4 ps          +51.4 ps
+SS setup WNS, scan_en free            +21.6 ps          -27.9 ps
+SS setup WNS, register to register    +195.6 ps         +269.6 ps
+SS setup WNS, SRAM read to L2         +297.5 ps         +292.9 ps
+FF hold WNS (no clock tree yet)       -4.8 ps           -4.8 ps
+SLVT share                            9.9%              10.4%
+global route overflow                 not run           0 (M3 at 34.9%)
+====================================  ================  ================
 
 The fences moved little, because the placer was close already: the read-data
 nets became 5% shorter. With ``scan_en`` free, as the flow's SDC leaves it
