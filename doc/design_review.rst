@@ -8,7 +8,7 @@ case. Every fault below is fixed in the plan, in *GANYMEDE-ATU interface* and
 in *Slice pipeline*. The last column names the testbench run, the Murphi model
 or the flow run that covers it. The testbench runs are those of *GANYMEDE-ATU
 design plan*, section Verification, and the two Murphi models are described in
-*Murphi models*.
+*Protocol and pipeline models*.
 
 .. list-table::
    :header-rows: 1

@@ -249,6 +249,27 @@ The walker's guard, which drops a line with no walk outstanding for its id,
 only drops the answer to step 4 when it arrives. So the rule on the DRAM
 controller is needed, and the guard alone is not enough.
 
+Differences from the RTL
+------------------------
+
+Two rules of the RTL changed after the models were written, and the models
+were not run again with them.
+
+* The slice RTL finds an older parked request to the same page by comparing
+  the request with every valid ordering-buffer entry, where the pipeline
+  model keeps a parked-page mask for each miss entry that stays set until the
+  entry is freed. The RTL therefore parks a request only while an older
+  request to its page is still parked, and the model also parks requests
+  behind pages whose last parked request has already replayed. Both keep
+  per-page order, because a request that the RTL lets through is behind every
+  older request to its page in the pipeline.
+* The walker RTL has no line registers. It takes a miss only while it holds a
+  fill credit for the slice, spends the credit at once, and sends the answer
+  straight to the line broadcast. The message model takes the miss into its
+  one line register and spends the credit when it sends the line. The RTL
+  holds at most two walks for each slice, one for each line-buffer slot, and
+  its answer can never wait.
+
 Directed tests
 --------------
 

@@ -22,7 +22,7 @@ Nothing is routed yet and no whole sign-off run has been made, so the design is
 | hit throughput | at least 2,000 translations per 1,000 cycles | 2,000 | `+test=workload` |
 | hit latency, west to east pins | at most 9 cycles | 8 | `+test=workload` |
 | pass-through latency | 2 cycles | 2 | `+test=workload` |
-| slice size | about 22,000 cells | 22,540 cells synthesized, `OB_DEPTH` 20 | `runs/slice-sizing.rst` |
+| slice size | about 22,000 cells | 22,540 cells synthesized, `OB_DEPTH` 20 | run record *Slice sizing* |
 | top's own logic | about 16,000 cells | 26,983 synthesized, 35,026 placed | CI run at 5d86fda, `top-place-5` |
 | slice at SS, 1.25 ns | WNS no worse than about -60 ps when placed | +51.4 ps placed, +35.2 ps after the clock tree (functional mode) | `slice-place-3`, `slice-cts-4` |
 | top at SS, 1.25 ns | WNS no worse than about -60 ps when placed | +81.8 ps (functional mode), -40.9 ps with `scan_en` free | `top-place-5` |
