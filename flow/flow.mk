@@ -16,7 +16,7 @@ SLICE_FLOW = $(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/flow/atu_slice/config.mk \
   WORK_HOME=$(SLICE_WORK) SDC_FILE=$(SLICE_SDC)
 SLICE_RESULTS := $(SLICE_WORK)/results/asap7/atu_slice/base
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-gp slice-report slice-views slice-congestion slice-clean
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-gp slice-report slice-views slice-congestion slice-clean
 slice-synth:
 	$(SLICE_FLOW) synth
 
@@ -31,6 +31,9 @@ slice-place:
 
 slice-cts:
 	$(SLICE_FLOW) cts
+
+slice-route:
+	$(SLICE_FLOW) route
 
 slice-report:
 	$(SLICE_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/report.tcl \
