@@ -23,7 +23,7 @@ Nothing is routed yet and no whole sign-off run has been made, so the design is
 | hit latency, west to east pins | at most 9 cycles | 8 | `+test=workload` |
 | pass-through latency | 2 cycles | 2 | `+test=workload` |
 | slice size | about 22,000 cells | 22,540 cells synthesized, `OB_DEPTH` 20 | run record *Slice sizing* |
-| top's own logic | about 16,000 cells | 26,983 synthesized, 35,026 placed | CI run at 5d86fda, `top-place-5` |
+| top's own logic | about 16,000 cells | 26,983 synthesized, 35,026 placed | CI run at 1f08163, `top-place-5` |
 | slice at SS, 1.25 ns | WNS no worse than about -60 ps when placed | +51.4 ps placed, +35.2 ps after the clock tree (functional mode) | `slice-place-3`, `slice-cts-4` |
 | top at SS, 1.25 ns | WNS no worse than about -60 ps when placed | +81.8 ps (functional mode), -40.9 ps with `scan_en` free | `top-place-5` |
 | SLVT share | at most 28% at each level | slice 10.4%, top 8.6% (placed) | `slice-place-3`, `top-place-5` |
@@ -32,7 +32,7 @@ Nothing is routed yet and no whole sign-off run has been made, so the design is
 | sign-off | SIGNOFF PASS at every level | not run in full | |
 
 The testbench figures come from `signoff run signoff/ganymede_atu.toml --only
-bench` in the CI run on a clean checkout of commit 5d86fda. The layout figures
+bench` in the CI run on a clean checkout of commit 1f08163. The layout figures
 name their run in `runs/runs.csv`, and each run that decided something has a
 record in `runs/`. The SRAM views are typical only, so every timing figure
 that involves an SRAM is an estimate.
