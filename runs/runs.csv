@@ -11,3 +11,4 @@ top-place-2,ganymede_atu,3_place,111.9,0.0,-1.2,,,5848,top-place.rst
 top-place-3,ganymede_atu,3_place,80.4,0.0,-1.3,,,5682,top-place.rst
 top-place-4,ganymede_atu,3_place,82.5,0.0,-1.2,1599,,5682,top-place.rst
 top-place-5,ganymede_atu,3_place,81.8,0.0,-2.0,1924,,5653,top-place.rst
+slice-route-1,atu_slice,5_1_grt stopped in hold repair,-4.5,,-29.2,0,,,slice-route-1.rst
