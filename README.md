@@ -66,9 +66,8 @@ that involves an SRAM is an estimate.
 - The RTL is not frozen, so coverage is not yet held in CI (Verilator's line
   coverage over the ten runs is 100%; sign-off's coverage check has not been
   run on a frozen RTL).
-- The locked size limits read as three times the planned cells in sign-off;
-  the row `cells-bar` in `signoff/pending` says so, and the sizes are held to
-  the plan in the run records instead.
+- Sign-off bars synthesized cells at 1.5 times the locked planned size:
+  44,000 cells for a slice and 32,000 for the top's own logic.
 
 ## Tools
 
