@@ -1,12 +1,15 @@
 # ganymede_atu, scan shift (ps, fF)
 
-# Core clock at the shift rate
-create_clock -name clk -period 10000 [get_ports clk]
+# Shift clocks
+# In shift the tester drives clk and ring_clk at 10 ns with the same rising
+# edge, so we define them as one synchronous pair and time the hop of chain 4
+# from the last core flop through its lockup latch into the ring flops for
+# setup and hold. There is no exception between the two clocks in this mode.
+create_clock -name clk -period 10000 -waveform {0 5000} [get_ports clk]
 set_clock_uncertainty -setup 40 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
-# Configuration ring clock, asynchronous to clk
-create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+create_clock -name ring_clk -period 10000 -waveform {0 5000} [get_ports ring_clk]
 set_clock_uncertainty -setup 300 [get_clocks ring_clk]
 set_clock_uncertainty -hold 10 [get_clocks ring_clk]
 
@@ -45,11 +48,3 @@ set_output_delay {*}$ring -min 0 [get_ports ring_out*]
 # synchronizer, so we bound the wire to the first stage instead of timing it to a clock.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
-
-# Ring to core crossing
-# The same bounds as in functional mode: one core period on every ring and core
-# path, with hold cut because the clocks share no edge.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

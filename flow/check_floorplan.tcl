@@ -257,7 +257,8 @@ foreach inst [$block getInsts] {
   if {[string match SDFH* $master_name]} {
     dict set flops [$inst getName] 0
   } elseif {[[$inst getMaster] isSequential] && [[$inst getMaster] getType] ne "BLOCK"
-             && ![string match ICG* $master_name]} {
+             && ![string match ICG* $master_name]
+             && !([regexp {^D[HL]Lx} $master_name] && [string match scan_lockup* [$inst getName]])} {
     fail "flop [$inst getName] ($master_name) has no scan input"
   }
 }
@@ -286,6 +287,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set last $inst_name
         dict incr flops $last
         incr length
+      } elseif {$pin_name eq "D" && [string match scan_lockup* $inst_name]} {
+        # A lockup latch at a change of clock holds the bit, and is no stage
+        set next [[$inst findITerm Q] getNet]
       } elseif {[[$inst getMaster] getType] eq "BLOCK" && [regexp {^scan_in\[(\d+)\]$} $pin_name -> index]} {
         # Through a slice: its chain leaves on the matching scan_out pin
         set next [[$inst findITerm "scan_out\[$index\]"] getNet]

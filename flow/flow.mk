@@ -16,7 +16,7 @@ SLICE_FLOW = $(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/flow/atu_slice/config.mk \
   WORK_HOME=$(SLICE_WORK) SDC_FILE=$(SLICE_SDC)
 SLICE_RESULTS := $(SLICE_WORK)/results/asap7/atu_slice/base
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-gp slice-report slice-views slice-congestion slice-clean
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-gp slice-report slice-views slice-congestion slice-clean
 slice-synth:
 	$(SLICE_FLOW) synth
 
@@ -34,6 +34,9 @@ slice-cts:
 
 slice-route:
 	$(SLICE_FLOW) route
+
+slice-final:
+	$(SLICE_FLOW) finish
 
 slice-report:
 	$(SLICE_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/report.tcl \
@@ -63,7 +66,7 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/flow/ganymede_atu/config.mk \
   WORK_HOME=$(TOP_WORK) SDC_FILE=$(TOP_SDC)
 TOP_RESULTS := $(TOP_WORK)/results/asap7/ganymede_atu/base
 
-.PHONY: top-synth top-floorplan top-place top-gp top-report top-congestion top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-gp top-report top-congestion top-clean
 top-synth:
 	$(TOP_FLOW) synth
 
@@ -75,6 +78,15 @@ top-gp:
 
 top-place:
 	$(TOP_FLOW) place
+
+top-cts:
+	$(TOP_FLOW) cts
+
+top-route:
+	$(TOP_FLOW) route
+
+top-final:
+	$(TOP_FLOW) finish
 
 top-congestion:
 	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/congestion.tcl \
@@ -125,3 +137,17 @@ pictures:
 	  PICTURE_WIDTH=2400 $(PICTURE)
 	magick $(FLOW_ROOT)/runs/slice_placed.png -colors 8 PNG8:$(FLOW_ROOT)/runs/slice_placed.png
 	magick $(FLOW_ROOT)/runs/top_placed.png -resize 1000x -colors 8 PNG8:$(FLOW_ROOT)/runs/top_placed.png
+
+# Utilization (standard cells and SRAMs over the core) and SLVT share of a
+# level's database. UTIL_STAGE picks the database; util-fault must fail.
+UTIL_STAGE ?= 6_final
+UTIL = openroad -no_init -exit $(FLOW_ROOT)/flow/lib/utilization.tcl
+.PHONY: slice-util top-util util-fault
+slice-util:
+	UTIL_ODB=$(SLICE_RESULTS)/$(UTIL_STAGE).odb UTIL_TARGET=54 UTIL_TOLERANCE=1.0 SLVT_MAX=28 $(UTIL)
+
+top-util:
+	UTIL_ODB=$(TOP_RESULTS)/$(UTIL_STAGE).odb SLVT_MAX=28 $(UTIL)
+
+util-fault:
+	! UTIL_ODB=$(SLICE_RESULTS)/$(UTIL_STAGE).odb SLVT_MAX=0.01 $(UTIL)

@@ -35,3 +35,18 @@ bench: $(BENCH_DIR)/Vganymede_atu_tb
 	  printf '%-24s %s %6.2f s  %s\n' "$$run" $$verdict $$seconds "$$(grep -m1 '^BENCH FAIL' $$log)"; \
 	done; \
 	exit $$failed
+
+# Sign-off coverage at both levels, held in CI from RTL freeze on
+SIGNOFF ?= signoff
+COVERAGE_DIR = $(BUILD)/coverage
+COVERAGE_CORES := 4
+
+# Both levels always run, so that a failure at one does not hide the other
+.PHONY: coverage
+coverage:
+	@failed=0; \
+	for level in atu_slice ganymede_atu; do \
+	  $(SIGNOFF) run signoff/$$level.toml --only coverage -v -j $(COVERAGE_CORES) \
+	    --out $(COVERAGE_DIR)/$$level || failed=1; \
+	done; \
+	exit $$failed

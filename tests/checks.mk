@@ -11,7 +11,7 @@ CHECK_MODELS = $(sort $(wildcard tb/models/*.v))
 
 checks: four-state scan-shift
 
-checks-fault: four-state-fault scan-shift-fault
+checks-fault: four-state-fault scan-shift-fault scan-shift-skew-fault scan-shift-scan-en-fault
 
 # Four-state reset check
 FOUR_STATE_DIR := $(CHECKS_DIR)/four_state
@@ -58,7 +58,7 @@ SCAN_TOP_ODB ?= $(BUILD)/flow/ganymede_atu/results/asap7/ganymede_atu/base/$(SCA
 SCAN_BREAK := tests/cases/scan_break_chain.tcl
 SCAN_MODELS := tb/models/fakeram_256x128.v tb/models/ICGx2_ASAP7_75t_L.v
 
-.PHONY: scan-shift scan-shift-slice scan-shift-top scan-shift-fault
+.PHONY: scan-shift scan-shift-slice scan-shift-top scan-shift-fault scan-shift-skew-fault scan-shift-scan-en-fault
 
 scan-shift: scan-shift-slice scan-shift-top
 
@@ -113,10 +113,17 @@ define scan_shift_build
   > $(1)/build.log 2>&1 || { grep -m 20 '%Error' $(1)/build.log; exit 1; }
 endef
 
-# Flops start at random values, so a chain that does not shift cannot pass on reset values
+# Flops start at random values, so a chain that does not shift cannot pass on
+# reset values. $(1) is the work folder, $(2) the log and $(3) more plusargs.
 define scan_shift_run
-@$(1)/scan_shift $$(cat $(1)/chains.args) +verilator+seed+1 +verilator+rand+reset+2 > $(1)/run.log 2>&1 \
-  || { tail -20 $(1)/run.log; exit 1; }
+@$(1)/scan_shift $$(cat $(1)/chains.args) $(3) +verilator+seed+1 +verilator+rand+reset+2 > $(1)/$(2) 2>&1 \
+  || { tail -20 $(1)/$(2); exit 1; }
+endef
+
+# $(1) is the log, which must hold a pass and no failure
+define scan_shift_passed
+@grep '^SCAN-SHIFT' $(1)
+@grep -q '^SCAN-SHIFT PASS' $(1) && ! grep -q '^SCAN-SHIFT FAIL' $(1)
 endef
 
 SLICE_SCAN_DEFINES := -DSCAN_DESIGN=atu_slice -DSCAN_CHAINS=4
@@ -137,16 +144,23 @@ $(SCAN_DIR)/top/scan_shift: $(SCAN_DIR)/top/ganymede_atu.v $(SCAN_DIR)/top/atu_s
 	$(call scan_shift_build,$(@D),$(TOP_SCAN_DEFINES),$< $(SCAN_DIR)/top/atu_slice_chains.v)
 
 scan-shift-slice: $(SCAN_DIR)/slice/scan_shift $(SCAN_DIR)/slice/chains.args
-	$(call scan_shift_run,$(SCAN_DIR)/slice)
+	$(call scan_shift_run,$(SCAN_DIR)/slice,run.log)
 	@grep -h '^scan chains: .*flops' $(SCAN_DIR)/slice/chains.log | tail -1
-	@grep '^SCAN-SHIFT' $(SCAN_DIR)/slice/run.log
-	@grep -q '^SCAN-SHIFT PASS' $(SCAN_DIR)/slice/run.log && ! grep -q '^SCAN-SHIFT FAIL' $(SCAN_DIR)/slice/run.log
+	$(call scan_shift_passed,$(SCAN_DIR)/slice/run.log)
+
+# ring_clk skewed against clk (ps, negative when it leads), up to nearly half
+# a shift period either way, which the lockup latch of chain 4 must carry
+SCAN_RING_SKEWS := -4500 -300 0 300 4500
+
+define scan_shift_top_skew
+$(call scan_shift_run,$(SCAN_DIR)/top,run_skew_$(1).log,+ring_skew_ps=$(1))
+$(call scan_shift_passed,$(SCAN_DIR)/top/run_skew_$(1).log)
+
+endef
 
 scan-shift-top: scan-shift-slice $(SCAN_DIR)/top/scan_shift $(SCAN_DIR)/top/chains.args
-	$(call scan_shift_run,$(SCAN_DIR)/top)
 	@grep -h '^scan chains: .*flops' $(SCAN_DIR)/top/chains.log | tail -1
-	@grep '^SCAN-SHIFT' $(SCAN_DIR)/top/run.log
-	@grep -q '^SCAN-SHIFT PASS' $(SCAN_DIR)/top/run.log && ! grep -q '^SCAN-SHIFT FAIL' $(SCAN_DIR)/top/run.log
+	$(foreach skew,$(SCAN_RING_SKEWS),$(call scan_shift_top_skew,$(skew)))
 
 # The slice netlist with one chain broken, which must fail
 SCAN_FAULT_DIR := $(SCAN_DIR)/slice_fault
@@ -157,10 +171,51 @@ scan-shift-fault: $(SCAN_DIR)/slice/atu_slice.v $(SCAN_DIR)/cells.v
 	@tclsh tests/scan/chains.tcl $(SCAN_FAULT_DIR)/atu_slice.v 4 > $(SCAN_FAULT_DIR)/chains.args 2> $(SCAN_FAULT_DIR)/chains.log \
 	  || { cat $(SCAN_FAULT_DIR)/chains.log; echo "scan-shift-fault: the chains of the broken netlist cannot be counted"; exit 1; }
 	$(call scan_shift_build,$(SCAN_FAULT_DIR),$(SLICE_SCAN_DEFINES),$(SCAN_FAULT_DIR)/atu_slice.v)
-	$(call scan_shift_run,$(SCAN_FAULT_DIR))
+	$(call scan_shift_run,$(SCAN_FAULT_DIR),run.log)
 	@grep -m 3 '^SCAN-SHIFT FAIL' $(SCAN_FAULT_DIR)/run.log || true
 	@grep '^SCAN-SHIFT \(PASS\|FAIL:\)' $(SCAN_FAULT_DIR)/run.log || true
 	@if grep -q '^SCAN-SHIFT PASS' $(SCAN_FAULT_DIR)/run.log || ! grep -q '^SCAN-SHIFT FAIL' $(SCAN_FAULT_DIR)/run.log; then \
 	  echo "scan-shift-fault: the check missed the chain broken by $(SCAN_BREAK)"; exit 1; \
 	fi
 	@echo "scan-shift-fault: the broken chain is detected"
+
+# The top netlist with its lockup latch taken out, which must still shift
+# with aligned clocks and must fail once ring_clk lags clk
+SCAN_SKEW_FAULT_DIR := $(SCAN_DIR)/top_skew_fault
+SCAN_DROP_LATCH := tests/cases/scan_drop_lockup_latch.tcl
+SCAN_FAULT_SKEW := 300
+
+scan-shift-skew-fault: $(SCAN_DIR)/top/ganymede_atu.v $(SCAN_DIR)/top/atu_slice_chains.v $(SCAN_DIR)/slice/chains.args $(SCAN_DIR)/cells.v
+	@rm -rf $(SCAN_SKEW_FAULT_DIR) && mkdir -p $(SCAN_SKEW_FAULT_DIR)
+	@tclsh $(SCAN_DROP_LATCH) $< $(SCAN_SKEW_FAULT_DIR)/ganymede_atu.v
+	@tclsh tests/scan/chains.tcl $(SCAN_SKEW_FAULT_DIR)/ganymede_atu.v 16 atu_slice $(SCAN_DIR)/slice/chains.args \
+	  > $(SCAN_SKEW_FAULT_DIR)/chains.args 2> $(SCAN_SKEW_FAULT_DIR)/chains.log \
+	  || { cat $(SCAN_SKEW_FAULT_DIR)/chains.log; echo "scan-shift-skew-fault: the chains without the latch cannot be counted"; exit 1; }
+	$(call scan_shift_build,$(SCAN_SKEW_FAULT_DIR),$(TOP_SCAN_DEFINES),$(SCAN_SKEW_FAULT_DIR)/ganymede_atu.v $(SCAN_DIR)/top/atu_slice_chains.v)
+	$(call scan_shift_run,$(SCAN_SKEW_FAULT_DIR),run_aligned.log,+ring_skew_ps=0)
+	@grep '^SCAN-SHIFT \(PASS\|FAIL:\)' $(SCAN_SKEW_FAULT_DIR)/run_aligned.log || true
+	@if ! grep -q '^SCAN-SHIFT PASS' $(SCAN_SKEW_FAULT_DIR)/run_aligned.log; then \
+	  echo "scan-shift-skew-fault: the netlist without the latch does not shift even with aligned clocks"; exit 1; \
+	fi
+	$(call scan_shift_run,$(SCAN_SKEW_FAULT_DIR),run.log,+ring_skew_ps=$(SCAN_FAULT_SKEW))
+	@grep -m 3 '^SCAN-SHIFT FAIL chain' $(SCAN_SKEW_FAULT_DIR)/run.log || true
+	@grep '^SCAN-SHIFT \(PASS\|FAIL:\)' $(SCAN_SKEW_FAULT_DIR)/run.log || true
+	@if grep -q '^SCAN-SHIFT PASS' $(SCAN_SKEW_FAULT_DIR)/run.log || ! grep -q '^SCAN-SHIFT FAIL chain' $(SCAN_SKEW_FAULT_DIR)/run.log; then \
+	  echo "scan-shift-skew-fault: the check missed the hop without a lockup latch at $(SCAN_FAULT_SKEW) ps of skew"; exit 1; \
+	fi
+	@echo "scan-shift-skew-fault: the hop without a lockup latch fails at $(SCAN_FAULT_SKEW) ps of skew"
+
+# The slice run with scan_en raised 5 ns before the first rising clk edge, which must fail
+SCAN_EN_FAULT_DIR := $(SCAN_DIR)/slice_scan_en_fault
+SCAN_EN_LATE := +scan_en_rise_ns=20
+
+scan-shift-scan-en-fault: $(SCAN_DIR)/slice/scan_shift $(SCAN_DIR)/slice/chains.args
+	@rm -rf $(SCAN_EN_FAULT_DIR) && mkdir -p $(SCAN_EN_FAULT_DIR)
+	@cp $(SCAN_DIR)/slice/scan_shift $(SCAN_DIR)/slice/chains.args $(SCAN_EN_FAULT_DIR)/
+	$(call scan_shift_run,$(SCAN_EN_FAULT_DIR),run.log,$(SCAN_EN_LATE))
+	@grep -m 3 '^SCAN-SHIFT FAIL scan_en' $(SCAN_EN_FAULT_DIR)/run.log || true
+	@grep '^SCAN-SHIFT \(PASS\|FAIL:\)' $(SCAN_EN_FAULT_DIR)/run.log || true
+	@if grep -q '^SCAN-SHIFT PASS' $(SCAN_EN_FAULT_DIR)/run.log || ! grep -q '^SCAN-SHIFT FAIL scan_en' $(SCAN_EN_FAULT_DIR)/run.log; then \
+	  echo "scan-shift-scan-en-fault: the check missed scan_en raised by $(SCAN_EN_LATE)"; exit 1; \
+	fi
+	@echo "scan-shift-scan-en-fault: scan_en raised too late is detected"

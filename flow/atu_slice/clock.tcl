@@ -14,3 +14,10 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 utl::info FLW 7060 "Took [llength $::sram_clock_pins] SRAM clock pins off the clock net."
+
+# scan_en reaches every flop. Placement's repair buffered it as it pleased,
+# so it is rebuilt here as a planned tree (root at the pin, a branch buffer
+# for each of eight bands of loads, leaves of at most 32 loads), which the
+# tree's own detailed placement then legalizes.
+source $::env(PROJECT_FLOW)/lib/fanout_tree.tcl
+planned_fanout_tree scan_en 8 32

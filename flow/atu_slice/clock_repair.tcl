@@ -1,14 +1,31 @@
 # After the tree: SRAMs onto the flops' tree, port budgets against the
 # tree's mean arrival, then setup and hold repair
 
-# Each SRAM hangs on the tree one level above the leaf of the nearest flop
-# on an ungated branch (a gated one would stop the SRAM with the gate). Its
-# clock then arrives one buffer (about 45 ps at SS) before the flops'. The
-# SRAM inputs need 50 ps of hold, which would otherwise take three or four
-# hold buffers on each of their 552 pins, and their setup paths have over
-# 400 ps to spare. The read path gains the same amount.
+# Scan chains again, now that the leaves are known
+source $::env(PROJECT_FLOW)/lib/scan_restitch.tcl
+scan_restitch_by_leaf 4 8.0
+
+# Each SRAM gets a clock buffer of its own beside its clock pin, driven from
+# a branch of the tree early enough that the SRAM clock comes 20 ps before
+# its inputs' hold needs it. The inputs need 50 ps of hold in its timing
+# view, which would otherwise take delay cells on each of its 552 input
+# pins. Branches are ungated tree nets. The delay from branch to SRAM pin is
+# measured once on the nearest branch and scaled by distance for the others,
+# and the latest branch that meets the target wins.
 set block [ord::get_db_block]
-proc ungated_leaf { net } {
+proc clock_input { inst } {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return [$inst findITerm CLK]
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc ungated_branch { net } {
   while {1} {
     if {[llength [$net getBTerms]] > 0} {
       return 1
@@ -17,61 +34,153 @@ proc ungated_leaf { net } {
     if {$driver eq "NULL"} {
       return 0
     }
-    set master [[$driver getInst] getMaster]
-    if {![regexp {^(BUF|CKBUF|HB)} [$master getName]]} {
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|CKBUF|HB)} [[$inst getMaster] getName]]} {
       return 0
     }
-    foreach input [[$driver getInst] getITerms] {
-      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-        set net [$input getNet]
-      }
-    }
+    set net [[clock_input $inst] getNet]
   }
 }
-set leaves {}
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    set net [[$inst findITerm CLK] getNet]
-    if {![info exists ungated([$net getName])]} {
-      set ungated([$net getName]) [ungated_leaf $net]
-    }
-    if {$ungated([$net getName])} {
-      lappend leaves $inst
+
+proc sram_input_pins { sram } {
+  set pins {}
+  foreach pin [get_pins -of_objects [get_cells $sram] -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] ne "clk"} {
+      lappend pins $pin
     }
   }
+  return $pins
 }
-foreach entry $::sram_clock_pins {
-  lassign $entry name old_net
-  set sram [$block findInst $name]
-  set box [$sram getBBox]
-  set pin_x [expr {[$sram getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
-  set pin_y [$box yMax]
-  set best ""
-  set best_distance 1e18
-  foreach flop $leaves {
-    set flop_box [$flop getBBox]
-    set distance [expr {abs([$flop_box xMin] - $pin_x) + abs([$flop_box yMin] - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best $flop
-      set best_distance $distance
+
+proc worst_pin_slack { pins property } {
+  set worst 1e9
+  foreach pin $pins {
+    set slack [get_property $pin $property]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
     }
   }
-  set leaf_net [[$best findITerm CLK] getNet]
-  set leaf_buffer [[$leaf_net getFirstOutput] getInst]
-  set branch_net ""
-  foreach input [$leaf_buffer getITerms] {
-    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-      set branch_net [$input getNet]
-    }
-  }
-  [$sram findITerm clk] connect $branch_net
-  utl::info FLW 7061 [format "SRAM %s clocked from %s, above the leaf %s of a flop %.1f um away." \
-    $name [$branch_net getName] [$leaf_net getName] [expr {$best_distance / double([$block getDefUnits])}]]
+  return $worst
 }
 
 # The budgets count from the mean clock arrival, which exists only now
 set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Ungated branches with their fast-corner arrival and driver location
+set branches {}
+foreach net [$block getNets] {
+  if {[llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^(clkbuf|delaybuf)} [[$driver getInst] getName]]} {
+    continue
+  }
+  if {![ungated_branch $net]} {
+    continue
+  }
+  set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+  lassign [[$driver getInst] getLocation] x y
+  lappend branches [list $net [get_property $pin arrival_min_rise] $x $y]
+}
+utl::info FLW 7064 "[llength $branches] ungated clock branches to hang SRAMs on."
+
+set dbu [$block getDefUnits]
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set index 0
+set plans {}
+foreach entry $::sram_clock_pins {
+  set name [lindex $entry 0]
+  set sram [$block findInst $name]
+  set pins [sram_input_pins $name]
+
+  # Earliest data at the inputs, fast corner
+  set data_min 1e9
+  foreach pin $pins {
+    foreach property {arrival_min_rise arrival_min_fall} {
+      set arrival [get_property $pin $property]
+      if {$arrival ne "" && $arrival < $data_min} {
+        set data_min $arrival
+      }
+    }
+  }
+  if {$data_min >= 1e9} {
+    utl::error FLW 7062 "No data arrives at the inputs of SRAM $name."
+  }
+  # 50 ps hold, 10 ps uncertainty and 20 ps to spare, under the 5% late derate
+  set target [expr {($data_min - 80) / 1.05}]
+
+  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
+  set sram_clock [odb::dbNet_create $block sram_clock_$index]
+  $sram_clock setSigType CLOCK
+  [$buffer findITerm Y] connect $sram_clock
+  [$sram findITerm clk] connect $sram_clock
+  set box [$sram getBBox]
+  set pin_x [expr {[$sram getOrient] eq "MY" ? [$box xMax] + 3 * $dbu : [$box xMin] - 3 * $dbu}]
+  set pin_y [expr {[$box yMax] - $dbu}]
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  incr index
+
+  set nearest ""
+  set nearest_distance 1e18
+  foreach branch $branches {
+    lassign $branch net arrival x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $branch
+      set nearest_distance $distance
+    }
+  }
+  [$buffer findITerm A] connect [lindex $nearest 0]
+  lappend plans [list $name $buffer $pins $pin_x $pin_y $target $nearest $nearest_distance]
+}
+estimate_parasitics -placement
+
+foreach plan $plans {
+  lassign $plan name buffer pins pin_x pin_y target nearest nearest_distance
+  set measured [get_property [get_pins $name/clk] arrival_min_rise]
+  set overhead [expr {$measured - [lindex $nearest 1]}]
+  # About 15 ps of it is the buffer, the rest grows with the wire
+  set per_dbu [expr {max(0.0, $overhead - 15) / max($nearest_distance, $dbu)}]
+  set chosen ""
+  set chosen_prediction -1e9
+  set fallback ""
+  set fallback_prediction 1e9
+  foreach branch $branches {
+    lassign $branch net arrival x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    set prediction [expr {$arrival + 15 + $per_dbu * $distance}]
+    if {$prediction <= $target && $prediction > $chosen_prediction} {
+      set chosen $branch
+      set chosen_prediction $prediction
+    }
+    if {$prediction < $fallback_prediction} {
+      set fallback $branch
+      set fallback_prediction $prediction
+    }
+  }
+  if {$chosen eq ""} {
+    set chosen $fallback
+    set chosen_prediction $fallback_prediction
+  }
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect [lindex $chosen 0]
+  utl::info FLW 7063 [format "SRAM %s: clock wanted by %.1f ps; %s gives %.1f ps by estimate (%.1f ps on the nearest branch %s)." \
+    $name $target [[lindex $chosen 0] getName] $chosen_prediction $measured [[lindex $nearest 0] getName]]
+}
+estimate_parasitics -placement
+
+foreach plan $plans {
+  lassign $plan name buffer pins
+  utl::info FLW 7061 [format "SRAM %s clocked through %s at %.1f ps: input hold slack %.1f ps, setup slack %.1f ps." \
+    $name [$buffer getName] [get_property [get_pins $name/clk] arrival_min_rise] \
+    [worst_pin_slack $pins slack_min] [worst_pin_slack $pins slack_max]]
+}
+global_connect
 estimate_parasitics -placement
 
 # The platform's *xp* rule bars the HB delay cells along with its weak

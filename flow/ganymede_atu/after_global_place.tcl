@@ -5,7 +5,7 @@ source $::env(PROJECT_FLOW)/lib/scan.tcl
 set block [ord::get_db_block]
 
 # The ring domain's flops are kept together at the end of one chain, so the
-# chains cross between the clocks once
+# chains cross between the clocks once, through a lockup latch
 set ring_flops [scan_flops_of_clock ring_clk]
 set core_flops {}
 foreach inst [scan_flops] {
@@ -36,6 +36,9 @@ for {set share 0} {$share < 16} {incr share} {
   set port "scan_out\[$chain\]"
   scan_connect_chain [[$block findBTerm $port] getNet] $members $port
 }
+
+# Lockup latch at the change of clock
+scan_lockup_latches {clk ring_clk}
 
 # The fences have placed their groups by now. The detailed placer keeps every
 # cell outside a group out of a fence, and the repair buffers that landed in

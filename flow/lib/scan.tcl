@@ -163,3 +163,98 @@ proc scan_flops { } {
   }
   return $flops
 }
+
+# The scan flop whose QN reaches a net, through buffers and inverters, or ""
+proc scan_launching_flop { net } {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[string match SDFH* $master_name] && [[$driver getMTerm] getName] eq "QN"} {
+      return $inst
+    }
+    if {![regexp {^(BUF|HB|INV)} $master_name]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# Lockup latches on every hop where a stitched chain passes from the flops of
+# one clock port to those of another. The latch is transparent while the
+# launching clock is low, so it holds the launched bit through the high half
+# of the next cycle. The hop then tolerates about half a period of skew
+# between the two trees either way, and the latch is no shift stage of its own.
+proc scan_lockup_latches { clock_ports } {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+
+  set clock_of [dict create]
+  foreach port $clock_ports {
+    foreach flop [scan_flops_of_clock $port] {
+      dict set clock_of $flop $port
+    }
+  }
+
+  set inserted 0
+  foreach capture [scan_flops] {
+    set si [$capture findITerm SI]
+    set si_net [$si getNet]
+    set launch [scan_launching_flop $si_net]
+    if {$launch eq ""} {
+      continue
+    }
+    foreach flop [list $launch $capture] {
+      if {![dict exists $clock_of $flop]} {
+        utl::error FLW 7040 "Scan flop [$flop getName] is clocked from none of $clock_ports."
+      }
+    }
+    set launch_clock [dict get $clock_of $launch]
+    set capture_clock [dict get $clock_of $capture]
+    if {$launch_clock eq $capture_clock} {
+      continue
+    }
+
+    # Same threshold voltage as the capturing flop
+    regexp {_ASAP7_75t_(L|R|SL)$} [[$capture getMaster] getName] -> vt
+    set master [$db findMaster DLLx1_ASAP7_75t_$vt]
+    if {$master eq "NULL"} {
+      utl::error FLW 7041 "No DLLx1_ASAP7_75t_$vt master for the lockup latch."
+    }
+    set name "scan_lockup_$inserted"
+    while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_q] ne "NULL"} {
+      append name _
+    }
+    set latch [odb::dbInst_create $block $master $name]
+    set output_net [odb::dbNet_create $block ${name}_q]
+    [$latch findITerm D] connect $si_net
+    [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
+    [$latch findITerm Q] connect $output_net
+    $si disconnect
+    $si connect $output_net
+
+    # Beside the capturing flop, for detailed placement to legalize
+    lassign [$capture getLocation] x y
+    $latch setOrient [$capture getOrient]
+    $latch setLocation [expr {$x + [[$capture getMaster] getWidth]}] $y
+    $latch setPlacementStatus PLACED
+    set group [$capture getGroup]
+    if {$group ne "NULL"} {
+      $group addInst $latch
+    }
+
+    utl::info FLW 7042 "Lockup latch $name from [$launch getName] ($launch_clock) to [$capture getName] ($capture_clock)."
+    incr inserted
+  }
+  utl::info FLW 7043 "Inserted $inserted lockup latches."
+  return $inserted
+}

@@ -108,10 +108,16 @@ proc is_scan_flop { master } {
   return [string match SDFH* $master]
 }
 
+proc is_latch { master } {
+  return [regexp {^D[HL]Lx} $master]
+}
+
 # The next element of a chain from a net: the SI of a scan flop, a block's
-# scan input or a scan output port, found through buffers and inverters
+# scan input or a scan output port, found through buffers, inverters and
+# lockup latches. A latch passes its bit on within the cycle, so it adds no
+# shift stage and is only counted.
 proc next_elements { net } {
-  global sinks masters
+  global sinks masters latches_passed
   set found {}
   set queue [list [list $net 0]]
   set seen [dict create $net 1]
@@ -134,8 +140,11 @@ proc next_elements { net } {
         lappend found [list flop $instance $inverts]
       } elseif {[regexp {^scan_in\[(\d+)\]$} $pin -> chain] && ![is_scan_flop $master]} {
         lappend found [list block $instance $inverts $chain]
-      } elseif {[regexp {^(BUF|HB|INV)} $master] && $pin eq "A"} {
-        set output [pin_net $instance Y]
+      } elseif {([regexp {^(BUF|HB|INV)} $master] && $pin eq "A") || ([is_latch $master] && $pin eq "D")} {
+        if {[is_latch $master]} {
+          lappend latches_passed $instance
+        }
+        set output [pin_net $instance [expr {[is_latch $master] ? "Q" : "Y"}]]
         if {$output ne "" && ![dict exists $seen $output]} {
           dict set seen $output 1
           lappend queue [list $output [expr {$inverts ^ [string match INV* $master]}]]
@@ -155,6 +164,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set length 0
   set inverts 0
   set steps 0
+  set latches_passed {}
   while {1} {
     set next [next_elements $net]
     if {[llength $next] != 1} {
@@ -194,7 +204,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       fail "chain $chain loops"
     }
   }
-  lappend results $chain $length $inverts
+  lappend results $chain $length $inverts [llength $latches_passed]
 }
 
 # Every scan flop on a chain, and every chain of every block passed once
@@ -225,9 +235,17 @@ if {$block_master ne ""} {
 
 # One line a chain for the testbench's plusargs
 set total 0
-foreach {chain length inverts} $results {
+set latches 0
+foreach {chain length inverts chain_latches} $results {
   puts "+chain${chain}_length=$length +chain${chain}_inverts=$inverts"
-  puts stderr "scan chains: chain $chain has $length flops, [expr {$inverts ? {inverted} : {not inverted}}] at its output"
+  set through ""
+  if {$chain_latches == 1} {
+    set through " and a lockup latch"
+  } elseif {$chain_latches > 1} {
+    set through " and $chain_latches lockup latches"
+  }
+  puts stderr "scan chains: chain $chain has $length flops$through, [expr {$inverts ? {inverted} : {not inverted}}] at its output"
   incr total $length
+  incr latches $chain_latches
 }
-puts stderr "scan chains: $scan_flops scan flops of the netlist, $total flops on $chain_count chains"
+puts stderr "scan chains: $scan_flops scan flops of the netlist, $total flops and $latches lockup latches on $chain_count chains"
