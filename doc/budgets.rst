@@ -145,3 +145,68 @@ ports              slack      where the slice spends its share
 Every other group had more than 270 ps. Once the clock tree is built, each
 port register's offset from the slice's mean arrival comes out of these
 slacks.
+
+Buffer depths in the top
+------------------------
+
+Every buffer in the top sits behind a flow-control loop, and its depth follows
+from the length of that loop and the rate that the buffer must carry. A loop
+of *L* edges is counted from the edge at which a beat takes an entry to the
+first edge at which another beat can take the same entry. With *N* entries
+the buffer then carries at most *N*/*L* beats a cycle. A registered ready next
+to its receiver gives *L* = 2, since the space freed at one edge is seen by
+the sender only after the next. The credit loops between a slice and the top
+are five edges long (*GANYMEDE-ATU design plan*, section Credits), and the
+column bus loop is two edges, because the credit is registered at the crossbar
+and counted at the merge.
+
+The rates come from the two translations a cycle that the unit must sustain
+with hits spread at random over the slices and channels. A slice then carries
+0.25 translations a cycle on average, and a column and a channel each carry
+0.5. A buffer needs a rate above its mean, or its queue grows without bound
+when requests bunch. A column can be offered up to 0.8 a cycle, which is the
+0.4 a cycle that each of its two slices can send on two credits.
+
+=============================  ====  ================  ======  ======  ======
+buffer                         *L*   rate needed       needed  before  after
+=============================  ====  ================  ======  ======  ======
+request skid I0, per port      2     1                 2       2       2
+ingress error queue            2     1 (c)             2       2       2
+error receive FIFO, per slice  5     none stated       2 (a)   2       2
+``cpl`` port and hold          2     1                 2       2       2
+xlat receive FIFO E0           5     above 0.25        2       2       2
+column skid, per column        2     above 0.5         2       2       2
+channel port E1 and hold       2     above 0.5         2       2       2
+miss register, per slice       5     none stated       1 (a)   1       1
+walk request port and hold     2     0.4 (b)           2       2       2
+=============================  ====  ================  ======  ======  ======
+
+(a) The receiver must hold every beat for which the slice holds a credit, so
+these depths are the slice's ``ERROR_CREDITS`` and ``MISS_CREDITS``. Neither
+port has a rate target. One error credit would carry 0.2 completions a cycle
+for each slice, more than a slice's share of the one a cycle on ``cpl``, but
+the count is a slice parameter and stays at 2.
+
+(b) The walker lets at most two walks be on their way between its arbiter and
+the ``walk_req`` pin, and each holds its place for five edges, from the edge
+that takes the miss to the edge at which the pin takes the walk. That caps
+walks at 0.4 a cycle. The fill credits allow 16/*L* walks a cycle with a DRAM
+read latency of *L* cycles, so the cap binds only when the DRAM answers in
+fewer than 40 cycles.
+
+(c) Both ports can refuse a request in the same cycle, and ``cpl`` carries one
+completion a cycle.
+
+Two depths are set by loops without a ready. The walker has 16 walk slots,
+one for each fill credit, because every answer must find its slot however long
+the DRAM takes. The table line passes three registers (the input register in
+the east margin, the broadcast register and the middle station), but these
+carry no ready at all, since every answer goes straight to the broadcast, so
+they are pipeline stages and not buffers.
+
+Every buffer in the RTL already has the depth that its loop needs, so the
+depths before and after are the same. Note that the testbench's workload sends each column and each channel exactly one
+translation every two cycles. That pattern is carried by a single column
+credit, and by a channel port without its hold register, so the workload alone
+cannot tell those depths from 2. The depths in the table are set for requests
+spread at random.

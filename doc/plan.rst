@@ -27,7 +27,7 @@ Levels and names
 level          module            instances               planned cells   memories
 =============  ================  ======================  ==============  ========================
 slice          ``atu_slice``     ``u_slice_0`` to ``7``  22,000 each     four ``fakeram_256x128``
-top            ``ganymede_atu``  one                     16,000 own      none
+top            ``ganymede_atu``  one                     27,000 own      none
 =============  ================  ======================  ==============  ========================
 
 The slice is a hardened partition, built once and placed eight times. Slices 0
@@ -192,6 +192,55 @@ no ready. It enters and leaves our outline unregistered and passes two stations
 on ``clk``, in the north-row channels between slices 0 and 1 and between slices
 2 and 3, so ``pt_out`` follows ``pt_in`` by two cycles. The stations have no
 reset, because the bus must keep flowing through a core reset of our unit.
+
+Area of the top units
+~~~~~~~~~~~~~~~~~~~~~
+
+The top's own logic comes to 26,987 cells and 8,666 flops at synthesis. The
+figures below were measured with ``flow/ganymede_atu/unit_area.tcl`` on the RTL
+of this change. The script synthesizes the top with the slice as a black box,
+maps it with the steps of the flow's synthesis but to the ASAP7 RVT SS cells
+alone, and counts each cell in the unit below ``ganymede_atu`` that it came
+from. The flow's own
+synthesis of the same RTL counted 26,983 cells (CI run at 1f08163), so the
+split agrees with it to within 0.1%.
+
+=========================  ==========  ======  ======================================
+unit                       instances   cells   flops and what they hold
+=========================  ==========  ======  ======================================
+walker                     1           5,889   1,788: table-line input and broadcast
+                                               registers, miss registers, walk slots
+egress crossbar            1           5,739   1,384: four column skids and four
+                                               channel ports of two entries
+column merges              4           3,904   1,396: eight E0 FIFOs of two entries
+host tables                1           2,887   1,008: base and limit of 16 hosts
+ingress                    1           2,370   664: I0 skids, I1, error queue
+pass-through stations      2           2,308   1,154: two copies of the 577-bit bus
+error merge                1           1,352   392: eight receive FIFOs, ``cpl`` port
+line broadcast station     1           1,059   524: the line and its valids
+configuration              1           951     193: host states, sweeps, drain
+ring node                  1           519     159: frame parser, hold registers,
+                                               synchronizers
+reset synchronizers        2           8       4
+tie cell in the top        1           1
+total                                  26,987  8,666
+=========================  ==========  ======  ======================================
+
+Every buffer of the top is as deep as its flow-control loop needs (*Slice port
+budgets*, section Buffer depths in the top), and none can be made shallower
+without losing throughput or changing a slice parameter.
+
+We therefore plan the top's own logic at 27,000 cells instead of the
+specification's estimate of 16,000. The register bits set the size. Of the
+8,666 flops, about 2,700 register the two wide buses that the floorplan
+breaks up (the pass-through twice, the table line three times), about 3,800
+are the buffers of the table in *Slice port budgets*, and 1,008 hold the
+hosts' base and limit. The mapped logic then adds about two cells per flop.
+The kit's flop has only an inverted output, so a flop that drives another
+register or a pin directly gets an inverter (4,781 single inverters in all),
+and every buffer has its read and select muxes. For example, a pass-through
+station maps to 577 flops and 577 inverters. The estimate stays below the
+32,000 cells at which sign-off bars the top.
 
 Clocking
 --------

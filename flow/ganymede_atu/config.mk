@@ -52,3 +52,15 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.55
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/ganymede_atu/after_global_place.tcl
+
+# Clock tree: scan_en gets its planned tree first
+export PRE_CTS_TCL = $(PROJECT_FLOW)/ganymede_atu/clock.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
+export HOLD_SLACK_MARGIN = 6
+
+# Global route: M6 and M7 keep their whole capacity over the slices
+export FASTROUTE_TCL = $(PROJECT_FLOW)/ganymede_atu/fastroute.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(PROJECT_FLOW)/ganymede_atu/final_report.tcl
+export SKIP_REPORT_METRICS = 1
