@@ -9,6 +9,7 @@ SIGNOFF := signoff
 -include model/murphi/model.mk
 -include flow/flow.mk
 -include tests/checks.mk
+-include flow/analysis.mk
 
 .PHONY: help lock function ci signoff
 

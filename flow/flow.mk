@@ -151,3 +151,9 @@ top-util:
 
 util-fault:
 	! UTIL_ODB=$(SLICE_RESULTS)/$(UTIL_STAGE).odb SLVT_MAX=0.01 $(UTIL)
+
+# Supply bumps as sign-off's feed points, printed as the [power] sources of
+# signoff/ganymede_atu.toml
+.PHONY: top-bumps
+top-bumps:
+	@BUMPS_ODB=$(TOP_RESULTS)/$(or $(STAGE),2_floorplan).odb openroad -no_init -exit $(FLOW_ROOT)/flow/lib/bumps.tcl 2>/dev/null

@@ -1,0 +1,106 @@
+# Analyses across the levels: flat timing of the whole chip, and clock insertion at port registers
+
+ANALYSIS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+ANALYSIS_BUILD ?= $(ANALYSIS_ROOT)/build
+ANALYSIS_SLICE_RESULTS ?= $(ANALYSIS_BUILD)/flow/atu_slice/results/asap7/atu_slice/base
+ANALYSIS_TOP_RESULTS ?= $(ANALYSIS_BUILD)/flow/ganymede_atu/results/asap7/ganymede_atu/base
+
+# The platform's Liberty of one corner ($(1) is SS, TT or FF) for each
+# threshold voltage, as its config.mk lists them, and the typical-only SRAM
+ANALYSIS_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+analysis_liberty = $(foreach vt,LVT RVT SLVT, \
+  $(ANALYSIS_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ANALYSIS_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(ANALYSIS_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ANALYSIS_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ANALYSIS_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+  $(ANALYSIS_LIB_DIR)/fakeram_256x128.lib
+ANALYSIS_LIBERTY_ss = $(call analysis_liberty,SS)
+ANALYSIS_LIBERTY_ff = $(call analysis_liberty,FF)
+
+# Flat timing
+FLAT_DIR ?= $(ANALYSIS_BUILD)/flat_timing
+FLAT_SLICE_NETLIST ?= $(ANALYSIS_SLICE_RESULTS)/6_final.v
+FLAT_TOP_NETLIST ?= $(ANALYSIS_TOP_RESULTS)/6_final.v
+FLAT_SLICE_SPEF ?= $(ANALYSIS_SLICE_RESULTS)/6_final.spef
+FLAT_TOP_SPEF ?= $(ANALYSIS_TOP_RESULTS)/6_final.spef
+FLAT_PARASITICS ?= spef
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= ss ff
+FLAT_PATHS ?= 20
+FLAT_UNANNOTATED_LIMIT ?= 0
+FLAT_SDC_func = $(ANALYSIS_ROOT)/constraints/ganymede_atu.sdc $(ANALYSIS_ROOT)/constraints/func_mode.sdc
+FLAT_SDC_shift = $(ANALYSIS_ROOT)/constraints/ganymede_atu_shift.sdc
+
+# $(1) mode, $(2) corner, $(3) output folder, $(4) joined SPEF, $(5) slice netlist
+flat_run = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) FLAT_SPEF=$(4) FLAT_SLICE_NETLIST=$(5) \
+  FLAT_LIBERTY='$(ANALYSIS_LIBERTY_$(2))' FLAT_SDC='$(FLAT_SDC_$(1))' FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+  FLAT_PARASITICS=$(FLAT_PARASITICS) FLAT_PATHS=$(FLAT_PATHS) FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) \
+  FLAT_SLICE_COUNT=8 sta -no_init -no_splash -exit $(ANALYSIS_ROOT)/flow/lib/flat_timing.tcl > $(3)/$(1)_$(2).log 2>&1
+
+# One SPEF for both levels, then one session for each mode and corner, four at a time
+.PHONY: flat-timing flat-timing-fault
+flat-timing:
+	rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
+	if [ "$(FLAT_PARASITICS)" = spef ]; then \
+	  tclsh $(ANALYSIS_ROOT)/flow/lib/spef_stitch.tcl $(FLAT_TOP_SPEF) $(FLAT_SLICE_SPEF) $(FLAT_DIR)/flat.spef \
+	    || { echo "FLAT-TIMING FAIL: the SPEF of both levels cannot be joined"; exit 1; }; \
+	fi
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
+	  ( $(call flat_run,$(mode),$(corner),$(FLAT_DIR),$(FLAT_DIR)/flat.spef,$(FLAT_SLICE_NETLIST)) ) & )) wait
+	grep -h '^FLAT-TIMING FAIL' $(FLAT_DIR)/*.log || true
+	tclsh $(ANALYSIS_ROOT)/flow/lib/flat_summary.tcl $(FLAT_DIR) "$(FLAT_MODES)" "$(FLAT_CORNERS)"
+
+# Each bad input must stop the flat timing with its own reason. The
+# netlists and SPEF are the ones flat-timing reads.
+FLAT_FAULT_DIR ?= $(ANALYSIS_BUILD)/flat_timing_fault
+FLAT_FAULT_CASES := $(ANALYSIS_ROOT)/tests/cases
+
+# $(1) case name, $(2) joined SPEF, $(3) slice netlist, $(4) the reason that must be printed
+define flat_fault
+	mkdir -p $(FLAT_FAULT_DIR)/$(1)
+	if $(call flat_run,func,ss,$(FLAT_FAULT_DIR)/$(1),$(2),$(3)); then \
+	  echo "flat-timing-fault: $(1) passed"; exit 1; fi
+	grep -q '^FLAT-TIMING FAIL: func_ss: $(4)' $(FLAT_FAULT_DIR)/$(1)/func_ss.log \
+	  || { grep '^FLAT-TIMING FAIL' $(FLAT_FAULT_DIR)/$(1)/func_ss.log; \
+	       echo "flat-timing-fault: $(1) failed, but not for '$(4)'"; exit 1; }
+	grep '^FLAT-TIMING FAIL' $(FLAT_FAULT_DIR)/$(1)/func_ss.log
+endef
+
+flat-timing-fault:
+	rm -rf $(FLAT_FAULT_DIR)
+	$(call flat_fault,missing_spef,$(FLAT_FAULT_DIR)/absent.spef,$(FLAT_SLICE_NETLIST),SPEF not found)
+	$(call flat_fault,black_box,$(FLAT_FAULT_CASES)/flat_timing_bad.spef,$(FLAT_FAULT_CASES)/flat_timing_no_slice.v,u_slice_0 is a black box)
+	$(call flat_fault,bad_spef,$(FLAT_FAULT_CASES)/flat_timing_bad.spef,$(FLAT_SLICE_NETLIST),[0-9]* drivers without full parasitics)
+	@echo "flat-timing-fault: a missing SPEF, a slice left as a black box and a SPEF of other nets all fail"
+
+# Clock insertion delay and skew at the port registers of one level
+LEVEL ?= atu_slice
+SKEW_STAGE ?= 6_final
+SKEW_RESULTS = $(if $(filter atu_slice,$(LEVEL)),$(ANALYSIS_SLICE_RESULTS),$(ANALYSIS_TOP_RESULTS))
+SKEW_ODB ?= $(SKEW_RESULTS)/$(SKEW_STAGE).odb
+SKEW_SPEF ?= $(if $(filter 6_final,$(SKEW_STAGE)),$(SKEW_RESULTS)/6_final.spef)
+SKEW_DIR ?= $(ANALYSIS_BUILD)/clock_skew
+SKEW_SDC = $(ANALYSIS_ROOT)/constraints/$(LEVEL).sdc $(ANALYSIS_ROOT)/constraints/func_mode.sdc
+# The top sees each slice through the slice's own timing view of that corner
+SKEW_VIEW_ss = slow
+SKEW_VIEW_ff = fast
+skew_liberty = $(ANALYSIS_LIBERTY_$(1)) \
+  $(if $(filter ganymede_atu,$(LEVEL)),$(ANALYSIS_SLICE_RESULTS)/atu_slice_$(SKEW_VIEW_$(1)).lib)
+
+.PHONY: clock-skew
+clock-skew:
+	mkdir -p $(SKEW_DIR)
+	status=0; \
+	for corner in ss ff; do \
+	  SKEW_LEVEL=$(LEVEL) SKEW_CORNER=$$corner SKEW_OUT=$(SKEW_DIR) SKEW_ODB=$(SKEW_ODB) SKEW_SPEF=$(SKEW_SPEF) \
+	    SKEW_SDC='$(SKEW_SDC)' PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    SKEW_LIBERTY="$$(if [ $$corner = ss ]; then echo '$(call skew_liberty,ss)'; else echo '$(call skew_liberty,ff)'; fi)" \
+	    openroad -no_init -no_splash -exit $(ANALYSIS_ROOT)/flow/lib/clock_skew.tcl \
+	    > $(SKEW_DIR)/$(LEVEL)_$$corner.log 2>&1 || status=1; \
+	  grep -h -e '^parasitics' -e '^level ' -e '^$(LEVEL) ' $(SKEW_DIR)/$(LEVEL)_$$corner.log; \
+	  grep -h '^CLOCK-SKEW' $(SKEW_DIR)/$(LEVEL)_$$corner.log || { echo "CLOCK-SKEW FAIL: $(LEVEL) $$corner stopped early"; status=1; }; \
+	done; \
+	test $$status -eq 0
+	{ head -1 $(SKEW_DIR)/$(LEVEL)_ss.csv; tail -q -n +2 $(SKEW_DIR)/$(LEVEL)_ss.csv $(SKEW_DIR)/$(LEVEL)_ff.csv; } \
+	  > $(SKEW_DIR)/$(LEVEL).csv
