@@ -27,6 +27,41 @@ function:
 	$(SIGNOFF) run signoff/atu_slice.toml --only lock,design,bench
 	$(SIGNOFF) run signoff/ganymede_atu.toml --only lock,design,bench
 
+# Every level from a clean checkout to GDS, then sign-off in full and the
+# project's own checks. Each step's start and end go to the stage log.
+SIGNOFF_RUN := $(BUILD)/signoff_run
+SIGNOFF_THREADS ?= 8
+SIGNOFF_STEPS := slice-final slice-views-final top-final slice-signoff top-signoff \
+                 flat-timing scan-shift-final utilization
+STEP_LOG = $(SIGNOFF_RUN)/stages.txt
+
+signoff:
+	rm -rf $(SIGNOFF_RUN) && mkdir -p $(SIGNOFF_RUN)
+	@status=0; for step in $(SIGNOFF_STEPS); do \
+	  echo "$$step start $$(date -u +%FT%TZ)" >> $(STEP_LOG); \
+	  $(MAKE) signoff-$$step > $(SIGNOFF_RUN)/$$step.log 2>&1; rc=$$?; \
+	  echo "$$step end $$(date -u +%FT%TZ) exit $$rc" >> $(STEP_LOG); \
+	  [ $$rc -eq 0 ] || status=1; \
+	done; cat $(STEP_LOG); exit $$status
+
+.PHONY: $(addprefix signoff-,$(SIGNOFF_STEPS))
+signoff-slice-final:
+	$(MAKE) slice-final FLOW_THREADS=$(SIGNOFF_THREADS)
+signoff-slice-views-final:
+	$(MAKE) slice-views SLICE_VIEW_SOURCE=6_final FLOW_THREADS=$(SIGNOFF_THREADS)
+signoff-top-final:
+	$(MAKE) top-final FLOW_THREADS=$(SIGNOFF_THREADS)
+signoff-slice-signoff:
+	$(SIGNOFF) run signoff/atu_slice.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_RUN)/atu_slice
+signoff-top-signoff:
+	$(SIGNOFF) run signoff/ganymede_atu.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_RUN)/ganymede_atu
+signoff-flat-timing:
+	$(MAKE) flat-timing FLAT_DIR=$(SIGNOFF_RUN)/flat_timing
+signoff-scan-shift-final:
+	$(MAKE) checks SCAN_STAGE=6_final
+signoff-utilization:
+	$(MAKE) slice-util top-util UTIL_STAGE=6_final
+
 # What CI runs on every landing: the function checks with mutants at both
 # levels beside the slice flow through global placement, then the early
 # constraint runs on the placed slice and the synthesized top
@@ -49,3 +84,4 @@ ci:
 	  test $$flow_status -eq 0 && test "$$(cat $(CI)/top_function.rc)" = 0 && test "$$(cat $(CI)/slice_function.rc)" = 0
 	$(SIGNOFF) run signoff/atu_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb --out $(CI)/slice_early
 	$(SIGNOFF) run signoff/ganymede_atu.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(CI)/top_early
+	$(MAKE) coverage COVERAGE_DIR=$(CI)/coverage

@@ -12,3 +12,13 @@ top-place-3,ganymede_atu,3_place,80.4,0.0,-1.3,,,5682,top-place.rst
 top-place-4,ganymede_atu,3_place,82.5,0.0,-1.2,1599,,5682,top-place.rst
 top-place-5,ganymede_atu,3_place,81.8,0.0,-2.0,1924,,5653,top-place.rst
 slice-route-1,atu_slice,5_1_grt stopped in hold repair,-4.5,,-29.2,0,,,slice-route-1.rst
+slice-place-4,atu_slice,3_place,,,,,,,slice-clock-tree-2.rst
+slice-cts-5,atu_slice,4_cts SRAMs on the port net,,,-161.2,,,,slice-clock-tree-2.rst
+slice-cts-6,atu_slice,4_1_cts stopped,,,,,,,slice-clock-tree-2.rst
+slice-cts-7,atu_slice,4_cts,92.5,0.0,6.0,,,3963,slice-clock-tree-2.rst
+slice-route-2,atu_slice,5_1_grt failed GRT-0229,,,,,,,slice-clock-tree-2.rst
+slice-cts-8,atu_slice,4_cts,,,,,,,slice-clock-tree-2.rst
+top-place-6,ganymede_atu,3_place,,,,,,,top-congestion.rst
+top-congestion-1,ganymede_atu,3_place global route,101.0,,-1.2,2042,,,top-congestion.rst
+top-congestion-2,ganymede_atu,3_place global route,,,,1,,,top-congestion.rst
+top-place-7,ganymede_atu,3_place,82.0,0.0,-1.3,,,5663,top-clock-tree.rst

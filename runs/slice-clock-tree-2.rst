@@ -70,7 +70,7 @@ without error once the root nets' wire rule (``CTS_NDR_20``) was removed, so
 cells.
 
 ====================================  ===============  ===============
-figure                                ``slice-cts-4``  ``slice-cts-8``
+figure                                ``slice-cts-4``  ``slice-cts-7``
 ====================================  ===============  ===============
 hold cells after the tree             3,841            821
 of them driving an SI pin             2,973 (hops)     208
@@ -84,8 +84,9 @@ utilization, cells and SRAMs          56.2%            54.4%
 SLVT share                            9.1%             10.0%
 ====================================  ===============  ===============
 
-Figures of ``slice-cts-8`` are from ``make slice-report STAGE=4_cts``; hold
-cells are counted by instance name in ``4_cts.odb`` (cells named ``hold*``, and
+Figures of ``slice-cts-7`` are from ``make slice-report STAGE=4_cts``, and
+``slice-cts-8`` logged the same SRAM branches and hold cells. Hold cells are
+counted by instance name in ``4_cts.odb`` (cells named ``hold*``, and
 of those the ones whose output net reaches an SI pin or an SRAM pin). The
 placements differ (``slice-place-3`` against ``slice-place-4``), so the setup
 figure is not a controlled comparison.
