@@ -74,13 +74,3 @@ set_input_delay {*}$core -max 850 $test_in
 set_input_delay {*}$core -min 0 $test_in
 set_output_delay {*}$core -max 900 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
-
-# scan_en changes only while the tester runs the clocks at the 10 ns shift
-# rate; in functional operation it is held low, and sign-off's functional
-# mode holds it so. The flow leaves it free so that scan paths get repaired,
-# and times it as sign-off's shift mode does: eight core periods (10 ns) of
-# setup from the port, hold at the same edge as every other input. The scan
-# shift simulation asserts that scan_en never changes within 10 ns before a
-# rising clock edge.
-set_multicycle_path -setup 8 -from [get_ports scan_en]
-set_multicycle_path -hold 7 -from [get_ports scan_en]

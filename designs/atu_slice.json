@@ -17,7 +17,7 @@
   "model": "model/atu_ref_pkg.sv",
   "macros": ["fakeram_256x128"],
   "platform": "asap7",
-  "flow": {"config": "flow/atu_slice/config.mk", "sdc": ["constraints/atu_slice.sdc"]},
+  "flow": {"config": "flow/atu_slice/config.mk", "sdc": ["constraints/atu_slice_flow.sdc"]},
   "goal": {"figure": "core_area_um2", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

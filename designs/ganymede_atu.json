@@ -20,7 +20,7 @@
   "model": "model/atu_ref_pkg.sv",
   "macros": ["atu_slice", "fakeram_256x128"],
   "platform": "asap7",
-  "flow": {"config": "flow/ganymede_atu/config.mk", "sdc": ["constraints/ganymede_atu.sdc"]},
+  "flow": {"config": "flow/ganymede_atu/config.mk", "sdc": ["constraints/ganymede_atu_flow.sdc"]},
   "goal": {"figure": "core_area_um2", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -11,7 +11,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 SLICE_WORK := $(FLOW_ROOT)/build/flow/atu_slice
-SLICE_SDC ?= $(FLOW_ROOT)/constraints/atu_slice.sdc
+SLICE_SDC ?= $(FLOW_ROOT)/constraints/atu_slice_flow.sdc
 SLICE_FLOW = $(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/flow/atu_slice/config.mk \
   WORK_HOME=$(SLICE_WORK) SDC_FILE=$(SLICE_SDC)
 SLICE_RESULTS := $(SLICE_WORK)/results/asap7/atu_slice/base
@@ -61,7 +61,7 @@ slice-clean:
 	rm -rf $(SLICE_WORK)
 
 TOP_WORK := $(FLOW_ROOT)/build/flow/ganymede_atu
-TOP_SDC ?= $(FLOW_ROOT)/constraints/ganymede_atu.sdc
+TOP_SDC ?= $(FLOW_ROOT)/constraints/ganymede_atu_flow.sdc
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/flow/ganymede_atu/config.mk \
   WORK_HOME=$(TOP_WORK) SDC_FILE=$(TOP_SDC)
 TOP_RESULTS := $(TOP_WORK)/results/asap7/ganymede_atu/base

@@ -12,7 +12,7 @@ export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES = $(PROJECT_ROOT)/rtl/atu_pkg.sv \
                        $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
                        $(sort $(wildcard $(PROJECT_ROOT)/rtl/slice/*.sv))
-export SDC_FILE ?= $(PROJECT_ROOT)/constraints/atu_slice.sdc
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/atu_slice_flow.sdc
 export BLOCK_SDC := $(SDC_FILE)
 
 # Cells, corners and the SRAM views

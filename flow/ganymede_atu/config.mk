@@ -13,7 +13,8 @@ export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES = $(PROJECT_ROOT)/rtl/atu_pkg.sv \
                        $(filter-out %/atu_sram.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv))) \
                        $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
-export SDC_FILE ?= $(PROJECT_ROOT)/constraints/ganymede_atu.sdc
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/ganymede_atu_flow.sdc
+export BLOCK_SDC := $(SDC_FILE)
 
 # The hardened slice, by the views of its own run
 SLICE_RESULTS ?= $(PROJECT_ROOT)/build/flow/atu_slice/results/asap7/atu_slice/base
@@ -53,9 +54,12 @@ export PLACE_DENSITY = 0.55
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/ganymede_atu/after_global_place.tcl
 
-# Clock tree: scan_en gets its planned tree first
+# Clock tree: scan_en gets its planned tree first, and timing is repaired
+# only once the SDC has been read again against the built tree
 export PRE_CTS_TCL = $(PROJECT_FLOW)/ganymede_atu/clock.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
+export POST_CTS_TCL = $(PROJECT_FLOW)/ganymede_atu/clock_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 6
 
 # Global route: M6 and M7 keep their whole capacity over the slices

@@ -52,11 +52,12 @@ proc fanout_tree_centroid { points } {
   return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
 }
 
-# The loads are cut into horizontal bands, each band gets a branch buffer,
-# and each band is cut along x into groups of at most leaf_max loads with a
-# leaf buffer at the group's centre. The port drives a root buffer beside
-# it, which drives the branch buffers.
-proc planned_fanout_tree { port bands leaf_max } {
+# The loads are cut into horizontal bands and each band into columns of
+# equal load count, each such region gets a branch buffer, and each region
+# is cut along x into groups of at most leaf_max loads with a leaf buffer at
+# the group's centre. The port drives a root buffer beside it, which drives
+# the branch buffers.
+proc planned_fanout_tree { port bands leaf_max {columns 1} } {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]
   set net [$bterm getNet]
@@ -89,28 +90,35 @@ proc planned_fanout_tree { port bands leaf_max } {
   set root_net [fanout_tree_buffer ${port}_tree_root BUFx12f_ASAP7_75t_R $port_x $port_y $net]
 
   set leaves 0
+  set branches 0
   for {set band 0} {$band < $bands} {incr band} {
-    set members [lrange $located [expr {$band * $count / $bands}] [expr {($band + 1) * $count / $bands - 1}]]
-    if {[llength $members] == 0} {
-      continue
-    }
-    lassign [fanout_tree_centroid $members] band_x band_y
-    set band_net [fanout_tree_buffer ${port}_tree_band$band BUFx8_ASAP7_75t_R $band_x $band_y $root_net]
-    set members [lsort -integer -index 0 $members]
-    set groups [expr {([llength $members] + $leaf_max - 1) / $leaf_max}]
-    for {set group 0} {$group < $groups} {incr group} {
-      set first [expr {$group * [llength $members] / $groups}]
-      set last [expr {($group + 1) * [llength $members] / $groups - 1}]
-      set loads [lrange $members $first $last]
-      lassign [fanout_tree_centroid $loads] leaf_x leaf_y
-      set leaf_net [fanout_tree_buffer ${port}_tree_band${band}_leaf$group BUFx4_ASAP7_75t_R \
-        $leaf_x $leaf_y $band_net]
-      foreach load $loads {
-        [lindex $load 2] connect $leaf_net
+    set band_members [lrange $located [expr {$band * $count / $bands}] [expr {($band + 1) * $count / $bands - 1}]]
+    set band_members [lsort -integer -index 0 $band_members]
+    set band_count [llength $band_members]
+    for {set column 0} {$column < $columns} {incr column} {
+      set members [lrange $band_members [expr {$column * $band_count / $columns}] \
+        [expr {($column + 1) * $band_count / $columns - 1}]]
+      if {[llength $members] == 0} {
+        continue
       }
-      incr leaves
+      lassign [fanout_tree_centroid $members] branch_x branch_y
+      set branch [expr {$columns == 1 ? "${port}_tree_band$band" : "${port}_tree_band${band}_$column"}]
+      set branch_net [fanout_tree_buffer $branch BUFx8_ASAP7_75t_R $branch_x $branch_y $root_net]
+      incr branches
+      set groups [expr {([llength $members] + $leaf_max - 1) / $leaf_max}]
+      for {set group 0} {$group < $groups} {incr group} {
+        set first [expr {$group * [llength $members] / $groups}]
+        set last [expr {($group + 1) * [llength $members] / $groups - 1}]
+        set loads [lrange $members $first $last]
+        lassign [fanout_tree_centroid $loads] leaf_x leaf_y
+        set leaf_net [fanout_tree_buffer ${branch}_leaf$group BUFx4_ASAP7_75t_R $leaf_x $leaf_y $branch_net]
+        foreach load $loads {
+          [lindex $load 2] connect $leaf_net
+        }
+        incr leaves
+      }
     }
   }
-  utl::info FLW 7081 [format "%s: %d loads on a planned tree of 1 root, %d band and %d leaf buffers (%d repair buffers removed)." \
-    $port $count $bands $leaves [llength $buffers]]
+  utl::info FLW 7081 [format "%s: %d loads on a planned tree of 1 root, %d branch and %d leaf buffers (%d repair buffers removed)." \
+    $port $count $branches $leaves [llength $buffers]]
 }
