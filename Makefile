@@ -10,6 +10,7 @@ SIGNOFF := signoff
 -include flow/flow.mk
 -include tests/checks.mk
 -include flow/analysis.mk
+-include flow/busplan.mk
 
 .PHONY: help lock function ci signoff
 

@@ -177,3 +177,69 @@ design plan*, section Verification, and the two Murphi models are described in
        a low ``lookup_ready``). ``+test=backpressure`` (a disable while only a
        miss entry or a queued completion of the host is left in a slice).
        Message model.
+
+Findings from the first full pass
+---------------------------------
+
+Reading the first placed and clock-tree runs of both levels gave seven more
+findings. Each row names the run that shows the fix, or the figure that is
+still open. The run records in ``runs/`` hold the details.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 34 26
+
+   * - ID
+     - finding
+     - fix
+     - shown by
+   * - R1
+     - The top's global route left 1,924 overflows in bands over the north
+       row, charged to M2 and M4 over the slices.
+     - Over a slice M6 is the only horizontal layer left to the top, and the
+       platform's 25% reserve left it three tracks a gcell, which the
+       pass-through's 577 bits nearly fill. The grid was ruled out (no via
+       stack from M8 to M5, 5.3% of M6 in straps). M6 and M7 keep their
+       whole capacity in the top's global route.
+     - ``top-congestion-2``: overflow 2,042 to 1 (run record *Top global
+       route: the north-row bands*).
+   * - R2
+     - The slice's clock tree added 2,973 hold cells on scan hops.
+     - Chains are stitched again after the tree, leaf by leaf.
+     - ``slice-cts-7``: 821 hold cells in all, 208 of them on SI pins
+       (run record *Slice clock tree: chains by leaf and SRAM clocks ahead of
+       their inputs*).
+   * - R3
+     - Top chain 4 passed from ``clk`` flops into ``ring_clk`` flops with no
+       lockup latch, and shift cut hold between the clocks.
+     - A lockup latch at the change of clock; in shift both clocks are one
+       synchronous pair with no exception between them; the scan shift
+       simulation runs ``ring_clk`` skewed by up to half a period.
+     - ``scan-shift-top`` passes at skews of -4.5 to +4.5 ns, and fails at
+       +300 ps without the latch (``scan-shift-skew-fault``).
+   * - R4
+     - The flow's constraints left ``scan_en`` free at 1.25 ns, and that tree
+       was the worst placed path at both levels.
+     - The flow's own constraints give ``scan_en`` the shift mode's 10 ns of
+       setup, hold kept, with a testbench assertion on its timing; planned
+       ``scan_en`` trees (slice 8 bands, top 4 x 8 regions, leaves of 32).
+     - ``top-place-7``: placed setup WNS +82.0 ps in the flow's constraints,
+       which are now the functional ones for every other path.
+   * - R5
+     - The top's own logic was 26,983 cells against an estimate of 16,000.
+     - Area per unit and every buffer depth derived from its loop (design
+       plan, *Area of the top units*; *Slice port budgets*). No depth can go,
+       so the top is planned at 27,000 cells.
+     - ``flow/ganymede_atu/unit_area.tcl``: 26,987 cells; workload 2,000
+       translations per 1,000 cycles.
+   * - R6
+     - The SRAM write data missed hold by 73 ps at FF after global route.
+     - Each SRAM gets its own clock buffer fed from the branch that brings
+       its clock 20 ps ahead of its inputs' hold.
+     - ``slice-cts-7``: SRAM input hold +21.3 to +73.4 ps, no hold cell on
+       SRAM inputs. Routed (``slice-route-3``): 990 hold cells, none on SRAM
+       inputs.
+   * - R7
+     - One slice M5 strap lay across an SRAM edge and lost 109 vias.
+     - The straps are offset so that every SRAM edge is 0.9 um clear.
+     - ``slice-place-4``: no PDN-0110 warning.

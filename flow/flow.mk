@@ -157,3 +157,16 @@ util-fault:
 .PHONY: top-bumps
 top-bumps:
 	@BUMPS_ODB=$(TOP_RESULTS)/$(or $(STAGE),2_floorplan).odb openroad -no_init -exit $(FLOW_ROOT)/flow/lib/bumps.tcl 2>/dev/null
+
+# ECO on the routed slice, as a variant of its own: flow/atu_slice/eco.tcl
+# edits 6_final.odb into the variant's 6_1_fill.odb, and the flow's final
+# report and GDS follow from there.
+SLICE_ECO_RESULTS := $(SLICE_WORK)/results/asap7/atu_slice/eco
+.PHONY: slice-eco
+slice-eco:
+	mkdir -p $(SLICE_ECO_RESULTS)
+	$(SLICE_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/atu_slice/eco.tcl ECO_RESULTS=$(SLICE_ECO_RESULTS) \
+	  RUN_LOG_NAME_STEM=eco
+	$(SLICE_FLOW) FLOW_VARIANT=eco do-6_report
+	cp $(SLICE_ECO_RESULTS)/6_1_fill.sdc $(SLICE_ECO_RESULTS)/6_final.sdc
+	$(SLICE_FLOW) FLOW_VARIANT=eco do-gds

@@ -1,0 +1,91 @@
+# ECO on the routed slice: scan_out port buffers, slew and the last setup misses
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# The routed parasitics; one set of RC rules serves both corners
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+
+# Nets and instances before the edits, to find what the edits touched
+set before_insts [dict create]
+foreach inst [$block getInsts] {
+  dict set before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# The chains end on a flop's QN, stitched after placement had buffered the
+# ports, so each scan_out gets its own port buffer beside its pin.
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set dbu [$block getDefUnits]
+for {set chain 0} {$chain < 4} {incr chain} {
+  set bterm [$block findBTerm "scan_out\[$chain\]"]
+  set net [$bterm getNet]
+  set port_box [$bterm getBBox]
+  set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
+  set port_net [odb::dbNet_create $block scan_out_port_$chain]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  $buffer setLocation [$port_box xMin] [expr {[$port_box yMax] + $dbu}]
+  $buffer setPlacementStatus PLACED
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_connect
+
+# Slew first, then setup with a few ps to spare, then hold again
+repair_design
+repair_timing -setup -setup_margin 4 -skip_last_gasp
+unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+repair_timing -hold -hold_margin 6
+
+# Only new and changed cells move in legalization
+foreach inst [$block getInsts] {
+  if {[dict exists $before_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && [[$inst getMaster] getType] ne "BLOCK"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Wires of every net whose pins changed or moved are taken out and routed again
+set touched 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set changed 1
+  if {[dict exists $before_insts $name]} {
+    lassign [dict get $before_insts $name] master location
+    set changed [expr {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]}]
+  }
+  if {!$changed} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr touched
+    }
+  }
+}
+utl::info FLW 7090 "ECO: wires of $touched nets taken out for routing again."
+global_route -end_incremental
+detailed_route -output_drc $::env(ECO_RESULTS)/eco_drc.rpt -droute_end_iter 64 -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+orfs_write_db $::env(ECO_RESULTS)/6_1_fill.odb
+write_sdc -no_timestamp $::env(ECO_RESULTS)/6_1_fill.sdc

@@ -1,0 +1,65 @@
+Slice routed to GDS, and its first whole sign-off run
+=====================================================
+
+Run ``slice-route-3`` takes the clock tree of ``slice-cts-8`` through the
+flow's global route, detailed route and final stages to GDS, on 8 threads.
+Global route left no overflow after 30 rounds, hold repair at global route
+added 122 cells, and detailed route ended with no violation::
+
+  Total          1394985        364832           26.15%             0 /  0 /  0
+  [INFO DRT-0199]   Number of violations = 0.
+
+=================  ========  =================  ========
+stage              seconds   stage              seconds
+=================  ========  =================  ========
+synthesis          55        clock tree         128
+floorplan          70        global route       308
+placement          268       detailed route     869
+fill and report    172       total              1,876
+=================  ========  =================  ========
+
+The flow's final report (extracted parasitics, flow constraints) gives setup
+WNS -1.2 ps and hold WNS +2.8 ps over both corners, 27,101 instances with
+taps (24,331 cells as the specification counts them, 3,995 um²), 54.6%
+utilization of standard cells and SRAMs over the core, and 9.9% SLVT. The
+routed database holds 990 hold cells, 223 of them on SI pins and none on an
+SRAM input. The scan shift simulation passes on the routed netlist
+(``make scan-shift-slice SCAN_STAGE=6_final``, 4 chains, 2,688 shifts, 5,504
+bits checked), and fails on it with one chain broken
+(``make scan-shift-fault SCAN_STAGE=6_final``, 703 wrong bits).
+
+Sign-off, whole run
+-------------------
+
+``signoff-slice-1`` is ``signoff run signoff/atu_slice.toml -j 4`` on this
+database, every mode and corner. It took 20 minutes. Every group that had a
+pending row from before the route now passes, and sign-off failed those rows
+for having nothing under them (gatesim, equiv, rtl, structure, crossings,
+placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners,
+parasitics, clocks, sdc, constrained). The misses that are real::
+
+  OPEN  slack        setup/func/SS: -0.00819 ns (at least 0), lookup0_valid to u_input_queue.g_entry[5].stored_hdr[31]$_DFF_P_/D; 22 of 11078 endpoints miss, by 0.08628 ns in all
+  OPEN  electrical   slew/func/SS: 57 pins over; worst _29506_/A 0.3578 ns (at most 0.32)
+                     port_buffers: 4 ports meet logic with no buffer or pad between: scan_out[0], scan_out[1], scan_out[2], scan_out[3]
+  OPEN  exceptions   paths: 2 of 4 exceptions match no path in any mode: set_multicycle_path at constraints/atu_slice.sdc:85, set_multicycle_path at constraints/atu_slice.sdc:86
+  OPEN  record       runs/signoff.csv has no row for atu_slice
+
+  figures: synth_cells=22536 die_area_um2=18196 core_area_um2=17617 cell_area_um2=3995.3
+           power_mw=23.678 setup_slack_ns=-0.00819 hold_slack_ns=0.002363
+
+Causes and fixes
+----------------
+
+- The ``scan_en`` multicycle lived in the functional constraints, where
+  sign-off's functional mode holds ``scan_en`` at 0, so it matched no path.
+  It now lives in the flow's own constraints (``constraints/*_flow.sdc``),
+  which source the functional ones.
+- The chains are stitched after placement has buffered the ports, so each
+  ``scan_out`` was driven straight from a flop. The ECO gives each its own
+  port buffer.
+- The setup misses are input-port paths from ``lookup0_valid`` into the
+  input queue, 8 ps over, and the slews are 12% over the limit on nets that
+  the flow's own extraction left under it. The ECO repairs both with margin.
+
+The ECO is ``flow/atu_slice/eco.tcl`` (``make slice-eco``), run on this
+database as the flow variant ``eco``; its result is in ``slice-eco-1``.
