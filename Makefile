@@ -32,7 +32,7 @@ function:
 # project's own checks. Each step's start and end go to the stage log.
 SIGNOFF_RUN := $(BUILD)/signoff_run
 SIGNOFF_THREADS ?= 8
-SIGNOFF_STEPS := slice-final slice-views-final top-final slice-signoff top-signoff \
+SIGNOFF_STEPS := slice-final slice-eco slice-views-final top-final slice-signoff top-signoff \
                  flat-timing scan-shift-final utilization
 STEP_LOG = $(SIGNOFF_RUN)/stages.txt
 
@@ -48,8 +48,10 @@ signoff:
 .PHONY: $(addprefix signoff-,$(SIGNOFF_STEPS))
 signoff-slice-final:
 	$(MAKE) slice-final FLOW_THREADS=$(SIGNOFF_THREADS)
+signoff-slice-eco:
+	$(MAKE) slice-eco FLOW_THREADS=$(SIGNOFF_THREADS)
 signoff-slice-views-final:
-	$(MAKE) slice-views SLICE_VIEW_SOURCE=6_final FLOW_THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) slice-views SLICE_VIEW_SOURCE=6_final FLOW_VARIANT=eco FLOW_THREADS=$(SIGNOFF_THREADS)
 signoff-top-final:
 	$(MAKE) top-final FLOW_THREADS=$(SIGNOFF_THREADS)
 signoff-slice-signoff:
@@ -59,9 +61,9 @@ signoff-top-signoff:
 signoff-flat-timing:
 	$(MAKE) flat-timing FLAT_DIR=$(SIGNOFF_RUN)/flat_timing
 signoff-scan-shift-final:
-	$(MAKE) checks SCAN_STAGE=6_final
+	$(MAKE) checks SCAN_STAGE=6_final SCAN_SLICE_ODB=$(SLICE_ECO_RESULTS)/6_final.odb
 signoff-utilization:
-	$(MAKE) slice-util top-util UTIL_STAGE=6_final
+	$(MAKE) slice-util top-util UTIL_STAGE=6_final SLICE_RESULTS=$(SLICE_ECO_RESULTS)
 
 # What CI runs on every landing: the function checks with mutants at both
 # levels beside the slice flow through global placement, then the early
@@ -78,11 +80,11 @@ ci:
 	  ( $(SIGNOFF) run signoff/atu_slice.toml --only lock,design,bench,mutants -j $(CI_SIGNOFF_CORES) \
 	      --out $(CI)/slice_function > $(CI)/slice_function.log 2>&1; echo $$? > $(CI)/slice_function.rc ) & \
 	  flow_status=0; \
-	  $(MAKE) flow-ci slice-place slice-views top-synth FLOW_THREADS=4 > $(CI)/flow.log 2>&1 || flow_status=$$?; \
+	  $(MAKE) flow-ci slice-place slice-views top-synth FLOW_THREADS=4 SLICE_RESULTS=$(SLICE_RESULTS) > $(CI)/flow.log 2>&1 || flow_status=$$?; \
 	  wait; \
 	  tail -3 $(CI)/top_function.log $(CI)/slice_function.log; \
 	  tail -30 $(CI)/flow.log; \
 	  test $$flow_status -eq 0 && test "$$(cat $(CI)/top_function.rc)" = 0 && test "$$(cat $(CI)/slice_function.rc)" = 0
 	$(SIGNOFF) run signoff/atu_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb --out $(CI)/slice_early
-	$(SIGNOFF) run signoff/ganymede_atu.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(CI)/top_early
+	$(SIGNOFF) run signoff/ganymede_atu.toml --early $(TOP_RESULTS)/1_2_yosys.v -D slice=$(SLICE_RESULTS) --out $(CI)/top_early
 	$(MAKE) coverage COVERAGE_DIR=$(CI)/coverage

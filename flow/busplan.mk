@@ -2,7 +2,7 @@
 
 BUS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 BUS_TOP_RESULTS ?= $(BUS_ROOT)/build/flow/ganymede_atu/results/asap7/ganymede_atu/base
-BUS_SLICE_RESULTS ?= $(BUS_ROOT)/build/flow/atu_slice/results/asap7/atu_slice/base
+BUS_SLICE_RESULTS ?= $(BUS_ROOT)/build/flow/atu_slice/results/asap7/atu_slice/eco
 BUS_DIR ?= $(BUS_ROOT)/build/bus_plan
 
 # BUS_STAGE picks the database (3_place, 5_1_grt, 6_final). The SPEF beside it is read

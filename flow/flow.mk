@@ -170,3 +170,13 @@ slice-eco:
 	$(SLICE_FLOW) FLOW_VARIANT=eco do-6_report
 	cp $(SLICE_ECO_RESULTS)/6_1_fill.sdc $(SLICE_ECO_RESULTS)/6_final.sdc
 	$(SLICE_FLOW) FLOW_VARIANT=eco do-gds
+
+# Pictures of the final databases, cut to eight colours
+.PHONY: pictures-final
+pictures-final:
+	PICTURE_ODB=$(SLICE_ECO_RESULTS)/6_final.odb PICTURE_PNG=$(FLOW_ROOT)/runs/slice_final.png \
+	  PICTURE_WIDTH=560 $(PICTURE)
+	PICTURE_ODB=$(TOP_RESULTS)/6_final.odb PICTURE_PNG=$(FLOW_ROOT)/runs/top_final.png \
+	  PICTURE_WIDTH=2400 $(PICTURE)
+	magick $(FLOW_ROOT)/runs/slice_final.png -colors 8 PNG8:$(FLOW_ROOT)/runs/slice_final.png
+	magick $(FLOW_ROOT)/runs/top_final.png -resize 1000x -colors 8 PNG8:$(FLOW_ROOT)/runs/top_final.png

@@ -22,3 +22,12 @@ top-place-6,ganymede_atu,3_place,,,,,,,top-congestion.rst
 top-congestion-1,ganymede_atu,3_place global route,101.0,,-1.2,2042,,,top-congestion.rst
 top-congestion-2,ganymede_atu,3_place global route,,,,1,,,top-congestion.rst
 top-place-7,ganymede_atu,3_place,82.0,0.0,-1.3,,,5663,top-clock-tree.rst
+slice-route-3,atu_slice,6_final,-1.2,-1.2,2.8,0,0,3995,slice-route-3.rst
+signoff-slice-1,atu_slice,signoff run (whole),-8.2,-86.3,2.4,,0,3995,slice-route-3.rst
+slice-eco-1,atu_slice,eco 6_final,,,,,,,slice-route-3.rst
+signoff-slice-2,atu_slice,signoff run stopped (slew),,,,,,,slice-route-3.rst
+top-cts-1,ganymede_atu,4_1_cts stopped,,,,,,,top-clock-tree.rst
+top-cts-2,ganymede_atu,4_1_cts stopped,,,,,,,top-clock-tree.rst
+top-cts-3,ganymede_atu,4_1_cts stopped,,,,,,,top-clock-tree.rst
+top-place-8,ganymede_atu,3_place,,,,,,,top-clock-tree.rst
+top-cts-4,ganymede_atu,4_cts,0.4,0.0,5.1,,,6839,top-clock-tree.rst

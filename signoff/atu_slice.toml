@@ -3,10 +3,11 @@ include = "signoff/atu_slice.limits.toml"
 design = "designs/atu_slice.json"
 
 [vars]
-results = "build/flow/atu_slice/results/asap7/atu_slice/base"
+base = "build/flow/atu_slice/results/asap7/atu_slice/base"
+results = "build/flow/atu_slice/results/asap7/atu_slice/eco"
 
 [files]
-synth = "$results/1_2_yosys.v"
+synth = "$base/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 

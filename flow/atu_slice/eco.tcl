@@ -41,19 +41,24 @@ for {set chain 0} {$chain < 4} {incr chain} {
 }
 global_connect
 
-# Slew first, then setup with a few ps to spare, then hold again
-repair_design
+# Slew first, then setup with a few ps to spare, then hold again. Sign-off's
+# own extraction read slews up to 12% over the limit on nets that the
+# flow's left just under it, so slew is repaired with 20% to spare.
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 4 -skip_last_gasp
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 repair_timing -hold -hold_margin 6
 
-# Only new and changed cells move in legalization
+# Only new and resized cells move in legalization
 foreach inst [$block getInsts] {
-  if {[dict exists $before_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[dict exists $before_insts $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [lindex [dict get $before_insts $name] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
   }
 }
 detailed_placement
+check_placement -verbose
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && [[$inst getMaster] getType] ne "BLOCK"} {
     $inst setPlacementStatus PLACED

@@ -17,7 +17,8 @@ export SDC_FILE ?= $(PROJECT_ROOT)/constraints/ganymede_atu_flow.sdc
 export BLOCK_SDC := $(SDC_FILE)
 
 # The hardened slice, by the views of its own run
-SLICE_RESULTS ?= $(PROJECT_ROOT)/build/flow/atu_slice/results/asap7/atu_slice/base
+# The final slice is the ECO variant of its flow
+SLICE_RESULTS ?= $(PROJECT_ROOT)/build/flow/atu_slice/results/asap7/atu_slice/eco
 export ADDITIONAL_LEFS = $(SLICE_RESULTS)/atu_slice.lef
 export ADDITIONAL_LIBS = $(SLICE_RESULTS)/atu_slice_slow.lib
 
