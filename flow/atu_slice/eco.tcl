@@ -49,45 +49,71 @@ repair_timing -setup -setup_margin 4 -skip_last_gasp
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 repair_timing -hold -hold_margin 6
 
-# Only new and resized cells move in legalization
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before_insts $name] && [$inst getPlacementStatus] eq "PLACED"
-      && [lindex [dict get $before_insts $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
+# Legalizes what the edits added or resized, and routes again every net whose
+# pins changed or moved. Only unchanged cells are locked, since a resized
+# cell may need its neighbours' room.
+proc eco_route { round } {
+  upvar #0 before_insts before_insts block block
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_insts $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex [dict get $before_insts $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+    }
   }
-}
-detailed_placement
-check_placement -verbose
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && [[$inst getMaster] getType] ne "BLOCK"} {
-    $inst setPlacementStatus PLACED
+  detailed_placement
+  check_placement -verbose
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && [[$inst getMaster] getType] ne "BLOCK"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+
+  set touched 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set changed 1
+    if {[dict exists $before_insts $name]} {
+      lassign [dict get $before_insts $name] master location
+      set changed [expr {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]}]
+    }
+    if {!$changed} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr touched
+      }
+    }
+  }
+  utl::info FLW 7090 "ECO round $round: wires of $touched nets taken out for routing again."
+  global_route -end_incremental
+  detailed_route -output_drc $::env(ECO_RESULTS)/eco_drc_$round.rpt -droute_end_iter 64 -verbose 1
+
+  # The next round compares against this one
+  set before_insts [dict create]
+  foreach inst [$block getInsts] {
+    dict set before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
 }
 
-# Wires of every net whose pins changed or moved are taken out and routed again
-set touched 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set changed 1
-  if {[dict exists $before_insts $name]} {
-    lassign [dict get $before_insts $name] master location
-    set changed [expr {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]}]
-  }
-  if {!$changed} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr touched
-    }
-  }
+eco_route 1
+
+# The first round sized the new buffers on wire-load estimates, and one of
+# them came out 38% over the slew limit once routed. With the round's own
+# extraction, slew and capacitance are repaired once more.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(ECO_RESULTS)/eco_round_1.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_RESULTS)/eco_round_1.spef
 }
-utl::info FLW 7090 "ECO: wires of $touched nets taken out for routing again."
-global_route -end_incremental
-detailed_route -output_drc $::env(ECO_RESULTS)/eco_drc.rpt -droute_end_iter 64 -verbose 1
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 10
+eco_route 2
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -21,6 +21,7 @@ export BLOCK_SDC := $(SDC_FILE)
 SLICE_RESULTS ?= $(PROJECT_ROOT)/build/flow/atu_slice/results/asap7/atu_slice/eco
 export ADDITIONAL_LEFS = $(SLICE_RESULTS)/atu_slice.lef
 export ADDITIONAL_LIBS = $(SLICE_RESULTS)/atu_slice_slow.lib
+export ADDITIONAL_GDS = $(SLICE_RESULTS)/6_final.gds
 
 # Cells and corners
 export ASAP7_USE_VT = LVT RVT SLVT
