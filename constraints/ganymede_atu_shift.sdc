@@ -4,7 +4,7 @@
 # In shift the tester drives clk and ring_clk at 10 ns with the same rising
 # edge, so we define them as one synchronous pair and time the hop of chain 4
 # from the last core flop through its lockup latch into the ring flops for
-# setup and hold. There is no exception between the two clocks in this mode.
+# setup and hold.
 create_clock -name clk -period 10000 -waveform {0 5000} [get_ports clk]
 set_clock_uncertainty -setup 40 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
@@ -48,3 +48,11 @@ set_output_delay {*}$ring -min 0 [get_ports ring_out*]
 # synchronizer, so we bound the wire to the first stage instead of timing it to a clock.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# Functional crossings in shift
+# With scan_en high every flop takes SI, so the functional paths between the
+# two clocks, which end on D pins, carry nothing in shift. Their hold is cut;
+# the scan hop through the lockup latch ends on an SI pin and stays timed.
+set crossing_d [get_pins -hierarchical -filter "name == D"]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk] -through $crossing_d
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk] -through $crossing_d

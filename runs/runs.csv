@@ -31,3 +31,7 @@ top-cts-2,ganymede_atu,4_1_cts stopped,,,,,,,top-clock-tree.rst
 top-cts-3,ganymede_atu,4_1_cts stopped,,,,,,,top-clock-tree.rst
 top-place-8,ganymede_atu,3_place,,,,,,,top-clock-tree.rst
 top-cts-4,ganymede_atu,4_cts,0.4,0.0,5.1,,,6839,top-clock-tree.rst
+slice-eco-2,atu_slice,eco 6_final,,,,,0,3999,slice-route-3.rst
+signoff-slice-3,atu_slice,signoff run (whole),24.3,0.0,6.2,,0,3999,slice-route-3.rst
+slice-eco-3,atu_slice,eco 6_final (two rounds),,,,,0,3999,slice-route-3.rst
+signoff-slice-4,atu_slice,signoff run (whole),25.6,0.0,6.2,,0,3999,slice-route-3.rst

@@ -63,3 +63,54 @@ Causes and fixes
 
 The ECO is ``flow/atu_slice/eco.tcl`` (``make slice-eco``), run on this
 database as the flow variant ``eco``; its result is in ``slice-eco-1``.
+
+ECO rounds
+----------
+
+``slice-eco-1`` took 6_final.odb of ``slice-route-3`` with its extracted
+parasitics, added the four ``scan_out`` port buffers, repaired slew and then
+setup with 4 ps to spare and hold with 6 ps, legalized only the new and
+resized cells and routed again the nets they touched (12), with no
+violation. ``signoff-slice-2`` on it (stopped once the timing groups had
+reported) showed setup met and the port buffers in place, but still 46 slew
+pins over at SS: the flow's own extraction had those nets just under the
+limit.
+
+``slice-eco-2`` repaired slew with 20% to spare (53 nets, 25 buffers), and
+its first try stopped in legalization, because resized cells had been locked
+in place and overlapped their neighbours (DPL-0033); only unchanged cells are
+locked now. ``signoff-slice-3`` on it: setup +24.3 ps, hold +6.2 ps, but 11
+slew pins over at SS, the worst 0.4585 ns behind one new buffer
+(``load_slew5050``) that had been sized on wire-load estimates, and that
+buffer at 23.08 fF against 23.04.
+
+``slice-eco-3`` adds a second round: the first round's result is extracted,
+slew and capacitance are repaired again on those parasitics (26 nets, 3
+buffers) and the touched nets are routed again, with no violation.
+
+``signoff-slice-4`` (``signoff run signoff/atu_slice.toml -j 4 --record``,
+27 minutes) is the whole run of the final slice::
+
+  OPEN  electrical   slew/func/SS: 2 pins over; worst _32881_/B 0.3503 ns (at most 0.32), _32979_/B 0.3458 ns (at most 0.32)
+  figures: synth_cells=22536 cell_area_um2=3999.4 power_mw=23.677 setup_slack_ns=0.025647 hold_slack_ns=0.006152
+  SIGNOFF FAIL atu_slice (not signed off): 26 passed; failed: record; open: electrical
+
+The record failure is the pending row that this run itself cleared by
+writing ``runs/signoff.csv``. Static IR drop is 0.32% (2.24 mV) against the
+slice's 1%, with the 2.5 mW of each SRAM, and DRC, LVS, equivalence,
+gate-level simulation, crossings and coverage pass.
+
+=======================  ==================  ==================  ==================
+figure                   ``signoff-slice-1``  ``signoff-slice-3``  ``signoff-slice-4``
+=======================  ==================  ==================  ==================
+setup WNS, SS            -8.2 ps             +24.3 ps            +25.6 ps
+hold WNS                 +2.4 ps             +6.2 ps             +6.2 ps
+slew pins over, SS       57                  11                  2
+scan_out port buffers    missing             in place            in place
+unmatched exceptions     2                   0                   0
+cell area                3,995 um²           3,999 um²           3,999 um²
+=======================  ==================  ==================  ==================
+
+The two pins left read under the limit in the flow's extraction and were not
+reached by the 20% margin; the next ECO round can size their drivers from
+sign-off's own list.

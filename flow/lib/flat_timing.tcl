@@ -121,25 +121,32 @@ if {$parasitics} {
   }
   puts "annotation: $unannotated unannotated and $partial partially annotated drivers"
 
-  # Tie cells drive a constant, so their nets do not count. Drivers are the
-  # report's lines with one leading space, their loads have two.
+  # Tie cells drive a constant, and the tree's dummy loads drive nothing, so
+  # their nets do not count. Drivers are the report's lines with one leading
+  # space, their loads have two.
   set missing 0
   set ties 0
+  set unloaded 0
   foreach line [split $annotation "\n"] {
     if {![regexp {^ (\S+)$} $line -> driver]} {
       continue
     }
     set pin [get_pins -quiet $driver]
+    set net [expr {[llength $pin] == 1 ? [get_nets -quiet -of_objects $pin] : ""}]
     if {[llength $pin] == 1 && [string match TIE* [get_property [get_cells -of_objects $pin] ref_name]]} {
       incr ties
+    } elseif {[llength $pin] == 1 && ([llength $net] == 0
+        || ([llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0
+            && [llength [get_ports -quiet -of_objects $net]] == 0))} {
+      incr unloaded
     } else {
       incr missing
     }
   }
   set limit $::env(FLAT_UNANNOTATED_LIMIT)
-  puts "annotation: $missing drivers without full parasitics besides $ties tie cells, at most $limit allowed"
+  puts "annotation: $missing drivers without full parasitics besides $ties tie cells and $unloaded drivers with no load, at most $limit allowed"
   if {$missing > $limit} {
-    fail "$missing drivers without full parasitics (besides $ties tie cells), more than $limit"
+    fail "$missing drivers without full parasitics (besides $ties tie cells and $unloaded with no load), more than $limit"
   }
 } else {
   puts "no parasitics: every wire is taken as ideal"
