@@ -53,6 +53,7 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # With scan_en high every flop takes SI, so the functional paths between the
 # two clocks, which end on D pins, carry nothing in shift. Their hold is cut;
 # the scan hop through the lockup latch ends on an SI pin and stays timed.
-set crossing_d [get_pins -hierarchical -filter "name == D"]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk] -through $crossing_d
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk] -through $crossing_d
+set_false_path -hold -from [get_clocks ring_clk] \
+  -to [get_pins -of_objects [all_registers -clock clk] -filter "name == D"]
+set_false_path -hold -from [get_clocks clk] \
+  -to [get_pins -of_objects [all_registers -clock ring_clk] -filter "name == D"]

@@ -112,6 +112,38 @@ foreach corner $::env(CORNERS) {
 }
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
+
+# Drivers that still leave a load over its slew limit on these parasitics
+# take the next stronger cell of their kind. Sign-off found two single-load
+# OR3x1 nets at 0.35 ns that repair_design left alone.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set violators [sta::redirect_string_end]
+set upsized 0
+foreach line [split $violators "\n"] {
+  if {![regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects [get_pins $pin_name]]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*)x(\d+)(f?)_ASAP7_75t_(\w+)$} $master -> kind drive flavour vt]} {
+    continue
+  }
+  foreach stronger [list [expr {$drive * 2}] [expr {$drive * 3}] [expr {$drive * 4}]] {
+    set candidate [[ord::get_db] findMaster ${kind}x${stronger}${flavour}_ASAP7_75t_$vt]
+    if {$candidate ne "NULL"} {
+      replace_cell [$inst getName] [$candidate getName]
+      incr upsized
+      break
+    }
+  }
+}
+utl::info FLW 7091 "ECO round 2: $upsized drivers of slew misses upsized."
 eco_route 2
 
 filler_placement $::env(FILL_CELLS)

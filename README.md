@@ -8,66 +8,74 @@ slices (`atu_slice`, four 256x128 SRAMs each) around a spine of shared logic
 (ingress, walker, egress, configuration ring), in ASAP7 at 800 MHz. The design
 is described in `doc/` (start with *GANYMEDE-ATU design plan*).
 
-![Placed top level](runs/top_placed.png)
+![Routed top level](runs/top_final.png)
 
 ## Status
 
-The RTL, the reference model, the testbench and the Murphi models are in, and
-both levels are synthesized at full size and placed on the designed floorplan.
-Nothing is routed yet and no whole sign-off run has been made, so the design is
-**not signed off**. Every open sign-off item stands in `signoff/pending`.
+Both levels are routed to GDS and each has had whole sign-off runs, but
+neither passes yet, so the design is **not signed off**. Every open sign-off
+item stands in `signoff/pending` with its figure and cause.
+
+**RTL freeze.** The RTL is frozen as it stands at the commit that declares
+the freeze ("RTL freeze" in its message); no RTL file has changed since
+173338c. The slice's standard cells take 3,963 um² after the clock tree
+(`slice-cts-7`, 24,067 cells), so the starting outline of 140.4 x 129.6 um
+(core 138.24 x 127.44 um) gives 54.4% utilization of standard cells and
+SRAMs over the core, and 54.6% routed. That outline is kept as the frozen
+one. The top's channels between slices are 10 um; the slice's 20 um channels
+between tag and data SRAMs hold each bank's compare logic and are not plain
+channels.
 
 | target | specification | measured | from |
 |---|---|---|---|
 | hit throughput | at least 2,000 translations per 1,000 cycles | 2,000 | `+test=workload` |
 | hit latency, west to east pins | at most 9 cycles | 8 | `+test=workload` |
 | pass-through latency | 2 cycles | 2 | `+test=workload` |
-| slice size | about 22,000 cells | 22,540 cells synthesized, `OB_DEPTH` 20 | run record *Slice sizing* |
-| top's own logic | about 16,000 cells | 26,983 synthesized, 35,026 placed | CI run at 1f08163, `top-place-5` |
-| slice at SS, 1.25 ns | WNS no worse than about -60 ps when placed | +51.4 ps placed, +35.2 ps after the clock tree (functional mode) | `slice-place-3`, `slice-cts-4` |
-| top at SS, 1.25 ns | WNS no worse than about -60 ps when placed | +81.8 ps (functional mode), -40.9 ps with `scan_en` free | `top-place-5` |
-| SLVT share | at most 28% at each level | slice 10.4%, top 8.6% (placed) | `slice-place-3`, `top-place-5` |
-| slice utilization | 54% at RTL freeze | 52.5% placed, 56.2% after the clock tree, on the starting 140.4 x 129.6 um outline | `slice-place-3`, `slice-cts-4` |
-| static IR drop | 3% per rail (1% slice, 2% top) | not measured | |
-| sign-off | SIGNOFF PASS at every level | not run in full | |
+| slice size | about 22,000 cells | 22,536 synthesized, 24,367 routed | `signoff-slice-4` |
+| top's own logic | about 16,000 cells (planned at 27,000, see the design plan) | 26,987 synthesized, 43,382 after the clock tree | unit area script, `top-cts-4` |
+| slice setup and hold | met at SS and FF | SLICETIMING | `signoff-slice-4` |
+| top setup and hold | met at SS and FF | TOPTIMING | `signoff-top-1` |
+| flat timing | met in func and shift at SS and FF | FLATTIMING | `flat-timing-2` |
+| SLVT share | at most 28% at each level | slice 9.9%, top TOPSLVT | `make slice-util`, `make top-util` |
+| slice utilization | 54% at RTL freeze | 54.6% routed | `make slice-util` on the ECO slice |
+| static IR drop | 1% slice, 2% top | SLICEIR, TOPIR | `signoff-slice-4`, `signoff-top-1` |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | `make coverage` (CI) |
+| scan shift, routed netlists | every chain shifts | passes: slice 4 chains, top 16 chains at ring-clock skews of -4.5 to +4.5 ns | `make checks SCAN_STAGE=6_final` |
+| sign-off | SIGNOFF PASS at every level | slice SLICEVERDICT, top TOPVERDICT | `signoff-slice-4`, `signoff-top-1` |
 
-The testbench figures come from `signoff run signoff/ganymede_atu.toml --only
-bench` in the CI run on a clean checkout of commit 1f08163. The layout figures
-name their run in `runs/runs.csv`, and each run that decided something has a
-record in `runs/`. The SRAM views are typical only, so every timing figure
-that involves an SRAM is an estimate.
+The testbench figures come from `signoff run --only bench` in CI. The layout
+figures name their run in `runs/runs.csv`, and each run that decided
+something has a record in `runs/`; they come from the databases that the
+flow built at commit ca187a6 (the slice's ECO and the top's route), with
+sign-off read at COMMITREF. The SRAM views are typical only, so every timing
+figure that involves an SRAM is an estimate.
 
 ## Open
 
-- The top has no clock tree yet, neither level is routed, and no GDS, no
-  whole `signoff run` and no flat timing exist. IR drop, the scan shift on
-  routed netlists and the top's budgets after the clock tree follow from
-  those runs.
-- The top's global route after placement leaves 1,924 overflows in bands
-  over the north row, where the pass-through bus runs, mostly charged to M2
-  and M4 over the slices (`top-place-5`). The cause is not found yet.
-- With `scan_en` left free, as the flow's SDC leaves it for hold repair, the
-  worst path at both levels is `scan_en` to every flop's scan enable (-27.9
-  ps on the slice, -40.9 ps on the top). Sign-off holds `scan_en` at 0 in
-  `func` and runs shift at 10 ns, so it never times that path, but the tree
-  needs buffering before the clock tree is built.
-- One of the slice's M5 power straps lies across an SRAM edge and loses 109
-  vias (PDN-0110).
-- The top's own logic is 26,983 cells at synthesis, against the planned
-  16,000 and under the locked ceiling. Most of it is the egress (receive
-  FIFOs of the column merges and the crossbar's skid buffers), the walker
-  and the host tables.
-- Scan chain 4 of the top ends in the ring domain's flops, behind flops on
-  `clk`. The shift simulation runs both clocks as one, so hold between the
-  two trees in shift is not checked yet; a lockup latch at the change of
-  clock is the planned fix.
-- The slice's clock tree run added 3,841 hold cells, 2,973 of them on scan
-  hops between neighbouring flops (`slice-cts-4`).
-- The RTL is not frozen, so coverage is not yet held in CI (Verilator's line
-  coverage over the ten runs is 100%; sign-off's coverage check has not been
-  run on a frozen RTL).
-- Sign-off bars synthesized cells at 1.5 times the locked planned size:
-  44,000 cells for a slice and 32,000 for the top's own logic.
+- Slice (`signoff-slice-4`): two pins over the 0.32 ns slew limit at SS
+  (0.350 and 0.346 ns, single-load OR3x1 nets); everything else passes.
+  ECO round 3 (`flow/atu_slice/eco.tcl`) upsizes such drivers: SLICEECO.
+- Top (`signoff-top-2`): 252 slew pins over at SS, worst 0.503 ns on the
+  pass-through's 300 um hop between its stations; setup -33.1 ps on 68
+  endpoints and hold -17.1 ps on 72; the `scan_out` ports read as having two
+  drivers in the written netlist, because the chains are stitched after the
+  port buffers exist; VSS drops 21.9% at (74.1, 182.5) um against 2% while
+  VDD passes (cause not found); port skew 84.6 ps against 62.5 at the
+  walker's gated registers and 113 ps of clock slew at the reset
+  synchronizer. DRCTOP
+- Shift at the top: the functional ring-to-core crossings into D pins
+  missed hold by up to 458 ps once both clocks became one synchronous pair;
+  the shift constraints now cut hold on those D-pin paths only (the scan hop
+  through the lockup latch stays timed), and `scan_out[4]`'s crossing and the
+  latch are listed with reasons. Not run again at the top yet.
+- Flat timing (`flat-timing-2`, func): FLATOPEN
+- The top's clock tree added 5,324 hold cells, most on scan hops; its chains
+  are not yet stitched again by clock leaf, as the slice's are.
+- The line broadcast does not yet run over the south row as the bus plan
+  intends (*Top-level bus plan*); the bus plan table is a first cut from the
+  placed top, not yet generated from the routed one.
+- Hand-off, budgets per slice copy and integration notes are not updated
+  for the routed design yet.
 
 ## Tools
 
@@ -84,14 +92,20 @@ Murphi models need Debian's `rumur`.
 |---|---|
 | `make ci` | the test command: what CI runs on every landing (below) |
 | `make bench` | the ten testbench runs on the RTL, under Verilator |
+| `make coverage` | sign-off's coverage check at both levels (in CI) |
 | `make model` | the Murphi message and pipeline models (outside CI, a few minutes) |
-| `make checks` | the four-state reset check and the scan shift simulations |
-| `make slice-place`, `make top-place` | the flow of each level through placement |
+| `make checks` | the four-state reset check and the scan shift simulations (`SCAN_STAGE=6_final` for the routed netlists) |
+| `make checks-fault` | the same checks on bad inputs, each of which must fail |
+| `make slice-final`, `make slice-eco`, `make top-final` | the flow of each level to GDS, and the slice's ECO on its routed database |
+| `make flat-timing`, `make clock-skew LEVEL=...` | flat timing across both levels, clock insertion at port registers |
+| `make bus-plan`, `make slice-util`, `make top-util` | the bus plan table, utilization and SLVT share |
+| `make signoff` | every level from a clean checkout to GDS, sign-off in full and the own checks, with each stage's times |
 
 `make ci` runs, side by side, `signoff run --only lock,design,bench,mutants`
 at both levels and the slice flow through global placement with the
 project's own floorplan and scan check (`flow/check_floorplan.tcl`), then
-`signoff run --early` on the placed slice and on the synthesized top.
+`signoff run --early` on the placed slice and on the synthesized top, and
+sign-off's coverage check at both levels.
 
 ## Layout of the repository
 
