@@ -202,7 +202,8 @@ still open. The run records in ``runs/`` hold the details.
        stack from M8 to M5, 5.3% of M6 in straps). M6 and M7 keep their
        whole capacity in the top's global route.
      - ``top-congestion-2``: overflow 2,042 to 1 (run record *Top global
-       route: the north-row bands*).
+       route: the north-row bands*). ``top-route-1``: no overflow and no
+       detailed-route violation.
    * - R2
      - The slice's clock tree added 2,973 hold cells on scan hops.
      - Chains are stitched again after the tree, leaf by leaf.
@@ -215,8 +216,12 @@ still open. The run records in ``runs/`` hold the details.
      - A lockup latch at the change of clock; in shift both clocks are one
        synchronous pair with no exception between them; the scan shift
        simulation runs ``ring_clk`` skewed by up to half a period.
-     - ``scan-shift-top`` passes at skews of -4.5 to +4.5 ns, and fails at
-       +300 ps without the latch (``scan-shift-skew-fault``).
+     - ``scan-shift-top`` passes at skews of -4.5 to +4.5 ns on the placed
+       and on the routed netlists, and fails at +300 ps without the latch
+       (``scan-shift-skew-fault``). Timing the pair in shift also timed the
+       functional ring-to-core crossings into D pins, which missed hold by up
+       to 458 ps (``signoff-top-2``); hold on those D-pin paths is now cut in
+       shift, and is not yet run again.
    * - R4
      - The flow's constraints left ``scan_en`` free at 1.25 ns, and that tree
        was the worst placed path at both levels.
@@ -224,7 +229,9 @@ still open. The run records in ``runs/`` hold the details.
        setup, hold kept, with a testbench assertion on its timing; planned
        ``scan_en`` trees (slice 8 bands, top 4 x 8 regions, leaves of 32).
      - ``top-place-7``: placed setup WNS +82.0 ps in the flow's constraints,
-       which are now the functional ones for every other path.
+       which are now the functional ones for every other path. The
+       exceptions live in the flow's own constraint files, where sign-off's
+       modes do not see them (``signoff-slice-3``: exceptions pass).
    * - R5
      - The top's own logic was 26,983 cells against an estimate of 16,000.
      - Area per unit and every buffer depth derived from its loop (design

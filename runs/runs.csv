@@ -35,3 +35,11 @@ slice-eco-2,atu_slice,eco 6_final,,,,,0,3999,slice-route-3.rst
 signoff-slice-3,atu_slice,signoff run (whole),24.3,0.0,6.2,,0,3999,slice-route-3.rst
 slice-eco-3,atu_slice,eco 6_final (two rounds),,,,,0,3999,slice-route-3.rst
 signoff-slice-4,atu_slice,signoff run (whole),25.6,0.0,6.2,,0,3999,slice-route-3.rst
+top-route-1,ganymede_atu,6_final,,,,0,0,6992,top-route-1.rst
+clock-skew-top-1,ganymede_atu,clock insertion at port registers,,,,,,,top-route-1.rst
+signoff-top-1,ganymede_atu,signoff run stopped (views being written),,,,,,,top-route-1.rst
+signoff-top-2,ganymede_atu,signoff run (whole),-33.1,-563.4,-17.1,,,6992,top-route-1.rst
+flat-timing-1,both,flat timing func and shift,32.5,,-480.9,,,,top-route-1.rst
+flat-timing-2,both,flat timing func (shift stopped),32.5,,-82.1,,,,top-route-1.rst
+flat-timing-3,both,flat timing func and shift,32.5,,-273.5,,,,top-route-1.rst
+four-state-1,ganymede_atu,make four-state (and four-state-fault),,,,,,,top-route-1.rst

@@ -73,7 +73,15 @@ SDC). The misses::
   OPEN  clocks       port_skew/func/SS/clk: 0.084567 ns (at most 0.0625), u_walker.response_err$_DFF_P_/CLK at 0.757, mean 0.6724
                      slew/func/TT: 113.2 ps (at most 60), u_core_reset_sync.first_stage$_DFF_P_/CLK; 20 of 8667 pins over
 
-DRCRESULT
+The run took 79 minutes, most of it DRC (397 of the die's 1,984 windows,
+134,515 markers in 18 rules that stock blocks break too, which are not
+judged); DRC, LVS, equivalence, gate-level simulation and mutants pass::
+
+  figures: synth_cells=26975 cell_area_um2=6992.2 power_mw=23.274 setup_slack_ns=-0.033105 hold_slack_ns=-0.45791
+  SIGNOFF FAIL ganymede_atu (not signed off): open: structure, crossings, ir, slack, clocks, electrical, levels, record
+
+The groups listed as failed beside these had only pending rows from before
+the route, with nothing under them; those rows are gone.
 
 Causes, as far as read:
 
@@ -98,4 +106,40 @@ Causes, as far as read:
 Flat timing
 -----------
 
-FLATSECTION
+``make flat-timing`` reads the routed netlists of both levels (the ECO
+slice's and the top's), joins their extracted SPEF at the slice pins into one
+file, and times the flat design in one OpenSTA session for each mode and
+corner. ``flat-timing-1`` used the slice before its last ECO round and the
+shift constraints before the D-pin cut; ``flat-timing-2`` was stopped in
+shift, where a hold cut written with ``-through`` every D pin ran for half an
+hour; ``flat-timing-3`` is the final run (``make flat-timing``, 4 sessions,
+about 15 minutes)::
+
+  mode   corner check    slack ps  worst path
+  func   ss     setup        32.5  u_core_reset_sync.sync_rst_n$_DFF_P_/CLK -> u_slice_5/u_miss_table.parked[0][2]$_DFFE_PP_/D
+  func   ss     hold        -81.1  pt_in_data[104] -> u_pt_station_1.out_data[104]$_DFF_P_/D
+  func   ff     hold        -49.7  pt_in_data[413] -> u_pt_station_1.out_data[413]$_DFF_P_/D
+  shift  ss     hold       -273.5  u_ring_node.g_state[3].g_bit[1].u_sync.sync_out$_DFF_P_/CLK -> scan_out[4]
+  shift  ff     hold       -199.7  u_ring_node.g_state[3].g_bit[1].u_sync.sync_out$_DFF_P_/CLK -> scan_out[4]
+
+Worst paths across a slice boundary, flat against the top's own run:
+
+=========================================================  ==============  =================
+path (crossing pin)                                        flat            hierarchical
+=========================================================  ==============  =================
+``u_slice_5/rst_n``: reset synchronizer to the miss table  +32.5 ps setup  inside the slice
+``u_slice_7/lookup0_valid``: ingress to input queue        +36.4 ps setup  not worst at top
+``u_slice_7/lookup_ready``: to the ingress check           above +32.5     -33.1 ps setup
+``u_slice_5/miss_line[3]``: miss table to walker           -45.0 ps hold   -17.1 or better
+=========================================================  ==============  =================
+
+Two differences stand out. The top's own run reads setup on
+``lookup_ready`` 33 ps worse than the flat design, so the slice's view is
+pessimistic on that output. Hold from the slices' miss outputs into the
+walker is 45 ps worse flat than at the top, so the view's fast clock-to-output
+hides it from the top's hold repair; the view was written from the slice
+before its ECO and with its port budgets, which is where to look next. The
+input hold on ``pt_in_data`` is a top-level path that the top's run reads
+differently because the flat mean clock arrival also counts the slices'
+registers. 32 drivers, the ``scan_out`` nets of the written top netlist,
+have no full parasitics, which the script counts as a failure.

@@ -34,14 +34,14 @@ channels.
 | slice size | about 22,000 cells | 22,536 synthesized, 24,367 routed | `signoff-slice-4` |
 | top's own logic | about 16,000 cells (planned at 27,000, see the design plan) | 26,987 synthesized, 43,382 after the clock tree | unit area script, `top-cts-4` |
 | slice setup and hold | met at SS and FF | SLICETIMING | `signoff-slice-4` |
-| top setup and hold | met at SS and FF | TOPTIMING | `signoff-top-1` |
-| flat timing | met in func and shift at SS and FF | FLATTIMING | `flat-timing-2` |
-| SLVT share | at most 28% at each level | slice 9.9%, top TOPSLVT | `make slice-util`, `make top-util` |
+| top setup and hold | met at SS and FF | setup -33.1 ps (68 endpoints), hold -17.1 ps in func; shift hold -458 ps before the last shift constraints | `signoff-top-2` |
+| flat timing | met in func and shift at SS and FF | func: setup +32.5 ps, hold -81.1 ps (pass-through input), -45.0 ps on slice-to-walker crossings; shift: hold -273.5 ps at `scan_out[4]` | `flat-timing-3` |
+| SLVT share | at most 28% at each level | slice 9.9%, top 7.3% | `make slice-util`, `make top-util` |
 | slice utilization | 54% at RTL freeze | 54.6% routed | `make slice-util` on the ECO slice |
-| static IR drop | 1% slice, 2% top | SLICEIR, TOPIR | `signoff-slice-4`, `signoff-top-1` |
+| static IR drop | 1% slice, 2% top | slice 0.32%, top VDD within 2%, VSS 21.9% | `signoff-slice-6`, `signoff-top-2` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `make coverage` (CI) |
 | scan shift, routed netlists | every chain shifts | passes: slice 4 chains, top 16 chains at ring-clock skews of -4.5 to +4.5 ns | `make checks SCAN_STAGE=6_final` |
-| sign-off | SIGNOFF PASS at every level | slice SLICEVERDICT, top TOPVERDICT | `signoff-slice-4`, `signoff-top-1` |
+| sign-off | SIGNOFF PASS at every level | slice SLICEVERDICT, top TOPVERDICT | `signoff-slice-6`, `signoff-top-2` |
 
 The testbench figures come from `signoff run --only bench` in CI. The layout
 figures name their run in `runs/runs.csv`, and each run that decided
@@ -62,18 +62,18 @@ figure that involves an SRAM is an estimate.
   port buffers exist; VSS drops 21.9% at (74.1, 182.5) um against 2% while
   VDD passes (cause not found); port skew 84.6 ps against 62.5 at the
   walker's gated registers and 113 ps of clock slew at the reset
-  synchronizer. DRCTOP
+  synchronizer. DRC, LVS, equivalence and gate-level simulation pass.
 - Shift at the top: the functional ring-to-core crossings into D pins
   missed hold by up to 458 ps once both clocks became one synchronous pair;
   the shift constraints now cut hold on those D-pin paths only (the scan hop
   through the lockup latch stays timed), and `scan_out[4]`'s crossing and the
   latch are listed with reasons. Not run again at the top yet.
-- Flat timing (`flat-timing-2`, func): FLATOPEN
+- Flat timing (`flat-timing-2`, func): hold misses by 81.1 ps on the pass-through inputs and by 45 ps on the slices' miss outputs into the walker, which the top's own run reads 28 ps better, so the slice view hides part of it; in shift, hold misses by 273.5 ps at `scan_out[4]`; 32 `scan_out` nets have no full parasitics.
 - The top's clock tree added 5,324 hold cells, most on scan hops; its chains
   are not yet stitched again by clock leaf, as the slice's are.
 - The line broadcast does not yet run over the south row as the bus plan
-  intends (*Top-level bus plan*); the bus plan table is a first cut from the
-  placed top, not yet generated from the routed one.
+  intends (*Top-level bus plan*); its table is generated from the routed top
+  (`top-route-1`), with the routed slack of every segment.
 - Hand-off, budgets per slice copy and integration notes are not updated
   for the routed design yet.
 
