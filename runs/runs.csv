@@ -43,3 +43,8 @@ flat-timing-1,both,flat timing func and shift,32.5,,-480.9,,,,top-route-1.rst
 flat-timing-2,both,flat timing func (shift stopped),32.5,,-82.1,,,,top-route-1.rst
 flat-timing-3,both,flat timing func and shift,32.5,,-273.5,,,,top-route-1.rst
 four-state-1,ganymede_atu,make four-state (and four-state-fault),,,,,,,top-route-1.rst
+util-slice-1,atu_slice,make slice-util on the ECO slice: 54.59% utilization, SLVT 9.88%,,,,,,3999,slice-route-3.rst
+util-top-1,ganymede_atu,make top-util: SLVT 7.25%,,,,,,6992,top-route-1.rst
+signoff-slice-5,atu_slice,signoff run stopped (stale pending row),,,,,,,slice-route-3.rst
+signoff-slice-6,atu_slice,signoff run (whole) SIGNOFF PASS,24.6,0.0,6.2,,0,3999,slice-route-3.rst
+make-signoff-1,both,make signoff from a clean clone (stopped by the session end),,,,,,,make-signoff.rst

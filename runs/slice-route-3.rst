@@ -114,3 +114,13 @@ cell area                3,995 um²           3,999 um²           3,999 um²
 The two pins left read under the limit in the flow's extraction and were not
 reached by the 20% margin; the next ECO round can size their drivers from
 sign-off's own list.
+
+``slice-eco-3`` was run once more with its second round upsizing the
+drivers that still miss slew on the round's own extraction (2 OR3x1 drivers,
+11 nets routed again, no violation). ``signoff-slice-5`` on it showed
+electrical passing and was stopped, since only the stale pending row failed.
+``signoff-slice-6`` (``--record``, 28 minutes) is the whole run of the final
+slice::
+
+  figures: synth_cells=22536 cell_area_um2=3999.4 power_mw=23.677 setup_slack_ns=0.024586 hold_slack_ns=0.006152
+  SIGNOFF PASS atu_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record

@@ -12,9 +12,10 @@ is described in `doc/` (start with *GANYMEDE-ATU design plan*).
 
 ## Status
 
-Both levels are routed to GDS and each has had whole sign-off runs, but
-neither passes yet, so the design is **not signed off**. Every open sign-off
-item stands in `signoff/pending` with its figure and cause.
+Both levels are routed to GDS and each has had whole sign-off runs. The
+slice passes (`signoff-slice-6`: SIGNOFF PASS); the top does not yet, so the
+design is **not signed off**. Every open sign-off item stands in
+`signoff/pending` with its figure and cause.
 
 **RTL freeze.** The RTL is frozen as it stands at the commit that declares
 the freeze ("RTL freeze" in its message); no RTL file has changed since
@@ -31,9 +32,9 @@ channels.
 | hit throughput | at least 2,000 translations per 1,000 cycles | 2,000 | `+test=workload` |
 | hit latency, west to east pins | at most 9 cycles | 8 | `+test=workload` |
 | pass-through latency | 2 cycles | 2 | `+test=workload` |
-| slice size | about 22,000 cells | 22,536 synthesized, 24,367 routed | `signoff-slice-4` |
+| slice size | about 22,000 cells | 22,536 synthesized, 24,370 routed | `signoff-slice-6`, `util-slice-1` |
 | top's own logic | about 16,000 cells (planned at 27,000, see the design plan) | 26,987 synthesized, 43,382 after the clock tree | unit area script, `top-cts-4` |
-| slice setup and hold | met at SS and FF | SLICETIMING | `signoff-slice-4` |
+| slice setup and hold | met at SS and FF | setup +24.6 ps, hold +6.2 ps | `signoff-slice-6` |
 | top setup and hold | met at SS and FF | setup -33.1 ps (68 endpoints), hold -17.1 ps in func; shift hold -458 ps before the last shift constraints | `signoff-top-2` |
 | flat timing | met in func and shift at SS and FF | func: setup +32.5 ps, hold -81.1 ps (pass-through input), -45.0 ps on slice-to-walker crossings; shift: hold -273.5 ps at `scan_out[4]` | `flat-timing-3` |
 | SLVT share | at most 28% at each level | slice 9.9%, top 7.3% | `make slice-util`, `make top-util` |
@@ -41,20 +42,19 @@ channels.
 | static IR drop | 1% slice, 2% top | slice 0.32%, top VDD within 2%, VSS 21.9% | `signoff-slice-6`, `signoff-top-2` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `make coverage` (CI) |
 | scan shift, routed netlists | every chain shifts | passes: slice 4 chains, top 16 chains at ring-clock skews of -4.5 to +4.5 ns | `make checks SCAN_STAGE=6_final` |
-| sign-off | SIGNOFF PASS at every level | slice SLICEVERDICT, top TOPVERDICT | `signoff-slice-6`, `signoff-top-2` |
+| sign-off | SIGNOFF PASS at every level | slice SIGNOFF PASS, top SIGNOFF FAIL (8 groups open) | `signoff-slice-6`, `signoff-top-2` |
 
 The testbench figures come from `signoff run --only bench` in CI. The layout
 figures name their run in `runs/runs.csv`, and each run that decided
-something has a record in `runs/`; they come from the databases that the
-flow built at commit ca187a6 (the slice's ECO and the top's route), with
-sign-off read at COMMITREF. The SRAM views are typical only, so every timing
+something has a record in `runs/`. They come from databases built in this
+session from committed files: the slice's route from the flow at 3755172 and
+its last ECO round at 4d9dab5 (three rounds on its routed database,
+`make slice-eco`, as the flow variant `eco`), the top's route at 4894d2a with
+its GDS merged at ca187a6. The SRAM views are typical only, so every timing
 figure that involves an SRAM is an estimate.
 
 ## Open
 
-- Slice (`signoff-slice-4`): two pins over the 0.32 ns slew limit at SS
-  (0.350 and 0.346 ns, single-load OR3x1 nets); everything else passes.
-  ECO round 3 (`flow/atu_slice/eco.tcl`) upsizes such drivers: SLICEECO.
 - Top (`signoff-top-2`): 252 slew pins over at SS, worst 0.503 ns on the
   pass-through's 300 um hop between its stations; setup -33.1 ps on 68
   endpoints and hold -17.1 ps on 72; the `scan_out` ports read as having two
