@@ -59,8 +59,8 @@ figure that involves an SRAM is an estimate.
   pass-through's 300 um hop between its stations; setup -33.1 ps on 68
   endpoints and hold -17.1 ps on 72; the `scan_out` ports read as having two
   drivers in the written netlist, because the chains are stitched after the
-  port buffers exist; VSS drops 21.9% at (74.1, 182.5) um against 2% while
-  VDD passes (cause not found); port skew 84.6 ps against 62.5 at the
+  port buffers exist; VSS drops 21.9% across the spine against 2% while VDD
+  passes, with matching strap and via counts (cause not found); port skew 84.6 ps against 62.5 at the
   walker's gated registers and 113 ps of clock slew at the reset
   synchronizer. DRC, LVS, equivalence and gate-level simulation pass.
 - Shift at the top: the functional ring-to-core crossings into D pins
