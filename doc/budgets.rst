@@ -146,6 +146,125 @@ Every other group had more than 270 ps. Once the clock tree is built, each
 port register's offset from the slice's mean arrival comes out of these
 slacks.
 
+Check on the routed top
+-----------------------
+
+Run ``budgets-1`` (``make budgets``) holds the routed top to these budgets. It
+reads the top's netlist and extracted parasitics with every slice copy as the
+slice's timing view, in mode ``func``, and times setup at SS and hold at FF.
+Each copy gets its own reference, the clock arrival at its ``clk`` pin (midway
+between early and late) plus the slice's mean clock arrival at its registers
+counted from that pin, which is 238.8 ps at SS and 157.6 ps at FF. The slice's
+timing views were written without a driver on ``clk``, and the mean is
+measured the same way, so the views' arcs and the reference start from the
+same point. Because the real edge at the pin is slower than that, the
+reference comes out a little early.
+
+At every pin we take the worst transition and split the path at the pin:
+
+======  =====  ===============================================================
+pin     check  what the top uses
+======  =====  ===============================================================
+input   setup  latest arrival at the pin, less the reference
+input   hold   earliest arrival at the pin, less the reference
+output  setup  the period less the setup uncertainty, plus the reference,
+               less the required time at the pin
+output  hold   required time at the pin, less the reference and the hold
+               uncertainty
+======  =====  ===============================================================
+
+The top's slack is the budget less what it uses at setup. At hold, where every
+budget is 0 ps, it is what the top uses at an input and the negative of it at
+an output. The slice's slack is what the timing view leaves between the budget
+and its own check or arc at the pin. The two add up to the pin's slack in the
+top's own run, so a group that overruns on one side still closes when the
+other side has room. The tables at the end of this page give the top's slack
+of every group and copy, and the worst pin of each group with both slacks.
+
+The top's own registers are clocked at 672 ps on average at SS, while the
+copies' references lie between 585.1 ps (``u_slice_2``) and 643.3 ps
+(``u_slice_3``). The top therefore launches late into the slices and captures
+late from them, which costs the inputs their setup and the outputs their
+hold.
+
+Setup at SS
+~~~~~~~~~~~
+
+The top overruns its share somewhere on eight of the ten groups. The largest
+overruns are below, beside the slice's worst slack in the same group:
+
+==================  ==================================  ==================
+group               top's worst slack                   slice's worst slack
+==================  ==================================  ==================
+``lookup_ready``    -378.3 ps (``u_slice_7``)           312.7 ps
+``fill_*``          -367.4 ps (``u_slice_4``)           314.1 ps
+``sweep_*``         -257.7 ps (``u_slice_0``)           498.4 ps
+``scan_*``          -105.2 ps (``u_slice_4/scan_in``)   6.6 ps
+``rst_n``           -93.8 ps (``u_slice_5``)            129.5 ps
+``lookup0_*``,      -91.5 ps (``u_slice_7``)            69.6 ps
+``lookup1_*``
+==================  ==================================  ==================
+
+``lookup_ready`` passes the ingress accept logic on its way to the request
+check registers, which takes 1,028 ps of its 650 ps on ``u_slice_7``. With
+the 344.8 ps that the slice leaves on that pin the path misses by 33.5 ps,
+which is the top's own worst setup path. Every other pin closes in total. The
+``xlat_*`` group overruns by at most 15.5 ps (``xlat_ready``), and ``error_*``
+and ``miss_*`` keep 111 ps or more in every copy.
+
+Hold at FF
+~~~~~~~~~~
+
+The top asks for hold beyond the reference on five groups. ``xlat_*`` misses
+in every copy by 1.8 to 29.0 ps, ``miss_*`` by up to 44.4 ps, ``fill_ready``
+by 41.4 ps on ``u_slice_2``, and ``sweep_*`` and ``error_*`` by 25.0 and 7.2
+ps. The slice's clock to output covers these with 13.7 ps or more on its
+side. Three pins of ``u_slice_5`` still miss in total, ``xlat_valid`` by
+1.8 ps and ``miss_entry[1]`` and ``miss_entry[2]`` by 1.6 and 0.6 ps.
+The lookup, reset and scan groups keep 1.1 ps or more on the top's side.
+
+Where the copies differ
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slices of a column sit mirror to mirror about the spine, and both rows
+reach the spine with the same pins, so the north and south copies of one
+column mostly read alike. On ``lookup0_*`` at SS the pairs are 223.9 and
+211.8 ps in column 0 and -78.2 and -89.5 ps in column 3, and on ``fill_*``
+-363.0 and -367.4 ps in column 0. The references differ by up to 29.6 ps
+within a column (``u_slice_1`` 622.0 ps, ``u_slice_5`` 592.4 ps). Two groups
+break the pattern. On ``sweep_*``, ``u_slice_0`` reads -257.7 ps and
+``u_slice_4`` 6.9 ps, because the top ORs the ``sweep_busy`` bits of slice 0
+through two more gate levels on their way to the configuration block. On
+``miss_*`` hold, the column 0 pair reads 74.2 and 160.5 ps.
+
+Along the spine the copies differ much more, and in the order of their
+distance from the top's register at the far end:
+
+* The lookup buses start at the ingress at the west end, so ``lookup0_*``
+  goes from 223.9 ps on ``u_slice_0`` to -89.5 ps on ``u_slice_7``.
+* The line broadcast station was placed at the east end (489 to 609 um from
+  the west edge), where the table line enters, and not in the middle of the
+  spine. The copies near the walker keep 158.1 and 166.5 ps on ``fill_*``, and
+  the far column misses by 363.0 and 367.4 ps.
+* The walker's receive registers for the miss requests lie over columns 1
+  and 2 (276 to 429 um). The copies right under them have the shortest
+  wires and miss hold by 32.5 to 44.4 ps, while columns 0 and 3 keep 31.7 ps
+  or more.
+
+Flat timing across both levels (run ``flat-timing-4``) now counts the top's
+port budgets from the mean clock arrival at the top's own registers, as the
+top's sign-off does, rather than from a mean that also counted the slices'
+registers. At SS that moves the reference 46 ps later, and the hold on
+``pt_in_*`` goes from -81.1 to -35.0 ps (FF -49.7 to -27.0 ps). The flat run
+still reads hold from the miss outputs into the walker 48 ps worse than this
+table (-47.1 ps at FF on ``u_slice_5/miss_line[3]``, against 0.9 ps here),
+because the SPEF that it joins from both levels keeps a coupling
+capacitance only where the net's own node is listed first. That drops half of
+the top's coupling capacitance (77 of 153 pF), so the flat clock arrives
+39 ps early at SS (633.3 ps at the top's registers, against 672.4 ps in the
+top's sign-off). Until the join is fixed, the figures of this page are the ones
+to plan the slice boundary with.
+
 Buffer depths in the top
 ------------------------
 
@@ -210,3 +329,8 @@ translation every two cycles. That pattern is carried by a single column
 credit, and by a channel port without its hold register, so the workload alone
 cannot tell those depths from 2. The depths in the table are set for requests
 spread at random.
+
+Generated tables
+----------------
+
+.. include:: budgets_table.rst

@@ -1,4 +1,4 @@
-# Analyses across the levels: flat timing of the whole chip, and clock insertion at port registers
+# Analyses across the levels: flat timing of the whole chip, slice port budgets, and clock insertion at port registers
 
 ANALYSIS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 ANALYSIS_BUILD ?= $(ANALYSIS_ROOT)/build
@@ -73,6 +73,74 @@ flat-timing-fault:
 	$(call flat_fault,black_box,$(FLAT_FAULT_CASES)/flat_timing_bad.spef,$(FLAT_FAULT_CASES)/flat_timing_no_slice.v,u_slice_0 is a black box)
 	$(call flat_fault,bad_spef,$(FLAT_FAULT_CASES)/flat_timing_bad.spef,$(FLAT_SLICE_NETLIST),[0-9]* drivers without full parasitics)
 	@echo "flat-timing-fault: a missing SPEF, a slice left as a black box and a SPEF of other nets all fail"
+
+# Slice port budgets from the routed top, with each copy as the slice's
+# timing view: the slice's own reference and budgets first, then the top at
+# SS for setup and at FF for hold, then the table in doc/
+BUDGETS_DIR ?= $(ANALYSIS_BUILD)/budgets
+BUDGETS_TABLE ?= $(ANALYSIS_ROOT)/doc/budgets_table.rst
+BUDGETS_RUN ?= budgets-1
+BUDGETS_TOP_NETLIST ?= $(ANALYSIS_TOP_RESULTS)/6_final.v
+BUDGETS_TOP_SPEF ?= $(ANALYSIS_TOP_RESULTS)/6_final.spef
+BUDGETS_SLICE_NETLIST ?= $(ANALYSIS_SLICE_RESULTS)/6_final.v
+BUDGETS_SLICE_SPEF ?= $(ANALYSIS_SLICE_RESULTS)/6_final.spef
+BUDGETS_SLICE_VIEW_ss ?= $(ANALYSIS_SLICE_RESULTS)/atu_slice_slow.lib
+BUDGETS_SLICE_VIEW_ff ?= $(ANALYSIS_SLICE_RESULTS)/atu_slice_fast.lib
+BUDGETS_TOP_SDC ?= $(ANALYSIS_ROOT)/constraints/ganymede_atu.sdc $(ANALYSIS_ROOT)/constraints/func_mode.sdc
+BUDGETS_SLICE_SDC ?= $(ANALYSIS_ROOT)/constraints/atu_slice.sdc $(ANALYSIS_ROOT)/constraints/func_mode.sdc
+BUDGETS_CHECK_ss = setup
+BUDGETS_CHECK_ff = hold
+budgets_relative = $(patsubst $(ANALYSIS_ROOT)/%,%,$(1))
+BUDGETS_SOURCES = the top's 6_final.v and 6_final.spef in $(call budgets_relative,$(ANALYSIS_TOP_RESULTS)) \
+  and the slice's 6_final.v, 6_final.spef and timing views in $(call budgets_relative,$(ANALYSIS_SLICE_RESULTS))
+
+# $(1) step, $(2) corner, $(3) output folder, $(4) top SPEF, $(5) top constraints
+budgets_run = BUDGETS_STEP=$(1) BUDGETS_CORNER=$(2) BUDGETS_OUT=$(3) BUDGETS_CHECK=$(BUDGETS_CHECK_$(2)) \
+  BUDGETS_LIBERTY='$(ANALYSIS_LIBERTY_$(2)) $(if $(filter top,$(1)),$(BUDGETS_SLICE_VIEW_$(2)))' \
+  BUDGETS_SDC='$(if $(filter top,$(1)),$(5),$(BUDGETS_SLICE_SDC))' \
+  BUDGETS_SLICE_NETLIST=$(BUDGETS_SLICE_NETLIST) BUDGETS_SLICE_SPEF=$(BUDGETS_SLICE_SPEF) \
+  BUDGETS_TOP_NETLIST=$(BUDGETS_TOP_NETLIST) BUDGETS_TOP_SPEF=$(4) BUDGETS_SLICE_COUNT=8 \
+  sta -no_init -no_splash -exit $(ANALYSIS_ROOT)/flow/lib/budgets.tcl > $(3)/$(1)_$(2).log 2>&1
+
+# $(1) output folder, $(2) corners, $(3) top SPEF, $(4) top constraints. One
+# session for each corner at a time; a step that stops without its last line
+# fails as well.
+budgets_corners = status=0; pids=; \
+  $(foreach corner,$(2),( $(call budgets_run,slice,$(corner),$(1),$(3),$(4)) \
+    && $(call budgets_run,top,$(corner),$(1),$(3),$(4)) ) & pids="$$pids $$!"; ) \
+  for pid in $$pids; do wait $$pid || status=1; done; \
+  for log in $(foreach corner,$(2),slice_$(corner) top_$(corner)); do \
+    grep -q '^BUDGETS DONE' $(1)/$$log.log 2>/dev/null && continue; status=1; \
+    grep -h '^BUDGETS FAIL' $(1)/$$log.log 2>/dev/null \
+      || echo "BUDGETS FAIL: $$log did not run to its end (see $(1)/$$log.log)"; \
+  done; test $$status -eq 0
+
+.PHONY: budgets budgets-fault
+budgets:
+	rm -rf $(BUDGETS_DIR) && mkdir -p $(BUDGETS_DIR)
+	$(call budgets_corners,$(BUDGETS_DIR),ss ff,$(BUDGETS_TOP_SPEF),$(BUDGETS_TOP_SDC))
+	BUDGETS_STEP=table BUDGETS_OUT=$(BUDGETS_DIR) BUDGETS_TABLE=$(BUDGETS_TABLE) BUDGETS_RUN=$(BUDGETS_RUN) \
+	  BUDGETS_SOURCES="$(BUDGETS_SOURCES)" tclsh $(ANALYSIS_ROOT)/flow/lib/budgets.tcl
+
+# A missing SPEF and a slice pin that a false path leaves untimed must each
+# stop the budgets with their own reason, at SS only
+BUDGETS_FAULT_DIR ?= $(ANALYSIS_BUILD)/budgets_fault
+
+# $(1) case name, $(2) top SPEF, $(3) top constraints, $(4) the reason that must be printed
+define budgets_fault
+	mkdir -p $(BUDGETS_FAULT_DIR)/$(1)
+	if ( $(call budgets_corners,$(BUDGETS_FAULT_DIR)/$(1),ss,$(2),$(3)) ) > $(BUDGETS_FAULT_DIR)/$(1)/make.log 2>&1; then \
+	  echo "budgets-fault: $(1) passed"; exit 1; fi
+	grep -q '^BUDGETS FAIL: top ss: $(4)' $(BUDGETS_FAULT_DIR)/$(1)/top_ss.log \
+	  || { cat $(BUDGETS_FAULT_DIR)/$(1)/make.log; echo "budgets-fault: $(1) failed, but not for '$(4)'"; exit 1; }
+	grep -h '^BUDGETS FAIL' $(BUDGETS_FAULT_DIR)/$(1)/top_ss.log
+endef
+
+budgets-fault:
+	rm -rf $(BUDGETS_FAULT_DIR)
+	$(call budgets_fault,missing_spef,$(BUDGETS_FAULT_DIR)/absent.spef,$(BUDGETS_TOP_SDC),top SPEF not found)
+	$(call budgets_fault,false_path,$(BUDGETS_TOP_SPEF),$(BUDGETS_TOP_SDC) $(ANALYSIS_ROOT)/tests/cases/budgets_false_path.sdc,u_slice_3/miss_valid has no required time)
+	@echo "budgets-fault: a missing SPEF and a slice pin without a required time both fail"
 
 # Clock insertion delay and skew at the port registers of one level
 LEVEL ?= atu_slice

@@ -13,34 +13,7 @@ scan_restitch_by_leaf 4 8.0
 # measured once on the nearest branch and scaled by distance for the others,
 # and the latest branch that meets the target wins.
 set block [ord::get_db_block]
-proc clock_input { inst } {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    return [$inst findITerm CLK]
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-proc ungated_branch { net } {
-  while {1} {
-    if {[llength [$net getBTerms]] > 0} {
-      return 1
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return 0
-    }
-    set inst [$driver getInst]
-    if {![regexp {^(BUF|CKBUF|HB)} [[$inst getMaster] getName]]} {
-      return 0
-    }
-    set net [[clock_input $inst] getNet]
-  }
-}
+source $::env(PROJECT_FLOW)/lib/clock_branches.tcl
 
 proc sram_input_pins { sram } {
   set pins {}

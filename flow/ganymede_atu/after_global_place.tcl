@@ -1,44 +1,37 @@
 # Sixteen chains: each runs through two chains of its slice (the RTL wires
 # that part) and then through a share of the top's own flops to its port
-source $::env(PROJECT_FLOW)/lib/scan.tcl
+source $::env(PROJECT_FLOW)/ganymede_atu/scan_chains.tcl
 
 set block [ord::get_db_block]
+top_scan_stitch 0
 
-# The ring domain's flops are kept together at the end of one chain, so the
-# chains cross between the clocks once, through a lockup latch
-set ring_flops [scan_flops_of_clock ring_clk]
-set core_flops {}
-foreach inst [scan_flops] {
-  if {$inst ni $ring_flops} {
-    lappend core_flops $inst
+# Reset synchronizers in the middle of the spine, beside the ring node and
+# the clock tree's trunk. The placer pulled them to the reset pins on the
+# south edge, 140 um below the nearest leaf of the tree.
+set die_middle [expr {[[$block getDieArea] yMax] / 2}]
+set south_top 0
+set north_bottom [[$block getDieArea] yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box yMax] < $die_middle} {
+    set south_top [expr {max($south_top, [$box yMax])}]
+  } else {
+    set north_bottom [expr {min($north_bottom, [$box yMin])}]
   }
 }
-
-# Four shares a column from west to east, for the chains of its north and south slice
-set keyed {}
-foreach inst $core_flops {
-  lappend keyed [list [lindex [inst_center $inst] 0] $inst]
-}
-set by_x {}
-foreach entry [lsort -integer -index 0 $keyed] {
-  lappend by_x [lindex $entry 1]
-}
-set total [llength $by_x]
-for {set share 0} {$share < 16} {incr share} {
-  set column [expr {$share / 4}]
-  set slice [expr {$share % 4 < 2 ? $column : $column + 4}]
-  set chain [expr {2 * $slice + $share % 2}]
-  set members [lrange $by_x [expr {$share * $total / 16}] [expr {($share + 1) * $total / 16 - 1}]]
-  set members [scan_serpentine $members 4.0]
-  if {$chain == 4} {
-    lappend members {*}[scan_serpentine $ring_flops 4.0]
+set spine_y [expr {($south_top + $north_bottom) / 2}]
+set middle_x [expr {[[$block getDieArea] xMax] / 2}]
+set offset 0
+foreach inst [$block getInsts] {
+  if {[string match u_core_reset_sync.* [$inst getName]] || [string match u_ring_reset_sync.* [$inst getName]]} {
+    $inst setLocation [expr {$middle_x + $offset}] $spine_y
+    incr offset 1000
+    utl::info FLW 7053 "Reset synchronizer [$inst getName] moved to the middle of the spine."
   }
-  set port "scan_out\[$chain\]"
-  scan_connect_chain [[$block findBTerm $port] getNet] $members $port
 }
-
-# Lockup latch at the change of clock
-scan_lockup_latches {clk ring_clk}
 
 # The fences have placed their groups by now. The detailed placer keeps every
 # cell outside a group out of a fence, and the repair buffers that landed in

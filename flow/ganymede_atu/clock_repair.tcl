@@ -1,4 +1,12 @@
-# After the tree: port budgets against the tree's mean arrival, then setup and hold repair
+# After the tree: scan chains by leaf, port budgets against the tree's mean
+# arrival, then setup and hold repair
+
+# Chains again, now that the leaves are known. Stitched at placement, a hop
+# between two leaves took a hold buffer on most of the 8,000 top flops.
+source $::env(PROJECT_FLOW)/ganymede_atu/scan_chains.tcl
+source $::env(PROJECT_FLOW)/lib/scan_restitch.tcl
+top_scan_stitch 1
+utl::info FLW 7054 "Stale buffers removed after the restitch: [remove_dangling_buffers]."
 
 # The constraints written at placement count the port budgets from an ideal
 # clock edge, while the registers now see about 640 ps of tree at SS, so
@@ -7,6 +15,286 @@
 set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Port registers far from the mean clock arrival of all port registers
+# (the east margin's table-line registers hang 150 um below the spine's
+# tree) are re-clocked, a group at a time, from a buffer of their own on
+# the ungated branch that brings them nearest the mean. A gated register
+# moves with its clock gate, so the gate is re-clocked instead.
+source $::env(PROJECT_FLOW)/lib/clock_branches.tcl
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set excluded_ports {clk ring_clk rst_n ring_rst_n scan_en test_mode scan_in* scan_out* ring_in* ring_out*}
+
+# Registers reached from a port through buffers and logic, by the netlist
+proc port_registers_of { term depth } {
+  set found {}
+  set nets [list [$term getNet]]
+  set seen [dict create]
+  set output [expr {[$term getIoType] eq "OUTPUT"}]
+  for {set level 0} {$level < $depth && [llength $nets] > 0} {incr level} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {$output ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master getType] eq "BLOCK"} {
+          continue
+        }
+        if {[$master isSequential]} {
+          lappend found $inst
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {$output ? [$other isInputSignal] : [$other isOutputSignal]} {
+            lappend next [$other getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+# The clock port at the root of a clock net, through buffers and gates
+proc clock_root { net } {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set net [[clock_input [$driver getInst]] getNet]
+  }
+  return ""
+}
+
+set port_registers [dict create]
+foreach term [$block getBTerms] {
+  set skip [expr {[$term getSigType] in {POWER GROUND}}]
+  foreach pattern $excluded_ports {
+    if {[string match $pattern [$term getName]]} {
+      set skip 1
+    }
+  }
+  if {$skip} {
+    continue
+  }
+  foreach inst [port_registers_of $term 6] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && [clock_root [[$inst findITerm CLK] getNet]] eq "clk"} {
+      dict set port_registers [$inst getName] $inst
+    }
+  }
+}
+
+proc clock_arrival { inst } {
+  return [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+}
+set sum 0.0
+dict for {name inst} $port_registers {
+  set sum [expr {$sum + [clock_arrival $inst]}]
+}
+set mean [expr {$sum / [dict size $port_registers]}]
+
+# Outliers by more than 40 ps, against the 62.5 ps limit, grouped by what
+# is moved: the register itself on an ungated leaf, or its clock gate
+set anchors [dict create]
+set outliers [dict create]
+dict for {name inst} $port_registers {
+  set arrival [clock_arrival $inst]
+  if {abs($arrival - $mean) <= 40.0} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  set anchor $inst
+  while {![ungated_branch $net]} {
+    set driver [[$net getFirstOutput] getInst]
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      set anchor $driver
+      break
+    }
+    set net [[clock_input $driver] getNet]
+  }
+  set key [expr {$anchor eq $inst ? [[[$inst findITerm CLK] getNet] getName] : [$anchor getName]}]
+  if {![dict exists $anchors $key] || $anchor ni [dict get $anchors $key]} {
+    dict lappend anchors $key $anchor
+  }
+  if {$anchor eq $inst} {
+    dict lappend outliers $key $inst
+  }
+}
+
+# A clock gate moves every port register below it, so all of them are judged
+dict for {key members} $anchors {
+  set anchor [lindex $members 0]
+  if {![string match ICG* [[$anchor getMaster] getName]]} {
+    continue
+  }
+  set nets [list [[$anchor findITerm GCLK] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[dict exists $port_registers [$inst getName]]} {
+        dict lappend outliers $key $inst
+      } elseif {[regexp {^(BUF|CKBUF|HB)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  if {![dict exists $outliers $key]} {
+    dict set outliers $key {}
+  }
+}
+utl::info FLW 7055 [format "Port registers: %d, mean clock arrival %.1f ps at SS, %d groups more than 40 ps off." \
+  [dict size $port_registers] $mean [dict size $anchors]]
+
+set branches {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [$net getSigType] ne "CLOCK" || ![regexp {^(clkbuf|wire)} [[$driver getInst] getName]]} {
+    continue
+  }
+  if {[ungated_branch $net] && [clock_root $net] eq "clk"} {
+    lassign [[$driver getInst] getLocation] x y
+    lappend branches [list $net [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise] $x $y]
+  }
+}
+
+proc group_error { insts mean } {
+  set worst 0.0
+  foreach inst $insts {
+    set worst [expr {max($worst, abs([clock_arrival $inst] - $mean))}]
+  }
+  return $worst
+}
+
+# Every group gets a buffer at its centre on the nearest branch, and all are
+# measured together. The delay from any other branch is predicted from that
+# by its arrival and distance, and the three best predictions are measured
+# in turn, all groups at once, since each estimate takes the whole top.
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set index 0
+set plans [dict create]
+dict for {key members} $anchors {
+  set original_error [group_error [dict get $outliers $key] $mean]
+  set original_net [[clock_input [lindex $members 0]] getNet]
+  set sum_x 0
+  set sum_y 0
+  foreach anchor $members {
+    lassign [inst_center $anchor] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set center_x [expr {$sum_x / [llength $members]}]
+  set center_y [expr {$sum_y / [llength $members]}]
+  set buffer [odb::dbInst_create $block $buffer_master port_clock_buffer_$index]
+  set clock_net [odb::dbNet_create $block port_clock_$index]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm Y] connect $clock_net
+  foreach anchor $members {
+    set pin [clock_input $anchor]
+    $pin disconnect
+    $pin connect $clock_net
+  }
+  $buffer setLocation $center_x $center_y
+  $buffer setPlacementStatus PLACED
+  incr index
+
+  set candidates {}
+  foreach branch $branches {
+    lassign $branch net arrival x y
+    lappend candidates [list [expr {abs($x - $center_x) + abs($y - $center_y)}] $branch]
+  }
+  set candidates [lsort -integer -index 0 $candidates]
+  [$buffer findITerm A] connect [lindex [lindex $candidates 0] 1 0]
+  dict set plans $key [list $buffer $clock_net $original_net $original_error $candidates {} "" $original_error]
+}
+estimate_parasitics -placement
+
+dict for {key plan} $plans {
+  lassign $plan buffer clock_net original_net original_error candidates
+  lassign [lindex $candidates 0] nearest_distance nearest
+  set latest -1e9
+  set earliest 1e9
+  foreach inst [dict get $outliers $key] {
+    set latest [expr {max($latest, [clock_arrival $inst])}]
+    set earliest [expr {min($earliest, [clock_arrival $inst])}]
+  }
+  set overhead [expr {$latest - [lindex $nearest 1]}]
+  set per_dbu [expr {max(0.0, $overhead - 30.0) / max($nearest_distance, $dbu)}]
+  set predictions {}
+  foreach candidate $candidates {
+    lassign $candidate distance branch
+    set shift [expr {[lindex $branch 1] - [lindex $nearest 1] + $per_dbu * ($distance - $nearest_distance)}]
+    lappend predictions [list [expr {max(abs($latest + $shift - $mean), abs($earliest + $shift - $mean))}] $branch]
+  }
+  set choices {}
+  foreach prediction [lrange [lsort -real -index 0 $predictions] 0 2] {
+    lappend choices [lindex $prediction 1]
+  }
+  dict set plans $key [lreplace $plan 5 5 $choices]
+}
+
+for {set attempt 0} {$attempt < 3} {incr attempt} {
+  dict for {key plan} $plans {
+    lassign $plan buffer clock_net original_net original_error candidates choices
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [lindex [lindex $choices $attempt] 0]
+  }
+  estimate_parasitics -placement
+  dict for {key plan} $plans {
+    lassign $plan buffer clock_net original_net original_error candidates choices best best_error
+    set error [group_error [dict get $outliers $key] $mean]
+    if {$error < $best_error - 5.0} {
+      dict set plans $key [lreplace $plan 6 7 [lindex $choices $attempt] $error]
+    }
+  }
+}
+
+set moved 0
+dict for {key plan} $plans {
+  lassign $plan buffer clock_net original_net original_error candidates choices best best_error
+  set members [dict get $anchors $key]
+  if {$best eq ""} {
+    foreach anchor $members {
+      set pin [clock_input $anchor]
+      $pin disconnect
+      $pin connect $original_net
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $clock_net
+    utl::info FLW 7057 [format "Port clock group %s (%d cells) left on the tree: %.1f ps off the mean, no branch nearer." \
+      $key [llength $members] $original_error]
+    continue
+  }
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect [lindex $best 0]
+  incr moved
+  utl::info FLW 7056 [format "Port clock group %s (%d cells) re-clocked from %s: %.1f ps off the mean by estimate, was %.1f." \
+    $key [llength $members] [[lindex $best 0] getName] $best_error $original_error]
+}
+utl::info FLW 7058 "Port clock groups re-clocked: $moved of [dict size $anchors]."
+global_connect
 estimate_parasitics -placement
 
 # As in the slice, hold repair may use the HB delay cells

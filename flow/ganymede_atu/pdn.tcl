@@ -2,7 +2,20 @@
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+
+# global_connect skips cells marked do not touch, such as the pass-through
+# repeaters, so the mark comes off while they are connected
+set untouched {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend untouched $inst
+  }
+}
 global_connect
+foreach inst $untouched {
+  $inst setDoNotTouch 1
+}
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
@@ -23,6 +36,9 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# The slices' M5 straps are their supply pins; the M6 straps cross them
-define_pdn_grid -name slice -voltage_domains CORE -macro -cells atu_slice -halo {2.0 2.0 2.0 2.0}
+# The slices' M5 straps are their supply pins; the M6 straps cross them.
+# The halo is kept under the rows' 2 um macro halo, because at 2 um the core
+# M5 straps stop short of the spine's outermost VSS rails, which are then fed
+# only from the channels.
+define_pdn_grid -name slice -voltage_domains CORE -macro -cells atu_slice -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid slice -layers {M5 M6}

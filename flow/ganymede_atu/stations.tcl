@@ -29,6 +29,11 @@ proc pin_y { name } {
 
 proc place_station { prefix pin_prefix x0 x1 } {
   upvar flops_per_row flops_per_row
+  place_beside_pins [station_flops $prefix] $pin_prefix $x0 $x1 $flops_per_row $prefix
+}
+
+# Places one cell per bit in the channel's free row nearest to the bit's pin
+proc place_beside_pins { cells pin_prefix x0 x1 per_row what } {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
 
@@ -57,9 +62,8 @@ proc place_station { prefix pin_prefix x0 x1 } {
   }
   set row_ys [lsort -integer [dict keys $rows]]
 
-  set flops [station_flops $prefix]
   set placed 0
-  dict for {bit inst} $flops {
+  dict for {bit inst} $cells {
     set pin [expr {$bit eq "valid" ? "${pin_prefix}_valid" : "${pin_prefix}_data\[$bit\]"}]
     set target [pin_y $pin]
 
@@ -67,7 +71,7 @@ proc place_station { prefix pin_prefix x0 x1 } {
     set best ""
     foreach y $row_ys {
       lassign [dict get $rows $y] left right orient used
-      if {$used >= $flops_per_row} {
+      if {$used >= $per_row} {
         continue
       }
       if {$best eq "" || abs($y - $target) < abs($best - $target)} {
@@ -75,7 +79,7 @@ proc place_station { prefix pin_prefix x0 x1 } {
       }
     }
     if {$best eq ""} {
-      utl::error FLW 7070 "No row left in the channel for $prefix bit $bit."
+      utl::error FLW 7070 "No row left in the channel for $what bit $bit."
     }
     lassign [dict get $rows $best] left right orient used
     set width [[$inst getMaster] getWidth]
@@ -86,7 +90,7 @@ proc place_station { prefix pin_prefix x0 x1 } {
     dict set rows $best [list $left $right $orient [expr {$used + 1}]]
     incr placed
   }
-  utl::info FLW 7071 "$prefix: $placed flops placed beside their pins."
+  utl::info FLW 7071 "$what: $placed cells placed beside their pins."
 }
 
 set core [$block getCoreArea]
@@ -98,3 +102,25 @@ foreach {prefix pin_prefix west_column} {u_pt_station_1 pt_in 0 u_pt_station_2 p
   set x0 [expr {$margin + ($west_column + 1) * $slice_width + $west_column * $channel}]
   place_station $prefix $pin_prefix $x0 [expr {$x0 + $channel}]
 }
+
+# Repeaters on the 300 um hop from station 1 to station 2, one per bit in the
+# channel between slices 1 and 2, halfway along the hop. The hop has no rows
+# under it elsewhere, and left to repair its wires missed the slew limit.
+# They are kept from the buffer removal at the start of global placement.
+set buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+set repeaters [dict create]
+dict for {bit flop} [station_flops u_pt_station_2] {
+  set d_pin [$flop findITerm D]
+  set hop_net [$d_pin getNet]
+  set suffix [expr {$bit eq "valid" ? "valid" : $bit}]
+  set repeater [odb::dbInst_create $block $buffer_master "u_pt_repeater_$suffix"]
+  set out_net [odb::dbNet_create $block "pt_repeater_$suffix"]
+  $d_pin disconnect
+  $d_pin connect $out_net
+  [$repeater findITerm A] connect $hop_net
+  [$repeater findITerm Y] connect $out_net
+  $repeater setDoNotTouch 1
+  dict set repeaters $bit $repeater
+}
+set x0 [expr {$margin + 2 * $slice_width + $channel}]
+place_beside_pins $repeaters pt_out $x0 [expr {$x0 + $channel}] 2 "pass-through repeaters"

@@ -152,15 +152,37 @@ if {$parasitics} {
   puts "no parasitics: every wire is taken as ideal"
 }
 
-# Constraints of the mode. Port budgets count from the mean clock arrival,
-# which the constraints find only on a propagated clock, so they are read
-# once to make the clocks and again once the clocks are propagated.
-foreach pass {clocks budgets} {
-  foreach path $::env(FLAT_SDC) {
-    read_sdc $path
+# Constraints of the mode, on the propagated clocks as after the tree
+#
+# The top's port budgets count from the mean clock arrival at the top's own
+# registers, since its sign-off sees each slice as a Liberty view. Flat, the
+# slices' registers would join that mean and pull it about 45 ps early at SS,
+# so we stop the clock at the cells behind each slice's clock pin while the
+# constraints pick their reference register, and let it through again after.
+set slice_clock_entry {}
+foreach slice $slices {
+  set entry {}
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet $slice/clk]] {
+    if {[get_property $pin direction] eq "input" && ![get_property $pin is_hierarchical]} {
+      lappend entry $pin
+    }
   }
-  set_propagated_clock [all_clocks]
+  if {[llength $entry] == 0} {
+    stop "no cell behind the clock pin of $slice"
+  }
+  lappend slice_clock_entry {*}$entry
 }
+set_disable_timing $slice_clock_entry
+set clock_tree_built 1
+foreach path $::env(FLAT_SDC) {
+  read_sdc $path
+}
+set_propagated_clock [all_clocks]
+foreach clock [all_clocks] {
+  puts [format "reference: mean %s arrival %.1f ps at the top's own registers" \
+    [get_name $clock] [mean_clock_arrival [get_name $clock]]]
+}
+unset_disable_timing $slice_clock_entry
 
 # The SRAM views are typical only. The slice's own constraints double the
 # derate on them, and the top's do not name them, so it is repeated here.

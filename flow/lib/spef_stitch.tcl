@@ -163,9 +163,24 @@ proc write_part { out net context joints } {
   lassign $net name cap conn caps resistors
   lassign $context part names prefix
   set lines {}
+
+  # A coupling capacitor is written as a grounded one on this net's node,
+  # which may be either of its two
+  set own_pins {}
+  foreach line $conn {
+    lappend own_pins [expand [lindex $line 1] $names]
+  }
+  lassign $context - - - own_net
   foreach line $caps {
     set nodes [lrange $line 1 end-1]
     set node [lindex $nodes 0]
+    foreach candidate $nodes {
+      set full [expand $candidate $names]
+      if {$full in $own_pins || [string first "$own_net:" $full] == 0} {
+        set node $candidate
+        break
+      }
+    }
     if {[dict exists $joints $part/[expand $node $names]]} {
       set new [dict get $joints $part/[expand $node $names]]
     } else {

@@ -1,0 +1,51 @@
+# ECO on the routed top: slew with margin on the routed parasitics, then setup and hold
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+source $::env(PROJECT_FLOW)/lib/eco.tcl
+eco_snapshot
+
+# The pass-through repeaters were kept whole through placement; here they
+# may be sized like any other cell
+foreach inst [$block getInsts] {
+  if {[string match u_pt_repeater_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Sign-off's extraction reads slews above the flow's on long top wires, so
+# slew is repaired with 20% to spare, as at the slice
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -setup -setup_margin 4 -skip_last_gasp
+unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+repair_timing -hold -hold_margin 6
+eco_route 1
+
+# Once more on the round's own extraction, for what the wire-load estimates missed
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(ECO_RESULTS)/eco_round_1.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_RESULTS)/eco_round_1.spef
+}
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 10
+set upsized [eco_upsize_slew_drivers]
+repair_timing -hold -hold_margin 6
+utl::info FLW 7092 "Top ECO round 2: $upsized drivers of slew misses upsized."
+eco_route 2
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+orfs_write_db $::env(ECO_RESULTS)/6_1_fill.odb
+write_sdc -no_timestamp $::env(ECO_RESULTS)/6_1_fill.sdc

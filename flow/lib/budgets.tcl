@@ -1,0 +1,547 @@
+# Slice port budgets against the routed top: the slice step and the top step run in OpenSTA, the table step in tclsh
+
+set step $::env(BUDGETS_STEP)
+set corner [expr {[info exists ::env(BUDGETS_CORNER)] ? $::env(BUDGETS_CORNER) : ""}]
+set out $::env(BUDGETS_OUT)
+file mkdir $out
+set failures {}
+
+proc finish { } {
+  upvar #0 failures failures step step corner corner
+  foreach reason $failures {
+    puts "BUDGETS FAIL: [string trim "$step $corner"]: $reason"
+  }
+  if {[llength $failures] > 0} {
+    exit 1
+  }
+  puts "BUDGETS DONE: [string trim "$step $corner"]"
+  exit 0
+}
+
+proc fail { reason } {
+  upvar #0 failures failures
+  lappend failures $reason
+}
+
+proc stop { reason } {
+  fail $reason
+  finish
+}
+
+proc require_file { what path } {
+  if {$path eq "" || ![file readable $path]} {
+    stop "$what not found ($path)"
+  }
+}
+
+proc setting { name } {
+  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+    stop "$name is not set"
+  }
+  return $::env($name)
+}
+
+proc ps { value } {
+  return [format %.1f $value]
+}
+
+# Slice pins by interface, in table order
+set groups {
+  lookup0_* {lookup0_*}
+  lookup1_* {lookup1_*}
+  lookup_ready {lookup_ready}
+  xlat_* {xlat_*}
+  error_* {error_*}
+  miss_* {miss_*}
+  fill_* {fill_*}
+  sweep_* {sweep_*}
+  rst_n {rst_n}
+  scan_* {scan_* test_mode}
+}
+
+proc group_of { port } {
+  upvar #0 groups groups
+  foreach {group patterns} $groups {
+    foreach pattern $patterns {
+      if {[string match $pattern $port]} {
+        return $group
+      }
+    }
+  }
+  return ""
+}
+
+proc read_libraries { } {
+  set files [setting BUDGETS_LIBERTY]
+  foreach path $files {
+    require_file Liberty $path
+  }
+  foreach path $files {
+    if {![read_liberty $path]} {
+      stop "Liberty $path could not be read"
+    }
+  }
+  if {abs([sta::unit_scale time] - 1e-12) > 1e-15} {
+    stop "the first Liberty does not set ps as the time unit"
+  }
+}
+
+proc read_constraints { } {
+  set files [setting BUDGETS_SDC]
+  foreach path $files {
+    require_file constraints $path
+  }
+  # The constraints measure the mean clock arrival as sign-off does, on
+  # propagated clocks after the tree
+  set ::clock_tree_built 1
+  foreach path $files {
+    read_sdc $path
+  }
+  set_propagated_clock [all_clocks]
+}
+
+proc read_parasitics { path } {
+  require_file SPEF $path
+  if {![read_spef $path]} {
+    stop "$path does not read"
+  }
+}
+
+# Slice step: the slice's own reference and budgets at one corner
+#
+# The slice's timing views were written without the drivers that its
+# constraints put on the inputs, so that their arcs count from the clock pin.
+# The mean clock arrival is measured the same way here, and in the top it
+# then adds to the arrival at each copy's clock pin.
+if {$step eq "slice"} {
+  set netlist [setting BUDGETS_SLICE_NETLIST]
+  set spef [setting BUDGETS_SLICE_SPEF]
+  require_file "slice netlist" $netlist
+  require_file "slice SPEF" $spef
+  read_libraries
+  read_verilog $netlist
+  if {![link_design atu_slice]} {
+    stop "atu_slice does not link"
+  }
+  read_parasitics $spef
+  set port_drivers 0
+  read_constraints
+
+  set mean [mean_clock_arrival clk]
+  if {$mean <= 0} {
+    stop "no clock arrival at the slice's registers"
+  }
+
+  # Budgets, period and uncertainty as the constraints left them
+  set written $out/slice_$corner.sdc
+  write_sdc -no_timestamp $written
+  set file [open $written]
+  set lines [split [read $file] "\n"]
+  close $file
+  set budgets [dict create]
+  set period ""
+  set uncertainty [dict create]
+  foreach line $lines {
+    if {[regexp {^create_clock -name clk -period (\S+)} $line -> value]} {
+      set period $value
+    } elseif {[regexp {^set_clock_uncertainty -(setup|hold) (\S+) clk$} $line -> check value]} {
+      dict set uncertainty $check $value
+    } elseif {[regexp {^set_(input|output)_delay (\S+) -clock \[get_clocks \{clk\}\].* -(min|max) .*\[get_ports \{(.+)\}\]$} \
+                 $line -> direction value side port]} {
+      if {[dict exists $budgets $port] && [dict get $budgets $port direction] ne $direction} {
+        stop "$port has both an input and an output delay"
+      }
+      dict set budgets $port direction $direction
+      if {[dict exists $budgets $port $side]} {
+        set value [expr {$side eq "max" ? max($value, [dict get $budgets $port $side]) : min($value, [dict get $budgets $port $side])}]
+      }
+      dict set budgets $port $side $value
+    }
+  }
+  if {$period eq "" || ![dict exists $uncertainty setup] || ![dict exists $uncertainty hold]} {
+    stop "no period or uncertainty of clk in the slice's constraints"
+  }
+  if {[dict size $budgets] == 0} {
+    stop "no port budget in the slice's constraints"
+  }
+
+  set file [open $out/slice_$corner.txt w]
+  puts $file [list mean $mean]
+  puts $file [list period $period]
+  puts $file [list setup_uncertainty [dict get $uncertainty setup]]
+  puts $file [list hold_uncertainty [dict get $uncertainty hold]]
+  dict for {port budget} $budgets {
+    foreach side {max min} {
+      if {![dict exists $budget $side]} {
+        fail "$port has no -$side delay"
+        dict set budget $side ""
+      }
+    }
+    puts $file [list port $port [dict get $budget direction] [dict get $budget max] [dict get $budget min]]
+  }
+  close $file
+  puts [format "slice %s: mean clock arrival %.1f ps from the clock pin, %d port budgets" $corner $mean [dict size $budgets]]
+  finish
+}
+
+# Top step: each slice pin of each copy against its budget, setup at the
+# slow corner or hold at the fast one
+if {$step eq "top"} {
+  set check [setting BUDGETS_CHECK]
+  if {$check ni {setup hold}} {
+    stop "BUDGETS_CHECK is '$check', not setup or hold"
+  }
+  set delay [expr {$check eq "setup" ? "max" : "min"}]
+  set netlist [setting BUDGETS_TOP_NETLIST]
+  set spef [setting BUDGETS_TOP_SPEF]
+  set slice_file $out/slice_$corner.txt
+  require_file "top netlist" $netlist
+  require_file "top SPEF" $spef
+  require_file "slice step's figures" $slice_file
+
+  set file [open $slice_file]
+  set budgets [dict create]
+  set slice_figures [dict create]
+  foreach line [split [string trim [read $file]] "\n"] {
+    if {[lindex $line 0] eq "port"} {
+      lassign $line - port direction max min
+      dict set budgets $port [dict create direction $direction max $max min $min]
+    } else {
+      dict set slice_figures [lindex $line 0] [lindex $line 1]
+    }
+  }
+  close $file
+  set mean [dict get $slice_figures mean]
+  set period [dict get $slice_figures period]
+  set uncertainty [dict get $slice_figures ${check}_uncertainty]
+
+  read_libraries
+  read_verilog $netlist
+  if {![link_design ganymede_atu]} {
+    stop "ganymede_atu does not link"
+  }
+
+  # Every copy must come in as the slice's timing view
+  set slices {}
+  foreach cell [get_cells *] {
+    if {[get_property $cell ref_name] eq "atu_slice"} {
+      if {[get_property $cell is_hierarchical] || [get_property $cell liberty_cell] in {"" NULL}} {
+        stop "[get_full_name $cell] is not the slice's timing view"
+      }
+      lappend slices [get_full_name $cell]
+    }
+  }
+  set slices [lsort -dictionary $slices]
+  if {[llength $slices] != [setting BUDGETS_SLICE_COUNT]} {
+    stop "[llength $slices] atu_slice instances, [setting BUDGETS_SLICE_COUNT] expected"
+  }
+
+  read_parasitics $spef
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  set unannotated {}
+  foreach line [split $annotation "\n"] {
+    if {![regexp {^ (\S+)$} $line -> driver]} {
+      continue
+    }
+    set object [get_pins -quiet $driver]
+    if {[llength $object] == 0} {
+      set object [get_ports -quiet $driver]
+    }
+    set net [get_nets -quiet -of_objects $object]
+    if {[llength $net] != 1} {
+      continue
+    }
+
+    # The slices' tied header bits drive nets that the top leaves without a load
+    if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0
+        && [llength [get_ports -quiet -of_objects $net]] == 0} {
+      continue
+    }
+    foreach load [get_pins -quiet -of_objects $net] {
+      if {[lindex [split [get_full_name $load] /] 0] in $slices} {
+        lappend unannotated $driver
+        break
+      }
+    }
+  }
+  if {[llength $unannotated] > 0} {
+    stop "[llength $unannotated] nets at slice pins without parasitics, first driven by [lindex $unannotated 0]"
+  }
+
+  read_constraints
+
+  # A copy's reference is its clock pin's arrival, midway between early
+  # and late as the constraints count it, plus the slice's own mean
+  set rows {}
+  foreach slice $slices {
+    set clock_pin [get_pins $slice/clk]
+    set early [get_property $clock_pin arrival_min_rise]
+    set late [get_property $clock_pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late] || abs($early) > 1e6 || abs($late) > 1e6} {
+      stop "no clock arrival at $slice/clk"
+    }
+    set reference [expr {($early + $late) / 2 + $mean}]
+
+    foreach pin [get_pins $slice/*] {
+      set port [lindex [split [get_full_name $pin] /] end]
+      set direction [get_property $pin direction]
+
+      # The timing views list the supplies as plain inputs
+      if {$port in {clk VDD VSS}} {
+        continue
+      }
+      set group [group_of $port]
+      if {$group eq ""} {
+        fail "$slice/$port is in no group"
+        continue
+      }
+      if {![dict exists $budgets $port]} {
+        fail "$slice/$port has no budget in the slice's constraints"
+        continue
+      }
+      set budget [dict get $budgets $port $delay]
+
+      # Worst transition at the pin: latest arrival and earliest required
+      # for setup, the reverse for hold. OpenSTA leaves the required time at
+      # exactly 0 where an exception removes every check behind the pin, so
+      # that counts as none.
+      set arrival ""
+      set required ""
+      foreach edge {rise fall} {
+        set time [get_property $pin arrival_${delay}_$edge]
+        set slack [get_property $pin slack_${delay}_$edge]
+        if {[string is double -strict $time] && abs($time) < 1e6} {
+          set arrival [expr {$arrival eq "" ? $time : ($delay eq "max" ? max($arrival, $time) : min($arrival, $time))}]
+          if {[string is double -strict $slack] && abs($slack) < 1e6} {
+            set time [expr {$delay eq "max" ? $time + $slack : $time - $slack}]
+            if {$time == 0} {
+              continue
+            }
+            set required [expr {$required eq "" ? $time : ($delay eq "max" ? min($required, $time) : max($required, $time))}]
+          }
+        }
+      }
+
+      # What each side may take: for an input the top's side ends at the
+      # pin, for an output it starts there. The slice's output constraint
+      # carries its own uncertainty, which the top's required time repeats.
+      set status timed
+      set used ""
+      set top_slack ""
+      set slice_slack ""
+      if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+        set status "constant [sta::pin_sim_logic_value $pin]"
+      } elseif {$direction eq "input"} {
+        if {$arrival eq ""} {
+          fail "$slice/$port has no arrival"
+          set status "no arrival"
+        } else {
+          set used [expr {$arrival - $reference}]
+          set top_slack [expr {$delay eq "max" ? $budget - $used : $used - $budget}]
+          if {$required ne ""} {
+            set slice_slack [expr {$delay eq "max" ? $required - $reference - $budget : $reference + $budget - $required}]
+          } elseif {[llength [get_timing_edges -from $clock_pin -to $pin]] == 0} {
+            set status "unused in the slice"
+          } else {
+            fail "$slice/$port has no required time"
+            set status "no required time"
+          }
+        }
+      } else {
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength [get_timing_edges -from $clock_pin -to $pin]] == 0} {
+          set status "driven by no register in the slice"
+        } elseif {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0
+                  && [llength [get_ports -quiet -of_objects $net]] == 0} {
+          set status "no load in the top"
+        } elseif {$required eq ""} {
+          fail "$slice/$port has no required time"
+          set status "no required time"
+        } else {
+          if {$delay eq "max"} {
+            set promise [expr {$period + $reference - $budget - $uncertainty}]
+            set used [expr {$period + $reference - $uncertainty - $required}]
+            set top_slack [expr {$required - $promise}]
+            set slice_slack [expr {$promise - $arrival}]
+          } else {
+            set promise [expr {$reference - $budget + $uncertainty}]
+            set used [expr {$required - $reference - $uncertainty}]
+            set top_slack [expr {$promise - $required}]
+            set slice_slack [expr {$arrival - $promise}]
+          }
+        }
+      }
+      lappend rows [list $corner $check $slice $group $port $direction $status $reference $arrival $required \
+        $budget $used $top_slack $slice_slack]
+    }
+  }
+
+  set file [open $out/${corner}_pins.csv w]
+  puts $file "corner,check,slice,group,pin,direction,status,reference_ps,arrival_ps,required_ps,budget_ps,used_ps,top_slack_ps,slice_slack_ps"
+  foreach row $rows {
+    set fields [lrange $row 0 6]
+    foreach value [lrange $row 7 end] {
+      lappend fields [expr {$value eq "" ? "" : [ps $value]}]
+    }
+    puts $file [join $fields ,]
+  }
+  close $file
+  puts [format "%s %s: %d pins of %d copies, the slice's mean clock arrival %.1f ps from its clock pin" \
+    $corner $check [llength $rows] [llength $slices] $mean]
+  finish
+}
+
+# Table step: doc/budgets_table.rst from both corners
+if {$step eq "table"} {
+  set table [setting BUDGETS_TABLE]
+  set run [setting BUDGETS_RUN]
+  set sources [setting BUDGETS_SOURCES]
+
+  proc read_rows { path } {
+    require_file "pin table" $path
+    set file [open $path]
+    set lines [split [string trim [read $file]] "\n"]
+    close $file
+    set header [split [lindex $lines 0] ,]
+    set rows {}
+    foreach line [lrange $lines 1 end] {
+      set row {}
+      foreach name $header value [split $line ,] {
+        dict set row $name $value
+      }
+      lappend rows $row
+    }
+    if {[llength $rows] == 0} {
+      stop "$path holds no pins"
+    }
+    return $rows
+  }
+
+  # Worst pin of each group and copy, on each side
+  proc worst { rows } {
+    set found [dict create]
+    foreach row $rows {
+      set key [list [dict get $row group] [dict get $row slice]]
+      foreach side {top slice} {
+        set slack [dict get $row ${side}_slack_ps]
+        if {$slack eq ""} {
+          continue
+        }
+        if {![dict exists $found $key $side] || $slack < [dict get $found $key $side slack_ps]} {
+          dict set found $key $side [dict merge $row [dict create slack_ps $slack]]
+        }
+      }
+      if {![dict exists $found $key top]} {
+        dict set found $key untimed $row
+      }
+    }
+    return $found
+  }
+
+  set setup [read_rows $out/ss_pins.csv]
+  set hold [read_rows $out/ff_pins.csv]
+  set slices [lsort -unique -dictionary [lmap row $setup {dict get $row slice}]]
+  set group_names [dict keys $groups]
+
+  set text {}
+  lappend text ".. Generated by flow/lib/budgets.tcl from $sources, do not edit. Rebuilt by make budgets."
+  lappend text ""
+  lappend text "Run ``$run``. The top's netlist and extracted parasitics with each slice"
+  lappend text "copy as the slice's timing view, clocks propagated, functional mode. Setup"
+  lappend text "is at SS and hold at FF, in ps. A slack below zero is marked with an asterisk."
+  lappend text ""
+
+  foreach {check rows corner_name} [list setup $setup SS hold $hold FF] {
+    set found [worst $rows]
+
+    # Top's side by group and copy
+    lappend text ".. csv-table:: Top's slack against the slice's budgets, $check at $corner_name, worst pin of each group"
+    lappend text "   :header: group, [join $slices {, }]"
+    lappend text "   :widths: 16[string repeat { 10} [llength $slices]]"
+    lappend text ""
+    foreach group $group_names {
+      set cells {}
+      foreach slice $slices {
+        if {[dict exists $found [list $group $slice] top]} {
+          set slack [dict get $found [list $group $slice] top slack_ps]
+          lappend cells [expr {$slack < 0 ? "$slack *" : $slack}]
+        } else {
+          lappend cells "not timed"
+        }
+      }
+      lappend text "   ``$group``, [join $cells {, }]"
+    }
+    lappend text ""
+
+    # Worst copy of each group in full
+    lappend text ".. csv-table:: Worst pin of each group, $check at $corner_name"
+    lappend text "   :header: group, pin, budget, reference, arrival, required, top uses, top slack, slice's worst slack"
+    lappend text "   :widths: 12 22 8 10 9 9 9 9 9"
+    lappend text ""
+    foreach group $group_names {
+      set worst_row ""
+      set worst_slice ""
+      foreach slice $slices {
+        if {[dict exists $found [list $group $slice] top]} {
+          set row [dict get $found [list $group $slice] top]
+          if {$worst_row eq "" || [dict get $row slack_ps] < [dict get $worst_row slack_ps]} {
+            set worst_row $row
+          }
+        }
+        if {[dict exists $found [list $group $slice] slice]} {
+          set row [dict get $found [list $group $slice] slice]
+          if {$worst_slice eq "" || [dict get $row slack_ps] < [dict get $worst_slice slack_ps]} {
+            set worst_slice $row
+          }
+        }
+      }
+      if {$worst_row eq ""} {
+        set row [dict get $found [list $group [lindex $slices 0]] untimed]
+        lappend text "   ``$group``, \"[dict get $row status]\", [dict get $row budget_ps], , , , , , "
+        continue
+      }
+      set slice_text ""
+      if {$worst_slice ne ""} {
+        set slice_text "[dict get $worst_slice slack_ps] ([dict get $worst_slice slice])"
+      }
+      lappend text [format {   ``%s``, "``%s/%s``", %s, %s, %s, %s, %s, %s, "%s"} $group \
+        [dict get $worst_row slice] [dict get $worst_row pin] [dict get $worst_row budget_ps] \
+        [dict get $worst_row reference_ps] [dict get $worst_row arrival_ps] [dict get $worst_row required_ps] \
+        [dict get $worst_row used_ps] [dict get $worst_row top_slack_ps] $slice_text]
+    }
+    lappend text ""
+  }
+
+  # Pins that neither side times, by cause
+  set untimed [dict create]
+  foreach row [concat $setup $hold] {
+    if {[dict get $row status] ne "timed" && [dict get $row slice] eq [lindex $slices 0]} {
+      dict set untimed [dict get $row pin] [dict get $row status]
+    }
+  }
+  if {[dict size $untimed] > 0} {
+    set causes [dict create]
+    dict for {pin status} $untimed {
+      dict lappend causes $status $pin
+    }
+    lappend text ".. csv-table:: Pins without a figure on one side, in every copy"
+    lappend text "   :header: pins, cause"
+    lappend text "   :widths: 60 40"
+    lappend text ""
+    dict for {status pins} $causes {
+      lappend text "   \"[join [lmap pin [lsort -dictionary $pins] {string cat ``$pin``}] {, }]\", $status"
+    }
+    lappend text ""
+  }
+
+  set file [open $table.tmp w]
+  puts -nonewline $file [join $text "\n"]
+  close $file
+  file rename -force $table.tmp $table
+  puts "budgets: [llength $setup] pins at SS and [llength $hold] at FF written to $table"
+  finish
+}
+
+stop "BUDGETS_STEP is '$step', not slice, top or table"
