@@ -11,6 +11,7 @@ SIGNOFF := signoff
 -include tests/checks.mk
 -include flow/analysis.mk
 -include flow/busplan.mk
+-include flow/handoff.mk
 
 .PHONY: help lock function ci signoff
 
@@ -32,7 +33,7 @@ function:
 # project's own checks. Each step's start and end go to the stage log.
 SIGNOFF_RUN := $(BUILD)/signoff_run
 SIGNOFF_THREADS ?= 8
-SIGNOFF_STEPS := slice-final slice-eco slice-views-final top-final slice-signoff top-signoff \
+SIGNOFF_STEPS := slice-final slice-eco slice-views-final top-final top-eco slice-signoff top-signoff \
                  flat-timing scan-shift-final utilization
 STEP_LOG = $(SIGNOFF_RUN)/stages.txt
 
@@ -54,6 +55,8 @@ signoff-slice-views-final:
 	$(MAKE) slice-views SLICE_VIEW_SOURCE=6_final FLOW_VARIANT=eco FLOW_THREADS=$(SIGNOFF_THREADS)
 signoff-top-final:
 	$(MAKE) top-final FLOW_THREADS=$(SIGNOFF_THREADS)
+signoff-top-eco:
+	$(MAKE) top-eco FLOW_THREADS=$(SIGNOFF_THREADS)
 signoff-slice-signoff:
 	$(SIGNOFF) run signoff/atu_slice.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_RUN)/atu_slice
 signoff-top-signoff:
@@ -63,7 +66,7 @@ signoff-flat-timing:
 signoff-scan-shift-final:
 	$(MAKE) checks SCAN_STAGE=6_final SCAN_SLICE_ODB=$(SLICE_ECO_RESULTS)/6_final.odb
 signoff-utilization:
-	$(MAKE) slice-util top-util UTIL_STAGE=6_final SLICE_RESULTS=$(SLICE_ECO_RESULTS)
+	$(MAKE) slice-util top-util UTIL_STAGE=6_final SLICE_RESULTS=$(SLICE_ECO_RESULTS) TOP_RESULTS=$(TOP_ECO_RESULTS)
 
 # What CI runs on every landing: the function checks with mutants at both
 # levels beside the slice flow through global placement, then the early

@@ -15,7 +15,11 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off sets port_drivers to 0 while it writes the top's timing views,
+# because write_timing_model would add the clock port's driver to every arc.
+if {![info exists port_drivers] || $port_drivers} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 set_load 10 [get_ports {ch*_valid ch*_hdr* walk_req_valid walk_req_addr* walk_req_id* walk_rsp_ready}]
 

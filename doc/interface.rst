@@ -204,10 +204,13 @@ status       read: the node replaces the first data byte on ``ring_out`` with
 The registers and host states live in the core domain. Base and limit reset
 to zero. A write crosses from the ring to the core through a four-phase
 request and acknowledge handshake, and takes up to 12 ``ring_clk`` cycles, so
-software leaves at least two idle frames (12 bytes) between write frames. A
-write frame that arrives while the previous write is still crossing is
-dropped. A status read does not cross, so status frames need no idle bytes
-between them or after a write.
+software leaves at least two idle frames (12 bytes) between write frames. The
+core judges each write once, at one ``clk`` edge no later than two
+``ring_clk`` cycles after the ``ring_clk`` edge that takes the last byte of its
+frame, and the host's state at that edge decides whether the write is applied
+or dropped. A write frame that arrives while the previous write is still
+crossing is dropped. A status read does not cross, so status frames need no
+idle bytes between them or after a write.
 
 Host states
 -----------

@@ -3,7 +3,7 @@
 ANALYSIS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 ANALYSIS_BUILD ?= $(ANALYSIS_ROOT)/build
 ANALYSIS_SLICE_RESULTS ?= $(ANALYSIS_BUILD)/flow/atu_slice/results/asap7/atu_slice/eco
-ANALYSIS_TOP_RESULTS ?= $(ANALYSIS_BUILD)/flow/ganymede_atu/results/asap7/ganymede_atu/base
+ANALYSIS_TOP_RESULTS ?= $(ANALYSIS_BUILD)/flow/ganymede_atu/results/asap7/ganymede_atu/eco
 
 # The platform's Liberty of one corner ($(1) is SS, TT or FF) for each
 # threshold voltage, as its config.mk lists them, and the typical-only SRAM

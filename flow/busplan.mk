@@ -1,7 +1,7 @@
 # Bus plan of the top: doc/bus_plan_table.rst from the top's database
 
 BUS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-BUS_TOP_RESULTS ?= $(BUS_ROOT)/build/flow/ganymede_atu/results/asap7/ganymede_atu/base
+BUS_TOP_RESULTS ?= $(BUS_ROOT)/build/flow/ganymede_atu/results/asap7/ganymede_atu/eco
 BUS_SLICE_RESULTS ?= $(BUS_ROOT)/build/flow/atu_slice/results/asap7/atu_slice/eco
 BUS_DIR ?= $(BUS_ROOT)/build/bus_plan
 

@@ -104,6 +104,7 @@ package atu_bench_pkg;
   longint issued_cycle [logic [27:0]];
   bit stale_request;
   bit stale_taken;
+  longint stale_taken_cycle;
   logic [5:0] stale_id;
   line_data_t stale_data;
 
@@ -142,6 +143,7 @@ package atu_bench_pkg;
     issued_cycle.delete();
     stale_request = 1'b0;
     stale_taken = 1'b0;
+    stale_taken_cycle = -1;
     stale_id = '0;
     stale_data = '0;
   endfunction

@@ -167,6 +167,7 @@ module atu_dram_model
           walks_by_host[answer.host]--;
         end else begin
           stale_taken = 1'b1;
+          stale_taken_cycle = now;
         end
         answering = 1'b0;
       end
@@ -186,8 +187,21 @@ module atu_dram_model
       if (walk_req_valid === 1'b1 && walk_req_ready && checks_on)
         take_walk(walk_req_addr, walk_req_id);
     end else begin
-      walk_req_ready = 1'b0;
-      walk_rsp_valid = 1'b0;
+      // The controller is not in our reset. It stays ready for reads, which it
+      // cancels, and a stale line is offered from inside the reset, so that the
+      // unit must take neither until its ports open.
+      if (!answering && stale_request)
+        choose_answer();
+      walk_rsp_valid = answering;
+      walk_rsp_id = answering ? answer.id : 6'(source.next());
+      walk_rsp_err = answering ? answer.error : 1'(source.next());
+      walk_rsp_data = answering ? answer.data : {16{source.next()}};
+      if (answering && walk_rsp_ready === 1'b1) begin
+        stale_taken = 1'b1;
+        stale_taken_cycle = now;
+        answering = 1'b0;
+      end
+      walk_req_ready = source.chance(dram_ready_percent);
     end
   end
 

@@ -23,6 +23,12 @@ module atu_ring_agent
   longint sent;
   random_source source;
 
+  // Bytes sent only while the node is in reset, which it must ignore
+  logic [7:0] unheard [$];
+
+  // Core cycle at which the node took a given byte, for the bytes watched
+  longint taken_cycle [longint];
+
   // Byte that the node took at the last edge
   logic [7:0] taken_byte;
   int taken_read;
@@ -74,6 +80,10 @@ module atu_ring_agent
   always @(posedge ring_clk) begin
     reset_samples = {reset_samples[1:0], ring_rst_n};
     edges++;
+    if (taken_valid)
+      foreach (taken_cycle[mark])
+        if (taken_cycle[mark] < 0 && sent >= mark)
+          taken_cycle[mark] = cycle;
   end
 
   function automatic void abort_reads();
@@ -139,6 +149,8 @@ module atu_ring_agent
       sent++;
       taken_byte = slot.idle ? {1'b0, 7'(source.next())} : slot.value;
       taken_read = slot.read;
+    end else if (!taken_valid && unheard.size() != 0) begin
+      taken_byte = unheard.pop_front();
     end else begin
       taken_byte = {1'b0, 7'(source.next())};
     end
@@ -186,6 +198,44 @@ module atu_ring_agent
     mark = queued;
     wait_sent(mark);
     @(negedge ring_clk);
+  endtask
+
+  // The core cycle of the ring_clk edge at which the node takes byte number
+  // mark, which must not have been taken yet when this is called
+  function automatic void watch_taken(input longint mark);
+    taken_cycle[mark] = -1;
+  endfunction
+
+  task automatic wait_taken(input longint mark, output longint edge_cycle);
+    while (taken_cycle[mark] < 0) begin
+      @(posedge ring_clk);
+      #0.1;
+    end
+    edge_cycle = taken_cycle[mark];
+    taken_cycle.delete(mark);
+  endtask
+
+  // Returns while byte number mark is on ring_in, half a ring_clk cycle
+  // before the edge that takes it
+  task automatic wait_placed(input longint mark);
+    while (sent < mark) begin
+      @(negedge ring_clk);
+      #0.1;
+    end
+  endtask
+
+  // A frame for the node to ignore, sent in the ring_clk cycles in which the
+  // node is in reset
+  function automatic void send_unheard(input logic [2:0] field, input int host, input logic [39:0] data);
+    logic [8*FRAME_BYTES-1:0] frame;
+    frame = ring_frame(field, 4'(host), data);
+    for (int index = 0; index < FRAME_BYTES; index++)
+      unheard.push_back(frame[8*index +: 8]);
+  endfunction
+
+  task automatic wait_unheard_sent();
+    while (unheard.size() != 0)
+      @(negedge ring_clk);
   endtask
 
   task automatic read_status(input int host, output logic [1:0] state, output bit aborted);

@@ -175,6 +175,7 @@ module ganymede_atu_tb;
   longint release_cycle;
   longint first_ready_cycle [PORTS];
   bit ready_seen [PORTS];
+  longint first_walk_ready_cycle;
 
   initial begin
     rst_n = 1'b0;
@@ -209,6 +210,7 @@ module ganymede_atu_tb;
     flushed = 1'b1;
     reset_cycle = 0;
     release_cycle = -1;
+    first_walk_ready_cycle = -1;
     channel_ready_percent = 100;
     completion_ready_percent = 100;
     passthrough_valid_percent = 50;
@@ -238,6 +240,7 @@ module ganymede_atu_tb;
       release_cycle = -1;
       ready_seen[0] = 1'b0;
       ready_seen[1] = 1'b0;
+      first_walk_ready_cycle = -1;
     end
     if (core_resetting && rst_n && release_cycle < 0)
       release_cycle = cycle;
@@ -258,6 +261,8 @@ module ganymede_atu_tb;
           fail($sformatf("ch%0d_valid is %b during the core reset and init sweep", channel, ch_valid[channel]));
       if (cpl_valid !== 1'b0)
         fail($sformatf("cpl_valid is %b during the core reset and init sweep", cpl_valid));
+      if (walk_req_valid !== 1'b0)
+        fail($sformatf("walk_req_valid is %b during the core reset and init sweep", walk_req_valid));
       if (walk_rsp_ready !== 1'b0 && (release_cycle < 0 || cycle < release_cycle + longint'(INIT_SWEEP_CYCLES)))
         fail($sformatf("walk_rsp_ready is %b during the core reset and init sweep", walk_rsp_ready));
       for (int port = 0; port < PORTS; port++)
@@ -265,6 +270,8 @@ module ganymede_atu_tb;
           fail($sformatf("req%0d_ready is %b during the core reset and init sweep", port, req_ready[port]));
     end
 
+    if (flushed && release_cycle >= 0 && first_walk_ready_cycle < 0 && walk_rsp_ready === 1'b1)
+      first_walk_ready_cycle = cycle;
     for (int port = 0; port < PORTS; port++)
       if (core_resetting && flushed && release_cycle >= 0 && !ready_seen[port] && req_ready[port] === 1'b1) begin
         ready_seen[port] = 1'b1;
@@ -1487,6 +1494,131 @@ module ganymede_atu_tb;
     if (window_passed == 0 || window_refused == 0)
       fail($sformatf("config: %0d requests passed and %0d were refused during host changes", window_passed,
                      window_refused));
+
+    disable_at_sweep_end(8);
+  endtask
+
+  // One request of stream_host on port 0 in every cycle, over its hot pages
+  bit stream_on;
+  bit stream_running;
+  int stream_host;
+  request stream_items [$];
+
+  task automatic stream_traffic();
+    int index;
+    index = 0;
+    while (stream_on) begin
+      if (port_queue[0].size() < 2) begin
+        stream_items.push_back(send(stream_host, hot_pages[stream_host][index % hot_pages[stream_host].size()],
+                                    1'(index / 3), 0));
+        index++;
+      end
+      @(negedge clk);
+    end
+    stream_running = 1'b0;
+  endtask
+
+  // A disable write judged while its host sweeps
+  //
+  // The host is enabled while its requests stream in, and the first one that
+  // passes marks the end of its sweep. A first enable times the sweep. In each
+  // trial after it a disable write follows the enable, queued so that its last
+  // byte is taken a given number of ring_clk cycles before the sweep ends. The
+  // host still refuses requests after the write's deadline, so the write was
+  // judged while the host was sweeping and must be dropped, and the host must
+  // stay enabled.
+  task automatic disable_at_sweep_end(input int host);
+    int ring_cycles;
+    longint sweep_cycles;
+    longint enable_mark;
+    longint disable_mark;
+    longint enable_edge;
+    longint disable_edge;
+    longint last_refused;
+    longint first_passed;
+    longint seen_passed;
+    int gap;
+    int draining_reads;
+    logic [1:0] state;
+
+    ring_cycles = int'(RING_PERIOD_NS / period_ns);
+    configure_host(host, table_base(host, 0), TABLE_PAGES);
+    build_hot_pages(host, 16);
+    sweep_cycles = 0;
+
+    for (int lead = 0; lead <= 6; lead = lead == 0 ? 3 : lead + 1) begin
+      begin_change(host, 1'b1);
+      enable_mark = u_ring.queue_write(FIELD_CONTROL, host, 40'd1);
+      u_ring.watch_taken(enable_mark);
+      disable_mark = 0;
+      if (lead > 0) begin
+        gap = int'(sweep_cycles / ring_cycles) - lead;
+        for (int index = 0; index < gap - u_ring.WRITE_GAP - FRAME_BYTES; index++)
+          u_ring.push_byte(1'b1, 8'h00, -1);
+        disable_mark = u_ring.queue_write(FIELD_CONTROL, host, 40'd0);
+        u_ring.watch_taken(disable_mark);
+      end
+
+      stream_host = host;
+      stream_items.delete();
+      stream_on = 1'b1;
+      stream_running = 1'b1;
+      fork
+        stream_traffic();
+      join_none
+      u_ring.wait_taken(enable_mark, enable_edge);
+      if (lead > 0)
+        u_ring.wait_taken(disable_mark, disable_edge);
+
+      // Stream until a request has passed, and a little longer
+      seen_passed = -1;
+      while (seen_passed < 0 || cycle < seen_passed + 16) begin
+        @(negedge clk);
+        if (seen_passed < 0)
+          foreach (stream_items[index])
+            if (stream_items[index].left && !stream_items[index].may_refuse)
+              seen_passed = cycle;
+        if (cycle > enable_edge + 4000) begin
+          fail($sformatf("config: no request of host %0d passed within 4000 cycles of its enable", host));
+          end_run();
+        end
+      end
+      stream_on = 1'b0;
+      while (stream_running)
+        @(negedge clk);
+      wait_quiet(2000);
+
+      first_passed = -1;
+      foreach (stream_items[index])
+        if (stream_items[index].accepted && !stream_items[index].may_refuse &&
+            (first_passed < 0 || stream_items[index].accept_cycle < first_passed))
+          first_passed = stream_items[index].accept_cycle;
+      last_refused = -1;
+      foreach (stream_items[index])
+        if (stream_items[index].accepted && !stream_items[index].may_pass &&
+            stream_items[index].accept_cycle < first_passed && stream_items[index].accept_cycle > last_refused)
+          last_refused = stream_items[index].accept_cycle;
+      note($sformatf("sweep of host %0d: enable taken in cycle %0d, disable in cycle %0d, last refusal %0d, first pass %0d",
+                     host, enable_edge, lead > 0 ? disable_edge : -1, last_refused, first_passed));
+
+      if (lead == 0) begin
+        sweep_cycles = first_passed - enable_edge;
+      end else begin
+        read_state(host, state);
+        repeat (2 * u_ring.WRITE_GAP)
+          @(negedge ring_clk);
+        if (state == HOST_ENABLED)
+          read_state(host, state);
+        if (last_refused <= disable_edge + 2 * ring_cycles)
+          fail($sformatf("config: host %0d was last refused while sweeping %0d cycles after its disable write was taken, not after the write's deadline",
+                         host, last_refused - disable_edge));
+        else if (state != HOST_ENABLED)
+          fail($sformatf("config: host %0d reads as %s after a disable write taken %0d cycles before its sweep ended, which must be dropped",
+                         host, state_name(state), first_passed - disable_edge));
+      end
+      settle(host, 1'b1);
+      disable_host(host, draining_reads);
+    end
   endtask
 
   // Two hosts enabled back to back with new tables
@@ -1614,22 +1746,15 @@ module ganymede_atu_tb;
     end
   endtask
 
-  // An enable that reaches the core during the init sweep. The host must
-  // read as sweeping until the init sweep and then its own sweep have run,
-  // and requests taken before then are refused.
-  task automatic enable_during_init(input int host);
-    longint released;
+  // An enable that reaches the core during the init sweep, sent by the
+  // caller. The host must read as sweeping until the init sweep and then its
+  // own sweep have run, and requests taken before then are refused.
+  task automatic enable_during_init(input int host, input longint released);
     longint earliest;
     logic [1:0] state;
     request probes [$];
     int reads;
 
-    released = cycle;
-    begin_change(host, 1'b1);
-    u_ring.write_register(FIELD_CONTROL, host, 40'd1);
-    if (cycle >= released + longint'(INIT_SWEEP_CYCLES))
-      fail($sformatf("core_reset: the enable of host %0d crossed %0d cycles after the reset, after the init sweep",
-                     host, cycle - released));
     for (int index = 0; index < 4; index++)
       probes.push_back(send(host, fresh_page(host, index, index), 1'(index), -1));
     wait_core_ready();
@@ -1670,9 +1795,13 @@ module ganymede_atu_tb;
   task automatic run_core_reset();
     logic [BASE_W-1:0] crossing_base;
     longint mark;
+    longint released;
+    longint taken;
     request early [PORTS];
     int regions_before;
     page_t page;
+    logic [1:0] state;
+    bit held;
 
     bring_up(4);
     for (int host = 0; host < 4; host++)
@@ -1684,7 +1813,12 @@ module ganymede_atu_tb;
     gap_percent = 10;
     passthrough_valid_percent = 80;
     start_background();
-    wait_cycles(600);
+    wait_cycles(560);
+
+    // The channels and cpl stop taking beats, so that the reset finds beats
+    // held at the ports. Every ready is high again while the reset lasts.
+    channel_ready_percent = 0;
+    completion_ready_percent = 0;
 
     // A base write for host 6 that is still crossing when the reset comes
     crossing_base = 34'h2_5a00_0000;
@@ -1695,7 +1829,14 @@ module ganymede_atu_tb;
     if (walks_pending == 0 || outstanding == 0)
       fail($sformatf("core_reset: %0d walks and %0d requests in flight at the reset, expected some of each",
                      walks_pending, outstanding));
+    held = completion_held;
+    for (int channel = 0; channel < CHANNELS; channel++)
+      held |= channel_held[channel];
+    if (!held)
+      fail("core_reset: no translation or completion was held at a port when the reset came");
     assert_core_reset();
+    channel_ready_percent = 100;
+    completion_ready_percent = 100;
     wait_cycles(20);
 
     // The first access after the reset, waiting at both ports
@@ -1713,8 +1854,9 @@ module ganymede_atu_tb;
                        port, first_ready_cycle[port], early[port].accepted ?
                        $sformatf("taken in cycle %0d", early[port].accept_cycle) : "not taken"));
     wait_quiet(200);
-    if (!stale_taken)
-      fail("core_reset: the stale table line was never taken");
+    if (!stale_taken || stale_taken_cycle != first_walk_ready_cycle)
+      fail($sformatf("core_reset: the stale table line offered through the reset was taken in cycle %0d, walk_rsp_ready first rose in cycle %0d",
+                     stale_taken_cycle, first_walk_ready_cycle));
 
     // The base write for host 6 was raised across the reset, so the core
     // drops it and host 6 keeps the reset base of zero.
@@ -1746,13 +1888,24 @@ module ganymede_atu_tb;
     // A second reset with the request ports busy, then host 7 enabled
     // without a limit write: its limit is the reset value of zero, so every
     // request to it ends with TABLE. Its base is zero too, and a walk there
-    // would land in the retired table of host 6 and fail.
+    // would land in the retired table of host 6 and fail. The enable is the
+    // first ring access after the reset: its last byte is taken at the first
+    // ring_clk edge after rst_n rises, and it must be applied.
     start_background();
     wait_cycles(200 + stimulus.below(200));
     assert_core_reset();
     wait_cycles(10 + stimulus.below(20));
+    begin_change(7, 1'b1);
+    mark = u_ring.queue_write(FIELD_CONTROL, 7, 40'd1);
+    u_ring.watch_taken(mark);
+    u_ring.wait_placed(mark);
     release_core_reset();
-    enable_during_init(7);
+    released = cycle;
+    u_ring.wait_taken(mark, taken);
+    if (taken < released || taken >= released + longint'(RING_PERIOD_NS / period_ns))
+      fail($sformatf("core_reset: the last byte of the enable of host 7 was taken %0d cycles after the release, not at the first ring_clk edge",
+                     taken - released));
+    enable_during_init(7, released);
     for (int host = 0; host < 4; host++)
       configure_host(host, table_base(host, 2), TABLE_PAGES);
     enable_hosts(0, 4);
@@ -1762,6 +1915,33 @@ module ganymede_atu_tb;
     wait_cycles(1500);
     stop_background();
     wait_quiet(4000);
+
+    // A third reset in mid-traffic. The ring keeps working through it: a
+    // status read gives the cleared state of host 0, and an enable of host 8
+    // whose request is raised inside the reset is found raised afterwards
+    // and dropped.
+    start_background();
+    wait_cycles(200);
+    assert_core_reset();
+    stop_background();
+    wait_cycles(20);
+    read_state(0, state);
+    if (state != HOST_DISABLED)
+      fail($sformatf("core_reset: host 0 reads as %s during the core reset, expected disabled", state_name(state)));
+    mark = u_ring.queue_write(FIELD_CONTROL, 8, 40'd1);
+    u_ring.watch_taken(mark);
+    u_ring.wait_taken(mark, taken);
+    repeat (3)
+      @(negedge ring_clk);
+    release_core_reset();
+    wait_core_ready();
+    wait_cycles(INIT_SWEEP_CYCLES + HOST_SWEEP_CYCLES + 100);
+    for (int index = 0; index < 8; index++)
+      void'(send(8, fresh_page(8, index, index), 1'(index), -1));
+    wait_quiet(1000);
+    read_state(8, state);
+    if (state != HOST_DISABLED)
+      fail($sformatf("core_reset: host 8 reads as %s after an enable raised inside the reset", state_name(state)));
   endtask
 
   // Run: ring reset alone in mid-traffic
@@ -1773,6 +1953,9 @@ module ganymede_atu_tb;
     longint mark;
     int draining_reads;
     request held;
+    int accepted_before;
+    int translated_before;
+    int walks_before;
 
     bring_up(4);
     configure_host(6, table_base(6, 0), TABLE_PAGES);
@@ -1788,12 +1971,19 @@ module ganymede_atu_tb;
     // Reset in the middle of a status read: the node takes the command byte
     // during the synchronizer's delay and is reset before the status byte.
     // The first access after the reset is a status read queued during it.
+    // Requests, translations and walks go on meanwhile.
+    accepted_before = accepted_count;
+    translated_before = translated_count;
+    walks_before = walks_total;
     assert_ring_reset();
     u_ring.read_status(0, state, aborted);
     if (!aborted)
       fail("ring_reset: a status read cut by the ring reset completed");
     repeat (6)
       @(negedge ring_clk);
+    if (accepted_count == accepted_before || translated_count == translated_before || walks_total == walks_before)
+      fail($sformatf("ring_reset: %0d requests, %0d translations and %0d walks while the ring was in reset, expected some of each",
+                     accepted_count - accepted_before, translated_count - translated_before, walks_total - walks_before));
     fork
       u_ring.read_status(2, state, aborted);
       release_ring_reset();
@@ -1801,6 +1991,28 @@ module ganymede_atu_tb;
     if (aborted || state != HOST_ENABLED)
       fail($sformatf("ring_reset: the first status read after the ring reset gave %s, expected enabled",
                      aborted ? "nothing" : state_name(state)));
+
+    // A write and a status read sent while the node is in reset are ignored,
+    // so host 9 stays disabled and ring_out stays zero
+    assert_ring_reset();
+    repeat (3)
+      @(negedge ring_clk);
+    u_ring.send_unheard(FIELD_CONTROL, DISABLED_HOST, 40'd1);
+    u_ring.send_unheard(FIELD_STATUS, 0, 40'd0);
+    u_ring.wait_unheard_sent();
+    release_ring_reset();
+    read_state(DISABLED_HOST, state);
+    if (state != HOST_DISABLED)
+      fail($sformatf("ring_reset: host %0d reads as %s after an enable sent while the ring was in reset",
+                     DISABLED_HOST, state_name(state)));
+    repeat (int'(HOST_SWEEP_CYCLES * period_ns / RING_PERIOD_NS) + 20)
+      @(negedge ring_clk);
+    for (int index = 0; index < 4; index++)
+      void'(send(DISABLED_HOST, fresh_page(DISABLED_HOST, index, index), 1'(index), -1));
+    read_state(DISABLED_HOST, state);
+    if (state != HOST_DISABLED)
+      fail($sformatf("ring_reset: host %0d reads as %s long after an enable sent while the ring was in reset",
+                     DISABLED_HOST, state_name(state)));
 
     // Reset while a base write for host 6 is crossing; the first access
     // after it is the limit write

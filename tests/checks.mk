@@ -54,7 +54,7 @@ SCAN_DIR := $(BUILD)/scan
 SCAN_JOBS ?= 4
 SCAN_STAGE ?= 3_place
 SCAN_SLICE_ODB ?= $(BUILD)/flow/atu_slice/results/asap7/atu_slice/base/$(SCAN_STAGE).odb
-SCAN_TOP_ODB ?= $(BUILD)/flow/ganymede_atu/results/asap7/ganymede_atu/base/$(SCAN_STAGE).odb
+SCAN_TOP_ODB ?= $(BUILD)/flow/ganymede_atu/results/asap7/ganymede_atu/$(if $(filter 6_final,$(SCAN_STAGE)),eco,base)/$(SCAN_STAGE).odb
 SCAN_BREAK := tests/cases/scan_break_chain.tcl
 SCAN_MODELS := tb/models/fakeram_256x128.v tb/models/ICGx2_ASAP7_75t_L.v
 

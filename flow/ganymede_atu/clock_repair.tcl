@@ -20,8 +20,9 @@ estimate_parasitics -placement
 # Port registers far from the mean clock arrival of all port registers
 # (the east margin's table-line registers hang 150 um below the spine's
 # tree) are re-clocked, a group at a time, from a buffer of their own on
-# the ungated branch that brings them nearest the mean. A gated register
-# moves with its clock gate, so the gate is re-clocked instead.
+# the ungated leaf that brings them nearest the mean. A gated register
+# moves with its clock gate, so the gate is re-clocked instead. Only leaves
+# are used: a buffer on a trunk net slowed every leaf below it.
 source $::env(PROJECT_FLOW)/lib/clock_branches.tcl
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -119,12 +120,20 @@ dict for {name inst} $port_registers {
   set net [[$inst findITerm CLK] getNet]
   set anchor $inst
   while {![ungated_branch $net]} {
+    if {[$net getFirstOutput] eq "NULL"} {
+      utl::warn FLW 7059 "Clock net [$net getName] of port register [$inst getName] has no driver cell."
+      set anchor ""
+      break
+    }
     set driver [[$net getFirstOutput] getInst]
     if {[string match ICG* [[$driver getMaster] getName]]} {
       set anchor $driver
       break
     }
     set net [[clock_input $driver] getNet]
+  }
+  if {$anchor eq ""} {
+    continue
   }
   set key [expr {$anchor eq $inst ? [[[$inst findITerm CLK] getNet] getName] : [$anchor getName]}]
   if {![dict exists $anchors $key] || $anchor ni [dict get $anchors $key]} {
@@ -145,6 +154,9 @@ dict for {key members} $anchors {
   while {[llength $nets] > 0} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
@@ -171,7 +183,7 @@ utl::info FLW 7055 [format "Port registers: %d, mean clock arrival %.1f ps at SS
 set branches {}
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [$net getSigType] ne "CLOCK" || ![regexp {^(clkbuf|wire)} [[$driver getInst] getName]]} {
+  if {$driver eq "NULL" || [$net getSigType] ne "CLOCK" || ![regexp {^(clkbuf_leaf|delaybuf)} [[$driver getInst] getName]]} {
     continue
   }
   if {[ungated_branch $net] && [clock_root $net] eq "clk"} {
@@ -193,7 +205,14 @@ proc group_error { insts mean } {
 # by its arrival and distance, and the three best predictions are measured
 # in turn, all groups at once, since each estimate takes the whole top.
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set middle_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
+set strong_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
 set index 0
+foreach inst [$block getInsts] {
+  if {[regexp {^port_clock_(buffer|delay)_(\d+)$} [$inst getName] -> kind number]} {
+    set index [expr {max($index, $number + 1)}]
+  }
+}
 set plans [dict create]
 dict for {key members} $anchors {
   set original_error [group_error [dict get $outliers $key] $mean]
@@ -207,7 +226,9 @@ dict for {key members} $anchors {
   }
   set center_x [expr {$sum_x / [llength $members]}]
   set center_y [expr {$sum_y / [llength $members]}]
-  set buffer [odb::dbInst_create $block $buffer_master port_clock_buffer_$index]
+  set size [llength [dict get $outliers $key]]
+  set master [expr {$size > 12 ? $strong_master : ($size > 4 ? $middle_master : $buffer_master)}]
+  set buffer [odb::dbInst_create $block $master port_clock_buffer_$index]
   set clock_net [odb::dbNet_create $block port_clock_$index]
   $clock_net setSigType CLOCK
   [$buffer findITerm Y] connect $clock_net
@@ -271,24 +292,102 @@ for {set attempt 0} {$attempt < 3} {incr attempt} {
   }
 }
 
+# A group that no branch brought nearer hangs on its own net behind its
+# buffer, which is then judged with the delay below
+dict for {key plan} $plans {
+  lassign $plan buffer clock_net original_net original_error candidates choices best best_error
+  if {$best eq ""} {
+    set best [list $original_net]
+    dict set plans $key [lreplace $plan 6 7 $best 1e9]
+  }
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect [lindex $best 0]
+}
+estimate_parasitics -placement
+dict for {key plan} $plans {
+  if {[lindex $plan 7] >= 1e9} {
+    dict set plans $key [lreplace $plan 7 7 [group_error [dict get $outliers $key] $mean]]
+  }
+}
+
+# Groups still early on their best branch take one or two more buffers in
+# front of their own, for delay
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+for {set round 0} {$round < 2} {incr round} {
+  set extended {}
+  dict for {key plan} $plans {
+    lassign $plan buffer clock_net original_net original_error candidates choices best best_error
+    set insts [dict get $outliers $key]
+    if {$best_error <= 30.0} {
+      continue
+    }
+    set latest -1e9
+    foreach inst $insts {
+      set latest [expr {max($latest, [clock_arrival $inst])}]
+    }
+    if {$latest >= $mean} {
+      continue
+    }
+    set input [$buffer findITerm A]
+    set feed [$input getNet]
+    set delay [odb::dbInst_create $block $delay_master port_clock_delay_${index}]
+    set delay_net [odb::dbNet_create $block port_clock_delay_net_${index}]
+    incr index
+    $delay_net setSigType CLOCK
+    $input disconnect
+    $input connect $delay_net
+    [$delay findITerm A] connect $feed
+    [$delay findITerm Y] connect $delay_net
+    lassign [$buffer getLocation] x y
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    lappend extended [list $key $delay $delay_net $feed]
+  }
+  if {[llength $extended] == 0} {
+    break
+  }
+  estimate_parasitics -placement
+  foreach entry $extended {
+    lassign $entry key delay delay_net feed
+    set plan [dict get $plans $key]
+    lassign $plan buffer clock_net original_net original_error candidates choices best best_error
+    set error [group_error [dict get $outliers $key] $mean]
+    if {$error < $best_error - 5.0} {
+      dict set plans $key [lreplace $plan 7 7 $error]
+      continue
+    }
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $feed
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $delay_net
+  }
+}
+
 set moved 0
 dict for {key plan} $plans {
   lassign $plan buffer clock_net original_net original_error candidates choices best best_error
   set members [dict get $anchors $key]
-  if {$best eq ""} {
+  if {$best_error >= $original_error - 5.0} {
     foreach anchor $members {
       set pin [clock_input $anchor]
       $pin disconnect
       $pin connect $original_net
     }
+    set feed [[$buffer findITerm A] getNet]
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $clock_net
+    while {$feed ne "NULL" && [string match port_clock_delay_net_* [$feed getName]]} {
+      set delay [[$feed getFirstOutput] getInst]
+      set next [[$delay findITerm A] getNet]
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $feed
+      set feed $next
+    }
     utl::info FLW 7057 [format "Port clock group %s (%d cells) left on the tree: %.1f ps off the mean, no branch nearer." \
       $key [llength $members] $original_error]
     continue
   }
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect [lindex $best 0]
   incr moved
   utl::info FLW 7056 [format "Port clock group %s (%d cells) re-clocked from %s: %.1f ps off the mean by estimate, was %.1f." \
     $key [llength $members] [[lindex $best 0] getName] $best_error $original_error]

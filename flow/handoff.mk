@@ -1,0 +1,54 @@
+# Hand-off views for chip integration, from the final databases of both levels
+# (run after make signoff). Nothing here is committed but the scripts.
+
+HANDOFF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+HANDOFF_DIR ?= $(HANDOFF_ROOT)/build/handoff
+HANDOFF_RUN ?= make-signoff
+HANDOFF_SLICE = $(SLICE_ECO_RESULTS)
+HANDOFF_TOP = $(TOP_ECO_RESULTS)
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_LIBERTY_slow = $(call analysis_liberty,SS)
+HANDOFF_LIBERTY_typ = $(call analysis_liberty,TT)
+HANDOFF_LIBERTY_fast = $(call analysis_liberty,FF)
+
+# $(1) level, $(2) results, $(3) netlist top module, $(4) mode, $(5) SDC files,
+# $(6) extra Liberty (the slice's view at the top)
+handoff_sdc = HANDOFF_LIBERTY='$(HANDOFF_LIBERTY_slow) $(6)' HANDOFF_NETLIST=$(2)/6_final.v \
+  HANDOFF_DESIGN=$(3) HANDOFF_SPEF=$(2)/6_final.spef HANDOFF_SDC='$(5)' \
+  HANDOFF_OUT=$(HANDOFF_DIR)/$(1)/$(1)_$(4).sdc \
+  sta -no_init -no_splash -exit $(HANDOFF_ROOT)/flow/lib/handoff_sdc.tcl
+
+.PHONY: handoff handoff-top-views
+handoff: handoff-top-views
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/atu_slice $(HANDOFF_DIR)/ganymede_atu
+	cp $(HANDOFF_SLICE)/6_final.gds $(HANDOFF_DIR)/atu_slice/atu_slice.gds
+	cp $(HANDOFF_TOP)/6_final.gds $(HANDOFF_DIR)/ganymede_atu/ganymede_atu.gds
+	cp $(HANDOFF_SLICE)/6_final.v $(HANDOFF_DIR)/atu_slice/atu_slice.v
+	cp $(HANDOFF_TOP)/6_final.v $(HANDOFF_DIR)/ganymede_atu/ganymede_atu.v
+	cp $(HANDOFF_SLICE)/atu_slice.lef $(HANDOFF_DIR)/atu_slice/
+	cp $(HANDOFF_TOP)/ganymede_atu.lef $(HANDOFF_DIR)/ganymede_atu/
+	# The kit has one set of extraction rules, so each corner's SPEF is the same extraction
+	for corner in $(HANDOFF_CORNERS); do \
+	  cp $(HANDOFF_SLICE)/atu_slice_$$corner.lib $(HANDOFF_DIR)/atu_slice/ && \
+	  cp $(HANDOFF_TOP)/ganymede_atu_$$corner.lib $(HANDOFF_DIR)/ganymede_atu/ && \
+	  cp $(HANDOFF_SLICE)/6_final.spef $(HANDOFF_DIR)/atu_slice/atu_slice_$$corner.spef && \
+	  cp $(HANDOFF_TOP)/6_final.spef $(HANDOFF_DIR)/ganymede_atu/ganymede_atu_$$corner.spef || exit 1; \
+	done
+	$(call handoff_sdc,atu_slice,$(HANDOFF_SLICE),atu_slice,func,$(HANDOFF_ROOT)/constraints/atu_slice.sdc $(HANDOFF_ROOT)/constraints/func_mode.sdc,)
+	$(call handoff_sdc,atu_slice,$(HANDOFF_SLICE),atu_slice,shift,$(HANDOFF_ROOT)/constraints/atu_slice_shift.sdc,)
+	$(call handoff_sdc,ganymede_atu,$(HANDOFF_TOP),ganymede_atu,func,$(FLAT_SDC_func),$(HANDOFF_SLICE)/atu_slice_slow.lib)
+	$(call handoff_sdc,ganymede_atu,$(HANDOFF_TOP),ganymede_atu,shift,$(FLAT_SDC_shift),$(HANDOFF_SLICE)/atu_slice_slow.lib)
+	BUMPS_ODB=$(HANDOFF_TOP)/6_final.odb openroad -no_init -exit $(HANDOFF_ROOT)/flow/lib/bumps.tcl \
+	  > $(HANDOFF_DIR)/ganymede_atu/ganymede_atu_bumps.toml 2> $(HANDOFF_DIR)/bumps.log || { cat $(HANDOFF_DIR)/bumps.log; exit 1; }
+	PIN_MAP_ODB=$(HANDOFF_SLICE)/6_final.odb PIN_MAP_OUT=$(HANDOFF_DIR)/atu_slice/atu_slice_pins.csv \
+	  openroad -no_init -exit $(HANDOFF_ROOT)/flow/lib/pin_map.tcl
+	rm -f $(HANDOFF_DIR)/bumps.log
+	tclsh $(HANDOFF_ROOT)/flow/lib/manifest.tcl $(HANDOFF_DIR) $(HANDOFF_RUN) \
+	  "$$(git -C $(HANDOFF_ROOT) rev-parse HEAD)$$(git -C $(HANDOFF_ROOT) diff --quiet HEAD || echo ' with local changes')"
+
+# The top's abstract and Liberty, one session a corner
+handoff-top-views:
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(HANDOFF_ROOT)/flow/lib/views.tcl CORNERS=$$corner \
+	    VIEW_SOURCE=6_final RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
