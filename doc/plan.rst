@@ -641,19 +641,33 @@ run                       what it covers
                           both sides, reads and writes
 ``+test=config``          disable under traffic, dropped base and limit writes,
                           re-enable with a sweep while other hosts run, a
-                          reconfiguration with a slow walk outstanding
+                          reconfiguration with a slow walk outstanding, a
+                          disable write taken 3 to 6 ``ring_clk`` cycles
+                          before its host's sweep ends, which is dropped
 ``+test=core_reset``      a core reset alone in mid-traffic with walks
-                          outstanding, a stale walk answer after it, a
-                          configuration write across it, the pass-through
-                          through it, an access in the first cycle after it
+                          outstanding and beats held at the ports, a stale
+                          walk answer taken in the first ``walk_rsp_ready``
+                          cycle after it, a configuration write across it,
+                          the pass-through through it, an access in the first
+                          cycle after it, an enable taken at the first
+                          ``ring_clk`` edge after it, a status read during it
+                          and a dropped enable raised inside it
 ``+test=ring_reset``      a ring reset alone in mid-traffic and during a write,
-                          the first ring access after it
+                          with requests, translations and walks going on, the
+                          first ring access after it, a write and a status
+                          read sent during it, which are ignored
 ``+test=backpressure``    random ready on every output with misses and errors
                           mixed in
 ``+test=replace``         more than four lines into one set of one bank, read
                           back
 ``+test=random +seed=1``  random traffic, faults, ready and DRAM latency, with
 and ``+seed=2``           hosts disabled, rewritten and enabled again under it
+every run                 the entries of every two-entry FIFO (receive FIFOs
+                          of the merges, skid buffers of the crossbar) change
+                          only at a rising edge of ``clk``, by a checker bound
+                          into ``atu_fifo2``. Each entry has its own clock
+                          gate, and an entry loaded on the wrong edge shows at
+                          no port.
 ========================  ====================================================
 
 The slice's message protocol and its pipeline are model-checked in Murphi
