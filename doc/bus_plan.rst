@@ -11,7 +11,8 @@ register placed in the middle of a hop that would not fit in one cycle.
 The table at the end of this page is generated from the top's database. It
 gives every bus its width, its stations, its route and wire length by layer,
 the M6 and M7 tracks it takes over the slices, and the worst setup and hold
-slack of every segment.
+slack of every segment. It also gives the routing use of the spine on each
+layer and the tracks left across the spine where it is most crowded.
 
 Buses
 -----
@@ -26,12 +27,12 @@ the block. Each station flop is placed in the channel row nearest its own pin,
 so every bit runs straight along M6 at its pin's height.
 
 **Line broadcast.** The walker at the east end sends each table line with its
-miss entry, error flag and one valid per slice. A station in the middle of the
-spine registers it once more and drives the ``fill_*`` pins of all eight
-slices. The station halves the longest hop, from the east end to column 0,
-which would otherwise carry 512 bits with an eight-way fanout across the whole
-die. The plan runs the broadcast on M6 over the south row with M7 drops at
-each column (*Design review*, DR-9), to keep it out of the spine's worst cut.
+miss entry, error flag and one valid per slice. A station (``u_fill_station``)
+registers it once more and drives the ``fill_*`` pins of all eight slices. The
+plan put the station in the middle of the spine, to halve the hop from the east
+end to column 0, and ran the broadcast on M6 over the south row. The routed top
+has the station at the east end and the broadcast in the spine (section The
+line broadcast in the spine).
 
 **Ingress fanout.** Register I1 at the west end drives the two lookup buses
 (96 header bits and a valid per slice each) straight to every slice, and each
@@ -77,12 +78,67 @@ removed on M6 and M7 only (``flow/ganymede_atu/fastroute.tcl``), the overflow
 fell to 1 (run ``top-congestion-2``). The cause and the figures are in the run
 record *Top global route: the north-row bands*.
 
-Over the south row the placed database does not yet show the planned
-broadcast. The broadcast station sits in the spine and every ``fill_*`` pin is
-on a slice's spine edge, so all the broadcast's nets have their pins in the
-spine and the table finds none of them over the south row. Whether the router
-keeps them in the spine is seen only in the routed table, and until then DR-9
-is not closed.
+Over the south row the buses take only 16 M6 tracks at the busiest slice,
+because the line broadcast stayed in the spine.
+
+The line broadcast in the spine
+-------------------------------
+
+The design review counted about 1,310 bits across a cut of the spine west of
+column 3, against about 1,490 usable M4 and M6 tracks (*Design review*, DR-9).
+Its fix was to take the line broadcast out of the spine, on M6 over the south
+row with an M7 drop at each column, and the plan put the broadcast's station in
+the middle of the spine.
+
+The routed top does otherwise. Every pin of the broadcast is in the spine (the
+walker, the station and the ``fill_*`` pins on the slices' spine edges), and
+the router kept the wires there too. In run ``bus-plan-top-route-1`` only 10 of
+the broadcast's 4,274 nets reach over a slice, and they take 4 M6 tracks over
+the busiest slice of the south row. Its wire is mostly M4, M5 and M6 (89,706,
+107,412 and 102,558 um), with 2,906 um of M7. Note that the station sits at the
+east end of the spine, next to the walker, and not in the middle. The hop from
+the walker to the station is therefore short, and the hop from the station to
+column 0 runs almost the whole length of the spine.
+
+The spine is 50.0 um tall and 611.6 um long. The table below gives, for the
+horizontal layers, the signal wires that cross a north-south cut against the
+tracks that the power straps leave, at the middle of the channel west of
+column 3 and at the x where most wires of each layer cross. The broadcast's
+own wires are in parentheses.
+
+=====  ====================  =========================  ==================
+layer  whole spine, use      cut west of column 3       busiest x
+=====  ====================  =========================  ==================
+M2     30.1%                 271 (108) of 1,112 tracks  523 of 1,126, at
+                                                        352.5 um
+M4     39.7%                 473 (202) of 1,042         615 of 1,042, at
+                                                        425.7 um
+M6     50.8%                 486 (203) of 734           572 of 734, at
+                                                        379.2 um
+=====  ====================  =========================  ==================
+
+On the vertical layers the spine uses 12.1% of M3, 27.6% of M5 and 1.3% of M7.
+At the review's cut, M4 and M6 carry 959 wires, 405 of them the broadcast's,
+against 1,776 tracks left by power. The review had allowed about a fifth of the
+tracks for power, but the straps take 48 of the 782 M6 tracks and none of M4.
+Where M6 is busiest it is 77.9% used, which leaves 162 tracks.
+
+The broadcast's segments, with extracted parasitics, setup at SS and hold at
+FF:
+
+==================================  ==============  =============
+segment                             setup, ps       hold, ps
+==================================  ==============  =============
+``u_walker`` to ``u_fill_station``  871.5           5.5
+``u_fill_station`` to a slice       189.7 to 603.0  11.1 to 221.8
+==================================  ==============  =============
+
+The worst setup is to ``u_slice_4`` (189.7 ps) and to ``u_slice_0``
+(194.1 ps), the two slices of column 0 at the far end of the long hop. The
+worst hold is to ``u_slice_2`` (11.1 ps). Every segment meets setup and hold
+with the station at the east end, so the spine holds the broadcast, and we
+close DR-9 on these figures rather than route the broadcast over the south
+row. The station stays where placement put it.
 
 How the table is made
 ---------------------
@@ -105,6 +161,20 @@ propagated clocks once the database has a clock tree, and the SPEF of the
 stage where one exists, else parasitics estimated from placement. The table's
 header says which.
 
+The spine is the band between the two rows of slices, taken from the slice
+instances, over the whole width of the die. For each layer from M2 to M7 the
+table counts the tracks across the spine from the database's track grid (M2
+has 7 tracks in each 270 nm row, fewer than its 36 nm pitch would give), and
+the capacity is those tracks times the spine's length in the layer's
+direction. A power shape takes every track that lies closer to it than the
+layer's spacing plus half its width. Only wires in the layer's preferred
+direction count, clipped to the spine, from every net except power and ground
+(clock nets included). Vias, wrong-way jogs and patches are left out, and a
+wire takes one track whatever its width. At a cut the table counts the wires
+that cross it, so a net that crosses twice takes two tracks. The use is the
+signal wire over what power leaves. From the global route guides each guide
+counts as a wire, and before routing the spine's rows read "not routed".
+
 =====================================  =========================================
 command                                what it does
 =====================================  =========================================
@@ -112,14 +182,16 @@ command                                what it does
                                        SPEF
 ``make bus-plan BUS_STAGE=5_1_grt``    the table from another stage, here the
                                        global route guides
-``make bus-plan-fault``                checks that a missing database and a bus
-                                       pattern that matches nothing both fail
+``make bus-plan-fault``                checks that a missing database, a bus
+                                       pattern that matches nothing and a
+                                       spine layer that the technology lacks
+                                       all fail
 =====================================  =========================================
 
 The script fails with a ``BUS-PLAN FAIL`` line when the database or an input
 file is missing, a pattern matches nothing, a bus has zero bits, a segment has
-no net or no setup path, or a section of the table is empty, and it then
-writes no table.
+no net or no setup path, a spine layer is missing or has no tracks, or a
+section of the table is empty, and it then writes no table.
 
 Note that the hold slack from ``rst_n`` to the synchronizer reads "no path",
 because the constraints cut hold on the asynchronous reset pins. The scan

@@ -59,4 +59,5 @@ bus-plan-fault:
 	rm -rf $(BUS_FAULT_DIR)
 	$(call bus_fault,missing_database,BUS_ODB=$(BUS_FAULT_DIR)/absent.odb,database not found)
 	$(call bus_fault,empty_bus,BUS_EDITS=$(BUS_ROOT)/tests/cases/bus_plan_empty_bus.tcl,pass_through: bus has zero bits)
-	@echo "bus-plan-fault: a missing database and a bus of zero bits both fail"
+	$(call bus_fault,spine_layer,BUS_EDITS=$(BUS_ROOT)/tests/cases/bus_plan_spine_layer.tcl,spine: no routing layer M10)
+	@echo "bus-plan-fault: a missing database, a bus of zero bits and an unknown spine layer all fail"

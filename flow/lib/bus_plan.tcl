@@ -125,7 +125,10 @@ bus sweep {
   returns {sweep_done sweep_busy*}
 }
 
-# A test case can change the buses before the database is read
+# Layers whose use in the spine is tabled
+set spine_layers {M2 M3 M4 M5 M6 M7}
+
+# A test case can change the buses or the layers before the database is read
 if {[info exists ::env(BUS_EDITS)] && $::env(BUS_EDITS) ne ""} {
   require_file "bus edits" $::env(BUS_EDITS)
   source $::env(BUS_EDITS)
@@ -207,6 +210,77 @@ foreach side {north south} {
   set m6_tracks($side) [expr {$row_height($side) / $m6_pitch}]
 }
 set m7_tracks [expr {$column_width / $m7_pitch}]
+
+# Spine: between the two rows, over the whole die width
+set row_edges [dict create north {} south {}]
+foreach inst $slices {
+  set box [$inst getBBox]
+  dict lappend row_edges $row([$inst getName]) [expr {$row([$inst getName]) eq "north" ? [$box yMin] : [$box yMax]}]
+}
+if {[llength [dict get $row_edges north]] == 0 || [llength [dict get $row_edges south]] == 0} {
+  stop "spine: the slices do not form two rows"
+}
+set die [$block getDieArea]
+set spine [list [$die xMin] [tcl::mathfunc::max {*}[dict get $row_edges south]] \
+             [$die xMax] [tcl::mathfunc::min {*}[dict get $row_edges north]]]
+lassign $spine spine_x0 spine_y0 spine_x1 spine_y1
+if {$spine_y1 <= $spine_y0} {
+  stop "spine: the slice rows overlap"
+}
+
+# The cut through the channel west of column 3
+set column_edges [dict create]
+foreach inst $slices {
+  set box [$inst getBBox]
+  dict set column_edges [$box xMin] [$box xMax]
+}
+set column_left [lsort -integer [dict keys $column_edges]]
+if {[llength $column_left] < 4} {
+  stop "spine: [llength $column_left] slice columns, 4 expected"
+}
+set channel_x [expr {([dict get $column_edges [lindex $column_left 2]] + [lindex $column_left 3]) / 2}]
+
+# Tracks of each layer across the spine, from the track grid. M2's grid is
+# not at its pitch (7 tracks a 270 nm row), so the pitch would overstate it.
+foreach name $spine_layers {
+  set layer [$tech findLayer $name]
+  if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+    stop "spine: no routing layer $name in the technology"
+  }
+  set grid [$block findTrackGrid $layer]
+  if {$grid eq "NULL"} {
+    stop "spine: $name has no tracks in the database"
+  }
+  set preferred($name) [$layer getDirection]
+  switch $preferred($name) {
+    HORIZONTAL {
+      set axis Y
+      set across [list $spine_y0 $spine_y1]
+    }
+    VERTICAL {
+      set axis X
+      set across [list $spine_x0 $spine_x1]
+    }
+    default {
+      stop "spine: $name has no preferred direction"
+    }
+  }
+  set positions {}
+  for {set pattern 0} {$pattern < [$grid getNumGridPatterns$axis]} {incr pattern} {
+    lassign [$grid getGridPattern$axis $pattern] origin count step
+    for {set index 0} {$index < $count} {incr index} {
+      set position [expr {$origin + $index * $step}]
+      if {$position >= [lindex $across 0] && $position < [lindex $across 1]} {
+        lappend positions $position
+      }
+    }
+  }
+  if {[llength $positions] == 0} {
+    stop "spine: $name has no track in the spine"
+  }
+  set spine_tracks($name) [lsort -integer -unique $positions]
+  set keep_out($name) [expr {[$layer getSpacing] + [$layer getWidth] / 2}]
+}
 
 # Netlist queries
 proc block_of { name } {
@@ -866,6 +940,147 @@ dict for {name spec} $buses {
   dict set buses $name use $use
 }
 
+# Spine use: wires in the preferred direction of every net but power and
+# ground (clocks included), clipped to the spine. Wrong-way jogs, vias and
+# patches are not counted, and a wire takes one track whatever its width.
+proc tracks_between { name low high } {
+  upvar #0 spine_tracks spine_tracks
+  set first [expr {[lsearch -sorted -integer -bisect $spine_tracks($name) $low] + 1}]
+  set last [lsearch -sorted -integer -bisect $spine_tracks($name) [expr {$high - 1}]]
+  return [list $first $last]
+}
+
+# A box along its layer: start, end, position across, length inside the
+# spine, and the spine's edges across
+proc along_spine { name box } {
+  upvar #0 preferred preferred spine spine
+  lassign $box x0 y0 x1 y1
+  lassign $spine sx0 sy0 sx1 sy1
+  if {$preferred($name) eq "HORIZONTAL"} {
+    return [list $x0 $x1 [expr {($y0 + $y1) / 2}] [expr {max(0, min($x1, $sx1) - max($x0, $sx0))}] $sy0 $sy1]
+  }
+  return [list $y0 $y1 [expr {($x0 + $x1) / 2}] [expr {max(0, min($y1, $sy1) - max($y0, $sy0))}] $sx0 $sx1]
+}
+
+set broadcast_nets [dict create]
+foreach net [dict get $buses line_broadcast nets] {
+  dict set broadcast_nets $net 1
+}
+foreach name $spine_layers {
+  set spine_signal($name) 0
+  set spine_power($name) 0
+  set spine_wires($name) {}
+  set spine_straps($name) {}
+}
+if {$routing ne "none"} {
+  foreach net [$block getNets] {
+    if {![signal_net $net]} {
+      continue
+    }
+    set broadcast [dict exists $broadcast_nets $net]
+    foreach piece [net_pieces $net] {
+      lassign $piece name length box
+      if {![info exists preferred($name)]} {
+        continue
+      }
+      lassign $box x0 y0 x1 y1
+      set horizontal [expr {$preferred($name) eq "HORIZONTAL"}]
+      if {$routing eq "wires" && ($horizontal ? $y0 != $y1 || $x0 == $x1 : $x0 != $x1 || $y0 == $y1)} {
+        continue
+      }
+      lassign [along_spine $name $box] from to position inside low high
+      if {$inside == 0 || $position < $low || $position >= $high} {
+        continue
+      }
+      set spine_signal($name) [expr {$spine_signal($name) + $inside}]
+      if {$horizontal} {
+        lappend spine_wires($name) [list $from $to $broadcast]
+      }
+    }
+  }
+}
+
+# Power takes every track closer to a shape than the layer's spacing plus
+# half its width
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      set name [[$box getTechLayer] getName]
+      if {![info exists preferred($name)]} {
+        continue
+      }
+      lassign [along_spine $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]] from to position inside
+      set half_across [expr {$preferred($name) eq "HORIZONTAL" ? [$box yMax] - $position : [$box xMax] - $position}]
+      lassign [tracks_between $name [expr {$position - $half_across - $keep_out($name)}] \
+                 [expr {$position + $half_across + $keep_out($name)}]] first last
+      if {$inside == 0 || $last < $first} {
+        continue
+      }
+      set spine_power($name) [expr {$spine_power($name) + $inside * ($last - $first + 1)}]
+      if {$preferred($name) eq "HORIZONTAL"} {
+        lappend spine_straps($name) [list $from $to $first $last]
+      }
+    }
+  }
+}
+
+# Tracks at a north-south cut: those taken by power, and the wires that cross
+# it, all of them and those of the line broadcast
+proc cut_use { name x } {
+  upvar #0 spine_wires spine_wires spine_straps spine_straps
+  set taken [dict create]
+  foreach strap $spine_straps($name) {
+    lassign $strap from to first last
+    if {$from < $x && $x < $to} {
+      for {set index $first} {$index <= $last} {incr index} {
+        dict set taken $index 1
+      }
+    }
+  }
+  set signal 0
+  set broadcast 0
+  foreach wire $spine_wires($name) {
+    lassign $wire from to on_broadcast
+    if {$from < $x && $x < $to} {
+      incr signal
+      incr broadcast $on_broadcast
+    }
+  }
+  return [list [dict size $taken] $signal $broadcast]
+}
+
+# The x where most wires of a layer cross, by a sweep over the wire ends.
+# Ends sort ahead of starts at one x (lsort is stable), so that abutting
+# wires do not add.
+proc busiest_x { name } {
+  upvar #0 spine_wires spine_wires
+  set events {}
+  foreach wire $spine_wires($name) {
+    lassign $wire from to
+    lappend events [list $from 1] [list $to -1]
+  }
+  set events [lsort -integer -index 0 [lsort -integer -index 1 $events]]
+  set count 0
+  set most -1
+  set best {}
+  for {set index 0} {$index < [llength $events] - 1} {incr index} {
+    lassign [lindex $events $index] x change
+    incr count $change
+    set next [lindex $events $index+1 0]
+    if {$next > $x && $count > $most} {
+      set most $count
+      set best [expr {($x + $next) / 2}]
+    }
+  }
+  return $best
+}
+
 # Timing: the Liberty of each corner is read, so SS setup and FF hold come
 # from one session. Clocks are propagated once the database has a clock tree.
 set clock_net [[$block findBTerm clk] getNet]
@@ -1138,6 +1353,61 @@ row $file [list "tracks over a slice" [group_digits [expr {int($m6_tracks(north)
   [group_digits [expr {int($m7_tracks)}]]]
 puts $file ""
 
+# Spine by layer, then the cut west of column 3 and the busiest x of each
+# horizontal layer
+proc um { value } {
+  upvar #0 dbu dbu
+  return [format "%.1f" [expr {double($value) / $dbu}]]
+}
+
+proc percent { part whole } {
+  return [expr {$whole > 0 ? [format "%.1f" [expr {100.0 * $part / $whole}]] : "no track"}]
+}
+
+set spine_total 0
+if {$routing eq "none"} {
+  table $file "Routing use of the spine" {layer use} {14 86}
+  row $file [list [join $spine_layers ", "] "not routed"]
+} else {
+  table $file "Routing use of the spine by layer (y [um $spine_y0] to [um $spine_y1] um, x [um $spine_x0] to [um $spine_x1] um), from $rows_text" \
+    {layer direction tracks "capacity, um" "power, um" "signal, um" "use, %"} {8 12 10 14 14 14 10}
+  foreach name $spine_layers {
+    set length [expr {$preferred($name) eq "HORIZONTAL" ? $spine_x1 - $spine_x0 : $spine_y1 - $spine_y0}]
+    set capacity [expr {[llength $spine_tracks($name)] * $length}]
+    row $file [list $name [string tolower $preferred($name)] [group_digits [llength $spine_tracks($name)]] \
+      [micron $capacity] [micron $spine_power($name)] [micron $spine_signal($name)] \
+      [percent $spine_signal($name) [expr {$capacity - $spine_power($name)}]]]
+    set spine_total [expr {$spine_total + $spine_signal($name)}]
+  }
+  puts $file ""
+
+  table $file "Tracks across a north-south cut of the spine, from $rows_text" \
+    {cut "x, um" layer tracks power left signal "line broadcast" "use, %"} {16 8 8 8 8 8 8 10 8}
+  foreach cut {channel busiest} {
+    foreach name $spine_layers {
+      if {$preferred($name) ne "HORIZONTAL"} {
+        continue
+      }
+      if {$cut eq "channel"} {
+        set label "west of column 3"
+        set x $channel_x
+      } else {
+        set label "busiest x"
+        set x [busiest_x $name]
+        if {$x eq ""} {
+          fail "spine: no $name wire runs along the spine"
+          continue
+        }
+      }
+      lassign [cut_use $name $x] taken signal broadcast
+      set left [expr {[llength $spine_tracks($name)] - $taken}]
+      row $file [list $label [um $x] $name [group_digits [llength $spine_tracks($name)]] $taken \
+        [group_digits $left] [group_digits $signal] [group_digits $broadcast] [percent $signal $left]]
+    }
+  }
+}
+puts $file ""
+
 # Slack per segment
 table $file "Worst slack per segment, ps" {bus segment "setup, SS" "hold, FF"} {14 46 12 12}
 set segment_rows 0
@@ -1158,6 +1428,9 @@ if {$sections == 0} {
 }
 if {$segment_rows == 0} {
   fail "the slack section is empty"
+}
+if {$routing ne "none" && $spine_total == 0} {
+  fail "the spine section is empty"
 }
 if {[llength $failures] > 0} {
   file delete $temporary
