@@ -172,3 +172,19 @@ clock-skew:
 	test $$status -eq 0
 	{ head -1 $(SKEW_DIR)/$(LEVEL)_ss.csv; tail -q -n +2 $(SKEW_DIR)/$(LEVEL)_ss.csv $(SKEW_DIR)/$(LEVEL)_ff.csv; } \
 	  > $(SKEW_DIR)/$(LEVEL).csv
+
+# The slice's timing view against the routed slice: clock-to-output of a few
+# ports at four loads, SS
+VIEW_CHECK_PORTS ?= lookup_ready miss_valid xlat_valid
+.PHONY: view-check
+view-check:
+	VIEW_LIBERTY='$(ANALYSIS_LIBERTY_ss)' VIEW_NETLIST=$(ANALYSIS_SLICE_RESULTS)/6_final.v \
+	  VIEW_SPEF=$(ANALYSIS_SLICE_RESULTS)/6_final.spef \
+	  VIEW_SDC='$(ANALYSIS_ROOT)/constraints/atu_slice.sdc $(ANALYSIS_ROOT)/constraints/func_mode.sdc' \
+	  VIEW_LIB=$(ANALYSIS_SLICE_RESULTS)/atu_slice_slow.lib VIEW_PORTS='$(VIEW_CHECK_PORTS)' \
+	  sta -no_init -no_splash -exit $(ANALYSIS_ROOT)/flow/lib/view_check.tcl
+
+# A port the view does not have must fail
+.PHONY: view-check-fault
+view-check-fault:
+	! $(MAKE) -s view-check VIEW_CHECK_PORTS=no_such_port
