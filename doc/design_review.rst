@@ -250,3 +250,99 @@ still open. The run records in ``runs/`` hold the details.
      - One slice M5 strap lay across an SRAM edge and lost 109 vias.
      - The straps are offset so that every SRAM edge is 0.9 um clear.
      - ``slice-place-4``: no PDN-0110 warning.
+
+Findings from the first routed top
+----------------------------------
+
+Reading the first routed top and its whole sign-off run (``signoff-top-2``)
+gave eleven more findings. Each row names the run that shows the fix, or the
+figure that is still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 34 26
+
+   * - ID
+     - finding
+     - fix
+     - shown by
+   * - R8
+     - VSS dropped 21.9% over the spine while VDD passed with equal strap and
+       via totals.
+     - The spine's outermost rails are both VSS, and with a slice grid halo
+       of 2 um the core M5 straps stopped short of them, so they were fed only
+       from the channels, 146 um apart. The halo is now 1 um.
+     - ``top-ir.rst``: 8 and 11 via stacks on the two edge rails became 113
+       each; a grid-only analysis with sign-off's powers read 1.33%.
+       ``signoff-top-3`` no longer shows the spine, but now counts each
+       slice's own 23.7 mW and reads VDD 5.43% and VSS 5.25% at the slices'
+       pins; open, see ``top-ir-2.rst``.
+   * - R9
+     - 252 pins over the slew limit on the 300 um pass-through hop.
+     - A placed repeater bank, one ``BUFx6f`` per bit at its bit's row in the
+       channel between slices 1 and 2, and the top ECO's slew repair with
+       20% margin on the flow's extraction.
+     - ``top-route-2``; see the electrical group of ``signoff-top-3``.
+   * - R10
+     - Setup -33.1 ps from ``u_slice_7/lookup_ready``, which flat timing read
+       33 ps better.
+     - The slice's views were written from the routed ECO slice with its SPEF,
+       one corner a session, without a clock driver. The view's
+       clock-to-output lies 18 to 28 ps under the routed slice's, the 5% late
+       derate that the top then applies, so the view hides no delay. The
+       ingress logic was not changed.
+     - ``view-check-1``; the path's slack in ``signoff-top-3``.
+   * - R11
+     - Flat timing counted the slices' registers in the mean clock arrival
+       that the port budgets start from; hold misses on ``pt_in_*`` and on
+       the slices' miss outputs.
+     - The flat script stops the clock at each slice's clock pin while the
+       constraints pick their reference. The SPEF join kept only the first
+       node of a coupling capacitor and lost half of the top's capacitance;
+       it now keeps the net's own node.
+     - ``flat-timing-4`` (reference); ``flat-timing-5`` on the final top.
+   * - R12
+     - Each ``scan_out`` port had two drivers in the written top netlist.
+     - Each chain ends on a buffer of its own beside its port, and the
+       slice-side net that carried the port's name is renamed. The slice's
+       netlist had no such fault.
+     - ``signoff-top-3``: structure passes on ``top-route-2``'s netlist.
+   * - R13
+     - The top's tree took 5,324 hold buffers, most on scan hops.
+     - The top's chains are stitched again by clock-tree leaf after the tree.
+     - ``top-route-2``: 2,407 hold buffers at the tree, 1,461 more at global
+       route (1,320 before).
+   * - R14
+     - Chain 4 ended on a ``ring_clk`` flop, so ``scan_out[4]`` came from the
+       ring domain.
+     - The ring flops sit in the middle of chain 4 between two lockup latches;
+       every chain begins and ends on ``clk`` flops.
+     - Scan shift on ``top-route-2``'s chains passes at ring skews of -4.5 to
+       +4.5 ns with 2 lockup latches; the ``[[crossing]]`` entry is removed.
+   * - R15
+     - Port skew 84.6 ps at the walker's response registers; 113 ps clock
+       slew at the reset synchronizer, placed on the south edge.
+     - The synchronizers are moved to the middle of the spine before the
+       tree. After the tree, port registers more than 40 ps off the mean are
+       re-clocked, a group at a time, from the leaf that brings them nearest.
+     - ``top-route-2``: 29 of 60 groups moved; see the clocks group of
+       ``signoff-top-3``.
+   * - R16
+     - The shift constraints' hold cut and the lockup latch were not run
+       again at the top.
+     - Shift timing at SS and FF on the routed top.
+     - ``signoff-top-3`` (slack, shift) and ``flat-timing-5``.
+   * - R17
+     - Two top mutants survived: the clock of one gated FIFO entry inverted,
+       and the configuration's ``ring_ack`` stuck at 0.
+     - A write that lands at the end of a sweep must be judged once (rule
+       added to the interface); every clock gate's clock input must follow
+       ``clk`` or ``ring_clk``, and every FIFO entry may change only at a
+       rising edge.
+     - ``mutants-top-2``: no survivor.
+   * - R18
+     - The line broadcast runs through the spine, not over the south row as
+       DR-9 planned.
+     - DR-9 is closed on the routed figures: the spine's use per layer and
+       at its busiest cuts, and the broadcast's routed slack per segment.
+     - *GANYMEDE-ATU bus plan*, section The line broadcast in the spine.

@@ -21,6 +21,21 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Each lockup latch goes beside the flop that launches into it, whose clock
+# net it shares
+source $::env(PROJECT_FLOW)/lib/scan.tcl
+foreach inst [$block getInsts] {
+  if {![string match scan_lockup_* [$inst getName]]} {
+    continue
+  }
+  set flop [scan_launching_flop [[$inst findITerm D] getNet]]
+  if {$flop ne ""} {
+    lassign [$flop getLocation] x y
+    $inst setLocation [expr {$x + [[$flop getMaster] getWidth]}] $y
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # Sign-off's extraction reads slews above the flow's on long top wires, so
 # slew is repaired with 20% to spare, as at the slice
 repair_design -slew_margin 20 -cap_margin 10
@@ -40,8 +55,11 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
 set upsized [eco_upsize_slew_drivers]
 repair_timing -hold -hold_margin 6
-utl::info FLW 7092 "Top ECO round 2: $upsized drivers of slew misses upsized."
-eco_route 2
+set changed [eco_changed]
+utl::info FLW 7092 "Top ECO round 2: $upsized drivers of slew misses upsized, $changed cells added or changed."
+if {$changed > 0} {
+  eco_route 2
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect

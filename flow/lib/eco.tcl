@@ -10,15 +10,15 @@ proc eco_snapshot { } {
 }
 
 # Legalizes what the edits added or resized, and routes again every net whose
-# pins changed or moved. Only unchanged cells are locked, since a resized
-# cell may need its neighbours' room.
+# pins changed or moved. Only unchanged cells are locked, since a resized or
+# moved cell may need its neighbours' room.
 proc eco_route { round } {
   global before_insts
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before_insts $name] && [$inst getPlacementStatus] eq "PLACED"
-        && [lindex [dict get $before_insts $name] 0] eq [[$inst getMaster] getName]} {
+        && [dict get $before_insts $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
       $inst setPlacementStatus LOCKED
     }
   }
@@ -51,7 +51,40 @@ proc eco_route { round } {
   }
   utl::info FLW 7090 "ECO round $round: wires of $touched nets taken out for routing again."
   global_route -end_incremental
-  detailed_route -output_drc $::env(ECO_RESULTS)/eco_drc_$round.rpt -droute_end_iter 64 -verbose 1
+
+  # The router can stop with DRT-1231 on a pin without an access point, on a
+  # net that the edits did not touch. That net's wires are taken out too and
+  # the route is run again.
+  for {set attempt 0} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $::env(ECO_RESULTS)/eco_drc_$round.rpt -droute_end_iter 64 -verbose 1} message]} {
+      break
+    }
+    # The error carries only its code, so the pin is read from the run's log
+    set text $message
+    set log_path [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+    if {[file exists $log_path]} {
+      set log [open $log_path]
+      append text "\n" [read $log]
+      close $log
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {$attempt >= 3 || [llength $pins] == 0} {
+      error $message
+    }
+    set pin_name [lindex $pins end]
+    set split [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      error $message
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+    utl::warn FLW 7093 "ECO round $round: no access point on $pin_name; the wires of [$net getName] are taken out and the route is run again."
+    global_route -start_incremental
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+  }
 
   # The next round compares against this one
   eco_snapshot
@@ -88,4 +121,18 @@ proc eco_upsize_slew_drivers { } {
     }
   }
   return $upsized
+}
+
+# Cells added or changed since the last snapshot
+proc eco_changed { } {
+  global before_insts
+  set changed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_insts $name]
+        || [lindex [dict get $before_insts $name] 0] ne [[$inst getMaster] getName]} {
+      incr changed
+    }
+  }
+  return $changed
 }
