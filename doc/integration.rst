@@ -2,191 +2,223 @@ GANYMEDE-ATU integration notes
 ==============================
 
 GANYMEDE-ATU is delivered as one hardened block, ``ganymede_atu``, with its
-eight slices inside. The link layer abuts its west edge, the DRAM controllers
-sit across a channel from its east edge, and the data path's write-data bus
-passes through it from west to east. This page gives what the chip needs from
-the block's neighbours and what the block gives them. The ports, formats and
-rules are specified in *GANYMEDE-ATU interface*, and the floorplan and clocking
-in *GANYMEDE-ATU design plan*.
+eight slices (``atu_slice``) inside. The link layer abuts its west edge, the
+DRAM controllers sit across a channel from its east edge, and the data path's
+576-bit write-data bus passes through it from west to east. The ports and
+their rules are specified in *GANYMEDE-ATU interface*, and the floorplan and
+clocking in *GANYMEDE-ATU design plan*.
 
-Hand-off views
---------------
+The design is not signed off yet. The slice passes its sign-off, while the
+top still has open items, which stand in ``signoff/pending`` with their
+figures. The top's figures on this page come from runs on its routed
+database before the ECO (``top-route-2``), and each names its run.
 
-The flow writes each level's results under
-``build/flow/<level>/results/asap7/<level>/base``, and ``signoff`` writes the
-final netlist and the extracted parasitics of each level under
-``build/signoff/<level>``.
+Outline and pins
+----------------
 
-=================  =========================================================  ==============================
-view               content                                                    written to
-=================  =========================================================  ==============================
-GDS                the routed block, slices included                          ``6_final.gds`` in the
-                                                                              flow's results
-LEF                the block's abstract: outline, pins, obstructions on M1    the flow's results, once the
-                   to M7, and the M8/M9 power mesh                            top's view step exists
-Liberty            one timing model for each corner (SS, TT, FF), written     the flow's results, once the
-                   from the routed block with extracted parasitics            top's view step exists
-netlist            the final Verilog netlist with the scan chains stitched    ``layout/final.v`` under
-                                                                              ``build/signoff``
-SPEF               the extracted parasitics for each corner                   ``parasitics/<corner>.spef``
-                                                                              under ``build/signoff``
-SDC                the block's constraints for the modes ``func`` and         ``constraints/``, committed
-                   ``shift``
-=================  =========================================================  ==============================
+The die is 611.6 x 319.2 um. Its width takes four slices of 140.4 x 129.6 um,
+three 10 um channels and two 10 um margins. Its height takes the south row
+(y = 5.0 to 134.6 um), the 50 um spine (134.6 to 184.6 um), the north row
+(184.6 to 314.2 um) and two 5 um margins. The centre channel runs from
+x = 300.8 to 310.8 um. The north row is placed R0 and the south row mirrored
+(MX), so each slice faces the spine with its pins. The slices route on M1 to
+M5 and the top on M1 to M7. M8 and M9 carry only power.
 
-The top's sign-off configuration reads the slice's abstract and timing models
-from the slice's results (``atu_slice.lef`` and ``atu_slice_slow.lib``,
-``_typ.lib`` and ``_fast.lib``). The flow steps that write these views for the
-slice and for the top, and a make target that copies every view into one
-folder, are not written yet. ``signoff`` empties its folder at every run, so
-the copy must be taken after the run that signs the block off.
+The top's pins are placed by ``flow/ganymede_atu/pins.tcl``, each group
+spread evenly over a band of one edge.
 
-The SDC of mode ``func`` is ``constraints/ganymede_atu.sdc`` with
-``constraints/func_mode.sdc``, and that of mode ``shift`` is
-``constraints/ganymede_atu_shift.sdc``. The per-slice budgets are in *Slice
-port budgets*.
+=========================================  =====================  =====  ====
+ports                                      edge, band             layer  pins
+=========================================  =====================  =====  ====
+``req0_*``, ``req1_*``, ``cpl_*``          west, spine            M4     217
+``pt_in_*``                                west, north row        M6     577
+``ch0_*`` to ``ch3_*``, ``walk_req_*``     east, spine            M4     434
+``walk_rsp_*``                             east, south row        M6     521
+``pt_out_*``                               east, north row        M6     577
+clocks, resets, ``ring_in``, test ports    south, centre channel  M5     46
+``ring_out``                               north, centre channel  M5     8
+=========================================  =====================  =====  ====
+
+The slice's pins all lie on its spine-facing edge. ``make handoff`` writes
+its pin map (name, direction, layer, centre and edge of each signal pin) as
+``atu_slice_pins.csv``.
+
+Supplies and bumps
+------------------
+
+VDD and VSS are fed from bumps onto the block's M8/M9 mesh, which steps down
+through M7 and M6 to the slices' M5 straps and to the top's straps and rails.
+
+Each rail has 72 bumps, 16 um pads on a 50 um grid in both directions, and
+the VSS grid is offset from the VDD grid by 25 um in x. A pad is centred on
+the nearest M9 strap of its rail and feeds that strap at four points under
+the pad, 2 and 6 um either side of its centre. The first VDD pad, for
+example, sits at x = 35.28 um, y = 25 um and feeds the strap at y = 19, 23,
+27 and 31 um. ``flow/lib/bumps.tcl`` generates the map from the routed
+database. Sign-off reads it as the ``[power]`` sources of the top, and
+``make handoff`` writes it as ``ganymede_atu_bumps.toml``.
+
+The specification allows 3% static IR drop per rail. The drops of the two
+levels add, so we share the limit out as 1% inside a slice and 2% in the top,
+with 2.5 mW for each SRAM. The top's analysis counts each slice copy at the
+slice's 23.7 mW.
+
+=====  ======  =====  ===========  =====================
+level  rail    limit  static drop  run
+=====  ======  =====  ===========  =====================
+slice  worst   1%     0.32%        ``signoff-slice-7``
+top    VDD     2%     5.43%, open  ``signoff-top-3``
+top    VSS     2%     5.25%, open  ``signoff-top-3``
+=====  ======  =====  ===========  =====================
+
+Both of the top's worst nodes are at the supply pins of ``u_slice_0``. The
+analysis takes each slice's current in at one node of its M5 pins, and the
+grid over the slices has not yet been strengthened for it.
+
+Clocks
+------
+
+``clk`` runs at 800 MHz and ``ring_clk`` at 100 MHz, asynchronous to each
+other, and both enter in the centre channel of the south edge. The ``clk``
+trunk rises through that channel to the middle of the spine and is spread
+along it to the slices' clock pins and the top's registers. ``ring_clk``
+drives only the ring node.
+
+Run ``clock-skew-top-2`` (``make clock-skew LEVEL=ganymede_atu`` on
+``top-route-2`` with its extracted parasitics) gives the insertion delay of
+each group of port registers, in ps:
+
+================  =====  =====  =====  =====  =====  =====  =====  =====  =====
+group             regs   SS     SS     SS     SS     FF     FF     FF     FF
+                         min    mean   max    skew   min    mean   max    skew
+================  =====  =====  =====  =====  =====  =====  =====  =====  =====
+request           421    671.1  726.3  782.6  111.5  443.9  489.2  539.8  95.9
+channel           344    712.7  753.7  759.6  46.9   477.1  493.4  498.6  21.5
+walk request      44     698.9  716.5  736.7  37.8   457.7  460.8  486.4  28.7
+table line        521    684.6  692.7  731.5  46.9   473.4  480.6  488.7  15.4
+pass-through      1,154  698.4  739.0  776.9  78.5   461.4  494.1  533.6  72.3
+ring (ring_clk)   50     205.9  217.6  238.5  32.6   138.1  149.5  169.8  31.7
+slice clock pins  8      364.9  392.2  421.4  56.6   254.4  273.1  290.2  35.8
+================  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+The slice clock pins arrive about 300 ps before the top's registers, because
+each slice adds its tree behind the pin. Sign-off's port-skew check holds
+each port register within 62.5 ps of the mean of all port registers at SS.
+In ``signoff-top-3`` it found 2 of 2,496 registers over, the worst by
+96.1 ps, which is open. Note that its register set and mean (685.6 ps at SS)
+are sign-off's own, while the groups above come from the project's script
+with its own grouping, whose weighted mean is about 729 ps. The two have not
+been reconciled.
 
 Port budgets
 ------------
 
 Every budget is the delay allowed outside the block, counted from the mean
-clock arrival at the block's port registers. The pass-through has no port
-register, so its budgets count from the clock at the two stations. Our clock
-insertion delay is
-therefore inside the block's share, and the Liberty arcs from the ``clk`` pin
-include it, so a chip-level timing run sees the budgets without further
-input.
+clock arrival at the top's own port registers (685.6 ps at SS in
+``signoff-top-3``). Our insertion delay is therefore inside the block's
+share, and the Liberty arcs from the ``clk`` pin include it.
 
-============================================  ============  ==================
-ports                                         budget        load on outputs
-============================================  ============  ==================
-``req0_*``, ``req1_*``, ``cpl_*``             500 ps        4 fF
-``ch0_*`` to ``ch3_*``, ``walk_req_*``,       625 ps        10 fF
+============================================  =======  =======  ===============
+ports                                         func     shift    load on outputs
+============================================  =======  =======  ===============
+``req0_*``, ``req1_*``, ``cpl_*``             500 ps   4 ns     4 fF
+``ch0_*`` to ``ch3_*``, ``walk_req_*``,       625 ps   4 ns     10 fF
 ``walk_rsp_*``
-``pt_in_*``, ``pt_out_*``                     550 ps        4 fF
-``ring_in``, ``ring_out``                     4 ns          4 fF
-``scan_en``, ``test_mode``, ``scan_in``,      500 ps        4 fF
+``pt_in_*``, ``pt_out_*``                     550 ps   4 ns     4 fF
+``ring_in``, ``ring_out``                     4 ns     4 ns     4 fF
+``scan_en``, ``test_mode``, ``scan_in``,      500 ps   4 ns     4 fF
 ``scan_out``
-every port in mode ``shift``                  4 ns          as above
-============================================  ============  ==================
+============================================  =======  =======  ===============
 
-Inputs are assumed to be driven by a ``BUFx4_ASAP7_75t_R``. The ring ports are
-timed against ``ring_clk`` and every other port against ``clk``. Every port
-except the pass-through is registered next to its pin, and each ``*_ready``
-input drives only the enable of the port register that it belongs to.
+Inputs are assumed to be driven by a ``BUFx4_ASAP7_75t_R``. The ring ports
+are timed against ``ring_clk`` and all others against ``clk``. Each
+valid/ready port is registered next to its pin, and each ``*_ready`` input
+drives only the enable of its port register. The slice's budgets are in
+*Slice port budgets*.
 
-Clocks and resets
------------------
+Pass-through
+------------
 
-``clk`` runs at 800 MHz and ``ring_clk`` at 100 MHz, asynchronous to each
-other. Both pins are on the south edge in the centre channel of the south row,
-beside ``rst_n`` and ``ring_rst_n``. The resets are asynchronous inputs and are
-synchronized inside the block, so they need no timing relation to the clocks.
-The two resets may be asserted separately. The request ports' ready,
-``walk_rsp_ready``, ``cpl_valid`` and every ``chN_valid`` fall at the third
-``clk`` edge after ``rst_n`` is asserted, and stay low until the 256-cycle
-init sweep after its release has ended.
-
-Pass-through bus
-----------------
-
-The write-data bus (``pt_in_valid`` and 576 data bits) enters on the west edge
-over the north row and leaves on the east edge over the north row. It is not
-registered at either edge. The first station, in the channel between slices 0
-and 1, takes ``pt_in`` directly, and the second, between slices 2 and 3, drives
-``pt_out`` directly. Each station is about one slice width from its edge, and
-that wire is inside the block's share of the 550 ps.
+The write-data bus (``pt_in_valid`` and 576 data bits) enters over the north
+row on the west edge and leaves over the north row on the east edge, with no
+register at either edge. It passes two stations on ``clk``.
+``u_pt_station_1`` sits in the north-row channel between slices 0 and 1 and
+takes ``pt_in`` directly. ``u_pt_station_2`` sits in the channel between
+slices 2 and 3 and drives ``pt_out`` directly. Between them, a bank of 577
+repeaters, one for each bit at its bit's row, stands in the channel between
+slices 1 and 2. The wire from a pin to its station counts in the block's
+share of the cycle, beside the 550 ps outside.
 
 ``pt_out`` is ``pt_in`` two ``clk`` cycles later, every cycle. The bus has no
-ready and the stations have no reset, so the bus keeps flowing through either
-reset of the block as long as ``clk`` runs. The data path must drive
-``pt_in_valid`` to a known level, because ``pt_out_valid`` is unknown until two
-cycles after it is known.
+ready and the stations have no reset, so it keeps flowing through either
+reset of the block as long as ``clk`` runs. ``pt_out_valid`` is unknown until
+two cycles after ``pt_in_valid`` is known. The routed slack of each segment
+is in *Top-level bus plan*, section Table. The hop from the pins to station 1
+misses setup at SS by 71.9 ps there, which is open.
 
-DRAM controller
----------------
+Resets
+------
 
-The walker reads table lines through the walk port. ``walk_req_addr`` is the
-address of a 64-byte line in units of lines, and ``walk_req_id`` carries the
-slice and miss entry. The controller answers each read exactly once with the
-read's ID on ``walk_rsp_id``, the line on ``walk_rsp_data`` (entry 0 in bits
-31:0), or ``walk_rsp_err`` if the read failed. Every request waiting on a
-failed line ends with status TABLE.
+``rst_n`` (core, ``clk``) and ``ring_rst_n`` (ring, ``ring_clk``) are
+asynchronous inputs, each synchronized inside the block, and either may be
+asserted alone. The behaviour below is given in full in *GANYMEDE-ATU
+interface*, section Resets.
 
-The controller must cancel every outstanding table-line read when ``rst_n`` is
-asserted, and must never return a line for a read issued before it. Walk IDs
-are reused after a reset, so a stale line would otherwise be taken as the
-answer to a new walk with the same ID. The walker drops a response whose ID
-has no walk outstanding, but it cannot detect a stale line once its ID has
-been issued again.
+A core reset clears all core registers, including the configuration, so
+all hosts come back disabled with base and limit at zero. Each slice then
+clears its tags in a 256-cycle init sweep. ``req0_ready``, ``req1_ready``,
+``walk_rsp_ready``, ``cpl_valid`` and all ``chN_valid`` fall at the third
+``clk`` edge after ``rst_n`` is asserted and stay low until the sweep has
+ended, and ``walk_req_valid`` stays low until a slice misses. The DRAM
+controller must cancel all outstanding table-line reads when ``rst_n`` is
+asserted. The ring node is not in this reset and keeps running, and the
+pass-through keeps flowing.
 
-The walker issues a read only when the slice that asked for it has a
-line-buffer slot reserved for the answer, so at most two reads for each slice
-(16 in all) are outstanding, and outside reset and the init sweep
-``walk_rsp_ready`` is high. Answers are matched by ID and may return in any
-order. The controller must still follow valid and ready on both walk
-ports.
-
-The channel ports carry translated headers. A translation leaves on the
-channel given by its device page bits 1:0, so every request to one page uses
-one channel, and the order of requests to one page is kept on that channel.
-Errors leave only on ``cpl`` and are not ordered against translations.
-
-Configuration ring
-------------------
-
-Software configures each host through the ring, a byte stream on ``ring_clk``
-that enters on the south edge and leaves on the north edge. ``ring_out`` is
-``ring_in`` one cycle later, except the byte that a status read replaces. The
-frame format and fields are in *GANYMEDE-ATU interface*, section Configuration
-ring. Software must keep these rules:
-
-* Idle bytes have bit 7 clear. A frame is a command byte with bit 7 set and
-  five data bytes, least significant first.
-* A write takes up to 12 ``ring_clk`` cycles to cross into the core, so at
-  least two idle frames (12 bytes) must follow each write frame. A write frame
-  that arrives while the previous write is still crossing is dropped.
-* Base and limit are written only while the host is disabled. A write in any
-  other state is dropped.
-* A host is brought up by writing base and limit, then a control write with
-  enable 1, and then status reads until the state is enabled (3). The sweep in
-  between takes about 520 core cycles, and longer when sweeps of other hosts
-  are queued before it.
-* A host is taken down by a control write with enable 0 and status reads until
-  the state is disabled (0). Its requests already accepted finish first.
-
-After a core reset every host is disabled with base and limit at zero, and
-software must configure the hosts again. A ring reset leaves the core's
-configuration as it was, and ``ring_out`` is zero while the ring is in reset. A
-write that spans either reset is applied once and whole or dropped. Base and
-limit cannot be read back, so software repeats any write that may have spanned
-a reset and checks the host state by a status read.
-
-Power grid
-----------
-
-The block's supply interface is its M8/M9 mesh, fed by bumps. Inside the block
-the mesh lands on the slices' M5 straps and on the top's own straps over the
-spine and channels. M8 and M9 carry only power, and no signal of the block uses
-them. The static IR drop of the block stays within 3% of the supply on each
-rail, counted from the bumps, with 1% inside a slice and 2% in the top. Each
-SRAM is assumed to draw 2.5 mW. The block's power on the sustained workload
-comes from the sign-off power check of the routed block.
+A ring reset clears only the ring node and the write in flight. ``ring_out``
+is zero while the ring is in reset, and the core keeps its configuration and
+its traffic. A configuration write that spans either reset is applied once
+and whole, or dropped.
 
 Scan
 ----
 
-The block has sixteen scan chains, ``scan_in[15:0]`` to ``scan_out[15:0]``, on
-the south edge in the centre channel. Chain *k* passes two chains of slice *k*/2
-(rounded down) and a share of the top's own flops. Shift runs at up to 100 MHz
-with ``scan_en`` and ``test_mode`` both at 1, and both must be 0 in functional
-operation. Every flop is on a chain, the clock gates open while ``scan_en`` is
-1, and all resets act synchronously. Chain order and length follow from the
-final netlist.
+The block has 16 scan chains, from ``scan_in[15:0]`` to ``scan_out[15:0]``.
+Chain *k* runs through chains 2(*k* mod 2) and 2(*k* mod 2) + 1 of slice
+*k*/2 (rounded down) and then through a share of the top's own flops, about
+531 of them. Chain 5, for example, passes chains 2 and 3 of ``u_slice_2``.
+Chain 4 also carries the 162 ``ring_clk`` flops in its middle, between two
+lockup latches, so every chain begins and ends on ``clk`` flops. A buffer
+drives each ``scan_out`` port.
 
-Sign-off status
----------------
+Shift runs at 100 MHz with ``scan_en`` and ``test_mode`` at 1, and both must
+be 0 in functional operation. The tester drives ``clk`` and ``ring_clk`` as
+one synchronous pair. The scan shift simulation on the chains of
+``top-route-2`` passes with ``ring_clk`` offset from ``clk`` by -4.5, -0.3,
+0, +0.3 and +4.5 ns.
 
-The block's sign-off status is given in the README. Every check that does not
-pass yet is listed in ``signoff/pending`` with its figure and cause, and the
-views above come from the best routed database until the block is signed off.
+Hand-off views
+--------------
+
+All views are rebuilt with make from a clean checkout. ``make signoff``
+builds both levels to GDS, their ECOs included, and runs sign-off and the
+project's own checks. ``make handoff`` then writes the views of the two
+final databases into ``build/handoff/<level>/``, with ``<level>`` being
+``atu_slice`` or ``ganymede_atu``.
+
+========  ===========================================  ==================================
+view      files                                        content
+========  ===========================================  ==================================
+GDS       ``<level>.gds``                              the routed level, slices merged in
+LEF       ``<level>.lef``                              the abstract
+Liberty   ``<level>_<corner>.lib``                     timing, one corner a session
+netlist   ``<level>.v``                                Verilog, scan chains stitched
+SPEF      ``<level>_<corner>.spef``                    the extracted parasitics
+SDC       ``<level>_func.sdc``, ``<level>_shift.sdc``  each mode on the routed clock tree
+bump map  ``ganymede_atu_bumps.toml``                  feed points of both rails
+pin map   ``atu_slice_pins.csv``                       the slice's pins
+manifest  ``build/handoff/MANIFEST.txt``               size and SHA-256 of each file,
+                                                       the commit and the run
+========  ===========================================  ==================================
+
+The corners are ``slow``, ``typ`` and ``fast`` (SS, TT and FF). The kit has
+one set of extraction rules, so a level's three SPEF files are the same.

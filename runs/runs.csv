@@ -48,3 +48,14 @@ util-top-1,ganymede_atu,make top-util: SLVT 7.25%,,,,,,6992,top-route-1.rst
 signoff-slice-5,atu_slice,signoff run stopped (stale pending row),,,,,,,slice-route-3.rst
 signoff-slice-6,atu_slice,signoff run (whole) SIGNOFF PASS,24.6,0.0,6.2,,0,3999,slice-route-3.rst
 make-signoff-1,both,make signoff from a clean clone (stopped by the session end),,,,,,,make-signoff.rst
+signoff-slice-7,atu_slice,signoff run (whole) SIGNOFF PASS with the outline goal,24.6,0.0,6.2,,0,3999,slice-route-3.rst
+top-route-2,ganymede_atu,5_route (detailed route),6.3,0.0,6.0,0,0,,top-route-2.rst
+signoff-top-3,ganymede_atu,signoff run --only (all but DRC and LVS) on top-route-2 before its ECO,-76.8,,-46.0,,,,top-route-2.rst
+flat-timing-4,both,flat timing with the top's reference (old SPEF join),14.3,,-51.6,,,,top-route-1.rst
+flat-timing-5,both,flat timing on top-route-2 and the ECO slice,-130.7,,-46.0,,,,top-route-2.rst
+budgets-2,both,make budgets on top-route-2,,,,,,,top-route-2.rst
+clock-skew-top-2,ganymede_atu,make clock-skew on top-route-2,,,,,,,top-route-2.rst
+view-check-1,atu_slice,make view-check on the ECO slice,,,,,,,view-check-1.rst
+mutants-top-2,ganymede_atu,signoff run --only mutants: no survivor,,,,,,,top-route-2.rst
+top-eco-1,ganymede_atu,make top-eco stopped (DRT-1231 in round 1),,,,,,,top-route-2.rst
+top-eco-2,ganymede_atu,make top-eco stopped (DPL-0033 on a moved latch),,,,,,,top-route-2.rst

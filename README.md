@@ -12,70 +12,70 @@ is described in `doc/` (start with *GANYMEDE-ATU design plan*).
 
 ## Status
 
-Both levels are routed to GDS and each has had whole sign-off runs. The
-slice passes (`signoff-slice-6`: SIGNOFF PASS); the top does not yet, so the
-design is **not signed off**. Every open sign-off item stands in
-`signoff/pending` with its figure and cause.
+Both levels are routed. The slice passes its whole sign-off run with the
+frozen outline as a goal (`signoff-slice-7`: SIGNOFF PASS). The top does not
+yet pass, so the design is **not signed off**. Its latest route
+(`top-route-2`) passes structure, crossings, placement, grid, routing, power,
+parasitics, corners, constraints and exceptions (`signoff-top-3`, a partial
+run on that route before its ECO, without DRC and LVS). Static IR drop,
+slew, slack and clocks are open, each in `signoff/pending` with its figure
+and cause. `make signoff` has not yet run to the end from a clean clone.
 
 **RTL freeze.** The RTL is frozen as it stands at the commit that declares
 the freeze ("RTL freeze" in its message); no RTL file has changed since
-173338c. The slice's standard cells take 3,963 um² after the clock tree
-(`slice-cts-7`, 24,067 cells), so the starting outline of 140.4 x 129.6 um
-(core 138.24 x 127.44 um) gives 54.4% utilization of standard cells and
-SRAMs over the core, and 54.6% routed. That outline is kept as the frozen
-one. The top's channels between slices are 10 um; the slice's 20 um channels
-between tag and data SRAMs hold each bank's compare logic and are not plain
-channels.
+173338c. The slice's outline of 140.4 x 129.6 um gives 54.4% utilization of
+standard cells and SRAMs over the core after the clock tree (`slice-cts-7`)
+and 54.6% routed, and is now a goal in the slice's locked limits. The top's
+channels between slices are 10 um.
 
 | target | specification | measured | from |
 |---|---|---|---|
 | hit throughput | at least 2,000 translations per 1,000 cycles | 2,000 | `+test=workload` |
 | hit latency, west to east pins | at most 9 cycles | 8 | `+test=workload` |
 | pass-through latency | 2 cycles | 2 | `+test=workload` |
-| slice size | about 22,000 cells | 22,536 synthesized, 24,370 routed | `signoff-slice-6`, `util-slice-1` |
-| top's own logic | about 16,000 cells (planned at 27,000, see the design plan) | 26,987 synthesized, 43,382 after the clock tree | unit area script, `top-cts-4` |
-| slice setup and hold | met at SS and FF | setup +24.6 ps, hold +6.2 ps | `signoff-slice-6` |
-| top setup and hold | met at SS and FF | setup -33.1 ps (68 endpoints), hold -17.1 ps in func; shift hold -458 ps before the last shift constraints | `signoff-top-2` |
-| flat timing | met in func and shift at SS and FF | func: setup +32.5 ps, hold -81.1 ps (pass-through input), -45.0 ps on slice-to-walker crossings; shift: hold -273.5 ps at `scan_out[4]` | `flat-timing-3` |
-| SLVT share | at most 28% at each level | slice 9.9%, top 7.3% | `make slice-util`, `make top-util` |
-| slice utilization | 54% at RTL freeze | 54.6% routed | `make slice-util` on the ECO slice |
-| static IR drop | 1% slice, 2% top | slice 0.32%, top VDD within 2%, VSS 21.9% | `signoff-slice-6`, `signoff-top-2` |
+| slice size | about 22,000 cells | 22,536 synthesized, 24,370 routed | `signoff-slice-7`, `util-slice-1` |
+| top's own logic | about 16,000 cells (planned at 27,000, see the design plan) | 26,987 synthesized | unit area script |
+| slice outline | 18,196 um² at most (frozen) | 18,196 um² | `signoff-slice-7` |
+| slice setup and hold | met at SS and FF | setup +24.6 ps, hold +6.2 ps | `signoff-slice-7` |
+| top setup and hold | met at SS and FF | func setup -76.8 ps (60 endpoints, pass-through inputs); hold -46.0 ps at FF into one lockup latch; shift hold at SS met | `signoff-top-3` |
+| flat timing | met in func and shift at SS and FF | func SS setup -130.7 ps (`scan_in[8]` into slice 4); hold -46.0 ps (lockup latch), -8.0 ps on one slice-to-top crossing at FF; every driver annotated | `flat-timing-5` |
+| port skew | 62.5 ps at SS (5% of the period) | 96.1 ps, 2 of 2,496 port registers over | `signoff-top-3` |
+| SLVT share | at most 28% at each level | slice 9.9%, top 7.3% | `util-slice-1`, `util-top-1` |
+| slice utilization | 54% at RTL freeze | 54.6% routed | `util-slice-1` |
+| static IR drop | 1% slice, 2% top | slice 0.32%; top VDD 5.43%, VSS 5.25% with each slice at 23.7 mW | `signoff-slice-7`, `signoff-top-3` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `make coverage` (CI) |
-| scan shift, routed netlists | every chain shifts | passes: slice 4 chains, top 16 chains at ring-clock skews of -4.5 to +4.5 ns | `make checks SCAN_STAGE=6_final` |
-| sign-off | SIGNOFF PASS at every level | slice SIGNOFF PASS, top SIGNOFF FAIL (8 groups open) | `signoff-slice-6`, `signoff-top-2` |
+| mutants | none surviving | none surviving at the top | `mutants-top-2` |
+| scan shift, routed netlists | every chain shifts | slice 4 chains; top 16 chains with 2 lockup latches at ring-clock skews of -4.5 to +4.5 ns | `make checks` on `top-route-2` |
+| sign-off | SIGNOFF PASS at every level | slice SIGNOFF PASS; top open in 4 groups | `signoff-slice-7`, `signoff-top-3` |
 
 The testbench figures come from `signoff run --only bench` in CI. The layout
 figures name their run in `runs/runs.csv`, and each run that decided
-something has a record in `runs/`. They come from databases built in this
-session from committed files: the slice's route from the flow at 3755172 and
-its last ECO round at 4d9dab5 (three rounds on its routed database,
-`make slice-eco`, as the flow variant `eco`), the top's route at 4894d2a with
-its GDS merged at ca187a6. The SRAM views are typical only, so every timing
-figure that involves an SRAM is an estimate.
+something has a record in `runs/`. The slice's databases come from its flow
+at 3755172 and its ECO at 4d9dab5, unchanged in effect since. The top's
+`top-route-2` was built from the flow at 0e75f3f; later commits change the
+top's port-clock step, the lockup latches' placement and the top ECO, which
+have not yet run through a whole top flow. The SRAM views are typical only,
+so every timing figure that involves an SRAM is an estimate.
 
 ## Open
 
-- Top (`signoff-top-2`): 252 slew pins over at SS, worst 0.503 ns on the
-  pass-through's 300 um hop between its stations; setup -33.1 ps on 68
-  endpoints and hold -17.1 ps on 72; the `scan_out` ports read as having two
-  drivers in the written netlist, because the chains are stitched after the
-  port buffers exist; VSS drops 21.9% across the spine against 2% while VDD
-  passes, with matching strap and via counts (cause not found); port skew 84.6 ps against 62.5 at the
-  walker's gated registers and 113 ps of clock slew at the reset
-  synchronizer. DRC, LVS, equivalence and gate-level simulation pass.
-- Shift at the top: the functional ring-to-core crossings into D pins
-  missed hold by up to 458 ps once both clocks became one synchronous pair;
-  the shift constraints now cut hold on those D-pin paths only (the scan hop
-  through the lockup latch stays timed), and `scan_out[4]`'s crossing and the
-  latch are listed with reasons. Not run again at the top yet.
-- Flat timing (`flat-timing-2`, func): hold misses by 81.1 ps on the pass-through inputs and by 45 ps on the slices' miss outputs into the walker, which the top's own run reads 28 ps better, so the slice view hides part of it; in shift, hold misses by 273.5 ps at `scan_out[4]`; 32 `scan_out` nets have no full parasitics.
-- The top's clock tree added 5,324 hold cells, most on scan hops; its chains
-  are not yet stitched again by clock leaf, as the slice's are.
-- The line broadcast does not yet run over the south row as the bus plan
-  intends (*Top-level bus plan*); its table is generated from the routed top
-  (`top-route-1`), with the routed slack of every segment.
-- Hand-off, budgets per slice copy and integration notes are not updated
-  for the routed design yet.
+- Static IR drop at the top (`signoff-top-3`): with each slice counted at
+  its own 23.7 mW, VDD drops 5.43% and VSS 5.25% at the slices' supply pins,
+  against 2%. The spine's VSS edge rails, which dropped 21.9% in
+  `signoff-top-2`, are fixed (`runs/top-ir.rst`). The grid over the slices
+  is not yet strengthened for the slices' current.
+- Slew and setup on the pass-through inputs (0.716 ns at station 1's D pins,
+  setup -76.8 ps), and the clock slew, pulse width and hold of
+  `scan_lockup_0`, which the restitch after the tree placed away from its
+  launching leaf. The top ECO that treats both (`make top-eco`) stopped
+  twice in this session, once on a pin without an access point and once on
+  a latch that it had moved and locked; both are handled in the script now,
+  and it has not yet finished a run.
+- Port skew: 2 of 2,496 port registers more than 62.5 ps from the mean.
+- Flat timing (`flat-timing-5`): `scan_in[8]` into slice 4 misses setup by
+  130.7 ps in func, and one slice-to-top crossing misses hold by 8 ps at FF.
+- `make signoff` and `make handoff` have not run to the end; release 1.0
+  waits for them.
 
 ## Tools
 
@@ -96,9 +96,11 @@ Murphi models need Debian's `rumur`.
 | `make model` | the Murphi message and pipeline models (outside CI, a few minutes) |
 | `make checks` | the four-state reset check and the scan shift simulations (`SCAN_STAGE=6_final` for the routed netlists) |
 | `make checks-fault` | the same checks on bad inputs, each of which must fail |
-| `make slice-final`, `make slice-eco`, `make top-final` | the flow of each level to GDS, and the slice's ECO on its routed database |
+| `make slice-final`, `make slice-eco`, `make top-final`, `make top-eco` | the flow of each level to GDS, and each level's ECO on its routed database |
 | `make flat-timing`, `make clock-skew LEVEL=...` | flat timing across both levels, clock insertion at port registers |
-| `make bus-plan`, `make slice-util`, `make top-util` | the bus plan table, utilization and SLVT share |
+| `make bus-plan`, `make budgets`, `make slice-util`, `make top-util` | the bus plan table, the per-slice port budgets, utilization and SLVT share |
+| `make view-check` | the slice's timing view against the routed slice |
+| `make handoff` | the views for chip integration from the final databases, after `make signoff` |
 | `make signoff` | every level from a clean checkout to GDS, sign-off in full and the own checks, with each stage's times |
 
 `make ci` runs, side by side, `signoff run --only lock,design,bench,mutants`
