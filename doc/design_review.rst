@@ -104,8 +104,10 @@ design plan*, section Verification, and the two Murphi models are described in
        any local wiring.
      - The line broadcast runs on M6 over the south row with M7 drops. The
        worst cut now carries about 840 bits (plan, section Spine tracks).
-     - Top global route congestion map and the routed slack of each bus
-       segment. Not covered yet, because the top has not been routed.
+     - The routed top keeps the broadcast in the spine, and DR-9 is closed
+       on its figures instead (R18): at the review's cut M4 and M6 carry 982
+       wires against 1,776 tracks, and every broadcast segment meets setup
+       (``top-route-2``, *GANYMEDE-ATU bus plan*).
    * - DR-10
      - medium
      - About 955 channel, walk and table-line pins fell in the 50 um east
