@@ -149,15 +149,15 @@ slacks.
 Check on the routed top
 -----------------------
 
-Run ``budgets-1`` (``make budgets``) holds the routed top to these budgets. It
-reads the top's netlist and extracted parasitics with every slice copy as the
-slice's timing view, in mode ``func``, and times setup at SS and hold at FF.
-Each copy gets its own reference, the clock arrival at its ``clk`` pin (midway
-between early and late) plus the slice's mean clock arrival at its registers
-counted from that pin, which is 238.8 ps at SS and 157.6 ps at FF. The slice's
-timing views were written without a driver on ``clk``, and the mean is
-measured the same way, so the views' arcs and the reference start from the
-same point. Because the real edge at the pin is slower than that, the
+Run ``budgets-2`` (``make budgets``) holds the routed top of ``top-route-2`` to
+these budgets. It reads the top's netlist and extracted parasitics with every
+slice copy as the slice's timing view, in mode ``func``, and times setup at SS
+and hold at FF. Each copy gets its own reference, the clock arrival at its
+``clk`` pin (midway between early and late) plus the slice's mean clock arrival
+at its registers counted from that pin, which is 238.8 ps at SS and 157.6 ps at
+FF. The slice's timing views were written without a driver on ``clk``, and the
+mean is measured the same way, so the views' arcs and the reference start from
+the same point. Because the real edge at the pin is slower than that, the
 reference comes out a little early.
 
 At every pin we take the worst transition and split the path at the pin:
@@ -181,11 +181,11 @@ top's own run, so a group that overruns on one side still closes when the
 other side has room. The tables at the end of this page give the top's slack
 of every group and copy, and the worst pin of each group with both slacks.
 
-The top's own registers are clocked at 672 ps on average at SS, while the
-copies' references lie between 585.1 ps (``u_slice_2``) and 643.3 ps
-(``u_slice_3``). The top therefore launches late into the slices and captures
-late from them, which costs the inputs their setup and the outputs their
-hold.
+The top's own port registers are clocked at 685.6 ps on average at SS
+(``signoff-top-3``), while the references of the copies in the tables lie
+between 582.3 ps (``u_slice_7``) and 635.4 ps (``u_slice_3``). The top
+therefore launches late into the slices and captures late from them, which
+costs the inputs their setup and the outputs their hold.
 
 Setup at SS
 ~~~~~~~~~~~
@@ -193,77 +193,77 @@ Setup at SS
 The top overruns its share somewhere on eight of the ten groups. The largest
 overruns are below, beside the slice's worst slack in the same group:
 
-==================  ==================================  ==================
-group               top's worst slack                   slice's worst slack
-==================  ==================================  ==================
-``lookup_ready``    -378.3 ps (``u_slice_7``)           312.7 ps
-``fill_*``          -367.4 ps (``u_slice_4``)           314.1 ps
-``sweep_*``         -257.7 ps (``u_slice_0``)           498.4 ps
-``scan_*``          -105.2 ps (``u_slice_4/scan_in``)   6.6 ps
-``rst_n``           -93.8 ps (``u_slice_5``)            129.5 ps
-``lookup0_*``,      -91.5 ps (``u_slice_7``)            69.6 ps
-``lookup1_*``
-==================  ==================================  ==================
+==================  ======================================  ==================
+group               top's worst slack                       slice's worst slack
+==================  ======================================  ==================
+``fill_*``          -440.1 ps (``u_slice_0``)               325.1 ps
+``lookup_ready``    -305.3 ps (``u_slice_3``)               321.1 ps
+``sweep_*``         -285.9 ps (``u_slice_0``)               490.3 ps
+``lookup1_*``       -172.5 ps (``u_slice_7``)               232.8 ps
+``lookup0_*``       -156.7 ps (``u_slice_7``)               71.3 ps
+``scan_*``          -135.2 ps (``u_slice_4/scan_in``)       -75.0 ps
+``xlat_*``          -53.9 ps (``u_slice_4/xlat_ready``)     618.2 ps
+==================  ======================================  ==================
 
-``lookup_ready`` passes the ingress accept logic on its way to the request
-check registers, which takes 1,028 ps of its 650 ps on ``u_slice_7``. With
-the 344.8 ps that the slice leaves on that pin the path misses by 33.5 ps,
-which is the top's own worst setup path. Every other pin closes in total. The
-``xlat_*`` group overruns by at most 15.5 ps (``xlat_ready``), and ``error_*``
-and ``miss_*`` keep 111 ps or more in every copy.
+Each side's worst slack bounds every pin and copy of its group, so a group
+whose two figures add up to more than zero closes in total. That holds for
+``lookup1_*``, ``sweep_*``, ``xlat_*`` and ``rst_n`` (33.6 ps over at most, on
+``u_slice_0``, against 131.2 ps in the slice), and for ``lookup_ready`` by 15.8
+ps or more, although the path through the ingress accept logic to the request
+check registers takes 955.3 ps of the 650 ps budget on ``u_slice_3``. The
+figures do not settle ``lookup0_*`` or the line broadcast in ``fill_*``, but
+both close in the top's own run, where the bus plan times the ingress fanout
+and the broadcast into every slice (*Top-level bus plan*). On ``scan_*`` the
+slice overruns its own share as well, by 75.0 ps on ``u_slice_6``. ``error_*``
+and ``miss_*`` keep 168.0 ps or more in every copy.
 
 Hold at FF
 ~~~~~~~~~~
 
-The top asks for hold beyond the reference on five groups. ``xlat_*`` misses
-in every copy by 1.8 to 29.0 ps, ``miss_*`` by up to 44.4 ps, ``fill_ready``
-by 41.4 ps on ``u_slice_2``, and ``sweep_*`` and ``error_*`` by 25.0 and 7.2
-ps. The slice's clock to output covers these with 13.7 ps or more on its
-side. Three pins of ``u_slice_5`` still miss in total, ``xlat_valid`` by
-1.8 ps and ``miss_entry[1]`` and ``miss_entry[2]`` by 1.6 and 0.6 ps.
-The lookup, reset and scan groups keep 1.1 ps or more on the top's side.
+The top's side misses hold on six groups. ``xlat_*`` misses in every copy by
+5.3 to 27.2 ps, ``miss_*`` in every copy but ``u_slice_4`` by up to 41.2 ps,
+and ``scan_*`` in six copies by up to 78.8 ps (``u_slice_0/scan_out[3]``).
+``error_*``, ``sweep_*`` and ``fill_*`` miss by up to 27.5, 20.5 and 17.1 ps.
+The slice keeps 13.3 ps or more on its side in every group, and pin by pin
+this covers every miss but one, ``u_slice_3/xlat_valid``, where the top asks
+for 27.2 ps. The lookup and reset groups keep 23.9 ps or more on the top's
+side.
 
 Where the copies differ
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The slices of a column sit mirror to mirror about the spine, and both rows
 reach the spine with the same pins, so the north and south copies of one
-column mostly read alike. On ``lookup0_*`` at SS the pairs are 223.9 and
-211.8 ps in column 0 and -78.2 and -89.5 ps in column 3, and on ``fill_*``
--363.0 and -367.4 ps in column 0. The references differ by up to 29.6 ps
-within a column (``u_slice_1`` 622.0 ps, ``u_slice_5`` 592.4 ps). Two groups
-break the pattern. On ``sweep_*``, ``u_slice_0`` reads -257.7 ps and
-``u_slice_4`` 6.9 ps, because the top ORs the ``sweep_busy`` bits of slice 0
-through two more gate levels on their way to the configuration block. On
-``miss_*`` hold, the column 0 pair reads 74.2 and 160.5 ps.
+column read alike when their references agree. In column 0 the references
+differ by 2.7 ps (``u_slice_0`` 587.2 ps, ``u_slice_4`` 589.9 ps), and at SS
+the pair reads 155.4 and 161.4 ps on ``lookup0_*`` and -440.1 and -434.6 ps
+on ``fill_*``. In column 3 they differ by 53.1 ps (``u_slice_3`` 635.4 ps,
+``u_slice_7`` 582.3 ps), and the inputs of ``u_slice_7`` lose about that
+much (``lookup0_*`` -104.2 and -156.7 ps, ``fill_*`` -28.8 and -77.3 ps).
+Two groups break the pattern in column 0. On ``sweep_*``, ``u_slice_0`` reads
+-285.9 ps and ``u_slice_4`` -10.5 ps, because the top ORs the ``sweep_busy``
+bits of slice 0 through two more gate levels on their way to the
+configuration block. On ``miss_*`` hold, the pair reads -10.4 and 91.8 ps.
 
-Along the spine the copies differ much more, and in the order of their
-distance from the top's register at the far end:
+Along the spine the copies differ much more, and setup follows the distance
+from the top's register at the far end:
 
 * The lookup buses start at the ingress at the west end, so ``lookup0_*``
-  goes from 223.9 ps on ``u_slice_0`` to -89.5 ps on ``u_slice_7``.
-* The line broadcast station was placed at the east end (489 to 609 um from
-  the west edge), where the table line enters, and not in the middle of the
-  spine. The copies near the walker keep 158.1 and 166.5 ps on ``fill_*``, and
-  the far column misses by 363.0 and 367.4 ps.
-* The walker's receive registers for the miss requests lie over columns 1
-  and 2 (276 to 429 um). The copies right under them have the shortest
-  wires and miss hold by 32.5 to 44.4 ps, while columns 0 and 3 keep 31.7 ps
-  or more.
+  keeps 155.4 ps or more in columns 0 and 1 and misses by 3.4 to 156.7 ps in
+  columns 2 and 3.
+* The line broadcast station sits at the east end, next to the walker, and
+  not in the middle of the spine (*Top-level bus plan*). ``fill_*`` misses by
+  28.8 to 77.3 ps in columns 2 and 3 and by 308.7 to 440.1 ps in columns 0
+  and 1.
 
-Flat timing across both levels (run ``flat-timing-4``) now counts the top's
-port budgets from the mean clock arrival at the top's own registers, as the
-top's sign-off does, rather than from a mean that also counted the slices'
-registers. At SS that moves the reference 46 ps later, and the hold on
-``pt_in_*`` goes from -81.1 to -35.0 ps (FF -49.7 to -27.0 ps). The flat run
-still reads hold from the miss outputs into the walker 48 ps worse than this
-table (-47.1 ps at FF on ``u_slice_5/miss_line[3]``, against 0.9 ps here),
-because the SPEF that it joins from both levels keeps a coupling
-capacitance only where the net's own node is listed first. That drops half of
-the top's coupling capacitance (77 of 153 pF), so the flat clock arrives
-39 ps early at SS (633.3 ps at the top's registers, against 672.4 ps in the
-top's sign-off). Until the join is fixed, the figures of this page are the ones
-to plan the slice boundary with.
+Flat timing across both levels (run ``flat-timing-5``) annotates every driver
+and counts the top's port budgets from the mean clock arrival at the top's own
+registers, as the top's sign-off does. Its worst setup path at SS, -130.7 ps
+from ``scan_in[8]`` into the chain head of ``u_slice_4``, confirms the
+``scan_*`` miss in the copy where the table shows the largest overrun. At FF
+its worst hold across the boundary is -8.0 ps, from ``u_slice_3/xlat_valid``
+into the column merge, the one pin that misses in total above, and the miss
+outputs into the walker hold by +6.4 ps.
 
 Buffer depths in the top
 ------------------------

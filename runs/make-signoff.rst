@@ -31,3 +31,14 @@ run* (31 minutes to the slice's GDS, 27 minutes for its whole sign-off run)
 and *Top routed to GDS, its first whole sign-off run and flat timing* (86
 minutes to the top's GDS, 79 minutes for its whole sign-off run, 15 minutes
 of flat timing). Run back to back on 8 threads, that is about five hours.
+
+A second session started no ``make signoff``. Its top routes and ECO
+attempts, on the same 15 cores, left no five-hour window that would end
+before the session, and the top's port-clock step, lockup-latch placement and
+ECO changed after ``top-route-2`` and have not run through a whole flow. The
+steps now include the top's ECO (``top-eco``) between ``top-final`` and the
+sign-off runs, and the top's sign-off reads the ECO variant. Stage times of
+this session on 8 threads, for the plan of the next run: the top from
+synthesis to detailed route took about 95 minutes (``top-route-2``: clock
+tree 5 minutes, global route 39, detailed route 42), a partial top sign-off
+without DRC and LVS 26 minutes, and flat timing 14 minutes.
