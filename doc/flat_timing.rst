@@ -47,8 +47,9 @@ and the final ECO slice, with the SPEF join that keeps each coupling
 capacitor on its own net. Every driver has parasitics (2,546 unloaded dummy
 loads and 96 tie cells aside), where ``flat-timing-3`` found 32 ``scan_out``
 drivers without them. The reference is the mean ``clk`` arrival at the top's
-own registers, 685.5 ps at SS and 454.2 ps at FF, against 685.6 ps in the
-top's own sign-off of the same route (``signoff-top-3``) at SS. Worst slack of each check, in ps:
+own registers, 685.5 ps at SS and 454.2 ps at FF, against 685.6 ps at SS in
+the top's own sign-off of the same route (``signoff-top-3``). Worst slack of
+each check, in ps:
 
 ======  ======  ======  =======  =================================================
 mode    corner  check   slack    path
