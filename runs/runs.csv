@@ -59,3 +59,4 @@ view-check-1,atu_slice,make view-check on the ECO slice,,,,,,,view-check-1.rst
 mutants-top-2,ganymede_atu,signoff run --only mutants: no survivor,,,,,,,top-route-2.rst
 top-eco-1,ganymede_atu,make top-eco stopped (DRT-1231 in round 1),,,,,,,top-route-2.rst
 top-eco-2,ganymede_atu,make top-eco stopped (DPL-0033 on a moved latch),,,,,,,top-route-2.rst
+handoff-1,both,make handoff on top-route-1 (a trial of the target: 24 files and the manifest),,,,,,,handoff-1.rst
