@@ -384,9 +384,14 @@ timing, which has not been run yet.
 
 Power comes down from an M8/M9 mesh fed by bumps. Over the slices the mesh
 lands on the slices' M5 straps, and over the spine and channels it reaches the
-standard-cell rails through straps of the top. The mesh has a 25 um pitch, and
-the top's straps below it run on M7 every 21.6 um, M6 every 10.8 um and M5
-every 5.4 um.
+standard-cell rails through straps of the top. M9 runs 8 um straps every
+25 um and M8 2 um straps every 12.5 um, and below them M7 runs every 5.4 um.
+M6 runs every 2.7 um over the slices and every 10.8 um over the spine, and M5
+every 5.4 um. The denser straps over the slices carry each slice's 23.7 mW
+(about 34 mA a rail) from the middle of its M5 straps, where the top's
+sign-off feeds it in; with the first grid (M7 every 21.6 um, 1.6 um M8 and M9
+every 25 um, M6 every 10.8 um) that read 5.4% against the top's 2%
+(``top-ir-2.rst``).
 
 The static IR drop limit of 3% per rail is split into 1% inside a slice and 2%
 in the top, since the two drops add. At the typical corner's 0.70 V these are

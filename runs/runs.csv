@@ -60,3 +60,4 @@ mutants-top-2,ganymede_atu,signoff run --only mutants: no survivor,,,,,,,top-rou
 top-eco-1,ganymede_atu,make top-eco stopped (DRT-1231 in round 1),,,,,,,top-route-2.rst
 top-eco-2,ganymede_atu,make top-eco stopped (DPL-0033 on a moved latch),,,,,,,top-route-2.rst
 handoff-1,both,make handoff on top-route-1 (a trial of the target: 24 files and the manifest),,,,,,,handoff-1.rst
+ir-variants-1,ganymede_atu,IR of 14 grid variants on top-route-2's placement with sign-off's own script: chosen grid VDD 1.25% VSS 1.28%,,,,,,,top-ir-2.rst

@@ -24,9 +24,15 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 6.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 6.0
+
+# Sign-off feeds each slice's current into the middle row of its M5 straps,
+# and the old 21.6 um M7 and 1.6 um M8 and M9 every 25 um left 5.4% there
+# against the top's 2%. M7 comes every 5.4 um (its signals use under 2% of
+# its tracks), M8 every 12.5 um at its 2 um maximum width, and M9 fills its
+# pitch at 8 um. The M9 straps move, so the bump table is generated again.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 5.4 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.6 -pitch 12.5 -offset 6.0
+add_pdn_stripe -grid core -layer M9 -width 8.0 -spacing 4.5 -pitch 25.0 -offset 6.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -42,3 +48,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # only from the channels.
 define_pdn_grid -name slice -voltage_domains CORE -macro -cells atu_slice -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid slice -layers {M5 M6}
+
+# M6 every 2.7 um over the slices keeps their 0.12 um M5 straps short
+# between the middle row and the nearest M6. These straps replace the core's
+# M6 over each slice and take 31% of its M6 tracks, while the spine keeps
+# the core's 10.8 um.
+add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 2.0
+add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.34 0.08}

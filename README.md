@@ -62,8 +62,10 @@ so every timing figure that involves an SRAM is an estimate.
 - Static IR drop at the top (`signoff-top-3`): with each slice counted at
   its own 23.7 mW, VDD drops 5.43% and VSS 5.25% at the slices' supply pins,
   against 2%. The spine's VSS edge rails, which dropped 21.9% in
-  `signoff-top-2`, are fixed (`runs/top-ir.rst`). The grid over the slices
-  is not yet strengthened for the slices' current.
+  `signoff-top-2`, are fixed (`runs/top-ir.rst`). A denser grid over the
+  slices reads 1.25% and 1.28% with sign-off's own IR script on regenerated
+  grids (`ir-variants-1`, `runs/top-ir-2.rst`); it is committed in the grid
+  script and the bump table, and has not yet been placed and routed.
 - Slew and setup on the pass-through inputs (0.716 ns at station 1's D pins,
   setup -76.8 ps), and the clock slew, pulse width and hold of
   `scan_lockup_0`, which the restitch after the tree placed away from its
