@@ -338,10 +338,14 @@ figure that is still open.
      - Two top mutants survived: the clock of one gated FIFO entry inverted,
        and the configuration's ``ring_ack`` stuck at 0.
      - A write that lands at the end of a sweep must be judged once (rule
-       added to the interface); every clock gate's clock input must follow
-       ``clk`` or ``ring_clk``, and every FIFO entry may change only at a
-       rising edge.
-     - ``mutants-top-2``: no survivor.
+       added to the interface), and ``+test=config`` checks it. The inverted
+       gate clock loads the FIFO's entry 0 half a cycle early, and the credit
+       loop keeps that entry from being read then, so no port can show it:
+       it is an equivalent mutant, with the proof in the run record. Checks
+       bound inside the design killed it (``mutants-top-2``), but sign-off
+       allows the bench no reach inside the design, so they were taken out.
+     - ``ring_ack``: killed (``mutants-top-1``). The gate clock: survives as
+       an equivalent mutant, ``runs/mutants-top.rst``.
    * - R18
      - The line broadcast runs through the spine, not over the south row as
        DR-9 planned.

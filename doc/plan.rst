@@ -667,12 +667,6 @@ run                       what it covers
                           back
 ``+test=random +seed=1``  random traffic, faults, ready and DRAM latency, with
 and ``+seed=2``           hosts disabled, rewritten and enabled again under it
-every run                 the entries of every two-entry FIFO (receive FIFOs
-                          of the merges, skid buffers of the crossbar) change
-                          only at a rising edge of ``clk``, by a checker bound
-                          into ``atu_fifo2``. Each entry has its own clock
-                          gate, and an entry loaded on the wrong edge shows at
-                          no port.
 ========================  ====================================================
 
 The slice's message protocol and its pipeline are model-checked in Murphi

@@ -56,7 +56,8 @@ flat-timing-5,both,flat timing on top-route-2 and the ECO slice,-130.7,,-46.0,,,
 budgets-2,both,make budgets on top-route-2,,,,,,,top-route-2.rst
 clock-skew-top-2,ganymede_atu,make clock-skew on top-route-2,,,,,,,top-route-2.rst
 view-check-1,atu_slice,make view-check on the ECO slice,,,,,,,view-check-1.rst
-mutants-top-2,ganymede_atu,signoff run --only mutants: no survivor,,,,,,,top-route-2.rst
+mutants-top-1,ganymede_atu,signoff run --only mutants: ring_ack mutant caught; gate-clock mutant survives (equivalent at the ports),,,,,,,mutants-top.rst
+mutants-top-2,ganymede_atu,signoff run --only mutants with checks bound inside the design: no survivor (checks taken out; sign-off forbids them),,,,,,,mutants-top.rst
 top-eco-1,ganymede_atu,make top-eco stopped (DRT-1231 in round 1),,,,,,,top-route-2.rst
 top-eco-2,ganymede_atu,make top-eco stopped (DPL-0033 on a moved latch),,,,,,,top-route-2.rst
 handoff-1,both,make handoff on top-route-1 (a trial of the target: 24 files and the manifest),,,,,,,handoff-1.rst

@@ -44,7 +44,7 @@ channels between slices are 10 um.
 | slice utilization | 54% at RTL freeze | 54.6% routed | `util-slice-1` |
 | static IR drop | 1% slice, 2% top | slice 0.32%; top VDD 5.43%, VSS 5.25% with each slice at 23.7 mW | `signoff-slice-7`, `signoff-top-3` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `make coverage` (CI) |
-| mutants | none surviving | none surviving at the top | `mutants-top-2` |
+| mutants | none surviving | one survivor at the top, equivalent at the ports (`runs/mutants-top.rst`) | `mutants-top-1` |
 | scan shift, routed netlists | every chain shifts | slice 4 chains; top 16 chains with 2 lockup latches at ring-clock skews of -4.5 to +4.5 ns | `make checks` on `top-route-2` |
 | sign-off | SIGNOFF PASS at every level | slice SIGNOFF PASS; top open in 4 groups | `signoff-slice-7`, `signoff-top-3` |
 
