@@ -58,7 +58,8 @@ clock-skew-top-2,ganymede_atu,make clock-skew on top-route-2,,,,,,,top-route-2.r
 view-check-1,atu_slice,make view-check on the ECO slice,,,,,,,view-check-1.rst
 mutants-top-1,ganymede_atu,signoff run --only mutants: ring_ack mutant caught; gate-clock mutant survives (equivalent at the ports),,,,,,,mutants-top.rst
 mutants-top-2,ganymede_atu,signoff run --only mutants with checks bound inside the design: no survivor (checks taken out; sign-off forbids them),,,,,,,mutants-top.rst
-top-eco-1,ganymede_atu,make top-eco stopped (DRT-1231 in round 1),,,,,,,top-route-2.rst
-top-eco-2,ganymede_atu,make top-eco stopped (DPL-0033 on a moved latch),,,,,,,top-route-2.rst
+top-eco-1,ganymede_atu,make top-eco stopped (DRT-1231 in round 1),,,,,,,top-eco.rst
+top-eco-2,ganymede_atu,make top-eco stopped (DPL-0033 on a moved latch),,,,,,,top-eco.rst
 handoff-1,both,make handoff on top-route-1 (a trial of the target: 24 files and the manifest),,,,,,,handoff-1.rst
 ir-variants-1,ganymede_atu,IR of 14 grid variants on top-route-2's placement with sign-off's own script: chosen grid VDD 1.25% VSS 1.28%,,,,,,,top-ir-2.rst
+top-eco-3,ganymede_atu,make top-eco round 1 routed after the DRT-1231 retry: 430 DRC violations left in the spine,,,,,430,,top-eco.rst

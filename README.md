@@ -69,10 +69,11 @@ so every timing figure that involves an SRAM is an estimate.
 - Slew and setup on the pass-through inputs (0.716 ns at station 1's D pins,
   setup -76.8 ps), and the clock slew, pulse width and hold of
   `scan_lockup_0`, which the restitch after the tree placed away from its
-  launching leaf. The top ECO that treats both (`make top-eco`) stopped
-  twice in this session, once on a pin without an access point and once on
-  a latch that it had moved and locked; both are handled in the script now,
-  and it has not yet finished a run.
+  launching leaf (the latch now goes beside its launching flop). The top ECO
+  (`make top-eco`) stopped twice on tool errors that the script now handles,
+  and its third run added 1,060 cells and left 430 routing violations in the
+  spine after its first round (`runs/top-eco.rst`): the slew repairs belong
+  before routing.
 - Port skew: 2 of 2,496 port registers more than 62.5 ps from the mean.
 - Flat timing (`flat-timing-5`): `scan_in[8]` into slice 4 misses setup by
   130.7 ps in func, and one slice-to-top crossing misses hold by 8 ps at FF.
