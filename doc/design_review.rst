@@ -284,7 +284,9 @@ figure that is still open.
      - A placed repeater bank, one ``BUFx6f`` per bit at its bit's row in the
        channel between slices 1 and 2, and the top ECO's slew repair with
        20% margin on the flow's extraction.
-     - ``top-route-2``; see the electrical group of ``signoff-top-3``.
+     - ``signoff-top-3`` on ``top-route-2``: the hop is clean. Open: 317
+       pins at SS, worst 0.716 ns on the segment from the ``pt_in`` pins to
+       station 1, and the lockup latch's clock pin.
    * - R10
      - Setup -33.1 ps from ``u_slice_7/lookup_ready``, which flat timing read
        33 ps better.
@@ -293,7 +295,7 @@ figure that is still open.
        clock-to-output lies 18 to 28 ps under the routed slice's, the 5% late
        derate that the top then applies, so the view hides no delay. The
        ingress logic was not changed.
-     - ``view-check-1``; the path's slack in ``signoff-top-3``.
+     - ``view-check-1``; in ``signoff-top-3`` the path no longer misses.
    * - R11
      - Flat timing counted the slices' registers in the mean clock arrival
        that the port budgets start from; hold misses on ``pt_in_*`` and on
@@ -327,13 +329,17 @@ figure that is still open.
      - The synchronizers are moved to the middle of the spine before the
        tree. After the tree, port registers more than 40 ps off the mean are
        re-clocked, a group at a time, from the leaf that brings them nearest.
-     - ``top-route-2``: 29 of 60 groups moved; see the clocks group of
-       ``signoff-top-3``.
+     - ``top-route-2``: 29 of 60 groups moved. ``signoff-top-3``: 2 of 2,496
+       port registers over (96.1 ps), was 8 (84.6 ps); the synchronizer's
+       clock slew is within the limit. Table-line group skew 144.9 to 46.9 ps
+       (``clock-skew-top-2``).
    * - R16
      - The shift constraints' hold cut and the lockup latch were not run
        again at the top.
      - Shift timing at SS and FF on the routed top.
-     - ``signoff-top-3`` (slack, shift) and ``flat-timing-5``.
+     - ``signoff-top-3``: shift hold at SS passes; at FF only the lockup
+       latch misses (-46.0 ps, open). ``flat-timing-5``: shift hold -8.0 ps
+       at FF on one slice-to-top crossing (open).
    * - R17
      - Two top mutants survived: the clock of one gated FIFO entry inverted,
        and the configuration's ``ring_ack`` stuck at 0.
