@@ -58,3 +58,27 @@ and +4.5 ns, all passing.
 The written netlist gives each ``scan_out`` port one driver: sign-off's
 ``structure`` group passes on this run's ``6_final.v`` (with the latches
 listed), where ``signoff-top-2`` found two drivers on each.
+
+Sign-off before the ECO (signoff-top-3)
+---------------------------------------
+
+Two runs of ``signoff run --only`` on this route (the ir, structure and
+clocks groups, then every group but DRC, LVS and the bench's), called
+``signoff-top-3`` together. There is no GDS of this route, since its ECO was
+meant to write the final one::
+
+  PASS  structure, crossings, placement, grid, routing, power, parasitics,
+        corners, sdc, constrained, exceptions, levels, macros
+  OPEN  ir           drop/VDD: 5.4347 % (at most 2), 38 mV at u_slice_0
+  OPEN  electrical   slew/func/SS: 317 pins over; worst u_pt_station_1.out_data[284]/D 0.7158 ns
+  OPEN  slack        setup/func/SS: -0.07681 ns, pt_in_data[262] to u_pt_station_1 (60 endpoints)
+                     hold/func/FF: -0.045996 ns, ... to scan_lockup_0/D (33 endpoints)
+  OPEN  clocks       port_skew/func/SS/clk: 0.096106 ns, 2 of 2496 port registers over
+                     slew/func/TT: 567.98 ps, scan_lockup_0/CLK
+
+The IR figure is new with this version of sign-off, which counts each slice
+at the 23.7 mW of its own run; ``top-ir-2.rst`` finds the grid that answers it.
+The slew and the lockup latch's misses are the two causes named in the
+README. Flat timing on the same database is ``flat-timing-5``
+(*Flat timing*), the budgets ``budgets-2`` and the clock insertion per port
+group ``clock-skew-top-2`` (*GANYMEDE-ATU integration notes*).
