@@ -8,6 +8,7 @@ GANYMEDE-ATU
    interface
    slice_pipeline
    budgets
+   flat_timing
    bus_plan
    models
    design_review
