@@ -62,4 +62,4 @@ top-eco-1,ganymede_atu,make top-eco stopped (DRT-1231 in round 1),,,,,,,top-eco.
 top-eco-2,ganymede_atu,make top-eco stopped (DPL-0033 on a moved latch),,,,,,,top-eco.rst
 handoff-1,both,make handoff on top-route-1 (a trial of the target: 24 files and the manifest),,,,,,,handoff-1.rst
 ir-variants-1,ganymede_atu,IR of 14 grid variants on top-route-2's placement with sign-off's own script: chosen grid VDD 1.25% VSS 1.28%,,,,,,,top-ir-2.rst
-top-eco-3,ganymede_atu,make top-eco round 1 routed after the DRT-1231 retry: 430 DRC violations left in the spine,,,,,430,,top-eco.rst
+top-eco-3,ganymede_atu,make top-eco: round 1 left 430 DRC violations in the spine; round 2 stopped on DRT-0291,,,,,430,,top-eco.rst

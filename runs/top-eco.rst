@@ -40,3 +40,10 @@ large a change for an ECO: the pass-through's west segment (pins to station
 1, 0.716 ns) and the other long spine nets should get their repeaters before
 routing, as the hop between the stations now does, leaving the ECO the few
 misses that extraction shows.
+
+Round 2 of ``top-eco-3`` stopped on another router error
+(``[ERROR DRT-0291] Unexpected source type in marker: frcPinAccess``), and the
+retry took it for the first round's ``DRT-1231``, whose line it found in the
+log, and routed once more on the wrong net. The retry now acts only on
+``DRT-1231`` and reads only the log written since its own route began. The
+ECO has not finished a run.

@@ -55,16 +55,21 @@ proc eco_route { round } {
   # The router can stop with DRT-1231 on a pin without an access point, on a
   # net that the edits did not touch. That net's wires are taken out too and
   # the route is run again.
+  set log_path [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+  set ::eco_log_start [expr {[file exists $log_path] ? [file size $log_path] : 0}]
   for {set attempt 0} {1} {incr attempt} {
     if {![catch {detailed_route -output_drc $::env(ECO_RESULTS)/eco_drc_$round.rpt -droute_end_iter 64 -verbose 1} message]} {
       break
     }
-    # The error carries only its code, so the pin is read from the run's log
-    set text $message
-    set log_path [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+    # The error carries only its code, so the pin is read from the run's log,
+    # the last such line since this route began
+    if {![string match *DRT-1231* $message]} {
+      error $message
+    }
+    set text ""
     if {[file exists $log_path]} {
       set log [open $log_path]
-      append text "\n" [read $log]
+      set text [string range [read $log] $::eco_log_start end]
       close $log
     }
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
