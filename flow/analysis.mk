@@ -174,14 +174,21 @@ clock-skew:
 	  > $(SKEW_DIR)/$(LEVEL).csv
 
 # The slice's timing view against the routed slice: clock-to-output of a few
-# ports at four loads, SS
-VIEW_CHECK_PORTS ?= lookup_ready miss_valid xlat_valid
+# ports at four loads; VIEW_CORNER ss compares the latest arrival (setup),
+# ff the earliest (hold)
+VIEW_CHECK_PORTS ?= lookup_ready miss_valid xlat_valid xlat_hdr[0]
+VIEW_CORNER ?= ss
+VIEW_CHECK_LIB_ss = slow
+VIEW_CHECK_LIB_ff = fast
+VIEW_CHECK_DELAY_ss = max
+VIEW_CHECK_DELAY_ff = min
 .PHONY: view-check
 view-check:
-	VIEW_LIBERTY='$(ANALYSIS_LIBERTY_ss)' VIEW_NETLIST=$(ANALYSIS_SLICE_RESULTS)/6_final.v \
+	VIEW_LIBERTY='$(ANALYSIS_LIBERTY_$(VIEW_CORNER))' VIEW_NETLIST=$(ANALYSIS_SLICE_RESULTS)/6_final.v \
 	  VIEW_SPEF=$(ANALYSIS_SLICE_RESULTS)/6_final.spef \
 	  VIEW_SDC='$(ANALYSIS_ROOT)/constraints/atu_slice.sdc $(ANALYSIS_ROOT)/constraints/func_mode.sdc' \
-	  VIEW_LIB=$(ANALYSIS_SLICE_RESULTS)/atu_slice_slow.lib VIEW_PORTS='$(VIEW_CHECK_PORTS)' \
+	  VIEW_LIB=$(ANALYSIS_SLICE_RESULTS)/atu_slice_$(VIEW_CHECK_LIB_$(VIEW_CORNER)).lib \
+	  VIEW_DELAY=$(VIEW_CHECK_DELAY_$(VIEW_CORNER)) VIEW_PORTS='$(VIEW_CHECK_PORTS)' \
 	  sta -no_init -no_splash -exit $(ANALYSIS_ROOT)/flow/lib/view_check.tcl
 
 # A port the view does not have must fail

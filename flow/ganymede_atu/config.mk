@@ -49,6 +49,12 @@ export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(PROJECT_FLOW)/ganymede_atu/pdn.tcl
 export MAX_ROUTING_LAYER = M7
 
+# Repair with the margins that sign-off's extraction needs: with none, the
+# routed top (top-route-2) had 1,036 slew misses against a 20% margin, and
+# their repair in the ECO broke the routed spine (top-eco-3)
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
+
 # Placement: the placer's routability mode inflated the spine's cells
 # fourfold and did not converge in 4,000 iterations, so congestion is judged
 # by global route instead

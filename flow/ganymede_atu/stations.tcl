@@ -53,9 +53,9 @@ proc place_beside_pins { cells pin_prefix x0 x1 per_row what } {
     if {[dict exists $rows [$box yMin]] && [$box xMin] < $x1 && [$box xMax] > $x0} {
       lassign [dict get $rows [$box yMin]] left right orient used
       if {[$box xMin] - $left < $right - [$box xMax]} {
-        set left [$box xMax]
+        set left [expr {max($left, [$box xMax])}]
       } else {
-        set right [$box xMin]
+        set right [expr {min($right, [$box xMin])}]
       }
       dict set rows [$box yMin] [list $left $right $orient $used]
     }
@@ -84,6 +84,9 @@ proc place_beside_pins { cells pin_prefix x0 x1 per_row what } {
     lassign [dict get $rows $best] left right orient used
     set width [[$inst getMaster] getWidth]
     set x [expr {$left + $used * $width}]
+    if {$x + $width > $right} {
+      utl::error FLW 7072 "$what bit $bit does not fit in its row."
+    }
     $inst setOrient $orient
     $inst setLocation $x $best
     $inst setPlacementStatus FIRM
@@ -124,3 +127,69 @@ dict for {bit flop} [station_flops u_pt_station_2] {
 }
 set x0 [expr {$margin + 2 * $slice_width + $channel}]
 place_beside_pins $repeaters pt_out $x0 [expr {$x0 + $channel}] 2 "pass-through repeaters"
+
+# Drivers at both ends of the pass-through, one BUFx12f per bit. From the
+# pt_in pins to station 1 and from station 2 to the pt_out pins each wire
+# crosses a whole slice (140 um), where no row can take a repeater; left to
+# the port buffer and the station's own inverter, these wires missed the slew
+# limit at SS in signoff-top-3 (0.716 ns at station 1). The input drivers
+# stand in the west margin beside their pins, the output drivers beside
+# station 2, so that each crossing is driven by a strong buffer at its start.
+set driver_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+proc pass_through_bits {} {
+  set bits [dict create valid {}]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[regexp {^pt_in_data\[(\d+)\]$} [$bterm getName] -> bit]} {
+      dict set bits $bit {}
+    }
+  }
+  return [dict keys $bits]
+}
+
+# A buffer between a port net's pin side and the rest of the net: for an
+# input it takes over every load, for an output the driver
+proc port_driver { block master port name dir } {
+  set net [[$block findBTerm $port] getNet]
+  set inst [odb::dbInst_create $block $master $name]
+  set inner [odb::dbNet_create $block "${name}_net"]
+  if {$dir eq "in"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $inner
+  } else {
+    set drivers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm disconnect
+        $iterm connect $inner
+        incr drivers
+      }
+    }
+    if {$drivers != 1} {
+      utl::error FLW 7073 "$port has $drivers drivers, not one."
+    }
+    [$inst findITerm A] connect $inner
+    [$inst findITerm Y] connect $net
+  }
+  $inst setDoNotTouch 1
+  return $inst
+}
+
+set in_drivers [dict create]
+set out_drivers [dict create]
+foreach bit [pass_through_bits] {
+  set suffix [expr {$bit eq "valid" ? "valid" : $bit}]
+  set in_port [expr {$bit eq "valid" ? "pt_in_valid" : "pt_in_data\[$bit\]"}]
+  set out_port [expr {$bit eq "valid" ? "pt_out_valid" : "pt_out_data\[$bit\]"}]
+  dict set in_drivers $bit [port_driver $block $driver_master $in_port u_pt_in_driver_$suffix in]
+  dict set out_drivers $bit [port_driver $block $driver_master $out_port u_pt_out_driver_$suffix out]
+}
+set x0 [$core xMin]
+place_beside_pins $in_drivers pt_in $x0 $margin 2 "pass-through input drivers"
+set x0 [expr {$margin + 3 * $slice_width + 2 * $channel}]
+place_beside_pins $out_drivers pt_out $x0 [expr {$x0 + $channel}] 2 "pass-through output drivers"

@@ -1,4 +1,7 @@
-# A slice timing view against the routed slice: clock-to-output of chosen ports at a few loads, SS (OpenSTA)
+# A slice timing view against the routed slice: clock-to-output of chosen ports at a few loads (OpenSTA).
+# VIEW_DELAY max (default) compares the latest arrival with the larger of the
+# view's rise and fall tables, as setup reads them; min compares the earliest
+# arrival with the smaller, as hold reads them.
 
 foreach name {VIEW_LIBERTY VIEW_NETLIST VIEW_SPEF VIEW_SDC VIEW_LIB VIEW_PORTS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -48,6 +51,15 @@ proc interpolate { table load } {
   }
 }
 
+set delay max
+if {[info exists ::env(VIEW_DELAY)] && $::env(VIEW_DELAY) ne ""} {
+  set delay $::env(VIEW_DELAY)
+}
+if {$delay ni {max min}} {
+  puts "VIEW-CHECK FAIL: VIEW_DELAY is $delay, not max or min"
+  exit 1
+}
+
 set file [open $::env(VIEW_LIB)]
 set text [read $file]
 close $file
@@ -64,7 +76,7 @@ foreach port $::env(VIEW_PORTS) {
   }
   foreach load {1.44 5.76 23.04 46.08} {
     set_load $load [get_ports $port]
-    set paths [find_timing_paths -to [get_ports $port] -path_delay max]
+    set paths [find_timing_paths -to [get_ports $port] -path_delay $delay]
     if {[llength $paths] == 0} {
       puts "VIEW-CHECK FAIL: no path to $port"
       set failed 1
@@ -72,7 +84,7 @@ foreach port $::env(VIEW_PORTS) {
     }
     # Data arrival at the port less the clock edge, as the view's arc counts it
     set arrival [get_property [lindex [get_property [lindex $paths 0] points] end] arrival]
-    set view [expr {max([interpolate $rise $load], [interpolate $fall $load])}]
+    set view [expr "${delay}([interpolate $rise $load], [interpolate $fall $load])"]
     puts [format "%-20s %8.2f %12.1f %12.1f %10.1f" $port $load $arrival $view [expr {$view - $arrival}]]
   }
 }
