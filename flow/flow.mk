@@ -50,11 +50,14 @@ slice-congestion:
 # clock-to-output. SLICE_VIEW_SOURCE=4_cts writes them from the clock tree
 # database, whose arcs carry the slice's own insertion delay.
 SLICE_VIEW_SOURCE ?= 3_place
+# Slew limit of the view's data inputs (ps), at which the slow view is taken
+SLICE_VIEW_INPUT_SLEW_LIMIT ?= 150
 slice-views:
 	$(SLICE_FLOW) $(SLICE_RESULTS)/$(SLICE_VIEW_SOURCE).odb
 	for corner in slow typ fast; do \
 	  $(SLICE_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/views.tcl CORNERS=$$corner \
-	    VIEW_SOURCE=$(SLICE_VIEW_SOURCE) RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	    VIEW_SOURCE=$(SLICE_VIEW_SOURCE) VIEW_INPUT_SLEW_LIMIT=$(SLICE_VIEW_INPUT_SLEW_LIMIT) \
+	    RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
 
 slice-clean:
