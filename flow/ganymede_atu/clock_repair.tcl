@@ -26,7 +26,10 @@ estimate_parasitics -placement
 source $::env(PROJECT_FLOW)/lib/clock_branches.tcl
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-set excluded_ports {clk ring_clk rst_n ring_rst_n scan_en test_mode scan_in* scan_out* ring_in* ring_out*}
+# The flops at the ends of the top's scan chains count as port registers too:
+# sign-off's port skew takes them in (u_host_tables.g_host[14].base_value[20],
+# the last flop of chain 10, was 96.1 ps late in signoff-top-3).
+set excluded_ports {clk ring_clk rst_n ring_rst_n scan_en test_mode ring_in* ring_out*}
 
 # Registers reached from a port through buffers and logic, by the netlist
 proc port_registers_of { term depth } {
