@@ -8,3 +8,16 @@
 # and took 900 ps a buffer.
 source $::env(PROJECT_FLOW)/lib/fanout_tree.tcl
 planned_fanout_tree scan_en 4 32 8
+
+# The pass-through's repeaters and drivers were kept from the buffer removal
+# at the start of global placement. From here they are cells like any other,
+# since hold repair on a pt_in port found no load that it could buffer behind
+# a kept driver and stopped (RSZ-3009).
+set released 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match u_pt_* [$inst getName]] && [$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    incr released
+  }
+}
+utl::info FLW 7074 "Pass-through repeaters and drivers released: $released."

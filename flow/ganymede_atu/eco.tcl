@@ -10,14 +10,6 @@ foreach corner $::env(CORNERS) {
 source $::env(PROJECT_FLOW)/lib/eco.tcl
 eco_snapshot
 
-# The pass-through repeaters and drivers were kept whole through placement; here they
-# may be sized like any other cell
-foreach inst [$block getInsts] {
-  if {[string match u_pt_* [$inst getName]] && [$inst isDoNotTouch]} {
-    $inst setDoNotTouch 0
-  }
-}
-
 remove_fillers
 global_route -start_incremental
 

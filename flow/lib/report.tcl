@@ -6,7 +6,21 @@ load_design $stage.odb $stage.sdc
 if {[string index $stage 0] >= 4} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+
+# Parasitics as the stage has them
+if {[string index $stage 0] >= 6 && [file exists $::env(RESULTS_DIR)/$stage.spef]} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$stage.spef
+  }
+  set parasitics "extracted"
+} elseif {[string index $stage 0] >= 5 && [grt::have_routes]} {
+  estimate_parasitics -global_routing
+  set parasitics "global route"
+} else {
+  estimate_parasitics -placement
+  set parasitics "placement"
+}
+puts "parasitics: $parasitics"
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -77,3 +91,41 @@ set internal [list -from [all_registers -clock_pins] -to [all_registers -data_pi
 report_checks -scenes slow -path_delay max {*}$internal -group_path_count 10 -endpoint_path_count 1 -format end
 report_checks -scenes slow -path_delay max {*}$internal -fields {fanout cap slew} -digits 1
 check_setup -unconstrained_endpoints
+
+# Slew against each limit less the 20% that the repairs keep, as sign-off's
+# extraction reads long top wires slower: the cells' 320 ps at SS, and the
+# slices' data inputs
+sta::redirect_string_begin
+report_check_types -max_slew -violators -scenes slow
+set at_limit [regexp -all -line {\(VIOLATED\)$} [sta::redirect_string_end]]
+set_max_transition 256 [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators -scenes slow
+set at_margin [regexp -all -line {\(VIOLATED\)$} [sta::redirect_string_end]]
+# The view sets its limit on each slice data input that reaches a register
+set limited {}
+foreach view $::env(ADDITIONAL_LIBS) {
+  set file [open $view]
+  set text [read $file]
+  close $file
+  foreach {- name limit} [regexp -all -inline {pin\("([^"]+)"\) \{\s*direction : input;\s*max_transition : ([0-9.]+);} $text] {
+    dict set limited $name $limit
+  }
+}
+set slice_pins 0
+set slice_over 0
+set slice_worst 0.0
+foreach pin [get_pins -quiet u_slice_*/*] {
+  set port [get_property $pin lib_pin_name]
+  if {![dict exists $limited $port]} {
+    continue
+  }
+  incr slice_pins
+  set slew [get_property $pin slew_max]
+  set slice_worst [expr {max($slice_worst, $slew)}]
+  if {$slew > 0.8 * [dict get $limited $port]} {
+    incr slice_over
+  }
+}
+puts [format "slew, %s: %d pins over the limit, %d over 80%% of 320 ps; slice data inputs: %d of %d over 80%% of their limit, worst %.1f ps" \
+  $parasitics $at_limit $at_margin $slice_over $slice_pins $slice_worst]
