@@ -54,6 +54,10 @@ export MAX_ROUTING_LAYER = M7
 # their repair in the ECO broke the routed spine (top-eco-3)
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 10
+# Setup repair keeps the buffers that slew repair placed: at global route in
+# top-route-3 it removed the repeater of a scan_in wire into slice 0, which
+# left 1.6 ns of slew at the slice's pin and a 233 ps setup miss
+export SKIP_BUFFER_REMOVAL = 1
 
 # Placement: the placer's routability mode inflated the spine's cells
 # fourfold and did not converge in 4,000 iterations, so congestion is judged

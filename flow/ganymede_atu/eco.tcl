@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
 # Sign-off's extraction reads slews above the flow's on long top wires, so
 # slew is repaired with 20% to spare, as at the slice
 repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -setup_margin 4 -skip_last_gasp
+repair_timing -setup -setup_margin 4 -skip_last_gasp -skip_buffer_removal
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 repair_timing -hold -hold_margin 6
 eco_route 1
