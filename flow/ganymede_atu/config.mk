@@ -51,8 +51,12 @@ export MAX_ROUTING_LAYER = M7
 
 # Repair with the margins that sign-off's extraction needs: with none, the
 # routed top (top-route-2) had 1,036 slew misses against a 20% margin, and
-# their repair in the ECO broke the routed spine (top-eco-3)
-export SLEW_MARGIN = 20
+# their repair in the ECO broke the routed spine (top-eco-3). At 20%,
+# top-route-3 had 157 pins over 80% of the limit at global route and 1,079
+# after detailed route (17 and 138 over the limit itself): the routed wires
+# read at least a quarter slower than global route's estimate, so slew is
+# repaired there to 65% of the limit
+export SLEW_MARGIN = 35
 export CAP_MARGIN = 10
 # Setup repair keeps the buffers that slew repair placed: at global route in
 # top-route-3 it removed the repeater of a scan_in wire into slice 0, which
