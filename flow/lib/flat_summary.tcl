@@ -22,6 +22,7 @@ proc read_csv { path } {
 # Runs: each must have left its status and both tables
 set summary {}
 set crossings {}
+set lockup {}
 foreach mode $modes {
   foreach corner $corners {
     set run ${mode}_$corner
@@ -35,7 +36,7 @@ foreach mode $modes {
     if {$status ne "PASS"} {
       lappend failures "$run: [string range $status 6 end]"
     }
-    foreach table {summary crossings} {
+    foreach table {summary crossings lockup} {
       set path $folder/${run}_$table.csv
       if {![file exists $path]} {
         lappend failures "$run wrote no $table table"
@@ -63,6 +64,7 @@ proc write_csv { path rows } {
 }
 write_csv $folder/summary.csv $summary
 write_csv $folder/crossings.csv $crossings
+write_csv $folder/lockup.csv $lockup
 
 proc json_object { row } {
   set fields {}
@@ -116,6 +118,14 @@ foreach row $crossings {
   lappend text [format "%-6s %-6s %-6s %4d %10.1f  %s: %s -> %s" [dict get $row mode] [dict get $row corner] \
     [dict get $row check] [dict get $row rank] [dict get $row slack_ps] [dict get $row crossing] \
     [dict get $row startpoint] [dict get $row endpoint]]
+}
+lappend text ""
+lappend text "Lockup latches"
+lappend text [format "%-6s %-6s %-16s %9s %12s %10s %10s" mode corner latch "slew ps" "width slack" "setup ps" "hold ps"]
+foreach row $lockup {
+  lappend text [format "%-6s %-6s %-16s %9.1f %12.1f %10.1f %10.1f" [dict get $row mode] [dict get $row corner] \
+    [dict get $row latch] [dict get $row clock_slew_ps] [dict get $row pulse_width_slack_ps] \
+    [dict get $row setup_slack_ps] [dict get $row hold_slack_ps]]
 }
 set file [open $folder/summary.txt w]
 puts $file [join $text "\n"]
