@@ -63,3 +63,6 @@ top-eco-2,ganymede_atu,make top-eco stopped (DPL-0033 on a moved latch),,,,,,,to
 handoff-1,both,make handoff on top-route-1 (a trial of the target: 24 files and the manifest),,,,,,,handoff-1.rst
 ir-variants-1,ganymede_atu,IR of 14 grid variants on top-route-2's placement with sign-off's own script: chosen grid VDD 1.25% VSS 1.28%,,,,,,,top-ir-2.rst
 top-eco-3,ganymede_atu,make top-eco: round 1 left 430 DRC violations in the spine; round 2 stopped on DRT-0291,,,,,430,,top-eco.rst
+top-route-3,ganymede_atu,6_final (flow's report before the ECO),-18.8,-222.7,-28.0,0,0,,top-route-3.rst
+signoff-top-4,ganymede_atu,signoff run --only (all but DRC and LVS) on top-route-3 before its ECO,-18.8,,-28.0,,,,top-route-3.rst
+top-eco-4,ganymede_atu,make top-eco on top-route-3 (lost with the machine during its ECO route),,,,,,,top-route-3.rst
