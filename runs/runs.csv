@@ -66,3 +66,4 @@ top-eco-3,ganymede_atu,make top-eco: round 1 left 430 DRC violations in the spin
 top-route-3,ganymede_atu,6_final (flow's report before the ECO),-18.8,-222.7,-28.0,0,0,,top-route-3.rst
 signoff-top-4,ganymede_atu,signoff run --only (all but DRC and LVS) on top-route-3 before its ECO,-18.8,,-28.0,,,,top-route-3.rst
 top-eco-4,ganymede_atu,make top-eco on top-route-3 (lost with the machine during its ECO route),,,,,,,top-route-3.rst
+view-check-2,atu_slice,make view-check at FF and SS on the rebuilt ECO slice,,,,,,,view-check-2.rst
