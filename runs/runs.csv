@@ -67,3 +67,5 @@ top-route-3,ganymede_atu,6_final (flow's report before the ECO),-18.8,-222.7,-28
 signoff-top-4,ganymede_atu,signoff run --only (all but DRC and LVS) on top-route-3 before its ECO,-18.8,,-28.0,,,,top-route-3.rst
 top-eco-4,ganymede_atu,make top-eco on top-route-3 (lost with the machine during its ECO route),,,,,,,top-route-3.rst
 view-check-2,atu_slice,make view-check at FF and SS on the rebuilt ECO slice,,,,,,,view-check-2.rst
+slice-route-4,atu_slice,6_final and its ECO rebuilt on a new machine (4_1_cts checksum e825cdd140dd0c7319ea as before),,,,,0,3999,top-route-4.rst
+signoff-slice-8,atu_slice,signoff run (whole) SIGNOFF PASS on the rebuilt ECO slice,24.6,0.0,6.2,,0,3999,top-route-4.rst
