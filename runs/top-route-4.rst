@@ -1,0 +1,83 @@
+Both levels rebuilt, and the top routed a fourth time (top-route-4)
+===================================================================
+
+The machine that held ``top-route-3`` and its ECO was replaced, and every
+database went with it. Both levels were built again from the committed files
+on 8 threads, each step after the last, in the order of ``make signoff``:
+``make slice-final``, ``make slice-eco``, ``make slice-views
+SLICE_VIEW_SOURCE=6_final FLOW_VARIANT=eco``, then ``make top-final`` and
+``make top-eco``. The slice's whole sign-off run went beside the top's flow.
+
+The slice
+---------
+
+The slice's clock tree database carries the same checksum as in the earlier
+runs (``4_1_cts`` ``e825cdd140dd0c7319ea``), its views give exactly the
+figures of ``view-check-1`` at SS, and its whole sign-off run passes with the
+same figures as ``signoff-slice-7``::
+
+  SIGNOFF PASS atu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  figures: ... setup_slack_ns=0.024586 hold_slack_ns=0.006152 ...
+
+Stage times on 8 threads: the flow to GDS 29 minutes (detailed route 12), the
+ECO with its report and GDS 14 minutes, the views 1.3 minutes, and the whole
+sign-off run 22 minutes on 4 threads.
+
+The top
+-------
+
+The top's flow is the one of ``top-route-3`` with two changes: setup repair
+keeps the buffers of slew repair (``SKIP_BUFFER_REMOVAL``), and slew is
+repaired to 65% of the limit (``SLEW_MARGIN`` 35, was 20). The feed points
+that ``make top-bumps`` makes on this run's floorplan are the 576 points of
+the committed table.
+
+Placement repair found 1,084 slew violations and inserted 2,243 buffers in
+1,071 nets. The tree step::
+
+  [INFO FLW-7074] Pass-through repeaters and drivers released: 1731.
+  [INFO FLW-7055] Port registers: 2490, mean clock arrival 718.3 ps at SS, 19 groups more than 40 ps off.
+  [INFO FLW-7058] Port clock groups re-clocked: 1 of 19.
+  [INFO RSZ-0032] Inserted 2795 hold buffers.
+
+Of the 18 groups left on the tree, by the tree step's estimate, 14 lie 40 to
+54 ps off the mean, and four more: a gated register of host 2's base table at
+63.9 ps, one of a column merge's receive queue at 78.3 ps, one register on
+its own net at 71.8 ps and a leaf of 7 registers at 107.6 ps. For none of
+them did another branch come nearer by 5 ps.
+
+Global route
+------------
+
+Global route with its repairs took 62 minutes (44.5 in ``top-route-3``):
+slew repair found 1,690 violations against 65% of the limit and inserted
+2,391 buffers in 1,656 nets. There is no overflow. ``make top-report
+STAGE=5_1_grt``, on global route's parasitics:
+
+==========================================  ===============  ===============
+                                            ``top-route-3``  ``top-route-4``
+==========================================  ===============  ===============
+overflow                                    0                0
+M6 / M7 use                                 28% / 2%         28.6% / 2.0%
+setup WNS / TNS at SS, ps                   -233.4 / -254.3  -18.3 / -88.6
+hold WNS at SS / FF, ps                     +6.1 / +5.7      +6.0 / +6.0
+pins over the slew limit                    17               8
+pins over 80% of 320 ps                     157              137
+slice data inputs over 80% of their limit   3                0 (worst 96.8 ps)
+cells (no taps or fill)                     46,106           47,977
+==========================================  ===============  ===============
+
+The worst setup path is again a ``scan_in`` wire: ``scan_in[1]`` into
+``u_slice_0/scan_in[2]``, 368 ps over seven buffers from the south pins to
+the west column, where 330 ps are left::
+
+                      754.2  754.2   clock network delay (propagated)
+                      500.0 1254.2 v input external delay
+                17.0    2.9 1622.8 v u_slice_0/scan_in[2] (atu_slice)
+                      384.0 1634.0   clock network delay (propagated)
+                             -18.3   slack (VIOLATED)
+
+The other misses are ten ``u_walker.fill_data`` registers at -5 to -9 ps.
+The limits' last port entry gives test ports in ``func`` the same 0.5 ns as
+every other port, so the path is timed by intent and needs a shorter wire:
+the chain's ``scan_in`` pins belong nearer the columns they feed.
