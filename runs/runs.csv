@@ -69,3 +69,4 @@ top-eco-4,ganymede_atu,make top-eco on top-route-3 (lost with the machine during
 view-check-2,atu_slice,make view-check at FF and SS on the rebuilt ECO slice,,,,,,,view-check-2.rst
 slice-route-4,atu_slice,6_final and its ECO rebuilt on a new machine (4_1_cts checksum e825cdd140dd0c7319ea as before),,,,,0,3999,top-route-4.rst
 signoff-slice-8,atu_slice,signoff run (whole) SIGNOFF PASS on the rebuilt ECO slice,24.6,0.0,6.2,,0,3999,top-route-4.rst
+top-route-4,ganymede_atu,6_final (flow's report before the ECO),-26.7,-464.6,-19.6,0,0,,top-route-4.rst

@@ -81,3 +81,25 @@ The other misses are ten ``u_walker.fill_data`` registers at -5 to -9 ps.
 The limits' last port entry gives test ports in ``func`` the same 0.5 ns as
 every other port, so the path is timed by intent and needs a shorter wire:
 the chain's ``scan_in`` pins belong nearer the columns they feed.
+
+Detailed route
+--------------
+
+Detailed route took 42 minutes and ended with no violation, 1,484,252 um of
+wire; the top's flow took 119 minutes from synthesis to GDS. ``make
+top-report STAGE=6_final``, on the flow's own extraction, before the ECO:
+
+==========================================  ===============  ===============
+                                            ``top-route-3``  ``top-route-4``
+==========================================  ===============  ===============
+setup WNS / TNS at SS, ``func``, ps         -18.8 / -222.7   -26.7 / -464.6
+hold WNS at SS / FF, ps                     -19.4 / -28.0    -19.6 / -13.7
+pins over the slew limit                    138              43
+pins over 80% of 320 ps                     1,079            426
+slice data inputs over their limit          11 (810 ps)      0 (106.4 ps)
+==========================================  ===============  ===============
+
+Repairing slew to 65% of the limit before routing cut the routed slew misses
+to a third. The setup misses are the egress channel ports' ``out_data[60]``
+(-26.7 ps) and the ingress check (-17.7 ps); the ``scan_in`` wire into slice
+0 now meets on the routed parasitics.
