@@ -121,11 +121,10 @@ foreach row $crossings {
 }
 lappend text ""
 lappend text "Lockup latches"
-lappend text [format "%-6s %-6s %-16s %9s %12s %10s %10s" mode corner latch "slew ps" "width slack" "setup ps" "hold ps"]
+lappend text [format "%-6s %-6s %-16s %9s %10s %10s" mode corner latch "slew ps" "setup ps" "hold ps"]
 foreach row $lockup {
-  lappend text [format "%-6s %-6s %-16s %9.1f %12.1f %10.1f %10.1f" [dict get $row mode] [dict get $row corner] \
-    [dict get $row latch] [dict get $row clock_slew_ps] [dict get $row pulse_width_slack_ps] \
-    [dict get $row setup_slack_ps] [dict get $row hold_slack_ps]]
+  lappend text [format "%-6s %-6s %-16s %9.1f %10.1f %10.1f" [dict get $row mode] [dict get $row corner] \
+    [dict get $row latch] [dict get $row clock_slew_ps] [dict get $row setup_slack_ps] [dict get $row hold_slack_ps]]
 }
 set file [open $folder/summary.txt w]
 puts $file [join $text "\n"]

@@ -298,38 +298,6 @@ foreach {check delay} $checks {
 }
 close $crossings
 
-# Lockup latches: clock slew and pulse width at CLK, setup and hold at D.
-# The pulse width comes from OpenSTA's table for the latch's clock net.
-set latches [get_cells -quiet scan_lockup_*]
-if {[llength $latches] == 0} {
-  stop "no scan_lockup_* latch in the top"
-}
-set lockup [open $out/${run}_lockup.csv w]
-puts $lockup "mode,corner,latch,clock_slew_ps,pulse_width_slack_ps,setup_slack_ps,hold_slack_ps"
-foreach latch $latches {
-  set name [get_full_name $latch]
-  set clock_pin [get_pins $name/CLK]
-  sta::redirect_string_begin
-  sta::report_min_pulse_width_checks [get_nets -of_objects $clock_pin] 100000 0 0 [sta::scenes]
-  set table [sta::redirect_string_end]
-  set width_slack ""
-  foreach line [split $table "\n"] {
-    if {[string first "$name/CLK (" $line] == 0 && [regexp {\)\s+\S+\s+\S+\s+(-?[0-9.]+)} $line -> slack]} {
-      if {$width_slack eq "" || $slack < $width_slack} {
-        set width_slack $slack
-      }
-    }
-  }
-  if {$width_slack eq ""} {
-    stop "no pulse width check found on $name/CLK"
-  }
-  set data_pin [get_pins $name/D]
-  puts $lockup [format "%s,%s,%s,%.1f,%.1f,%.1f,%.1f" $mode $corner $name \
-    [get_property $clock_pin slew_max] $width_slack \
-    [get_property $data_pin slack_max] [get_property $data_pin slack_min]]
-}
-close $lockup
-
 # Full reports of the worst paths, for reading
 sta::redirect_file_begin $out/$run.rpt
 report_checks -path_delay max -group_path_count 5 -format end
@@ -339,6 +307,23 @@ report_checks -path_delay min -fields {fanout cap slew input_pin} -digits 1
 report_checks -through $boundary -path_delay max -fields {fanout cap slew input_pin} -digits 1
 report_checks -through $boundary -path_delay min -fields {fanout cap slew input_pin} -digits 1
 sta::redirect_file_end
+
+# Lockup latches: clock slew at CLK, setup and hold at D. Their pulse width
+# is left to sign-off, since OpenSTA drops a clock's pulse width checks while
+# a path exception from it to the other clock is set.
+set latches [get_cells -quiet scan_lockup_*]
+if {[llength $latches] == 0} {
+  stop "no scan_lockup_* latch in the top"
+}
+set lockup [open $out/${run}_lockup.csv w]
+puts $lockup "mode,corner,latch,clock_slew_ps,setup_slack_ps,hold_slack_ps"
+foreach latch $latches {
+  set name [get_full_name $latch]
+  set data_pin [get_pins $name/D]
+  puts $lockup [format "%s,%s,%s,%.1f,%.1f,%.1f" $mode $corner $name [get_property [get_pins $name/CLK] slew_max] \
+    [get_property $data_pin slack_max] [get_property $data_pin slack_min]]
+}
+close $lockup
 
 if {!$parasitics} {
   fail "no parasitics read, so the figures are not sign-off figures"
