@@ -32,8 +32,13 @@ foreach inst [$block getInsts] {
 # slew is repaired with 20% to spare, as at the slice
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 4 -skip_last_gasp -skip_buffer_removal
-unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+# Hold repair alone may use the HB delay cells. Left free, the next round's
+# slew repair took them as repeaters (top-eco-5: 294 HB1xp67, 365 ps of slew
+# behind one and -204 ps flat).
+set delay_cells [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 6
+set_dont_use $delay_cells
 eco_route 1
 
 # Once more on the round's own extraction, for what the wire-load estimates missed
@@ -46,7 +51,10 @@ foreach corner $::env(CORNERS) {
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
 set upsized [eco_upsize_slew_drivers]
+repair_timing -setup -setup_margin 4 -skip_last_gasp -skip_buffer_removal
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 6
+set_dont_use $delay_cells
 set changed [eco_changed]
 utl::info FLW 7092 "Top ECO round 2: $upsized drivers of slew misses upsized, $changed cells added or changed."
 if {$changed > 0} {
