@@ -103,3 +103,62 @@ Repairing slew to 65% of the limit before routing cut the routed slew misses
 to a third. The setup misses are the egress channel ports' ``out_data[60]``
 (-26.7 ps) and the ingress check (-17.7 ps); the ``scan_in`` wire into slice
 0 now meets on the routed parasitics.
+
+Top ECO (top-eco-5)
+-------------------
+
+``make top-eco`` on this route, 8 threads, 67 minutes with its report and
+GDS. Both rounds ended with no routing violation::
+
+  round 1  slew: 291 violations at 80% of the limit, 242 buffers in 290 nets
+           setup: 27 endpoints from -7.1 ps to +5.6 ps by 15 resized cells
+           hold: 250 endpoints, 201 buffers
+           route: wires of 487 nets taken out, 25 minutes, 0 violations
+  round 2  slew on the round's own extraction: 289 violations, 285 buffers in
+           278 nets and 231 resized cells, 1 driver upsized
+           hold: 19 endpoints, 20 buffers
+           route: wires of 493 nets taken out, 25 minutes, 0 violations
+
+The ECO added 748 cells. Its first round worked on 291 slew misses, against
+697 in ``top-eco-4`` and 1,036 in ``top-eco-3``. The second round found
+about as many slew misses as the first. Which nets they were was not read. A
+likely cause is that a buffer which the repair places is judged on a placed
+wire's estimate until it is routed and extracted. The router's passes run over
+the whole die in each round (12 minutes for the first pass alone), so a
+round costs 25 minutes however few nets it touches.
+
+Whole sign-off run on the ECO of top-eco-5 (signoff-top-5)
+-----------------------------------------------------------
+
+``signoff run signoff/ganymede_atu.toml -j 8`` on the ``eco`` variant, 50
+minutes::
+
+  SIGNOFF FAIL ganymede_atu (not signed off): 24 passed; failed: ir, drc;
+  open: slack, clocks, electrical, record
+
+- ir fails only because its pending row is stale: VDD drops 1.40% and VSS
+  1.25% against 2%, with the slices at their own power (221 mW in all). The
+  row is removed.
+- drc: ``M9.W.5``, the maximum width of M9 (2 um), broken by the grid's 8 um
+  M9 straps, 49 markers in the 397 of 1,984 windows that the deck ran. The
+  grid script's note took 2 um as the maximum of M8 alone. No other rule
+  beyond a stock block's.
+- slack: setup -203.8 ps at SS (39 endpoints), an output into ``pt_out_data``
+  -108.0 ps, hold -2.7 ps at FF from ``ch3_ready``.
+- electrical: 365 pins over the slew limit at SS, worst 0.704 ns.
+- clocks: port skew 76.0 ps at SS against 62.5 (10 of 2,497 port registers,
+  worst ``u_walker.response_id[4]``), and clock slew at TT up to 180.9 ps
+  against 60 on 18 of 8,668 clock pins (a leaf of 9 registers spread over
+  130 um, ``clkbuf_leaf_73_clk_regs``).
+
+The setup and slew misses came from the ECO's second round, whose slew
+repair took the HB delay cells as repeaters: the first round's hold repair
+had freed them and nothing barred them again. 294 ``HB1xp67`` stood on
+repair wires, one of them at 365 ps of slew with 185 ps of delay on the
+worst path. The ECO now bars them again after each hold repair and repairs
+setup in its second round; it was run again as ``top-eco-6`` (variant
+``eco2``). The slice's ECO has the same order, and its signed-off database
+holds 3 such cells; it passes its own sign-off and was left as it is.
+
+Flat timing on the same ECO (``flat-timing-6``) shows the same path at
+-204.3 ps, and hold -2.8 ps at FF from ``ch3_ready``.
