@@ -358,3 +358,97 @@ figure that is still open.
      - DR-9 is closed on the routed figures: the spine's use per layer and
        at its busiest cuts, and the broadcast's routed slack per segment.
      - *GANYMEDE-ATU bus plan*, section The line broadcast in the spine.
+
+Findings from the second routed top
+-----------------------------------
+
+Reading ``top-route-2``, its partial sign-off (``signoff-top-3``), flat
+timing (``flat-timing-5``) and the failed top ECOs gave seven more findings.
+``top-route-4`` is the route that carries their fixes, ``top-eco-6`` its ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 34 26
+
+   * - ID
+     - finding
+     - fix
+     - shown by
+   * - R19
+     - Slew was repaired only in the top ECO, which found 1,036 misses on the
+       routed top, added 1,060 cells and left 430 routing violations. The
+       segment from the ``pt_in`` pins to station 1 reached 0.716 ns at SS,
+       and the slices' views carried no slew limit on their inputs.
+     - The flow repairs slew to 65% of the limit and capacitance to 90%
+       (``SLEW_MARGIN`` 35, ``CAP_MARGIN`` 10), since the routed wires read
+       at least a quarter slower than global route's estimate. A
+       ``BUFx12f`` drives each pass-through bit at both ends of its
+       crossing. The views limit every data input to 150 ps, and setup
+       repair keeps the slew repair's buffers. OpenROAD's global router
+       takes one layer range for all signal nets and one for clocks, none
+       for a single net, so the pass-through's layers are left to it.
+     - ``top-route-4``: 8 pins over the limit at global route and 43 after
+       detailed route (17 and 138 in ``top-route-3``, 3,539 at global route
+       in ``top-route-2``), no slice input over its limit. After the ECO
+       (``signoff-top-6``): 7 pins over at SS, worst 0.372 ns on station
+       1's D pins; open.
+   * - R20
+     - The dense grid (VDD 1.25%, VSS 1.28% by sign-off's own IR script on
+       regenerated grids) had not been placed and routed.
+     - The top is placed and routed on it, with the feed points made again
+       by ``make top-bumps`` on the run's floorplan (the same 576 points).
+     - ``signoff-top-5``: VDD 1.40% and VSS 1.25% against 2%, no overflow
+       (M6 28.6% and M7 2.0% at global route), LVS and routing pass. Open:
+       the 8 um M9 straps break the deck's 2 um maximum width of M9
+       (M9.W.5, 49 markers in the 397 windows that the deck ran).
+       ``signoff-top-6`` after the final ECO: VDD 1.37%, VSS 1.25%.
+   * - R21
+     - The lockup latch sat beside its capturing flop: 0.573 ns of clock
+       slew, -36.5 ps pulse width and -46.0 ps hold at FF.
+     - Each latch is placed beside its launching flop on the same clock
+       net. Flat timing reports each latch's clock slew, setup and hold in
+       every mode and corner, and sign-off its pulse width.
+     - ``flat-timing-7``: clock slew 14 to 21 ps, hold at FF +22.2 ps
+       (``scan_lockup_1``) and +28.9 ps (``scan_lockup_0``), at SS +59.0
+       and +73.4 ps. ``signoff-top-6`` reports no pulse width miss (the
+       -36.5 ps of ``signoff-top-3`` is gone); whether its pulse width
+       report covers the latches while the clock-to-clock exceptions are
+       set was not checked.
+   * - R22
+     - Two port registers 96.1 ps from the mean clock arrival
+       (``u_host_tables.g_host[14].base_value[20]``).
+     - That register was the last flop of scan chain 10, which drives
+       ``scan_out[10]``, behind host 14's clock gate, and the tree step left
+       the chain ends out of its port registers. It now counts them.
+     - ``signoff-top-6``: port skew is 76.2 ps at SS on 10 of 2,497 port registers (worst
+       ``u_walker.response_id[4]``); 18 of the tree step's groups stayed
+       40 to 108 ps off the mean by its estimate, with no branch nearer.
+       Whether chain 10's end register is among the 10 was not read. Open.
+   * - R23
+     - Hold -8.0 ps at FF from ``u_slice_3/xlat_valid`` into the column
+       merge in flat timing, unseen by the top's own run.
+     - The fast view's clock-to-output is 16 to 24 ps above the routed
+       slice's earliest (``view-check-2``). The flow's constraints give the
+       slices' arcs an early derate of 0.90, so hold repair works against an
+       arc at or below the routed one.
+     - ``flat-timing-7``: hold met in both modes at FF, worst crossing
+       +8.7 ps (``u_slice_7`` ``xlat_hdr`` into column 3's merge).
+       ``signoff-top-6`` meets hold at SS and FF.
+   * - R24
+     - Setup -130.7 ps in ``func`` from ``scan_in[8]`` into slice 4's first
+       chain flop.
+     - Flat timing reads the same constraints as sign-off. The scan flop's
+       Liberty has an unconditional setup and hold on ``SI`` besides the
+       ones under ``SE``, so the path is timed with ``scan_en`` at 0, and the
+       limits give test ports 0.5 ns in ``func``. The wire was fixed: the
+       view's 150 ps input limit gives the top's repair a limit at the slice
+       pin, and setup repair no longer removes the wire's repeaters.
+     - ``flat-timing-7``: the ``scan_in`` wires meet in ``func`` and are not
+       among the 20 worst crossings at SS.
+   * - R25
+     - The top ECO repaired slew on a routed spine and did not end clean.
+     - Slew is repaired before routing (R19), and the ECO keeps the delay
+       cells for hold repair alone.
+     - ``top-eco-6``: two rounds, 738 cells, 26 minutes of routing each, no
+       routing violation. Open: each round still finds about 290 slew misses
+       against its 20% margin.

@@ -32,9 +32,20 @@ mode (``func``, ``shift``) and corner (SS, FF):
    derate.
 4. The worst setup and hold path of the whole design is reported, and the
    worst paths across a slice boundary, each with the slice pins it crosses.
+5. Each lockup latch gets its clock slew and the setup and hold slack at its
+   D pin. Its pulse width is left to sign-off, because OpenSTA drops a
+   clock's pulse width checks while a path exception from that clock to the
+   other one is set, as both modes' constraints have.
 
 A run fails on a missing file, a black-box slice, a SPEF that does not read,
-a driver without parasitics, a mode without a path, or a negative slack.
+a driver without parasitics, a mode without a path, a top without its lockup
+latches, or a negative slack.
+
+In ``shift`` the constraints hold ``scan_en`` at 1, so every clock gate's
+``SE`` pin is held at 1, and OpenSTA passes no clock edge through a gate held
+that way. The registers behind the top's clock gates are therefore not timed
+in the flat ``shift`` runs (the flop that launches into ``scan_lockup_1`` is
+one of them). Sign-off times them in its own ``shift`` runs.
 ``make flat-timing-fault`` runs three bad inputs (a missing SPEF, a slice left
 as a black box, and the SPEF of other nets), and each must fail for its own
 reason.
@@ -42,42 +53,54 @@ reason.
 Results
 -------
 
-Run ``flat-timing-5`` reads the routed top of ``top-route-2`` before its ECO
-and the final ECO slice, with the SPEF join that keeps each coupling
-capacitor on its own net. Every driver has parasitics (2,546 unloaded dummy
-loads and 96 tie cells aside), where ``flat-timing-3`` found 32 ``scan_out``
-drivers without them. The reference is the mean ``clk`` arrival at the top's
-own registers, 685.5 ps at SS and 454.2 ps at FF, against 685.6 ps at SS in
-the top's own sign-off of the same route (``signoff-top-3``). Worst slack of
-each check, in ps:
+Run ``flat-timing-7`` reads the routed top of ``top-route-4`` after its ECO
+(``top-eco-6``) and the final ECO slice. Every driver has parasitics (2,555
+unloaded dummy loads and 96 tie cells aside). The reference is the mean
+``clk`` arrival at the top's own registers, 694.7 ps at SS and 455.3 ps at
+FF. Worst slack of each check, in ps:
 
 ======  ======  ======  =======  =================================================
 mode    corner  check   slack    path
 ======  ======  ======  =======  =================================================
-func    SS      setup   -130.7   ``scan_in[8]`` to the first flop of a chain in
-                                 ``u_slice_4``
-func    SS      hold    +6.4     ``u_slice_0`` ``xlat_hdr`` to the column merge
-func    FF      setup   +158.0   as at SS
-func    FF      hold    -46.0    into the lockup latch ``scan_lockup_0``
-shift   SS      setup   +1083.7  ``ring_rst_n`` to its synchronizer
-shift   SS      hold    +5.3     ``walk_rsp_valid`` to the walker
-shift   FF      setup   +1133.2  as at SS
-shift   FF      hold    -8.0     ``u_slice_3`` ``xlat_valid`` to the column merge
+func    SS      setup   -25.8    column 0's merge queue to the egress port
+                                 register ``g_channel[3].out_data[54]``
+func    SS      hold    +7.0     inside the walker
+func    FF      setup   +212.9   ``walk_req_ready`` to the request port's gate
+func    FF      hold    +2.7     ``ch3_ready`` to channel 3's port register
+shift   SS      setup   +1101.3  ``ring_rst_n`` to its synchronizer
+shift   SS      hold    +16.0    ``pt_in_data[59]`` to station 1
+shift   FF      setup   +1149.6  as at SS
+shift   FF      hold    +5.9     inside ``u_slice_2``, to an SRAM's write enable
 ======  ======  ======  =======  =================================================
 
-Across a slice boundary the worst hold at FF is -8.0 ps, from
-``u_slice_3/xlat_valid`` into the column merge's FIFO of column 3, in both
-modes. The slices' miss outputs into the walker, -45 ps in ``flat-timing-3``,
-now hold by +6.4 ps, and the pass-through inputs no longer appear among the
-worst paths.
+Hold is met in both modes at both corners, across the slice boundaries too.
+The worst crossing is +8.7 ps at FF in ``func``, from ``u_slice_7``'s
+``xlat_hdr`` into column 3's merge (the slices' outputs missed by 8.0 ps in
+``flat-timing-5``), and +16.8 ps in ``shift``. The ``scan_in`` wires meet
+their 0.5 ns budget in ``func`` and are not among the 20 worst crossings.
 
-The top's own sign-off on the same database (``signoff-top-3``) misses the
-latch hold by the same 46 ps, so that miss is the top's. The other two are
-seen only flat. The ``scan_in`` path is timed in ``func`` with the test
-ports' 500 ps budget: the top's wire from the south pin to ``u_slice_4``
-takes more than the slice's budget for ``scan_in`` leaves it, which the
-per-slice budgets show (*Slice port budgets*). The ``xlat_valid`` hold is
-within the 5% early derate of the slice's clock-to-output, which the fast
-view leaves out. Both are open.
+Setup misses at SS in ``func`` on two groups: the egress port registers of
+channels 1 and 3, -25.8 ps (the top's own sign-off reads -25.5 ps on the same
+path, ``signoff-top-6``), and nine ingress check registers behind
+``u_slice_7/lookup_ready``, -4.9 to -0.9 ps, seen only flat. On the first,
+the capturing register's clock arrives 82 ps before the mean and the
+launching register's 66 ps after it, and the tree step found no branch that
+brought the egress port registers' leaf nearer.
 
-Not run here: TT, and the top after its ECO.
+The lockup latches, in ps:
+
+======  ======  ================  =========  =======  ======
+mode    corner  latch             CLK slew   setup    hold
+======  ======  ================  =========  =======  ======
+func    SS      ``scan_lockup_0``  18.6       4627.1   73.4
+func    SS      ``scan_lockup_1``  20.8       585.3    59.0
+func    FF      ``scan_lockup_0``  14.1       4661.1   28.9
+func    FF      ``scan_lockup_1``  15.0       563.2    22.2
+shift   SS      ``scan_lockup_0``  18.6       4627.1   73.4
+shift   FF      ``scan_lockup_0``  14.1       4661.1   28.9
+======  ======  ================  =========  =======  ======
+
+``scan_lockup_1`` is not timed in the flat ``shift`` runs, since its
+launching flop sits behind a clock gate (see Method).
+
+Not run here: TT.

@@ -70,6 +70,10 @@ view-check-2,atu_slice,make view-check at FF and SS on the rebuilt ECO slice,,,,
 slice-route-4,atu_slice,6_final and its ECO rebuilt on a new machine (4_1_cts checksum e825cdd140dd0c7319ea as before),,,,,0,3999,top-route-4.rst
 signoff-slice-8,atu_slice,signoff run (whole) SIGNOFF PASS on the rebuilt ECO slice,24.6,0.0,6.2,,0,3999,top-route-4.rst
 top-route-4,ganymede_atu,6_final (flow's report before the ECO),-26.7,-464.6,-19.6,0,0,,top-route-4.rst
-top-eco-5,ganymede_atu,make top-eco on top-route-4: two rounds, 748 cells, 0 routing violations,,,,,0,,top-route-4.rst
+top-eco-5,ganymede_atu,make top-eco on top-route-4: two rounds and 748 cells with no routing violation,,,,,0,,top-route-4.rst
 signoff-top-5,ganymede_atu,signoff run (whole) on top-eco-5: FAIL (ir stale row; drc M9.W.5); open slack clocks electrical record,-203.8,,-2.7,,49,,top-route-4.rst
 flat-timing-6,both,flat timing on top-eco-5 and the ECO slice,-204.3,,-2.8,,,,top-route-4.rst
+top-eco-6,ganymede_atu,make top-eco (variant eco2) with the delay cells barred outside hold repair: two rounds and 738 cells with no routing violation,,,,,0,,top-route-4.rst
+signoff-top-6,ganymede_atu,signoff run --only (layout and timing groups) on top-eco-6: open slack clocks electrical,-25.5,,,,,,top-route-4.rst
+flat-timing-7,both,flat timing on top-eco-6 and the ECO slice,-25.8,,2.7,,,,top-route-4.rst
+util-top-3,ganymede_atu,make top-util on top-eco-6: utilization 79.6% and SLVT 7.6%,,,,,,,top-route-4.rst

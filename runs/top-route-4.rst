@@ -162,3 +162,75 @@ holds 3 such cells; it passes its own sign-off and was left as it is.
 
 Flat timing on the same ECO (``flat-timing-6``) shows the same path at
 -204.3 ps, and hold -2.8 ps at FF from ``ch3_ready``.
+
+Top ECO again (top-eco-6)
+-------------------------
+
+``make top-eco TOP_ECO_VARIANT=eco2`` with the delay cells barred outside
+hold repair, 8 threads, 69 minutes with its report and GDS. Its first round
+is that of ``top-eco-5``. Both rounds ended with no routing violation::
+
+  round 1  slew: 291 violations, 242 buffers in 290 nets
+           setup: 27 endpoints to +5.6 ps by 15 resized cells
+           hold: 250 endpoints, 201 buffers
+           route: wires of 487 nets taken out, 26 minutes, 0 violations
+  round 2  slew: 289 violations, 275 buffers in 272 nets, 236 resized cells
+           setup: 5 endpoints to +4.4 ps by 2 resized cells
+           hold: 19 endpoints, 20 buffers
+           route: wires of 506 nets taken out, 26 minutes, 0 violations
+
+The ECO added 738 cells.
+
+Sign-off and flat timing on top-eco-6
+-------------------------------------
+
+``signoff run signoff/ganymede_atu.toml -j 8 -D results=.../eco2 --only``
+the layout and timing groups (no DRC, LVS or bench groups), 19 minutes::
+
+  SIGNOFF PARTIAL ganymede_atu (not signed off): 15 passed; open: slack, clocks, electrical
+
+==========================================  ================  ================
+                                            ``signoff-top-5`` ``signoff-top-6``
+                                            (``top-eco-5``)   (``top-eco-6``)
+==========================================  ================  ================
+setup WNS at SS, ``func``, ps               -203.8 (39)       -25.5 (6)
+hold at SS and FF, both modes               -2.7 at FF        met
+pins over the slew limit at SS              365               7
+pins over the capacitance limit at SS       26                0
+IR drop VDD / VSS                           1.40% / 1.25%     1.37% / 1.25%
+port skew at SS, ps                         76.0 (10)         76.2 (10)
+clock slew at TT, ps                        180.9 (18 pins)   150.8 (18 pins)
+==========================================  ================  ================
+
+The seven slew misses are on station 1's D pins (worst 0.372 ns), fed from
+the ``pt_in`` pins. The setup misses are the egress port registers of
+channels 1 and 3, whose clock leaf arrives 82 ps before the mean. The clock
+slew misses lie on one leaf whose 9 registers spread over 130 um
+(``clkbuf_leaf_73_clk_regs``), from the tree.
+
+Flat timing (``flat-timing-7``, ``make flat-timing
+ANALYSIS_TOP_RESULTS=.../eco2``) meets hold in both modes at SS and FF and
+misses setup in ``func`` at SS by 25.8 ps on the same egress path and by up
+to 4.9 ps on nine ingress registers behind ``u_slice_7/lookup_ready``. The
+lockup latches hold by 22.2 ps and more at FF, with 14 to 21 ps of clock
+slew. The flow's report on this database (``make top-report STAGE=6_final
+FLOW_VARIANT=eco2``) reads the same setup (-25.5 ps) and 7 pins over the slew
+limit; utilization is 79.6% and SLVT 7.6% (``make top-util``). Scan shift on
+``top-eco-5``'s routed netlists passes 16 chains at ring-clock skews of -4.5
+to +4.5 ns (``make checks SCAN_STAGE=6_final``).
+
+Not run on ``top-eco-6``: DRC, LVS and the bench groups of sign-off (run on
+``top-eco-5`` in ``signoff-top-5``, whose cell placement differs only in the
+ECO's second round), and scan shift.
+
+What comes next
+---------------
+
+- The M9 straps at the deck's 2 um maximum width, with feed points and IR
+  drop again, which needs a new top route.
+- Port skew and the egress setup miss: the tree step's port register groups
+  that no branch brings nearer need a branch of their own, or the egress
+  port registers a leaf nearer the mean.
+- The ``scan_in`` pins belong nearer the columns whose chains they feed.
+- Station 1's D pins: a repeater between the ``pt_in`` drivers and the
+  station for the longest bits.

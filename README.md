@@ -12,14 +12,17 @@ is described in `doc/` (start with *GANYMEDE-ATU design plan*).
 
 ## Status
 
-Both levels are routed. The slice passes its whole sign-off run with the
-frozen outline as a goal (`signoff-slice-7`: SIGNOFF PASS). The top does not
-yet pass, so the design is **not signed off**. Its latest route
-(`top-route-2`) passes structure, crossings, placement, grid, routing, power,
-parasitics, corners, constraints and exceptions (`signoff-top-3`, a partial
-run on that route before its ECO, without DRC and LVS). Static IR drop,
-slew, slack and clocks are open, each in `signoff/pending` with its figure
-and cause. `make signoff` has not yet run to the end from a clean clone.
+Both levels are routed. The slice passes its whole sign-off run
+(`signoff-slice-8`: SIGNOFF PASS, rebuilt from the committed files). The top
+does not yet pass, so the design is **not signed off**. The top's latest
+route (`top-route-4`, built by the flow at b538232) and its ECO (`top-eco-6`,
+the ECO script at fc190c4) pass structure, crossings, placement, grid,
+routing, power, IR drop, parasitics and corners in `signoff-top-6`, a run
+without DRC and LVS. The whole run on the earlier ECO of the same route
+(`signoff-top-5`) passes LVS and fails one DRC rule, the maximum width of
+the M9 straps. Setup, slew, port skew and clock slew are open too, each in
+`signoff/pending` with its figure and cause. `make signoff` has not yet run
+to the end from a clean clone.
 
 **RTL freeze.** The RTL is frozen as it stands at the commit that declares
 the freeze ("RTL freeze" in its message); no RTL file has changed since
@@ -33,50 +36,47 @@ channels between slices are 10 um.
 | hit throughput | at least 2,000 translations per 1,000 cycles | 2,000 | `+test=workload` |
 | hit latency, west to east pins | at most 9 cycles | 8 | `+test=workload` |
 | pass-through latency | 2 cycles | 2 | `+test=workload` |
-| slice size | about 22,000 cells | 22,536 synthesized, 24,370 routed | `signoff-slice-7`, `util-slice-1` |
+| slice size | about 22,000 cells | 22,536 synthesized, 24,370 routed | `signoff-slice-8`, `util-slice-1` |
 | top's own logic | about 16,000 cells (planned at 27,000, see the design plan) | 26,987 synthesized | unit area script |
-| slice outline | 18,196 um² at most (frozen) | 18,196 um² | `signoff-slice-7` |
-| slice setup and hold | met at SS and FF | setup +24.6 ps, hold +6.2 ps | `signoff-slice-7` |
-| top setup and hold | met at SS and FF | func setup -76.8 ps (60 endpoints, pass-through inputs); hold -46.0 ps at FF into one lockup latch; shift hold at SS met | `signoff-top-3` |
-| flat timing | met in func and shift at SS and FF | func SS setup -130.7 ps (`scan_in[8]` into slice 4); hold -46.0 ps (lockup latch), -8.0 ps on one slice-to-top crossing at FF; every driver annotated | `flat-timing-5` |
-| port skew | 62.5 ps at SS (5% of the period) | 96.1 ps, 2 of 2,496 port registers over | `signoff-top-3` |
-| SLVT share | at most 28% at each level | slice 9.9%, top 7.3% | `util-slice-1`, `util-top-1` |
+| slice outline | 18,196 um² at most (frozen) | 18,196 um² | `signoff-slice-8` |
+| slice setup and hold | met at SS and FF | setup +24.6 ps, hold +6.2 ps | `signoff-slice-8` |
+| top setup and hold | met at SS and FF | func setup -25.5 ps at SS (6 endpoints, egress port registers); hold met at SS and FF in func and shift | `signoff-top-6` |
+| top slew and capacitance | 320 ps and the cells' limits | 7 pins over the slew limit at SS, worst 0.372 ns (pass-through station 1); capacitance met | `signoff-top-6` |
+| flat timing | met in func and shift at SS and FF | func SS setup -25.8 ps (egress port registers), -4.9 ps (ingress behind `u_slice_7/lookup_ready`); hold met everywhere; every driver annotated | `flat-timing-7` |
+| port skew | 62.5 ps at SS (5% of the period) | 76.2 ps, 10 of 2,497 port registers over; clock slew at TT up to 150.8 ps against 60 on 18 of 8,668 clock pins | `signoff-top-6` |
+| SLVT share | at most 28% at each level | slice 9.9%, top 7.6% | `util-slice-1`, `util-top-3` |
 | slice utilization | 54% at RTL freeze | 54.6% routed | `util-slice-1` |
-| static IR drop | 1% slice, 2% top | slice 0.32%; top VDD 5.43%, VSS 5.25% with each slice at 23.7 mW | `signoff-slice-7`, `signoff-top-3` |
+| static IR drop | 1% slice, 2% top | slice 0.32%; top VDD 1.37%, VSS 1.25% with each slice at 23.7 mW | `signoff-slice-8`, `signoff-top-6` |
+| DRC | no class of error beyond a stock block's | slice clean; top: the 8 um M9 straps break M9.W.5 (2 um maximum width), 49 markers | `signoff-slice-8`, `signoff-top-5` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `make coverage` (CI) |
 | mutants | none surviving | one survivor at the top, equivalent at the ports (`runs/mutants-top.rst`) | `mutants-top-1` |
-| scan shift, routed netlists | every chain shifts | slice 4 chains; top 16 chains with 2 lockup latches at ring-clock skews of -4.5 to +4.5 ns | `make checks` on `top-route-2` |
-| sign-off | SIGNOFF PASS at every level | slice SIGNOFF PASS; top open in 4 groups | `signoff-slice-7`, `signoff-top-3` |
+| scan shift, routed netlists | every chain shifts | slice 4 chains; top 16 chains with 2 lockup latches at ring-clock skews of -4.5 to +4.5 ns | `make checks` on `top-eco-5` |
+| sign-off | SIGNOFF PASS at every level | slice SIGNOFF PASS; top open in slack, electrical, clocks and drc | `signoff-slice-8`, `signoff-top-5`, `signoff-top-6` |
 
 The testbench figures come from `signoff run --only bench` in CI. The layout
 figures name their run in `runs/runs.csv`, and each run that decided
-something has a record in `runs/`. The slice's databases come from its flow
-at 3755172 and its ECO at 4d9dab5, unchanged in effect since. The top's
-`top-route-2` was built from the flow at 0e75f3f; later commits change the
-top's port-clock step, the lockup latches' placement and the top ECO, which
-have not yet run through a whole top flow. The SRAM views are typical only,
-so every timing figure that involves an SRAM is an estimate.
+something has a record in `runs/`. Both levels were rebuilt from the
+committed files on a new machine (`runs/top-route-4.rst`): the slice's flow
+and ECO give the databases of earlier runs exactly, and the top was built by
+the flow at b538232 with the ECO script at fc190c4. The SRAM views are
+typical only, so every timing figure that involves an SRAM is an estimate.
 
 ## Open
 
-- Static IR drop at the top (`signoff-top-3`): with each slice counted at
-  its own 23.7 mW, VDD drops 5.43% and VSS 5.25% at the slices' supply pins,
-  against 2%. The spine's VSS edge rails, which dropped 21.9% in
-  `signoff-top-2`, are fixed (`runs/top-ir.rst`). A denser grid over the
-  slices reads 1.25% and 1.28% with sign-off's own IR script on regenerated
-  grids (`ir-variants-1`, `runs/top-ir-2.rst`); it is committed in the grid
-  script and the bump table, and has not yet been placed and routed.
-- Slew and setup on the pass-through inputs (0.716 ns at station 1's D pins,
-  setup -76.8 ps), and the clock slew, pulse width and hold of
-  `scan_lockup_0`, which the restitch after the tree placed away from its
-  launching leaf (the latch now goes beside its launching flop). The top ECO
-  (`make top-eco`) stopped twice on tool errors that the script now handles,
-  and its third run added 1,060 cells and left 430 routing violations in the
-  spine after its first round (`runs/top-eco.rst`): the slew repairs belong
-  before routing.
-- Port skew: 2 of 2,496 port registers more than 62.5 ps from the mean.
-- Flat timing (`flat-timing-5`): `scan_in[8]` into slice 4 misses setup by
-  130.7 ps in func, and one slice-to-top crossing misses hold by 8 ps at FF.
+- Setup at SS in `func`: the egress port registers of channels 1 and 3 miss
+  by 25.5 ps (`signoff-top-6`, 25.8 ps flat), since their clock leaf arrives
+  82 ps before the mean, and nine ingress registers behind
+  `u_slice_7/lookup_ready` miss by up to 4.9 ps flat only (`flat-timing-7`).
+- Slew: 7 pins over the limit at SS on the D pins of pass-through station 1
+  (worst 0.372 ns), after the BUFx12f drivers at the `pt_in` pins.
+- Clocks: port skew 76.2 ps at SS on 10 of 2,497 port registers, and clock
+  slew at TT up to 150.8 ps against 60 ps on 18 clock pins of one leaf whose
+  registers spread over 130 um (`signoff-top-6`). The tree step left 18 port
+  register groups 40 to 108 ps off the mean, with no branch nearer.
+- DRC: the dense grid's 8 um M9 straps break the 2 um maximum width of M9
+  (M9.W.5). The grid needs narrower M9 straps and a new top route.
+- The top ECO's second round finds as many slew misses as its first (about
+  290 at its 20% margin), so the ECO does not converge on slew by itself.
 - `make signoff` and `make handoff` have not run to the end; release 1.0
   waits for them.
 
