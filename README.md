@@ -56,8 +56,9 @@ channels between slices are 10 um.
 The testbench figures come from `signoff run --only bench` in CI. The layout
 figures name their run in `runs/runs.csv`, and each run that decided
 something has a record in `runs/`. Both levels were rebuilt from the
-committed files on a new machine (`runs/top-route-4.rst`): the slice's flow
-and ECO give the databases of earlier runs exactly, and the top was built by
+committed files on a new machine (`runs/top-route-4.rst`): the slice's clock
+tree database carries the checksum of earlier runs and its sign-off gives the
+same figures, and the top was built by
 the flow at b538232 with the ECO script at fc190c4. The SRAM views are
 typical only, so every timing figure that involves an SRAM is an estimate.
 
