@@ -89,16 +89,16 @@ brought the egress port registers' leaf nearer.
 
 The lockup latches, in ps:
 
-======  ======  ================  =========  =======  ======
-mode    corner  latch             CLK slew   setup    hold
-======  ======  ================  =========  =======  ======
-func    SS      ``scan_lockup_0``  18.6       4627.1   73.4
-func    SS      ``scan_lockup_1``  20.8       585.3    59.0
-func    FF      ``scan_lockup_0``  14.1       4661.1   28.9
-func    FF      ``scan_lockup_1``  15.0       563.2    22.2
-shift   SS      ``scan_lockup_0``  18.6       4627.1   73.4
-shift   FF      ``scan_lockup_0``  14.1       4661.1   28.9
-======  ======  ================  =========  =======  ======
+======  ======  ===================  =========  =======  ======
+mode    corner  latch                CLK slew   setup    hold
+======  ======  ===================  =========  =======  ======
+func    SS      ``scan_lockup_0``    18.6       4627.1   73.4
+func    SS      ``scan_lockup_1``    20.8       585.3    59.0
+func    FF      ``scan_lockup_0``    14.1       4661.1   28.9
+func    FF      ``scan_lockup_1``    15.0       563.2    22.2
+shift   SS      ``scan_lockup_0``    18.6       4627.1   73.4
+shift   FF      ``scan_lockup_0``    14.1       4661.1   28.9
+======  ======  ===================  =========  =======  ======
 
 ``scan_lockup_1`` is not timed in the flat ``shift`` runs, since its
 launching flop sits behind a clock gate (see Method).
