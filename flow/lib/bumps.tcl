@@ -1,8 +1,8 @@
 # Supply bumps of the top as sign-off's feed points (the [power] sources table)
 # BUMPS_ODB names a top database with its grid; the TOML lines go to stdout.
 # Each rail has a bump every 50 um in both directions, the two rails offset by
-# 25 um in x. A bump is a 16 um pad centred on an M9 strap of its rail, fed at
-# four points along that strap under the pad.
+# 25 um in x. A bump is a 16 um pad centred on an M9 strap of its rail, fed
+# at four points along each strap of that rail under the pad.
 
 set pitch 50.0
 set pad 16.0
@@ -48,17 +48,26 @@ foreach rail {VDD VSS} offset {0.0 25.0} {
   set points {}
   set bumps 0
   for {set x [expr {$pitch / 2 + $offset}]} {$x < $die_x} {set x [expr {$x + $pitch}]} {
-    # The strap of this rail nearest the bump's place
+    # The strap of this rail nearest the bump's place, and every strap of
+    # the rail under the pad centred on it
     set best ""
     foreach strap $straps($rail) {
       if {$best eq "" || abs($strap - $x) < abs($best - $x)} {
         set best $strap
       }
     }
+    set under {}
+    foreach strap $straps($rail) {
+      if {abs($strap - $best) <= $pad / 2} {
+        lappend under $strap
+      }
+    }
     for {set y [expr {$pitch / 2}]} {$y + $pad / 2 <= $die_y} {set y [expr {$y + $pitch}]} {
       incr bumps
-      foreach step {-6.0 -2.0 2.0 6.0} {
-        lappend points [format {["M9", %.3f, %.3f]} $best [expr {$y + $step}]]
+      foreach strap $under {
+        foreach step {-6.0 -2.0 2.0 6.0} {
+          lappend points [format {["M9", %.3f, %.3f]} $strap [expr {$y + $step}]]
+        }
       }
     }
   }
