@@ -28,79 +28,11 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 # The flops at the ends of the top's scan chains count as port registers too:
 # sign-off's port skew takes them in (u_host_tables.g_host[14].base_value[20],
-# the last flop of chain 10, was 96.1 ps late in signoff-top-3).
-set excluded_ports {clk ring_clk rst_n ring_rst_n scan_en test_mode ring_in* ring_out*}
-
-# Registers reached from a port through buffers and logic, by the netlist
-proc port_registers_of { term depth } {
-  set found {}
-  set nets [list [$term getNet]]
-  set seen [dict create]
-  set output [expr {[$term getIoType] eq "OUTPUT"}]
-  for {set level 0} {$level < $depth && [llength $nets] > 0} {incr level} {
-    set next {}
-    foreach net $nets {
-      if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
-        continue
-      }
-      dict set seen [$net getName] 1
-      foreach iterm [$net getITerms] {
-        if {$output ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[$master getType] eq "BLOCK"} {
-          continue
-        }
-        if {[$master isSequential]} {
-          lappend found $inst
-          continue
-        }
-        foreach other [$inst getITerms] {
-          if {$output ? [$other isInputSignal] : [$other isOutputSignal]} {
-            lappend next [$other getNet]
-          }
-        }
-      }
-    }
-    set nets $next
-  }
-  return $found
-}
-
-# The clock port at the root of a clock net, through buffers and gates
-proc clock_root { net } {
-  while {$net ne "NULL"} {
-    if {[llength [$net getBTerms]] > 0} {
-      return [[lindex [$net getBTerms] 0] getName]
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set net [[clock_input [$driver getInst]] getNet]
-  }
-  return ""
-}
-
-set port_registers [dict create]
-foreach term [$block getBTerms] {
-  set skip [expr {[$term getSigType] in {POWER GROUND}}]
-  foreach pattern $excluded_ports {
-    if {[string match $pattern [$term getName]]} {
-      set skip 1
-    }
-  }
-  if {$skip} {
-    continue
-  }
-  foreach inst [port_registers_of $term 6] {
-    if {[string match SDFH* [[$inst getMaster] getName]] && [clock_root [[$inst findITerm CLK] getNet]] eq "clk"} {
-      dict set port_registers [$inst getName] $inst
-    }
-  }
-}
+# the last flop of chain 10, was 96.1 ps late in signoff-top-3). The walk
+# goes through 6 cells, and the mean below is that of the port registers
+# alone; the ECO measures both as sign-off does (flow/ganymede_atu/eco_clocks.tcl).
+source $::env(PROJECT_FLOW)/lib/port_registers.tcl
+set port_registers [top_port_registers 6]
 
 proc clock_arrival { inst } {
   return [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
@@ -153,28 +85,8 @@ dict for {key members} $anchors {
   if {![string match ICG* [[$anchor getMaster] getName]]} {
     continue
   }
-  set nets [list [[$anchor findITerm GCLK] getNet]]
-  while {[llength $nets] > 0} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    if {$net eq "NULL"} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[dict exists $port_registers [$inst getName]]} {
-        dict lappend outliers $key $inst
-      } elseif {[regexp {^(BUF|CKBUF|HB)} [[$inst getMaster] getName]]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
-          }
-        }
-      }
-    }
+  foreach inst [port_registers_below $anchor $port_registers] {
+    dict lappend outliers $key $inst
   }
   if {![dict exists $outliers $key]} {
     dict set outliers $key {}

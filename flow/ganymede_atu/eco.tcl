@@ -1,4 +1,5 @@
-# ECO on the routed top: slew with margin on the routed parasitics, then setup and hold
+# ECO on the routed top: port clocks and clock slew, slew with margin on the
+# routed parasitics, then setup and hold
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
@@ -28,6 +29,16 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Port registers' clock arrivals and register clock pins' slew, on the
+# routed parasitics (flow/ganymede_atu/eco_clocks.tcl)
+source $::env(PROJECT_FLOW)/lib/clock_branches.tcl
+source $::env(PROJECT_FLOW)/lib/port_registers.tcl
+source $::env(PROJECT_FLOW)/ganymede_atu/eco_clocks.tcl
+source /opt/signoff/sdc.tcl
+set ::eco_touched_nets {}
+eco_port_clocks 1 40.0 0
+eco_clock_sinks 1 55.0 0
+
 # Sign-off's extraction reads slews above the flow's on long top wires, so
 # slew is repaired with 20% to spare, as at the slice
 repair_design -slew_margin 20 -cap_margin 10
@@ -49,6 +60,7 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_RESULTS)/eco_round_1.spef
 }
 global_route -start_incremental
+set clock_moves [expr {[eco_port_clocks 2 40.0 0] + [eco_clock_sinks 2 55.0 0]}]
 repair_design -slew_margin 20 -cap_margin 10
 set upsized [eco_upsize_slew_drivers]
 repair_timing -setup -setup_margin 4 -skip_last_gasp -skip_buffer_removal
@@ -56,8 +68,8 @@ unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 6
 set_dont_use $delay_cells
 set changed [eco_changed]
-utl::info FLW 7092 "Top ECO round 2: $upsized drivers of slew misses upsized, $changed cells added or changed."
-if {$changed > 0} {
+utl::info FLW 7092 "Top ECO round 2: $clock_moves clock groups or pins moved, $upsized drivers of slew misses upsized, $changed cells added or changed."
+if {$changed > 0 || $clock_moves > 0} {
   eco_route 2
 }
 

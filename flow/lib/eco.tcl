@@ -49,6 +49,18 @@ proc eco_route { round } {
       }
     }
   }
+  # Nets whose pins an edit moved without changing a cell (a clock pin hung
+  # on another clock net) are listed by that edit
+  if {[info exists ::eco_touched_nets]} {
+    foreach name [lsort -unique $::eco_touched_nets] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr touched
+      }
+    }
+    set ::eco_touched_nets {}
+  }
   utl::info FLW 7090 "ECO round $round: wires of $touched nets taken out for routing again."
   global_route -end_incremental
 

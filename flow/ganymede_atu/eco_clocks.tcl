@@ -1,0 +1,402 @@
+# Port clock repair on the routed top, on its extracted parasitics
+#
+# The tree step judges the port registers' clock arrivals on placement
+# estimates. On the routed top-route-4 the egress port registers of channels
+# 1 and 3 arrived 82 ps before the mean at SS although the tree step had
+# them within 40 ps, and ten port registers (u_walker.response_id,
+# u_host_tables.g_host[2].base_value) came 63 to 76 ps after it against
+# sign-off's 62.5. Here each group of port registers more than the threshold
+# off the mean, measured on the loaded parasitics, is moved as a whole:
+#   late:  its clock gate, or the registers themselves on an ungated leaf,
+#          hang one or two levels higher on the tree (a gate's clock pin or a
+#          few register clock pins on the trunk net above their leaf buffer);
+#   early: a chain of BUFx2 is put in front of its clock gate, or between
+#          its leaf net and the registers.
+# Each move is predicted from the measured arrivals (a level up saves the
+# arrival difference across it, a BUFx2 adds the delay below) and taken only
+# where it brings the group's worst register at least 5 ps nearer the mean.
+# The next round's extraction measures the moves, and repeats the step.
+# The registers' latencies and their mean are the SDC helper's (the mean of
+# all registers on clk at SS, each midway between early and late, as the
+# port budgets count them), not the mean of the port registers alone, which
+# the tree step takes and which read 20 ps later in top-route-4. Port
+# registers are found through up to 60 cells: sign-off counted 2,497 there,
+# and the tree step's walk of 6 cells 2,282.
+# Needs clock_branches.tcl, port_registers.tcl and the SDC helper.
+
+proc eco_pin_arrival { name } {
+  return [get_property [get_pins $name] arrival_max_rise]
+}
+
+# Register name to its clk latency at SS in ps, midway between early and late
+proc eco_register_latencies { } {
+  set latencies [dict create]
+  set all [::clock_arrival::latencies [::clock_arrival::macros]]
+  dict for {pin corners} [dict get $all clk] {
+    set name [get_full_name $pin]
+    dict set latencies [string range $name 0 [expr {[string last / $name] - 1}]] \
+      [sta::time_sta_ui [dict get $corners slow]]
+  }
+  return $latencies
+}
+
+# The nets one and two buffer levels above a clock net, with the arrival at
+# each level's buffer input
+proc eco_levels_above { net } {
+  set levels {}
+  for {set level 0} {$level < 2} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|CKBUF)} [[$inst getMaster] getName]]} {
+      break
+    }
+    set input [clock_input $inst]
+    set net [$input getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      break
+    }
+    lappend levels [list $net [eco_pin_arrival [$inst getName]/[[$input getMTerm] getName]]]
+  }
+  return $levels
+}
+
+proc eco_group_error { arrivals shift mean } {
+  set worst 0.0
+  foreach arrival $arrivals {
+    set worst [expr {max($worst, abs($arrival + $shift - $mean))}]
+  }
+  return $worst
+}
+
+# A chain of count buffers from feed, whose last output is returned as a new
+# clock net: BUFx2, and a BUFx4 last where it drives more than four pins. The
+# cells stand at x y.
+proc eco_delay_chain { feed count x y tag loads } {
+  set block [ord::get_db_block]
+  set net $feed
+  for {set i 0} {$i < $count} {incr i} {
+    set strong [expr {$i == $count - 1 && $loads > 4}]
+    set master [[ord::get_db] findMaster [expr {$strong ? "BUFx4_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]]
+    set name eco_port_clock_${tag}_$i
+    set inst [odb::dbInst_create $block $master $name]
+    set out [odb::dbNet_create $block ${name}_net]
+    $out setSigType CLOCK
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $out
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set net $out
+  }
+  return $net
+}
+
+# Returns the number of groups moved; with dry_run only reports
+proc eco_port_clocks { round threshold dry_run } {
+  set block [ord::get_db_block]
+  # Arrivals are read from a timed graph; a query before the first update
+  # crashes OpenSTA
+  report_worst_slack -max -digits 1
+  set registers [top_port_registers 60]
+  set latencies [eco_register_latencies]
+  set mean [mean_clock_arrival clk slow]
+  set arrivals [dict create]
+  # The database escapes brackets in names, the timer does not
+  set timed [dict create]
+  dict for {name inst} $registers {
+    set plain [string map {\\ {}} $name]
+    if {[dict exists $latencies $plain]} {
+      dict set arrivals $name [dict get $latencies $plain]
+      dict set timed $name $inst
+    } else {
+      utl::warn FLW 7100 "Port register $name has no clk latency; left out."
+    }
+  }
+  set registers $timed
+
+  # Groups: a clock gate with every port register below it, or the late or
+  # the early registers of one ungated leaf
+  set groups [dict create]
+  dict for {name inst} $registers {
+    set arrival [dict get $arrivals $name]
+    if {abs($arrival - $mean) <= $threshold} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    set gate ""
+    while {![ungated_branch $net]} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set driver [$driver getInst]
+      if {[string match ICG* [[$driver getMaster] getName]]} {
+        set gate $driver
+        break
+      }
+      set net [[clock_input $driver] getNet]
+    }
+    if {$gate ne ""} {
+      if {![dict exists $groups [$gate getName]]} {
+        dict set groups [$gate getName] [list gate $gate [port_registers_below $gate $registers]]
+      }
+    } elseif {[ungated_branch $net]} {
+      set leaf [[$inst findITerm CLK] getNet]
+      set key "[$leaf getName] [expr {$arrival > $mean ? "late" : "early"}]"
+      if {![dict exists $groups $key]} {
+        dict set groups $key [list leaf $leaf {}]
+      }
+      set entry [dict get $groups $key]
+      dict set groups $key [list leaf $leaf [concat [lindex $entry 2] [list $inst]]]
+    } else {
+      utl::warn FLW 7095 "Port register $name: its clock has no driver cell above a gate; left."
+    }
+  }
+  utl::info FLW 7096 [format "ECO round %d: %d port registers, mean clock latency %.1f ps at SS, %d groups more than %.0f ps off." \
+    $round [dict size $registers] $mean [dict size $groups] $threshold]
+
+  set buffer_delay 20.0
+  set moved 0
+  set index 0
+  dict for {key group} $groups {
+    lassign $group kind anchor members
+    set member_arrivals {}
+    foreach inst $members {
+      lappend member_arrivals [dict get $arrivals [$inst getName]]
+    }
+    if {[llength $member_arrivals] == 0} {
+      continue
+    }
+    set error [eco_group_error $member_arrivals 0.0 $mean]
+    set late 0.0
+    foreach arrival $member_arrivals {
+      set late [expr {$late + $arrival - $mean}]
+    }
+    set late [expr {$late > 0}]
+    # The clock pins that move and the net that feeds them now
+    if {$kind eq "gate"} {
+      set pins [list [$anchor findITerm CLK]]
+      set reference [eco_pin_arrival [$anchor getName]/CLK]
+      lassign [$anchor getLocation] x y
+    } else {
+      set pins {}
+      set sum_x 0
+      set sum_y 0
+      foreach inst $members {
+        lappend pins [$inst findITerm CLK]
+        lassign [$inst getLocation] ix iy
+        incr sum_x $ix
+        incr sum_y $iy
+      }
+      set x [expr {$sum_x / [llength $members]}]
+      set y [expr {$sum_y / [llength $members]}]
+      set reference [eco_pin_arrival [[lindex $members 0] getName]/CLK]
+    }
+    set feed [[lindex $pins 0] getNet]
+    set best_error $error
+    set best ""
+    if {$late} {
+      foreach level [eco_levels_above $feed] {
+        lassign $level net arrival
+        set shift [expr {$arrival - $reference}]
+        # More than a few register pins on a trunk go behind a BUFx4
+        if {$kind eq "leaf" && [llength $pins] > 8} {
+          set shift [expr {$shift + $buffer_delay}]
+        }
+        set predicted [eco_group_error $member_arrivals $shift $mean]
+        if {$predicted < $best_error - 5.0} {
+          set best_error $predicted
+          set best [list up $net]
+        }
+      }
+    } else {
+      for {set count 1} {$count <= 4} {incr count} {
+        set predicted [eco_group_error $member_arrivals [expr {$count * $buffer_delay}] $mean]
+        if {$predicted < $best_error - 5.0} {
+          set best_error $predicted
+          set best [list delay $count]
+        }
+      }
+    }
+    if {$best eq ""} {
+      utl::info FLW 7097 [format "ECO round %d: port clock group %s (%d registers) left: %.1f ps off the mean, no move nearer." \
+        $round $key [llength $members] $error]
+      continue
+    }
+    utl::info FLW 7098 [format "ECO round %d: port clock group %s (%d registers): %s, %.1f ps off the mean, %.1f predicted." \
+      $round $key [llength $members] $best $error $best_error]
+    incr moved
+    if {$dry_run} {
+      continue
+    }
+    set tag ${round}_$index
+    incr index
+    if {[lindex $best 0] eq "up"} {
+      set target [lindex $best 1]
+      if {$kind eq "leaf" && [llength $pins] > 8} {
+        set target [eco_delay_chain $target 1 $x $y $tag [llength $pins]]
+      }
+    } else {
+      set target [eco_delay_chain $feed [lindex $best 1] $x $y $tag [llength $pins]]
+    }
+    # The nets whose pins change lose their wires in the round's route
+    lappend ::eco_touched_nets [$feed getName] [$target getName]
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $target
+    }
+  }
+  utl::info FLW 7099 "ECO round $round: port clock groups moved: $moved of [dict size $groups]."
+  return $moved
+}
+
+# Register clock pins over the clock slew limit. In top-route-4 one arbiter
+# register of egress channel 3 hung on a leaf 133 um away (clkbuf_leaf_73,
+# the station 2 registers' leaf) and read 151 ps of slew at TT against 60,
+# and 16 ingress skid registers read 65 to 76 ps at the far ends of their
+# gated leaves. For a pin over the limit on a net that a buffer drives:
+#   it moves to the nearest other buffered clock net below the same gate or
+#   port whose buffer output arrives within 15 ps of its own buffer's, if
+#   that buffer is at least 30 um nearer;
+#   the pins left on the net go to a new BUFx12 beside them, fed from the
+#   same net as their buffer, so that the two buffers are one stage alike.
+# A clock gate that drives a pin over the limit becomes ICGx4 (ICGx5 from
+# ICGx4). Macro clock pins are left to the tree. Returns the number of pins
+# moved and cells added or resized.
+proc eco_clock_sinks { round limit dry_run } {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  report_worst_slack -max -digits 1
+  set over [dict create]
+  foreach pin [get_pins -quiet [all_registers -clock_pins]] {
+    set slew [get_property $pin slew_max]
+    if {$slew <= $limit} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+      utl::info FLW 7101 [format "ECO round %d: macro clock pin %s at %.1f ps of slew; left to the tree." \
+        $round [get_full_name $pin] $slew]
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    dict lappend over [$net getName] [list $iterm $slew]
+  }
+  if {[dict size $over] == 0} {
+    return 0
+  }
+
+  set nets {}
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [$net getSigType] ne "CLOCK" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set inst [$driver getInst]
+    lassign [$inst getLocation] x y
+    lappend nets [list $net [eco_pin_arrival [$inst getName]/[[$driver getMTerm] getName]] $x $y [clock_root $net 1]]
+  }
+
+  set changes 0
+  set index 0
+  dict for {name pins} $over {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[regexp {^ICGx(\d+)_ASAP7_75t_(\w+)$} $master -> drive vt]} {
+      set stronger [expr {$drive < 4 ? "ICGx4_ASAP7_75t_$vt" : ($drive < 5 ? "ICGx5_ASAP7_75t_$vt" : "")}]
+      if {$stronger eq ""} {
+        utl::info FLW 7101 [format "ECO round %d: %d clock pins over %.0f ps of slew behind %s (%s); left." \
+          $round [llength $pins] $limit [$cell getName] $master]
+        continue
+      }
+      utl::info FLW 7104 [format "ECO round %d: %d clock pins over %.0f ps of slew: their gate %s goes from %s to %s." \
+        $round [llength $pins] $limit [$cell getName] $master $stronger]
+      incr changes
+      if {!$dry_run} {
+        replace_cell [$cell getName] $stronger
+      }
+      continue
+    }
+    if {![string match BUF* $master]} {
+      utl::info FLW 7101 [format "ECO round %d: %d clock pins over %.0f ps of slew behind %s (%s); left." \
+        $round [llength $pins] $limit [$cell getName] $master]
+      continue
+    }
+    set arrival [eco_pin_arrival [$cell getName]/[[$driver getMTerm] getName]]
+    set source [clock_root $net 1]
+    lassign [$cell getLocation] dx dy
+    set left {}
+    foreach entry $pins {
+      lassign $entry iterm slew
+      lassign [[$iterm getInst] getLocation] x y
+      set own_distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      set best ""
+      set best_distance [expr {$own_distance - 30 * $dbu}]
+      foreach candidate $nets {
+        lassign $candidate other other_arrival cx cy other_source
+        if {$other eq $net || $other_source ne $source || abs($other_arrival - $arrival) > 15.0} {
+          continue
+        }
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$distance < $best_distance} {
+          set best $other
+          set best_distance $distance
+        }
+      }
+      set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      if {$best eq ""} {
+        lappend left $iterm
+        continue
+      }
+      utl::info FLW 7103 [format "ECO round %d: clock pin %s at %.1f ps of slew moves from %s (%.0f um away) to %s (%.0f um)." \
+        $round $pin_name $slew $name [expr {$own_distance / double($dbu)}] [$best getName] [expr {$best_distance / double($dbu)}]]
+      incr changes
+      if {!$dry_run} {
+        lappend ::eco_touched_nets $name [$best getName]
+        $iterm disconnect
+        $iterm connect $best
+      }
+    }
+    if {[llength $left] == 0} {
+      continue
+    }
+    set feed [[clock_input $cell] getNet]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $left {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $left]}]
+    set y [expr {$sum_y / [llength $left]}]
+    utl::info FLW 7105 [format "ECO round %d: %d clock pins over %.0f ps of slew on %s get a BUFx12 of their own beside them, fed from %s." \
+      $round [llength $left] $limit $name [$feed getName]]
+    incr changes
+    if {$dry_run} {
+      continue
+    }
+    set tag ${round}_$index
+    incr index
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_R] eco_clock_split_$tag]
+    set out [odb::dbNet_create $block eco_clock_split_${tag}_net]
+    $out setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $out
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend ::eco_touched_nets $name [$feed getName]
+    foreach iterm $left {
+      $iterm disconnect
+      $iterm connect $out
+    }
+  }
+  return $changes
+}
