@@ -42,7 +42,11 @@ eco_clock_sinks 1 55.0 0
 # Sign-off's extraction reads slews above the flow's on long top wires, so
 # slew is repaired with 20% to spare, as at the slice
 repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -setup_margin 4 -skip_last_gasp -skip_buffer_removal
+# Flat timing read paths from a slice's outputs up to 5 ps worse than the
+# top did on the slices' views (flat-timing-7: -4.9 ps from
+# u_slice_7/lookup_ready into u_ingress.main_hdr[105], met at the top), so
+# setup is repaired with 10 ps to spare
+repair_timing -setup -setup_margin 10 -skip_last_gasp -skip_buffer_removal
 # Hold repair alone may use the HB delay cells. Left free, the next round's
 # slew repair took them as repeaters (top-eco-5: 294 HB1xp67, 365 ps of slew
 # behind one and -204 ps flat).
@@ -63,7 +67,7 @@ global_route -start_incremental
 set clock_moves [expr {[eco_port_clocks 2 40.0 0] + [eco_clock_sinks 2 55.0 0]}]
 repair_design -slew_margin 20 -cap_margin 10
 set upsized [eco_upsize_slew_drivers]
-repair_timing -setup -setup_margin 4 -skip_last_gasp -skip_buffer_removal
+repair_timing -setup -setup_margin 10 -skip_last_gasp -skip_buffer_removal
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 6
 set_dont_use $delay_cells
