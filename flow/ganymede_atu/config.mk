@@ -80,6 +80,7 @@ export HOLD_SLACK_MARGIN = 6
 
 # Global route: M6 and M7 keep their whole capacity over the slices
 export FASTROUTE_TCL = $(PROJECT_FLOW)/ganymede_atu/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW)/ganymede_atu/margins.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(PROJECT_FLOW)/ganymede_atu/final_report.tcl

@@ -12,6 +12,7 @@ source $::env(PROJECT_FLOW)/lib/eco.tcl
 eco_snapshot
 
 remove_fillers
+source $::env(PROJECT_FLOW)/ganymede_atu/margins.tcl
 global_route -start_incremental
 
 # Each lockup latch goes beside the flop that launches into it, whose clock
