@@ -65,7 +65,10 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_RESULTS)/eco_round_1.spef
 }
 global_route -start_incremental
-set clock_moves [expr {[eco_port_clocks 2 40.0 0] + [eco_clock_sinks 2 55.0 0]}]
+# The second round moves only clear outliers, since the mean moved by up to
+# 15 ps between the flow's extraction and the round's own (top-eco test on
+# top-route-4's copy)
+set clock_moves [expr {[eco_port_clocks 2 50.0 0] + [eco_clock_sinks 2 55.0 0]}]
 repair_design -slew_margin 20 -cap_margin 10
 set upsized [eco_upsize_slew_drivers]
 repair_timing -setup -setup_margin 10 -skip_last_gasp -skip_buffer_removal

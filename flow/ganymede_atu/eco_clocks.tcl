@@ -71,6 +71,38 @@ proc eco_group_error { arrivals shift mean } {
   return $worst
 }
 
+# Buffered clock nets: {net arrival_at_driver_output source {x y ...}},
+# with the location of every cell on the net. A pin that joins a net is
+# routed to the net's nearest wire, so its distance to the net is its
+# distance to the nearest of these cells.
+proc eco_clock_nets { } {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [$net getSigType] ne "CLOCK" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set inst [$driver getInst]
+    set points {}
+    foreach iterm [$net getITerms] {
+      lappend points {*}[[$iterm getInst] getLocation]
+    }
+    lappend nets [list $net [eco_pin_arrival [$inst getName]/[[$driver getMTerm] getName]] [clock_root $net 1] $points]
+  }
+  return $nets
+}
+
+proc eco_net_distance { points x y } {
+  set nearest 1e18
+  foreach {px py} $points {
+    set nearest [expr {min($nearest, abs($px - $x) + abs($py - $y))}]
+  }
+  return $nearest
+}
+
+# A pin joins another clock net only within this distance of it
+set ::eco_clock_reach 25.0
+
 # A chain of count buffers from feed, whose last output is returned as a new
 # clock net: BUFx2, and a BUFx4 last where it drives more than four pins. The
 # cells stand at x y.
@@ -160,6 +192,8 @@ proc eco_port_clocks { round threshold dry_run } {
   set buffer_delay 20.0
   set moved 0
   set index 0
+  set clock_nets [eco_clock_nets]
+  set reach [expr {$::eco_clock_reach * [$block getDefUnits]}]
   dict for {key group} $groups {
     lassign $group kind anchor members
     set member_arrivals {}
@@ -197,9 +231,57 @@ proc eco_port_clocks { round threshold dry_run } {
     set feed [[lindex $pins 0] getNet]
     set best_error $error
     set best ""
+    # Another buffered clock net below the same gate or port within reach
+    # of the pins that move, predicted by its buffer's output arrival
+    set feed_driver [$feed getFirstOutput]
+    if {$feed_driver ne "NULL"} {
+      set feed_arrival [eco_pin_arrival [[$feed_driver getInst] getName]/[[$feed_driver getMTerm] getName]]
+      set source [clock_root $feed 1]
+      foreach candidate $clock_nets {
+        lassign $candidate net arrival other_source points
+        if {$net eq $feed || $other_source ne $source} {
+          continue
+        }
+        set far 0
+        foreach pin $pins {
+          lassign [[$pin getInst] getLocation] px py
+          if {[eco_net_distance $points $px $py] > $reach} {
+            set far 1
+            break
+          }
+        }
+        if {$far} {
+          continue
+        }
+        set predicted [eco_group_error $member_arrivals [expr {$arrival - $feed_arrival}] $mean]
+        if {$predicted < $best_error - 5.0} {
+          set best_error $predicted
+          set best [list near $net]
+        }
+      }
+    }
     if {$late} {
+      # One or two levels up the tree, where that net passes within reach:
+      # in top-route-4 a trunk 160 um from its new registers gave them 400 ps
+      # of clock slew
       foreach level [eco_levels_above $feed] {
         lassign $level net arrival
+        set far 0
+        foreach pin $pins {
+          lassign [[$pin getInst] getLocation] px py
+          set nearest 1e18
+          foreach iterm [$net getITerms] {
+            lassign [[$iterm getInst] getLocation] nx ny
+            set nearest [expr {min($nearest, abs($nx - $px) + abs($ny - $py))}]
+          }
+          if {$nearest > $reach} {
+            set far 1
+            break
+          }
+        }
+        if {$far} {
+          continue
+        }
         set shift [expr {$arrival - $reference}]
         # More than a few register pins on a trunk go behind a BUFx4
         if {$kind eq "leaf" && [llength $pins] > 8} {
@@ -233,7 +315,9 @@ proc eco_port_clocks { round threshold dry_run } {
     }
     set tag ${round}_$index
     incr index
-    if {[lindex $best 0] eq "up"} {
+    if {[lindex $best 0] eq "near"} {
+      set target [lindex $best 1]
+    } elseif {[lindex $best 0] eq "up"} {
       set target [lindex $best 1]
       if {$kind eq "leaf" && [llength $pins] > 8} {
         set target [eco_delay_chain $target 1 $x $y $tag [llength $pins]]
@@ -258,10 +342,12 @@ proc eco_port_clocks { round threshold dry_run } {
 # and 16 ingress skid registers read 65 to 76 ps at the far ends of their
 # gated leaves. For a pin over the limit on a net that a buffer drives:
 #   it moves to the nearest other buffered clock net below the same gate or
-#   port whose buffer output arrives within 15 ps of its own buffer's, if
-#   that buffer is at least 30 um nearer;
+#   port whose buffer output arrives from 15 ps before its own buffer's to
+#   15 ps after it or as late as the pin itself, if that net passes within
+#   reach (25 um) of it;
 #   the pins left on the net go to a new BUFx12 beside them, fed from the
-#   same net as their buffer, so that the two buffers are one stage alike.
+#   same net as their buffer, so that the two buffers are one stage alike,
+#   where that net passes within reach of them; others are left.
 # A clock gate that drives a pin over the limit becomes ICGx4 (ICGx5 from
 # ICGx4). Macro clock pins are left to the tree. Returns the number of pins
 # moved and cells added or resized.
@@ -291,17 +377,8 @@ proc eco_clock_sinks { round limit dry_run } {
     return 0
   }
 
-  set nets {}
-  foreach net [$block getNets] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [$net getSigType] ne "CLOCK" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      continue
-    }
-    set inst [$driver getInst]
-    lassign [$inst getLocation] x y
-    lappend nets [list $net [eco_pin_arrival [$inst getName]/[[$driver getMTerm] getName]] $x $y [clock_root $net 1]]
-  }
-
+  set nets [eco_clock_nets]
+  set reach [expr {$::eco_clock_reach * $dbu}]
   set changes 0
   set index 0
   dict for {name pins} $over {
@@ -337,14 +414,17 @@ proc eco_clock_sinks { round limit dry_run } {
       lassign $entry iterm slew
       lassign [[$iterm getInst] getLocation] x y
       set own_distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      # A far register arrives late behind its own wire, so a net whose
+      # buffer arrives up to that late serves it too
+      set latest [expr {max($arrival + 15.0, [eco_pin_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"])}]
       set best ""
-      set best_distance [expr {$own_distance - 30 * $dbu}]
+      set best_distance [expr {$reach + 1}]
       foreach candidate $nets {
-        lassign $candidate other other_arrival cx cy other_source
-        if {$other eq $net || $other_source ne $source || abs($other_arrival - $arrival) > 15.0} {
+        lassign $candidate other other_arrival other_source points
+        if {$other eq $net || $other_source ne $source || $other_arrival < $arrival - 15.0 || $other_arrival > $latest} {
           continue
         }
-        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        set distance [eco_net_distance $points $x $y]
         if {$distance < $best_distance} {
           set best $other
           set best_distance $distance
@@ -355,7 +435,7 @@ proc eco_clock_sinks { round limit dry_run } {
         lappend left $iterm
         continue
       }
-      utl::info FLW 7103 [format "ECO round %d: clock pin %s at %.1f ps of slew moves from %s (%.0f um away) to %s (%.0f um)." \
+      utl::info FLW 7103 [format "ECO round %d: clock pin %s at %.1f ps of slew moves from %s (driver %.0f um away) to %s (%.0f um away)." \
         $round $pin_name $slew $name [expr {$own_distance / double($dbu)}] [$best getName] [expr {$best_distance / double($dbu)}]]
       incr changes
       if {!$dry_run} {
@@ -377,6 +457,15 @@ proc eco_clock_sinks { round limit dry_run } {
     }
     set x [expr {$sum_x / [llength $left]}]
     set y [expr {$sum_y / [llength $left]}]
+    set feed_points {}
+    foreach iterm [$feed getITerms] {
+      lappend feed_points {*}[[$iterm getInst] getLocation]
+    }
+    if {[eco_net_distance $feed_points $x $y] > $reach} {
+      utl::info FLW 7101 [format "ECO round %d: %d clock pins over %.0f ps of slew on %s, with no clock net within reach; left." \
+        $round [llength $left] $limit $name]
+      continue
+    }
     utl::info FLW 7105 [format "ECO round %d: %d clock pins over %.0f ps of slew on %s get a BUFx12 of their own beside them, fed from %s." \
       $round [llength $left] $limit $name [$feed getName]]
     incr changes
