@@ -185,14 +185,15 @@ pictures-final:
 	magick $(FLOW_ROOT)/runs/top_final.png -resize 1000x -colors 8 PNG8:$(FLOW_ROOT)/runs/top_final.png
 
 # ECO on the routed top, as at the slice: flow/ganymede_atu/eco.tcl edits the
-# run's 6_final.odb into the variant TOP_ECO_VARIANT
+# run's 6_final.odb into the variant TOP_ECO_VARIANT; its log is named after
+# the variant, since two ECOs of one route may run side by side
 TOP_ECO_VARIANT ?= eco
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/ganymede_atu/$(TOP_ECO_VARIANT)
 .PHONY: top-eco
 top-eco:
 	mkdir -p $(TOP_ECO_RESULTS)
 	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/ganymede_atu/eco.tcl ECO_RESULTS=$(TOP_ECO_RESULTS) \
-	  RUN_LOG_NAME_STEM=eco
+	  RUN_LOG_NAME_STEM=$(TOP_ECO_VARIANT)
 	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-gds

@@ -7,15 +7,20 @@
 # u_host_tables.g_host[2].base_value) came 63 to 76 ps after it against
 # sign-off's 62.5. Here each group of port registers more than the threshold
 # off the mean, measured on the loaded parasitics, is moved as a whole:
-#   late:  its clock gate, or the registers themselves on an ungated leaf,
-#          hang one or two levels higher on the tree (a gate's clock pin or a
-#          few register clock pins on the trunk net above their leaf buffer);
-#   early: a chain of BUFx2 is put in front of its clock gate, or between
-#          its leaf net and the registers.
-# Each move is predicted from the measured arrivals (a level up saves the
-# arrival difference across it, a BUFx2 adds the delay below) and taken only
-# where it brings the group's worst register at least 5 ps nearer the mean.
-# The next round's extraction measures the moves, and repeats the step.
+#   its clock gate, or up to eight registers of an ungated leaf, go to
+#   another buffered clock net of the same gate or port that passes within
+#   25 um of every pin that moves, early or late;
+#   an early group may instead get a chain of BUFx2 in front of its clock
+#   gate, or between its leaf net and the registers.
+# Each move is predicted from the measured arrivals (the other net's buffer
+# output against the group's own, or 20 ps a BUFx2) and taken only where it
+# brings the group's worst register at least 5 ps nearer the mean. The next
+# round's extraction measures the moves, and repeats the step.
+# Moves one or two levels up the tree, to the net above a leaf buffer, were
+# tried and are not made: in top-eco-7 (and a test on top-route-4's copy)
+# groups moved there behind a BUFx4 came out 121 to 143 ps late against a
+# prediction of 10, and registers hung on a trunk read 300 to 400 ps of
+# clock slew.
 # The registers' latencies and their mean are the SDC helper's (the mean of
 # all registers on clk at SS, each midway between early and late, as the
 # port budgets count them), not the mean of the port registers alone, which
@@ -38,29 +43,6 @@ proc eco_register_latencies { } {
       [sta::time_sta_ui [dict get $corners slow]]
   }
   return $latencies
-}
-
-# The nets one and two buffer levels above a clock net, with the arrival at
-# each level's buffer input
-proc eco_levels_above { net } {
-  set levels {}
-  for {set level 0} {$level < 2} {incr level} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      break
-    }
-    set inst [$driver getInst]
-    if {![regexp {^(BUF|CKBUF)} [[$inst getMaster] getName]]} {
-      break
-    }
-    set input [clock_input $inst]
-    set net [$input getNet]
-    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
-      break
-    }
-    lappend levels [list $net [eco_pin_arrival [$inst getName]/[[$input getMTerm] getName]]]
-  }
-  return $levels
 }
 
 proc eco_group_error { arrivals shift mean } {
@@ -193,6 +175,7 @@ proc eco_port_clocks { round threshold dry_run } {
   set moved 0
   set index 0
   set clock_nets [eco_clock_nets]
+  set taken [dict create]
   set reach [expr {$::eco_clock_reach * [$block getDefUnits]}]
   dict for {key group} $groups {
     lassign $group kind anchor members
@@ -233,13 +216,18 @@ proc eco_port_clocks { round threshold dry_run } {
     set best ""
     # Another buffered clock net below the same gate or port within reach
     # of the pins that move, predicted by its buffer's output arrival
+    # Only a gate or a few registers move so, and a net takes at most 8 new
+    # pins in a round, since a net that takes a whole leaf's load arrives
+    # later than its buffer's output says (five groups of 8 to 20 registers
+    # chose one net on top-route-5)
     set feed_driver [$feed getFirstOutput]
-    if {$feed_driver ne "NULL"} {
+    if {$feed_driver ne "NULL" && [llength $pins] <= 8} {
       set feed_arrival [eco_pin_arrival [[$feed_driver getInst] getName]/[[$feed_driver getMTerm] getName]]
       set source [clock_root $feed 1]
       foreach candidate $clock_nets {
         lassign $candidate net arrival other_source points
-        if {$net eq $feed || $other_source ne $source} {
+        if {$net eq $feed || $other_source ne $source
+            || ([dict exists $taken [$net getName]] && [dict get $taken [$net getName]] + [llength $pins] > 8)} {
           continue
         }
         set far 0
@@ -260,40 +248,7 @@ proc eco_port_clocks { round threshold dry_run } {
         }
       }
     }
-    if {$late} {
-      # One or two levels up the tree, where that net passes within reach:
-      # in top-route-4 a trunk 160 um from its new registers gave them 400 ps
-      # of clock slew
-      foreach level [eco_levels_above $feed] {
-        lassign $level net arrival
-        set far 0
-        foreach pin $pins {
-          lassign [[$pin getInst] getLocation] px py
-          set nearest 1e18
-          foreach iterm [$net getITerms] {
-            lassign [[$iterm getInst] getLocation] nx ny
-            set nearest [expr {min($nearest, abs($nx - $px) + abs($ny - $py))}]
-          }
-          if {$nearest > $reach} {
-            set far 1
-            break
-          }
-        }
-        if {$far} {
-          continue
-        }
-        set shift [expr {$arrival - $reference}]
-        # More than a few register pins on a trunk go behind a BUFx4
-        if {$kind eq "leaf" && [llength $pins] > 8} {
-          set shift [expr {$shift + $buffer_delay}]
-        }
-        set predicted [eco_group_error $member_arrivals $shift $mean]
-        if {$predicted < $best_error - 5.0} {
-          set best_error $predicted
-          set best [list up $net]
-        }
-      }
-    } else {
+    if {!$late} {
       for {set count 1} {$count <= 4} {incr count} {
         set predicted [eco_group_error $member_arrivals [expr {$count * $buffer_delay}] $mean]
         if {$predicted < $best_error - 5.0} {
@@ -310,6 +265,9 @@ proc eco_port_clocks { round threshold dry_run } {
     utl::info FLW 7098 [format "ECO round %d: port clock group %s (%d registers): %s, %.1f ps off the mean, %.1f predicted." \
       $round $key [llength $members] $best $error $best_error]
     incr moved
+    if {[lindex $best 0] eq "near"} {
+      dict incr taken [[lindex $best 1] getName] [llength $pins]
+    }
     if {$dry_run} {
       continue
     }
@@ -317,11 +275,6 @@ proc eco_port_clocks { round threshold dry_run } {
     incr index
     if {[lindex $best 0] eq "near"} {
       set target [lindex $best 1]
-    } elseif {[lindex $best 0] eq "up"} {
-      set target [lindex $best 1]
-      if {$kind eq "leaf" && [llength $pins] > 8} {
-        set target [eco_delay_chain $target 1 $x $y $tag [llength $pins]]
-      }
     } else {
       set target [eco_delay_chain $feed [lindex $best 1] $x $y $tag [llength $pins]]
     }
