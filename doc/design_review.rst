@@ -452,3 +452,91 @@ timing (``flat-timing-5``) and the failed top ECOs gave seven more findings.
      - ``top-eco-6``: two rounds, 738 cells, 26 minutes of routing each, no
        routing violation. Open: each round still finds about 290 slew misses
        against its 20% margin.
+
+Findings from the fourth routed top
+-----------------------------------
+
+Reading ``top-route-4``, ``signoff-top-5``, ``signoff-top-6`` and
+``flat-timing-7`` gave five more findings, and the ECOs of ``top-route-5``
+a sixth. ``top-route-5`` carries their fixes; ``top-eco-7`` and
+``top-eco-8`` are its two ECOs (``runs/top-route-5.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 34 26
+
+   * - ID
+     - finding
+     - fix
+     - shown by
+   * - R26
+     - The dense grid's 8 um M9 straps break the 2 um maximum width of M9
+       (M9.W.5, 49 markers in ``signoff-top-5``).
+     - M9 straps of 2 um alternate between the rails every 3.125 um, with
+       the same metal in each 25 um as before; each bump is fed on the three
+       straps of its rail under it (864 feed points a rail). Four stripe
+       commands a rail, meant as bundles, lost half their straps in a trial
+       grid and were not used.
+     - ``signoff-top-7``: drc passes (no marker of a rule that stock blocks
+       keep, in the 397 of 1,984 windows that the deck ran), so its pending
+       row is removed; ir passes at VDD 1.34% and VSS 1.19% against 2%; LVS
+       passes.
+   * - R27
+     - Port skew 76.2 ps against 62.5 (``signoff-top-6``), after the tree
+       step had found no branch nearer for 18 groups. The tree step measures
+       against the mean of the port registers alone (718.3 ps at SS, against
+       sign-off's 694.9 ps over all registers, each midway between early and
+       late) and walks 6 cells from the ports (2,282 registers, against
+       sign-off's 2,497), on placement estimates.
+     - The top ECO moves port register groups on the routed parasitics, with
+       sign-off's mean and latencies from its SDC helper and a 60-cell walk
+       (which finds the 2,497): a clock gate or up to 8 registers to a
+       buffered clock net within 25 um, or an early group behind BUFx2.
+     - ``signoff-top-8`` (on ``top-eco-8``): 81.9 ps at SS on 5 of 2,497
+       port registers, all on ``net29162``, where the ECO moved 7 late
+       registers by a prediction from the net's buffer output (11.3 ps)
+       while the net's far end reads 78.7 ps late; the other groups are
+       within the limit. Open: the prediction must take the nearest pin's
+       arrival.
+   * - R28
+     - Clock slew 150.8 ps at TT against 60 on a register 133 um from its
+       leaf buffer (``clkbuf_leaf_73``), and 65 to 76 ps on 16 ingress skid
+       registers 57 to 74 um from theirs.
+     - The top ECO moves each register clock pin over 55 ps at SS to the
+       nearest clock net of the same gate within 25 um that arrives no
+       earlier, or gives it a buffer of its own.
+     - ``signoff-top-8``: 8 of 8,668 register clock pins over 60 ps at TT,
+       all on ``net29162`` (worst 245.5 ps, ``u_walker.response_err``);
+       the register of ``clkbuf_leaf_73`` and the skid registers are within
+       the limit. Open with R27.
+   * - R29
+     - 7 D pins of pass-through station 1 over the slew limit at SS (worst
+       0.372 ns): 37 bits from the ``pt_in`` pins ran along the north margin
+       on M4 for 142 um, not over slice 0 on M6.
+     - The margins over the outer columns get no M2 to M5 capacity at global
+       route (a ``PRE_GLOBAL_ROUTE_TCL`` hook; set at floorplan the region
+       adjustments did not reach the global route stage).
+     - ``top-route-5``: of 313 nets to station 1, 21 still run over 50 um on
+       M4 (9 in the margin, 12 along the spine). ``signoff-top-7``: 12 pins
+       over at SS, worst 0.347 ns. Open.
+   * - R30
+     - Setup -25.5 ps at SS on the egress port registers of channels 1 and 3,
+       and -4.9 ps flat only from ``u_slice_7/lookup_ready``.
+     - The ECO repairs setup with 10 ps to spare (was 4), and its port clock
+       step brings early egress gates toward the mean.
+     - ``signoff-top-8``: setup -32.2 ps at SS on 4 egress port registers
+       (``out_data[62]`` of channels 1 and 3 from column 0's merge queue,
+       launched 142 ps after the capture with the derates); the egress
+       gates were within 40 ps of the mean in this route and were not
+       moved. ``flat-timing-8``: the same -32.6 ps, and the crossings meet
+       (setup +7.7 ps from ``u_slice_3/lookup_ready``). Open.
+   * - R31
+     - Moving a late group one or two levels up the tree, as the first
+       version of the ECO's port clock step did, works against the
+       prediction: in ``top-eco-7`` groups moved behind a BUFx4 on a trunk
+       came out 121 to 143 ps late (10 predicted), registers on a trunk read
+       up to 0.34 ns of clock slew, and hold missed by 107 ps at SS.
+     - Such moves are no longer made (``top-eco-8``).
+     - ``signoff-top-8``: hold met at SS, -2.1 ps at FF on one register
+       (``u_walker.response_id[4]``, moved with R27's group); port skew 81.9
+       ps against 160.1 ps in ``signoff-top-7``.

@@ -77,3 +77,10 @@ top-eco-6,ganymede_atu,make top-eco (variant eco2) with the delay cells barred o
 signoff-top-6,ganymede_atu,signoff run --only (layout and timing groups) on top-eco-6: open slack clocks electrical,-25.5,,,,,,top-route-4.rst
 flat-timing-7,both,flat timing on top-eco-6 and the ECO slice,-25.8,,2.7,,,,top-route-4.rst
 util-top-3,ganymede_atu,make top-util on top-eco-6: utilization 79.6% and SLVT 7.6%,,,,,,,top-route-4.rst
+top-route-5-grt,ganymede_atu,5_1_grt (make top-report on global route's parasitics; margins closed to the cell layers),-20.5,-20.5,4.5,0,,,top-route-5.rst
+top-route-5,ganymede_atu,6_final (flow's report before the ECO; M9 straps 2 um),-9.7,-27.8,-13.6,0,0,,top-route-5.rst
+top-eco-7,ganymede_atu,make top-eco at 2927ab4 (port clock moves up the tree): two rounds with no routing violation,,,,,0,,top-route-5.rst
+signoff-top-7,ganymede_atu,signoff run (whole) on top-eco-7: FAIL (drc stale row only; M9.W.5 met); ir 1.34%/1.19%; open slack clocks electrical record,-11.1,,-125.7,,0,,top-route-5.rst
+top-eco-8,ganymede_atu,make top-eco at 54ac7fd (variant eco8; no moves up the tree): two rounds with no routing violation,,,,,0,,top-route-5.rst
+signoff-top-8,ganymede_atu,signoff run --only (layout and timing groups) on top-eco-8: open slack clocks electrical,-32.2,,-2.1,,,,top-route-5.rst
+flat-timing-8,both,flat timing on top-eco-8 and the ECO slice,-32.6,,-2.4,,,,top-route-5.rst

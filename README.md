@@ -15,14 +15,14 @@ is described in `doc/` (start with *GANYMEDE-ATU design plan*).
 Both levels are routed. The slice passes its whole sign-off run
 (`signoff-slice-8`: SIGNOFF PASS, rebuilt from the committed files). The top
 does not yet pass, so the design is **not signed off**. The top's latest
-route (`top-route-4`, built by the flow at b538232) and its ECO (`top-eco-6`,
-the ECO script at fc190c4) pass structure, crossings, placement, grid,
-routing, power, IR drop, parasitics and corners in `signoff-top-6`, a run
-without DRC and LVS. The whole run on the earlier ECO of the same route
-(`signoff-top-5`) passes LVS and fails one DRC rule, the maximum width of
-the M9 straps. Setup, slew, port skew and clock slew are open too, each in
-`signoff/pending` with its figure and cause. `make signoff` has not yet run
-to the end from a clean clone.
+route (`top-route-5`, built by the flow at 21c61cc) has 2 um M9 straps; its
+first ECO's whole sign-off run (`signoff-top-7`) passes DRC on the rules it
+judges (the M9 width is met), LVS and IR drop. Its second ECO (`top-eco-8`,
+the ECO script at 54ac7fd) is the database that the sign-off configuration
+reads; `signoff-top-8`, a run of the layout and timing groups on it, passes
+15 groups and leaves setup, hold at FF, slew, port skew and clock slew open,
+each in `signoff/pending` with its figure and cause. `make signoff` has not
+yet run to the end from a clean clone.
 
 **RTL freeze.** The RTL is frozen as it stands at the commit that declares
 the freeze ("RTL freeze" in its message); no RTL file has changed since
@@ -40,44 +40,39 @@ channels between slices are 10 um.
 | top's own logic | about 16,000 cells (planned at 27,000, see the design plan) | 26,987 synthesized | unit area script |
 | slice outline | 18,196 um² at most (frozen) | 18,196 um² | `signoff-slice-8` |
 | slice setup and hold | met at SS and FF | setup +24.6 ps, hold +6.2 ps | `signoff-slice-8` |
-| top setup and hold | met at SS and FF | func setup -25.5 ps at SS (6 endpoints, egress port registers); hold met at SS and FF in func and shift | `signoff-top-6` |
-| top slew and capacitance | 320 ps and the cells' limits | 7 pins over the slew limit at SS, worst 0.372 ns (pass-through station 1); capacitance met | `signoff-top-6` |
-| flat timing | met in func and shift at SS and FF | func SS setup -25.8 ps (egress port registers), -4.9 ps (ingress behind `u_slice_7/lookup_ready`); hold met everywhere; every driver annotated | `flat-timing-7` |
-| port skew | 62.5 ps at SS (5% of the period) | 76.2 ps, 10 of 2,497 port registers over; clock slew at TT up to 150.8 ps against 60 on 18 of 8,668 clock pins | `signoff-top-6` |
+| top setup and hold | met at SS and FF | func setup -32.2 ps at SS (4 endpoints, egress port registers); hold -2.1 ps at FF on one register, met at SS and TT | `signoff-top-8` |
+| top slew and capacitance | 320 ps and the cells' limits | 8 pins over the slew limit at SS, worst 0.388 ns (a repeater's input) and 0.347 ns (pass-through station 1); capacitance met | `signoff-top-8` |
+| flat timing | met in func and shift at SS and FF | func SS setup -32.6 ps (egress port registers), func FF hold -2.4 ps (`walk_rsp_id[4]`); the crossings between the levels meet (setup +7.7 ps, hold +13.7 ps at FF); every driver annotated | `flat-timing-8` |
+| port skew | 62.5 ps at SS (5% of the period) | 81.9 ps, 5 of 2,497 port registers over; clock slew at TT up to 245.5 ps against 60 on 8 of 8,668 clock pins, all on one net that the ECO made | `signoff-top-8` |
 | SLVT share | at most 28% at each level | slice 9.9%, top 7.6% | `util-slice-1`, `util-top-3` |
 | slice utilization | 54% at RTL freeze | 54.6% routed | `util-slice-1` |
-| static IR drop | 1% slice, 2% top | slice 0.32%; top VDD 1.37%, VSS 1.25% with each slice at 23.7 mW | `signoff-slice-8`, `signoff-top-6` |
-| DRC | no class of error beyond a stock block's | slice clean; top: the 8 um M9 straps break M9.W.5 (2 um maximum width), 49 markers | `signoff-slice-8`, `signoff-top-5` |
+| static IR drop | 1% slice, 2% top | slice 0.32%; top VDD 1.34%, VSS 1.19% with each slice at 23.7 mW | `signoff-slice-8`, `signoff-top-7` |
+| DRC | no class of error beyond a stock block's | slice clean; top clean on the rules judged (M9 straps 2 um), 397 of 1,984 windows | `signoff-slice-8`, `signoff-top-7` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `make coverage` (CI) |
 | mutants | none surviving | one survivor at the top, equivalent at the ports (`runs/mutants-top.rst`) | `mutants-top-1` |
 | scan shift, routed netlists | every chain shifts | slice 4 chains; top 16 chains with 2 lockup latches at ring-clock skews of -4.5 to +4.5 ns | `make checks` on `top-eco-5` |
-| sign-off | SIGNOFF PASS at every level | slice SIGNOFF PASS; top open in slack, electrical, clocks and drc | `signoff-slice-8`, `signoff-top-5`, `signoff-top-6` |
+| sign-off | SIGNOFF PASS at every level | slice SIGNOFF PASS; top open in slack, electrical and clocks | `signoff-slice-8`, `signoff-top-7`, `signoff-top-8` |
 
 The testbench figures come from `signoff run --only bench` in CI. The layout
 figures name their run in `runs/runs.csv`, and each run that decided
-something has a record in `runs/`. Both levels were rebuilt from the
-committed files on a new machine (`runs/top-route-4.rst`): the slice's clock
-tree database carries the checksum of earlier runs and its sign-off gives the
-same figures, and the top was built by
-the flow at b538232 with the ECO script at fc190c4. The SRAM views are
-typical only, so every timing figure that involves an SRAM is an estimate.
+something has a record in `runs/` (the latest: `runs/top-route-5.rst`). The
+top's figures come from the flow at 21c61cc and the ECO script at 54ac7fd.
+The SRAM views are typical only, so every timing figure that involves an
+SRAM is an estimate.
 
 ## Open
 
 - Setup at SS in `func`: the egress port registers of channels 1 and 3 miss
-  by 25.5 ps (`signoff-top-6`, 25.8 ps flat), since their clock leaf arrives
-  82 ps before the mean, and nine ingress registers behind
-  `u_slice_7/lookup_ready` miss by up to 4.9 ps flat only (`flat-timing-7`).
-- Slew: 7 pins over the limit at SS on the D pins of pass-through station 1
-  (worst 0.372 ns), after the BUFx12f drivers at the `pt_in` pins.
-- Clocks: port skew 76.2 ps at SS on 10 of 2,497 port registers, and clock
-  slew at TT up to 150.8 ps against 60 ps on 18 clock pins of one leaf whose
-  registers spread over 130 um (`signoff-top-6`). The tree step left 18 port
-  register groups 40 to 108 ps off the mean, with no branch nearer.
-- DRC: the dense grid's 8 um M9 straps break the 2 um maximum width of M9
-  (M9.W.5). The grid needs narrower M9 straps and a new top route.
-- The top ECO's second round finds as many slew misses as its first (about
-  290 at its 20% margin), so the ECO does not converge on slew by itself.
+  by 32.2 ps (`signoff-top-8`, 32.6 ps flat), launched from column 0's merge
+  queue 142 ps after their capture with the derates.
+- Hold at FF: one register, `u_walker.response_id[4]`, by 2.1 ps; its clock
+  is the late net below.
+- Clocks: port skew 81.9 ps on 5 port registers and clock slew up to 245.5
+  ps on 8 register pins, all on `net29162`, onto which the ECO's port clock
+  step moved 7 late registers by a prediction from the net's buffer output
+  (11.3 ps) where the net's far end reads 78.7 ps late.
+- Slew: 8 pins over the limit at SS, station 1's D pins among them (worst
+  0.347 ns): 9 pass-through bits still take the north margin on M4.
 - `make signoff` and `make handoff` have not run to the end; release 1.0
   waits for them.
 
