@@ -5,6 +5,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+# Nets that the repairs change or add are estimated from placement; the rest
+# keep the extracted parasitics read after. Without an estimate first the
+# repairs read every new net with no wire at all (EST-0027 in top-eco-8,
+# whose round 2 ended at +12.2 ps setup where sign-off read -32.2 ps).
+estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
@@ -43,6 +48,35 @@ eco_clock_sinks 1 55.0 0
 # Sign-off's extraction reads slews above the flow's on long top wires, so
 # slew is repaired with 20% to spare, as at the slice
 repair_design -slew_margin 20 -cap_margin 10
+
+# The pass-through from the pt_in drivers to station 1 crosses slice 0 with
+# no row for a repeater, so repair leaves those wires as they are: in
+# top-route-5, 37 of station 1's D pins read over 80% of the 320 ps limit
+# after it (u_pt_in_driver_464_net: 134 um of M6 and 24 um of M3 from its
+# BUFx12f, 349 ps), and sign-off read 8 over the limit. Such nets are routed
+# again at twice the width and spacing on M4 to M7, which halves the
+# resistance of their long runs; M2 and M3 keep the default for pin access.
+create_ndr -name eco_wide -width {M1:M3 *1 M4:M7 *2 M8:M9 *1} -spacing {M1:M3 *1 M4:M7 *2 M8:M9 *1}
+proc eco_widen_pass_through { round limit } {
+  set widened 0
+  foreach pin [get_pins -quiet u_pt_station_1*/D] {
+    set slew [get_property $pin slew_max]
+    if {$slew <= $limit} {
+      continue
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      continue
+    }
+    $net setNonDefaultRule [[ord::get_db_block] findNonDefaultRule eco_wide]
+    lappend ::eco_touched_nets [$net getName]
+    incr widened
+  }
+  utl::info FLW 7106 [format "ECO round %d: %d pass-through nets over %.0f ps of slew at station 1 routed at twice the width." \
+    $round $widened $limit]
+  return $widened
+}
+eco_widen_pass_through 1 256.0
 # Flat timing read paths from a slice's outputs up to 5 ps worse than the
 # top did on the slices' views (flat-timing-7: -4.9 ps from
 # u_slice_7/lookup_ready into u_ingress.main_hdr[105], met at the top), so
@@ -61,6 +95,7 @@ eco_route 1
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(ECO_RESULTS)/eco_round_1.spef
+estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_RESULTS)/eco_round_1.spef
 }
@@ -70,6 +105,7 @@ global_route -start_incremental
 # top-route-4's copy)
 set clock_moves [expr {[eco_port_clocks 2 50.0 0] + [eco_clock_sinks 2 55.0 0]}]
 repair_design -slew_margin 20 -cap_margin 10
+set widened [eco_widen_pass_through 2 256.0]
 set upsized [eco_upsize_slew_drivers]
 repair_timing -setup -setup_margin 10 -skip_last_gasp -skip_buffer_removal
 unset_dont_use $delay_cells
@@ -77,7 +113,7 @@ repair_timing -hold -hold_margin 6
 set_dont_use $delay_cells
 set changed [eco_changed]
 utl::info FLW 7092 "Top ECO round 2: $clock_moves clock groups or pins moved, $upsized drivers of slew misses upsized, $changed cells added or changed."
-if {$changed > 0 || $clock_moves > 0} {
+if {$changed > 0 || $clock_moves > 0 || $widened > 0} {
   eco_route 2
 }
 

@@ -11,11 +11,21 @@
 #   another buffered clock net of the same gate or port that passes within
 #   25 um of every pin that moves, early or late;
 #   an early group may instead get a chain of BUFx2 in front of its clock
-#   gate, or between its leaf net and the registers.
-# Each move is predicted from the measured arrivals (the other net's buffer
-# output against the group's own, or 20 ps a BUFx2) and taken only where it
-# brings the group's worst register at least 5 ps nearer the mean. The next
-# round's extraction measures the moves, and repeats the step.
+#   gate, or between its leaf net and the registers;
+#   a leaf whose registers are all in the group may have its buffer's input
+#   moved to another buffered clock net of the same gate or port that passes
+#   within 80 um of the buffer.
+# Each move is predicted from the measured arrivals (the other net's arrival
+# at its pin nearest the moved pins against the moved pins' own, or 20 ps a
+# BUFx2) and taken only where it brings the group's worst register at least
+# 5 ps nearer the mean. The prediction took the other net's buffer output
+# until top-eco-8, where 7 registers joined net29162 for 11.3 ps predicted
+# and read 78.7 ps late at its far end. The next round's extraction measures
+# the moves, and repeats the step.
+# An early group whose registers miss setup by the flow's margin moves from
+# 20 ps off the mean: the egress port registers of channels 1 and 3 sat 40 to
+# 49 ps early and missed setup by 32.2 ps in signoff-top-8, under the
+# thresholds of both rounds.
 # Moves one or two levels up the tree, to the net above a leaf buffer, were
 # tried and are not made: in top-eco-7 (and a test on top-route-4's copy)
 # groups moved there behind a BUFx4 came out 121 to 143 ps late against a
@@ -56,7 +66,8 @@ proc eco_group_error { arrivals shift mean } {
 # Buffered clock nets: {net arrival_at_driver_output source {x y ...}},
 # with the location of every cell on the net. A pin that joins a net is
 # routed to the net's nearest wire, so its distance to the net is its
-# distance to the nearest of these cells.
+# distance to the nearest of these cells. Nets that clock a slice are left
+# out, so that no move changes the slices' clock arrival.
 proc eco_clock_nets { } {
   set nets {}
   foreach net [[ord::get_db_block] getNets] {
@@ -66,13 +77,71 @@ proc eco_clock_nets { } {
     }
     set inst [$driver getInst]
     set points {}
+    set macro 0
     foreach iterm [$net getITerms] {
       lappend points {*}[[$iterm getInst] getLocation]
+      if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+        set macro 1
+      }
+    }
+    if {$macro} {
+      continue
     }
     lappend nets [list $net [eco_pin_arrival [$inst getName]/[[$driver getMTerm] getName]] [clock_root $net 1] $points]
   }
   return $nets
 }
+
+# Arrival (ps, flow's view) at the pin of net nearest x y, the driver left
+# out; empty where that pin's slew is over the limit below, since pins added
+# to a net already that slow arrive later than it does (top-eco-8: 7
+# registers hung on net29162, whose leaf buffer input read 80 ps of slew,
+# came out 78.7 ps late and at 245 ps of clock slew)
+set ::eco_join_slew_limit 45.0
+proc eco_nearest_pin_arrival { net x y } {
+  set nearest 1e18
+  set pin ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$distance < $nearest} {
+      set nearest $distance
+      set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  if {$pin eq "" || [get_property [get_pins $pin] slew_max] > $::eco_join_slew_limit} {
+    return ""
+  }
+  return [eco_pin_arrival $pin]
+}
+
+# Worst setup slack (ps, flow's view) at a register's data pins
+proc eco_register_setup_slack { inst } {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {$name ne "D" && $name ne "SI"} {
+      continue
+    }
+    set pin [get_pins -quiet "[$inst getName]/$name"]
+    if {$pin eq ""} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack]} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+
+# An early group moves from this far off the mean where its registers miss
+# the setup margin (ps)
+set ::eco_setup_early_threshold 20.0
+set ::eco_setup_margin 10.0
 
 proc eco_net_distance { points x y } {
   set nearest 1e18
@@ -84,6 +153,12 @@ proc eco_net_distance { points x y } {
 
 # A pin joins another clock net only within this distance of it
 set ::eco_clock_reach 25.0
+# A leaf buffer's input, one pin, may join a net up to this far (um), and
+# its prediction adds this delay a micron of the new branch (ps/um): net29162
+# took 23.5 ps over the 60 um from its repair buffer to clkbuf_leaf_119 in
+# top-route-5
+set ::eco_feed_reach 80.0
+set ::eco_feed_wire_delay 0.4
 
 # A chain of count buffers from feed, whose last output is returned as a new
 # clock net: BUFx2, and a BUFx4 last where it drives more than four pins. The
@@ -105,6 +180,25 @@ proc eco_delay_chain { feed count x y tag loads } {
     set net $out
   }
   return $net
+}
+
+# Whether a leaf net's sinks are all among members, apart from the tree's
+# load cells (clkload*); a net that feeds another buffer is no leaf
+proc eco_whole_leaf { leaf members } {
+  set names [dict create]
+  foreach inst $members {
+    dict set names [$inst getName] 1
+  }
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set name [[$iterm getInst] getName]
+    if {![dict exists $names $name] && ![string match clkload* $name]} {
+      return 0
+    }
+  }
+  return 1
 }
 
 # Returns the number of groups moved; with dry_run only reports
@@ -135,7 +229,9 @@ proc eco_port_clocks { round threshold dry_run } {
   set groups [dict create]
   dict for {name inst} $registers {
     set arrival [dict get $arrivals $name]
-    if {abs($arrival - $mean) <= $threshold} {
+    if {abs($arrival - $mean) <= $threshold
+        && !($arrival < $mean - $::eco_setup_early_threshold
+             && [eco_register_setup_slack $inst] < $::eco_setup_margin)} {
       continue
     }
     set net [[$inst findITerm CLK] getNet]
@@ -215,15 +311,19 @@ proc eco_port_clocks { round threshold dry_run } {
     set best_error $error
     set best ""
     # Another buffered clock net below the same gate or port within reach
-    # of the pins that move, predicted by its buffer's output arrival
+    # of the pins that move, predicted by its arrival at the pin nearest
+    # each moved pin against that pin's own arrival
     # Only a gate or a few registers move so, and a net takes at most 8 new
     # pins in a round, since a net that takes a whole leaf's load arrives
     # later than its buffer's output says (five groups of 8 to 20 registers
     # chose one net on top-route-5)
     set feed_driver [$feed getFirstOutput]
     if {$feed_driver ne "NULL" && [llength $pins] <= 8} {
-      set feed_arrival [eco_pin_arrival [[$feed_driver getInst] getName]/[[$feed_driver getMTerm] getName]]
       set source [clock_root $feed 1]
+      set own_arrivals {}
+      foreach pin $pins {
+        lappend own_arrivals [eco_pin_arrival "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
+      }
       foreach candidate $clock_nets {
         lassign $candidate net arrival other_source points
         if {$net eq $feed || $other_source ne $source
@@ -241,10 +341,75 @@ proc eco_port_clocks { round threshold dry_run } {
         if {$far} {
           continue
         }
-        set predicted [eco_group_error $member_arrivals [expr {$arrival - $feed_arrival}] $mean]
+        # A gate shifts all its registers by its own pin's change; each
+        # register of a leaf group by its own
+        set shifted {}
+        if {$kind eq "gate"} {
+          set target [eco_nearest_pin_arrival $net $x $y]
+          if {$target eq ""} {
+            continue
+          }
+          set shift [expr {$target - [lindex $own_arrivals 0]}]
+          foreach arrival $member_arrivals {
+            lappend shifted [expr {$arrival + $shift}]
+          }
+        } else {
+          set missing 0
+          foreach pin $pins arrival $member_arrivals own $own_arrivals {
+            lassign [[$pin getInst] getLocation] px py
+            set target [eco_nearest_pin_arrival $net $px $py]
+            if {$target eq ""} {
+              set missing 1
+              break
+            }
+            lappend shifted [expr {$arrival + $target - $own}]
+          }
+          if {$missing} {
+            continue
+          }
+        }
+        set predicted [eco_group_error $shifted 0.0 $mean]
         if {$predicted < $best_error - 5.0} {
           set best_error $predicted
           set best [list near $net]
+        }
+      }
+    }
+    # A leaf whose registers are all in the group: its buffer's input moves
+    # to another buffered net of the same gate or port within 80 um of the
+    # buffer, predicted by that net's arrival at its pin nearest the buffer
+    # and the new wire against the buffer input's own. The 7 walker response registers of
+    # clknet_leaf_119 read 79 ps late in top-route-5 because their leaf
+    # buffer hangs 60 um from a repair buffer on a long clock wire (771.6 ps
+    # at its input, 717 to 730 ps at the other leaf buffers' inputs).
+    if {$kind eq "leaf" && [eco_whole_leaf $anchor $members]} {
+      set leaf_buffer [[$anchor getFirstOutput] getInst]
+      set buffer_input [clock_input $leaf_buffer]
+      if {[string match BUF* [[$leaf_buffer getMaster] getName]] && $buffer_input ne ""} {
+        set input_net [$buffer_input getNet]
+        set input_arrival [eco_pin_arrival "[$leaf_buffer getName]/[[$buffer_input getMTerm] getName]"]
+        set source [clock_root $anchor 1]
+        lassign [$leaf_buffer getLocation] bx by
+        set feed_reach [expr {$::eco_feed_reach * [$block getDefUnits]}]
+        foreach candidate $clock_nets {
+          lassign $candidate net arrival other_source points
+          set distance [eco_net_distance $points $bx $by]
+          if {$net eq $input_net || $net eq $anchor || $other_source ne $source
+              || ([dict exists $taken [$net getName]] && [dict get $taken [$net getName]] + 1 > 8)
+              || $distance > $feed_reach} {
+            continue
+          }
+          set target [eco_nearest_pin_arrival $net $bx $by]
+          if {$target eq ""} {
+            continue
+          }
+          # The new branch's own wire
+          set target [expr {$target + $::eco_feed_wire_delay * $distance / double([$block getDefUnits])}]
+          set predicted [eco_group_error $member_arrivals [expr {$target - $input_arrival}] $mean]
+          if {$predicted < $best_error - 5.0} {
+            set best_error $predicted
+            set best [list feed $net]
+          }
         }
       }
     }
@@ -262,17 +427,29 @@ proc eco_port_clocks { round threshold dry_run } {
         $round $key [llength $members] $error]
       continue
     }
+    set how [expr {[lindex $best 0] in {near feed} ? "[lindex $best 0] [[lindex $best 1] getName]" : $best}]
     utl::info FLW 7098 [format "ECO round %d: port clock group %s (%d registers): %s, %.1f ps off the mean, %.1f predicted." \
-      $round $key [llength $members] $best $error $best_error]
+      $round $key [llength $members] $how $error $best_error]
     incr moved
     if {[lindex $best 0] eq "near"} {
       dict incr taken [[lindex $best 1] getName] [llength $pins]
+    } elseif {[lindex $best 0] eq "feed"} {
+      dict incr taken [[lindex $best 1] getName] 1
     }
     if {$dry_run} {
       continue
     }
     set tag ${round}_$index
     incr index
+    if {[lindex $best 0] eq "feed"} {
+      set target [lindex $best 1]
+      set leaf_buffer [[$anchor getFirstOutput] getInst]
+      set buffer_input [clock_input $leaf_buffer]
+      lappend ::eco_touched_nets [[$buffer_input getNet] getName] [$target getName]
+      $buffer_input disconnect
+      $buffer_input connect $target
+      continue
+    }
     if {[lindex $best 0] eq "near"} {
       set target [lindex $best 1]
     } else {
@@ -295,12 +472,14 @@ proc eco_port_clocks { round threshold dry_run } {
 # and 16 ingress skid registers read 65 to 76 ps at the far ends of their
 # gated leaves. For a pin over the limit on a net that a buffer drives:
 #   it moves to the nearest other buffered clock net below the same gate or
-#   port whose buffer output arrives from 15 ps before its own buffer's to
-#   15 ps after it or as late as the pin itself, if that net passes within
-#   reach (25 um) of it;
+#   port that arrives, at its pin nearest the moving pin, from 15 ps before
+#   its own buffer's output to 15 ps after it or as late as the pin itself,
+#   if that net passes within reach (25 um) of it;
 #   the pins left on the net go to a new BUFx12 beside them, fed from the
 #   same net as their buffer, so that the two buffers are one stage alike,
-#   where that net passes within reach of them; others are left.
+#   where that net passes within reach of them, or else from another net of
+#   the same gate or port within 80 um that arrives, with the new buffer and
+#   its wire, within the window above; others are left.
 # A clock gate that drives a pin over the limit becomes ICGx4 (ICGx5 from
 # ICGx4). Macro clock pins are left to the tree. Returns the number of pins
 # moved and cells added or resized.
@@ -374,10 +553,18 @@ proc eco_clock_sinks { round limit dry_run } {
       set best_distance [expr {$reach + 1}]
       foreach candidate $nets {
         lassign $candidate other other_arrival other_source points
-        if {$other eq $net || $other_source ne $source || $other_arrival < $arrival - 15.0 || $other_arrival > $latest} {
+        if {$other eq $net || $other_source ne $source} {
           continue
         }
         set distance [eco_net_distance $points $x $y]
+        if {$distance >= $best_distance} {
+          continue
+        }
+        # The arrival where the pin would join, not at the other buffer
+        set other_arrival [eco_nearest_pin_arrival $other $x $y]
+        if {$other_arrival eq "" || $other_arrival < $arrival - 15.0 || $other_arrival > $latest} {
+          continue
+        }
         if {$distance < $best_distance} {
           set best $other
           set best_distance $distance
@@ -415,9 +602,43 @@ proc eco_clock_sinks { round limit dry_run } {
       lappend feed_points {*}[[$iterm getInst] getLocation]
     }
     if {[eco_net_distance $feed_points $x $y] > $reach} {
-      utl::info FLW 7101 [format "ECO round %d: %d clock pins over %.0f ps of slew on %s, with no clock net within reach; left." \
-        $round [llength $left] $limit $name]
-      continue
+      # Another net of the same gate or port within 80 um (a buffer input is
+      # one pin), whose nearest pin with the new buffer (20 ps) and its wire
+      # (0.4 ps/um) arrives no earlier than 15 ps before
+      # this net's buffer and no later than the pins do now: the walker's
+      # response_err register hangs alone 155 um from its buffer
+      # (net29162, 126 ps of slew at SS in top-route-5)
+      set latest [expr {$arrival + 15.0}]
+      foreach iterm $left {
+        set latest [expr {max($latest, [eco_pin_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"])}]
+      }
+      set feed ""
+      set best_distance [expr {$::eco_feed_reach * $dbu + 1}]
+      foreach candidate $nets {
+        lassign $candidate other other_arrival other_source points
+        if {$other eq $net || $other_source ne $source} {
+          continue
+        }
+        set distance [eco_net_distance $points $x $y]
+        if {$distance >= $best_distance} {
+          continue
+        }
+        set other_arrival [eco_nearest_pin_arrival $other $x $y]
+        if {$other_arrival eq ""} {
+          continue
+        }
+        set other_arrival [expr {$other_arrival + 20.0 + $::eco_feed_wire_delay * $distance / double($dbu)}]
+        if {$other_arrival < $arrival - 15.0 || $other_arrival > $latest} {
+          continue
+        }
+        set feed $other
+        set best_distance $distance
+      }
+      if {$feed eq ""} {
+        utl::info FLW 7101 [format "ECO round %d: %d clock pins over %.0f ps of slew on %s, with no clock net within reach; left." \
+          $round [llength $left] $limit $name]
+        continue
+      }
     }
     utl::info FLW 7105 [format "ECO round %d: %d clock pins over %.0f ps of slew on %s get a BUFx12 of their own beside them, fed from %s." \
       $round [llength $left] $limit $name [$feed getName]]
