@@ -5,14 +5,16 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-# Nets that the repairs change or add are estimated from placement; the rest
-# keep the extracted parasitics read after. Without an estimate first the
-# repairs read every new net with no wire at all (EST-0027 in top-eco-8,
-# whose round 2 ended at +12.2 ps setup where sign-off read -32.2 ps).
-estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
+# Nets that the repairs change or add are estimated from placement; the rest
+# keep the extracted parasitics. With no source set the repairs read every
+# new net with no wire at all (EST-0027 in top-eco-8, whose round 2 ended at
+# +12.2 ps setup where sign-off read -32.2 ps). A full placement estimate
+# ahead of the extracted parasitics stopped the first repair after the clock
+# edits (EST-0104, inconsistent parasitics state), so only the source is set.
+est::set_parasitics_src placement
 source $::env(PROJECT_FLOW)/lib/eco.tcl
 eco_snapshot
 
@@ -95,10 +97,10 @@ eco_route 1
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(ECO_RESULTS)/eco_round_1.spef
-estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_RESULTS)/eco_round_1.spef
 }
+est::set_parasitics_src placement
 global_route -start_incremental
 # The second round moves only clear outliers, since the mean moved by up to
 # 15 ps between the flow's extraction and the round's own (top-eco test on

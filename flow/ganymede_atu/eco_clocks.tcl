@@ -182,6 +182,25 @@ proc eco_delay_chain { feed count x y tag loads } {
   return $net
 }
 
+# Whether a net drives only clock buffers and gates (not a leaf): a leaf
+# buffer fed from another leaf would put a buffer stage in series (a dry run
+# chose clknet_leaf_2 to feed clkbuf_leaf_4)
+proc eco_feeds_only_buffers { net } {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match clkload* [$inst getName]]} {
+      continue
+    }
+    if {![regexp {^(BUF|CKBUF|ICG)} [[$inst getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Whether a leaf net's sinks are all among members, apart from the tree's
 # load cells (clkload*); a net that feeds another buffer is no leaf
 proc eco_whole_leaf { leaf members } {
@@ -396,7 +415,8 @@ proc eco_port_clocks { round threshold dry_run } {
           set distance [eco_net_distance $points $bx $by]
           if {$net eq $input_net || $net eq $anchor || $other_source ne $source
               || ([dict exists $taken [$net getName]] && [dict get $taken [$net getName]] + 1 > 8)
-              || $distance > $feed_reach} {
+              || [$net getName] in $::eco_touched_nets
+              || $distance > $feed_reach || ![eco_feeds_only_buffers $net]} {
             continue
           }
           set target [eco_nearest_pin_arrival $net $bx $by]
