@@ -56,9 +56,12 @@ repair_design -slew_margin 20 -cap_margin 10
 # top-route-5, 37 of station 1's D pins read over 80% of the 320 ps limit
 # after it (u_pt_in_driver_464_net: 134 um of M6 and 24 um of M3 from its
 # BUFx12f, 349 ps), and sign-off read 8 over the limit. Such nets are routed
-# again at twice the width and spacing on M4 to M7, which halves the
-# resistance of their long runs; M2 and M3 keep the default for pin access.
-create_ndr -name eco_wide -width {M1:M3 *1 M4:M7 *2 M8:M9 *1} -spacing {M1:M3 *1 M4:M7 *2 M8:M9 *1}
+# again at twice the width and spacing on M6 and M7, which halves the
+# resistance of their long runs. Twice the width on M4 and M5 as well left
+# about 500 rect-only and spacing violations on those layers after five
+# passes of the router (top-eco-9, first start, stopped); the other layers
+# keep the default.
+create_ndr -name eco_wide -width {M1:M5 *1 M6:M7 *2 M8:M9 *1} -spacing {M1:M5 *1 M6:M7 *2 M8:M9 *1}
 proc eco_widen_pass_through { round limit } {
   set widened 0
   foreach pin [get_pins -quiet u_pt_station_1*/D] {
@@ -74,7 +77,7 @@ proc eco_widen_pass_through { round limit } {
     lappend ::eco_touched_nets [$net getName]
     incr widened
   }
-  utl::info FLW 7106 [format "ECO round %d: %d pass-through nets over %.0f ps of slew at station 1 routed at twice the width." \
+  utl::info FLW 7106 [format "ECO round %d: %d pass-through nets over %.0f ps of slew at station 1 routed at twice the width on M6 and M7." \
     $round $widened $limit]
   return $widened
 }
