@@ -51,37 +51,15 @@ eco_clock_sinks 1 55.0 0
 # slew is repaired with 20% to spare, as at the slice
 repair_design -slew_margin 20 -cap_margin 10
 
-# The pass-through from the pt_in drivers to station 1 crosses slice 0 with
-# no row for a repeater, so repair leaves those wires as they are: in
-# top-route-5, 37 of station 1's D pins read over 80% of the 320 ps limit
-# after it (u_pt_in_driver_464_net: 134 um of M6 and 24 um of M3 from its
-# BUFx12f, 349 ps), and sign-off read 8 over the limit. Such nets are routed
-# again at twice the width and spacing on M6 and M7, which halves the
-# resistance of their long runs. Twice the width on M4 and M5 as well left
-# about 500 rect-only and spacing violations on those layers after five
-# passes of the router (top-eco-9, first start, stopped); the other layers
-# keep the default.
-create_ndr -name eco_wide -width {M1:M5 *1 M6:M7 *2 M8:M9 *1} -spacing {M1:M5 *1 M6:M7 *2 M8:M9 *1}
-proc eco_widen_pass_through { round limit } {
-  set widened 0
-  foreach pin [get_pins -quiet u_pt_station_1*/D] {
-    set slew [get_property $pin slew_max]
-    if {$slew <= $limit} {
-      continue
-    }
-    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      continue
-    }
-    $net setNonDefaultRule [[ord::get_db_block] findNonDefaultRule eco_wide]
-    lappend ::eco_touched_nets [$net getName]
-    incr widened
-  }
-  utl::info FLW 7106 [format "ECO round %d: %d pass-through nets over %.0f ps of slew at station 1 routed at twice the width on M6 and M7." \
-    $round $widened $limit]
-  return $widened
-}
-eco_widen_pass_through 1 256.0
+# The pass-through crossings over slices 0 and 3 have no row for a repeater,
+# so repair leaves their wires as they are (8 to 9 pins over the slew limit
+# at SS in signoff-top-8 and signoff-top-9). Routing the station 1 nets that
+# read over 80% of the limit again at twice the width and spacing on M6 and
+# M7 (top-eco-9) did not help: the router moved u_pt_in_driver_464_net from
+# M6 to M3 to M5 jogs and M4 in the north margin (still 0.347 ns), and
+# sign-off's routing check found 24 spacing violations on the widened nets.
+# It is not done; see signoff/pending.
+
 # Flat timing read paths from a slice's outputs up to 5 ps worse than the
 # top did on the slices' views (flat-timing-7: -4.9 ps from
 # u_slice_7/lookup_ready into u_ingress.main_hdr[105], met at the top), so
@@ -110,7 +88,6 @@ global_route -start_incremental
 # top-route-4's copy)
 set clock_moves [expr {[eco_port_clocks 2 50.0 0] + [eco_clock_sinks 2 55.0 0]}]
 repair_design -slew_margin 20 -cap_margin 10
-set widened [eco_widen_pass_through 2 256.0]
 set upsized [eco_upsize_slew_drivers]
 repair_timing -setup -setup_margin 10 -skip_last_gasp -skip_buffer_removal
 unset_dont_use $delay_cells
@@ -118,7 +95,7 @@ repair_timing -hold -hold_margin 6
 set_dont_use $delay_cells
 set changed [eco_changed]
 utl::info FLW 7092 "Top ECO round 2: $clock_moves clock groups or pins moved, $upsized drivers of slew misses upsized, $changed cells added or changed."
-if {$changed > 0 || $clock_moves > 0 || $widened > 0} {
+if {$changed > 0 || $clock_moves > 0} {
   eco_route 2
 }
 

@@ -499,7 +499,8 @@ proc eco_port_clocks { round threshold dry_run } {
 #   same net as their buffer, so that the two buffers are one stage alike,
 #   where that net passes within reach of them, or else from another net of
 #   the same gate or port within 80 um that arrives, with the new buffer and
-#   its wire, within the window above; others are left.
+#   its wire, within the window above; a lone pin with neither gets a BUFx4
+#   beside it on its own net; others are left.
 # A clock gate that drives a pin over the limit becomes ICGx4 (ICGx5 from
 # ICGx4). Macro clock pins are left to the tree. Returns the number of pins
 # moved and cells added or resized.
@@ -653,6 +654,33 @@ proc eco_clock_sinks { round limit dry_run } {
         }
         set feed $other
         set best_distance $distance
+      }
+      if {$feed eq "" && [llength $left] == 1} {
+        # A lone register at the far end of a long clock wire gets a small
+        # buffer of its own beside it, on the same net: its pin's slew is
+        # then the buffer's, for about 15 ps more latency (signoff-top-9:
+        # u_walker.response_err at 106.2 ps of clock slew at TT, alone on
+        # net29162 155 um from its buffer)
+        utl::info FLW 7107 [format "ECO round %d: clock pin over %.0f ps of slew on %s, with no other clock net within reach, gets a BUFx4 of its own beside it." \
+          $round $limit $name]
+        incr changes
+        if {$dry_run} {
+          continue
+        }
+        set tag ${round}_$index
+        incr index
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] eco_clock_local_$tag]
+        set out [odb::dbNet_create $block eco_clock_local_${tag}_net]
+        $out setSigType CLOCK
+        set iterm [lindex $left 0]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $out
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend ::eco_touched_nets $name
+        $iterm disconnect
+        $iterm connect $out
+        continue
       }
       if {$feed eq ""} {
         utl::info FLW 7101 [format "ECO round %d: %d clock pins over %.0f ps of slew on %s, with no clock net within reach; left." \
