@@ -90,8 +90,13 @@ set clock_moves [expr {[eco_port_clocks 2 50.0 0] + [eco_clock_sinks 2 55.0 0]}]
 repair_design -slew_margin 20 -cap_margin 10
 set upsized [eco_upsize_slew_drivers]
 repair_timing -setup -setup_margin 10 -skip_last_gasp -skip_buffer_removal
+# This round's clock moves add wire that its hold repair does not see (no
+# extraction follows before the final one): in top-eco-10 a buffer fed from
+# the walker response gate's delay chain in this round left 32 response
+# registers 5.7 ps short of hold at FF, where the same registers met with
+# 6 ps of margin in top-eco-9. Hold is repaired here with 14 ps to spare.
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 6
+repair_timing -hold -hold_margin 14
 set_dont_use $delay_cells
 set changed [eco_changed]
 utl::info FLW 7092 "Top ECO round 2: $clock_moves clock groups or pins moved, $upsized drivers of slew misses upsized, $changed cells added or changed."

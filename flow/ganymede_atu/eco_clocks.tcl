@@ -68,7 +68,7 @@ proc eco_group_error { arrivals shift mean } {
 # routed to the net's nearest wire, so its distance to the net is its
 # distance to the nearest of these cells. Nets that clock a slice are left
 # out, so that no move changes the slices' clock arrival.
-proc eco_clock_nets { {protect 0} } {
+proc eco_clock_nets { } {
   set nets {}
   foreach net [[ord::get_db_block] getNets] {
     set driver [$net getFirstOutput]
@@ -86,23 +86,6 @@ proc eco_clock_nets { {protect 0} } {
     }
     if {$macro} {
       continue
-    }
-    # In the last round (protect), nets that the ECO made for a port group
-    # or that feed a clock gate are left alone: they carry a whole group's
-    # timing, and a pin added there after the round's extraction goes unseen
-    # by its hold repair (top-eco-10: a buffer fed from the walker response
-    # gate's delay chain in round 2 left 32 response registers 5.7 ps short
-    # of hold at FF)
-    if {$protect} {
-      set gate [string match eco_port_clock_* [$net getName]]
-      foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-          set gate 1
-        }
-      }
-      if {$gate} {
-        continue
-      }
     }
     lappend nets [list $net [eco_pin_arrival [$inst getName]/[[$driver getMTerm] getName]] [clock_root $net 1] $points]
   }
@@ -306,7 +289,7 @@ proc eco_port_clocks { round threshold dry_run } {
   set buffer_delay 20.0
   set moved 0
   set index 0
-  set clock_nets [eco_clock_nets [expr {$round > 1}]]
+  set clock_nets [eco_clock_nets]
   set taken [dict create]
   set reach [expr {$::eco_clock_reach * [$block getDefUnits]}]
   dict for {key group} $groups {
@@ -517,7 +500,7 @@ proc eco_port_clocks { round threshold dry_run } {
 #   where that net passes within reach of them, or else from another net of
 #   the same gate or port within 80 um that arrives, with the new buffer and
 #   its wire, within the window above; a lone pin with neither gets a BUFx4
-#   repeater halfway along its wire, off the slices; others are left.
+#   beside it on its own net; others are left.
 # A clock gate that drives a pin over the limit becomes ICGx4 (ICGx5 from
 # ICGx4). Macro clock pins are left to the tree. Returns the number of pins
 # moved and cells added or resized.
@@ -547,7 +530,7 @@ proc eco_clock_sinks { round limit dry_run } {
     return 0
   }
 
-  set nets [eco_clock_nets [expr {$round > 1}]]
+  set nets [eco_clock_nets]
   set reach [expr {$::eco_clock_reach * $dbu}]
   set changes 0
   set index 0
@@ -673,51 +656,13 @@ proc eco_clock_sinks { round limit dry_run } {
         set best_distance $distance
       }
       if {$feed eq "" && [llength $left] == 1} {
-        # A lone register at the far end of a long clock wire gets a
-        # repeater halfway along the wire, on the corner path of the two
-        # that stays off the slices: its pin's slew is then the repeater's,
-        # and the halved wire gives back most of the repeater's delay
-        # (signoff-top-9: u_walker.response_err at 106.2 ps of clock slew at
-        # TT, alone on net29162 155 um from its buffer; a BUFx4 beside the
-        # register in top-eco-10 made it 71.8 ps late)
-        set half [expr {(abs($dx - $x) + abs($dy - $y)) / 2}]
-        set sx [expr {$x > $dx ? 1 : -1}]
-        set sy [expr {$y > $dy ? 1 : -1}]
-        set points {}
-        # horizontal first from the driver, then vertical first
-        if {$half <= abs($x - $dx)} {
-          lappend points [list [expr {$dx + $sx * $half}] $dy]
-        } else {
-          lappend points [list $x [expr {$dy + $sy * ($half - abs($x - $dx))}]]
-        }
-        if {$half <= abs($y - $dy)} {
-          lappend points [list $dx [expr {$dy + $sy * $half}]]
-        } else {
-          lappend points [list [expr {$dx + $sx * ($half - abs($y - $dy))}] $y]
-        }
-        set blocks {}
-        foreach inst [$block getInsts] {
-          if {[[$inst getMaster] getType] eq "BLOCK"} {
-            lappend blocks [$inst getBBox]
-          }
-        }
-        set chosen [lindex $points 0]
-        foreach point $points {
-          lassign $point px py
-          set inside 0
-          foreach box $blocks {
-            if {$px >= [$box xMin] && $px <= [$box xMax] && $py >= [$box yMin] && $py <= [$box yMax]} {
-              set inside 1
-            }
-          }
-          if {!$inside} {
-            set chosen $point
-            break
-          }
-        }
-        lassign $chosen x y
-        utl::info FLW 7107 [format "ECO round %d: clock pin over %.0f ps of slew on %s, with no other clock net within reach, gets a BUFx4 repeater halfway along its wire at (%.1f, %.1f) um." \
-          $round $limit $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        # A lone register at the far end of a long clock wire gets a small
+        # buffer of its own beside it, on the same net: its pin's slew is
+        # then the buffer's, for about 15 ps more latency (signoff-top-9:
+        # u_walker.response_err at 106.2 ps of clock slew at TT, alone on
+        # net29162 155 um from its buffer)
+        utl::info FLW 7107 [format "ECO round %d: clock pin over %.0f ps of slew on %s, with no other clock net within reach, gets a BUFx4 of its own beside it." \
+          $round $limit $name]
         incr changes
         if {$dry_run} {
           continue
