@@ -495,9 +495,8 @@ a sixth. ``top-route-5`` carries their fixes; ``top-eco-7`` and
      - ``signoff-top-8`` (on ``top-eco-8``): 81.9 ps at SS on 5 of 2,497
        port registers, all on ``net29162``, where the ECO moved 7 late
        registers by a prediction from the net's buffer output (11.3 ps)
-       while the net's far end reads 78.7 ps late; the other groups are
-       within the limit. Open: the prediction must take the nearest pin's
-       arrival.
+       while the net's far end reads 78.7 ps late. Fixed with R33:
+       ``signoff-top-9`` and ``signoff-top-10`` meet port skew on all 2,497.
    * - R28
      - Clock slew 150.8 ps at TT against 60 on a register 133 um from its
        leaf buffer (``clkbuf_leaf_73``), and 65 to 76 ps on 16 ingress skid
@@ -508,7 +507,7 @@ a sixth. ``top-route-5`` carries their fixes; ``top-eco-7`` and
      - ``signoff-top-8``: 8 of 8,668 register clock pins over 60 ps at TT,
        all on ``net29162`` (worst 245.5 ps, ``u_walker.response_err``);
        the register of ``clkbuf_leaf_73`` and the skid registers are within
-       the limit. Open with R27.
+       the limit. ``signoff-top-10``: met on every register (R36).
    * - R29
      - 7 D pins of pass-through station 1 over the slew limit at SS (worst
        0.372 ns): 37 bits from the ``pt_in`` pins ran along the north margin
@@ -518,7 +517,7 @@ a sixth. ``top-route-5`` carries their fixes; ``top-eco-7`` and
        adjustments did not reach the global route stage).
      - ``top-route-5``: of 313 nets to station 1, 21 still run over 50 um on
        M4 (9 in the margin, 12 along the spine). ``signoff-top-7``: 12 pins
-       over at SS, worst 0.347 ns. Open.
+       over at SS, worst 0.347 ns. Open, with its attempts under R35.
    * - R30
      - Setup -25.5 ps at SS on the egress port registers of channels 1 and 3,
        and -4.9 ps flat only from ``u_slice_7/lookup_ready``.
@@ -529,7 +528,8 @@ a sixth. ``top-route-5`` carries their fixes; ``top-eco-7`` and
        launched 142 ps after the capture with the derates); the egress
        gates were within 40 ps of the mean in this route and were not
        moved. ``flat-timing-8``: the same -32.6 ps, and the crossings meet
-       (setup +7.7 ps from ``u_slice_3/lookup_ready``). Open.
+       (setup +7.7 ps from ``u_slice_3/lookup_ready``). Fixed with R32 and
+       R34: ``signoff-top-9`` setup +14.0 ps, ``signoff-top-10`` +12.7 ps.
    * - R31
      - Moving a late group one or two levels up the tree, as the first
        version of the ECO's port clock step did, works against the
@@ -540,3 +540,78 @@ a sixth. ``top-route-5`` carries their fixes; ``top-eco-7`` and
      - ``signoff-top-8``: hold met at SS, -2.1 ps at FF on one register
        (``u_walker.response_id[4]``, moved with R27's group); port skew 81.9
        ps against 160.1 ps in ``signoff-top-7``.
+
+Findings from the ECOs of the fifth routed top
+----------------------------------------------
+
+Reading ``top-eco-8``, ``signoff-top-8`` and probes on ``top-route-5``'s
+database gave four findings, and the ECOs that followed two more. The changes are
+in the top ECO (``flow/ganymede_atu/eco.tcl`` and ``eco_clocks.tcl``),
+except for R35, which stays open; the runs are in ``runs/top-route-5.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 34 26
+
+   * - ID
+     - finding
+     - fix
+     - shown by
+   * - R32
+     - The ECO's repairs read every net that they add or change with no
+       wire (EST-0027 in both rounds of ``top-eco-8``): its round 2 ended at
+       +12.2 ps setup in the flow's view where sign-off read -32.2 ps, and
+       each round found about 250 slew misses again.
+     - The ECO reads the extracted parasitics and then sets the source of
+       new estimates to placement (a full placement estimate ahead of them
+       stopped the first repair with EST-0104).
+     - ``top-eco-9``: round 2 starts at +16.2 ps setup in the flow's view
+       (-269.0 in ``top-eco-8``) with 77 slew misses (257);
+       ``signoff-top-9``: setup +14.0 ps at SS.
+   * - R33
+     - The port clock step predicted a move to another clock net from that
+       net's buffer output (``net29162``: 11.3 ps predicted, 78.7 read), and
+       the one late leaf left (``clknet_leaf_119``, 79 ps) hangs behind a
+       repair buffer on a long clock wire.
+     - Moves are predicted at the target net's pin nearest each moved pin,
+       and no pin joins a net whose nearest pin reads over 45 ps of slew; a
+       leaf whose registers are all late may move its buffer's input to a
+       net within 80 um that drives only buffers and gates.
+     - ``signoff-top-9`` and ``signoff-top-10``: port skew met on all 2,497
+       port registers (81.9 ps on 5 in ``signoff-top-8``).
+   * - R34
+     - The egress gates of channels 1 and 3 sat 29.6 and 32.1 ps early, under
+       both rounds' thresholds, while their registers missed setup by 32.2
+       ps (``signoff-top-8``).
+     - An early port group whose registers miss the ECO's 10 ps setup margin
+       moves from 20 ps off the mean.
+     - ``signoff-top-9``: setup +14.0 ps at SS; ``flat-timing-9``: +12.3 ps.
+   * - R35
+     - The pass-through crosses slices 0 and 3 (140 to 150 um) where no row
+       can take a repeater; station 1's D pins and the repeaters at the
+       ``pt_out`` end read up to 0.36 to 0.40 ns at SS. The wires are
+       resistive (``u_pt_in_driver_464_net``: 3.8 kOhm and 52.6 fF).
+     - Tried: BUFx12f drivers at both ends (``top-route-3``), margins closed
+       to the cell layers at global route (``top-route-5``), and the nets
+       over 80% of the limit routed again at twice the width and spacing
+       (``top-eco-9``; on M4 to M7 the router left 500 violations, on M6 and
+       M7 it moved bit 464 onto M4 in the margin and sign-off's routing
+       check found 24 spacing violations). Not fixed: the crossing needs a
+       place for a repeater, or a lower-resistance layer, in a new route.
+     - Open: ``signoff-top-10``, 9 pins over 0.32 ns at SS (worst 0.363 ns
+       at a repeater's input at the ``pt_out`` end, 0.360 ns at station 1's
+       bit 214), 6 at TT and FF.
+   * - R36
+     - A lone register at the far end of a long clock wire
+       (``u_walker.response_err``, 155 um from its buffer once its leaf had
+       moved) read 106.2 ps of clock slew at TT (``signoff-top-9``). A
+       BUFx4 beside it made it 71.8 ps late (``top-eco-10``), and round 2
+       then fed that buffer from the walker response gate's delay chain,
+       unseen by that round's hold repair: hold -5.7 ps at FF on 32
+       response registers (``signoff-top-10``).
+     - The BUFx4 stays beside the register (a repeater halfway along the
+       wire made it 100.9 ps late in a stopped start); round 2, whose clock
+       moves no extraction measures before the final one, repairs hold with
+       14 ps to spare.
+     - ``signoff-top-10``: clock slew and port skew met on every register,
+       hold -5.7 ps at FF. R36_NEXT

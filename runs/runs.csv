@@ -84,3 +84,11 @@ signoff-top-7,ganymede_atu,signoff run (whole) on top-eco-7: FAIL (drc stale row
 top-eco-8,ganymede_atu,make top-eco at 54ac7fd (variant eco8; no moves up the tree): two rounds with no routing violation,,,,,0,,top-route-5.rst
 signoff-top-8,ganymede_atu,signoff run --only (layout and timing groups) on top-eco-8: open slack clocks electrical,-32.2,,-2.1,,,,top-route-5.rst
 flat-timing-8,both,flat timing on top-eco-8 and the ECO slice,-32.6,,-2.4,,,,top-route-5.rst
+top-eco-9,ganymede_atu,make top-eco at 21ee056 (nearest-pin prediction; parasitics source set to placement; station 1 nets widened on M6 and M7): two rounds with no routing violation,,,,,0,,top-route-5.rst
+signoff-top-9,ganymede_atu,signoff run (whole; stopped in drc) on top-eco-9: slack met (stale pending row); open clocks (one clock slew pin) electrical (9 pins) routing (24 spacing on widened nets),14.0,,1.7,,,,top-route-5.rst
+flat-timing-9,both,flat timing on top-eco-9 and the ECO slice: FLAT-TIMING PASS,12.3,,2.9,,,,top-route-5.rst
+scan-top-9,both,make checks SCAN_STAGE=6_final on top-eco-9 and the ECO slice: SCAN-SHIFT PASS (4 and 16 chains),,,,,,,top-route-5.rst
+util-top-4,ganymede_atu,make top-util on top-eco-9: utilization 79.63% and SLVT 7.45%,,,,,,8247,top-route-5.rst
+top-eco-10,ganymede_atu,make top-eco at eee6d1a (variant eco10; no widened nets; a BUFx4 beside a lone slow clock pin): two rounds with no routing violation,,,,,0,,top-route-5.rst
+signoff-top-10,ganymede_atu,signoff run (whole) on top-eco-10: FAIL (clocks stale row only); drc lvs ir routing pass; open slack (hold FF) electrical record,12.7,,-5.7,,0,8246,top-route-5.rst
+flat-timing-10,both,flat timing on top-eco-10 and the ECO slice: FLAT-TIMING FAIL (func FF hold),10.8,,-5.8,,,,top-route-5.rst

@@ -15,14 +15,15 @@ is described in `doc/` (start with *GANYMEDE-ATU design plan*).
 Both levels are routed. The slice passes its whole sign-off run
 (`signoff-slice-8`: SIGNOFF PASS, rebuilt from the committed files). The top
 does not yet pass, so the design is **not signed off**. The top's latest
-route (`top-route-5`, built by the flow at 21c61cc) has 2 um M9 straps; its
-first ECO's whole sign-off run (`signoff-top-7`) passes DRC on the rules it
-judges (the M9 width is met), LVS and IR drop. Its second ECO (`top-eco-8`,
-the ECO script at 54ac7fd) is the database that the sign-off configuration
-reads; `signoff-top-8`, a run of the layout and timing groups on it, passes
-15 groups and leaves setup, hold at FF, slew, port skew and clock slew open,
-each in `signoff/pending` with its figure and cause. `make signoff` has not
-yet run to the end from a clean clone.
+route (`top-route-5`, built by the flow at 21c61cc) with its fourth ECO
+(`top-eco-10`, the ECO script at eee6d1a) is the database that the sign-off
+configuration reads. Its whole sign-off run (`signoff-top-10`) passes 26
+groups, DRC on the rules it judges, LVS, IR drop, routing and clocks among
+them; hold at FF (-5.7 ps on 32 walker response registers) and slew on the
+pass-through's crossings over two slices stay open, each in
+`signoff/pending` with its figure and cause. The crossings' slew has missed
+three attempts and needs a new route. `make signoff` has not yet run to the
+end from a clean clone.
 
 **RTL freeze.** The RTL is frozen as it stands at the commit that declares
 the freeze ("RTL freeze" in its message); no RTL file has changed since
@@ -40,39 +41,36 @@ channels between slices are 10 um.
 | top's own logic | about 16,000 cells (planned at 27,000, see the design plan) | 26,987 synthesized | unit area script |
 | slice outline | 18,196 um² at most (frozen) | 18,196 um² | `signoff-slice-8` |
 | slice setup and hold | met at SS and FF | setup +24.6 ps, hold +6.2 ps | `signoff-slice-8` |
-| top setup and hold | met at SS and FF | func setup -32.2 ps at SS (4 endpoints, egress port registers); hold -2.1 ps at FF on one register, met at SS and TT | `signoff-top-8` |
-| top slew and capacitance | 320 ps and the cells' limits | 8 pins over the slew limit at SS, worst 0.388 ns (a repeater's input) and 0.347 ns (pass-through station 1); capacitance met | `signoff-top-8` |
-| flat timing | met in func and shift at SS and FF | func SS setup -32.6 ps (egress port registers), func FF hold -2.4 ps (`walk_rsp_id[4]`); the crossings between the levels meet (setup +7.7 ps, hold +13.7 ps at FF); every driver annotated | `flat-timing-8` |
-| port skew | 62.5 ps at SS (5% of the period) | 81.9 ps, 5 of 2,497 port registers over; clock slew at TT up to 245.5 ps against 60 on 8 of 8,668 clock pins, all on one net that the ECO made | `signoff-top-8` |
-| SLVT share | at most 28% at each level | slice 9.9%, top 7.6% | `util-slice-1`, `util-top-3` |
+| top setup and hold | met at SS and FF | setup +12.7 ps at SS; hold -5.7 ps at FF on 32 endpoints (walker response registers from their input ports), met at SS and TT | `signoff-top-10` |
+| top slew and capacitance | 320 ps and the cells' limits | 9 pins over the slew limit at SS, worst 0.363 ns (a repeater's input at the `pt_out` end of the crossing over slice 3) and 0.360 ns (pass-through station 1, after the crossing over slice 0); capacitance met | `signoff-top-10` |
+| flat timing | met in func and shift at SS and FF | func SS setup +10.8 ps; func FF hold -5.8 ps (`walk_rsp_data[384]`, as sign-off); shift met; the crossings between the levels meet; every driver annotated | `flat-timing-10` |
+| port skew | 62.5 ps at SS (5% of the period) | met on all 2,497 port registers; clock slew met at TT on all 8,668 register clock pins | `signoff-top-10` |
+| SLVT share | at most 28% at each level | slice 9.9%, top 7.45% | `util-slice-1`, `util-top-4` |
 | slice utilization | 54% at RTL freeze | 54.6% routed | `util-slice-1` |
-| static IR drop | 1% slice, 2% top | slice 0.32%; top VDD 1.34%, VSS 1.19% with each slice at 23.7 mW | `signoff-slice-8`, `signoff-top-7` |
-| DRC | no class of error beyond a stock block's | slice clean; top clean on the rules judged (M9 straps 2 um), 397 of 1,984 windows | `signoff-slice-8`, `signoff-top-7` |
+| static IR drop | 1% slice, 2% top | slice 0.32%; top VDD 1.34%, VSS 1.19% with each slice at 23.7 mW | `signoff-slice-8`, `signoff-top-10` |
+| DRC | no class of error beyond a stock block's | slice clean; top clean on the rules judged (M9 straps 2 um), 397 of 1,984 windows | `signoff-slice-8`, `signoff-top-10` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `make coverage` (CI) |
 | mutants | none surviving | one survivor at the top, equivalent at the ports (`runs/mutants-top.rst`) | `mutants-top-1` |
-| scan shift, routed netlists | every chain shifts | slice 4 chains; top 16 chains with 2 lockup latches at ring-clock skews of -4.5 to +4.5 ns | `make checks` on `top-eco-5` |
-| sign-off | SIGNOFF PASS at every level | slice SIGNOFF PASS; top open in slack, electrical and clocks | `signoff-slice-8`, `signoff-top-7`, `signoff-top-8` |
+| scan shift, routed netlists | every chain shifts | slice 4 chains; top 16 chains with 2 lockup latches at ring-clock skews of -4.5 to +4.5 ns | `scan-top-9` (`make checks` on `top-eco-9`) |
+| sign-off | SIGNOFF PASS at every level | slice SIGNOFF PASS; top open in slack (hold at FF) and electrical (pass-through crossings) | `signoff-slice-8`, `signoff-top-10` |
 
 The testbench figures come from `signoff run --only bench` in CI. The layout
 figures name their run in `runs/runs.csv`, and each run that decided
 something has a record in `runs/` (the latest: `runs/top-route-5.rst`). The
-top's figures come from the flow at 21c61cc and the ECO script at 54ac7fd.
+top's figures come from the flow at 21c61cc and the ECO script at eee6d1a.
 The SRAM views are typical only, so every timing figure that involves an
 SRAM is an estimate.
 
 ## Open
 
-- Setup at SS in `func`: the egress port registers of channels 1 and 3 miss
-  by 32.2 ps (`signoff-top-8`, 32.6 ps flat), launched from column 0's merge
-  queue 142 ps after their capture with the derates.
-- Hold at FF: one register, `u_walker.response_id[4]`, by 2.1 ps; its clock
-  is the late net below.
-- Clocks: port skew 81.9 ps on 5 port registers and clock slew up to 245.5
-  ps on 8 register pins, all on `net29162`, onto which the ECO's port clock
-  step moved 7 late registers by a prediction from the net's buffer output
-  (11.3 ps) where the net's far end reads 78.7 ps late.
-- Slew: 8 pins over the limit at SS, station 1's D pins among them (worst
-  0.347 ns): 9 pass-through bits still take the north margin on M4.
+- Slew on the pass-through's crossings over slices 0 and 3: 9 pins over the
+  limit at SS (worst 0.363 ns, `signoff-top-10`). Each crossing runs 140 to
+  150 um where no row can take a repeater; stronger drivers, closed margins
+  and wider wires have missed, and a new top route with a place for a
+  repeater on each crossing is the next step.
+- Hold at FF: -5.7 ps on 32 walker response registers (`signoff-top-10`,
+  -5.8 ps flat), from a clock move in the ECO's second round that its hold
+  repair did not see.
 - `make signoff` and `make handoff` have not run to the end; release 1.0
   waits for them.
 
