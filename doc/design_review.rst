@@ -614,4 +614,4 @@ except for R35, which stays open; the runs are in ``runs/top-route-5.rst``.
        moves no extraction measures before the final one, repairs hold with
        14 ps to spare.
      - ``signoff-top-10``: clock slew and port skew met on every register,
-       hold -5.7 ps at FF. R36_NEXT
+       hold -5.7 ps at FF. Open.
