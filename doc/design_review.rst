@@ -600,7 +600,8 @@ except for R35, which stays open; the runs are in ``runs/top-route-5.rst``.
        place for a repeater, or a lower-resistance layer, in a new route.
      - Open: ``signoff-top-10``, 9 pins over 0.32 ns at SS (worst 0.363 ns
        at a repeater's input at the ``pt_out`` end, 0.360 ns at station 1's
-       bit 214), 6 at TT and FF.
+       bit 214), 6 at TT and FF; ``signoff-top-12``, 6 at SS (worst 0.357
+       ns), 3 at TT, 2 at FF.
    * - R36
      - A lone register at the far end of a long clock wire
        (``u_walker.response_err``, 155 um from its buffer once its leaf had
@@ -614,4 +615,6 @@ except for R35, which stays open; the runs are in ``runs/top-route-5.rst``.
        moves no extraction measures before the final one, repairs hold with
        14 ps to spare.
      - ``signoff-top-10``: clock slew and port skew met on every register,
-       hold -5.7 ps at FF. Open.
+       hold -5.7 ps at FF on 32 endpoints. ``signoff-top-12`` (on
+       ``top-eco-12``, 2,083 hold buffers in round 2): -5.6 ps at FF on 1
+       endpoint (``walk_rsp_data[16]``). Open.
