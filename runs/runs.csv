@@ -94,3 +94,4 @@ signoff-top-10,ganymede_atu,signoff run (whole) on top-eco-10: FAIL (clocks stal
 flat-timing-10,both,flat timing on top-eco-10 and the ECO slice: FLAT-TIMING FAIL (func FF hold),10.8,,-5.8,,,,top-route-5.rst
 top-eco-12,ganymede_atu,make top-eco at 293f952 (variant eco12; round 2 hold margin 14 ps; 2083 hold buffers): two rounds with no routing violation,,,,,0,,top-route-5.rst
 signoff-top-12,ganymede_atu,signoff run --only (timing groups and routing) on top-eco-12: clocks and routing pass; open slack (hold FF on 1 endpoint) electrical (6 pins),,,-5.6,,0,,top-route-5.rst
+flat-timing-12,both,flat timing on top-eco-12 and the ECO slice: FLAT-TIMING FAIL (func FF hold),9.2,,-5.9,,,,top-route-5.rst

@@ -44,7 +44,7 @@ channels between slices are 10 um.
 | slice setup and hold | met at SS and FF | setup +24.6 ps, hold +6.2 ps | `signoff-slice-8` |
 | top setup and hold | met at SS and FF | setup +12.7 ps at SS (`signoff-top-10`); hold -5.6 ps at FF on 1 endpoint (`walk_rsp_data[16]` into the walker's response register; 32 endpoints in `signoff-top-10`), met at SS and TT | `signoff-top-12`, `signoff-top-10` |
 | top slew and capacitance | 320 ps and the cells' limits | 6 pins over the slew limit at SS, worst 0.357 ns (a repeater's input at the `pt_out` end of the crossing over slice 3) and 0.345 ns (pass-through station 1, after the crossing over slice 0); capacitance met | `signoff-top-12` |
-| flat timing | met in func and shift at SS and FF | func SS setup +10.8 ps; func FF hold -5.8 ps (`walk_rsp_data[384]`, as sign-off); shift met; the crossings between the levels meet; every driver annotated | `flat-timing-10` |
+| flat timing | met in func and shift at SS and FF | func SS setup +9.2 ps; func FF hold -5.9 ps (`walk_rsp_data[16]`, as sign-off); shift met; the crossings between the levels meet; every driver annotated | `flat-timing-12` |
 | port skew | 62.5 ps at SS (5% of the period) | met on all 2,497 port registers; clock slew met at TT on every register clock pin | `signoff-top-12`, `signoff-top-10` |
 | SLVT share | at most 28% at each level | slice 9.9%, top 7.45% | `util-slice-1`, `util-top-4` |
 | slice utilization | 54% at RTL freeze | 54.6% routed | `util-slice-1` |
