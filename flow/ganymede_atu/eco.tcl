@@ -104,6 +104,10 @@ if {$changed > 0 || $clock_moves > 0} {
   eco_route 2
 }
 
+# Round 3: the crossings' slew, then setup and hold, on the extraction of
+# round 2's result (flow/ganymede_atu/eco_round3.tcl)
+source $::env(PROJECT_FLOW)/ganymede_atu/eco_round3.tcl
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -1,0 +1,128 @@
+# Third round of the top ECO, sourced by flow/ganymede_atu/eco.tcl in its
+# own session once round 2 is routed: the long pass-through crossings' slew,
+# then setup and hold, all on this round's own extraction.
+#
+# Round 2 moves clock pins and then repairs hold on wire estimates, with no
+# extraction before the final one. In top-eco-12 a buffer that it fed from
+# the walker response gate's delay chain left walk_rsp_data[16] into
+# u_walker.response_data[16] 5.6 ps short of hold at FF (signoff-top-12),
+# though that round repaired hold with 14 ps to spare. This round moves no
+# clock and repairs on the extracted parasitics of every net.
+#
+# It runs in the ECO's session: the detailed router, started afresh on the
+# ECO's written database (a separate stage, tried first), read 2.8 million
+# violations in its first pass and stopped on broken nets that the ECO had
+# not touched (checkConnectivity on scan_in[3]).
+
+# The process corner for extraction was defined for round 1's extraction
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(ECO_RESULTS)/eco_round_2.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_RESULTS)/eco_round_2.spef
+}
+est::set_parasitics_src placement
+global_route -start_incremental
+
+# Long two-pin nets whose load reads over 85% of the slew limit on this
+# extraction. After round 2 (signoff-top-12, 6 pins over 0.32 ns at SS) they
+# are the pass-through's crossings: from the pt_in drivers over slice 0 to
+# station 1 (u_pt_in_driver_464_net: 137 um of M6 with 61 um of M3 and M5
+# jogs, 3.8 kOhm, 0.345 ns) and from station 2's channel to the pt_out
+# repeaters, which the router took through the channel between the rows on
+# M4 (net36414, 0.357 ns at wire17495/A). Where a row lies within 30 um of
+# the net's midpoint (the margin north of the outer columns, or the channel
+# between the rows), a repeater goes there and each half of the crossing is
+# routed again; the rest are listed and left.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set eco_slew_limit [expr {0.85 * 320.0}]
+set eco_long_net [expr {100 * $dbu}]
+set eco_row_reach [expr {30 * $dbu}]
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set eco_repeated 0
+set eco_left 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 2 || [llength [$net getBTerms]] != 0} {
+    continue
+  }
+  set driver ""
+  set load ""
+  set points {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok x y
+    lappend points $x $y
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      set load $iterm
+    }
+  }
+  if {$driver eq "" || $load eq ""} {
+    continue
+  }
+  lassign $points x0 y0 x1 y1
+  if {abs($x1 - $x0) + abs($y1 - $y0) < $eco_long_net} {
+    continue
+  }
+  set load_pin [sta::find_pin [[$load getInst] getName]/[[$load getMTerm] getName]]
+  set slew [get_property $load_pin slew_max]
+  if {$slew <= $eco_slew_limit} {
+    continue
+  }
+  # Nearest point of a row to the midpoint
+  set mx [expr {($x0 + $x1) / 2}]
+  set my [expr {($y0 + $y1) / 2}]
+  set best ""
+  set best_distance 0
+  foreach row $rows {
+    lassign $row rx0 ry0 rx1 ry1
+    set px [expr {min(max($mx, $rx0), $rx1)}]
+    set py [expr {min(max($my, $ry0), $ry1)}]
+    set distance [expr {abs($px - $mx) + abs($py - $my)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [list $px $py]
+      set best_distance $distance
+    }
+  }
+  set name [$net getName]
+  if {$best_distance > $eco_row_reach} {
+    utl::info FLW 7111 [format "ECO round 3: %s (%.3f ns at %s) has no row within 30 um of its midpoint; left." \
+      $name [expr {$slew / 1000.0}] [get_full_name $load_pin]]
+    incr eco_left
+    continue
+  }
+  # insert_buffer stopped a first try with a segmentation fault while naming
+  # its cell, so the repeater is made as the clock ECO makes its buffers
+  lassign $best px py
+  set repeater [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] eco_crossing_$eco_repeated]
+  set out [odb::dbNet_create $block eco_crossing_${eco_repeated}_net]
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm Y] connect $out
+  $repeater setLocation $px $py
+  $repeater setPlacementStatus PLACED
+  $load disconnect
+  $load connect $out
+  lappend ::eco_touched_nets $name
+  incr eco_repeated
+  utl::info FLW 7110 [format "ECO round 3: %s (%.3f ns at %s) takes a repeater at (%.1f, %.1f), %.1f um from its midpoint." \
+    $name [expr {$slew / 1000.0}] [get_full_name $load_pin] [expr {double($px) / $dbu}] [expr {double($py) / $dbu}] \
+    [expr {double($best_distance) / $dbu}]]
+}
+
+repair_timing -setup -setup_margin 10 -skip_last_gasp -skip_buffer_removal
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 6
+set_dont_use $delay_cells
+set changed [eco_changed]
+utl::info FLW 7112 "Top ECO round 3: $eco_repeated crossings repeated, $eco_left slow crossings left, $changed cells added or changed."
+if {$changed > 0} {
+  eco_route 3
+}
