@@ -391,7 +391,9 @@ timing (``flat-timing-5``) and the failed top ECOs gave seven more findings.
        detailed route (17 and 138 in ``top-route-3``, 3,539 at global route
        in ``top-route-2``), no slice input over its limit. After the ECO
        (``signoff-top-6``): 7 pins over at SS, worst 0.372 ns on station
-       1's D pins; open.
+       1's D pins. The crossings closed in the ECO's third round (R35, R37):
+       ``signoff-top-14``, no pin over the limit at any corner, worst 0.306
+       ns at SS.
    * - R20
      - The dense grid (VDD 1.25%, VSS 1.28% by sign-off's own IR script on
        regenerated grids) had not been placed and routed.
@@ -402,6 +404,8 @@ timing (``flat-timing-5``) and the failed top ECOs gave seven more findings.
        the 8 um M9 straps break the deck's 2 um maximum width of M9
        (M9.W.5, 49 markers in the 397 windows that the deck ran).
        ``signoff-top-6`` after the final ECO: VDD 1.37%, VSS 1.25%.
+       ``signoff-top-14`` on ``top-eco-13``: VDD 1.37%, VSS 1.19%, and DRC
+       passes on the rules it judges (M9 straps 2 um).
    * - R21
      - The lockup latch sat beside its capturing flop: 0.573 ns of clock
        slew, -36.5 ps pulse width and -46.0 ps hold at FF.
@@ -413,7 +417,9 @@ timing (``flat-timing-5``) and the failed top ECOs gave seven more findings.
        and +73.4 ps. ``signoff-top-6`` reports no pulse width miss (the
        -36.5 ps of ``signoff-top-3`` is gone); whether its pulse width
        report covers the latches while the clock-to-clock exceptions are
-       set was not checked.
+       set was not checked. ``flat-timing-13``: clock slew 14.2 to 20.6 ps,
+       hold at FF +20.1 ps (``scan_lockup_1``) and +30.1 ps
+       (``scan_lockup_0``); ``signoff-top-14`` passes its pulse width checks.
    * - R22
      - Two port registers 96.1 ps from the mean clock arrival
        (``u_host_tables.g_host[14].base_value[20]``).
@@ -423,7 +429,9 @@ timing (``flat-timing-5``) and the failed top ECOs gave seven more findings.
      - ``signoff-top-6``: port skew is 76.2 ps at SS on 10 of 2,497 port registers (worst
        ``u_walker.response_id[4]``); 18 of the tree step's groups stayed
        40 to 108 ps off the mean by its estimate, with no branch nearer.
-       Whether chain 10's end register is among the 10 was not read. Open.
+       Whether chain 10's end register is among the 10 was not read. Met
+       since the ECO's port clock step (R27, R33): ``signoff-top-14``, 47.8
+       ps at SS on 2,497 port registers, none over 62.5 ps.
    * - R23
      - Hold -8.0 ps at FF from ``u_slice_3/xlat_valid`` into the column
        merge in flat timing, unseen by the top's own run.
@@ -433,7 +441,9 @@ timing (``flat-timing-5``) and the failed top ECOs gave seven more findings.
        arc at or below the routed one.
      - ``flat-timing-7``: hold met in both modes at FF, worst crossing
        +8.7 ps (``u_slice_7`` ``xlat_hdr`` into column 3's merge).
-       ``signoff-top-6`` meets hold at SS and FF.
+       ``signoff-top-6`` meets hold at SS and FF. ``flat-timing-13``: worst
+       crossing at FF +19.2 ps (``u_slice_4/error_hdr[4]`` into the error
+       merge).
    * - R24
      - Setup -130.7 ps in ``func`` from ``scan_in[8]`` into slice 4's first
        chain flop.
@@ -444,14 +454,18 @@ timing (``flat-timing-5``) and the failed top ECOs gave seven more findings.
        view's 150 ps input limit gives the top's repair a limit at the slice
        pin, and setup repair no longer removes the wire's repeaters.
      - ``flat-timing-7``: the ``scan_in`` wires meet in ``func`` and are not
-       among the 20 worst crossings at SS.
+       among the 20 worst crossings at SS. ``flat-timing-13``: the same, the
+       worst ``scan_in`` crossing at FF keeps 334.4 ps.
    * - R25
      - The top ECO repaired slew on a routed spine and did not end clean.
      - Slew is repaired before routing (R19), and the ECO keeps the delay
        cells for hold repair alone.
      - ``top-eco-6``: two rounds, 738 cells, 26 minutes of routing each, no
        routing violation. Open: each round still finds about 290 slew misses
-       against its 20% margin.
+       against its 20% margin. ``top-eco-13``: three rounds, no routing
+       violation; round 1 finds 250 slew misses and round 2 92 against the
+       20% margin (R32); round 3 finds 34 long crossings over 85% of the
+       limit and repeats 28 of them.
 
 Findings from the fourth routed top
 -----------------------------------
@@ -545,9 +559,9 @@ Findings from the ECOs of the fifth routed top
 ----------------------------------------------
 
 Reading ``top-eco-8``, ``signoff-top-8`` and probes on ``top-route-5``'s
-database gave four findings, and the ECOs that followed two more. The changes are
-in the top ECO (``flow/ganymede_atu/eco.tcl`` and ``eco_clocks.tcl``),
-except for R35, which stays open; the runs are in ``runs/top-route-5.rst``.
+database gave four findings, and the ECOs that followed three more. The
+changes are in the top ECO (``flow/ganymede_atu/eco.tcl``, ``eco_clocks.tcl`` and
+``eco_round3.tcl``); the runs are in ``runs/top-route-5.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -596,12 +610,15 @@ except for R35, which stays open; the runs are in ``runs/top-route-5.rst``.
        over 80% of the limit routed again at twice the width and spacing
        (``top-eco-9``; on M4 to M7 the router left 500 violations, on M6 and
        M7 it moved bit 464 onto M4 in the margin and sign-off's routing
-       check found 24 spacing violations). Not fixed: the crossing needs a
-       place for a repeater, or a lower-resistance layer, in a new route.
-     - Open: ``signoff-top-10``, 9 pins over 0.32 ns at SS (worst 0.363 ns
-       at a repeater's input at the ``pt_out`` end, 0.360 ns at station 1's
-       bit 214), 6 at TT and FF; ``signoff-top-12``, 6 at SS (worst 0.357
-       ns), 3 at TT, 2 at FF.
+       check found 24 spacing violations). The fourth attempt was the one
+       that held: a repeater in the nearest row to each crossing's
+       midpoint, in the ECO's third round (R37).
+     - ``signoff-top-10``, 9 pins over 0.32 ns at SS (worst 0.363 ns at a
+       repeater's input at the ``pt_out`` end, 0.360 ns at station 1's bit
+       214), 6 at TT and FF; ``signoff-top-12``, 6 at SS (worst 0.357 ns),
+       3 at TT, 2 at FF. Fixed by the ECO's third round (R37):
+       ``signoff-top-13`` and ``signoff-top-14``, no pin over the limit at
+       any corner (worst 0.306 ns at SS).
    * - R36
      - A lone register at the far end of a long clock wire
        (``u_walker.response_err``, 155 um from its buffer once its leaf had
@@ -617,4 +634,22 @@ except for R35, which stays open; the runs are in ``runs/top-route-5.rst``.
      - ``signoff-top-10``: clock slew and port skew met on every register,
        hold -5.7 ps at FF on 32 endpoints. ``signoff-top-12`` (on
        ``top-eco-12``, 2,083 hold buffers in round 2): -5.6 ps at FF on 1
-       endpoint (``walk_rsp_data[16]``). Open.
+       endpoint (``walk_rsp_data[16]``). Fixed by the ECO's third round
+       (R37): ``signoff-top-13``, hold +6.3 ps at FF; ``flat-timing-13``,
+       +5.9 ps.
+   * - R37
+     - Round 2's clock moves and the pass-through crossings were both left
+       with no extraction after them: hold at FF (R36) and slew over 140 to
+       150 um crossings (R35) stayed open, and rows lay within 30 um of most
+       crossings' midpoints (the margin north of the outer columns, the
+       channel between the rows), which placement-based repair had not used.
+     - A third ECO round (``flow/ganymede_atu/eco_round3.tcl``), in the
+       ECO's session: it extracts round 2's result, puts a BUFx12f in the
+       nearest row for each long two-pin net over 85% of the slew limit,
+       then repairs setup and hold (6 ps margin) on that extraction. As a
+       separate stage on the written database, the router started afresh
+       read 2.8 million violations and stopped, so it stays in the session.
+     - ``top-eco-13``: 28 repeaters, 9 hold buffers, no routing violation.
+       ``signoff-top-13``: slack, electrical, clocks and routing pass;
+       ``flat-timing-13``: FLAT-TIMING PASS; ``signoff-top-14`` (whole):
+       SIGNOFF PASS.

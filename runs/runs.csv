@@ -43,7 +43,7 @@ flat-timing-1,both,flat timing func and shift,32.5,,-480.9,,,,top-route-1.rst
 flat-timing-2,both,flat timing func (shift stopped),32.5,,-82.1,,,,top-route-1.rst
 flat-timing-3,both,flat timing func and shift,32.5,,-273.5,,,,top-route-1.rst
 four-state-1,ganymede_atu,make four-state (and four-state-fault),,,,,,,top-route-1.rst
-util-slice-1,atu_slice,make slice-util on the ECO slice: 54.59% utilization, SLVT 9.88%,,,,,,3999,slice-route-3.rst
+util-slice-1,atu_slice,make slice-util on the ECO slice: 54.59% utilization and SLVT 9.88%,,,,,,3999,slice-route-3.rst
 util-top-1,ganymede_atu,make top-util: SLVT 7.25%,,,,,,6992,top-route-1.rst
 signoff-slice-5,atu_slice,signoff run stopped (stale pending row),,,,,,,slice-route-3.rst
 signoff-slice-6,atu_slice,signoff run (whole) SIGNOFF PASS,24.6,0.0,6.2,,0,3999,slice-route-3.rst
@@ -95,3 +95,9 @@ flat-timing-10,both,flat timing on top-eco-10 and the ECO slice: FLAT-TIMING FAI
 top-eco-12,ganymede_atu,make top-eco at 293f952 (variant eco12; round 2 hold margin 14 ps; 2083 hold buffers): two rounds with no routing violation,,,,,0,,top-route-5.rst
 signoff-top-12,ganymede_atu,signoff run --only (timing groups and routing) on top-eco-12: clocks and routing pass; open slack (hold FF on 1 endpoint) electrical (6 pins),,,-5.6,,0,,top-route-5.rst
 flat-timing-12,both,flat timing on top-eco-12 and the ECO slice: FLAT-TIMING FAIL (func FF hold),9.2,,-5.9,,,,top-route-5.rst
+top-eco-13,ganymede_atu,make top-eco at 3df4a8a (variant eco13; round 3: 28 crossing repeaters and 9 hold buffers on its own extraction): three rounds with no routing violation in 84 minutes,,,,,0,,top-route-5.rst
+signoff-top-13,ganymede_atu,signoff run --only (timing groups and routing) on top-eco-13: slack electrical clocks routing met (slack and electrical failed only on their stale pending rows),10.0,,6.3,,0,,top-route-5.rst
+flat-timing-13,both,flat timing on top-eco-13 and the ECO slice: FLAT-TIMING PASS,9.2,,5.9,,,,top-route-5.rst
+signoff-top-14,ganymede_atu,signoff run --record (whole) on top-eco-13: SIGNOFF PASS (29 passed),10.0,,6.3,,0,8480,top-route-5.rst
+scan-top-13,both,make checks SCAN_STAGE=6_final on top-eco-13 and the ECO slice: SCAN-SHIFT PASS (4 and 16 chains),,,,,,,top-route-5.rst
+util-top-5,ganymede_atu,make top-util on top-eco-13: utilization 79.75% and SLVT 7.12%,,,,,,8480,top-route-5.rst

@@ -13,18 +13,17 @@ is described in `doc/` (start with *GANYMEDE-ATU design plan*).
 ## Status
 
 Both levels are routed. The slice passes its whole sign-off run
-(`signoff-slice-8`: SIGNOFF PASS, rebuilt from the committed files). The top
-does not yet pass, so the design is **not signed off**. The top's latest
-route (`top-route-5`, built by the flow at 21c61cc) with its sixth ECO
-(`top-eco-12`, the ECO script at 293f952) is the database that the sign-off
-configuration reads. The whole sign-off run on the ECO before it
-(`signoff-top-10`, `top-eco-10`) passes 26 groups, DRC on the rules it
-judges, LVS, IR drop, routing and clocks among them; on `top-eco-12` the
-timing groups and routing were run (`signoff-top-12`). Hold at FF (-5.6 ps
-on one walker response register) and slew on the pass-through's crossings
-over two slices stay open, each in `signoff/pending` with its figure and
-cause. The crossings' slew has missed three attempts and needs a new route.
-`make signoff` has not yet run to the end from a clean clone.
+(`signoff-slice-8`: SIGNOFF PASS, rebuilt from the committed files). The
+top's latest route (`top-route-5`, built by the flow at 21c61cc) with its
+seventh ECO (`top-eco-13`, the ECO scripts at 3df4a8a, whose third round
+repeats the pass-through's long crossings and repairs hold on its own
+extraction) is the database that the sign-off configuration reads. Its
+whole sign-off run is `signoff-top-14`: SIGNOFF PASS, with 29 groups
+passing (DRC on the rules it judges, LVS, IR drop, slack, electrical and
+clocks among them) and frozen, antenna, rebuilt, faults and record not
+applicable; its figures are recorded in `runs/signoff.csv`. Flat timing across
+both levels passes (`flat-timing-13`). `make signoff` has not yet run to the
+end from a clean clone, and the hand-off views have not been built from it.
 
 **RTL freeze.** The RTL is frozen as it stands at the commit that declares
 the freeze ("RTL freeze" in its message); no RTL file has changed since
@@ -42,41 +41,38 @@ channels between slices are 10 um.
 | top's own logic | about 16,000 cells (planned at 27,000, see the design plan) | 26,987 synthesized | unit area script |
 | slice outline | 18,196 um² at most (frozen) | 18,196 um² | `signoff-slice-8` |
 | slice setup and hold | met at SS and FF | setup +24.6 ps, hold +6.2 ps | `signoff-slice-8` |
-| top setup and hold | met at SS and FF | setup +12.7 ps at SS (`signoff-top-10`); hold -5.6 ps at FF on 1 endpoint (`walk_rsp_data[16]` into the walker's response register; 32 endpoints in `signoff-top-10`), met at SS and TT | `signoff-top-12`, `signoff-top-10` |
-| top slew and capacitance | 320 ps and the cells' limits | 6 pins over the slew limit at SS, worst 0.357 ns (a repeater's input at the `pt_out` end of the crossing over slice 3) and 0.345 ns (pass-through station 1, after the crossing over slice 0); capacitance met | `signoff-top-12` |
-| flat timing | met in func and shift at SS and FF | func SS setup +9.2 ps; func FF hold -5.9 ps (`walk_rsp_data[16]`, as sign-off); shift met; the crossings between the levels meet; every driver annotated | `flat-timing-12` |
-| port skew | 62.5 ps at SS (5% of the period) | met on all 2,497 port registers; clock slew met at TT on every register clock pin | `signoff-top-12`, `signoff-top-10` |
-| SLVT share | at most 28% at each level | slice 9.9%, top 7.45% | `util-slice-1`, `util-top-4` |
-| slice utilization | 54% at RTL freeze | 54.6% routed | `util-slice-1` |
-| static IR drop | 1% slice, 2% top | slice 0.32%; top VDD 1.34%, VSS 1.19% with each slice at 23.7 mW | `signoff-slice-8`, `signoff-top-10` |
-| DRC | no class of error beyond a stock block's | slice clean; top clean on the rules judged (M9 straps 2 um), 397 of 1,984 windows | `signoff-slice-8`, `signoff-top-10` |
+| top setup and hold | met at SS and FF | setup +10.0 ps at SS, hold +6.3 ps at FF (`walk_rsp_data[4]` into the walker's response register), +21.8 ps at SS | `signoff-top-14` |
+| top slew and capacitance | 320 ps and the cells' limits | met at every corner: worst slew 0.306 ns at SS (pass-through station 2, bit 308), 0.280 ns at FF; capacitance met | `signoff-top-14` |
+| flat timing | met in func and shift at SS and FF | func SS setup +9.2 ps; func FF hold +5.9 ps; shift met (hold +6.0 ps at FF); the crossings between the levels meet; every driver annotated | `flat-timing-13` |
+| port skew | 62.5 ps at SS (5% of the period) | 47.8 ps at SS on 2,497 port registers; clock slew 52.0 ps at TT (limit 60) on every register clock pin | `signoff-top-14` |
+| SLVT share | at most 28% at each level | slice 9.88%, top 7.12% | `util-slice-1`, `util-top-5` |
+| slice utilization | 54% at RTL freeze | 54.59% routed | `util-slice-1` |
+| static IR drop | 1% slice, 2% top | slice 0.32%; top VDD 1.37%, VSS 1.19% with each slice at 23.7 mW | `signoff-slice-8`, `signoff-top-14` |
+| DRC | no class of error beyond a stock block's | slice clean; top clean on the rules judged (M9 straps 2 um), 397 of 1,984 windows | `signoff-slice-8`, `signoff-top-14` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `make coverage` (CI) |
 | mutants | none surviving | one survivor at the top, equivalent at the ports (`runs/mutants-top.rst`) | `mutants-top-1` |
-| scan shift, routed netlists | every chain shifts | slice 4 chains; top 16 chains with 2 lockup latches at ring-clock skews of -4.5 to +4.5 ns | `scan-top-9` (`make checks` on `top-eco-9`) |
-| sign-off | SIGNOFF PASS at every level | slice SIGNOFF PASS; top open in slack (hold at FF) and electrical (pass-through crossings) | `signoff-slice-8`, `signoff-top-10`, `signoff-top-12` |
+| scan shift, routed netlists | every chain shifts | slice 4 chains; top 16 chains with 2 lockup latches at ring-clock skews of -4.5 to +4.5 ns | `scan-top-13` (`make checks` on `top-eco-13`) |
+| sign-off | SIGNOFF PASS at every level | slice SIGNOFF PASS; top SIGNOFF PASS | `signoff-slice-8`, `signoff-top-14` |
 
 The testbench figures come from `signoff run --only bench` in CI. The layout
 figures name their run in `runs/runs.csv`, and each run that decided
 something has a record in `runs/` (the latest: `runs/top-route-5.rst`). The
-top's figures come from the flow at 21c61cc and the ECO scripts at eee6d1a
-(`top-eco-10`) and 293f952 (`top-eco-12`).
+top's figures come from the flow at 21c61cc and the ECO scripts at 3df4a8a
+(`top-eco-13`).
 The SRAM views are typical only, so every timing figure that involves an
 SRAM is an estimate.
 
 ## Open
 
-- Slew on the pass-through's crossings over slices 0 and 3: 6 pins over the
-  limit at SS (worst 0.357 ns, `signoff-top-12`). Each crossing runs 140 to
-  150 um where no row can take a repeater; stronger drivers, closed margins
-  and wider wires have missed, and a new top route with a place for a
-  repeater on each crossing is the next step.
-- Hold at FF: -5.6 ps on one walker response register (`signoff-top-12`),
-  from a clock move in the ECO's second round that its hold repair does not
-  see; 14 ps of hold margin there took 31 of the 32 misses of `top-eco-10`.
-- DRC, LVS and IR drop were last run whole on `top-eco-10`, not on
-  `top-eco-12`, whose second round added 2,083 hold buffers.
-- `make signoff` and `make handoff` have not run to the end; release 1.0
-  waits for them.
+- `make signoff` from a clean clone, `make handoff` on its databases, and
+  `signoff run --release` at both levels have not run; release 1.0 waits
+  for them.
+- Six pass-through crossings that round 3 of the top ECO found with no row
+  within 30 um of their midpoint read 0.283 to 0.306 ns at SS against the
+  0.32 ns limit (`top-eco-13`'s own extraction; sign-off's worst is 0.306
+  ns). A top route with a row for each crossing would leave more margin.
+- The budgets table and the bus plan in `doc/` still give the figures of
+  `top-route-2`.
 
 ## Tools
 
