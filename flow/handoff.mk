@@ -46,9 +46,12 @@ handoff: handoff-top-views
 	tclsh $(HANDOFF_ROOT)/flow/lib/manifest.tcl $(HANDOFF_DIR) $(HANDOFF_RUN) \
 	  "$$(git -C $(HANDOFF_ROOT) rev-parse HEAD)$$(git -C $(HANDOFF_ROOT) diff --quiet HEAD || echo ' with local changes')"
 
-# The top's abstract and Liberty, one session a corner
+# The top's abstract and Liberty, one session a corner. Its data inputs are
+# limited to the design's slew limit of 320 ps, at which the setup arcs are
+# taken (the slices' views take their own 150 ps budget).
+TOP_VIEW_INPUT_SLEW_LIMIT ?= 320
 handoff-top-views:
 	for corner in $(HANDOFF_CORNERS); do \
 	  $(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(HANDOFF_ROOT)/flow/lib/views.tcl CORNERS=$$corner \
-	    VIEW_SOURCE=6_final RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	    VIEW_SOURCE=6_final VIEW_INPUT_SLEW_LIMIT=$(TOP_VIEW_INPUT_SLEW_LIMIT) RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
