@@ -30,21 +30,19 @@ function:
 	$(SIGNOFF) run signoff/ganymede_atu.toml --only lock,design,bench
 
 # Every level from a clean checkout to GDS, then sign-off in full and the
-# project's own checks. Each step's start and end go to the stage log.
+# project's own checks. The slice's sign-off runs beside the top's flow on
+# SIGNOFF_SIDE_THREADS, and flat timing and the scan checks beside the top's
+# sign-off (flow/signoff_run.sh). Each step's start and end go to the stage log.
 SIGNOFF_RUN := $(BUILD)/signoff_run
 SIGNOFF_THREADS ?= 8
+SIGNOFF_SIDE_THREADS ?= 6
 SIGNOFF_STEPS := slice-final slice-eco slice-views-final top-final top-eco slice-signoff top-signoff \
                  flat-timing scan-shift-final utilization
 STEP_LOG = $(SIGNOFF_RUN)/stages.txt
 
 signoff:
 	rm -rf $(SIGNOFF_RUN) && mkdir -p $(SIGNOFF_RUN)
-	@status=0; for step in $(SIGNOFF_STEPS); do \
-	  echo "$$step start $$(date -u +%FT%TZ)" >> $(STEP_LOG); \
-	  $(MAKE) signoff-$$step > $(SIGNOFF_RUN)/$$step.log 2>&1; rc=$$?; \
-	  echo "$$step end $$(date -u +%FT%TZ) exit $$rc" >> $(STEP_LOG); \
-	  [ $$rc -eq 0 ] || status=1; \
-	done; cat $(STEP_LOG); exit $$status
+	flow/signoff_run.sh $(SIGNOFF_RUN) "$(MAKE)"
 
 .PHONY: $(addprefix signoff-,$(SIGNOFF_STEPS))
 signoff-slice-final:
@@ -58,7 +56,7 @@ signoff-top-final:
 signoff-top-eco:
 	$(MAKE) top-eco FLOW_THREADS=$(SIGNOFF_THREADS)
 signoff-slice-signoff:
-	$(SIGNOFF) run signoff/atu_slice.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_RUN)/atu_slice
+	$(SIGNOFF) run signoff/atu_slice.toml -j $(SIGNOFF_SIDE_THREADS) --out $(SIGNOFF_RUN)/atu_slice
 signoff-top-signoff:
 	$(SIGNOFF) run signoff/ganymede_atu.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_RUN)/ganymede_atu
 signoff-flat-timing:
