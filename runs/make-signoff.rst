@@ -42,3 +42,61 @@ this session on 8 threads, for the plan of the next run: the top from
 synthesis to detailed route took about 95 minutes (``top-route-2``: clock
 tree 5 minutes, global route 39, detailed route 42), a partial top sign-off
 without DRC and LVS 26 minutes, and flat timing 14 minutes.
+
+Second run (``make-signoff-2``)
+-------------------------------
+
+``make signoff`` now runs its steps in three phases (``flow/signoff_run.sh``,
+commit bd2c11f): the slice's flow, ECO and views first; then the top's flow
+and ECO on 8 threads with the slice's whole sign-off run beside them on 6
+(``SIGNOFF_SIDE_THREADS``); then the top's whole sign-off run with flat
+timing and the scan checks beside it, and utilization last. Serially the
+steps took about six hours in the hand-built runs; the phases save the
+slice's sign-off and flat timing from the critical path.
+
+It was started on a fresh clone of bd2c11f, on a machine that had been
+replaced (no build folder, nothing cached), with ``make signoff
+SIGNOFF_THREADS=8``, at 11:39 UTC. That was 105 minutes after the session's
+start, so it could not reach the top's sign-off before the session had to
+land; the steps it ended, from ``build/signoff_run/stages.txt``::
+
+  slice-final        11:39:13 to 12:28:13   49 min   exit 0
+  slice-eco          12:28:13 to 12:51:34   23 min   exit 0
+  slice-views-final  12:51:34 to 12:53:29    2 min   exit 0
+  slice-signoff      12:53:29 to 13:16:36   23 min   exit 0   (beside top-final)
+  top-final          12:53:29 to ...                          (running at landing)
+
+Slice stage times in ``slice-final``, 8 threads (the whole sign-off run on 6
+threads ran beside none of them)::
+
+  1_2_yosys 1.4 min, floorplan 2.5, 3_3_place_gp 3.6, 3_4_place_resized 1.7,
+  3_5_place_dp 1.5, 4_1_cts 3.2, 5_1_grt 8.1, 5_2_route 21.7,
+  fill and report 3.2; the ECO's report 2.9
+
+Top stage times in ``top-final`` so far, 8 threads, the first 23 minutes
+beside the slice's sign-off on 6::
+
+  1_2_yosys 1.0 min, 1_synth 0.5, floorplan 2.1, 3_3_place_gp 5.0,
+  3_4_place_resized 0.9, 3_5_place_dp 1.1, 4_1_cts 5.1,
+  5_1_grt started 13:10 (62 minutes in top-route-5)
+
+Verdict of the slice's whole sign-off run from the clean clone
+(``build/signoff_run/atu_slice``)::
+
+  SIGNOFF PASS atu_slice: 28 passed; not applicable: lock, frozen, antenna,
+  rebuilt, levels, faults
+  setup_slack_ns=0.024586 hold_slack_ns=0.006152 cell_area_um2=3999.4
+  wire_length_um=2.1342e+05 power_mw=23.674 timed_endpoints=22476
+
+These are the figures of ``signoff-slice-8`` and of ``runs/signoff.csv``
+(setup +24.6 ps, hold +6.2 ps, 3,999.43 um² of cells, 213,418 um of wire), so
+the committed files rebuild the slice exactly on a new machine at 8 threads;
+power reads 23.674 mW against 23.6774 mW recorded, and the record group
+passes all 17 items. The slice's ECO database has md5 f12c26b78181a7b9dff8
+and its GDS a6f357ca4101e825cef4.
+
+What is open: the top's flow, ECO and sign-off, flat timing, the scan
+checks and utilization from this clean clone. From the stage times above and
+``top-route-5``/``top-eco-13``, ``make signoff`` needs about 5 hours 20
+minutes from its start (slice 75 minutes, top flow 129, top ECO 84, top
+sign-off 45); a session that starts it in its first 20 minutes lands it.

@@ -101,3 +101,4 @@ flat-timing-13,both,flat timing on top-eco-13 and the ECO slice: FLAT-TIMING PAS
 signoff-top-14,ganymede_atu,signoff run --record (whole) on top-eco-13: SIGNOFF PASS (29 passed),10.0,,6.3,,0,8480,top-route-5.rst
 scan-top-13,both,make checks SCAN_STAGE=6_final on top-eco-13 and the ECO slice: SCAN-SHIFT PASS (4 and 16 chains),,,,,,,top-route-5.rst
 util-top-5,ganymede_atu,make top-util on top-eco-13: utilization 79.75% and SLVT 7.12%,,,,,,8480,top-route-5.rst
+make-signoff-2,both,make signoff from a clean clone of bd2c11f on a new machine: the slice's steps and its whole sign-off ended (SIGNOFF PASS with the figures of signoff-slice-8); the top's flow was running at landing,24.6,0.0,6.2,,0,3999,make-signoff.rst

@@ -23,7 +23,11 @@ passing (DRC on the rules it judges, LVS, IR drop, slack, electrical and
 clocks among them) and frozen, antenna, rebuilt, faults and record not
 applicable; its figures are recorded in `runs/signoff.csv`. Flat timing across
 both levels passes (`flat-timing-13`). `make signoff` has not yet run to the
-end from a clean clone, and the hand-off views have not been built from it.
+end from a clean clone: its second run (`make-signoff-2`, on a new machine
+from a clone of bd2c11f) rebuilt the slice and passed the slice's whole
+sign-off run with the figures of `signoff-slice-8`, and was in the top's
+flow when the session landed (`runs/make-signoff.rst`). The hand-off views
+have not been built from it.
 
 **RTL freeze.** The RTL is frozen as it stands at the commit that declares
 the freeze ("RTL freeze" in its message); no RTL file has changed since
@@ -64,9 +68,11 @@ SRAM is an estimate.
 
 ## Open
 
-- `make signoff` from a clean clone, `make handoff` on its databases, and
-  `signoff run --release` at both levels have not run; release 1.0 waits
-  for them.
+- `make signoff` from a clean clone has not run to its end (the top's
+  flow, ECO and sign-off, flat timing, scan and utilization are open in
+  `make-signoff-2`); `make handoff` on its databases and `signoff run
+  --release` at both levels have not run. Release 1.0 waits for them; the
+  whole run needs about 5 hours 20 minutes on 8 threads.
 - Six pass-through crossings that round 3 of the top ECO found with no row
   within 30 um of their midpoint read 0.283 to 0.306 ns at SS against the
   0.32 ns limit (`top-eco-13`'s own extraction; sign-off's worst is 0.306
