@@ -149,16 +149,19 @@ slacks.
 Check on the routed top
 -----------------------
 
-Run ``budgets-2`` (``make budgets``) holds the routed top of ``top-route-2`` to
-these budgets. It reads the top's netlist and extracted parasitics with every
-slice copy as the slice's timing view, in mode ``func``, and times setup at SS
-and hold at FF. Each copy gets its own reference, the clock arrival at its
-``clk`` pin (midway between early and late) plus the slice's mean clock arrival
-at its registers counted from that pin, which is 238.8 ps at SS and 157.6 ps at
-FF. The slice's timing views were written without a driver on ``clk``, and the
-mean is measured the same way, so the views' arcs and the reference start from
-the same point. Because the real edge at the pin is slower than that, the
-reference comes out a little early.
+Run ``budgets-3`` (``make budgets``) holds the final top to these budgets. It
+reads the databases of ``make-signoff-3`` (``make signoff`` on a clean clone
+of 88bf762), the top after its ECO and the ECO slice, which are also the
+databases that sign-off and the hand-off views read. It takes the top's
+netlist and extracted parasitics with every slice copy as the slice's timing
+view, in mode ``func``, and times setup at SS and hold at FF. Each copy gets
+its own reference, the clock arrival at its ``clk`` pin (midway between early
+and late) plus the slice's mean clock arrival at its registers counted from
+that pin, which is 238.8 ps at SS and 157.6 ps at FF. The slice's timing
+views were written without a driver on ``clk``, and the mean is measured the
+same way, so the views' arcs and the reference start from the same point.
+Because the real edge at the pin is slower than that, the reference comes out
+a little early.
 
 At every pin we take the worst transition and split the path at the pin:
 
@@ -181,53 +184,48 @@ top's own run, so a group that overruns on one side still closes when the
 other side has room. The tables at the end of this page give the top's slack
 of every group and copy, and the worst pin of each group with both slacks.
 
-The top's own port registers are clocked at 685.6 ps on average at SS
-(``signoff-top-3``), while the references of the copies in the tables lie
-between 582.3 ps (``u_slice_7``) and 635.4 ps (``u_slice_3``). The top
-therefore launches late into the slices and captures late from them, which
-costs the inputs their setup and the outputs their hold.
+The top's own registers are clocked at 699.2 ps on average at SS (flat timing
+of ``make-signoff-3``), while the references of the copies lie between 599.6
+ps (``u_slice_3``) and 660.2 ps (``u_slice_1``). The top therefore launches
+late into the slices and captures late from them, which costs the inputs
+their setup and the outputs their hold.
 
 Setup at SS
 ~~~~~~~~~~~
 
-The top overruns its share somewhere on eight of the ten groups. The largest
-overruns are below, beside the slice's worst slack in the same group:
+The top overruns its share somewhere on eight of the ten groups. Pin by pin,
+the top's slack and the slice's slack add up to more than zero on every pin
+of every copy, so every group closes in total. The worst sums are below:
 
-==================  ======================================  ==================
-group               top's worst slack                       slice's worst slack
-==================  ======================================  ==================
-``fill_*``          -440.1 ps (``u_slice_0``)               325.1 ps
-``lookup_ready``    -305.3 ps (``u_slice_3``)               321.1 ps
-``sweep_*``         -285.9 ps (``u_slice_0``)               490.3 ps
-``lookup1_*``       -172.5 ps (``u_slice_7``)               232.8 ps
-``lookup0_*``       -156.7 ps (``u_slice_7``)               71.3 ps
-``scan_*``          -135.2 ps (``u_slice_4/scan_in``)       -75.0 ps
-``xlat_*``          -53.9 ps (``u_slice_4/xlat_ready``)     618.2 ps
-==================  ======================================  ==================
+==================  ====================  ====================  =============
+group               top's worst slack     slice's worst slack   worst sum
+==================  ====================  ====================  =============
+``fill_*``          -361.4 ps             296.7 ps              66.6 ps
+``lookup_ready``    -291.3 ps             301.6 ps              15.4 ps
+``sweep_*``         -284.3 ps             464.6 ps              217.4 ps
+``lookup1_*``       -220.7 ps             183.9 ps              33.1 ps
+``lookup0_*``       -211.7 ps             24.4 ps               103.1 ps
+``xlat_*``          -104.5 ps             609.4 ps              552.6 ps
+``rst_n``           -65.0 ps              80.5 ps               18.2 ps
+``scan_*``          -47.0 ps              -31.4 ps              59.3 ps
+==================  ====================  ====================  =============
 
-Each side's worst slack bounds every pin and copy of its group, so a group
-whose two figures add up to more than zero closes in total. That holds for
-``lookup1_*``, ``sweep_*``, ``xlat_*`` and ``rst_n`` (33.6 ps over at most, on
-``u_slice_0``, against 131.2 ps in the slice), and for ``lookup_ready`` by 15.8
-ps or more, although the path through the ingress accept logic to the request
-check registers takes 955.3 ps of the 650 ps budget on ``u_slice_3``. The
-figures do not settle ``lookup0_*`` or the line broadcast in ``fill_*``, but
-both close in the top's own run, where the bus plan times the ingress fanout
-and the broadcast into every slice (*Top-level bus plan*). On ``scan_*`` the
-slice overruns its own share as well, by 75.0 ps on ``u_slice_6``. ``error_*``
-and ``miss_*`` keep 168.0 ps or more in every copy.
+The tightest pin is ``u_slice_3/lookup_ready``, where the path through the
+ingress accept logic to the request check registers takes 941.3 ps of the
+650 ps budget and the slice gives back all but 15.4 ps of it. On ``scan_*``
+both sides overrun at their worst pins, but never on the same pin.
+``error_*`` and ``miss_*`` keep 32.8 ps or more on the top's side in every
+copy.
 
 Hold at FF
 ~~~~~~~~~~
 
-The top's side misses hold on six groups. ``xlat_*`` misses in every copy by
-5.3 to 27.2 ps, ``miss_*`` in every copy but ``u_slice_4`` by up to 41.2 ps,
-and ``scan_*`` in six copies by up to 78.8 ps (``u_slice_0/scan_out[3]``).
-``error_*``, ``sweep_*`` and ``fill_*`` miss by up to 27.5, 20.5 and 17.1 ps.
-The slice keeps 13.3 ps or more on its side in every group, and pin by pin
-this covers every miss but one, ``u_slice_3/xlat_valid``, where the top asks
-for 27.2 ps. The lookup and reset groups keep 23.9 ps or more on the top's
-side.
+The top's side misses hold on six groups, by up to 52.3 ps on ``scan_*``
+(``u_slice_3/scan_out[3]``) and by 10.5 to 21.7 ps on ``xlat_*``,
+``error_*``, ``miss_*``, ``fill_*`` and ``sweep_*``. The slice keeps 12.7 ps
+or more on its side in every group, and pin by pin the sum is 22.8 ps or more
+(``u_slice_4/error_hdr[4]``), so every pin holds in total. The lookup and
+reset groups keep 30.8 ps or more on the top's side.
 
 Where the copies differ
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -235,35 +233,24 @@ Where the copies differ
 The slices of a column sit mirror to mirror about the spine, and both rows
 reach the spine with the same pins, so the north and south copies of one
 column read alike when their references agree. In column 0 the references
-differ by 2.7 ps (``u_slice_0`` 587.2 ps, ``u_slice_4`` 589.9 ps), and at SS
-the pair reads 155.4 and 161.4 ps on ``lookup0_*`` and -440.1 and -434.6 ps
-on ``fill_*``. In column 3 they differ by 53.1 ps (``u_slice_3`` 635.4 ps,
-``u_slice_7`` 582.3 ps), and the inputs of ``u_slice_7`` lose about that
-much (``lookup0_*`` -104.2 and -156.7 ps, ``fill_*`` -28.8 and -77.3 ps).
-Two groups break the pattern in column 0. On ``sweep_*``, ``u_slice_0`` reads
--285.9 ps and ``u_slice_4`` -10.5 ps, because the top ORs the ``sweep_busy``
-bits of slice 0 through two more gate levels on their way to the
-configuration block. On ``miss_*`` hold, the pair reads -10.4 and 91.8 ps.
-
-Along the spine the copies differ much more, and setup follows the distance
-from the top's register at the far end:
+differ by 1.4 ps (``u_slice_0`` 638.2 ps, ``u_slice_4`` 636.8 ps), and at SS
+the pair reads 159.2 and 160.2 ps on ``lookup0_*`` and -361.4 ps on
+``fill_*`` in both. Along the spine the copies differ much more, and setup
+follows the distance from the top's register at the far end:
 
 * The lookup buses start at the ingress at the west end, so ``lookup0_*``
-  keeps 155.4 ps or more in columns 0 and 1 and misses by 3.4 to 156.7 ps in
+  keeps 159.2 ps or more in columns 0 and 1 and misses by 23.2 to 211.7 ps in
   columns 2 and 3.
 * The line broadcast station sits at the east end, next to the walker, and
   not in the middle of the spine (*Top-level bus plan*). ``fill_*`` misses by
-  28.8 to 77.3 ps in columns 2 and 3 and by 308.7 to 440.1 ps in columns 0
-  and 1.
+  up to 50.5 ps in columns 2 and 3 (``u_slice_7`` keeps 22.2 ps) and by
+  192.6 to 361.4 ps in columns 0 and 1.
 
-Flat timing across both levels (run ``flat-timing-5``) annotates every driver
-and counts the top's port budgets from the mean clock arrival at the top's own
-registers, as the top's sign-off does. Its worst setup path at SS, -130.7 ps
-from ``scan_in[8]`` into the chain head of ``u_slice_4``, confirms the
-``scan_*`` miss in the copy where the table shows the largest overrun. At FF
-its worst hold across the boundary is -8.0 ps, from ``u_slice_3/xlat_valid``
-into the column merge, the one pin that misses in total above, and the miss
-outputs into the walker hold by +6.4 ps.
+Flat timing across both levels (*Flat timing*, the run of
+``make-signoff-3``) times the same paths end to end, with every driver
+annotated. Its worst setup across a slice boundary is +10.9 ps at SS, from
+``u_slice_3/lookup_ready`` into the ingress check registers, the pin with the
+smallest sum above, and its worst hold across a boundary is +19.2 ps at FF.
 
 Buffer depths in the top
 ------------------------

@@ -92,43 +92,44 @@ the middle of the spine.
 
 The routed top does otherwise. Every pin of the broadcast is in the spine (the
 walker, the station and the ``fill_*`` pins on the slices' spine edges), and
-the router kept the wires there too. In the bus plan of run ``top-route-2``
-only 12 of the broadcast's 5,123 nets reach over a slice, and they take 4 M6
-tracks over the busiest slice of the south row. Its wire is mostly M4, M5 and
-M6 (89,784, 107,800 and 109,021 um), with 2,665 um of M7. Note that the
-station sits at the east end of the spine, next to the walker, and not in the
-middle. The hop from the walker to the station is therefore short, and the hop
-from the station to column 0 runs almost the whole length of the spine.
+the router kept the wires there too. In the bus plan of the final top (run
+``make-signoff-3``, after its ECO) only 5 of the broadcast's 6,587 nets reach
+over a slice, and they take no M6 or M7 track over the busiest slice of
+either row. Its wire is mostly M4, M5 and M6 (94,106, 93,216 and 93,069 um),
+with 3,468 um of M7. Note that the station sits at the east end of the spine,
+next to the walker, and not in the middle. The hop from the walker to the
+station is therefore short, and the hop from the station to column 0 runs
+almost the whole length of the spine.
 
 The spine is 50.0 um tall and 611.6 um long. The generated table gives, for
 the horizontal layers, the signal wires that cross a north-south cut against
 the tracks that the power straps leave, at the middle of the channel west of
 column 3 and at the x where most wires of each layer cross. At the review's
-cut, M4 and M6 carry 982 wires, 418 of them the broadcast's, against 1,776
-tracks left by power (M4 462 of 1,042, M6 520 of 734). The review had allowed
+cut, M4 and M6 carry 867 wires, 433 of them the broadcast's, against 1,776
+tracks left by power (M4 456 of 1,042, M6 411 of 734). The review had allowed
 about a fifth of the tracks for power, but the straps take 48 of the 782 M6
-tracks and none of M4. Where M6 is busiest (x = 425.3 um) it is 83.0% used,
-which leaves 125 tracks. Over the whole spine M6 is 56.0% used, M4 40.8% and
-M2 30.3%, and the vertical layers 12.5% (M3), 28.0% (M5) and 1.3% (M7).
+tracks and none of M4. Where M6 is busiest (x = 319.8 um) it is 83.2% used,
+which leaves 123 tracks. Over the whole spine M6 is 53.6% used, M4 44.2% and
+M2 36.2%, and the vertical layers 16.7% (M3), 24.1% (M5) and 2.3% (M7).
 
-The broadcast's segments, with extracted parasitics, setup at SS and hold at
-FF, on ``top-route-2`` before its ECO:
+The broadcast's segments on the final top, with extracted parasitics, setup
+at SS and hold at FF:
 
 ==================================  ==============  =============
 segment                             setup, ps       hold, ps
 ==================================  ==============  =============
-``u_walker`` to ``u_fill_station``  697.2           -0.8
-``u_fill_station`` to a slice       26.6 to 400.7   31.5 to 175.9
+``u_walker`` to ``u_fill_station``  808.6           13.0
+``u_fill_station`` to a slice       66.5 to 454.0   31.5 to 191.1
 ==================================  ==============  =============
 
-The worst setup is to ``u_slice_0`` (26.6 ps) and ``u_slice_4`` (33.4 ps),
+The worst setup is to ``u_slice_4`` (66.5 ps) and ``u_slice_0`` (70.0 ps),
 the two slices of column 0 at the far end of the long hop. The walker's
-register into the station misses hold by 0.8 ps at FF in the bus plan's own
-timing, which the top ECO's hold repair is meant to take. Every segment meets
-setup with the station at the east end, and the spine's tracks hold the
-broadcast with room, so we close DR-9 on these figures rather than route the
-broadcast over the south row. The station stays where placement put it, and
-its hold is open until the ECO has run.
+register into the station, which missed hold by 0.8 ps at FF on the first
+routed top (``top-route-2``), holds by 13.0 ps after the top ECO's hold
+repair. Every segment meets setup and hold with the station at the east end,
+and the spine's tracks hold the broadcast with room, so we close DR-9 on
+these figures rather than route the broadcast over the south row. The station
+stays where placement put it.
 
 How the table is made
 ---------------------

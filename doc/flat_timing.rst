@@ -53,51 +53,49 @@ reason.
 Results
 -------
 
-Run ``flat-timing-7`` reads the routed top of ``top-route-4`` after its ECO
-(``top-eco-6``) and the final ECO slice. Every driver has parasitics (2,555
+The figures below come from the flat timing step of ``make-signoff-3``
+(``make signoff`` on a clean clone of 88bf762), which reads the routed top
+after its ECO and the ECO slice, the same databases that sign-off and the
+hand-off views read. The run gives the same figures as ``flat-timing-13``,
+which read the hand-built ``top-eco-13``. Every driver has parasitics (2,556
 unloaded dummy loads and 96 tie cells aside). The reference is the mean
-``clk`` arrival at the top's own registers, 694.7 ps at SS and 455.3 ps at
+``clk`` arrival at the top's own registers, 699.2 ps at SS and 456.2 ps at
 FF. Worst slack of each check, in ps:
 
 ======  ======  ======  =======  =================================================
 mode    corner  check   slack    path
 ======  ======  ======  =======  =================================================
-func    SS      setup   -25.8    column 0's merge queue to the egress port
-                                 register ``g_channel[3].out_data[54]``
-func    SS      hold    +7.0     inside the walker
-func    FF      setup   +212.9   ``walk_req_ready`` to the request port's gate
-func    FF      hold    +2.7     ``ch3_ready`` to channel 3's port register
-shift   SS      setup   +1101.3  ``ring_rst_n`` to its synchronizer
-shift   SS      hold    +16.0    ``pt_in_data[59]`` to station 1
-shift   FF      setup   +1149.6  as at SS
-shift   FF      hold    +5.9     inside ``u_slice_2``, to an SRAM's write enable
+func    SS      setup   +9.2     the error merge's read slot to its port register
+                                 ``u_error_merge.u_port.hold_data[11]``
+func    SS      hold    +22.6    a scan connection between two host table registers
+func    FF      setup   +218.1   ``walk_req_ready`` to the request port's gate
+func    FF      hold    +5.9     ``walk_rsp_data[4]`` to the walker's response
+                                 register
+shift   SS      setup   +1098.6  ``ring_rst_n`` to its synchronizer
+shift   SS      hold    +20.9    ``pt_in_data[24]`` to station 1
+shift   FF      setup   +1148.7  as at SS
+shift   FF      hold    +6.0     inside ``u_slice_5``, to an SRAM's write enable
 ======  ======  ======  =======  =================================================
 
-Hold is met in both modes at both corners, across the slice boundaries too.
-The worst crossing is +8.7 ps at FF in ``func``, from ``u_slice_7``'s
-``xlat_hdr`` into column 3's merge (the slices' outputs missed by 8.0 ps in
-``flat-timing-5``), and +16.8 ps in ``shift``. The ``scan_in`` wires meet
-their 0.5 ns budget in ``func`` and are not among the 20 worst crossings.
-
-Setup misses at SS in ``func`` on two groups: the egress port registers of
-channels 1 and 3, -25.8 ps (the top's own sign-off reads -25.5 ps on the same
-path, ``signoff-top-6``), and nine ingress check registers behind
-``u_slice_7/lookup_ready``, -4.9 to -0.9 ps, seen only flat. On the first,
-the capturing register's clock arrives 82 ps before the mean and the
-launching register's 66 ps after it, and the tree step found no branch that
-brought the egress port registers' leaf nearer.
+Setup and hold are met in both modes at both corners. Across the slice
+boundaries the worst setup is +10.9 ps at SS in ``func``, from
+``u_slice_3/lookup_ready`` into the ingress check registers of request
+port 1, and the worst hold is +19.2 ps at FF, from ``u_slice_4``'s
+``error_hdr`` into the error merge (+22.9 ps in ``shift``). The ``scan_in``
+wires meet their 0.5 ns budget in ``func`` and are not among the 20 worst
+crossings.
 
 The lockup latches, in ps:
 
 ======  ======  ===================  =========  =======  ======
 mode    corner  latch                CLK slew   setup    hold
 ======  ======  ===================  =========  =======  ======
-func    SS      ``scan_lockup_0``    18.6       4627.1   73.4
-func    SS      ``scan_lockup_1``    20.8       585.3    59.0
-func    FF      ``scan_lockup_0``    14.1       4661.1   28.9
-func    FF      ``scan_lockup_1``    15.0       563.2    22.2
-shift   SS      ``scan_lockup_0``    18.6       4627.1   73.4
-shift   FF      ``scan_lockup_0``    14.1       4661.1   28.9
+func    SS      ``scan_lockup_0``    18.7       4624.6   76.8
+func    SS      ``scan_lockup_1``    20.6       589.4    55.0
+func    FF      ``scan_lockup_0``    14.2       4660.5   30.1
+func    FF      ``scan_lockup_1``    14.7       564.8    20.1
+shift   SS      ``scan_lockup_0``    18.7       4624.6   76.8
+shift   FF      ``scan_lockup_0``    14.2       4660.5   30.1
 ======  ======  ===================  =========  =======  ======
 
 ``scan_lockup_1`` is not timed in the flat ``shift`` runs, since its

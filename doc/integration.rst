@@ -8,10 +8,11 @@ DRAM controllers sit across a channel from its east edge, and the data path's
 their rules are specified in *GANYMEDE-ATU interface*, and the floorplan and
 clocking in *GANYMEDE-ATU design plan*.
 
-The design is not signed off yet. The slice passes its sign-off, while the
-top still has open items, which stand in ``signoff/pending`` with their
-figures. The top's figures on this page come from runs on its routed
-database before the ECO (``top-route-2``), and each names its run.
+Both levels pass sign-off. The figures on this page come from
+``make-signoff-3``, which rebuilt both levels from a clean clone of 88bf762,
+their ECOs included, and ran sign-off and the project's own checks on them.
+The hand-off views are written from the same databases, and each figure names
+its run.
 
 Outline and pins
 ----------------
@@ -66,14 +67,14 @@ slice's 23.7 mW.
 =====  ======  =====  ===========  =====================
 level  rail    limit  static drop  run
 =====  ======  =====  ===========  =====================
-slice  worst   1%     0.32%        ``signoff-slice-7``
-top    VDD     2%     5.43%, open  ``signoff-top-3``
-top    VSS     2%     5.25%, open  ``signoff-top-3``
+slice  worst   1%     0.32%        ``make-signoff-3``
+top    VDD     2%     1.37%        ``make-signoff-3``
+top    VSS     2%     1.19%        ``make-signoff-3``
 =====  ======  =====  ===========  =====================
 
-Both of the top's worst nodes are at the supply pins of ``u_slice_0``. The
-analysis takes each slice's current in at one node of its M5 pins, and the
-grid over the slices has not yet been strengthened for it.
+The top's worst VSS node is at the supply pins of ``u_slice_0``, and its
+worst VDD node is on a net in the spine at x = 458.5 um. The analysis takes
+each slice's current in at one node of its M5 pins.
 
 Clocks
 ------
@@ -84,38 +85,40 @@ trunk rises through that channel to the middle of the spine and is spread
 along it to the slices' clock pins and the top's registers. ``ring_clk``
 drives only the ring node.
 
-Run ``clock-skew-top-2`` (``make clock-skew LEVEL=ganymede_atu`` on
-``top-route-2`` with its extracted parasitics) gives the insertion delay of
-each group of port registers, in ps:
+Run ``clock-skew-top-3`` (``make clock-skew LEVEL=ganymede_atu`` on the
+final top of ``make-signoff-3`` with its extracted parasitics) gives the
+insertion delay of each group of port registers, in ps:
 
 ================  =====  =====  =====  =====  =====  =====  =====  =====  =====
 group             regs   SS     SS     SS     SS     FF     FF     FF     FF
                          min    mean   max    skew   min    mean   max    skew
 ================  =====  =====  =====  =====  =====  =====  =====  =====  =====
-request           421    671.1  726.3  782.6  111.5  443.9  489.2  539.8  95.9
-channel           344    712.7  753.7  759.6  46.9   477.1  493.4  498.6  21.5
-walk request      44     698.9  716.5  736.7  37.8   457.7  460.8  486.4  28.7
-table line        521    684.6  692.7  731.5  46.9   473.4  480.6  488.7  15.4
-pass-through      1,154  698.4  739.0  776.9  78.5   461.4  494.1  533.6  72.3
-ring (ring_clk)   50     205.9  217.6  238.5  32.6   138.1  149.5  169.8  31.7
-slice clock pins  8      364.9  392.2  421.4  56.6   254.4  273.1  290.2  35.8
+request           421    710.9  746.9  790.3  79.4   468.0  495.0  534.0  65.9
+channel           344    728.4  742.1  773.1  44.8   467.9  479.9  514.7  46.9
+walk request      44     693.3  698.8  729.0  35.8   449.7  454.6  478.7  29.0
+table line        521    702.1  784.1  794.6  92.5   457.9  515.5  524.3  66.4
+pass-through      1,154  697.3  715.9  774.0  76.7   452.4  468.4  512.8  60.4
+ring (ring_clk)   50     193.8  196.4  200.4  6.6    130.9  133.6  137.4  6.4
+slice clock pins  8      382.9  407.8  447.3  64.4   260.5  279.7  298.0  37.5
 ================  =====  =====  =====  =====  =====  =====  =====  =====  =====
 
 The slice clock pins arrive about 300 ps before the top's registers, because
 each slice adds its tree behind the pin. Sign-off's port-skew check holds
 each port register within 62.5 ps of the mean of all port registers at SS.
-In ``signoff-top-3`` it found 2 of 2,496 registers over, the worst by
-96.1 ps, which is open. Note that its register set and mean (685.6 ps at SS)
-are sign-off's own, while the groups above come from the project's script
-with its own grouping, whose weighted mean is about 729 ps. The two have not
-been reconciled.
+In ``make-signoff-3`` no register of the 2,497 is over, and the worst lies
+47.8 ps from the mean of 699.4 ps (``u_walker``'s request port register).
+Note that sign-off's register set and mean are its own, while the groups
+above come from the project's script with its own grouping, whose weighted
+mean is about 739 ps, and the skew column above is the spread from the
+earliest to the latest register of a group. The two have not been
+reconciled.
 
 Port budgets
 ------------
 
 Every budget is the delay allowed outside the block, counted from the mean
-clock arrival at the top's own port registers (685.6 ps at SS in
-``signoff-top-3``). Our insertion delay is therefore inside the block's
+clock arrival at the top's own port registers (699.4 ps at SS in
+``make-signoff-3``). Our insertion delay is therefore inside the block's
 share, and the Liberty arcs from the ``clk`` pin include it.
 
 ============================================  =======  =======  ===============
@@ -153,8 +156,11 @@ share of the cycle, beside the 550 ps outside.
 ready and the stations have no reset, so it keeps flowing through either
 reset of the block as long as ``clk`` runs. ``pt_out_valid`` is unknown until
 two cycles after ``pt_in_valid`` is known. The routed slack of each segment
-is in *Top-level bus plan*, section Table. The hop from the pins to station 1
-misses setup at SS by 71.9 ps there, which is open.
+is in *Top-level bus plan*, section Table. On the final top the three hops
+keep 144.0, 491.5 and 252.0 ps of setup at SS and 31.0 ps or more of hold at
+FF (``make-signoff-3``). The bus also carries the design's slowest
+transitions, 0.306 ns at SS into ``u_pt_station_2`` against the 0.32 ns
+limit, on long crossings that the top ECO could not repeat near their middle.
 
 Resets
 ------
@@ -192,8 +198,8 @@ drives each ``scan_out`` port.
 
 Shift runs at 100 MHz with ``scan_en`` and ``test_mode`` at 1, and both must
 be 0 in functional operation. The tester drives ``clk`` and ``ring_clk`` as
-one synchronous pair. The scan shift simulation on the chains of
-``top-route-2`` passes with ``ring_clk`` offset from ``clk`` by -4.5, -0.3,
+one synchronous pair. The scan shift simulation on the routed chains of
+``make-signoff-3`` passes with ``ring_clk`` offset from ``clk`` by -4.5, -0.3,
 0, +0.3 and +4.5 ns.
 
 Hand-off views
@@ -222,3 +228,8 @@ manifest  ``build/handoff/MANIFEST.txt``               size and SHA-256 of each 
 
 The corners are ``slow``, ``typ`` and ``fast`` (SS, TT and FF). The kit has
 one set of extraction rules, so a level's three SPEF files are the same.
+
+The release views were written by ``make handoff HANDOFF_RUN=make-signoff-3``
+on the clean clone that ``make-signoff-3`` built, at commit 88bf762. Their
+manifest, 24 files with the size and SHA-256 of each, is kept in the run
+record *Hand-off views of make-signoff-3*.

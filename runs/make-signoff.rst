@@ -100,3 +100,78 @@ checks and utilization from this clean clone. From the stage times above and
 ``top-route-5``/``top-eco-13``, ``make signoff`` needs about 5 hours 20
 minutes from its start (slice 75 minutes, top flow 129, top ECO 84, top
 sign-off 45); a session that starts it in its first 20 minutes lands it.
+
+Third run (``make-signoff-3``)
+------------------------------
+
+``make signoff SIGNOFF_THREADS=8`` was started on a fresh clone of 88bf762,
+on a machine with an empty build folder, at 16:04 UTC, and ran to its end
+with every step's exit code 0 (``build/signoff_run/stages.txt``)::
+
+  slice-final        16:04:28 to 16:28:26    24 min   exit 0
+  slice-eco          16:28:26 to 16:39:37    11 min   exit 0
+  slice-views-final  16:39:37 to 16:40:48     1 min   exit 0
+  top-final          16:40:48 to 18:22:24   102 min   exit 0
+  slice-signoff      16:40:48 to 16:53:49    13 min   exit 0   (beside top-final)
+  top-eco            18:22:24 to 19:45:32    83 min   exit 0
+  top-signoff        19:45:32 to 20:24:34    39 min   exit 0
+  flat-timing        19:45:32 to 19:52:31     7 min   exit 0   (beside top-signoff)
+  scan-shift-final   19:45:32 to 19:47:20     2 min   exit 0   (beside top-signoff)
+  utilization        20:24:34 to 20:24:37     0 min   exit 0
+
+The whole run took 4 hours 20 minutes. This machine ran the slice's steps
+about twice as fast as the one of ``make-signoff-2`` (the slice's detailed
+route 10.2 minutes against 21.7), while the top's global route, whose hold
+repair runs on one thread, took 53 minutes against 62. Top stage times in
+``top-final``, 8 threads, in seconds::
+
+  1_synth 15, floorplan 69, 3_3_place_gp 134, 3_4_place_resized 26,
+  3_5_place_dp 41, 4_1_cts 155, 5_1_grt 3,180, 5_2_route 2,036,
+  fill 26, 6_report 291
+
+The slice rebuilt exactly once more: its clock tree database carries the
+checksum of ``make-signoff-1`` (4_1_cts ``e825cdd140dd0c7319ea``) and its ECO
+database the md5 of ``make-signoff-2`` (``f12c26b78181a7b9dff8``). The top's
+ECO made the same changes as the hand-built ``top-eco-13`` (round 1 moved 12
+of 17 port clock groups, round 3 repeated 28 crossings, left 6 slow ones and
+added 9 hold buffers), and every sign-off figure below is the one recorded
+from ``signoff-top-14``.
+
+Verdicts:
+
+========================  ==========================================================
+step                      result
+========================  ==========================================================
+slice sign-off (whole)    SIGNOFF PASS atu_slice, 28 passed; setup +24.6 ps, hold
+                          +6.2 ps, 3,999.4 um² of cells, IR 0.32%, record 17 of 17
+top sign-off (whole)      SIGNOFF PASS ganymede_atu, 29 passed; setup +10.0 ps at SS,
+                          hold +6.3 ps at FF, worst slew 0.306 ns at SS (limit
+                          0.32), port skew 47.8 ps (limit 62.5), clock slew 52.0 ps
+                          at TT, IR VDD 1.37% and VSS 1.19%, DRC on the rules judged
+                          and LVS pass, record 18 of 18
+flat timing               FLAT-TIMING PASS; func setup +9.2 ps at SS, hold +5.9 ps
+                          at FF; shift hold +6.0 ps at FF
+scan and four-state       SCAN-SHIFT PASS, slice 4 chains, top 16 chains at ring
+                          skews of -4.5 to +4.5 ns; FOUR-STATE PASS
+utilization               slice 54.59% and SLVT 9.88%, top 79.75% and SLVT 7.12%;
+                          UTIL PASS at both levels
+========================  ==========================================================
+
+Not applicable in both sign-off runs: frozen, antenna, rebuilt and faults,
+and lock, because the clone lies where no locked limits are at hand. The
+lock was compared on the working copy of the same commit (``signoff lock``:
+LOCK PASS, no locked file missing or changed). Lines from the top's run::
+
+  PASS  drc          3 of 3 items passed, 2336 s
+  PASS  record       18 of 18 items passed, 0 s
+  figures: ... cell_area_um2=8479.9 wire_length_um=1.4722e+06 power_mw=220.12
+    period_ns=1.25 setup_slack_ns=0.010003 hold_slack_ns=0.006262
+    timed_endpoints=48180 exceptions=12 excepted_endpoints=237
+  SIGNOFF PASS ganymede_atu: 29 passed; not applicable: lock, frozen,
+    antenna, rebuilt, faults
+
+On the same clone and databases, after ``make signoff``: ``make handoff``
+(run record *Hand-off views of make-signoff-3*), ``make budgets``
+(``budgets-3``), ``make bus-plan`` (``bus-plan-3``, whose table names the database's run) and ``make clock-skew
+LEVEL=ganymede_atu`` (``clock-skew-top-3``), with the tables written outside
+the clone so that the manifest names the commit without local changes.

@@ -102,3 +102,9 @@ signoff-top-14,ganymede_atu,signoff run --record (whole) on top-eco-13: SIGNOFF 
 scan-top-13,both,make checks SCAN_STAGE=6_final on top-eco-13 and the ECO slice: SCAN-SHIFT PASS (4 and 16 chains),,,,,,,top-route-5.rst
 util-top-5,ganymede_atu,make top-util on top-eco-13: utilization 79.75% and SLVT 7.12%,,,,,,8480,top-route-5.rst
 make-signoff-2,both,make signoff from a clean clone of bd2c11f on a new machine: the slice's steps and its whole sign-off ended (SIGNOFF PASS with the figures of signoff-slice-8); the top's flow was running at landing,24.6,0.0,6.2,,0,3999,make-signoff.rst
+make-signoff-3,both,make signoff from a clean clone of 88bf762 to its end (4 h 20 min): SIGNOFF PASS at both levels; flat timing scan four-state and utilization pass; top figures equal signoff-top-14,10.0,,6.3,,0,8480,make-signoff.rst
+handoff-2,both,make handoff on make-signoff-3's clone: 24 files and the manifest (commit 88bf762 run make-signoff-3),,,,,,,handoff-2.rst
+budgets-3,both,make budgets on make-signoff-3: every pin closes in total (setup sum 15.4 ps or more at SS and hold sum 22.8 ps or more at FF),,,,,,,make-signoff.rst
+clock-skew-top-3,ganymede_atu,make clock-skew on make-signoff-3's top,,,,,,,make-signoff.rst
+bus-plan-3,ganymede_atu,make bus-plan on make-signoff-3's top: 11 buses and 82 segments; every segment meets setup and hold,,,,,,,make-signoff.rst
+release-slice-1,atu_slice,signoff run --release (whole) on make-signoff-3's slice: SIGNOFF PASS (28 passed),24.6,0.0,6.2,,0,3999,make-signoff.rst
