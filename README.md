@@ -12,22 +12,19 @@ is described in `doc/` (start with *GANYMEDE-ATU design plan*).
 
 ## Status
 
-Both levels are routed. The slice passes its whole sign-off run
-(`signoff-slice-8`: SIGNOFF PASS, rebuilt from the committed files). The
-top's latest route (`top-route-5`, built by the flow at 21c61cc) with its
-seventh ECO (`top-eco-13`, the ECO scripts at 3df4a8a, whose third round
-repeats the pass-through's long crossings and repairs hold on its own
-extraction) is the database that the sign-off configuration reads. Its
-whole sign-off run is `signoff-top-14`: SIGNOFF PASS, with 29 groups
-passing (DRC on the rules it judges, LVS, IR drop, slack, electrical and
-clocks among them) and frozen, antenna, rebuilt, faults and record not
-applicable; its figures are recorded in `runs/signoff.csv`. Flat timing across
-both levels passes (`flat-timing-13`). `make signoff` has not yet run to the
-end from a clean clone: its second run (`make-signoff-2`, on a new machine
-from a clone of bd2c11f) rebuilt the slice and passed the slice's whole
-sign-off run with the figures of `signoff-slice-8`, and was in the top's
-flow when the session landed (`runs/make-signoff.rst`). The hand-off views
-have not been built from it.
+Both levels are signed off. `make signoff` ran to its end from a clean clone
+of commit 88bf762 (`make-signoff-3`, 4 hours 20 minutes on 8 threads): it
+rebuilt the slice and the top to GDS with their ECOs, and sign-off's whole
+run gave SIGNOFF PASS at both levels (the slice with 28 groups passing, the
+top with 29, DRC on the rules it judges, LVS, IR drop, slack, electrical and
+clocks among them). The project's own checks passed on the same databases:
+flat timing across both levels, scan shift through every chain of the routed
+netlists, the four-state reset check, and utilization with the SLVT share.
+Every sign-off figure equals the one recorded in `runs/signoff.csv` from the
+hand-built runs (`signoff-slice-8`, `signoff-top-14`). The hand-off views
+were written by `make handoff` on that clone (`handoff-2`, manifest in
+`runs/handoff-2.rst`). Stage times and verdicts are in
+`runs/make-signoff.rst`.
 
 **RTL freeze.** The RTL is frozen as it stands at the commit that declares
 the freeze ("RTL freeze" in its message); no RTL file has changed since
@@ -41,44 +38,54 @@ channels between slices are 10 um.
 | hit throughput | at least 2,000 translations per 1,000 cycles | 2,000 | `+test=workload` |
 | hit latency, west to east pins | at most 9 cycles | 8 | `+test=workload` |
 | pass-through latency | 2 cycles | 2 | `+test=workload` |
-| slice size | about 22,000 cells | 22,536 synthesized, 24,370 routed | `signoff-slice-8`, `util-slice-1` |
+| slice size | about 22,000 cells | 22,536 synthesized, 24,370 routed | `make-signoff-3` (88bf762) |
 | top's own logic | about 16,000 cells (planned at 27,000, see the design plan) | 26,987 synthesized | unit area script |
-| slice outline | 18,196 um² at most (frozen) | 18,196 um² | `signoff-slice-8` |
-| slice setup and hold | met at SS and FF | setup +24.6 ps, hold +6.2 ps | `signoff-slice-8` |
-| top setup and hold | met at SS and FF | setup +10.0 ps at SS, hold +6.3 ps at FF (`walk_rsp_data[4]` into the walker's response register), +21.8 ps at SS | `signoff-top-14` |
-| top slew and capacitance | 320 ps and the cells' limits | met at every corner: worst slew 0.306 ns at SS (pass-through station 2, bit 308), 0.280 ns at FF; capacitance met | `signoff-top-14` |
-| flat timing | met in func and shift at SS and FF | func SS setup +9.2 ps; func FF hold +5.9 ps; shift met (hold +6.0 ps at FF); the crossings between the levels meet; every driver annotated | `flat-timing-13` |
-| port skew | 62.5 ps at SS (5% of the period) | 47.8 ps at SS on 2,497 port registers; clock slew 52.0 ps at TT (limit 60) on every register clock pin | `signoff-top-14` |
-| SLVT share | at most 28% at each level | slice 9.88%, top 7.12% | `util-slice-1`, `util-top-5` |
-| slice utilization | 54% at RTL freeze | 54.59% routed | `util-slice-1` |
-| static IR drop | 1% slice, 2% top | slice 0.32%; top VDD 1.37%, VSS 1.19% with each slice at 23.7 mW | `signoff-slice-8`, `signoff-top-14` |
-| DRC | no class of error beyond a stock block's | slice clean; top clean on the rules judged (M9 straps 2 um), 397 of 1,984 windows | `signoff-slice-8`, `signoff-top-14` |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | `make coverage` (CI) |
-| mutants | none surviving | one survivor at the top, equivalent at the ports (`runs/mutants-top.rst`) | `mutants-top-1` |
-| scan shift, routed netlists | every chain shifts | slice 4 chains; top 16 chains with 2 lockup latches at ring-clock skews of -4.5 to +4.5 ns | `scan-top-13` (`make checks` on `top-eco-13`) |
-| sign-off | SIGNOFF PASS at every level | slice SIGNOFF PASS; top SIGNOFF PASS | `signoff-slice-8`, `signoff-top-14` |
+| slice outline | 18,196 um² at most (frozen) | 18,196 um² | `make-signoff-3` (88bf762) |
+| slice setup and hold | met at SS and FF | setup +24.6 ps, hold +6.2 ps | `make-signoff-3` (88bf762) |
+| top setup and hold | met at SS and FF | setup +10.0 ps at SS, hold +6.3 ps at FF (`walk_rsp_data[4]` into the walker's response register), +21.8 ps at SS | `make-signoff-3` (88bf762) |
+| top slew and capacitance | 320 ps and the cells' limits | met at every corner: worst slew 0.306 ns at SS (pass-through station 2, bit 308), 0.280 ns at FF; capacitance met | `make-signoff-3` (88bf762) |
+| flat timing | met in func and shift at SS and FF | func SS setup +9.2 ps; func FF hold +5.9 ps; shift met (hold +6.0 ps at FF); the crossings between the levels meet; every driver annotated | `make-signoff-3` (88bf762) |
+| port skew | 62.5 ps at SS (5% of the period) | 47.8 ps at SS on 2,497 port registers; clock slew 52.0 ps at TT (limit 60) on every register clock pin | `make-signoff-3` (88bf762) |
+| SLVT share | at most 28% at each level | slice 9.88%, top 7.12% | `make-signoff-3` (88bf762) |
+| slice utilization | 54% at RTL freeze | 54.59% routed | `make-signoff-3` (88bf762) |
+| static IR drop | 1% slice, 2% top | slice 0.32%; top VDD 1.37%, VSS 1.19% with each slice at 23.7 mW | `make-signoff-3` (88bf762) |
+| DRC | no class of error beyond a stock block's | slice clean; top clean on the rules judged (M9 straps 2 um), 397 of 1,984 windows; slice 39 of 195 | `make-signoff-3` (88bf762) |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | `make-signoff-3` (88bf762); `make coverage` in CI |
+| mutants | none surviving | slice 30 of 30 caught; top 29 of 30, the survivor equivalent at the ports (`runs/mutants-top.rst`) | `make-signoff-3` (88bf762), `mutants-top-1` |
+| scan shift, routed netlists | every chain shifts | slice 4 chains; top 16 chains with 2 lockup latches at ring-clock skews of -4.5 to +4.5 ns | `make-signoff-3` (88bf762) |
+| sign-off | SIGNOFF PASS at every level | slice SIGNOFF PASS; top SIGNOFF PASS | `make-signoff-3` (88bf762) |
 
-The testbench figures come from `signoff run --only bench` in CI. The layout
-figures name their run in `runs/runs.csv`, and each run that decided
-something has a record in `runs/` (the latest: `runs/top-route-5.rst`). The
-top's figures come from the flow at 21c61cc and the ECO scripts at 3df4a8a
-(`top-eco-13`).
+The testbench figures come from `signoff run --only bench` in CI and from the
+bench group of `make-signoff-3`. The layout figures come from `make-signoff-3`,
+which ran the committed flow and ECO scripts of 88bf762 on a clean clone; the
+same figures were first measured on the hand-built runs (`signoff-slice-8`,
+`signoff-top-14`, `flat-timing-13`, `scan-top-13`, `util-top-5`). Every run
+is in `runs/runs.csv`, and each run that decided something has a record in
+`runs/`.
 The SRAM views are typical only, so every timing figure that involves an
 SRAM is an estimate.
 
 ## Open
 
-- `make signoff` from a clean clone has not run to its end (the top's
-  flow, ECO and sign-off, flat timing, scan and utilization are open in
-  `make-signoff-2`); `make handoff` on its databases and `signoff run
-  --release` at both levels have not run. Release 1.0 waits for them; the
-  whole run needs about 5 hours 20 minutes on 8 threads.
 - Six pass-through crossings that round 3 of the top ECO found with no row
   within 30 um of their midpoint read 0.283 to 0.306 ns at SS against the
-  0.32 ns limit (`top-eco-13`'s own extraction; sign-off's worst is 0.306
-  ns). A top route with a row for each crossing would leave more margin.
-- The budgets table and the bus plan in `doc/` still give the figures of
-  `top-route-2`.
+  0.32 ns limit (sign-off's worst is 0.306 ns, `make-signoff-3`). They meet
+  the limit; a top route with a row for each crossing would leave more margin.
+- The budgets table shows the top overrunning its share of eight port groups
+  at SS and six at FF (`budgets-3`). Every pin closes in total with the
+  slice's slack, and flat timing meets across every boundary, but the
+  budgets in the slice's constraints were not rebalanced to match.
+- The project's clock-skew script groups port registers in its own way, and
+  its figures (`clock-skew-top-3`) have not been reconciled with sign-off's
+  port-skew check, which passes.
+- In the clean clone sign-off has no locked limits at hand, so its lock
+  group is not applicable there; the lock was compared on the working copy
+  of the same commit (LOCK PASS).
+- The GDS files are not repeatable byte for byte between runs, while the
+  databases are; the hand-off manifest ties each GDS to its run.
+- A fresh OpenROAD session on the ECO-written top database made detailed
+  route read 2.8 million violations and crash, so the ECO's last round runs
+  in its own session; the cause was not looked into.
 
 ## Tools
 
