@@ -278,7 +278,8 @@ figure that is still open.
        each; a grid-only analysis with sign-off's powers read 1.33%.
        ``signoff-top-3`` no longer shows the spine, but now counts each
        slice's own 23.7 mW and reads VDD 5.43% and VSS 5.25% at the slices'
-       pins; open, see ``top-ir-2.rst``.
+       pins; open, see ``top-ir-2.rst``. ``make-signoff-3``: VDD 1.37%,
+       VSS 1.19% (limit 2%).
    * - R9
      - 252 pins over the slew limit on the 300 um pass-through hop.
      - A placed repeater bank, one ``BUFx6f`` per bit at its bit's row in the
@@ -286,7 +287,8 @@ figure that is still open.
        20% margin on the flow's extraction.
      - ``signoff-top-3`` on ``top-route-2``: the hop is clean. Open: 317
        pins at SS, worst 0.716 ns on the segment from the ``pt_in`` pins to
-       station 1, and the lockup latch's clock pin.
+       station 1, and the lockup latch's clock pin. ``make-signoff-3``: no
+       pin over the limit, worst 0.306 ns at SS.
    * - R10
      - Setup -33.1 ps from ``u_slice_7/lookup_ready``, which flat timing read
        33 ps better.
@@ -332,14 +334,16 @@ figure that is still open.
      - ``top-route-2``: 29 of 60 groups moved. ``signoff-top-3``: 2 of 2,496
        port registers over (96.1 ps), was 8 (84.6 ps); the synchronizer's
        clock slew is within the limit. Table-line group skew 144.9 to 46.9 ps
-       (``clock-skew-top-2``).
+       (``clock-skew-top-2``). ``make-signoff-3``: 0 of 2,497 over, worst
+       47.8 ps.
    * - R16
      - The shift constraints' hold cut and the lockup latch were not run
        again at the top.
      - Shift timing at SS and FF on the routed top.
      - ``signoff-top-3``: shift hold at SS passes; at FF only the lockup
        latch misses (-46.0 ps, open). ``flat-timing-5``: shift hold -8.0 ps
-       at FF on one slice-to-top crossing (open).
+       at FF on one slice-to-top crossing (open). ``make-signoff-3``: shift
+       hold +6.3 ps at FF in sign-off and +6.0 ps in flat timing.
    * - R17
      - Two top mutants survived: the clock of one gated FIFO entry inverted,
        and the configuration's ``ring_ack`` stuck at 0.
