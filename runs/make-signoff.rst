@@ -175,3 +175,19 @@ On the same clone and databases, after ``make signoff``: ``make handoff``
 (``budgets-3``), ``make bus-plan`` (``bus-plan-3``, whose table names the database's run) and ``make clock-skew
 LEVEL=ganymede_atu`` (``clock-skew-top-3``), with the tables written outside
 the clone so that the manifest names the commit without local changes.
+
+Release runs on the same databases, in the clean clone after ``make
+signoff`` (``signoff run signoff/NAME.toml --release``)::
+
+  atu_slice     -j 6, 16:54 to 17:07 UTC (beside top-final)
+    SIGNOFF PASS atu_slice: 28 passed; not applicable: lock, frozen,
+    antenna, rebuilt, levels, faults
+  ganymede_atu  -j 8, 20:25 to 21:09 UTC
+    PASS  drc          3 of 3 items passed, 2675 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ganymede_atu: 29 passed; not applicable: lock, frozen,
+    antenna, rebuilt, faults
+
+Both reports mark the run as a release run with nothing left out, and
+``signoff/pending`` holds no row, so nothing was open. The figures are those
+of the whole runs above.

@@ -108,3 +108,4 @@ budgets-3,both,make budgets on make-signoff-3: every pin closes in total (setup 
 clock-skew-top-3,ganymede_atu,make clock-skew on make-signoff-3's top,,,,,,,make-signoff.rst
 bus-plan-3,ganymede_atu,make bus-plan on make-signoff-3's top: 11 buses and 82 segments; every segment meets setup and hold,,,,,,,make-signoff.rst
 release-slice-1,atu_slice,signoff run --release (whole) on make-signoff-3's slice: SIGNOFF PASS (28 passed),24.6,0.0,6.2,,0,3999,make-signoff.rst
+release-top-1,ganymede_atu,signoff run --release (whole) on make-signoff-3's top: SIGNOFF PASS (29 passed),10.0,,6.3,,0,8480,make-signoff.rst

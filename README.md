@@ -23,8 +23,11 @@ netlists, the four-state reset check, and utilization with the SLVT share.
 Every sign-off figure equals the one recorded in `runs/signoff.csv` from the
 hand-built runs (`signoff-slice-8`, `signoff-top-14`). The hand-off views
 were written by `make handoff` on that clone (`handoff-2`, manifest in
-`runs/handoff-2.rst`). Stage times and verdicts are in
-`runs/make-signoff.rst`.
+`runs/handoff-2.rst`). `signoff run --release` on the same databases passes at both
+levels (`release-slice-1`, `release-top-1`). Stage times and verdicts are in
+`runs/make-signoff.rst`. The commits after 88bf762 change only this file,
+`doc/` and `runs/`, so the RTL, constraints, flow and sign-off configuration
+of this release are the ones that run built.
 
 **RTL freeze.** The RTL is frozen as it stands at the commit that declares
 the freeze ("RTL freeze" in its message); no RTL file has changed since
@@ -54,6 +57,7 @@ channels between slices are 10 um.
 | mutants | none surviving | slice 30 of 30 caught; top 29 of 30, the survivor equivalent at the ports (`runs/mutants-top.rst`) | `make-signoff-3` (88bf762), `mutants-top-1` |
 | scan shift, routed netlists | every chain shifts | slice 4 chains; top 16 chains with 2 lockup latches at ring-clock skews of -4.5 to +4.5 ns | `make-signoff-3` (88bf762) |
 | sign-off | SIGNOFF PASS at every level | slice SIGNOFF PASS; top SIGNOFF PASS | `make-signoff-3` (88bf762) |
+| release | `signoff run --release` passes at every level | slice SIGNOFF PASS; top SIGNOFF PASS; nothing pending | `release-slice-1`, `release-top-1` on `make-signoff-3`'s databases (88bf762) |
 
 The testbench figures come from `signoff run --only bench` in CI and from the
 bench group of `make-signoff-3`. The layout figures come from `make-signoff-3`,
