@@ -16,9 +16,8 @@ set_multicycle_path -hold 7 -from [get_ports scan_en]
 set_max_delay 10000 -from [get_ports scan_en] -to [get_clocks ring_clk]
 
 # The slices' fast timing view gives a clock-to-output 16 to 24 ps above the
-# routed slice's earliest arrival (make view-check VIEW_CORNER=ff: 0.911 to
-# 0.921 of the view's table, with the slice's own 5% early derate), so with
-# the 5% early derate above alone the flow's hold repair would read the
-# slices' outputs up to 12 ps late. A 10% early derate on the slices' arcs
-# covers that; sign-off's own constraints keep 5%.
+# routed slice's earliest arrival, so with the 5% early derate above alone
+# the flow's hold repair would read the slices' outputs up to 12 ps late. A
+# 10% early derate on the slices' arcs covers that, while sign-off's own
+# constraints keep 5%.
 set_timing_derate -early -cell_delay 0.90 [get_cells u_slice_*]

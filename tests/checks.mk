@@ -134,7 +134,8 @@ $(SCAN_DIR)/slice/scan_shift: $(SCAN_DIR)/slice/atu_slice.v $(SCAN_DIR)/cells.v 
 
 # At the top each slice is a shift register a chain, of the length and
 # inversion counted in the slice netlist, which scan-shift-slice simulates.
-# With the eight slice netlists in, Verilator took nine minutes over the top.
+# The slice netlists stay out because Verilator takes minutes over the top
+# with all eight in.
 $(SCAN_DIR)/top/atu_slice_chains.v: $(SCAN_DIR)/slice/atu_slice.v $(SCAN_DIR)/slice/chains.args tests/scan/slice_chain_model.tcl
 	@mkdir -p $(@D)
 	@tclsh tests/scan/slice_chain_model.tcl $< $(SCAN_DIR)/slice/chains.args $@

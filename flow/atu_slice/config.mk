@@ -53,9 +53,9 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/atu_slice/after_global_place.tcl
 export PRE_CTS_TCL = $(PROJECT_FLOW)/atu_slice/clock.tcl
 export POST_CTS_TCL = $(PROJECT_FLOW)/atu_slice/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# The tree's default rule for its root nets made global route stop on them
-# (GRT-0229, 2,622 uses of one gcell edge where the 20 order-buffer trees
-# overlap), so the tree is built with the default wire rule throughout.
+# The tree is built with the default wire rule throughout. Its own rule for
+# root nets overfills the gcell edges where the 20 order-buffer trees
+# overlap, and global route stops there (GRT-0229).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
 
 # Repair margins in ps. Hold inside a block reads a few ps worse in flat

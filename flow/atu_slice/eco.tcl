@@ -39,8 +39,8 @@ for {set chain 0} {$chain < 4} {incr chain} {
 global_connect
 
 # Slew first, then setup with a few ps to spare, then hold again. Sign-off's
-# own extraction read slews up to 12% over the limit on nets that the
-# flow's left just under it, so slew is repaired with 20% to spare.
+# own extraction reads slews up to 12% over the limit on nets that the
+# flow's leaves just under it, so slew is repaired with 20% to spare.
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 4 -skip_last_gasp
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
@@ -48,8 +48,8 @@ repair_timing -hold -hold_margin 6
 
 eco_route 1
 
-# The first round sized the new buffers on wire-load estimates, and one of
-# them came out 38% over the slew limit once routed. With the round's own
+# The first round sizes the new buffers on wire-load estimates, and a routed
+# net can come out well over the slew limit. With the round's own
 # extraction, slew and capacitance are repaired once more.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -61,8 +61,8 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
 
 # Drivers that still leave a load over its slew limit on these parasitics
-# take the next stronger cell of their kind. Sign-off found two single-load
-# OR3x1 nets at 0.35 ns that repair_design left alone.
+# take the next stronger cell of their kind, since repair_design leaves some
+# single-load nets over the limit.
 set upsized [eco_upsize_slew_drivers]
 utl::info FLW 7091 "ECO round 2: $upsized drivers of slew misses upsized."
 eco_route 2

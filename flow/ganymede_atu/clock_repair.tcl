@@ -1,8 +1,8 @@
 # After the tree: scan chains by leaf, port budgets against the tree's mean
 # arrival, then setup and hold repair
 
-# Chains again, now that the leaves are known. Stitched at placement, a hop
-# between two leaves took a hold buffer on most of the 8,000 top flops.
+# Chains again, now that the leaves are known, since a hop between two
+# leaves takes a hold buffer
 source $::env(PROJECT_FLOW)/ganymede_atu/scan_chains.tcl
 source $::env(PROJECT_FLOW)/lib/scan_restitch.tcl
 top_scan_stitch 1
@@ -10,8 +10,8 @@ utl::info FLW 7054 "Stale buffers removed after the restitch: [remove_dangling_b
 
 # The constraints written at placement count the port budgets from an ideal
 # clock edge, while the registers now see about 640 ps of tree at SS, so
-# every input port showed that much hold to repair. Read again, the budgets
-# count from the mean arrival.
+# every input port would show that much hold to repair. Read again, the
+# budgets count from the mean arrival.
 set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC)
 set_propagated_clock [all_clocks]
@@ -22,15 +22,14 @@ estimate_parasitics -placement
 # tree) are re-clocked, a group at a time, from a buffer of their own on
 # the ungated leaf that brings them nearest the mean. A gated register
 # moves with its clock gate, so the gate is re-clocked instead. Only leaves
-# are used: a buffer on a trunk net slowed every leaf below it.
+# are used, since a buffer on a trunk net slows every leaf below it.
 source $::env(PROJECT_FLOW)/lib/clock_branches.tcl
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-# The flops at the ends of the top's scan chains count as port registers too:
-# sign-off's port skew takes them in (u_host_tables.g_host[14].base_value[20],
-# the last flop of chain 10, was 96.1 ps late in signoff-top-3). The walk
-# goes through 6 cells, and the mean below is that of the port registers
-# alone; the ECO measures both as sign-off does (flow/ganymede_atu/eco_clocks.tcl).
+# The flops at the ends of the top's scan chains count as port registers
+# too, since sign-off's port skew takes them in. The walk goes through 6
+# cells, and the mean below is that of the port registers alone; the ECO
+# measures both as sign-off does (flow/ganymede_atu/eco_clocks.tcl).
 source $::env(PROJECT_FLOW)/lib/port_registers.tcl
 set port_registers [top_port_registers 6]
 

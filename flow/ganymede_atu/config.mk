@@ -49,23 +49,19 @@ export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(PROJECT_FLOW)/ganymede_atu/pdn.tcl
 export MAX_ROUTING_LAYER = M7
 
-# Repair with the margins that sign-off's extraction needs: with none, the
-# routed top (top-route-2) had 1,036 slew misses against a 20% margin, and
-# their repair in the ECO broke the routed spine (top-eco-3). At 20%,
-# top-route-3 had 157 pins over 80% of the limit at global route and 1,079
-# after detailed route (17 and 138 over the limit itself): the routed wires
-# read at least a quarter slower than global route's estimate, so slew is
-# repaired there to 65% of the limit
+# Repair margins for sign-off's extraction. The routed wires read at least a
+# quarter slower than global route's estimate, so slew is repaired there to
+# 65% of the limit.
 export SLEW_MARGIN = 35
 export CAP_MARGIN = 10
-# Setup repair keeps the buffers that slew repair placed: at global route in
-# top-route-3 it removed the repeater of a scan_in wire into slice 0, which
-# left 1.6 ns of slew at the slice's pin and a 233 ps setup miss
+# Setup repair keeps the buffers that slew repair placed. Without its
+# repeater a long wire into a slice leaves a large slew at the slice's pin
+# and a setup miss behind it.
 export SKIP_BUFFER_REMOVAL = 1
 
-# Placement: the placer's routability mode inflated the spine's cells
-# fourfold and did not converge in 4,000 iterations, so congestion is judged
-# by global route instead
+# Placement: the placer's routability mode inflates the spine's cells
+# fourfold and does not converge, so it is off and congestion is judged by
+# global route instead
 export PLACE_DENSITY = 0.55
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/ganymede_atu/after_global_place.tcl

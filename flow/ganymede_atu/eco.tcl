@@ -8,11 +8,10 @@ set block [ord::get_db_block]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
-# Nets that the repairs change or add are estimated from placement; the rest
-# keep the extracted parasitics. With no source set the repairs read every
-# new net with no wire at all (EST-0027 in top-eco-8, whose round 2 ended at
-# +12.2 ps setup where sign-off read -32.2 ps). A full placement estimate
-# ahead of the extracted parasitics stopped the first repair after the clock
+# Nets that the repairs change or add are estimated from placement, and the
+# rest keep the extracted parasitics. With no source set the repairs read
+# every new net with no wire at all (EST-0027). A full placement estimate
+# ahead of the extracted parasitics stops the first repair after the clock
 # edits (EST-0104, inconsistent parasitics state), so only the source is set.
 est::set_parasitics_src placement
 source $::env(PROJECT_FLOW)/lib/eco.tcl
@@ -52,22 +51,15 @@ eco_clock_sinks 1 55.0 0
 repair_design -slew_margin 20 -cap_margin 10
 
 # The pass-through crossings over slices 0 and 3 have no row for a repeater,
-# so repair leaves their wires as they are (8 to 9 pins over the slew limit
-# at SS in signoff-top-8 and signoff-top-9). Routing the station 1 nets that
-# read over 80% of the limit again at twice the width and spacing on M6 and
-# M7 (top-eco-9) did not help: the router moved u_pt_in_driver_464_net from
-# M6 to M3 to M5 jogs and M4 in the north margin (still 0.347 ns), and
-# sign-off's routing check found 24 spacing violations on the widened nets.
-# It is not done; see signoff/pending.
+# so repair leaves their wires as they are. They are not routed again wider
+# and further apart, because the router then takes them off M6 with no gain
+# in slew and the widened nets break the spacing rules.
 
-# Flat timing read paths from a slice's outputs up to 5 ps worse than the
-# top did on the slices' views (flat-timing-7: -4.9 ps from
-# u_slice_7/lookup_ready into u_ingress.main_hdr[105], met at the top), so
-# setup is repaired with 10 ps to spare
+# Flat timing reads paths from a slice's outputs up to 5 ps worse than the
+# top does on the slices' views, so setup is repaired with 10 ps to spare
 repair_timing -setup -setup_margin 10 -skip_last_gasp -skip_buffer_removal
 # Hold repair alone may use the HB delay cells. Left free, the next round's
-# slew repair took them as repeaters (top-eco-5: 294 HB1xp67, 365 ps of slew
-# behind one and -204 ps flat).
+# slew repair takes them as repeaters.
 set delay_cells [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 6
@@ -83,18 +75,15 @@ foreach corner $::env(CORNERS) {
 }
 est::set_parasitics_src placement
 global_route -start_incremental
-# The second round moves only clear outliers, since the mean moved by up to
-# 15 ps between the flow's extraction and the round's own (top-eco test on
-# top-route-4's copy)
+# The second round moves only clear outliers, since the mean moves by up to
+# 15 ps between the flow's extraction and the round's own
 set clock_moves [expr {[eco_port_clocks 2 50.0 0] + [eco_clock_sinks 2 55.0 0]}]
 repair_design -slew_margin 20 -cap_margin 10
 set upsized [eco_upsize_slew_drivers]
 repair_timing -setup -setup_margin 10 -skip_last_gasp -skip_buffer_removal
-# This round's clock moves add wire that its hold repair does not see (no
-# extraction follows before the final one): in top-eco-10 a buffer fed from
-# the walker response gate's delay chain in this round left 32 response
-# registers 5.7 ps short of hold at FF, where the same registers met with
-# 6 ps of margin in top-eco-9. Hold is repaired here with 14 ps to spare.
+# This round's clock moves add wire that its hold repair does not see, as no
+# extraction follows before the final one. Hold is therefore repaired here
+# with 14 ps to spare.
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 14
 set_dont_use $delay_cells

@@ -1,11 +1,8 @@
 # Port clock repair on the routed top, on its extracted parasitics
 #
 # The tree step judges the port registers' clock arrivals on placement
-# estimates. On the routed top-route-4 the egress port registers of channels
-# 1 and 3 arrived 82 ps before the mean at SS although the tree step had
-# them within 40 ps, and ten port registers (u_walker.response_id,
-# u_host_tables.g_host[2].base_value) came 63 to 76 ps after it against
-# sign-off's 62.5. Here each group of port registers more than the threshold
+# estimates, and once routed some of them fall outside sign-off's 62.5 ps of
+# the mean. Here each group of port registers more than the threshold
 # off the mean, measured on the loaded parasitics, is moved as a whole:
 #   its clock gate, or up to eight registers of an ungated leaf, go to
 #   another buffered clock net of the same gate or port that passes within
@@ -18,25 +15,20 @@
 # Each move is predicted from the measured arrivals (the other net's arrival
 # at its pin nearest the moved pins against the moved pins' own, or 20 ps a
 # BUFx2) and taken only where it brings the group's worst register at least
-# 5 ps nearer the mean. The prediction took the other net's buffer output
-# until top-eco-8, where 7 registers joined net29162 for 11.3 ps predicted
-# and read 78.7 ps late at its far end. The next round's extraction measures
-# the moves, and repeats the step.
+# 5 ps nearer the mean. The other net's buffer output is not used for the
+# prediction, since a pin at the far end of the net arrives much later. The
+# next round's extraction measures the moves, and repeats the step.
 # An early group whose registers miss setup by the flow's margin moves from
-# 20 ps off the mean: the egress port registers of channels 1 and 3 sat 40 to
-# 49 ps early and missed setup by 32.2 ps in signoff-top-8, under the
+# 20 ps off the mean, since such a group can miss setup while under the
 # thresholds of both rounds.
-# Moves one or two levels up the tree, to the net above a leaf buffer, were
-# tried and are not made: in top-eco-7 (and a test on top-route-4's copy)
-# groups moved there behind a BUFx4 came out 121 to 143 ps late against a
-# prediction of 10, and registers hung on a trunk read 300 to 400 ps of
-# clock slew.
+# Moves one or two levels up the tree, to the net above a leaf buffer, are
+# not made. Groups moved there come out far later than predicted, and
+# registers hung on a trunk read several hundred ps of clock slew.
 # The registers' latencies and their mean are the SDC helper's (the mean of
 # all registers on clk at SS, each midway between early and late, as the
 # port budgets count them), not the mean of the port registers alone, which
-# the tree step takes and which read 20 ps later in top-route-4. Port
-# registers are found through up to 60 cells: sign-off counted 2,497 there,
-# and the tree step's walk of 6 cells 2,282.
+# the tree step takes. Port registers are found through up to 60 cells, as
+# sign-off finds them, where the tree step's walk stops at 6.
 # Needs clock_branches.tcl, port_registers.tcl and the SDC helper.
 
 proc eco_pin_arrival { name } {
@@ -94,9 +86,7 @@ proc eco_clock_nets { } {
 
 # Arrival (ps, flow's view) at the pin of net nearest x y, the driver left
 # out; empty where that pin's slew is over the limit below, since pins added
-# to a net already that slow arrive later than it does (top-eco-8: 7
-# registers hung on net29162, whose leaf buffer input read 80 ps of slew,
-# came out 78.7 ps late and at 245 ps of clock slew)
+# to a net already that slow arrive later than it does
 set ::eco_join_slew_limit 45.0
 proc eco_nearest_pin_arrival { net x y } {
   set nearest 1e18
@@ -154,9 +144,7 @@ proc eco_net_distance { points x y } {
 # A pin joins another clock net only within this distance of it
 set ::eco_clock_reach 25.0
 # A leaf buffer's input, one pin, may join a net up to this far (um), and
-# its prediction adds this delay a micron of the new branch (ps/um): net29162
-# took 23.5 ps over the 60 um from its repair buffer to clkbuf_leaf_119 in
-# top-route-5
+# its prediction adds this delay a micron of the new branch (ps/um)
 set ::eco_feed_reach 80.0
 set ::eco_feed_wire_delay 0.4
 
@@ -183,8 +171,7 @@ proc eco_delay_chain { feed count x y tag loads } {
 }
 
 # Whether a net drives only clock buffers and gates (not a leaf): a leaf
-# buffer fed from another leaf would put a buffer stage in series (a dry run
-# chose clknet_leaf_2 to feed clkbuf_leaf_4)
+# buffer fed from another leaf would put a buffer stage in series
 proc eco_feeds_only_buffers { net } {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -334,8 +321,7 @@ proc eco_port_clocks { round threshold dry_run } {
     # each moved pin against that pin's own arrival
     # Only a gate or a few registers move so, and a net takes at most 8 new
     # pins in a round, since a net that takes a whole leaf's load arrives
-    # later than its buffer's output says (five groups of 8 to 20 registers
-    # chose one net on top-route-5)
+    # later than its buffer's output says
     set feed_driver [$feed getFirstOutput]
     if {$feed_driver ne "NULL" && [llength $pins] <= 8} {
       set source [clock_root $feed 1]
@@ -397,10 +383,9 @@ proc eco_port_clocks { round threshold dry_run } {
     # A leaf whose registers are all in the group: its buffer's input moves
     # to another buffered net of the same gate or port within 80 um of the
     # buffer, predicted by that net's arrival at its pin nearest the buffer
-    # and the new wire against the buffer input's own. The 7 walker response registers of
-    # clknet_leaf_119 read 79 ps late in top-route-5 because their leaf
-    # buffer hangs 60 um from a repair buffer on a long clock wire (771.6 ps
-    # at its input, 717 to 730 ps at the other leaf buffers' inputs).
+    # and the new wire against the buffer input's own. This serves a leaf
+    # whose buffer hangs far from a repair buffer on a long clock wire, so
+    # that all of its registers arrive late.
     if {$kind eq "leaf" && [eco_whole_leaf $anchor $members]} {
       set leaf_buffer [[$anchor getFirstOutput] getInst]
       set buffer_input [clock_input $leaf_buffer]
@@ -486,11 +471,9 @@ proc eco_port_clocks { round threshold dry_run } {
   return $moved
 }
 
-# Register clock pins over the clock slew limit. In top-route-4 one arbiter
-# register of egress channel 3 hung on a leaf 133 um away (clkbuf_leaf_73,
-# the station 2 registers' leaf) and read 151 ps of slew at TT against 60,
-# and 16 ingress skid registers read 65 to 76 ps at the far ends of their
-# gated leaves. For a pin over the limit on a net that a buffer drives:
+# Register clock pins over the clock slew limit, which the tree leaves on
+# registers far from their leaf buffer or at the far ends of gated leaves.
+# For a pin over the limit on a net that a buffer drives:
 #   it moves to the nearest other buffered clock net below the same gate or
 #   port that arrives, at its pin nearest the moving pin, from 15 ps before
 #   its own buffer's output to 15 ps after it or as late as the pin itself,
@@ -626,9 +609,8 @@ proc eco_clock_sinks { round limit dry_run } {
       # Another net of the same gate or port within 80 um (a buffer input is
       # one pin), whose nearest pin with the new buffer (20 ps) and its wire
       # (0.4 ps/um) arrives no earlier than 15 ps before
-      # this net's buffer and no later than the pins do now: the walker's
-      # response_err register hangs alone 155 um from its buffer
-      # (net29162, 126 ps of slew at SS in top-route-5)
+      # this net's buffer and no later than the pins do now. This serves a
+      # register that hangs alone far from its buffer.
       set latest [expr {$arrival + 15.0}]
       foreach iterm $left {
         set latest [expr {max($latest, [eco_pin_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"])}]
@@ -658,9 +640,7 @@ proc eco_clock_sinks { round limit dry_run } {
       if {$feed eq "" && [llength $left] == 1} {
         # A lone register at the far end of a long clock wire gets a small
         # buffer of its own beside it, on the same net: its pin's slew is
-        # then the buffer's, for about 15 ps more latency (signoff-top-9:
-        # u_walker.response_err at 106.2 ps of clock slew at TT, alone on
-        # net29162 155 um from its buffer)
+        # then the buffer's, for about 15 ps more latency
         utl::info FLW 7107 [format "ECO round %d: clock pin over %.0f ps of slew on %s, with no other clock net within reach, gets a BUFx4 of its own beside it." \
           $round $limit $name]
         incr changes

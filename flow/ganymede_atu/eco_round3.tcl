@@ -3,16 +3,13 @@
 # then setup and hold, all on this round's own extraction.
 #
 # Round 2 moves clock pins and then repairs hold on wire estimates, with no
-# extraction before the final one. In top-eco-12 a buffer that it fed from
-# the walker response gate's delay chain left walk_rsp_data[16] into
-# u_walker.response_data[16] 5.6 ps short of hold at FF (signoff-top-12),
-# though that round repaired hold with 14 ps to spare. This round moves no
-# clock and repairs on the extracted parasitics of every net.
+# extraction before the final one, so a clock move can still cost hold
+# beyond its 14 ps margin. This round moves no clock and repairs on the
+# extracted parasitics of every net.
 #
-# It runs in the ECO's session: the detailed router, started afresh on the
-# ECO's written database (a separate stage, tried first), read 2.8 million
-# violations in its first pass and stopped on broken nets that the ECO had
-# not touched (checkConnectivity on scan_in[3]).
+# It runs in the ECO's session, because the detailed router started afresh
+# on the ECO's written database stops on broken nets that the ECO did not
+# touch.
 
 # The process corner for extraction was defined for round 1's extraction
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -24,15 +21,12 @@ est::set_parasitics_src placement
 global_route -start_incremental
 
 # Long two-pin nets whose load reads over 85% of the slew limit on this
-# extraction. After round 2 (signoff-top-12, 6 pins over 0.32 ns at SS) they
-# are the pass-through's crossings: from the pt_in drivers over slice 0 to
-# station 1 (u_pt_in_driver_464_net: 137 um of M6 with 61 um of M3 and M5
-# jogs, 3.8 kOhm, 0.345 ns) and from station 2's channel to the pt_out
-# repeaters, which the router took through the channel between the rows on
-# M4 (net36414, 0.357 ns at wire17495/A). Where a row lies within 30 um of
-# the net's midpoint (the margin north of the outer columns, or the channel
-# between the rows), a repeater goes there and each half of the crossing is
-# routed again; the rest are listed and left.
+# extraction. After round 2 they are the pass-through's crossings, from the
+# pt_in drivers over slice 0 to station 1 and from station 2's channel to
+# the pt_out repeaters. Where a row lies within 30 um of the net's midpoint
+# (the margin north of the outer columns, or the channel between the rows),
+# a repeater goes there and each half of the crossing is routed again. The
+# rest are listed and left.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set eco_slew_limit [expr {0.85 * 320.0}]
@@ -99,8 +93,8 @@ foreach net [$block getNets] {
     incr eco_left
     continue
   }
-  # insert_buffer stopped a first try with a segmentation fault while naming
-  # its cell, so the repeater is made as the clock ECO makes its buffers
+  # The repeater is made as the clock ECO makes its buffers, since
+  # insert_buffer can crash here while naming its cell
   lassign $best px py
   set repeater [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] eco_crossing_$eco_repeated]
   set out [odb::dbNet_create $block eco_crossing_${eco_repeated}_net]

@@ -2,14 +2,13 @@
 # before global route and before the ECO's incremental route
 #
 # The 5 um margins north and south of the outer columns' slices hold no row.
-# In top-route-4 the global router took 37 pass-through bits from the pt_in
-# pins along the north margin on M4 (142 um), not over slice 0 on M6, and
-# those reached station 1 at up to 0.372 ns against 0.32 at SS. Over the
-# outer columns the margins give the cell layers no capacity, so these runs
-# stay on M6 over the slices, as the pass-through and the walker's response
-# bus were planned. Region adjustments do not persist in the database, so
-# they are set in the session that routes (a first try at floorplan, in the
-# global route settings, was lost by the global route stage).
+# Given capacity there, the global router takes pass-through bits along the
+# north margin on the cell layers instead of over the slices on M6, and they
+# reach station 1 over the slew limit at SS. Over the outer columns the
+# margins give the cell layers no capacity, so these runs stay on M6 over
+# the slices, as the pass-through and the walker's response bus were
+# planned. Region adjustments do not persist in the database, so they are
+# set in the session that routes.
 foreach {x0 x1} {11.0 149.5 462.2 600.6} {
   foreach {y0 y1} {314.3 319.2 0.0 4.9} {
     foreach layer {M2 M3 M4 M5} {

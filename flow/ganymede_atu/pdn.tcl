@@ -26,19 +26,18 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
 
 # Sign-off feeds each slice's current into the middle row of its M5 straps,
-# and the old 21.6 um M7 and 1.6 um M8 and M9 every 25 um left 5.4% there
-# against the top's 2%. M7 comes every 5.4 um (its signals use under 2% of
-# its tracks) and M8 every 12.5 um at its 2 um maximum width (M8.W.5).
+# and the drop there must stay within the top's 2%. M7 comes every 5.4 um
+# (its signals use under 2% of its tracks) and M8 every 12.5 um at its 2 um
+# maximum width (M8.W.5).
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 5.4 -offset 4.0
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.6 -pitch 12.5 -offset 6.0
 
-# M9 is at most 2 um wide too (M9.W.5; the 8 um straps of top-route-4 broke
-# it), and 1 um apart at that width (M9.S.8). Its straps are 2 um wide and
-# alternate between the rails every 3.125 um, so that each rail has a strap
-# every 6.25 um and M9 keeps 16 um of metal in each 25 um, as the 8 um straps
-# had. Four stripe commands per rail at 3 um offsets, to make bundles, came
-# out with half their straps missing, so one command makes them all. A bump
-# covers two or three straps of its rail, and flow/lib/bumps.tcl feeds each.
+# M9 is at most 2 um wide too (M9.W.5), and 1 um apart at that width
+# (M9.S.8). Its straps are 2 um wide and alternate between the rails every
+# 3.125 um, so that each rail has a strap every 6.25 um and M9 keeps 16 um
+# of metal in each 25 um. One command makes them all, since several stripe
+# commands per rail at small offsets lose half their straps. A bump covers
+# two or three straps of its rail, and flow/lib/bumps.tcl feeds each.
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 4.5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

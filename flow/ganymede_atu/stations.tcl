@@ -2,9 +2,9 @@
 
 # Station bit b stands in the row nearest to the pin of bit b, so the 577
 # wires of each segment run straight along M6 over the north row. Left to
-# the placer, the stations bunched in part of the channel and the bundle
-# overflowed M6 between them. Two flops share a row, and the rest of the row
-# is left for their inverters and for repair.
+# the placer, the stations would bunch in part of the channel and the bundle
+# would overflow M6 between them. Two flops share a row, and the rest of the
+# row is left for their inverters and for repair.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set flops_per_row 2
@@ -108,7 +108,7 @@ foreach {prefix pin_prefix west_column} {u_pt_station_1 pt_in 0 u_pt_station_2 p
 
 # Repeaters on the 300 um hop from station 1 to station 2, one per bit in the
 # channel between slices 1 and 2, halfway along the hop. The hop has no rows
-# under it elsewhere, and left to repair its wires missed the slew limit.
+# under it elsewhere, and left to repair its wires miss the slew limit.
 # They are kept from the buffer removal at the start of global placement.
 set buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
 set repeaters [dict create]
@@ -130,11 +130,11 @@ place_beside_pins $repeaters pt_out $x0 [expr {$x0 + $channel}] 2 "pass-through 
 
 # Drivers at both ends of the pass-through, one BUFx12f per bit. From the
 # pt_in pins to station 1 and from station 2 to the pt_out pins each wire
-# crosses a whole slice (140 um), where no row can take a repeater; left to
-# the port buffer and the station's own inverter, these wires missed the slew
-# limit at SS in signoff-top-3 (0.716 ns at station 1). The input drivers
-# stand in the west margin beside their pins, the output drivers beside
-# station 2, so that each crossing is driven by a strong buffer at its start.
+# crosses a whole slice (140 um), where no row can take a repeater. Left to
+# the port buffer and the station's own inverter, these wires miss the slew
+# limit at SS. The input drivers stand in the west margin beside their pins,
+# the output drivers beside station 2, so that each crossing is driven by a
+# strong buffer at its start.
 set driver_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 proc pass_through_bits {} {
   set bits [dict create valid {}]

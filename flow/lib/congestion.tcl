@@ -3,8 +3,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(REPORT_STAGE).odb $::env(REPORT_STAGE).sdc
 source $::env(FASTROUTE_TCL)
-# Five rounds of rip-up are enough for the overflow figures and the map;
-# the top's spine took minutes a round and was still crowded after twenty
+# Five rounds of rip-up are enough for the overflow figures and the map.
+# More rounds take minutes each on the top's spine and do not clear it.
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_$::env(REPORT_STAGE).rpt \
   -allow_congestion -congestion_iterations 5 -verbose
 estimate_parasitics -global_routing

@@ -243,9 +243,8 @@ proc scan_lockup_latches { clock_ports } {
     $si connect $output_net
 
     # Beside the launching flop, whose clock net it shares, for detailed
-    # placement to legalize. Placed by the capturing flop after the tree, its
-    # clock pin hung on a long wire from the launching leaf, at 0.57 ns of
-    # slew and 46 ps of hold.
+    # placement to legalize. By the capturing flop its clock pin would hang
+    # on a long wire from the launching leaf once the tree is built.
     lassign [$launch getLocation] x y
     $latch setOrient [$launch getOrient]
     $latch setLocation [expr {$x + [[$launch getMaster] getWidth]}] $y
