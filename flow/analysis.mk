@@ -107,9 +107,10 @@ budgets_run = BUDGETS_STEP=$(1) BUDGETS_CORNER=$(2) BUDGETS_OUT=$(3) BUDGETS_CHE
 # fails as well.
 budgets_corners = status=0; pids=; \
   $(foreach corner,$(2),( $(call budgets_run,slice,$(corner),$(1),$(3),$(4)) \
+    && $(call budgets_run,slack,$(corner),$(1),$(3),$(4)) \
     && $(call budgets_run,top,$(corner),$(1),$(3),$(4)) ) & pids="$$pids $$!"; ) \
   for pid in $$pids; do wait $$pid || status=1; done; \
-  for log in $(foreach corner,$(2),slice_$(corner) top_$(corner)); do \
+  for log in $(foreach corner,$(2),slice_$(corner) slack_$(corner) top_$(corner)); do \
     grep -q '^BUDGETS DONE' $(1)/$$log.log 2>/dev/null && continue; status=1; \
     grep -h '^BUDGETS FAIL' $(1)/$$log.log 2>/dev/null \
       || echo "BUDGETS FAIL: $$log did not run to its end (see $(1)/$$log.log)"; \
@@ -121,6 +122,15 @@ budgets:
 	$(call budgets_corners,$(BUDGETS_DIR),ss ff,$(BUDGETS_TOP_SPEF),$(BUDGETS_TOP_SDC))
 	BUDGETS_STEP=table BUDGETS_OUT=$(BUDGETS_DIR) BUDGETS_TABLE=$(BUDGETS_TABLE) BUDGETS_RUN=$(BUDGETS_RUN) \
 	  BUDGETS_SOURCES="$(BUDGETS_SOURCES)" tclsh $(ANALYSIS_ROOT)/flow/lib/budgets.tcl
+
+# The slice's budget file and its sign-off entries, split from the group
+# figures of a budgets run
+BUDGET_FIGURES ?= $(ANALYSIS_ROOT)/runs/budgets-4-groups.csv
+
+.PHONY: budget-file
+budget-file:
+	tclsh $(ANALYSIS_ROOT)/flow/lib/budget_file.tcl $(BUDGET_FIGURES) \
+	  $(ANALYSIS_ROOT)/constraints/atu_slice_budgets.sdc $(ANALYSIS_ROOT)/signoff/atu_slice.budgets.toml
 
 # A missing SPEF and a slice pin that a false path leaves untimed must each
 # stop the budgets with their own reason, at SS only

@@ -45,31 +45,7 @@ proc ps { value } {
   return [format %.1f $value]
 }
 
-# Slice pins by interface, in table order
-set groups {
-  lookup0_* {lookup0_*}
-  lookup1_* {lookup1_*}
-  lookup_ready {lookup_ready}
-  xlat_* {xlat_*}
-  error_* {error_*}
-  miss_* {miss_*}
-  fill_* {fill_*}
-  sweep_* {sweep_*}
-  rst_n {rst_n}
-  scan_* {scan_* test_mode}
-}
-
-proc group_of { port } {
-  upvar #0 groups groups
-  foreach {group patterns} $groups {
-    foreach pattern $patterns {
-      if {[string match $pattern $port]} {
-        return $group
-      }
-    }
-  }
-  return ""
-}
+source [file join [file dirname [info script]] budget_groups.tcl]
 
 proc read_libraries { } {
   set files [setting BUDGETS_LIBERTY]
@@ -184,6 +160,60 @@ if {$step eq "slice"} {
   finish
 }
 
+# Slack step: the slice's own slack at each port against its budget, timed
+# as its sign-off times it, with the drivers and loads of its constraints
+if {$step eq "slack"} {
+  set check [setting BUDGETS_CHECK]
+  set delay [expr {$check eq "setup" ? "max" : "min"}]
+  set netlist [setting BUDGETS_SLICE_NETLIST]
+  set spef [setting BUDGETS_SLICE_SPEF]
+  require_file "slice netlist" $netlist
+  require_file "slice SPEF" $spef
+  read_libraries
+  read_verilog $netlist
+  if {![link_design atu_slice]} {
+    stop "atu_slice does not link"
+  }
+  read_parasitics $spef
+  read_constraints
+
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_name $source]
+    }
+  }
+  set file [open $out/slack_$corner.txt w]
+  set timed 0
+  foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_name $port]
+    if {$name in $clock_ports} {
+      continue
+    }
+    # An input with no check behind it reads a required time of exactly 0
+    set slack ""
+    if {[get_property $port direction] eq "input"
+        && [llength [find_timing_paths -from $port -path_delay $delay]] == 0} {
+      puts $file [list $name $slack]
+      continue
+    }
+    foreach edge {rise fall} {
+      set value [get_property $port slack_${delay}_$edge]
+      if {![string is double -strict $value] || abs($value) >= 1e6} {
+        continue
+      }
+      set slack [expr {$slack eq "" ? $value : min($slack, $value)}]
+    }
+    if {$slack ne ""} {
+      incr timed
+    }
+    puts $file [list $name $slack]
+  }
+  close $file
+  puts [format "slack %s: %d of the slice's ports timed at %s" $corner $timed $check]
+  finish
+}
+
 # Top step: each slice pin of each copy against its budget, setup at the
 # slow corner or hold at the fast one
 if {$step eq "top"} {
@@ -214,6 +244,16 @@ if {$step eq "top"} {
   set mean [dict get $slice_figures mean]
   set period [dict get $slice_figures period]
   set uncertainty [dict get $slice_figures ${check}_uncertainty]
+
+  # The slice's side is its own slack, the same in every copy
+  set slack_file $out/slack_$corner.txt
+  require_file "slack step's figures" $slack_file
+  set file [open $slack_file]
+  set own_slack [dict create]
+  foreach line [split [string trim [read $file]] "\n"] {
+    dict set own_slack [lindex $line 0] [lindex $line 1]
+  }
+  close $file
 
   read_libraries
   read_verilog $netlist
@@ -292,7 +332,7 @@ if {$step eq "top"} {
       if {$port in {clk VDD VSS}} {
         continue
       }
-      set group [group_of $port]
+      set group [budget_group_of $port]
       if {$group eq ""} {
         fail "$slice/$port is in no group"
         continue
@@ -373,13 +413,26 @@ if {$step eq "top"} {
           }
         }
       }
+
+      # The view's figure is kept beside the slice's own for comparison
+      set view_slack $slice_slack
+      set slice_slack ""
+      if {$status eq "timed" && $view_slack ne ""} {
+        if {![dict exists $own_slack $port]} {
+          fail "$port is not a port of the slice"
+        } elseif {[dict get $own_slack $port] eq ""} {
+          set status "untimed in the slice's own run"
+        } else {
+          set slice_slack [dict get $own_slack $port]
+        }
+      }
       lappend rows [list $corner $check $slice $group $port $direction $status $reference $arrival $required \
-        $budget $used $top_slack $slice_slack]
+        $budget $used $top_slack $slice_slack $view_slack]
     }
   }
 
   set file [open $out/${corner}_pins.csv w]
-  puts $file "corner,check,slice,group,pin,direction,status,reference_ps,arrival_ps,required_ps,budget_ps,used_ps,top_slack_ps,slice_slack_ps"
+  puts $file "corner,check,slice,group,pin,direction,status,reference_ps,arrival_ps,required_ps,budget_ps,used_ps,top_slack_ps,slice_slack_ps,view_slack_ps"
   foreach row $rows {
     set fields [lrange $row 0 6]
     foreach value [lrange $row 7 end] {
@@ -393,7 +446,7 @@ if {$step eq "top"} {
   finish
 }
 
-# Table step: doc/budgets_table.rst from both corners
+# Table step: doc/budgets_table.rst and the figures of each group, from both corners
 if {$step eq "table"} {
   set table [setting BUDGETS_TABLE]
   set run [setting BUDGETS_RUN]
@@ -419,31 +472,90 @@ if {$step eq "table"} {
     return $rows
   }
 
-  # Worst pin of each group and copy, on each side
-  proc worst { rows } {
-    set found [dict create]
-    foreach row $rows {
-      set key [list [dict get $row group] [dict get $row slice]]
-      foreach side {top slice} {
-        set slack [dict get $row ${side}_slack_ps]
-        if {$slack eq ""} {
-          continue
-        }
-        if {![dict exists $found $key $side] || $slack < [dict get $found $key $side slack_ps]} {
-          dict set found $key $side [dict merge $row [dict create slack_ps $slack]]
-        }
-      }
-      if {![dict exists $found $key top]} {
-        dict set found $key untimed $row
-      }
+  proc starred { slack } {
+    return [expr {$slack < 0 ? "$slack *" : $slack}]
+  }
+
+  proc keep_worst { found_name key row value } {
+    upvar $found_name found
+    if {![dict exists $found $key] || $value < [dict get $found $key value]} {
+      dict set found $key [dict create value $value row $row]
     }
-    return $found
   }
 
   set setup [read_rows $out/ss_pins.csv]
   set hold [read_rows $out/ff_pins.csv]
   set slices [lsort -unique -dictionary [lmap row $setup {dict get $row slice}]]
-  set group_names [dict keys $groups]
+  set group_names [lmap {group direction patterns} $budget_groups {set group}]
+
+  # Worst of each side, of their sum and of the range that both keep.
+  # At setup the budget may rise to what the slice leaves and must cover
+  # what the top uses; at hold the reverse.
+  set figures [dict create]
+  set below 0
+  set group_csv [list "check,group,direction,budget_ps,low_ps,high_ps,top_slack_ps,top_pin,slice_slack_ps,slice_pin,sum_ps,sum_pin,timed_pins"]
+  foreach {check rows} [list setup $setup hold $hold] {
+    set worst [dict create]
+    set budgets [dict create]
+    set timed [dict create]
+    foreach row $rows {
+      set group [dict get $row group]
+      set place "[dict get $row slice]/[dict get $row pin]"
+      set budget [dict get $row budget_ps]
+      if {[dict exists $budgets $group] && [dict get $budgets $group] != $budget} {
+        fail "$group has pins with budgets [dict get $budgets $group] and $budget ps at $check"
+      }
+      dict set budgets $group $budget
+      set top [dict get $row top_slack_ps]
+      set slice [dict get $row slice_slack_ps]
+      if {$top ne ""} {
+        keep_worst worst [list $group $check top] $place $top
+        keep_worst worst [list $group $check top [dict get $row slice]] $place $top
+        set low [expr {$check eq "setup" ? $budget - $top : -($budget + $top)}]
+        keep_worst worst [list $group $check low] $place [expr {-$low}]
+        if {$top < 0} {
+          incr below
+        }
+      }
+      if {$slice ne ""} {
+        keep_worst worst [list $group $check slice] $place $slice
+        set high [expr {$check eq "setup" ? $budget + $slice : -($budget - $slice)}]
+        keep_worst worst [list $group $check high] $place $high
+        if {$slice < 0} {
+          incr below
+        }
+      }
+      if {$top ne "" && $slice ne ""} {
+        keep_worst worst [list $group $check sum] $place [expr {$top + $slice}]
+        dict incr timed $group
+      }
+    }
+    dict set figures $check $worst
+
+    foreach group $group_names {
+      if {![dict exists $worst [list $group $check top]] || ![dict exists $worst [list $group $check slice]]} {
+        continue
+      }
+      set direction [dict get $budget_groups_direction $group]
+      set budget [dict get $budgets $group]
+      set top [dict get $worst [list $group $check top]]
+      set slice [dict get $worst [list $group $check slice]]
+      set sum [dict get $worst [list $group $check sum]]
+      # Low and high ends of the budget, in the sense of the check
+      set low [expr {-[dict get $worst [list $group $check low] value]}]
+      set high [dict get $worst [list $group $check high] value]
+      if {$check eq "hold"} {
+        lassign [list [expr {-$high}] [expr {-$low}]] low high
+      }
+      dict set figures range $check $group [list $low $high]
+      lappend group_csv [join [list $check $group $direction $budget [ps $low] [ps $high] \
+        [dict get $top value] [dict get $top row] [dict get $slice value] [dict get $slice row] \
+        [dict get $sum value] [dict get $sum row] [dict get $timed $group]] ,]
+    }
+  }
+  set file [open $out/groups.csv w]
+  puts $file [join $group_csv "\n"]
+  close $file
 
   set text {}
   lappend text ".. Generated by flow/lib/budgets.tcl from $sources, do not edit. Rebuilt by make budgets."
@@ -451,22 +563,54 @@ if {$step eq "table"} {
   lappend text "Run ``$run``. The top's netlist and extracted parasitics with each slice"
   lappend text "copy as the slice's timing view, clocks propagated, functional mode. Setup"
   lappend text "is at SS and hold at FF, in ps. A slack below zero is marked with an asterisk."
+  if {$below == 0} {
+    lappend text "Every slack on both sides is zero or more."
+  } else {
+    lappend text "$below slacks are below zero."
+  }
   lappend text ""
 
-  foreach {check rows corner_name} [list setup $setup SS hold $hold FF] {
-    set found [worst $rows]
+  foreach {check corner_name} {setup SS hold FF} {
+    set worst [dict get $figures $check]
+    set rows [expr {$check eq "setup" ? $setup : $hold}]
+
+    # Each group with both sides, the worst pin on each and of their sum
+    lappend text ".. csv-table:: Budgets and slack of each group, $check at $corner_name, worst of the eight copies"
+    lappend text "   :header: group, dir, budget, top's slack, slice's slack, worst sum, budget range"
+    lappend text "   :widths: 12 6 7 22 22 22 12"
+    lappend text ""
+    foreach group $group_names {
+      set direction [string range [dict get $budget_groups_direction $group] 0 [expr {[dict get $budget_groups_direction $group] eq "input" ? 1 : 2}]]
+      if {![dict exists $figures range $check $group]} {
+        set row [lsearch -inline -exact -index 0 [lmap row $rows {list [dict get $row group] [dict get $row status] [dict get $row budget_ps]}] $group]
+        if {$row eq ""} {
+          fail "$group matches no slice pin"
+          continue
+        }
+        lappend text "   ``$group``, $direction, [lindex $row 2], \"[lindex $row 1]\", , , "
+        continue
+      }
+      set cells {}
+      foreach side {top slice sum} {
+        set entry [dict get $worst [list $group $check $side]]
+        lappend cells "\"[starred [ps [dict get $entry value]]] (``[dict get $entry row]``)\""
+      }
+      lassign [dict get $figures range $check $group] low high
+      set budget [lindex [lsearch -inline -exact -index 0 [lmap row $rows {list [dict get $row group] [dict get $row budget_ps]}] $group] 1]
+      lappend text "   ``$group``, $direction, $budget, [join $cells {, }], \"[ps $low] to [ps $high]\""
+    }
+    lappend text ""
 
     # Top's side by group and copy
-    lappend text ".. csv-table:: Top's slack against the slice's budgets, $check at $corner_name, worst pin of each group"
+    lappend text ".. csv-table:: Top's slack against the budgets, $check at $corner_name, worst pin of each group and copy"
     lappend text "   :header: group, [join $slices {, }]"
     lappend text "   :widths: 16[string repeat { 10} [llength $slices]]"
     lappend text ""
     foreach group $group_names {
       set cells {}
       foreach slice $slices {
-        if {[dict exists $found [list $group $slice] top]} {
-          set slack [dict get $found [list $group $slice] top slack_ps]
-          lappend cells [expr {$slack < 0 ? "$slack *" : $slack}]
+        if {[dict exists $worst [list $group $check top $slice]]} {
+          lappend cells [starred [ps [dict get $worst [list $group $check top $slice] value]]]
         } else {
           lappend cells "not timed"
         }
@@ -474,45 +618,22 @@ if {$step eq "table"} {
       lappend text "   ``$group``, [join $cells {, }]"
     }
     lappend text ""
-
-    # Worst copy of each group in full
-    lappend text ".. csv-table:: Worst pin of each group, $check at $corner_name"
-    lappend text "   :header: group, pin, budget, reference, arrival, required, top uses, top slack, slice's worst slack"
-    lappend text "   :widths: 12 22 8 10 9 9 9 9 9"
-    lappend text ""
-    foreach group $group_names {
-      set worst_row ""
-      set worst_slice ""
-      foreach slice $slices {
-        if {[dict exists $found [list $group $slice] top]} {
-          set row [dict get $found [list $group $slice] top]
-          if {$worst_row eq "" || [dict get $row slack_ps] < [dict get $worst_row slack_ps]} {
-            set worst_row $row
-          }
-        }
-        if {[dict exists $found [list $group $slice] slice]} {
-          set row [dict get $found [list $group $slice] slice]
-          if {$worst_slice eq "" || [dict get $row slack_ps] < [dict get $worst_slice slack_ps]} {
-            set worst_slice $row
-          }
-        }
-      }
-      if {$worst_row eq ""} {
-        set row [dict get $found [list $group [lindex $slices 0]] untimed]
-        lappend text "   ``$group``, \"[dict get $row status]\", [dict get $row budget_ps], , , , , , "
-        continue
-      }
-      set slice_text ""
-      if {$worst_slice ne ""} {
-        set slice_text "[dict get $worst_slice slack_ps] ([dict get $worst_slice slice])"
-      }
-      lappend text [format {   ``%s``, "``%s/%s``", %s, %s, %s, %s, %s, %s, "%s"} $group \
-        [dict get $worst_row slice] [dict get $worst_row pin] [dict get $worst_row budget_ps] \
-        [dict get $worst_row reference_ps] [dict get $worst_row arrival_ps] [dict get $worst_row required_ps] \
-        [dict get $worst_row used_ps] [dict get $worst_row top_slack_ps] $slice_text]
-    }
-    lappend text ""
   }
+
+  # References of the copies
+  lappend text ".. csv-table:: Reference of each copy, the mean clock arrival at its registers"
+  lappend text "   :header: corner, [join $slices {, }]"
+  lappend text "   :widths: 16[string repeat { 10} [llength $slices]]"
+  lappend text ""
+  foreach {corner_name rows} [list SS $setup FF $hold] {
+    set cells {}
+    foreach slice $slices {
+      set row [lsearch -inline -exact -index 0 [lmap row $rows {list [dict get $row slice] [dict get $row reference_ps]}] $slice]
+      lappend cells [lindex $row 1]
+    }
+    lappend text "   $corner_name, [join $cells {, }]"
+  }
+  lappend text ""
 
   # Pins that neither side times, by cause
   set untimed [dict create]
@@ -540,7 +661,10 @@ if {$step eq "table"} {
   puts -nonewline $file [join $text "\n"]
   close $file
   file rename -force $table.tmp $table
-  puts "budgets: [llength $setup] pins at SS and [llength $hold] at FF written to $table"
+  puts "budgets: [llength $setup] pins at SS and [llength $hold] at FF written to $table and $out/groups.csv"
+  if {$below > 0} {
+    fail "$below slacks below zero on the top's or the slice's side (see $table)"
+  }
   finish
 }
 

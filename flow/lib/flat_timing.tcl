@@ -298,6 +298,39 @@ foreach {check delay} $checks {
 }
 close $crossings
 
+# Clock offset of each copy: the mean arrival at its registers, midway
+# between early and late, against the mean at the top's own registers
+set arrivals [dict create]
+foreach pin [all_registers -edge_triggered -clock [get_clocks clk] -clock_pins] {
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late] || abs($early) > 1e6 || abs($late) > 1e6} {
+    continue
+  }
+  set owner [owner [get_full_name $pin]]
+  dict lappend arrivals [expr {$owner eq "" ? "top" : $owner}] [expr {($early + $late) / 2}]
+}
+if {![dict exists $arrivals top]} {
+  stop "no clock arrival at the top's registers"
+}
+proc mean { values } {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+set top_mean [mean [dict get $arrivals top]]
+set offsets [open $out/${run}_clocks.csv w]
+puts $offsets "mode,corner,owner,registers,mean_ps,offset_ps"
+puts $offsets [format "%s,%s,top,%d,%.1f,0.0" $mode $corner [llength [dict get $arrivals top]] $top_mean]
+foreach slice $slices {
+  if {![dict exists $arrivals $slice]} {
+    fail "no clock arrival at the registers of $slice"
+    continue
+  }
+  set slice_mean [mean [dict get $arrivals $slice]]
+  puts $offsets [format "%s,%s,%s,%d,%.1f,%.1f" $mode $corner $slice [llength [dict get $arrivals $slice]] \
+    $slice_mean [expr {$slice_mean - $top_mean}]]
+}
+close $offsets
+
 # Full reports of the worst paths, for reading
 sta::redirect_file_begin $out/$run.rpt
 report_checks -path_delay max -group_path_count 5 -format end
