@@ -149,108 +149,176 @@ slacks.
 Check on the routed top
 -----------------------
 
-Run ``budgets-3`` (``make budgets``) holds the final top to these budgets. It
-reads the databases of ``make-signoff-3`` (``make signoff`` on a clean clone
-of 88bf762), the top after its ECO and the ECO slice, which are also the
-databases that sign-off and the hand-off views read. It takes the top's
-netlist and extracted parasitics with every slice copy as the slice's timing
-view, in mode ``func``, and times setup at SS and hold at FF. Each copy gets
-its own reference, the clock arrival at its ``clk`` pin (midway between early
-and late) plus the slice's mean clock arrival at its registers counted from
-that pin, which is 238.8 ps at SS and 157.6 ps at FF. The slice's timing
-views were written without a driver on ``clk``, and the mean is measured the
-same way, so the views' arcs and the reference start from the same point.
-Because the real edge at the pin is slower than that, the reference comes out
-a little early.
+``make budgets`` holds a routed top and slice to these budgets. It takes the
+top's netlist and extracted parasitics with every slice copy as the slice's
+timing view, in mode ``func``, and times setup at SS and hold at FF. Each
+copy gets its own reference, the clock arrival at its ``clk`` pin (midway
+between early and late) plus the slice's mean clock arrival at its registers
+counted from that pin, which is 238.8 ps at SS and 157.6 ps at FF. The
+slice's timing views were written without a driver on ``clk``, and the mean
+is measured the same way, so the views' arcs and the reference start from the
+same point.
 
-At every pin we take the worst transition and split the path at the pin:
+The ports are judged in groups of one direction each, so that a valid or a
+ready can have a budget apart from its bus:
 
-======  =====  ===============================================================
-pin     check  what the top uses
-======  =====  ===============================================================
-input   setup  latest arrival at the pin, less the reference
-input   hold   earliest arrival at the pin, less the reference
-output  setup  the period less the setup uncertainty, plus the reference,
-               less the required time at the pin
-output  hold   required time at the pin, less the reference and the hold
-               uncertainty
-======  =====  ===============================================================
+==================  ===  ====================================================
+group               dir  ports
+==================  ===  ====================================================
+``lookup0_valid``   in   ``lookup0_valid``
+``lookup0_hdr``     in   ``lookup0_hdr``
+``lookup1_valid``   in   ``lookup1_valid``
+``lookup1_hdr``     in   ``lookup1_hdr``
+``lookup_ready``    out  ``lookup_ready``
+``xlat``            out  ``xlat_valid``, ``xlat_hdr``
+``xlat_ready``      in   ``xlat_ready``
+``error``           out  ``error_valid``, ``error_hdr``
+``error_ready``     in   ``error_ready``
+``miss``            out  ``miss_valid``, ``miss_entry``, ``miss_host``,
+                         ``miss_line``
+``miss_ready``      in   ``miss_ready``
+``fill_control``    in   ``fill_valid``, ``fill_entry``, ``fill_err``
+``fill_data``       in   ``fill_data``
+``fill_ready``      out  ``fill_ready``
+``sweep``           in   ``sweep_valid``, ``sweep_host``
+``sweep_status``    out  ``sweep_done``, ``sweep_busy``
+``rst_n``           in   ``rst_n``
+``test_control``    in   ``scan_en``, ``test_mode``
+``scan_in``         in   ``scan_in``
+``scan_out``        out  ``scan_out``
+==================  ===  ====================================================
 
-The top's slack is the budget less what it uses at setup. At hold, where every
-budget is 0 ps, it is what the top uses at an input and the negative of it at
-an output. The slice's slack is what the timing view leaves between the budget
-and its own check or arc at the pin. The two add up to the pin's slack in the
-top's own run, so a group that overruns on one side still closes when the
-other side has room. The tables at the end of this page give the top's slack
-of every group and copy, and the worst pin of each group with both slacks.
+The slice's side of a pin is its own slack against the budget, timed as its
+sign-off times it: the slice's netlist and parasitics with its functional
+constraints, a ``BUFx4`` driving each input and 4 fF on each output. It is the
+same in every copy. The top's side is the pin's slack in the top's run, which
+goes through the timing view, less the slice's own slack. The two sides
+therefore add up to what the top measures across the pin, and whatever the
+view adds beyond the slice's constraints counts to the top.
 
-The top's own registers are clocked at 699.2 ps on average at SS (flat timing
-of ``make-signoff-3``), while the references of the copies lie between 599.6
-ps (``u_slice_3``) and 660.2 ps (``u_slice_1``). The top therefore launches
-late into the slices and captures late from them, which costs the inputs
-their setup and the outputs their hold.
+For each group the run also gives the range of budgets that both sides keep
+on every pin of every copy. At setup the budget must cover the most that the
+top uses and leave the slice what it uses, and at hold the reverse. The
+generated table at the end of this page gives, for every group, the worst
+pin of each side, the worst sum of the two, that range, and each copy's
+reference. ``make budgets`` fails when any slack on either side is below
+zero.
 
-Setup at SS
-~~~~~~~~~~~
+Why the two runs read the slice differently
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top overruns its share somewhere on eight of the ten groups. Pin by pin,
-the top's slack and the slice's slack add up to more than zero on every pin
-of every copy, so every group closes in total. The worst sums are below:
+Until now the slice's side was taken from the timing view inside the top.
+That gave the slice -31.4 ps on ``scan_*`` in ``budgets-3`` while the slice's
+own sign-off passed. The cause is the load on the slice's outputs. The slice
+is closed against 4 fF on every output, and the plan expected a repeater
+beside each slice pin in the top. The routed top has none there, so a slice
+output drives the top's wire directly: 15 to 37 fF on the output groups in
+``budgets-4`` (``miss_host[0]`` of ``u_slice_3`` carries 36.8 fF). The view's
+clock-to-output arc at that load is up to 106 ps slower than the slice's own
+path at 4 fF (``scan_out[3]`` of ``u_slice_7``), and 31 to 96 ps slower on
+every output group. On the inputs the two agree within 65 ps either way,
+since the view takes its setup arcs at the 150 ps slew limit while the
+slice's constraints drive the pin with a ``BUFx4``.
 
-==================  ====================  ====================  =============
-group               top's worst slack     slice's worst slack   worst sum
-==================  ====================  ====================  =============
-``fill_*``          -361.4 ps             296.7 ps              66.6 ps
-``lookup_ready``    -291.3 ps             301.6 ps              15.4 ps
-``sweep_*``         -284.3 ps             464.6 ps              217.4 ps
-``lookup1_*``       -220.7 ps             183.9 ps              33.1 ps
-``lookup0_*``       -211.7 ps             24.4 ps               103.1 ps
-``xlat_*``          -104.5 ps             609.4 ps              552.6 ps
-``rst_n``           -65.0 ps              80.5 ps               18.2 ps
-``scan_*``          -47.0 ps              -31.4 ps              59.3 ps
-==================  ====================  ====================  =============
+Taking the slice's side from its own timing removes the difference from the
+slice's figure. The one group whose worst pin appears in sign-off's reports
+is ``lookup0_valid``, the slice's worst setup path: 24.4 ps in ``budgets-4``
+against 24.6 ps in the slice's sign-off. Sign-off's reports list only the
+five worst paths of each check, so the other groups could not be compared
+there.
 
-The tightest pin is ``u_slice_3/lookup_ready``, where the path through the
-ingress accept logic to the request check registers takes 941.3 ps of the
-650 ps budget and the slice gives back all but 15.4 ps of it. On ``scan_*``
-both sides overrun at their worst pins, but never on the same pin.
-``error_*`` and ``miss_*`` keep 32.8 ps or more on the top's side in every
-copy.
+We tried placing a ``BUFx4`` beside each far-loaded slice output in the top
+(950 of the 1,376 outputs, in a trial stopped after the clock tree). With
+placement parasitics the worst path through ``lookup_ready`` lost 16.5 ps
+(44.8 to 28.3 ps), because the repeater's own delay outweighs what it saves
+on the slice's driver. The load is better given to the slice: its
+constraints can carry the load that the top presents, measured by ``make
+budgets``, so that the slice sizes its output drivers for it.
 
-Hold at FF
-~~~~~~~~~~
+Measured against the planned budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top's side misses hold on six groups, by up to 52.3 ps on ``scan_*``
-(``u_slice_3/scan_out[3]``) and by 10.5 to 21.7 ps on ``xlat_*``,
-``error_*``, ``miss_*``, ``fill_*`` and ``sweep_*``. The slice keeps 12.7 ps
-or more on its side in every group, and pin by pin the sum is 22.8 ps or more
-(``u_slice_4/error_hdr[4]``), so every pin holds in total. The lookup and
-reset groups keep 30.8 ps or more on the top's side.
+Run ``budgets-4`` reads a rebuild of release 1.0 from a clean clone of
+9046cd8, with the slice after its ECO and the top after detailed routing but
+before its ECO, since the top's ECO had not finished when it ran. It fails,
+as it must on the planned budgets, with 3,215 slacks below zero. The worst of
+each group, with the range of budgets that both sides would keep, are below
+(in ps):
 
-Where the copies differ
-~~~~~~~~~~~~~~~~~~~~~~~~
+==================  =======  ========  ===========  ==========  ===============
+group               planned  top side  slice side   worst sum   range
+==================  =======  ========  ===========  ==========  ===============
+``lookup0_valid``   650      78.4      24.4         102.8       571.6 to 674.4
+``lookup0_hdr``     650      -189.3    275.6        152.5       839.3 to 925.6
+``lookup1_valid``   650      118.7     193.1        311.8       531.3 to 843.1
+``lookup1_hdr``     650      -233.8    189.0        8.7         none
+``lookup_ready``    650      -385.7    390.8        5.1         1035.7 to 1040.8
+``xlat``            400      -92.5     663.3        601.5       492.5 to 1063.3
+``xlat_ready``      250      -89.8     702.4        612.6       339.8 to 952.4
+``error``           650      161.6     420.2        610.2       488.4 to 1070.2
+``error_ready``     650      -1.9      295.4        293.5       651.9 to 945.4
+``miss``            650      117.3     379.6        563.1       532.7 to 1029.6
+``miss_ready``      650      205.8     297.3        503.1       444.2 to 947.3
+``fill_control``    500      -161.7    269.2        194.6       661.7 to 769.2
+``fill_data``       500      -321.7    394.2        124.6       821.7 to 894.2
+``fill_ready``      650      169.4     393.4        562.8       480.6 to 1043.4
+``sweep``           450      -300.4    475.0        219.1       750.4 to 925.0
+``sweep_status``    450      -344.5    575.0        291.7       794.5 to 1025.0
+``rst_n``           450      -56.7     76.2         19.5        506.7 to 526.2
+``scan_in``         850      -61.0     111.6        69.6        911.0 to 961.6
+``scan_out``        900      636.9     61.1         752.2       263.1 to 961.1
+==================  =======  ========  ===========  ==========  ===============
 
-The slices of a column sit mirror to mirror about the spine, and both rows
-reach the spine with the same pins, so the north and south copies of one
-column read alike when their references agree. In column 0 the references
-differ by 1.4 ps (``u_slice_0`` 638.2 ps, ``u_slice_4`` 636.8 ps), and at SS
-the pair reads 159.2 and 160.2 ps on ``lookup0_*`` and -361.4 ps on
-``fill_*`` in both. Along the spine the copies differ much more, and setup
-follows the distance from the top's register at the far end:
+At hold every budget is 0 ps. The top misses on six output groups, by 28.5
+to 66.0 ps (``error``, ``xlat``, ``fill_ready``, ``sweep_status``, ``miss``
+and ``scan_out``), and the slice keeps 11.2 ps or more on every group.
 
-* The lookup buses start at the ingress at the west end, so ``lookup0_*``
-  keeps 159.2 ps or more in columns 0 and 1 and misses by 23.2 to 211.7 ps in
-  columns 2 and 3.
-* The line broadcast station sits at the east end, next to the walker, and
-  not in the middle of the spine (*Top-level bus plan*). ``fill_*`` misses by
-  up to 50.5 ps in columns 2 and 3 (``u_slice_7`` keeps 22.2 ps) and by
-  192.6 to 361.4 ps in columns 0 and 1.
+No single budget suits every pin of ``lookup1_hdr`` at setup, nor of
+``xlat``, ``miss``, ``sweep_status`` and ``scan_out`` at hold, because the top's worst pin and the slice's
+worst pin differ, and at setup ``lookup_ready`` and ``rst_n`` leave only 5.1
+and 19.5 ps in total. ``make budget-file`` splits the range of each group
+into the slice's budget file and its sign-off entries, and it refuses a group
+whose range is empty (it does so on ``budgets-4``). The slice's constraints
+therefore still carry the planned budgets. They change once the figures come
+from the top after its ECO and the output loads are in the budget file, and
+the slice is then closed against them.
 
-Flat timing across both levels (*Flat timing*, the run of
-``make-signoff-3``) times the same paths end to end, with every driver
-annotated. Its worst setup across a slice boundary is +10.9 ps at SS, from
-``u_slice_3/lookup_ready`` into the ingress check registers, the pin with the
-smallest sum above, and its worst hold across a boundary is +19.2 ps at FF.
+Clock offsets across the boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flat timing of the same rebuild (``flat-timing-14``, top before its ECO)
+gives the mean clock arrival at the top's own 8,505 registers and at each
+copy's 5,252, midway between early and late. Each copy's registers are
+clocked earlier than the top's:
+
+=========  ===================  ===================
+copy       offset at SS (ps)    offset at FF (ps)
+=========  ===================  ===================
+top        0 (690.0)            0 (451.8)
+u_slice_0  -36.8                -5.9
+u_slice_1  -20.9                -10.8
+u_slice_2  -71.7                -40.0
+u_slice_3  -76.0                -36.4
+u_slice_4  -41.0                -9.2
+u_slice_5  -58.6                -15.9
+u_slice_6  -64.4                -30.3
+u_slice_7  -72.3                -47.1
+=========  ===================  ===================
+
+The plan allowed 50 ps for both offsets together. The top therefore launches
+up to 76 ps late into a slice, which costs the slice inputs that much at
+setup, and captures up to 76 ps late from it, which costs the outputs at
+hold. Balancing the top's tree to the slices' arrival would give that time to
+the inputs at setup and take it from the outputs, where ``lookup_ready`` has
+only 5.1 ps in total, so it was not tried. The offsets are counted in the measured
+ranges above instead.
+
+The project's clock-skew script (``make clock-skew``) reads the same ECO
+database as sign-off, but it reports the spread of clock arrivals within each
+interface group, on the flow's own extraction. Sign-off's port skew is the
+largest distance of a port register from the level's mean arrival, over every
+register that a port reaches, on its own extraction. The two figures measure
+different things, so they are not expected to agree.
 
 Buffer depths in the top
 ------------------------

@@ -657,3 +657,54 @@ changes are in the top ECO (``flow/ganymede_atu/eco.tcl``, ``eco_clocks.tcl`` an
        ``signoff-top-13``: slack, electrical, clocks and routing pass;
        ``flat-timing-13``: FLAT-TIMING PASS; ``signoff-top-14`` (whole):
        SIGNOFF PASS.
+   * - R38
+     - The routed top uses more than the slice's share of the cycle on most
+       port groups (``budgets-3``: 8 groups at SS, 6 at FF). The pins close
+       only because the slice has room on the same pins, so the budgets that
+       go to chip integration are not those that either level was closed
+       against.
+     - Open. The groups are now of one direction each, and ``make budgets``
+       gives the range of budgets that both sides keep for every group and
+       fails on any slack below zero. ``make budget-file`` splits those
+       ranges into the slice's budget file, and refuses a group whose range
+       is empty. The budgets are to be restated from the figures of the top
+       after its ECO, with the top's load on each output group, and the
+       slice closed against them.
+     - ``budgets-4`` (a rebuild of release 1.0, top before its ECO): BUDGETS
+       FAIL with 3,215 slacks below zero; no budget suits ``lookup1_hdr``
+       at setup or ``xlat``, ``miss``, ``sweep_status`` and ``scan_out``
+       at hold, and ``lookup_ready`` and
+       ``rst_n`` leave 5.1 and 19.5 ps in total at SS. ``make budget-file``
+       on its figures stops on ``lookup1_hdr``.
+   * - R39
+     - ``budgets-3`` gave the slice -31.4 ps on ``scan_*`` while the slice's
+       sign-off passed.
+     - The slice's side was read through the timing view inside the top,
+       where each slice output drives the top's wire (15 to 37 fF) instead
+       of the 4 fF that the slice is closed against; the view's arcs are then
+       31 to 106 ps slower on every output group. The slice's side is now
+       its own slack, timed with its sign-off constraints, and the view's
+       excess counts to the top. A repeater at each slice output in the top
+       cost the worst path through ``lookup_ready`` 16.5 ps at placement, so
+       it was not kept.
+     - ``budgets-4``: ``lookup0_valid``, the slice's worst setup pin, reads
+       24.4 ps against 24.6 ps in the slice's sign-off (``slice-signoff`` of
+       the same rebuild). Sign-off reports only the five worst paths of a
+       check, so the other groups were not compared with it.
+   * - R40
+     - The budgets assume 50 ps for the clock offsets of the two registers,
+       but the top's mean arrival is 40 to 100 ps later than the copies'
+       references, and the project's clock-skew figures were never set
+       against sign-off's port skew.
+     - Flat timing now writes the mean clock arrival of the top's registers
+       and of each copy's, and their offset, at every corner (*Slice port
+       budgets*, section Clock offsets across the boundary). The clock-skew
+       script measures a different figure from sign-off's port skew, and
+       the README says why.
+     - ``flat-timing-14`` (the same rebuild, top before its ECO). Balancing
+       the top's tree to the slices' arrival was not tried.
+   * - R41
+     - Run history sat in comments of the flow scripts.
+     - Moved to *Flow history* under runs/; the scripts keep labels and
+       reasons.
+     - The scripts' code with comments removed is the same as before.

@@ -109,3 +109,7 @@ clock-skew-top-3,ganymede_atu,make clock-skew on make-signoff-3's top,,,,,,,make
 bus-plan-3,ganymede_atu,make bus-plan on make-signoff-3's top: 11 buses and 82 segments; every segment meets setup and hold,,,,,,,make-signoff.rst
 release-slice-1,atu_slice,signoff run --release (whole) on make-signoff-3's slice: SIGNOFF PASS (28 passed),24.6,0.0,6.2,,0,3999,make-signoff.rst
 release-top-1,ganymede_atu,signoff run --release (whole) on make-signoff-3's top: SIGNOFF PASS (29 passed),10.0,,6.3,,0,8480,make-signoff.rst
+base10-slice,atu_slice,make signoff on a clean clone of 9046cd8 (slice steps and slice sign-off): SIGNOFF PASS (28 passed),24.6,0.0,6.2,,0,3999,budgets-4.rst
+budgets-4,both,make budgets on base10's ECO slice and its top before the ECO: BUDGETS FAIL (3215 slacks below zero),,,,,,,budgets-4.rst
+flat-timing-14,ganymede_atu,make flat-timing on the same databases: FAIL (func SS -10.2 setup and -12.6 hold; FF -9.4 hold) and the copies' clock offsets,-10.2,,-12.6,,,,budgets-4.rst
+top-pin-buffers-1,ganymede_atu,top flow with a BUFx4 at 950 slice outputs; stopped after the clock tree; lookup_ready path 44.8 to 28.3 ps at placement,,,,,,,budgets-4.rst

@@ -43,11 +43,5 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
-# Repeaters at the slice outputs, with the port budgets of release 1.1
-if {$::env(TOP_SLICE_PIN_BUFFERS)} {
-  source $::env(PROJECT_FLOW)/ganymede_atu/slice_pin_buffers.tcl
-  slice_pin_buffers BUFx4_ASAP7_75t_R 10
-}
-
 # Buffers from timing-driven placement have no supply pins connected yet
 global_connect

@@ -65,9 +65,6 @@ export SKIP_BUFFER_REMOVAL = 1
 export PLACE_DENSITY = 0.55
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/ganymede_atu/after_global_place.tcl
-# A repeater beside each slice output that drives a far load; off builds the
-# released top
-export TOP_SLICE_PIN_BUFFERS ?= 0
 
 # Clock tree: scan_en gets its planned tree first, and timing is repaired
 # only once the SDC has been read again against the built tree

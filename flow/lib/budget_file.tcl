@@ -13,7 +13,7 @@ if {![file readable $figures_path]} {
   fail "$figures_path not found"
 }
 set file [open $figures_path]
-set lines [split [string trim [read $file]] "\n"]
+set lines [lsearch -all -inline -not -glob [split [string trim [read $file]] "\n"] "#*"]
 close $file
 set header [split [lindex $lines 0] ,]
 set figures [dict create]
@@ -22,7 +22,7 @@ foreach line [lrange $lines 1 end] {
   foreach name $header value [split $line ,] {
     dict set row $name $value
   }
-  foreach key {check group budget_ps low_ps high_ps} {
+  foreach key {check group budget_ps} {
     if {![dict exists $row $key] || [dict get $row $key] eq ""} {
       fail "no $key in '$line'"
     }
@@ -78,7 +78,12 @@ foreach {group direction patterns} $budget_groups {
     set planned [dict get $row budget_ps]
     set low [dict get $row low_ps]
     set high [dict get $row high_ps]
-    set split [split_budget $planned $low $high]
+    if {$low eq "" || $high eq ""} {
+      # Constant or untimed in this mode
+      set split [list $planned planned]
+    } else {
+      set split [split_budget $planned $low $high]
+    }
     if {$split eq ""} {
       fail "$group at $check: the top needs [ps_text $low] ps and the slice leaves [ps_text $high] ps, so no budget holds at both levels"
     }
@@ -87,7 +92,7 @@ foreach {group direction patterns} $budget_groups {
     if {$how eq "moved"} {
       incr moved
     }
-    lappend notes "$check [ps_text $value] ($how [ps_text $planned], range [ps_text $low] to [ps_text $high])"
+    lappend notes [expr {$low eq "" ? "$check [ps_text $value] (planned, untimed)" : "$check [ps_text $value] ($how [ps_text $planned], range [ps_text $low] to [ps_text $high])"}]
   }
 
   set ports "\[get_ports {$patterns}\]"

@@ -414,7 +414,11 @@ if {$step eq "top"} {
         }
       }
 
-      # The view's figure is kept beside the slice's own for comparison
+      # The slice's side is its own slack, at the driver and load that its
+      # constraints give the port. Whatever the view adds to that in the
+      # top, mostly the delay into a heavier load than the constraints
+      # promise, is the top's, so the two sides still add up to the pin's
+      # slack in the top's run.
       set view_slack $slice_slack
       set slice_slack ""
       if {$status eq "timed" && $view_slack ne ""} {
@@ -424,15 +428,25 @@ if {$step eq "top"} {
           set status "untimed in the slice's own run"
         } else {
           set slice_slack [dict get $own_slack $port]
+          set shift [expr {$view_slack - $slice_slack}]
+          set top_slack [expr {$top_slack + $shift}]
+          set used [expr {$delay eq "min" && $direction eq "input" ? $used + $shift : $used - $shift}]
+        }
+      }
+      set load ""
+      if {$direction eq "output"} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net] == 1} {
+          set load [expr {1e15 * [$net capacitance [sta::cmd_scene] $delay]}]
         }
       }
       lappend rows [list $corner $check $slice $group $port $direction $status $reference $arrival $required \
-        $budget $used $top_slack $slice_slack $view_slack]
+        $budget $used $top_slack $slice_slack $view_slack $load]
     }
   }
 
   set file [open $out/${corner}_pins.csv w]
-  puts $file "corner,check,slice,group,pin,direction,status,reference_ps,arrival_ps,required_ps,budget_ps,used_ps,top_slack_ps,slice_slack_ps,view_slack_ps"
+  puts $file "corner,check,slice,group,pin,direction,status,reference_ps,arrival_ps,required_ps,budget_ps,used_ps,top_slack_ps,slice_slack_ps,view_slack_ps,load_ff"
   foreach row $rows {
     set fields [lrange $row 0 6]
     foreach value [lrange $row 7 end] {
@@ -534,6 +548,10 @@ if {$step eq "table"} {
 
     foreach group $group_names {
       if {![dict exists $worst [list $group $check top]] || ![dict exists $worst [list $group $check slice]]} {
+        if {[dict exists $budgets $group]} {
+          lappend group_csv [join [list $check $group [dict get $budget_groups_direction $group] \
+            [dict get $budgets $group] {} {} {} {} {} {} {} {} 0] ,]
+        }
         continue
       }
       set direction [dict get $budget_groups_direction $group]
@@ -550,7 +568,7 @@ if {$step eq "table"} {
       dict set figures range $check $group [list $low $high]
       lappend group_csv [join [list $check $group $direction $budget [ps $low] [ps $high] \
         [dict get $top value] [dict get $top row] [dict get $slice value] [dict get $slice row] \
-        [dict get $sum value] [dict get $sum row] [dict get $timed $group]] ,]
+        [ps [dict get $sum value]] [dict get $sum row] [dict get $timed $group]] ,]
     }
   }
   set file [open $out/groups.csv w]
@@ -597,7 +615,8 @@ if {$step eq "table"} {
       }
       lassign [dict get $figures range $check $group] low high
       set budget [lindex [lsearch -inline -exact -index 0 [lmap row $rows {list [dict get $row group] [dict get $row budget_ps]}] $group] 1]
-      lappend text "   ``$group``, $direction, $budget, [join $cells {, }], \"[ps $low] to [ps $high]\""
+      set range [expr {$low <= $high ? "[ps $low] to [ps $high]" : "none ([ps $low] above [ps $high])"}]
+      lappend text "   ``$group``, $direction, $budget, [join $cells {, }], \"$range\""
     }
     lappend text ""
 

@@ -12,7 +12,16 @@ is described in `doc/` (start with *GANYMEDE-ATU design plan*).
 
 ## Status
 
-Both levels are signed off. `make signoff` ran to its end from a clean clone
+The last signed-off commit is 9046cd8 (release 1.0). Release 1.1, which
+restates the slice's port budgets so that both levels keep them, is in
+progress on main. Since 9046cd8 the flow scripts have changed only in their
+comments, and the budget and flat timing scripts have gained what release 1.1
+needs, so `make signoff` still builds the design of release 1.0. The new
+budget checks fail on a rebuild of release 1.0, as expected on the planned
+budgets (`budgets-4`, `runs/budgets-4.rst`); the slice's constraints still
+carry the planned budgets.
+
+At release 1.0, both levels were signed off. `make signoff` ran to its end from a clean clone
 of commit 88bf762 (`make-signoff-3`, 4 hours 20 minutes on 8 threads): it
 rebuilt the slice and the top to GDS with their ECOs, and sign-off's whole
 run gave SIGNOFF PASS at both levels (the slice with 28 groups passing, the
@@ -75,13 +84,19 @@ SRAM is an estimate.
   within 30 um of their midpoint read 0.283 to 0.306 ns at SS against the
   0.32 ns limit (sign-off's worst is 0.306 ns, `make-signoff-3`). They meet
   the limit; a top route with a row for each crossing would leave more margin.
-- The budgets table shows the top overrunning its share of eight port groups
-  at SS and six at FF (`budgets-3`). Every pin closes in total with the
-  slice's slack, and flat timing meets across every boundary, but the
-  budgets in the slice's constraints were not rebalanced to match.
-- The project's clock-skew script groups port registers in its own way, and
-  its figures (`clock-skew-top-3`) have not been reconciled with sign-off's
-  port-skew check, which passes.
+- The port budgets are not yet kept by both levels. On a rebuild of release
+  1.0 (top before its ECO) `make budgets` fails with 3,215 slacks below
+  zero, and no single budget keeps both sides of `lookup1_hdr` at setup or
+  of `xlat`, `miss`, `sweep_status` and `scan_out` at hold (`budgets-4`).
+  The slice's outputs drive 15 to 37 fF of the top's wire, against the 4 fF
+  that the slice is closed against, and the copies' registers are clocked
+  21 to 76 ps before the top's at SS (`flat-timing-14`). See *Slice port
+  budgets*.
+- The project's clock-skew script (`make clock-skew`) reads the same ECO
+  database as sign-off, but its figure is the spread of arrivals within each
+  interface group on the flow's extraction, while sign-off's port skew is the
+  largest distance of any port register from the level's mean on its own
+  extraction. The two measure different things and are not compared.
 - In the clean clone sign-off has no locked limits at hand, so its lock
   group is not applicable there; the lock was compared on the working copy
   of the same commit (LOCK PASS).
@@ -113,6 +128,7 @@ Murphi models need Debian's `rumur`.
 | `make slice-final`, `make slice-eco`, `make top-final`, `make top-eco` | the flow of each level to GDS, and each level's ECO on its routed database |
 | `make flat-timing`, `make clock-skew LEVEL=...` | flat timing across both levels, clock insertion at port registers |
 | `make bus-plan`, `make budgets`, `make slice-util`, `make top-util` | the bus plan table, the per-slice port budgets, utilization and SLVT share |
+| `make budget-file BUDGET_FIGURES=runs/NAME-groups.csv` | the slice's budget file and sign-off entries, split from a budgets run's group figures; refuses a group that no budget suits |
 | `make view-check` | the slice's timing view against the routed slice |
 | `make handoff` | the views for chip integration from the final databases, after `make signoff` |
 | `make signoff` | every level from a clean checkout to GDS, sign-off in full and the own checks, with each stage's times |
