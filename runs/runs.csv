@@ -113,3 +113,4 @@ base10-slice,atu_slice,make signoff on a clean clone of 9046cd8 (slice steps and
 budgets-4,both,make budgets on base10's ECO slice and its top before the ECO: BUDGETS FAIL (3215 slacks below zero),,,,,,,budgets-4.rst
 flat-timing-14,ganymede_atu,make flat-timing on the same databases: FAIL (func SS -10.2 setup and -12.6 hold; FF -9.4 hold) and the copies' clock offsets,-10.2,,-12.6,,,,budgets-4.rst
 top-pin-buffers-1,ganymede_atu,top flow with a BUFx4 at 950 slice outputs; stopped after the clock tree; lookup_ready path 44.8 to 28.3 ps at placement,,,,,,,budgets-4.rst
+budgets-fault-2,both,make budgets-fault on budgets-4's databases: both bad inputs fail with their own reason,,,,,,,budgets-4.rst
