@@ -32,7 +32,8 @@ function:
 # Every level from a clean checkout to GDS, then sign-off in full and the
 # project's own checks. The slice's sign-off runs beside the top's flow on
 # SIGNOFF_SIDE_THREADS, and flat timing and the scan checks beside the top's
-# sign-off (flow/signoff_run.sh). Each step's start and end go to the stage log.
+# sign-off (flow/signoff_run.sh). Each step's start and end go to the stage
+# log, which the next call reads to go on where a cut-off run stopped.
 SIGNOFF_RUN := $(BUILD)/signoff_run
 SIGNOFF_THREADS ?= 8
 SIGNOFF_SIDE_THREADS ?= 6
@@ -41,7 +42,7 @@ SIGNOFF_STEPS := slice-final slice-eco slice-views-final top-final top-eco slice
 STEP_LOG = $(SIGNOFF_RUN)/stages.txt
 
 signoff:
-	rm -rf $(SIGNOFF_RUN) && mkdir -p $(SIGNOFF_RUN)
+	mkdir -p $(SIGNOFF_RUN)
 	flow/signoff_run.sh $(SIGNOFF_RUN) "$(MAKE)"
 
 .PHONY: $(addprefix signoff-,$(SIGNOFF_STEPS))

@@ -123,14 +123,48 @@ budgets:
 	BUDGETS_STEP=table BUDGETS_OUT=$(BUDGETS_DIR) BUDGETS_TABLE=$(BUDGETS_TABLE) BUDGETS_RUN=$(BUDGETS_RUN) \
 	  BUDGETS_SOURCES="$(BUDGETS_SOURCES)" tclsh $(ANALYSIS_ROOT)/flow/lib/budgets.tcl
 
-# The slice's budget file and its sign-off entries, split from the group
-# figures of a budgets run
-BUDGET_FIGURES ?= $(ANALYSIS_ROOT)/runs/budgets-4-groups.csv
+# The slice's budget file and its sign-off entries, from the pin figures of a
+# budgets run: BUDGET_MODE=keep writes the measured environment with the
+# budgets that the run was timed against, split moves the budgets into the
+# ranges that both levels keep
+BUDGET_FIGURES ?= $(ANALYSIS_ROOT)/runs/budgets-6-pins.csv
+BUDGET_MODE ?= split
 
 .PHONY: budget-file
 budget-file:
 	tclsh $(ANALYSIS_ROOT)/flow/lib/budget_file.tcl $(BUDGET_FIGURES) \
-	  $(ANALYSIS_ROOT)/constraints/atu_slice_budgets.sdc $(ANALYSIS_ROOT)/signoff/atu_slice.budgets.toml
+	  $(ANALYSIS_ROOT)/constraints/atu_slice_budgets.sdc $(ANALYSIS_ROOT)/signoff/atu_slice.budgets.toml $(BUDGET_MODE)
+
+# The slice's slack in a budgets run against its sign-off run: every slice
+# port on sign-off's setup (SS) and hold (FF) path lists within 5 ps
+BUDGETS_SIGNOFF_TIMING ?= $(ANALYSIS_BUILD)/signoff_run/atu_slice/timing
+BUDGETS_AGREEMENT_PS ?= 5
+
+.PHONY: budget-agreement budget-agreement-fault
+budget-agreement:
+	tclsh $(ANALYSIS_ROOT)/flow/lib/budget_agreement.tcl $(BUDGETS_DIR) $(BUDGETS_SIGNOFF_TIMING) $(BUDGETS_AGREEMENT_PS)
+
+# A report whose slacks are all 20 ps off must fail
+budget-agreement-fault:
+	rm -rf $(BUDGETS_DIR)/agreement_fault && mkdir -p $(BUDGETS_DIR)/agreement_fault/func/SS $(BUDGETS_DIR)/agreement_fault/func/FF
+	awk '/slack \((MET|VIOLATED)\)/ { sub(/-?[0-9]+\.[0-9]+/, sprintf("%.4f", $$1 + 0.02)) } { print }' \
+	  $(BUDGETS_SIGNOFF_TIMING)/func/SS/setup.rpt > $(BUDGETS_DIR)/agreement_fault/func/SS/setup.rpt
+	cp $(BUDGETS_SIGNOFF_TIMING)/func/FF/hold.rpt $(BUDGETS_DIR)/agreement_fault/func/FF/hold.rpt
+	! tclsh $(ANALYSIS_ROOT)/flow/lib/budget_agreement.tcl $(BUDGETS_DIR) $(BUDGETS_DIR)/agreement_fault $(BUDGETS_AGREEMENT_PS)
+
+# A pin whose own range is empty must stop the budget file
+BUDGET_FILE_FAULT_DIR ?= $(ANALYSIS_BUILD)/budget_file_fault
+
+.PHONY: budget-file-fault
+budget-file-fault:
+	rm -rf $(BUDGET_FILE_FAULT_DIR) && mkdir -p $(BUDGET_FILE_FAULT_DIR)
+	awk -F, -v OFS=, '$$1 == "setup" && $$3 == "lookup_ready" { $$6 = $$7 + 1 } { print }' $(BUDGET_FIGURES) \
+	  > $(BUDGET_FILE_FAULT_DIR)/pins.csv
+	if tclsh $(ANALYSIS_ROOT)/flow/lib/budget_file.tcl $(BUDGET_FILE_FAULT_DIR)/pins.csv $(BUDGET_FILE_FAULT_DIR)/budgets.sdc \
+	    $(BUDGET_FILE_FAULT_DIR)/budgets.toml split > $(BUDGET_FILE_FAULT_DIR)/log.txt; then \
+	  echo "budget-file-fault: an empty range passed"; exit 1; fi
+	grep '^BUDGET-FILE FAIL: lookup_ready at setup: ' $(BUDGET_FILE_FAULT_DIR)/log.txt \
+	  || { cat $(BUDGET_FILE_FAULT_DIR)/log.txt; echo "budget-file-fault: failed, but not on lookup_ready"; exit 1; }
 
 # A missing SPEF and a slice pin that a false path leaves untimed must each
 # stop the budgets with their own reason, at SS only

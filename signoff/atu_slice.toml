@@ -1,5 +1,5 @@
 # Translation slice, hardened once and placed eight times
-include = "signoff/atu_slice.limits.toml"
+include = ["signoff/atu_slice.limits.toml", "signoff/atu_slice.budgets.toml"]
 design = "designs/atu_slice.json"
 
 [vars]
@@ -20,37 +20,7 @@ sdc = ["constraints/atu_slice.sdc", "constraints/func_mode.sdc"]
 name = "shift"
 sdc = ["constraints/atu_slice_shift.sdc"]
 
-# Port budgets, derived in the slice port budgets document
-[[timing.port]]
-name = ["lookup*", "error_*", "miss_*"]
-modes = ["func"]
-input_ns = [0.0, 0.65]
-output_ns = [0.0, 0.65]
-
-[[timing.port]]
-name = ["xlat_*"]
-modes = ["func"]
-input_ns = [0.0, 0.25]
-output_ns = [0.0, 0.40]
-
-[[timing.port]]
-name = ["fill_*"]
-modes = ["func"]
-input_ns = [0.0, 0.50]
-output_ns = [0.0, 0.65]
-
-[[timing.port]]
-name = ["sweep_*", "rst_n"]
-modes = ["func"]
-input_ns = [0.0, 0.45]
-output_ns = [0.0, 0.45]
-
-[[timing.port]]
-name = ["scan_*", "test_mode"]
-modes = ["func"]
-input_ns = [0.0, 0.85]
-output_ns = [0.0, 0.90]
-
+# Port budgets in functional mode come from the generated budget file
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]

@@ -192,9 +192,19 @@ if {$step eq "slack"} {
     }
     # An input with no check behind it reads a required time of exactly 0
     set slack ""
+    # The transition that the slice's own constraints give an input
+    set slew ""
+    if {[get_property $port direction] eq "input"} {
+      foreach edge {rise fall} {
+        set value [get_property $port slew_${delay}_$edge]
+        if {[string is double -strict $value] && abs($value) < 1e6} {
+          set slew [expr {$slew eq "" ? $value : ($delay eq "max" ? min($slew, $value) : max($slew, $value))}]
+        }
+      }
+    }
     if {[get_property $port direction] eq "input"
         && [llength [find_timing_paths -from $port -path_delay $delay]] == 0} {
-      puts $file [list $name $slack]
+      puts $file [list $name $slack $slew]
       continue
     }
     foreach edge {rise fall} {
@@ -207,7 +217,7 @@ if {$step eq "slack"} {
     if {$slack ne ""} {
       incr timed
     }
-    puts $file [list $name $slack]
+    puts $file [list $name $slack $slew]
   }
   close $file
   puts [format "slack %s: %d of the slice's ports timed at %s" $corner $timed $check]
@@ -250,8 +260,10 @@ if {$step eq "top"} {
   require_file "slack step's figures" $slack_file
   set file [open $slack_file]
   set own_slack [dict create]
+  set own_slew [dict create]
   foreach line [split [string trim [read $file]] "\n"] {
     dict set own_slack [lindex $line 0] [lindex $line 1]
+    dict set own_slew [lindex $line 0] [lindex $line 2]
   }
   close $file
 
@@ -433,20 +445,32 @@ if {$step eq "top"} {
           set used [expr {$delay eq "min" && $direction eq "input" ? $used + $shift : $used - $shift}]
         }
       }
+      # The environment that the top gives the pin: the load on an output,
+      # the transition at an input, the larger at setup and the smaller at hold
       set load ""
+      set slew ""
       if {$direction eq "output"} {
         set net [get_nets -quiet -of_objects $pin]
         if {[llength $net] == 1} {
           set load [expr {1e15 * [$net capacitance [sta::cmd_scene] $delay]}]
         }
+      } else {
+        foreach edge {rise fall} {
+          set value [get_property $pin slew_${delay}_$edge]
+          if {![string is double -strict $value] || abs($value) >= 1e6} {
+            continue
+          }
+          set slew [expr {$slew eq "" ? $value : ($delay eq "max" ? max($slew, $value) : min($slew, $value))}]
+        }
       }
+      set slice_slew [expr {[dict exists $own_slew $port] ? [dict get $own_slew $port] : ""}]
       lappend rows [list $corner $check $slice $group $port $direction $status $reference $arrival $required \
-        $budget $used $top_slack $slice_slack $view_slack $load]
+        $budget $used $top_slack $slice_slack $view_slack $load $slew $slice_slew]
     }
   }
 
   set file [open $out/${corner}_pins.csv w]
-  puts $file "corner,check,slice,group,pin,direction,status,reference_ps,arrival_ps,required_ps,budget_ps,used_ps,top_slack_ps,slice_slack_ps,view_slack_ps,load_ff"
+  puts $file "corner,check,slice,group,pin,direction,status,reference_ps,arrival_ps,required_ps,budget_ps,used_ps,top_slack_ps,slice_slack_ps,view_slack_ps,load_ff,slew_ps,slice_slew_ps"
   foreach row $rows {
     set fields [lrange $row 0 6]
     foreach value [lrange $row 7 end] {
@@ -490,6 +514,13 @@ if {$step eq "table"} {
     return [expr {$slack < 0 ? "$slack *" : $slack}]
   }
 
+  proc pick_value { which old value } {
+    if {$old eq ""} {
+      return $value
+    }
+    return [expr {$which eq "max" ? max($old, $value) : min($old, $value)}]
+  }
+
   proc keep_worst { found_name key row value } {
     upvar $found_name found
     if {![dict exists $found $key] || $value < [dict get $found $key value]} {
@@ -507,19 +538,63 @@ if {$step eq "table"} {
   # what the top uses; at hold the reverse.
   set figures [dict create]
   set below 0
-  set group_csv [list "check,group,direction,budget_ps,low_ps,high_ps,top_slack_ps,top_pin,slice_slack_ps,slice_pin,sum_ps,sum_pin,timed_pins"]
+  set group_csv [list "check,group,direction,budget_ps,low_ps,high_ps,top_slack_ps,top_pin,slice_slack_ps,slice_pin,sum_ps,sum_pin,timed_pins,load_ff,slew_ps,slice_slew_ps"]
+  set pin_csv [list "check,group,pin,direction,budget_ps,low_ps,high_ps,load_ff,slew_ps,slice_slew_ps"]
   foreach {check rows} [list setup $setup hold $hold] {
     set worst [dict create]
     set budgets [dict create]
     set timed [dict create]
+    set pins [dict create]
+    set environment [dict create]
     foreach row $rows {
+      # Range of each pin over the copies, in the sense of the check, and
+      # the top's environment at the pin: the heaviest load and slowest
+      # transition at setup, the lightest and fastest at hold
+      set pin [dict get $row pin]
+      if {![dict exists $pins $pin]} {
+        dict set pins $pin [dict create group [dict get $row group] direction [dict get $row direction] \
+          budget [dict get $row budget_ps] low "" high "" load "" slew "" slice_slew [dict get $row slice_slew_ps]]
+      }
+      if {[dict get $row status] eq "timed"} {
+        set group [dict get $row group]
+        set budget [dict get $row budget_ps]
+        set top [dict get $row top_slack_ps]
+        set slice [dict get $row slice_slack_ps]
+        set entry [dict get $pins $pin]
+        if {$check eq "setup"} {
+          set bounds [list [expr {$top eq "" ? "" : $budget - $top}] [expr {$slice eq "" ? "" : $budget + $slice}]]
+        } else {
+          set bounds [list [expr {$slice eq "" ? "" : $budget - $slice}] [expr {$top eq "" ? "" : $budget + $top}]]
+        }
+        foreach {key pick} {low max high min} value $bounds {
+          if {$value ne ""} {
+            dict set entry $key [pick_value $pick [dict get $entry $key] $value]
+          }
+        }
+        set pick [expr {$check eq "setup" ? "max" : "min"}]
+        foreach {key column} {load load_ff slew slew_ps} {
+          set value [dict get $row $column]
+          if {$value eq ""} {
+            continue
+          }
+          dict set entry $key [pick_value $pick [dict get $entry $key] $value]
+          set old [expr {[dict exists $environment $group $key] ? [dict get $environment $group $key] : ""}]
+          dict set environment $group $key [pick_value $pick $old $value]
+        }
+        set value [dict get $row slice_slew_ps]
+        if {$value ne ""} {
+          set old [expr {[dict exists $environment $group slice_slew] ? [dict get $environment $group slice_slew] : ""}]
+          dict set environment $group slice_slew [pick_value [expr {$check eq "setup" ? "min" : "max"}] $old $value]
+        }
+        dict set pins $pin $entry
+      }
+
       set group [dict get $row group]
       set place "[dict get $row slice]/[dict get $row pin]"
       set budget [dict get $row budget_ps]
-      if {[dict exists $budgets $group] && [dict get $budgets $group] != $budget} {
-        fail "$group has pins with budgets [dict get $budgets $group] and $budget ps at $check"
+      if {![dict exists $budgets $group] || $budget ni [dict get $budgets $group]} {
+        dict lappend budgets $group $budget
       }
-      dict set budgets $group $budget
       set top [dict get $row top_slack_ps]
       set slice [dict get $row slice_slack_ps]
       if {$top ne ""} {
@@ -550,12 +625,15 @@ if {$step eq "table"} {
       if {![dict exists $worst [list $group $check top]] || ![dict exists $worst [list $group $check slice]]} {
         if {[dict exists $budgets $group]} {
           lappend group_csv [join [list $check $group [dict get $budget_groups_direction $group] \
-            [dict get $budgets $group] {} {} {} {} {} {} {} {} 0] ,]
+            [join [dict get $budgets $group] /] {} {} {} {} {} {} {} {} 0 {} {} {}] ,]
         }
         continue
       }
       set direction [dict get $budget_groups_direction $group]
-      set budget [dict get $budgets $group]
+      set budget [join [dict get $budgets $group] /]
+      set group_environment [lmap key {load slew slice_slew} {
+        expr {[dict exists $environment $group $key] ? [ps [dict get $environment $group $key]] : ""}
+      }]
       set top [dict get $worst [list $group $check top]]
       set slice [dict get $worst [list $group $check slice]]
       set sum [dict get $worst [list $group $check sum]]
@@ -568,12 +646,24 @@ if {$step eq "table"} {
       dict set figures range $check $group [list $low $high]
       lappend group_csv [join [list $check $group $direction $budget [ps $low] [ps $high] \
         [dict get $top value] [dict get $top row] [dict get $slice value] [dict get $slice row] \
-        [ps [dict get $sum value]] [dict get $sum row] [dict get $timed $group]] ,]
+        [ps [dict get $sum value]] [dict get $sum row] [dict get $timed $group] {*}$group_environment] ,]
+    }
+    foreach pin [lsort -dictionary [dict keys $pins]] {
+      set entry [dict get $pins $pin]
+      set fields [list $check [dict get $entry group] $pin [dict get $entry direction] [dict get $entry budget]]
+      foreach key {low high load slew slice_slew} {
+        set value [dict get $entry $key]
+        lappend fields [expr {$value eq "" ? "" : [ps $value]}]
+      }
+      lappend pin_csv [join $fields ,]
     }
   }
-  set file [open $out/groups.csv w]
-  puts $file [join $group_csv "\n"]
-  close $file
+  foreach {name lines} [list groups.csv $group_csv pins.csv $pin_csv] {
+    set file [open $out/$name w]
+    puts $file "# Generated by flow/lib/budgets.tcl (make budgets, run $run), do not edit"
+    puts $file [join $lines "\n"]
+    close $file
+  }
 
   set text {}
   lappend text ".. Generated by flow/lib/budgets.tcl from $sources, do not edit. Rebuilt by make budgets."
@@ -614,7 +704,9 @@ if {$step eq "table"} {
         lappend cells "\"[starred [ps [dict get $entry value]]] (``[dict get $entry row]``)\""
       }
       lassign [dict get $figures range $check $group] low high
-      set budget [lindex [lsearch -inline -exact -index 0 [lmap row $rows {list [dict get $row group] [dict get $row budget_ps]}] $group] 1]
+      set budget [join [lsort -unique -real [lmap row $rows {
+        expr {[dict get $row group] eq $group ? [dict get $row budget_ps] : [continue]}
+      }]] /]
       set range [expr {$low <= $high ? "[ps $low] to [ps $high]" : "none ([ps $low] above [ps $high])"}]
       lappend text "   ``$group``, $direction, $budget, [join $cells {, }], \"$range\""
     }
