@@ -84,10 +84,12 @@ set_input_delay {*}$core -max 570 [get_ports {lookup1_valid}]
 # lookup1_valid hold: 0 ps (was 0, range -46.6 to 46.5)
 set_input_delay {*}$core -min 0 [get_ports {lookup1_valid}]
 
-# lookup1_hdr setup, part 1 of 2 (93 pins): 805 ps (was 650, range 804.9 to 806.5)
-set_input_delay {*}$core -max 805 [get_ports {lookup1_hdr*}]
-# lookup1_hdr setup, part 2 of 2 (3 pins): 845 ps (was 650, range 840.1 to 852.5)
-set_input_delay {*}$core -max 845 [get_ports {{lookup1_hdr[66]} {lookup1_hdr[67]} {lookup1_hdr[95]}}]
+# lookup1_hdr setup, part 1 of 3 (90 pins): 795 ps (was 650, range 785 to 806.5)
+set_input_delay {*}$core -max 795 [get_ports {lookup1_hdr*}]
+# lookup1_hdr setup, part 2 of 3 (5 pins): 840 ps (was 650, range 831.8 to 852.5)
+set_input_delay {*}$core -max 840 [get_ports {{lookup1_hdr[6]} {lookup1_hdr[8]} {lookup1_hdr[66]} {lookup1_hdr[75]} {lookup1_hdr[95]}}]
+# lookup1_hdr setup, part 3 of 3 (1 pins): 870 ps (was 650, range 840.1 to 901.5)
+set_input_delay {*}$core -max 870 [get_ports {{lookup1_hdr[67]}}]
 # lookup1_hdr hold: 30 ps (was 0, range -25.6 to 82.5)
 set_input_delay {*}$core -min 30 [get_ports {lookup1_hdr*}]
 
@@ -98,8 +100,12 @@ set_output_delay {*}$core -min -15 [get_ports {lookup_ready}]
 
 # xlat setup: 755 ps (was 400, range 494.8 to 1017.9)
 set_output_delay {*}$core -max 755 [get_ports {xlat_valid xlat_hdr*}]
-# xlat hold: -35 ps (was 0, range -41 to -29.3)
+# xlat hold, part 1 of 3 (72 pins): -35 ps (was 0, range -44.3 to -24.2)
 set_output_delay {*}$core -min -35 [get_ports {xlat_valid xlat_hdr*}]
+# xlat hold, part 2 of 3 (21 pins): -40 ps (was 0, range -49.4 to -29.3)
+set_output_delay {*}$core -min -40 [get_ports {{xlat_hdr[1]} {xlat_hdr[8]} {xlat_hdr[25]} {xlat_hdr[28]} {xlat_hdr[29]} {xlat_hdr[31]} {xlat_hdr[32]} {xlat_hdr[48]} {xlat_hdr[62]} {xlat_hdr[63]} {xlat_hdr[65]} {xlat_hdr[67]} {xlat_hdr[68]} {xlat_hdr[70]} {xlat_hdr[72]} {xlat_hdr[75]} {xlat_hdr[82]} {xlat_hdr[87]} {xlat_hdr[88]} {xlat_hdr[94]} {xlat_hdr[95]}}]
+# xlat hold, part 3 of 3 (4 pins): -30 ps (was 0, range -41 to -18.7)
+set_output_delay {*}$core -min -30 [get_ports {{xlat_hdr[49]} {xlat_hdr[50]} {xlat_hdr[51]} xlat_valid}]
 
 # xlat_ready setup: 615 ps (was 250, range 310.6 to 922.4)
 set_input_delay {*}$core -max 615 [get_ports {xlat_ready}]
@@ -108,8 +114,10 @@ set_input_delay {*}$core -min 15 [get_ports {xlat_ready}]
 
 # error setup: 685 ps (was 650, range 394 to 973.4)
 set_output_delay {*}$core -max 685 [get_ports {error_valid error_hdr*}]
-# error hold: -30 ps (was 0, range -40.3 to -24)
-set_output_delay {*}$core -min -30 [get_ports {error_valid error_hdr*}]
+# error hold, part 1 of 2 (19 pins): -35 ps (was 0, range -45 to -24)
+set_output_delay {*}$core -min -35 [get_ports {error_valid error_hdr*}]
+# error hold, part 2 of 2 (1 pins): -25 ps (was 0, range -40.3 to -9.6)
+set_output_delay {*}$core -min -25 [get_ports {error_valid}]
 
 # error_ready setup: 745 ps (was 650, range 589.8 to 903.5)
 set_input_delay {*}$core -max 745 [get_ports {error_ready}]
@@ -118,21 +126,29 @@ set_input_delay {*}$core -min 5 [get_ports {error_ready}]
 
 # miss setup: 710 ps (was 650, range 491.9 to 932.9)
 set_output_delay {*}$core -max 710 [get_ports {miss_valid miss_entry* miss_host* miss_line*}]
-# miss hold: -40 ps (was 0, range -41.8 to -35.7)
-set_output_delay {*}$core -min -40 [get_ports {miss_valid miss_entry* miss_host* miss_line*}]
+# miss hold, part 1 of 3 (19 pins): -45 ps (was 0, range -56.4 to -35.7)
+set_output_delay {*}$core -min -45 [get_ports {miss_valid miss_entry* miss_host* miss_line*}]
+# miss hold, part 2 of 3 (11 pins): -35 ps (was 0, range -47 to -25.5)
+set_output_delay {*}$core -min -35 [get_ports {{miss_entry[0]} {miss_entry[1]} {miss_host[0]} {miss_host[1]} {miss_host[2]} {miss_host[3]} {miss_line[8]} {miss_line[9]} {miss_line[21]} {miss_line[22]} {miss_line[23]}}]
+# miss hold, part 3 of 3 (2 pins): -30 ps (was 0, range -41.8 to -18.9)
+set_output_delay {*}$core -min -30 [get_ports {{miss_entry[2]} miss_valid}]
 
 # miss_ready setup: 665 ps (was 650, range 420.1 to 913.2)
 set_input_delay {*}$core -max 665 [get_ports {miss_ready}]
 # miss_ready hold: 10 ps (was 0, range -52.2 to 68.5)
 set_input_delay {*}$core -min 10 [get_ports {miss_ready}]
 
-# fill_control setup: 645 ps (was 500, range 634.6 to 654.4)
-set_input_delay {*}$core -max 645 [get_ports {fill_valid fill_entry* fill_err}]
+# fill_control setup, part 1 of 2 (4 pins): 640 ps (was 500, range 627.8 to 654.4)
+set_input_delay {*}$core -max 640 [get_ports {fill_valid fill_entry* fill_err}]
+# fill_control setup, part 2 of 2 (1 pins): 705 ps (was 500, range 634.6 to 771.6)
+set_input_delay {*}$core -max 705 [get_ports {{fill_entry[0]}}]
 # fill_control hold: 15 ps (was 0, range -44.5 to 78.1)
 set_input_delay {*}$core -min 15 [get_ports {fill_valid fill_entry* fill_err}]
 
-# fill_data setup: 850 ps (was 500, range 840.7 to 860.2)
-set_input_delay {*}$core -max 850 [get_ports {fill_data*}]
+# fill_data setup, part 1 of 2 (510 pins): 845 ps (was 500, range 828.2 to 860.2)
+set_input_delay {*}$core -max 845 [get_ports {fill_data*}]
+# fill_data setup, part 2 of 2 (2 pins): 900 ps (was 500, range 840.7 to 956.8)
+set_input_delay {*}$core -max 900 [get_ports {{fill_data[259]} {fill_data[377]}}]
 # fill_data hold: 30 ps (was 0, range -11.2 to 74)
 set_input_delay {*}$core -min 30 [get_ports {fill_data*}]
 
@@ -148,10 +164,14 @@ set_input_delay {*}$core -min 25 [get_ports {sweep_valid sweep_host*}]
 
 # sweep_status setup: 820 ps (was 450, range 703.5 to 933.9)
 set_output_delay {*}$core -max 820 [get_ports {sweep_done sweep_busy*}]
-# sweep_status hold, part 1 of 2 (11 pins): -30 ps (was 0, range -37.9 to -19.1)
+# sweep_status hold, part 1 of 4 (10 pins): -30 ps (was 0, range -39.1 to -19.1)
 set_output_delay {*}$core -min -30 [get_ports {sweep_done sweep_busy*}]
-# sweep_status hold, part 2 of 2 (6 pins): -47.2 ps (was 0, range -47.6 to -46.7)
-set_output_delay {*}$core -min -47.2 [get_ports {{sweep_busy[1]} {sweep_busy[8]} {sweep_busy[12]} {sweep_busy[14]} {sweep_busy[15]} sweep_done}]
+# sweep_status hold, part 2 of 4 (4 pins): -35 ps (was 0, range -47.6 to -26.7)
+set_output_delay {*}$core -min -35 [get_ports {{sweep_busy[1]} {sweep_busy[8]} {sweep_busy[14]} {sweep_busy[15]}}]
+# sweep_status hold, part 3 of 4 (2 pins): -60 ps (was 0, range -71.9 to -46.7)
+set_output_delay {*}$core -min -60 [get_ports {{sweep_busy[12]} sweep_done}]
+# sweep_status hold, part 4 of 4 (1 pins): -25 ps (was 0, range -37.9 to -8.9)
+set_output_delay {*}$core -min -25 [get_ports {{sweep_busy[7]}}]
 
 # rst_n setup: 480 ps (was 450, range 469.9 to 488.1)
 set_input_delay {*}$core -max 480 [get_ports {rst_n}]
@@ -163,14 +183,16 @@ set_input_delay {*}$core -max 850 [get_ports {scan_en test_mode}]
 # test_control hold: 0 ps (untimed)
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
 
-# scan_in setup, part 1 of 2 (3 pins): 840 ps (was 850, range 836.4 to 848.5)
-set_input_delay {*}$core -max 840 [get_ports {scan_in*}]
-# scan_in setup, part 2 of 2 (1 pins): 900 ps (was 850, range 864.6 to 935)
-set_input_delay {*}$core -max 900 [get_ports {{scan_in[0]}}]
+# scan_in setup, part 1 of 2 (2 pins): 470 ps (was 850, range 91.1 to 848.5)
+set_input_delay {*}$core -max 470 [get_ports {scan_in*}]
+# scan_in setup, part 2 of 2 (2 pins): 880 ps (was 850, range 864.6 to 895.7)
+set_input_delay {*}$core -max 880 [get_ports {{scan_in[0]} {scan_in[2]}}]
 # scan_in hold: 15 ps (was 0, range -25.4 to 58.7)
 set_input_delay {*}$core -min 15 [get_ports {scan_in*}]
 
 # scan_out setup: 520 ps (was 900, range 179.3 to 864)
 set_output_delay {*}$core -max 520 [get_ports {scan_out*}]
-# scan_out hold: -60 ps (was 0, range -60 to -59.9)
-set_output_delay {*}$core -min -60 [get_ports {scan_out*}]
+# scan_out hold, part 1 of 2 (2 pins): -75 ps (was 0, range -93.1 to -59.9)
+set_output_delay {*}$core -min -75 [get_ports {scan_out*}]
+# scan_out hold, part 2 of 2 (2 pins): -5 ps (was 0, range -60 to 47.3)
+set_output_delay {*}$core -min -5 [get_ports {{scan_out[0]} {scan_out[2]}}]

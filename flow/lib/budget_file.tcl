@@ -71,9 +71,12 @@ proc split_budget { check low high } {
 }
 
 # Pins of one group and check into parts that each keep one budget
-# Pins are taken in the order of their high ends; each part takes every pin
-# whose low end lies at or below the first high end, so that the fewest
-# budgets cover the group. A pin whose own range is empty fails.
+# Pins are taken in the order of their high ends. Each part takes every pin
+# that leaves at least part_width of its own range below the first high end,
+# or its whole range where that is narrower, so that a group whose worst pins
+# differ is not held to the few ps that its tightest pins share. A pin whose
+# own range is empty fails.
+set part_width 20.0
 proc split_group { group check rows } {
   set bounded {}
   set free {}
@@ -98,7 +101,7 @@ proc split_group { group check rows } {
     set low -1e9
     foreach entry $left {
       lassign $entry pin pin_low pin_high
-      if {$pin_low <= $cut} {
+      if {$pin_low + min($::part_width, $pin_high - $pin_low) <= $cut} {
         lappend part $pin
         set low [expr {max($low, $pin_low)}]
       } else {
