@@ -77,10 +77,12 @@ wires, where its placement is least certain. For example, the lookup bus over
 600 um comes to 1.05 x 530 = 557 ps, and we give it 650 ps, which leaves the
 slice 560 ps from its pin to the input queue.
 
-Budgets
--------
+Planned budgets
+---------------
 
-Functional mode, in ps, with the slice's share being 1,210 ps less the budget:
+These were the budgets of release 1.0. They are restated from measured
+figures below (section Restated budgets). Functional mode, in ps, with the
+slice's share being 1,210 ps less the budget:
 
 ================================================  ===  ========  ========  ======  =====
 ports                                             dir  distance  estimate  budget  slice
@@ -103,10 +105,10 @@ ports                                             dir  distance  estimate  budge
 ``scan_out``                                      out  450 um    883       900     310
 ================================================  ===  ========  ========  ======  =====
 
-Every minimum delay is 0 ps, so each level holds its own port registers
-without help from the other. Inputs are driven by a ``BUFx4_ASAP7_75t_R`` and
-outputs carry 4 fF, the same as the top's ordinary pins, since the top places
-a repeater next to each slice pin.
+Every minimum delay was 0 ps, so that each level held its own port registers
+without help from the other. Inputs were driven by a ``BUFx4_ASAP7_75t_R`` and
+outputs carried 4 fF, the same as the top's ordinary pins, since the plan
+expected a repeater next to each slice pin in the top.
 
 In mode ``shift`` every slice port gets 4.5 ns. That is the top pins' 4 ns and
 the 450 um wire from the test pins, and it leaves the slice more than 5 ns.
@@ -190,8 +192,8 @@ group               dir  ports
 
 The slice's side of a pin is its own slack against the budget, timed as its
 sign-off times it: the slice's netlist and parasitics with its functional
-constraints, a ``BUFx4`` driving each input and 4 fF on each output. It is the
-same in every copy. The top's side is the pin's slack in the top's run, which
+constraints, with the drivers and loads of its budget file. It is the same
+in every copy. The top's side is the pin's slack in the top's run, which
 goes through the timing view, less the slice's own slack. The two sides
 therefore add up to what the top measures across the pin, and whatever the
 view adds beyond the slice's constraints counts to the top.
@@ -207,111 +209,197 @@ zero.
 Why the two runs read the slice differently
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Until now the slice's side was taken from the timing view inside the top.
-That gave the slice -31.4 ps on ``scan_*`` in ``budgets-3`` while the slice's
-own sign-off passed. The cause is the load on the slice's outputs. The slice
-is closed against 4 fF on every output, and the plan expected a repeater
-beside each slice pin in the top. The routed top has none there, so a slice
-output drives the top's wire directly: 15 to 37 fF on the output groups in
-``budgets-4`` (``miss_host[0]`` of ``u_slice_3`` carries 36.8 fF). The view's
-clock-to-output arc at that load is up to 106 ps slower than the slice's own
-path at 4 fF (``scan_out[3]`` of ``u_slice_7``), and 31 to 96 ps slower on
-every output group. On the inputs the two agree within 65 ps either way,
-since the view takes its setup arcs at the 150 ps slew limit while the
-slice's constraints drive the pin with a ``BUFx4``.
+Until release 1.0 the slice's side was taken from the timing view inside the
+top. That gave the slice -31.4 ps on ``scan_*`` in ``budgets-3`` while the
+slice's own sign-off passed. The cause is the load on the slice's outputs.
+The slice was closed against 4 fF on every output, but the routed top has no
+repeater beside a slice pin, so a slice output drives the top's wire
+directly, 16 to 32 fF at worst on the output groups. The view's
+clock-to-output arc at that load is 31 to 106 ps slower than the slice's own
+path at 4 fF. A ``BUFx4`` beside each far-loaded slice output in the top cost
+the worst path through ``lookup_ready`` 16.5 ps at placement, because the
+repeater's own delay outweighs what it saves on the slice's driver, so the
+load is given to the slice instead (section The slice's environment).
 
-Taking the slice's side from its own timing removes the difference from the
-slice's figure. The one group whose worst pin appears in sign-off's reports
-is ``lookup0_valid``, the slice's worst setup path: 24.4 ps in ``budgets-4``
-against 24.6 ps in the slice's sign-off. Sign-off's reports list only the
-five worst paths of each check, so the other groups could not be compared
-there.
+The slice's side is now its own slack, and ``make budget-agreement`` holds
+it to the slice's sign-off: every slice port on sign-off's setup (SS) and
+hold (FF) path lists must agree within 5 ps. On the slice of release 1.0 the
+one such port, ``lookup0_valid``, reads 24.4 ps against sign-off's 24.6 ps
+(run record *Budgets on the top after its ECO*).
 
-We tried placing a ``BUFx4`` beside each far-loaded slice output in the top
-(950 of the 1,376 outputs, in a trial stopped after the clock tree). With
-placement parasitics the worst path through ``lookup_ready`` lost 16.5 ps
-(44.8 to 28.3 ps), because the repeater's own delay outweighs what it saves
-on the slice's driver. The load is better given to the slice: its
-constraints can carry the load that the top presents, measured by ``make
-budgets``, so that the slice sizes its output drivers for it.
+The slice's environment
+~~~~~~~~~~~~~~~~~~~~~~~
 
-Measured against the planned budgets
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+``make budgets`` also records, at each slice pin of each copy, the load that
+the top puts on an output and the transition that it gives an input, the
+largest at SS and the smallest at FF. The budget file carries them:
 
-Run ``budgets-4`` reads a rebuild of release 1.0 from a clean clone of
-9046cd8, with the slice after its ECO and the top after detailed routing but
-before its ECO, since the top's ECO had not finished when it ran. It fails,
-as it must on the planned budgets, with 3,215 slacks below zero. The worst of
-each group, with the range of budgets that both sides would keep, are below
-(in ps):
+* Each output group gets the heaviest load over the eight copies with 20%
+  added, rounded up to a whole fF, as its maximum load, and the plan's 4 fF
+  as its minimum. The margin covers a rebuilt top, whose slice wires move by
+  a few um.
+* Each timed input group is driven by an ``INVx1_ASAP7_75t_R``. At setup its
+  input transition is set so that the slice's lightest pins see the top's
+  slowest edge with 10% added, as far as a 320 ps edge at its input can; at
+  hold its input edge is sharp.
 
-==================  =======  ========  ===========  ==========  ===============
-group               planned  top side  slice side   worst sum   range
-==================  =======  ========  ===========  ==========  ===============
-``lookup0_valid``   650      78.4      24.4         102.8       571.6 to 674.4
-``lookup0_hdr``     650      -189.3    275.6        152.5       839.3 to 925.6
-``lookup1_valid``   650      118.7     193.1        311.8       531.3 to 843.1
-``lookup1_hdr``     650      -233.8    189.0        8.7         none
-``lookup_ready``    650      -385.7    390.8        5.1         1035.7 to 1040.8
-``xlat``            400      -92.5     663.3        601.5       492.5 to 1063.3
-``xlat_ready``      250      -89.8     702.4        612.6       339.8 to 952.4
-``error``           650      161.6     420.2        610.2       488.4 to 1070.2
-``error_ready``     650      -1.9      295.4        293.5       651.9 to 945.4
-``miss``            650      117.3     379.6        563.1       532.7 to 1029.6
-``miss_ready``      650      205.8     297.3        503.1       444.2 to 947.3
-``fill_control``    500      -161.7    269.2        194.6       661.7 to 769.2
-``fill_data``       500      -321.7    394.2        124.6       821.7 to 894.2
-``fill_ready``      650      169.4     393.4        562.8       480.6 to 1043.4
-``sweep``           450      -300.4    475.0        219.1       750.4 to 925.0
-``sweep_status``    450      -344.5    575.0        291.7       794.5 to 1025.0
-``rst_n``           450      -56.7     76.2         19.5        506.7 to 526.2
-``scan_in``         850      -61.0     111.6        69.6        911.0 to 961.6
-``scan_out``        900      636.9     61.1         752.2       263.1 to 961.1
-==================  =======  ========  ===========  ==========  ===============
+Sign-off wants a driving cell on every input, and OpenSTA ignores
+``set_input_transition`` on a port that has one, so the edge is made by a
+weak driver. Sign-off also holds each input to the driver that its entry
+names, so the budget file writes an entry with the ``INVx1`` for each timed
+input group. An ``INVx1`` into a 1 fF pin gives at most about 70 ps, so
+``lookup0_hdr``, ``lookup1_hdr`` and ``fill_data``, whose slowest edge in the
+top is 105 to 112 ps, are timed in the slice at a sharper edge than the top
+gives on their lightest pins. The weaker ``INVxp33`` would reach it, but its
+23 fF limit is below some slice input nets.
 
-At hold every budget is 0 ps. The top misses on six output groups, by 28.5
-to 66.0 ps (``error``, ``xlat``, ``fill_ready``, ``sweep_status``, ``miss``
-and ``scan_out``), and the slice keeps 11.2 ps or more on every group.
+Restating the budgets
+~~~~~~~~~~~~~~~~~~~~~
 
-No single budget suits every pin of ``lookup1_hdr`` at setup, nor of
-``xlat``, ``miss``, ``sweep_status`` and ``scan_out`` at hold, because the top's worst pin and the slice's
-worst pin differ, and at setup ``lookup_ready`` and ``rst_n`` leave only 5.1
-and 19.5 ps in total. ``make budget-file`` splits the range of each group
-into the slice's budget file and its sign-off entries, and it refuses a group
-whose range is empty (it does so on ``budgets-4``). The slice's constraints
-therefore still carry the planned budgets. They change once the figures come
-from the top after its ECO and the output loads are in the budget file, and
-the slice is then closed against them.
+The budgets are restated in two passes, since the slice's own slack on an
+output falls once it drives the top's load. First ``make budget-file
+BUDGET_MODE=keep`` writes the environment from a budgets run with the
+budgets unchanged. A second ``make budgets`` then measures every pin's range
+under that environment, and ``make budget-file`` splits it.
+
+For each pin the range over the eight copies runs from what the top needs to
+what the slice leaves (at hold the slice's end is the low one). A group
+keeps one budget where its pins' ranges overlap by 20 ps or more. Otherwise
+it is cut into parts: pins are taken in the order of their high ends, and
+each part takes every pin that leaves at least 20 ps of its own range below
+the first high end, or its whole range where that is narrower. The budget of
+a group or part is the middle of the range that its pins share, on a
+multiple of 5 ps, so that a rebuilt slice and a rebuilt top each keep half
+of the spare time. The largest part keeps the group's port patterns and the
+others name their ports. A pin whose own range is empty stops the file, and
+``make budget-file-fault`` shows that it does.
+
+We tried giving the slice only a quarter of each range, up to 25 ps, at its
+end, since its sign-off holds its own side while the top is closed only
+across the pin. The slice's flow then missed setup on ``scan_out`` by 39 ps
+and hold on ``miss_ready`` by 21 ps after its clock tree, because its port
+paths move by tens of ps between rebuilds, so the middle stands.
+
+Restated budgets
+~~~~~~~~~~~~~~~~
+
+The figures come from the top and slice of release 1.0 after both ECOs
+(``budgets-6``, which ran with the environment and the planned budgets). The
+ranges are in ps, setup first and hold second, and the parts of a split
+group are listed in order:
+
+==================  ============  ============================  ============
+group               planned       range                         budget
+==================  ============  ============================  ============
+``lookup0_valid``   650 / 0       519.6 to 622.7 / -22.8 to     570 / 25
+                                  72.8
+``lookup0_hdr``     650 / 0       796.9 to 867.8 / -13.9 to     830 / 20
+                                  52.2
+``lookup1_valid``   650 / 0       411.2 to 727.4 / -46.6 to     570 / 0
+                                  46.5
+``lookup1_hdr``     650 / 0       785.0 to 806.5, 831.8 to      795, 840, 870
+                                  852.5, 840.1 to 901.5 /       / 30
+                                  -25.6 to 82.5
+``lookup_ready``    650 / 0       940.1 to 955.4 / -65.0 to     950 / -15
+                                  32.1
+``xlat``            400 / 0       494.8 to 1017.9 / -44.3 to    755 / -35,
+                                  -24.2, -49.4 to -29.3, -41.0  -40, -30
+                                  to -18.7
+``xlat_ready``      250 / 0       310.6 to 922.4 / -45.9 to     615 / 15
+                                  78.0
+``error``           650 / 0       394.0 to 973.4 / -45.0 to     685 / -35,
+                                  -24.0, -40.3 to -9.6          -25
+``error_ready``     650 / 0       589.8 to 903.5 / -48.4 to     745 / 5
+                                  55.7
+``miss``            650 / 0       491.9 to 932.9 / -56.4 to     710 / -45,
+                                  -35.7, -47.0 to -25.5, -41.8  -35, -30
+                                  to -18.9
+``miss_ready``      650 / 0       420.1 to 913.2 / -52.2 to     665 / 10
+                                  68.5
+``fill_control``    500 / 0       627.8 to 654.4, 634.6 to      640, 705 /
+                                  771.6 / -44.5 to 78.1         15
+``fill_data``       500 / 0       828.2 to 860.2, 840.7 to      845, 900 /
+                                  956.8 / -11.2 to 74.0         30
+``fill_ready``      650 / 0       434.5 to 1002.5 / -65.9 to    720 / -50
+                                  -34.5
+``sweep``           450 / 0       718.9 to 832.8 / -26.4 to     775 / 25
+                                  77.2
+``sweep_status``    450 / 0       703.5 to 933.9 / four parts   820 / -30,
+                                  from -39.1 to -19.1 to -37.9  -35, -60,
+                                  to -8.9                       -25
+``rst_n``           450 / 0       469.9 to 488.1 / -68.6 to     480 / 55
+                                  177.5
+``scan_in``         850 / 0       91.1 to 848.5, 864.6 to       470, 880 /
+                                  895.7 / -25.4 to 58.7         15
+``scan_out``        900 / 0       179.3 to 864.0 / -93.1 to     520 / -75,
+                                  -59.9, -60.0 to 47.3          -5
+==================  ============  ============================  ============
+
+``scan_en`` and ``test_mode`` are held by case analysis in mode ``func``, so
+they keep their planned 850 and 0 ps. Why the budgets changed:
+
+* Most setup budgets rose, because the routed top takes more than planned on
+  its long wires (``fill_data`` needs 828 ps where 500 were planned), and the
+  slice needs much less than the plan gave it on its registered ports.
+  ``xlat`` went from 400 to 755 ps for the same reason. ``scan_out`` fell
+  from 900 to 520 ps, since the top needs only 179 ps of it and the middle
+  of the range leaves the slice's last chain flop 344 ps to drive the top's
+  26 fF.
+* The output groups' hold budgets went negative, by 5 to 75 ps. The top's
+  capture registers are clocked 29 to 85 ps after the copies' (section Clock
+  offsets across the boundary), so the slice must hold its outputs that long
+  after its own clock, which it does with its clock-to-output delay alone.
+* The input groups' hold budgets rose to 0 to 55 ps, which the top's long
+  wires give at FF. The slice no longer delays those inputs by itself;
+  ``rst_n`` loses a 155 ps hold buffer that stood on its setup path.
+
+Narrow groups
+~~~~~~~~~~~~~
+
+Two single pins keep less than 20 ps between the two levels at setup,
+``lookup_ready`` (15.3 ps) and ``rst_n`` (18.2 ps). Their worst paths are in
+the run record *Budgets on the top after its ECO*, stage by stage. On
+``lookup_ready`` the top spends 200.9 ps on three repeaters along the spine,
+326 ps on the ingress' ready and stall logic, 139 ps on the enable buffers of
+65 page registers, and 223 ps on two hold buffers at the page register's
+input, which serve a short path from the skid register into the same input.
+The slice spends 123.5 ps of its side on a ``BUFx2`` output buffer that now
+drives 35 fF, which the slice's rebuild sizes up. On ``rst_n`` the top's
+reset synchronizer is clocked 103 ps after the top's mean, and the slice
+spends 155 ps on a hold buffer that the new hold budget removes. Moving the
+hold buffers onto the skid register's branch and clocking the synchronizer
+earlier would give the top its time back at the cause; neither has been
+done.
 
 Clock offsets across the boundary
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Flat timing of the same rebuild (``flat-timing-14``, top before its ECO)
-gives the mean clock arrival at the top's own 8,505 registers and at each
-copy's 5,252, midway between early and late. Each copy's registers are
-clocked earlier than the top's:
+Flat timing of the top after its ECO (``flat-timing-15``) gives the mean
+clock arrival at the top's own 8,505 registers and at each copy's 5,252,
+midway between early and late. Each copy's registers are clocked earlier
+than the top's:
 
 =========  ===================  ===================
 copy       offset at SS (ps)    offset at FF (ps)
 =========  ===================  ===================
-top        0 (690.0)            0 (451.8)
-u_slice_0  -36.8                -5.9
-u_slice_1  -20.9                -10.8
-u_slice_2  -71.7                -40.0
-u_slice_3  -76.0                -36.4
-u_slice_4  -41.0                -9.2
-u_slice_5  -58.6                -15.9
-u_slice_6  -64.4                -30.3
-u_slice_7  -72.3                -47.1
+top        0 (699.2)            0 (456.2)
+u_slice_0  -45.6                -10.0
+u_slice_1  -28.7                -14.1
+u_slice_2  -80.9                -44.3
+u_slice_3  -84.7                -40.4
+u_slice_4  -50.1                -13.5
+u_slice_5  -67.8                -20.3
+u_slice_6  -73.4                -34.5
+u_slice_7  -81.5                -51.5
 =========  ===================  ===================
 
 The plan allowed 50 ps for both offsets together. The top therefore launches
-up to 76 ps late into a slice, which costs the slice inputs that much at
-setup, and captures up to 76 ps late from it, which costs the outputs at
-hold. Balancing the top's tree to the slices' arrival would give that time to
-the inputs at setup and take it from the outputs, where ``lookup_ready`` has
-only 5.1 ps in total, so it was not tried. The offsets are counted in the measured
-ranges above instead.
+up to 85 ps late into a slice, which costs the slice inputs that much at
+setup, and captures up to 85 ps late from it, which costs the outputs at
+hold. The offsets are counted in the measured ranges, and the output groups'
+negative hold budgets carry them. Balancing the top's tree to the slices'
+arrival would move time from the outputs' setup, where ``lookup_ready`` has
+15.3 ps in total, to the inputs', so it was not tried.
 
 The project's clock-skew script (``make clock-skew``) reads the same ECO
 database as sign-off, but it reports the spread of clock arrivals within each

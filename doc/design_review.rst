@@ -663,19 +663,22 @@ changes are in the top ECO (``flow/ganymede_atu/eco.tcl``, ``eco_clocks.tcl`` an
        only because the slice has room on the same pins, so the budgets that
        go to chip integration are not those that either level was closed
        against.
-     - Open. The groups are now of one direction each, and ``make budgets``
-       gives the range of budgets that both sides keep for every group and
-       fails on any slack below zero. ``make budget-file`` splits those
-       ranges into the slice's budget file, and refuses a group whose range
-       is empty. The budgets are to be restated from the figures of the top
-       after its ECO, with the top's load on each output group, and the
-       slice closed against them.
-     - ``budgets-4`` (a rebuild of release 1.0, top before its ECO): BUDGETS
-       FAIL with 3,215 slacks below zero; no budget suits ``lookup1_hdr``
-       at setup or ``xlat``, ``miss``, ``sweep_status`` and ``scan_out``
-       at hold, and ``lookup_ready`` and
-       ``rst_n`` leave 5.1 and 19.5 ps in total at SS. ``make budget-file``
-       on its figures stops on ``lookup1_hdr``.
+     - Open. The groups are of one direction each, and ``make budgets``
+       gives each pin's range of budgets that both sides keep and fails on
+       any slack below zero. ``make budget-file`` writes the slice's budget
+       file from a budgets run: the top's load and input edge as the slice's
+       environment, and each budget in the middle of its range, with a group
+       cut into parts where its pins share less than 20 ps. The slice's
+       constraints and sign-off entries now come from that file, restated
+       from the top after its ECO (*Slice port budgets*, section Restated
+       budgets). The slice and the top are to be rebuilt against it and
+       measured again.
+     - ``budgets-5`` (release 1.0's top after its ECO, planned budgets):
+       BUDGETS FAIL with 3,206 slacks below zero; no single budget suits
+       ``lookup1_hdr`` at setup or ``sweep_status`` at hold.
+       ``budgets-6`` (the same with the slice's new environment) gave the
+       54 budgets. ``make-signoff-4`` on b64e313 rebuilds both levels
+       against them.
    * - R39
      - ``budgets-3`` gave the slice -31.4 ps on ``scan_*`` while the slice's
        sign-off passed.
@@ -687,10 +690,12 @@ changes are in the top ECO (``flow/ganymede_atu/eco.tcl``, ``eco_clocks.tcl`` an
        excess counts to the top. A repeater at each slice output in the top
        cost the worst path through ``lookup_ready`` 16.5 ps at placement, so
        it was not kept.
-     - ``budgets-4``: ``lookup0_valid``, the slice's worst setup pin, reads
-       24.4 ps against 24.6 ps in the slice's sign-off (``slice-signoff`` of
-       the same rebuild). Sign-off reports only the five worst paths of a
-       check, so the other groups were not compared with it.
+     - ``make budget-agreement``: every slice port on sign-off's setup (SS)
+       and hold (FF) path lists within 5 ps of the budgets run. On release
+       1.0's slice, the one such port (``lookup0_valid``) reads 24.4 ps
+       against 24.6 ps (``budgets-pre``, run record *Budgets on the top after
+       its ECO*); ``make budget-agreement-fault`` fails as it should. The
+       slice closed against the budget file has not been compared yet.
    * - R40
      - The budgets assume 50 ps for the clock offsets of the two registers,
        but the top's mean arrival is 40 to 100 ps later than the copies'
@@ -701,8 +706,11 @@ changes are in the top ECO (``flow/ganymede_atu/eco.tcl``, ``eco_clocks.tcl`` an
        budgets*, section Clock offsets across the boundary). The clock-skew
        script measures a different figure from sign-off's port skew, and
        the README says why.
-     - ``flat-timing-14`` (the same rebuild, top before its ECO). Balancing
-       the top's tree to the slices' arrival was not tried.
+     - ``flat-timing-15`` (release 1.0's top after its ECO): the copies are
+       clocked 28.7 to 84.7 ps before the top's registers at SS and 10.0 to
+       51.5 ps at FF. The measured ranges and the output groups' negative
+       hold budgets carry the offsets. Balancing the top's tree to the
+       slices' arrival was not tried.
    * - R41
      - Run history sat in comments of the flow scripts.
      - Moved to *Flow history* under runs/; the scripts keep labels and

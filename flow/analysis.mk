@@ -123,6 +123,24 @@ budgets:
 	BUDGETS_STEP=table BUDGETS_OUT=$(BUDGETS_DIR) BUDGETS_TABLE=$(BUDGETS_TABLE) BUDGETS_RUN=$(BUDGETS_RUN) \
 	  BUDGETS_SOURCES="$(BUDGETS_SOURCES)" tclsh $(ANALYSIS_ROOT)/flow/lib/budgets.tcl
 
+# Budget views of the slice for the top's flow: each view's arcs set to what
+# the slice's budgets promise, from the slice's mean clock arrival at that
+# corner, so that the top is closed against its own side of every pin.
+# Sign-off and flat timing keep the slice's own views.
+BUDGET_VIEW_DIR ?= $(ANALYSIS_SLICE_RESULTS)
+BUDGET_VIEW_ss = slow
+BUDGET_VIEW_ff = fast
+BUDGET_VIEW_DELAY_ss = max
+BUDGET_VIEW_DELAY_ff = min
+
+.PHONY: slice-budget-views
+slice-budget-views:
+	mkdir -p $(BUDGET_VIEW_DIR)/budget_view
+	$(foreach corner,ss ff,$(call budgets_run,slice,$(corner),$(BUDGET_VIEW_DIR)/budget_view,,) || exit 1; \
+	  tclsh $(ANALYSIS_ROOT)/flow/lib/budget_view.tcl $(ANALYSIS_SLICE_RESULTS)/atu_slice_$(BUDGET_VIEW_$(corner)).lib \
+	    $(BUDGET_VIEW_DIR)/budget_view/slice_$(corner).txt $(BUDGET_VIEW_DIR)/atu_slice_budget_$(BUDGET_VIEW_$(corner)).lib \
+	    $(BUDGET_VIEW_DELAY_$(corner)) || exit 1;)
+
 # The slice's budget file and its sign-off entries, from the pin figures of a
 # budgets run: BUDGET_MODE=keep writes the measured environment with the
 # budgets that the run was timed against, split moves the budgets into the

@@ -114,3 +114,16 @@ budgets-4,both,make budgets on base10's ECO slice and its top before the ECO: BU
 flat-timing-14,ganymede_atu,make flat-timing on the same databases: FAIL (func SS -10.2 setup and -12.6 hold; FF -9.4 hold) and the copies' clock offsets,-10.2,,-12.6,,,,budgets-4.rst
 top-pin-buffers-1,ganymede_atu,top flow with a BUFx4 at 950 slice outputs; stopped after the clock tree; lookup_ready path 44.8 to 28.3 ps at placement,,,,,,,budgets-4.rst
 budgets-fault-2,both,make budgets-fault on budgets-4's databases: both bad inputs fail with their own reason,,,,,,,budgets-4.rst
+base10-top-eco,ganymede_atu,make signoff-top-eco in base10 (release 1.0 rebuild) restarted on its saved 6_final: exit 0 in 2 h 56 min,,,,,,,budgets-5.rst
+flat-timing-15,ganymede_atu,make flat-timing on base10 after the top ECO: FLAT-TIMING PASS (same figures as make-signoff-3) and the copies' clock offsets,9.2,,5.9,,,,budgets-5.rst
+budgets-pre,both,make budgets on budgets-4's databases with the new columns: BUDGETS FAIL (3215 slacks below zero; same as budgets-4),,,,,,,budgets-5.rst
+budgets-5,both,make budgets on base10 after the top ECO with the planned slice constraints: BUDGETS FAIL (3206 slacks below zero),,,,,,,budgets-5.rst
+budgets-6,both,make budgets on the same databases with the top's environment in the slice's constraints: BUDGETS FAIL (3095); the ranges that the 54 budgets are split from,,,,,,,budgets-5.rst
+t-sdc,atu_slice,signoff --only sdc with set_input_transition in place of drivers: FAIL (no set_driving_cell for both edges),,,,,,,budgets-5.rst
+t-sdc2,atu_slice,signoff --only sdc electrical with INVxp33 drivers: FAIL (driver differs from the entry; 23 fF limit below slice input nets),,,,,,,budgets-5.rst
+t-sdc3,atu_slice,signoff --only sdc electrical with INVx1 drivers and their entries: sdc PASS; electrical FAIL on release 1.0's output buffers at the new loads,,,,,,,budgets-5.rst
+slice-env-1,atu_slice,slice flow to 4_cts on 6 threads with the environment and ranges taken at 4 fF (trial),-121.2,,,,,,budgets-5.rst
+slice-env-2,atu_slice,slice flow to 4_cts on 6 threads with the slice given a quarter of each range (trial),-39.2,,-20.6,,,,budgets-5.rst
+budgets-bv,both,make budgets through budget views of the slice on base10: slice side through the view -25.9 to +25.9 ps (SS) instead of 0,,,,,,,budgets-5.rst
+ci7,both,.ci/run on a clean clone of b64e313 with an empty HOME,,,,,,,budgets-5.rst
+make-signoff-4,both,make signoff on a clean clone of b64e313 (slice and top against the budget file); running at landing,,,,,,,make-signoff.rst
