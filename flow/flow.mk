@@ -189,11 +189,13 @@ pictures-final:
 # the variant, since two ECOs of one route may run side by side
 TOP_ECO_VARIANT ?= eco
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/ganymede_atu/$(TOP_ECO_VARIANT)
+# 1 moves the hold cells off the slices' ready paths in round 1
+TOP_ECO_HOLD_MOVES ?= 0
 .PHONY: top-eco
 top-eco:
 	mkdir -p $(TOP_ECO_RESULTS)
 	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/ganymede_atu/eco.tcl ECO_RESULTS=$(TOP_ECO_RESULTS) \
-	  RUN_LOG_NAME_STEM=$(TOP_ECO_VARIANT)
+	  RUN_LOG_NAME_STEM=$(TOP_ECO_VARIANT) TOP_ECO_HOLD_MOVES=$(TOP_ECO_HOLD_MOVES)
 	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-gds

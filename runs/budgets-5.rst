@@ -193,7 +193,7 @@ which holds by 28 ps at FF with them. They delay the ready path too, because
 the repair places them at the register's input. The slice's side is given
 back in the rebuild, which sizes the output buffer for the load. The hold
 buffers would give the top 223 ps if they stood on the skid register's
-branch; the top's ECO does not move them yet.
+branch. The ECO step below moves them, but it is off in ``make signoff``.
 
 ``rst_n`` of ``u_slice_7`` from ``u_core_reset_sync.sync_rst_n``, at SS,
 18.2 ps across the pin:
@@ -232,6 +232,33 @@ hold:
 fails (``lookup0_valid at setup differs by -20.2 ps``), and ``make
 budget-file-fault`` fails on a pin whose range was made empty (``lookup_ready
 at setup: the top needs 956.4 ps and the slice leaves 955.4 ps``).
+
+Hold cells off the ready path (prepared, off by default)
+--------------------------------------------------------
+
+``flow/ganymede_atu/eco_hold_moves.tcl``, which the top's ECO runs in its
+first round where ``TOP_ECO_HOLD_MOVES=1``, takes every ``HB*`` cell that lies
+on both a setup path through a ``lookup_ready`` pin (up to 100 ps of slack)
+and the short path into the same register input, and puts the same cells in
+front of the gate input where the short path joins. It was tried on the top
+after its ECO, in one session without routing (parasitics of the changed
+nets from placement), with the 60 ps limit of the first version:
+
+=======================================================  ==========  =========
+figure                                                   before      after
+=======================================================  ==========  =========
+worst setup through a ``lookup_ready`` pin (SS)          28.2 ps     60.1 ps
+worst setup of the top (SS)                              10.0 ps     10.0 ps
+worst hold of the top (FF), before hold repair           6.7 ps      2.4 ps
+worst hold after ``repair_timing -hold -hold_margin 6``  6.7 ps      6.2 ps
+=======================================================  ==========  =========
+
+It moved 100 cells from 50 register inputs (page and header registers of
+the ingress), and hold repair then added 9 cells, none on a ready path. A
+first try read every net's parasitics from placement afterwards, which moved
+hold on the walker's response registers to -33 ps; that was the estimate,
+not the move. The step has not run in a routed ECO, so it stays off in
+``make signoff`` until a top is built with it.
 
 Budget views (prepared, not in the flow)
 ----------------------------------------

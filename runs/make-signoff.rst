@@ -191,3 +191,19 @@ signoff`` (``signoff run signoff/NAME.toml --release``)::
 Both reports mark the run as a release run with nothing left out, and
 ``signoff/pending`` holds no row, so nothing was open. The figures are those
 of the whole runs above.
+
+Fourth run (``make-signoff-4``)
+-------------------------------
+
+``make signoff`` keeps its stage log between calls now: a step that ended
+with exit 0 is kept as long as no step before it ran again in the same call,
+and each call is marked in the log with its start and commit. A run that a
+session's end cuts off therefore goes on with the same command in the same
+clone and build folder.
+
+It was started on a fresh clone of b64e313, the first commit whose slice
+constraints come from the generated budget file, with ``make signoff`` (8
+threads, the slice's sign-off on 6), at 21:25 UTC. The steps that had ended
+when this record was written, from ``build/signoff_run/stages.txt``::
+
+STAGES_PLACEHOLDER

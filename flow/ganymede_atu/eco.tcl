@@ -58,6 +58,13 @@ repair_design -slew_margin 20 -cap_margin 10
 # Flat timing reads paths from a slice's outputs up to 5 ps worse than the
 # top does on the slices' views, so setup is repaired with 10 ps to spare
 repair_timing -setup -setup_margin 10 -skip_last_gasp -skip_buffer_removal
+# Hold cells that delay the slices' ready paths move onto the short paths
+# that need them (flow/ganymede_atu/eco_hold_moves.tcl), where enabled
+if {[info exists ::env(TOP_ECO_HOLD_MOVES)] && $::env(TOP_ECO_HOLD_MOVES)} {
+  source $::env(PROJECT_FLOW)/ganymede_atu/eco_hold_moves.tcl
+  eco_hold_moves {u_slice_*/lookup_ready} 100.0
+}
+
 # Hold repair alone may use the HB delay cells. Left free, the next round's
 # slew repair takes them as repeaters.
 set delay_cells [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
