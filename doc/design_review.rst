@@ -677,8 +677,9 @@ changes are in the top ECO (``flow/ganymede_atu/eco.tcl``, ``eco_clocks.tcl`` an
        BUDGETS FAIL with 3,206 slacks below zero; no single budget suits
        ``lookup1_hdr`` at setup or ``sweep_status`` at hold.
        ``budgets-6`` (the same with the slice's new environment) gave the
-       54 budgets. ``make-signoff-4`` on b64e313 rebuilds both levels
-       against them.
+       54 budgets. ``make-signoff-4`` on b64e313 rebuilt the slice
+       against them, and its sign-off fails (loops on the scan outputs
+       after the slice's ECO, setup -31.5 ps, shift hold -23.7 ps).
    * - R39
      - ``budgets-3`` gave the slice -31.4 ps on ``scan_*`` while the slice's
        sign-off passed.

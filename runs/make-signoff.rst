@@ -206,4 +206,38 @@ constraints come from the generated budget file, with ``make signoff`` (8
 threads, the slice's sign-off on 6), at 21:25 UTC. The steps that had ended
 when this record was written, from ``build/signoff_run/stages.txt``::
 
-STAGES_PLACEHOLDER
+  slice-final        21:25 to 22:16   51 min   exit 0
+  slice-eco          22:16 to 22:47   31 min   exit 0
+  slice-views-final  22:47 to 22:50    2 min   exit 0
+  slice-signoff      22:50 to 23:15   26 min   exit 2 (SIGNOFF FAIL)
+  top-final          22:50 to 01:57  187 min   exit 0
+  top-eco            01:57 to ...                       (running at landing)
+
+The slice's whole sign-off run failed:
+
+::
+
+  FAIL  structure  fail loop: 4 combinational loops ... (scan_out_buffer_1), (scan_out_buffer_2), (scan_out_buffer_3)
+                   fail drivers: 4 nets with drivers that can fight ...: scan_out[0] ... scan_out[3]
+  FAIL  slack      fail setup/func/SS: -0.031473 ns, u_lookup.l1_way[1]$_DFF_P_/QN to u_lookup.l2_dpage[3]$_DFF_P_/D
+                   fail output_hold/func/FF: -0.001829 ns, u_miss_table.miss_line[20]$_DFFE_PP_/QN to miss_line[20]
+                   fail hold/shift/SS: -0.023657 ns, fill_data[289] to u_line_buffer.g_slot[0].stored_data[289]$_DFF_P_/D
+  FAIL  clocks     fail slew/func/TT: 63.628 ps (at most 60); 7 of 5248 pins over
+  FAIL  electrical fail slew/func/SS: 6 pins over; worst _33003_/A2 0.5088 ns
+  SIGNOFF FAIL atu_slice (not signed off): 21 passed; failed: equiv, rtl, structure, slack, clocks, electrical, record
+
+The loops and fighting drivers are on the scan outputs: the slice's ECO puts
+a buffer at each ``scan_out`` port, and on this rebuild the port nets already
+carried the flow's repair buffers for the heavier load of the budget file;
+the equivalence and RTL failures name the same loops. The hold figures agree
+with ``make budgets`` on the rebuilt slice against release 1.0's top
+(``budgets-7``: 25 slacks below zero, ``lookup_ready`` -1.5 ps on the top's
+side, ``miss_line`` and ``scan_out[1]`` -1.8 and -6.6 ps on the slice's), which
+also shows that the scan outputs' hold parts follow the old chain ends:
+``scan_out[1]`` now leaves from ``u_lookup.l2_hdr[71]``. The slice's ECO
+repairs hold only on wire-load estimates, before its own extraction.
+
+These need fixing before the next ``make signoff``: the ECO's port buffer
+step on nets that already have one, hold repair after the slice ECO's
+extraction, one hold budget for the scan ports, and the lookup pipeline's
+setup.

@@ -126,4 +126,8 @@ slice-env-1,atu_slice,slice flow to 4_cts on 6 threads with the environment and 
 slice-env-2,atu_slice,slice flow to 4_cts on 6 threads with the slice given a quarter of each range (trial),-39.2,,-20.6,,,,budgets-5.rst
 budgets-bv,both,make budgets through budget views of the slice on base10: slice side through the view -25.9 to +25.9 ps (SS) instead of 0,,,,,,,budgets-5.rst
 ci7,both,.ci/run on a clean clone of b64e313 with an empty HOME,,,,,,,budgets-5.rst
-make-signoff-4,both,make signoff on a clean clone of b64e313 (slice and top against the budget file); running at landing,,,,,,,make-signoff.rst
+make-signoff-4,both,make signoff on a clean clone of b64e313: slice SIGNOFF FAIL; top flow done; top ECO running at landing,,,,,,,make-signoff.rst
+hold-moves-1,ganymede_atu,eco_hold_moves on base10 after the top ECO (one session without routing): lookup_ready 28.2 to 60.1 ps; hold 6.2 ps after repair,10.0,,6.2,,,,budgets-5.rst
+budgets-7,both,make budgets on make-signoff-4's slice with release 1.0's top after its ECO: BUDGETS FAIL (25 slacks below zero),,,-6.6,,,,make-signoff.rst
+make-signoff-4-slice,atu_slice,signoff run (whole) on make-signoff-4's slice: SIGNOFF FAIL (loops on scan_out; setup -31.5 ps; hold -23.7 ps in shift),-31.5,,-23.7,,0,,make-signoff.rst
+ci8,both,.ci/run on a clean clone of c678bc7 with an empty HOME: CI EXIT 0,,,,,,,budgets-5.rst

@@ -14,12 +14,26 @@ is described in `doc/` (start with *GANYMEDE-ATU design plan*).
 
 The last signed-off commit is 9046cd8 (release 1.0). Release 1.1, which
 restates the slice's port budgets so that both levels keep them, is in
-progress on main. Since 9046cd8 the flow scripts have changed only in their
-comments, and the budget and flat timing scripts have gained what release 1.1
-needs, so `make signoff` still builds the design of release 1.0. The new
-budget checks fail on a rebuild of release 1.0, as expected on the planned
-budgets (`budgets-4`, `runs/budgets-4.rst`); the slice's constraints still
-carry the planned budgets.
+progress on main, and main no longer builds the design of release 1.0.
+Since b64e313 the slice's constraints and its sign-off entries come from a
+generated budget file (`constraints/atu_slice_budgets.sdc`,
+`signoff/atu_slice.budgets.toml`, written by `make budget-file`). It gives
+the slice the top's load on each output and a weak driver on each input,
+and 54 budgets split from the ranges measured on release 1.0's top after
+its ECO (`budgets-6`, `runs/budgets-5.rst`). Release 1.0 lacks that file and
+closed the slice against the planned budgets with 4 fF loads; its RTL, the
+top's constraints and both levels' flow and ECO scripts are the same as on
+main. On the planned budgets the budget check fails on release 1.0, as
+expected (`budgets-5`: 3,206 slacks below zero). `make signoff` on a clean
+clone of b64e313 (`make-signoff-4`) rebuilds both levels against the budget
+file. Its slice does not pass: sign-off's whole run on the rebuilt slice
+gives SIGNOFF FAIL (setup -31.5 ps inside the lookup pipeline, output hold
+-1.8 ps on `miss_line`, shift-mode hold -23.7 ps on `fill_data`, clock slew
+63.6 ps on 7 pins, and combinational loops and fighting drivers on the four
+`scan_out` ports after the slice's ECO, which also fail the equivalence and
+RTL checks). The top's flow had reached its ECO when this was written. So
+the slice is not yet closed against the budget file, and release 1.1 is not
+ready (`runs/make-signoff.rst`).
 
 At release 1.0, both levels were signed off. `make signoff` ran to its end from a clean clone
 of commit 88bf762 (`make-signoff-3`, 4 hours 20 minutes on 8 threads): it
@@ -84,14 +98,25 @@ SRAM is an estimate.
   within 30 um of their midpoint read 0.283 to 0.306 ns at SS against the
   0.32 ns limit (sign-off's worst is 0.306 ns, `make-signoff-3`). They meet
   the limit; a top route with a row for each crossing would leave more margin.
-- The port budgets are not yet kept by both levels. On a rebuild of release
-  1.0 (top before its ECO) `make budgets` fails with 3,215 slacks below
-  zero, and no single budget keeps both sides of `lookup1_hdr` at setup or
-  of `xlat`, `miss`, `sweep_status` and `scan_out` at hold (`budgets-4`).
-  The slice's outputs drive 15 to 37 fF of the top's wire, against the 4 fF
-  that the slice is closed against, and the copies' registers are clocked
-  21 to 76 ps before the top's at SS (`flat-timing-14`). See *Slice port
-  budgets*.
+- The port budgets are not yet kept by both levels. The slice is closed
+  against the restated budgets in `make-signoff-4`, but no top has been
+  rebuilt against its views yet, so `make budgets` has not run on a pair
+  closed against them. Two single pins keep less than 20 ps across the
+  boundary at setup, `lookup_ready` (15.3 ps) and `rst_n` (18.2 ps). On
+  `lookup_ready` two hold buffers that the top's repair put at a page
+  register's input take 223 ps of the top's side, and the top's reset
+  synchronizer is clocked 103 ps after the top's mean. An ECO step that
+  moves such hold cells onto the short paths that need them raised the worst
+  path through `lookup_ready` from 28.2 to 60.1 ps in an unrouted trial; it
+  is off by default (`TOP_ECO_HOLD_MOVES=1` enables it) until a routed top
+  has been built with it. The synchronizer's clock has not been moved. The top is closed only across each slice pin, so nothing holds
+  its own side to the budget; budget views of the slice for the top's flow
+  are prepared (`make slice-budget-views`) but not used, since through them
+  the top's checks still read up to 26 ps from the budgets.
+- Sign-off wants a driving cell on every input, and OpenSTA then ignores an
+  input transition, so the slice's inputs get an `INVx1` driver. It gives
+  `lookup0_hdr`, `lookup1_hdr` and `fill_data` a sharper edge on their
+  lightest pins (about 70 ps) than the top gives them (105 to 112 ps).
 - The project's clock-skew script (`make clock-skew`) reads the same ECO
   database as sign-off, but its figure is the spread of arrivals within each
   interface group on the flow's extraction, while sign-off's port skew is the
@@ -128,7 +153,9 @@ Murphi models need Debian's `rumur`.
 | `make slice-final`, `make slice-eco`, `make top-final`, `make top-eco` | the flow of each level to GDS, and each level's ECO on its routed database |
 | `make flat-timing`, `make clock-skew LEVEL=...` | flat timing across both levels, clock insertion at port registers |
 | `make bus-plan`, `make budgets`, `make slice-util`, `make top-util` | the bus plan table, the per-slice port budgets, utilization and SLVT share |
-| `make budget-file BUDGET_FIGURES=runs/NAME-groups.csv` | the slice's budget file and sign-off entries, split from a budgets run's group figures; refuses a group that no budget suits |
+| `make budget-file BUDGET_FIGURES=runs/NAME-pins.csv` | the slice's budget file and sign-off entries from a budgets run's pin figures: the top's environment, and budgets split from the measured ranges (`BUDGET_MODE=keep` keeps the run's budgets); refuses a pin that no budget suits |
+| `make budget-agreement` | the slice's slack in a budgets run against the slice's sign-off path lists, within 5 ps |
+| `make slice-budget-views` | views of the slice whose arcs are its budgets' promises, for a top closed against the budgets (not used by the flow yet) |
 | `make view-check` | the slice's timing view against the routed slice |
 | `make handoff` | the views for chip integration from the final databases, after `make signoff` |
 | `make signoff` | every level from a clean checkout to GDS, sign-off in full and the own checks, with each stage's times |
