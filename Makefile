@@ -12,6 +12,7 @@ SIGNOFF := signoff
 -include flow/analysis.mk
 -include flow/busplan.mk
 -include flow/handoff.mk
+-include eco/eco.mk
 
 .PHONY: help lock function ci signoff
 

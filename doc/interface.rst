@@ -123,7 +123,11 @@ port                       dir    width  meaning
 =========================  =====  =====  ==============================================
 
 The channel of a translation is device page bits [1:0]. A translation leaves
-on exactly one channel, and an error only on ``cpl``.
+on exactly one channel, and an error only on ``cpl``. Release 1.2 changes
+the channel to device page bits [1:0] XOR bits [9:8], as a functional ECO
+on the routed top (the patches in ``eco/``); a page with bits [9:8] equal
+to 2 and bits [1:0] equal to 1 then leaves on channel 3. Every other rule
+on this page holds for both mappings.
 
 Pass-through
 ------------

@@ -1,0 +1,27 @@
+{
+  "top": "ganymede_atu",
+  "files": ["build/eco/src/rtl/atu_pkg.sv", "build/eco/src/rtl/common/*.sv", "build/eco/src/rtl/slice/*.sv",
+            "build/eco/src/rtl/top/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
+    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "ganymede_atu_tb",
+    "files": ["build/eco/src/model/atu_ref_pkg.sv", "build/eco/src/tb/models/*.v", "build/eco/src/tb/*.sv"],
+    "inc": [],
+    "plusargs": ["+test=workload", "+test=misses", "+test=errors", "+test=config",
+                 "+test=core_reset", "+test=ring_reset", "+test=backpressure", "+test=replace",
+                 "+test=random +seed=1", "+test=random +seed=2"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "build/eco/src/model/atu_ref_pkg.sv",
+  "macros": ["atu_slice", "fakeram_256x128"],
+  "platform": "asap7",
+  "flow": {"config": "flow/ganymede_atu/config.mk", "sdc": ["constraints/ganymede_atu_flow.sdc"]},
+  "goal": {"figure": "core_area_um2", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
