@@ -33,8 +33,8 @@
      assign head_valid[column] = skid_valid[column] || column_valid[column];
      assign head_hdr[column] = skid_valid[column] ? skid_hdr[column] : column_hdr[column];
 +
-+    // The fold sits in front of the select compare, so that the routed top
-+    // takes the change as eight XOR gates and a rewire.
++    // The fold feeds only the select compare, and each header leaves with
++    // its own page bits.
 +    assign head_channel[column] = head_hdr[column][CHANNEL_LSB +: 2] ^ head_hdr[column][CHANNEL_FOLD_LSB +: 2];
      for (genvar channel = 0; channel < 4; channel++) begin : g_route
        assign request[channel][column] = head_valid[column]

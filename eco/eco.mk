@@ -59,3 +59,32 @@ eco-bench-old: $(ECO_APPLIED)
 	if [ $$failed -eq 0 ]; then echo "ECO-BENCH-OLD PASS: every run caught the old channel mapping"; \
 	else echo "ECO-BENCH-OLD FAIL"; fi; \
 	exit $$failed
+
+# Synthesis of the patched RTL for the ECO's equivalence check, by the
+# top's own synthesis in a work folder of its own. The folder is emptied
+# first, so that the netlist always follows the current patches and slice views.
+ECO_SYNTH_WORK := $(ECO_DIR)/synth
+ECO_VERILOG = $(abspath $(ECO_SOURCE)/rtl/atu_pkg.sv \
+  $(filter-out %/atu_sram.sv,$(sort $(wildcard $(ECO_SOURCE)/rtl/common/*.sv))) \
+  $(sort $(wildcard $(ECO_SOURCE)/rtl/top/*.sv)))
+
+.PHONY: eco-synth
+eco-synth: $(ECO_APPLIED)
+	rm -rf $(ECO_SYNTH_WORK)
+	$(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/flow/ganymede_atu/config.mk WORK_HOME=$(abspath $(ECO_SYNTH_WORK)) \
+	  SDC_FILE=$(TOP_SDC) VERILOG_FILES='$(ECO_VERILOG)' synth
+
+# Channel ECO on the released top: flow/ganymede_atu/eco_channel.tcl edits
+# the top ECO's 6_final.odb into the variant CHANNEL_ECO_VARIANT, and the
+# final report and GDS follow as after the top ECO
+CHANNEL_ECO_VARIANT ?= channel_eco
+CHANNEL_ECO_RESULTS = $(TOP_WORK)/results/asap7/ganymede_atu/$(CHANNEL_ECO_VARIANT)
+
+.PHONY: top-channel-eco
+top-channel-eco:
+	mkdir -p $(CHANNEL_ECO_RESULTS)
+	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(FLOW_ROOT)/flow/ganymede_atu/eco_channel.tcl \
+	  ECO_RESULTS=$(CHANNEL_ECO_RESULTS) RUN_LOG_NAME_STEM=$(CHANNEL_ECO_VARIANT)
+	$(TOP_FLOW) FLOW_VARIANT=$(CHANNEL_ECO_VARIANT) do-6_report
+	cp $(CHANNEL_ECO_RESULTS)/6_1_fill.sdc $(CHANNEL_ECO_RESULTS)/6_final.sdc
+	$(TOP_FLOW) FLOW_VARIANT=$(CHANNEL_ECO_VARIANT) do-gds

@@ -5,8 +5,9 @@ Release 1.2 sends a translation to the channel given by device page bits
 [1:0] XOR bits [9:8]. The frozen RTL, model and testbench stay as they are,
 and ``make eco-sources`` copies them to ``build/eco/src`` and applies the
 three patches in ``eco/``. The RTL patch adds a 2-bit fold of each column
-head in front of the egress crossbar's select compare, which is eight XOR
-gates on the routed top. Nothing else in the RTL computes the channel, so the
+head in front of the egress crossbar's select compare, eight XOR gates in
+the RTL (what the routed top takes is in *Channel ECO, logic edits on the
+synthesized top*). Nothing else in the RTL computes the channel, so the
 slices are untouched. The model's ``channel_of`` takes the same fold.
 
 The workload already chose its pages by ``channel_of``, so it follows the new
