@@ -183,16 +183,12 @@ set_input_delay {*}$core -max 850 [get_ports {scan_en test_mode}]
 # test_control hold: 0 ps (untimed)
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
 
-# scan_in setup, part 1 of 2 (2 pins): 470 ps (was 850, range 91.1 to 848.5)
-set_input_delay {*}$core -max 470 [get_ports {scan_in*}]
-# scan_in setup, part 2 of 2 (2 pins): 880 ps (was 850, range 864.6 to 895.7)
-set_input_delay {*}$core -max 880 [get_ports {{scan_in[0]} {scan_in[2]}}]
-# scan_in hold: 15 ps (was 0, range -25.4 to 58.7)
+# scan_in setup: 875 ps (was 850, one budget for the chains, the top's end at 864.6 ps, the slice's at 848.5 ps)
+set_input_delay {*}$core -max 875 [get_ports {scan_in*}]
+# scan_in hold: 15 ps (was 0, one budget for the chains, the top's end at 58.7 ps, the slice's at -25.4 ps)
 set_input_delay {*}$core -min 15 [get_ports {scan_in*}]
 
-# scan_out setup: 520 ps (was 900, range 179.3 to 864)
+# scan_out setup: 520 ps (was 900, one budget for the chains, the top's end at 179.3 ps, the slice's at 864 ps)
 set_output_delay {*}$core -max 520 [get_ports {scan_out*}]
-# scan_out hold, part 1 of 2 (2 pins): -75 ps (was 0, range -93.1 to -59.9)
-set_output_delay {*}$core -min -75 [get_ports {scan_out*}]
-# scan_out hold, part 2 of 2 (2 pins): -5 ps (was 0, range -60 to 47.3)
-set_output_delay {*}$core -min -5 [get_ports {{scan_out[0]} {scan_out[2]}}]
+# scan_out hold: -70 ps (was 0, one budget for the chains, the top's end at -59.9 ps, the slice's at -60 ps)
+set_output_delay {*}$core -min -70 [get_ports {scan_out*}]

@@ -22,10 +22,10 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # Port budgets
-# Every port gets 4.5 ns outside the slice, the top pins' 4 ns and the spine wire.
+# Every port gets 4.5 ns outside the slice at setup, the top pins' 4 ns and
+# the spine wire, and keeps its functional hold budget (make budget-file).
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set_input_delay {*}$core -max 4500 [all_inputs -no_clocks]
-set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$core -max 4500 [all_outputs]
-set_output_delay {*}$core -min 0 [all_outputs]
+source [file join [file dirname [info script]] atu_slice_shift_budgets.sdc]

@@ -274,6 +274,30 @@ of the spare time. The largest part keeps the group's port patterns and the
 others name their ports. A pin whose own range is empty stops the file, and
 ``make budget-file-fault`` shows that it does.
 
+The scan groups are not split. Their chains are cut anew on every build of
+either level, so the flop at ``scan_out[1]`` in one slice is not the one in
+the next (``u_lookup.l2_hdr[71]`` after the rebuild of ``make-signoff-4``),
+and a part named by pin would follow the old chain ends. Each of
+``scan_in`` and ``scan_out`` keeps one budget at setup and one at hold: the
+middle of the range that all its pins share, but at least 10 ps inside the
+top's end on every pin, which is the low end at setup and the high end at
+hold. The slice then closes its own side against that budget. From
+``budgets-6`` this gives ``scan_in`` 875 ps at setup, 10 ps above the top's
+864.6 ps, where the slice had left 848.5 ps on its tightest pin, and
+``scan_out`` -70 ps at hold, 10 ps inside the top's -59.9 ps.
+
+In mode ``shift`` the ports keep these hold budgets, and their setup
+budgets are the plan's 4.5 ns. The top launches and captures every slice
+pin from the same registers on the same clock tree in both modes, and shift
+only holds ``scan_en`` and ``test_mode``, which can take paths away but adds
+none, so the functional hold figures bound the shift ones. Until
+``make-signoff-4`` the shift mode kept a minimum delay of 0 ps on every
+port, and the rebuilt slice, whose flow repairs hold against the functional
+budgets, missed shift hold by 23.7 ps on ``fill_data[289]``, whose
+functional budget is 30 ps. ``make budget-file`` writes the shift hold
+budgets (``constraints/atu_slice_shift_budgets.sdc``) and their sign-off
+entries beside the functional ones.
+
 We tried giving the slice only a quarter of each range, up to 25 ps, at its
 end, since its sign-off holds its own side while the top is closed only
 across the pin. The slice's flow then missed setup on ``scan_out`` by 39 ps
@@ -329,10 +353,10 @@ group               planned       range                         budget
                                   to -8.9                       -25
 ``rst_n``           450 / 0       469.9 to 488.1 / -68.6 to     480 / 55
                                   177.5
-``scan_in``         850 / 0       91.1 to 848.5, 864.6 to       470, 880 /
-                                  895.7 / -25.4 to 58.7         15
-``scan_out``        900 / 0       179.3 to 864.0 / -93.1 to     520 / -75,
-                                  -59.9, -60.0 to 47.3          -5
+``scan_in``         850 / 0       91.1 to 848.5, 864.6 to       875 / 15
+                                  895.7 / -25.4 to 58.7
+``scan_out``        900 / 0       179.3 to 864.0 / -93.1 to     520 / -70
+                                  -59.9, -60.0 to 47.3
 ==================  ============  ============================  ============
 
 ``scan_en`` and ``test_mode`` are held by case analysis in mode ``func``, so

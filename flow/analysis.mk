@@ -178,7 +178,7 @@ budget-file-fault:
 	rm -rf $(BUDGET_FILE_FAULT_DIR) && mkdir -p $(BUDGET_FILE_FAULT_DIR)
 	awk -F, -v OFS=, '$$1 == "setup" && $$3 == "lookup_ready" { $$6 = $$7 + 1 } { print }' $(BUDGET_FIGURES) \
 	  > $(BUDGET_FILE_FAULT_DIR)/pins.csv
-	if tclsh $(ANALYSIS_ROOT)/flow/lib/budget_file.tcl $(BUDGET_FILE_FAULT_DIR)/pins.csv $(BUDGET_FILE_FAULT_DIR)/budgets.sdc \
+	if tclsh $(ANALYSIS_ROOT)/flow/lib/budget_file.tcl $(BUDGET_FILE_FAULT_DIR)/pins.csv $(BUDGET_FILE_FAULT_DIR)/atu_slice_budgets.sdc \
 	    $(BUDGET_FILE_FAULT_DIR)/budgets.toml split > $(BUDGET_FILE_FAULT_DIR)/log.txt; then \
 	  echo "budget-file-fault: an empty range passed"; exit 1; fi
 	grep '^BUDGET-FILE FAIL: lookup_ready at setup: ' $(BUDGET_FILE_FAULT_DIR)/log.txt \

@@ -156,7 +156,7 @@ util-fault:
 	! UTIL_ODB=$(SLICE_RESULTS)/$(UTIL_STAGE).odb SLVT_MAX=0.01 $(UTIL)
 
 # Supply bumps as sign-off's feed points, printed as the [power] sources of
-# signoff/ganymede_atu.toml
+# signoff/ganymede_atu.power.toml
 .PHONY: top-bumps
 top-bumps:
 	@BUMPS_ODB=$(TOP_RESULTS)/$(or $(STAGE),2_floorplan).odb openroad -no_init -exit $(FLOW_ROOT)/flow/lib/bumps.tcl 2>/dev/null
@@ -189,8 +189,8 @@ pictures-final:
 # the variant, since two ECOs of one route may run side by side
 TOP_ECO_VARIANT ?= eco
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/ganymede_atu/$(TOP_ECO_VARIANT)
-# 1 moves the hold cells off the slices' ready paths in round 1
-TOP_ECO_HOLD_MOVES ?= 0
+# 1 moves the hold cells off the slices' ready paths in round 1 (0 leaves them)
+TOP_ECO_HOLD_MOVES ?= 1
 .PHONY: top-eco
 top-eco:
 	mkdir -p $(TOP_ECO_RESULTS)

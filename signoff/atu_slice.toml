@@ -20,13 +20,7 @@ sdc = ["constraints/atu_slice.sdc", "constraints/func_mode.sdc"]
 name = "shift"
 sdc = ["constraints/atu_slice_shift.sdc"]
 
-# Port budgets in functional mode come from the generated budget file
-[[timing.port]]
-name = ["*"]
-modes = ["shift"]
-input_ns = [0.0, 4.5]
-output_ns = [0.0, 4.5]
-
+# Port budgets in both modes come from the generated budget file
 [[timing.port]]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"

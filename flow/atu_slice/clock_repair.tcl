@@ -62,7 +62,9 @@ foreach net [$block getNets] {
 utl::info FLW 7064 "[llength $branches] ungated clock branches to hang SRAMs on."
 
 set dbu [$block getDefUnits]
-set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+# A BUFx4 left the 25 fF SRAM clock pins at 80 ps of slew at SS, the
+# slowest clock pins of the slice, so the buffer is a BUFx8.
+set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
 set index 0
 set plans {}
 foreach entry $::sram_clock_pins {

@@ -2,6 +2,11 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
+
+# The budget file may have changed since the clock tree stage read it, so
+# the ECO closes against the constraints as they are now
+set ::clock_tree_built 1
+read_sdc $::env(BLOCK_SDC)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -16,27 +21,55 @@ eco_snapshot
 remove_fillers
 global_route -start_incremental
 
-# The chains end on a flop's QN, stitched after placement had buffered the
-# ports, so each scan_out gets its own port buffer beside its pin.
+# The chains end on a flop's QN, stitched after global placement. Each
+# scan_out gets a buffer beside its pin, or, where the flow's repair already
+# put a buffer between the chain and the pin, that buffer is moved there.
+# The port keeps its own net and the chain's side goes onto a new one. A net
+# that keeps the port's name without the port is written to the netlist as
+# the port bit itself, which made loops and two drivers on each scan_out.
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set dbu [$block getDefUnits]
 for {set chain 0} {$chain < 4} {incr chain} {
   set bterm [$block findBTerm "scan_out\[$chain\]"]
   set net [$bterm getNet]
   set port_box [$bterm getBBox]
-  set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
-  set port_net [odb::dbNet_create $block scan_out_port_$chain]
-  $bterm disconnect
-  $bterm connect $port_net
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $port_net
+  set drivers {}
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers $iterm
+    } else {
+      incr loads
+    }
+  }
+  set driver_master [[[[lindex $drivers 0] getInst] getMaster] getName]
+  if {[llength $drivers] == 1 && $loads == 0 && [string match BUF* $driver_master]} {
+    set buffer [[lindex $drivers 0] getInst]
+    set input_net [[$buffer findITerm A] getNet]
+    foreach moved [list $net $input_net] {
+      if {[$moved getWire] ne "NULL"} {
+        odb::dbWire_destroy [$moved getWire]
+      }
+    }
+    utl::info FLW 7094 "scan_out\[$chain\]: the flow's port buffer [$buffer getName] is moved beside the pin."
+  } else {
+    set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
+    set chain_net [odb::dbNet_create $block scan_out_chain_$chain]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $chain_net
+    }
+    [$buffer findITerm A] connect $chain_net
+    [$buffer findITerm Y] connect $net
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   $buffer setLocation [$port_box xMin] [expr {[$port_box yMax] + $dbu}]
   $buffer setPlacementStatus PLACED
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
 }
 global_connect
+eco_check_scan_out 4
 
 # Slew first, then setup with a few ps to spare, then hold again. Sign-off's
 # own extraction reads slews up to 12% over the limit on nets that the
@@ -49,14 +82,17 @@ repair_timing -hold -hold_margin 6
 eco_route 1
 
 # The first round sizes the new buffers on wire-load estimates, and a routed
-# net can come out well over the slew limit. With the round's own
-# extraction, slew and capacitance are repaired once more.
+# net can come out well over the slew limit or short of hold. With the
+# round's own extraction, slew, setup and hold are repaired once more.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(ECO_RESULTS)/eco_round_1.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(ECO_RESULTS)/eco_round_1.spef
+proc eco_read_extraction { round } {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(ECO_RESULTS)/eco_round_$round.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(ECO_RESULTS)/eco_round_$round.spef
+  }
 }
+eco_read_extraction 1
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
 
@@ -65,11 +101,38 @@ repair_design -slew_margin 20 -cap_margin 10
 # single-load nets over the limit.
 set upsized [eco_upsize_slew_drivers]
 utl::info FLW 7091 "ECO round 2: $upsized drivers of slew misses upsized."
+repair_timing -setup -setup_margin 4 -skip_last_gasp
+repair_timing -hold -hold_margin 6
 eco_route 2
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+proc eco_write { } {
+  eco_check_scan_out 4
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  orfs_write_db $::env(ECO_RESULTS)/6_1_fill.odb
+  write_sdc -no_timestamp $::env(ECO_RESULTS)/6_1_fill.sdc
+}
 
-orfs_write_db $::env(ECO_RESULTS)/6_1_fill.odb
-write_sdc -no_timestamp $::env(ECO_RESULTS)/6_1_fill.sdc
+# What round 2 routed is read once more, and hold and slew misses that its
+# own wires made are repaired in a last short round. The database is
+# written before this extraction, because extract_parasitics rewrites the
+# routed wires of the session without the router's patches, and only a
+# detailed route puts them back.
+eco_write
+eco_read_extraction 2
+set hold_slack 1e6
+foreach corner $::env(CORNERS) {
+  set hold_slack [expr {min($hold_slack, 1e12 * [sta::worst_slack_scene [sta::find_scene $corner] min])}]
+}
+set slew_misses [sta::max_slew_violation_count]
+utl::info FLW 7095 "ECO round 3: worst hold slack [format %.1f $hold_slack] ps, $slew_misses slew misses."
+if {$hold_slack < 2 || $slew_misses > 0} {
+  remove_fillers
+  global_route -start_incremental
+  repair_design -slew_margin 20 -cap_margin 10
+  eco_upsize_slew_drivers
+  repair_timing -hold -hold_margin 6
+  eco_route 3
+  eco_write
+}

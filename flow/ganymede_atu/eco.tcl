@@ -96,9 +96,9 @@ repair_timing -hold -hold_margin 14
 set_dont_use $delay_cells
 set changed [eco_changed]
 utl::info FLW 7092 "Top ECO round 2: $clock_moves clock groups or pins moved, $upsized drivers of slew misses upsized, $changed cells added or changed."
-if {$changed > 0 || $clock_moves > 0} {
-  eco_route 2
-}
+# The route runs even with nothing changed, since the round's extraction
+# rewrote the session's routed wires without the router's patches
+eco_route 2
 
 # Round 3: the crossings' slew, then setup and hold, on the extraction of
 # round 2's result (flow/ganymede_atu/eco_round3.tcl)

@@ -117,6 +117,6 @@ repair_timing -hold -hold_margin 6
 set_dont_use $delay_cells
 set changed [eco_changed]
 utl::info FLW 7112 "Top ECO round 3: $eco_repeated crossings repeated, $eco_left slow crossings left, $changed cells added or changed."
-if {$changed > 0} {
-  eco_route 3
-}
+# The route runs even with nothing changed, since the extraction above
+# rewrote the session's routed wires without the router's patches
+eco_route 3

@@ -153,3 +153,43 @@ proc eco_changed { } {
   }
   return $changed
 }
+
+# Each scan_out reaches its chain's last flop through buffers and inverters
+# whose nets have one driver each, and no net but the port's own carries a
+# port's name, since the written netlist would join the two
+proc eco_check_scan_out { chains } {
+  set block [ord::get_db_block]
+  foreach bterm [$block getBTerms] {
+    set named [$block findNet [$bterm getName]]
+    if {$named ne "NULL" && $named ne [$bterm getNet]} {
+      utl::error FLW 7099 "Net [$named getName] carries the name of a port that is not on it."
+    }
+  }
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set reached 0
+    for {set hop 0} {$hop < 16 && !$reached} {incr hop} {
+      set drivers {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend drivers $iterm
+        }
+      }
+      if {[llength $drivers] != 1} {
+        utl::error FLW 7096 "scan_out\[$chain\]: net [$net getName] has [llength $drivers] drivers."
+      }
+      set inst [[lindex $drivers 0] getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master]} {
+        set reached 1
+      } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+        set net [[$inst findITerm A] getNet]
+      } else {
+        utl::error FLW 7097 "scan_out\[$chain\]: net [$net getName] is driven by [$inst getName] ($master)."
+      }
+    }
+    if {!$reached} {
+      utl::error FLW 7098 "scan_out\[$chain\]: no flop within 16 cells of the pin."
+    }
+  }
+}
