@@ -717,3 +717,50 @@ changes are in the top ECO (``flow/ganymede_atu/eco.tcl``, ``eco_clocks.tcl`` an
      - Moved to *Flow history* under runs/; the scripts keep labels and
        reasons.
      - The scripts' code with comments removed is the same as before.
+
+Findings of release 1.2
+-----------------------
+
+Release 1.2 changes the channel of a translation to device page bits [1:0]
+XOR bits [9:8], as a functional ECO on the routed top (*GANYMEDE-ATU
+interface*, section Top ports). The change and the finding about reopening
+an ECO's database were reviewed by working the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 34 26
+
+   * - ID
+     - finding
+     - fix
+     - shown by
+   * - R42
+     - A new OpenROAD session on the database that the top's ECO wrote read
+       2.8 million violations in detailed route and stopped on
+       ``scan_in[3]``, so an ECO on a released top could not be routed.
+     - ``extract_parasitics`` rewrites the routed wires of its session
+       without the router's patches (44,907 ``RECT`` patches before and 904
+       after, on the slice). A router that has run in the session writes
+       every net back, but one that first starts after the extraction reads
+       the stripped wires. The stage that failed began with an extraction.
+       The written database itself reopens cleanly. The ECOs now route
+       after every in-session extraction and write their database before a
+       last one, and the channel ECO extracts in a process of its own.
+     - ``slice-closure-1``: a new session on the slice ECO's database, one
+       net rerouted, reads 0 violations, and 1,074,702 after an extraction.
+       Not yet repeated on a top database.
+   * - R43
+     - The channel select changes on the routed top: a page whose bits [9:8]
+       are not zero must leave on another channel, while the header keeps
+       its own bits, and an empty column must match no channel.
+     - The select compare reads each channel bit as two nets, one in each
+       polarity, that are both 0 while a column is empty, so the fold is an
+       AO22 per root that takes the opposite root where the fold bit is set,
+       not an XOR. Synthesis had made the port bits [13:12] constants of
+       their channel, so each gets a data path again (64 cells in all, in
+       the egress crossbar only).
+     - ``eco-bench-1``: the patched bench passes on the patched RTL (2,000
+       per 1,000 cycles, hit latency 8) and fails every run on the frozen
+       RTL on channel mismatches. ``eco-channel-logic-1``: sign-off's
+       equivalence on the edited synthesized top, 8,666 of 8,666 registers;
+       712 differ without the edit. Not yet run on a routed top.

@@ -131,3 +131,12 @@ hold-moves-1,ganymede_atu,eco_hold_moves on base10 after the top ECO (one sessio
 budgets-7,both,make budgets on make-signoff-4's slice with release 1.0's top after its ECO: BUDGETS FAIL (25 slacks below zero),,,-6.6,,,,make-signoff.rst
 make-signoff-4-slice,atu_slice,signoff run (whole) on make-signoff-4's slice: SIGNOFF FAIL (loops on scan_out; setup -31.5 ps; hold -23.7 ps in shift),-31.5,,-23.7,,0,,make-signoff.rst
 ci8,both,.ci/run on a clean clone of c678bc7 with an empty HOME: CI EXIT 0,,,,,,,budgets-5.rst
+eco-bench-1,ganymede_atu,make eco-bench on the three eco/ patches: 10 of 10 runs pass; 2000 translations per 1000 cycles; hit latency 8 cycles,,,,,,,eco-bench-1.rst
+eco-bench-old-1,ganymede_atu,make eco-bench-old: patched bench and model on the frozen RTL; every run fails on channel mismatches (ECO-BENCH-OLD PASS),,,,,,,eco-bench-1.rst
+eco-channel-logic-1,ganymede_atu,channel ECO logic edits on the synthesized top: equiv 8666 of 8666 registers against the patched RTL; unedited netlist 712 differ,,,,,,,eco-channel-logic-1.rst
+slice-closure-try1,atu_slice,6_final with 0 ps input hold forced into the flow (discarded): setup -0.8 ps; clock slew 73.1 ps at TT,-0.8,,,,0,,slice-closure-1.rst
+slice-closure-v2,atu_slice,6_final and ECO against the budget file (leaf clusters 30 um); ECO router 0 violations,51.1,,3.0,,0,,slice-closure-1.rst
+signoff-slice-v2,atu_slice,signoff run (whole) on slice-closure-v2: SIGNOFF FAIL (clock slew 73.3 ps at TT; scan_in[0] unbuffered; shift hold -2.6 ps),59.2,,-2.6,,0,,slice-closure-1.rst
+slice-closure-v3,atu_slice,6_final and ECO with clock wires buffered every 30 um and scan_in buffers; clock slew 41.5 ps at TT,,,6.8,,0,4049.2,slice-closure-1.rst
+signoff-slice-v3,atu_slice,signoff run (whole) --record on slice-closure-v3: SIGNOFF PASS,12.2,,6.6,,0,4049.2,slice-closure-1.rst
+r42-slice-1,atu_slice,new session on the slice ECO database; one net rerouted: 0 violations; after an in-session extraction 1074702,,,,,,,slice-closure-1.rst

@@ -1,6 +1,14 @@
 # After the tree: SRAMs onto the flops' tree, port budgets against the
 # tree's mean arrival, then setup and hold repair
 
+# Long leaf wires
+# The order buffer's gated trees have few sinks spread over the whole band,
+# so their leaves carry 80 to 90 um of wire, which the router takes mostly
+# on M3. Routed, they reached 73 ps of slew at TT against sign-off's 60 ps,
+# while placement's estimate read under 50 ps. Clock wires are buffered
+# every 30 um before anything else is placed around them.
+repair_clock_nets -max_wire_length 30
+
 # Scan chains again, now that the leaves are known
 source $::env(PROJECT_FLOW)/lib/scan_restitch.tcl
 scan_restitch_by_leaf 4 8.0

@@ -55,11 +55,8 @@ export POST_CTS_TCL = $(PROJECT_FLOW)/atu_slice/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # The tree is built with the default wire rule throughout. Its own rule for
 # root nets overfills the gcell edges where the 20 order-buffer trees
-# overlap, and global route stops there (GRT-0229). Leaf clusters are kept
-# within 30 um: at the automatic 50 um the routed leaves of the order
-# buffer's gated trees reached 73 ps of slew at TT against sign-off's 60 ps.
-export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 30 \
-                  -repair_clock_nets -apply_ndr none
+# overlap, and global route stops there (GRT-0229).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
 
 # Slew and capacitance are repaired with the margins that the ECO keeps
 # (percent), so that the ECO does not have to buffer high-fanout nets on

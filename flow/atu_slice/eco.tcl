@@ -68,6 +68,32 @@ for {set chain 0} {$chain < 4} {incr chain} {
   $buffer setLocation [$port_box xMin] [expr {[$port_box yMax] + $dbu}]
   $buffer setPlacementStatus PLACED
 }
+# The chains were cut again after the clock tree, from the scan_in ports'
+# own nets, so a chain can start at its pin with no buffer between. Such a
+# port gets a buffer beside its pin, and the port keeps its own net.
+for {set chain 0} {$chain < 4} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$chain]
+  set chain_net [odb::dbNet_create $block scan_in_chain_$chain]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $chain_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $chain_net
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set port_box [$bterm getBBox]
+  $buffer setLocation [$port_box xMin] [expr {[$port_box yMax] + $dbu}]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 7100 "scan_in\[$chain\] drove [llength $loads] pins with no buffer; one is put beside the pin."
+}
 global_connect
 eco_check_scan_out 4
 
@@ -127,7 +153,7 @@ foreach corner $::env(CORNERS) {
 }
 set slew_misses [sta::max_slew_violation_count]
 utl::info FLW 7095 "ECO round 3: worst hold slack [format %.1f $hold_slack] ps, $slew_misses slew misses."
-if {$hold_slack < 2 || $slew_misses > 0} {
+if {$hold_slack < 5 || $slew_misses > 0} {
   remove_fillers
   global_route -start_incremental
   repair_design -slew_margin 20 -cap_margin 10

@@ -159,6 +159,8 @@ Murphi models need Debian's `rumur`.
 | `make view-check` | the slice's timing view against the routed slice |
 | `make handoff` | the views for chip integration from the final databases, after `make signoff` |
 | `make signoff` | every level from a clean checkout to GDS, sign-off in full and the own checks, with each stage's times |
+| `make eco-sources`, `make eco-bench`, `make eco-bench-old` | release 1.2's channel ECO: the patches in `eco/` applied to a copy, the bench on the patched RTL, and the patched bench on the frozen RTL, which must fail |
+| `make eco-synth`, `make top-channel-eco` | the patched RTL's synthesis for equivalence, and the channel ECO on the routed top (`signoff/ganymede_atu_channel_eco.toml`) |
 
 `make ci` runs, side by side, `signoff run --only lock,design,bench,mutants`
 at both levels and the slice flow through global placement with the
@@ -177,6 +179,7 @@ sign-off's coverage check at both levels.
 | `flow/` | the Tcl flow by level and stage, driven by `flow/flow.mk` |
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `designs/` | the design descriptions that sign-off reads |
+| `eco/` | release 1.2's channel ECO: the RTL, model and bench patches and their make targets |
 | `tests/` | the project's own checks and their failing cases |
 | `doc/` | plan, interface, slice pipeline, budgets, models, review, integration notes |
 | `runs/` | the run table, run records and layout pictures |
