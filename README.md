@@ -15,25 +15,36 @@ is described in `doc/` (start with *GANYMEDE-ATU design plan*).
 The last signed-off commit is 9046cd8 (release 1.0). Release 1.1, which
 restates the slice's port budgets so that both levels keep them, is in
 progress on main, and main no longer builds the design of release 1.0.
-Since b64e313 the slice's constraints and its sign-off entries come from a
-generated budget file (`constraints/atu_slice_budgets.sdc`,
-`signoff/atu_slice.budgets.toml`, written by `make budget-file`). It gives
-the slice the top's load on each output and a weak driver on each input,
-and 54 budgets split from the ranges measured on release 1.0's top after
-its ECO (`budgets-6`, `runs/budgets-5.rst`). Release 1.0 lacks that file and
-closed the slice against the planned budgets with 4 fF loads; its RTL, the
-top's constraints and both levels' flow and ECO scripts are the same as on
-main. On the planned budgets the budget check fails on release 1.0, as
-expected (`budgets-5`: 3,206 slacks below zero). `make signoff` on a clean
-clone of b64e313 (`make-signoff-4`) rebuilds both levels against the budget
-file. Its slice does not pass: sign-off's whole run on the rebuilt slice
-gives SIGNOFF FAIL (setup -31.5 ps inside the lookup pipeline, output hold
--1.8 ps on `miss_line`, shift-mode hold -23.7 ps on `fill_data`, clock slew
-63.6 ps on 7 pins, and combinational loops and fighting drivers on the four
-`scan_out` ports after the slice's ECO, which also fail the equivalence and
-RTL checks). The top's flow had reached its ECO when this was written. So
-the slice is not yet closed against the budget file, and release 1.1 is not
-ready (`runs/make-signoff.rst`).
+The slice's constraints and sign-off entries come from a generated budget
+file (`constraints/atu_slice_budgets.sdc`,
+`constraints/atu_slice_shift_budgets.sdc`, `signoff/atu_slice.budgets.toml`,
+written by `make budget-file` from `budgets-6`): the top's load on each
+output, a weak driver on each input, 52 budgets split from the ranges
+measured on release 1.0's top after its ECO, one budget for each scan
+group, and the functional hold budgets in shift mode too. Release 1.0
+lacks that file and closed the slice against the planned budgets with 4 fF
+loads. Main's slice flow and ECO also differ from release 1.0's: clock
+wires are buffered every 30 um after the tree, SRAM clock buffers are
+`BUFx8`, slew and capacitance are repaired with the ECO's margins, and the
+ECO keeps each scan port on its own net and repairs hold on its own
+extraction. The top's ECO moves hold cells off the slices' ready paths
+(`TOP_ECO_HOLD_MOVES=1`) and routes after every extraction.
+
+The slice built on main passes sign-off against the budget file:
+`signoff-slice-v3`, sign-off's whole run on the working build of 4b815ce,
+gives SIGNOFF PASS with setup +12.2 ps, hold +6.6 ps and clock slew 41.5 ps
+at TT (`runs/slice-closure-1.rst`, which also gives the causes of
+`make-signoff-4`'s failures). A top built against this slice has not
+finished yet, so `make budgets`, flat timing and the budget agreement have
+not been run on such a pair, and no `make signoff` has run on main since
+`make-signoff-4`. Release 1.1 is therefore not ready.
+
+Release 1.2 (the channel of a translation becomes device page bits [1:0]
+XOR bits [9:8], as a functional ECO on the routed top) is prepared but not
+built: the patches in `eco/` pass the bench and are caught by the old
+mapping (`eco-bench-1`), and the ECO stage's logic edit passes sign-off's
+equivalence on the synthesized top (`eco-channel-logic-1`). It has not run
+on a routed top.
 
 At release 1.0, both levels were signed off. `make signoff` ran to its end from a clean clone
 of commit 88bf762 (`make-signoff-3`, 4 hours 20 minutes on 8 threads): it
@@ -98,21 +109,22 @@ SRAM is an estimate.
   within 30 um of their midpoint read 0.283 to 0.306 ns at SS against the
   0.32 ns limit (sign-off's worst is 0.306 ns, `make-signoff-3`). They meet
   the limit; a top route with a row for each crossing would leave more margin.
-- The port budgets are not yet kept by both levels. The slice is closed
-  against the restated budgets in `make-signoff-4`, but no top has been
-  rebuilt against its views yet, so `make budgets` has not run on a pair
-  closed against them. Two single pins keep less than 20 ps across the
-  boundary at setup, `lookup_ready` (15.3 ps) and `rst_n` (18.2 ps). On
-  `lookup_ready` two hold buffers that the top's repair put at a page
-  register's input take 223 ps of the top's side, and the top's reset
-  synchronizer is clocked 103 ps after the top's mean. An ECO step that
-  moves such hold cells onto the short paths that need them raised the worst
-  path through `lookup_ready` from 28.2 to 60.1 ps in an unrouted trial; it
-  is off by default (`TOP_ECO_HOLD_MOVES=1` enables it) until a routed top
-  has been built with it. The synchronizer's clock has not been moved. The top is closed only across each slice pin, so nothing holds
-  its own side to the budget; budget views of the slice for the top's flow
-  are prepared (`make slice-budget-views`) but not used, since through them
-  the top's checks still read up to 26 ps from the budgets.
+- The port budgets are not yet kept by both levels. The slice passes
+  sign-off against the restated budgets (`signoff-slice-v3`), but no top
+  built against its views has finished its ECO yet, so `make budgets` has
+  not run on a pair closed against them. Two single pins keep less than
+  20 ps across the boundary at setup on release 1.0's top, `lookup_ready`
+  (15.3 ps) and `rst_n` (18.2 ps). On `lookup_ready` two hold buffers that
+  the top's repair put at a page register's input take 223 ps of the top's
+  side, and the top's reset synchronizer is clocked 103 ps after the top's
+  mean. The top's ECO now moves such hold cells onto the short paths that
+  need them (it raised the worst path through `lookup_ready` from 28.2 to
+  60.1 ps in an unrouted trial); no routed top has been built with it yet.
+  The synchronizer's clock has not been moved. The top is closed only
+  across each slice pin, so nothing holds its own side to the budget;
+  budget views of the slice for the top's flow are prepared (`make
+  slice-budget-views`) but not used, since through them the top's checks
+  still read up to 26 ps from the budgets.
 - Sign-off wants a driving cell on every input, and OpenSTA then ignores an
   input transition, so the slice's inputs get an `INVx1` driver. It gives
   `lookup0_hdr`, `lookup1_hdr` and `fill_data` a sharper edge on their
@@ -128,8 +140,14 @@ SRAM is an estimate.
 - The GDS files are not repeatable byte for byte between runs, while the
   databases are; the hand-off manifest ties each GDS to its run.
 - A fresh OpenROAD session on the ECO-written top database made detailed
-  route read 2.8 million violations and crash, so the ECO's last round runs
-  in its own session; the cause was not looked into.
+  route read 2.8 million violations and crash (R42). On the slice the same
+  pattern comes from extracting in a session before its first route, which
+  rewrites the wires without the router's patches, while the written
+  database reopens with no violation (`runs/slice-closure-1.rst`). This has
+  not been repeated on a top database.
+- The slice's scan chains are cut again after the clock tree from the
+  `scan_in` ports' own nets, which bypasses the ports' input buffers; the
+  slice's ECO puts the buffer back.
 
 ## Tools
 
