@@ -140,3 +140,7 @@ signoff-slice-v2,atu_slice,signoff run (whole) on slice-closure-v2: SIGNOFF FAIL
 slice-closure-v3,atu_slice,6_final and ECO with clock wires buffered every 30 um and scan_in buffers; clock slew 41.5 ps at TT,,,6.8,,0,4049.2,slice-closure-1.rst
 signoff-slice-v3,atu_slice,signoff run (whole) --record on slice-closure-v3: SIGNOFF PASS,12.2,,6.6,,0,4049.2,slice-closure-1.rst
 r42-slice-1,atu_slice,new session on the slice ECO database; one net rerouted: 0 violations; after an in-session extraction 1074702,,,,,,,slice-closure-1.rst
+util-slice-v3,atu_slice,make slice-util on slice-closure-v3's ECO database: 54.87%; SLVT 10.30%; UTIL PASS,,,,,,4049.2,slice-closure-1.rst
+ci9,both,.ci/run on a clean clone of 4b815ce with an empty HOME: CI EXIT 0 in 13.5 minutes,,,,,,,slice-closure-1.rst
+top-route-6,ganymede_atu,6_final on main against the first slice rebuild's views (6 threads; 2 hours 5 minutes); detailed route 0 violations,,,,,0,,slice-closure-1.rst
+budgets-8,both,make budgets on top-route-6 before its ECO with slice-closure-v3: BUDGETS FAIL (17 slacks below zero; all on the top's side),-114.7,,-6.5,,,,slice-closure-1.rst

@@ -160,3 +160,19 @@ The worst setup path is ``lookup1_valid`` into the input queue's clock gate
 was not needed (worst hold 6.8 ps on its own extraction). Not run on this
 slice yet: ``make budgets`` with a top built against it, flat timing and the
 budget agreement.
+
+A top against this slice
+------------------------
+
+The top was rebuilt on main (``top-route-6``, 6 threads, 2 hours 5
+minutes) against the views of the first rebuild's slice before its ECO,
+whose pins and outline are the same, so that it could start while the
+slice was closed. Its ECO then runs against the third rebuild's views.
+``make budgets`` on the top before its ECO, with the third rebuild's
+slice (``budgets-8``, groups in ``runs/budgets-8-groups.csv``), fails.
+Every slack on the
+slice's side is above zero, and 17 on the top's side are below it, the
+worst at setup on ``lookup_ready`` (-114.7 ps, -64.2 ps across the pin),
+``rst_n`` (-70.9 ps), ``scan_in`` (-48.8 ps), ``fill_control`` (-22.4 ps),
+``fill_data`` (-12.0 ps) and ``lookup0_hdr`` (-3.5 ps), and at hold on
+``sweep`` (-6.5 ps) and ``lookup0_valid`` (-0.8 ps).
