@@ -176,3 +176,19 @@ worst at setup on ``lookup_ready`` (-114.7 ps, -64.2 ps across the pin),
 ``rst_n`` (-70.9 ps), ``scan_in`` (-48.8 ps), ``fill_control`` (-22.4 ps),
 ``fill_data`` (-12.0 ps) and ``lookup0_hdr`` (-3.5 ps), and at hold on
 ``sweep`` (-6.5 ps) and ``lookup0_valid`` (-0.8 ps).
+
+The top's ECO on this pair (``top-eco-16``, 8 threads, hold cells moved off
+the slices' ready paths) moved 10 pairs of hold cells from ingress
+registers onto the short paths of ``lookup_ready`` and added 312 hold
+buffers in round 1. Its router then stopped on a pin without an access
+point::
+
+  [ERROR DRT-1231] Pin g_column\[0\].u_column_merge.g_receive\[0\].u_fifo.entry_1\[84\]$_DFF_P_/D
+    does not have access point
+
+and the ECO's retry routed again from 19,653 violations instead of the
+first attempt's 12,001, and stayed at 274 for 60 iterations. ``top-eco-3``
+ended the same way after a retry (430), and the slice's ECO of the second
+rebuild, which also retried once, kept 555 through two rounds. A retry in
+the session of a failed route therefore does not converge, and the
+DRT-1231 cases need another way out. Round 2 then started on 1,851 nets.
