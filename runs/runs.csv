@@ -134,13 +134,14 @@ ci8,both,.ci/run on a clean clone of c678bc7 with an empty HOME: CI EXIT 0,,,,,,
 eco-bench-1,ganymede_atu,make eco-bench on the three eco/ patches: 10 of 10 runs pass; 2000 translations per 1000 cycles; hit latency 8 cycles,,,,,,,eco-bench-1.rst
 eco-bench-old-1,ganymede_atu,make eco-bench-old: patched bench and model on the frozen RTL; every run fails on channel mismatches (ECO-BENCH-OLD PASS),,,,,,,eco-bench-1.rst
 eco-channel-logic-1,ganymede_atu,channel ECO logic edits on the synthesized top: equiv 8666 of 8666 registers against the patched RTL; unedited netlist 712 differ,,,,,,,eco-channel-logic-1.rst
-slice-closure-try1,atu_slice,6_final with 0 ps input hold forced into the flow (discarded): setup -0.8 ps; clock slew 73.1 ps at TT,-0.8,,,,0,,slice-closure-1.rst
-slice-closure-v2,atu_slice,6_final and ECO against the budget file (leaf clusters 30 um); ECO router 0 violations,51.1,,3.0,,0,,slice-closure-1.rst
+slice-closure-try1,atu_slice,build A: 6_final with 0 ps input hold forced into the flow (discarded): setup -0.8 ps; SRAM clock pins 80 ps at SS,-0.8,,,,0,,slice-closure-1.rst
+slice-closure-v1,atu_slice,build B: 6_final and ECO on 49f2cfa's flow against the budget file; ECO router 555 violations left after a DRT-1231 retry; script error after round 2,48.7,,-1.0,,555,,slice-closure-1.rst
+slice-closure-v2,atu_slice,build C: 6_final and ECO against the budget file (leaf clusters 30 um); ECO router 0 violations,51.1,,3.0,,0,,slice-closure-1.rst
 signoff-slice-v2,atu_slice,signoff run (whole) on slice-closure-v2: SIGNOFF FAIL (clock slew 73.3 ps at TT; scan_in[0] unbuffered; shift hold -2.6 ps),59.2,,-2.6,,0,,slice-closure-1.rst
-slice-closure-v3,atu_slice,6_final and ECO with clock wires buffered every 30 um and scan_in buffers; clock slew 41.5 ps at TT,,,6.8,,0,4049.2,slice-closure-1.rst
+slice-closure-v3,atu_slice,build D: 6_final and ECO with clock wires buffered every 30 um and scan_in buffers; clock slew 41.5 ps at TT,,,6.8,,0,4049.2,slice-closure-1.rst
 signoff-slice-v3,atu_slice,signoff run (whole) --record on slice-closure-v3: SIGNOFF PASS,12.2,,6.6,,0,4049.2,slice-closure-1.rst
 r42-slice-1,atu_slice,new session on the slice ECO database; one net rerouted: 0 violations; after an in-session extraction 1074702,,,,,,,slice-closure-1.rst
 util-slice-v3,atu_slice,make slice-util on slice-closure-v3's ECO database: 54.87%; SLVT 10.30%; UTIL PASS,,,,,,4049.2,slice-closure-1.rst
 ci9,both,.ci/run on a clean clone of 4b815ce with an empty HOME: CI EXIT 0 in 13.5 minutes,,,,,,,slice-closure-1.rst
-top-route-6,ganymede_atu,6_final on main against the first slice rebuild's views (6 threads; 2 hours 5 minutes); detailed route 0 violations,,,,,0,,slice-closure-1.rst
+top-route-6,ganymede_atu,6_final on main against build B's views before its ECO (6 threads; 2 hours 5 minutes); detailed route 0 violations,,,,,0,,slice-closure-1.rst
 budgets-8,both,make budgets on top-route-6 before its ECO with slice-closure-v3: BUDGETS FAIL (17 slacks below zero; all on the top's side),-114.7,,-6.5,,,,slice-closure-1.rst

@@ -6,7 +6,11 @@ sign-off on loops and fighting drivers at the four ``scan_out`` ports, setup
 -31.5 ps inside the lookup pipeline, output hold -1.8 ps on ``miss_line``,
 shift-mode hold -23.7 ps on ``fill_data[289]`` and clock slew 63.6 ps on 7
 pins at TT. This record follows the causes on a new machine with an empty
-build folder, on main above 49f2cfa, with the slice flow at 8 threads.
+build folder, on main above 49f2cfa, with the slice flow at 8 threads, in
+four builds: A (``slice-closure-try1``) forced 0 ps input hold into the
+flow, B (``slice-closure-v1``) is the flow of 49f2cfa with the fixed ECO,
+C (``slice-closure-v2``) adds the flow's slew margins and tighter clock
+clusters, and D (``slice-closure-v3``) buffers the long clock wires.
 
 Loops on the scan outputs
 -------------------------
@@ -51,14 +55,14 @@ Restating the budgets of the slice port budgets document).
 Clock slew
 ----------
 
-The first rebuild of this record read, at TT on its routed parasitics, 19
+Build B read, at TT on its routed parasitics, 19
 register clock pins over sign-off's 60 ps, all in the order buffer's gated
 trees (worst 73.1 ps, ``u_order_buffer.g_entry[7].stored_hdr[4]``). The
 leaf buffer drives 11 flops with 17 ps of slew, and the leaf wire adds 24 ps
-of delay and brings the slew to 75 ps at SS. The SRAM clock pins read 80 ps
-at SS behind a ``BUFx4``, which is now a ``BUFx8``.
+of delay and brings the slew to 75 ps at SS. The SRAM clock pins of build A read
+80 ps at SS behind a ``BUFx4``, which is now a ``BUFx8``.
 
-Holding the tree builder's leaf clusters within 30 um (second rebuild) did
+Holding the tree builder's leaf clusters within 30 um (build C) did
 not help: 26 pins over 60 ps, worst 73.5 ps, which sign-off's whole run on
 that slice confirmed (``signoff-slice-v2``: 73.283 ps, 26 of 5,248 pins).
 Each entry's gated tree has about 100 sinks spread over the whole band, and
@@ -66,21 +70,20 @@ the leaf ``clknet_3_2__leaf_u_order_buffer.g_entry[5].gated_clk`` was routed
 on 86.8 um, 58.4 um of it on M3, while placement's estimate read under
 50 ps on every pin. The clustering setting went back to the default, and
 after the tree ``repair_clock_nets -max_wire_length 30`` buffers every
-clock wire longer than 30 um (128 buffers in 79 nets). The third rebuild
-reads 41.5 ps at worst at TT, and no pin over 60 ps.
+clock wire longer than 30 um (128 buffers in 79 nets). Build D reads 41.5 ps at worst at TT, and no pin over 60 ps.
 
 Setup inside the lookup pipeline
 --------------------------------
 
 The path of ``make-signoff-4``, ``u_lookup.l1_way`` to ``u_lookup.l2_dpage``,
-met by 111.6 ps on the first rebuild of this record before its ECO, and
-setup over the whole slice was +48.7 ps on the second, so the miss came
+met by 111.6 ps on build A before its ECO, and setup over the whole
+slice was +48.7 ps on build B, so the miss came
 from the earlier ECO's netlist and is not repeated here.
 
 The ECO's repairs and the router
 --------------------------------
 
-On the second rebuild the ECO's first round found 56 slew misses, since it
+On build B the ECO's first round found 56 slew misses, since it
 repairs with 20% margin and the flow with none, and put repeaters of up to
 ``BUFx24`` into nets of 30 to 58 loads near the input ports. The router then
 stopped at 555 violations (331 shorts and 175 end-of-line keep-outs on M2
@@ -103,7 +106,7 @@ extraction, and the top's ECO routes after each extraction even when the
 round changed nothing.
 
 The same holds for a database that the ECO wrote. In a new session on the
-slice ECO's database of the first rebuild (``6_1_fill.odb``), with one
+slice ECO's database of build B (``6_1_fill.odb``), with one
 two-pin net taken out and routed again, the router read::
 
   without extraction   Completing 100% with 0 violations.
@@ -122,29 +125,30 @@ Scan inputs without a buffer
 The chains are cut again after the clock tree from each ``scan_in`` port's
 own net, and the input buffer that placement had put there is then removed
 as dangling. Where no hold buffer came after, the port drove a flop's
-``SI`` directly. On the second rebuild sign-off failed
+``SI`` directly. On build C sign-off failed
 ``port_buffers`` on ``scan_in[0]`` and shift hold by 2.6 ps on
 ``scan_in[0]`` and ``scan_in[2]``. The ECO now puts a buffer beside each
-``scan_in`` pin that drives anything but one buffer (``scan_in[0]`` on the
-third rebuild). The restitch itself still starts from the port's net.
+``scan_in`` pin that drives anything but one buffer (``scan_in[0]`` on
+build D). The restitch itself still starts from the port's net.
 
 Results
 -------
 
-=====================  ==============  ==============  ==============
-                       first rebuild   second          third
-=====================  ==============  ==============  ==============
-flow setup, SS         -0.8 ps         +51.1 ps        (not read)
-ECO router, round 1    not run         0 violations    0 violations
-clock slew, TT         73.1 ps         73.3 ps         41.5 ps
-sign-off               not run         SIGNOFF FAIL    SIGNOFF PASS
-=====================  ==============  ==============  ==============
+=====================  ==========  ============  ============  ============
+build                  A           B             C             D
+=====================  ==========  ============  ============  ============
+flow setup, SS         -0.8 ps     +48.7 ps      +51.1 ps      (not read)
+ECO router, round 1    not run     555 left      0             0
+clock slew, TT         (not read)  73.1 ps       73.3 ps       41.5 ps
+sign-off               not run     not run       SIGNOFF FAIL  SIGNOFF PASS
+=====================  ==========  ============  ============  ============
 
-The first rebuild forced 0 ps input hold into the flow and was discarded
-before its ECO. Sign-off's whole run on the second (``signoff-slice-v2``)
+Build A was discarded before its ECO. Build B's ECO stopped on a script
+error after round 2, with the router's 555 violations, so it had no views
+and no sign-off. Sign-off's whole run on build C (``signoff-slice-v2``)
 failed clocks, electrical (``scan_in[0]``), slack (shift hold -2.6 ps) and
 record, and passed the rest, including structure, equivalence and RTL. On
-the third (``signoff-slice-v3``, ``-j 6 --record``)::
+build D (``signoff-slice-v3``, ``-j 6 --record``)::
 
   PASS  slack        36 of 36 items passed, 192 s
   PASS  clocks       10 of 10 items passed, 534 s
@@ -165,10 +169,10 @@ A top against this slice
 ------------------------
 
 The top was rebuilt on main (``top-route-6``, 6 threads, 2 hours 5
-minutes) against the views of the first rebuild's slice before its ECO,
+minutes) against the views of build B's slice before its ECO,
 whose pins and outline are the same, so that it could start while the
-slice was closed. Its ECO then runs against the third rebuild's views.
-``make budgets`` on the top before its ECO, with the third rebuild's
+slice was closed. Its ECO then runs against build D's views.
+``make budgets`` on the top before its ECO, with build D's
 slice (``budgets-8``, groups in ``runs/budgets-8-groups.csv``), fails.
 Every slack on the
 slice's side is above zero, and 17 on the top's side are below it, the
@@ -188,7 +192,7 @@ point::
 
 and the ECO's retry routed again from 19,653 violations instead of the
 first attempt's 12,001, and stayed at 274 for 60 iterations. ``top-eco-3``
-ended the same way after a retry (430), and the slice's ECO of the second
-rebuild, which also retried once, kept 555 through two rounds. A retry in
+ended the same way after a retry (430), and the slice's ECO of build B,
+which also retried once, kept 555 through two rounds. A retry in
 the session of a failed route therefore does not converge, and the
 DRT-1231 cases need another way out. Round 2 then started on 1,851 nets.
