@@ -145,3 +145,4 @@ util-slice-v3,atu_slice,make slice-util on slice-closure-v3's ECO database: 54.8
 ci9,both,.ci/run on a clean clone of 4b815ce with an empty HOME: CI EXIT 0 in 13.5 minutes,,,,,,,slice-closure-1.rst
 top-route-6,ganymede_atu,6_final on main against build B's views before its ECO (6 threads; 2 hours 5 minutes); detailed route 0 violations,,,,,0,,slice-closure-1.rst
 budgets-8,both,make budgets on top-route-6 before its ECO with slice-closure-v3: BUDGETS FAIL (17 slacks below zero; all on the top's side),-114.7,,-6.5,,,,slice-closure-1.rst
+top-eco-16,ganymede_atu,top ECO on top-route-6 with slice-closure-v3's views and hold moves: round 1 router 274 violations left after a DRT-1231 retry; still in round 2 at landing,,,,,274,,slice-closure-1.rst

@@ -196,3 +196,7 @@ ended the same way after a retry (430), and the slice's ECO of build B,
 which also retried once, kept 555 through two rounds. A retry in
 the session of a failed route therefore does not converge, and the
 DRT-1231 cases need another way out. Round 2 then started on 1,851 nets.
+That round's router began from 12,444 violations, the 274 left by round 1
+among them, and ``top-eco-16`` was still in round 2 when this record
+landed, so ``make budgets`` and flat timing on the top after its ECO have
+not been run on this pair.
