@@ -88,3 +88,16 @@ top-channel-eco:
 	$(TOP_FLOW) FLOW_VARIANT=$(CHANNEL_ECO_VARIANT) do-6_report
 	cp $(CHANNEL_ECO_RESULTS)/6_1_fill.sdc $(CHANNEL_ECO_RESULTS)/6_final.sdc
 	$(TOP_FLOW) FLOW_VARIANT=$(CHANNEL_ECO_VARIANT) do-gds
+
+# R42: the top ECO's database reopens in a new session and takes an
+# incremental route with no violation; the fault extracts first and must fail
+REOPEN_VARIANT ?= $(TOP_ECO_VARIANT)
+REOPEN_RUN = $(TOP_FLOW) FLOW_VARIANT=$(REOPEN_VARIANT) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/reopen_check.tcl
+.PHONY: top-reopen-check top-reopen-check-fault
+top-reopen-check:
+	$(REOPEN_RUN) REOPEN_EXTRACT=0 REOPEN_ITERATIONS=8 REOPEN_OUT=$(abspath $(ECO_DIR))/reopen.rpt \
+	  RUN_LOG_NAME_STEM=reopen_check
+
+top-reopen-check-fault:
+	! $(REOPEN_RUN) REOPEN_EXTRACT=1 REOPEN_ITERATIONS=1 REOPEN_OUT=$(abspath $(ECO_DIR))/reopen_fault.rpt \
+	  RUN_LOG_NAME_STEM=reopen_check_fault

@@ -184,18 +184,26 @@ pictures-final:
 	magick $(FLOW_ROOT)/runs/slice_final.png -colors 8 PNG8:$(FLOW_ROOT)/runs/slice_final.png
 	magick $(FLOW_ROOT)/runs/top_final.png -resize 1000x -colors 8 PNG8:$(FLOW_ROOT)/runs/top_final.png
 
-# ECO on the routed top, as at the slice: flow/ganymede_atu/eco.tcl edits the
-# run's 6_final.odb into the variant TOP_ECO_VARIANT; its log is named after
-# the variant, since two ECOs of one route may run side by side
+# ECO on the routed top: flow/ganymede_atu/eco.tcl edits the run's
+# 6_final.odb into the variant TOP_ECO_VARIANT in three rounds, each in
+# sessions of its own: the round's edits and global route, its detailed route
+# (flow/lib/eco_route.tcl) and the extraction that the next round reads
+# (flow/lib/eco_extract.tcl), in the order and with the retries of
+# flow/lib/eco_rounds.sh. Logs are named after the variant, since two ECOs
+# of one route may run side by side.
 TOP_ECO_VARIANT ?= eco
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/ganymede_atu/$(TOP_ECO_VARIANT)
 # 1 moves the hold cells off the slices' ready paths in round 1 (0 leaves them)
 TOP_ECO_HOLD_MOVES ?= 1
-.PHONY: top-eco
+.PHONY: top-eco top-eco-step
+top-eco-step:
+	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/$(ECO_SCRIPT) ECO_RESULTS=$(TOP_ECO_RESULTS) \
+	  TOP_ECO_HOLD_MOVES=$(TOP_ECO_HOLD_MOVES) RUN_LOG_NAME_STEM=$(TOP_ECO_VARIANT)_$(ECO_STEM)
+
 top-eco:
 	mkdir -p $(TOP_ECO_RESULTS)
-	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/ganymede_atu/eco.tcl ECO_RESULTS=$(TOP_ECO_RESULTS) \
-	  RUN_LOG_NAME_STEM=$(TOP_ECO_VARIANT) TOP_ECO_HOLD_MOVES=$(TOP_ECO_HOLD_MOVES)
+	flow/lib/eco_rounds.sh "$(MAKE) TOP_WORK=$(TOP_WORK) TOP_ECO_VARIANT=$(TOP_ECO_VARIANT) FLOW_THREADS=$(FLOW_THREADS)" \
+	  $(TOP_ECO_RESULTS) 3
 	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-gds

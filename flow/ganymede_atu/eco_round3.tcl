@@ -1,24 +1,10 @@
-# Third round of the top ECO, sourced by flow/ganymede_atu/eco.tcl in its
-# own session once round 2 is routed: the long pass-through crossings' slew,
-# then setup and hold, all on this round's own extraction.
+# Third round of the top ECO, sourced by flow/ganymede_atu/eco.tcl in the
+# session of round 3, which reads round 2's routed database and its
+# extraction: the long pass-through crossings' slew, then setup and hold.
 #
-# Round 2 moves clock pins and then repairs hold on wire estimates, with no
-# extraction before the final one, so a clock move can still cost hold
-# beyond its 14 ps margin. This round moves no clock and repairs on the
-# extracted parasitics of every net.
-#
-# It runs in the ECO's session, because the detailed router started afresh
-# on the ECO's written database stops on broken nets that the ECO did not
-# touch.
-
-# The process corner for extraction was defined for round 1's extraction
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(ECO_RESULTS)/eco_round_2.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(ECO_RESULTS)/eco_round_2.spef
-}
-est::set_parasitics_src placement
-global_route -start_incremental
+# Round 2 moves clock pins and then repairs hold on wire estimates, so a
+# clock move can still cost hold beyond its 14 ps margin. This round moves
+# no clock and repairs on the extracted parasitics of every net.
 
 # Long two-pin nets whose load reads over 85% of the slew limit on this
 # extraction. After round 2 they are the pass-through's crossings, from the
@@ -117,6 +103,3 @@ repair_timing -hold -hold_margin 6
 set_dont_use $delay_cells
 set changed [eco_changed]
 utl::info FLW 7112 "Top ECO round 3: $eco_repeated crossings repeated, $eco_left slow crossings left, $changed cells added or changed."
-# The route runs even with nothing changed, since the extraction above
-# rewrote the session's routed wires without the router's patches
-eco_route 3

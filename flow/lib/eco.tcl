@@ -12,7 +12,7 @@ proc eco_snapshot { } {
 # Legalizes what the edits added or resized, and routes again every net whose
 # pins changed or moved. Only unchanged cells are locked, since a resized or
 # moved cell may need its neighbours' room.
-proc eco_route { round } {
+proc eco_unroute_touched { round } {
   global before_insts
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
@@ -63,6 +63,13 @@ proc eco_route { round } {
   }
   utl::info FLW 7090 "ECO round $round: wires of $touched nets taken out for routing again."
   global_route -end_incremental
+}
+
+# Routes what eco_unroute_touched left open, in the edits' own session (the
+# slice's and the channel ECO's rounds)
+proc eco_route { round } {
+  set block [ord::get_db_block]
+  eco_unroute_touched $round
 
   # The router can stop with DRT-1231 on a pin without an access point, on a
   # net that the edits did not touch. That net's wires are taken out too and
