@@ -146,3 +146,10 @@ ci9,both,.ci/run on a clean clone of 4b815ce with an empty HOME: CI EXIT 0 in 13
 top-route-6,ganymede_atu,6_final on main against build B's views before its ECO (6 threads; 2 hours 5 minutes); detailed route 0 violations,,,,,0,,slice-closure-1.rst
 budgets-8,both,make budgets on top-route-6 before its ECO with slice-closure-v3: BUDGETS FAIL (17 slacks below zero; all on the top's side),-114.7,,-6.5,,,,slice-closure-1.rst
 top-eco-16,ganymede_atu,top ECO on top-route-6 with slice-closure-v3's views and hold moves: round 1 router 274 violations left after a DRT-1231 retry; still in round 2 at landing,,,,,274,,slice-closure-1.rst
+top-route-7,ganymede_atu,make signoff-top-final on 7afeac4 against slice-closure-v3's views (8 threads; 1 hour 52 minutes); detailed route 0 violations,,,,,0,,top-eco-18.rst
+top-eco-17,ganymede_atu,ECO trial on a copy of top-route-6 with each round's route in a session of its own (6 threads): DRT-1231 twice on untouched flop pins; round 1 routed from its guides with 0 violations in 40 minutes; database lost; discarded,,,,,,,top-eco-18.rst
+top-eco-18,ganymede_atu,make signoff-top-eco on top-route-7 in sessions of its own per round: every incremental route 0 violations; 2 hours 8 minutes,,,,,0,,top-eco-18.rst
+flat-timing-18,both,make flat-timing on top-eco-18 with slice-closure-v3: FLAT-TIMING PASS (func SS setup +11.7 ps; func FF hold +3.6 ps),11.7,,3.6,,,,top-eco-18.rst
+budgets-9,both,make budgets on top-eco-18 with slice-closure-v3: BUDGETS FAIL (283 slacks below zero; all on the top's side; every worst sum above zero),-141.4,,-25.0,,,,top-eco-18.rst
+reopen-base-1,ganymede_atu,make top-reopen-check on top-route-7's 6_final.odb: REOPEN PASS (0 violations),,,,,0,,top-eco-18.rst
+reopen-fault-1,ganymede_atu,make top-reopen-check-fault on top-route-7: 2650327 violations after extraction in the session then a segmentation fault (fault caught),,,,,,,top-eco-18.rst

@@ -30,14 +30,27 @@ ECO keeps each scan port on its own net and repairs hold on its own
 extraction. The top's ECO moves hold cells off the slices' ready paths
 (`TOP_ECO_HOLD_MOVES=1`) and routes after every extraction.
 
-The slice built on main passes sign-off against the budget file:
-`signoff-slice-v3`, sign-off's whole run on the working build of 4b815ce,
-gives SIGNOFF PASS with setup +12.2 ps, hold +6.6 ps and clock slew 41.5 ps
-at TT (`runs/slice-closure-1.rst`, which also gives the causes of
-`make-signoff-4`'s failures). A top built against this slice has not
-finished yet, so `make budgets`, flat timing and the budget agreement have
-not been run on such a pair, and no `make signoff` has run on main since
-`make-signoff-4`. Release 1.1 is therefore not ready.
+The slice built on main passed sign-off against the budget file of
+`budgets-6`: `signoff-slice-v3`, sign-off's whole run on the working build
+of 4b815ce, gave SIGNOFF PASS with setup +12.2 ps, hold +6.6 ps and clock
+slew 41.5 ps at TT (`runs/slice-closure-1.rst`). A top built on main
+against that slice (`top-route-7`) and its ECO (`top-eco-18`) pass flat
+timing (`flat-timing-18`: setup +11.7 ps at SS, hold +3.6 ps at FF), but
+`make budgets` on the pair fails (`budgets-9`: 283 slacks below zero, all
+on the top's side, every sum of the two sides above zero;
+`runs/top-eco-18.rst`). The budget file has therefore been restated once
+more from `budgets-9` (47 budgets), and the slice on main is no longer the
+one that was closed against it: the committed constraints need a slice
+rebuild, which the next `make signoff` makes. No `make signoff` has run on
+main since `make-signoff-4`. Release 1.1 is therefore not ready.
+
+The top's ECO now runs each round's edits, detailed route and extraction
+in sessions of their own, and routes a round again from its guides where
+the incremental route stops with DRT-1231 (`top-eco-17`); on `top-eco-18`
+no round needed that. `make top-reopen-check` reopens a routed top
+database and routes one net again with no violation (`reopen-base-1`),
+and its fault, which extracts in the session first, reproduces R42's
+2.6 million violations and crash (`reopen-fault-1`).
 
 Release 1.2 (the channel of a translation becomes device page bits [1:0]
 XOR bits [9:8], as a functional ECO on the routed top) is prepared but not
@@ -109,22 +122,15 @@ SRAM is an estimate.
   within 30 um of their midpoint read 0.283 to 0.306 ns at SS against the
   0.32 ns limit (sign-off's worst is 0.306 ns, `make-signoff-3`). They meet
   the limit; a top route with a row for each crossing would leave more margin.
-- The port budgets are not yet kept by both levels. The slice passes
-  sign-off against the restated budgets (`signoff-slice-v3`), but no top
-  built against its views has finished its ECO yet, so `make budgets` has
-  not run on a pair closed against them. Two single pins keep less than
-  20 ps across the boundary at setup on release 1.0's top, `lookup_ready`
-  (15.3 ps) and `rst_n` (18.2 ps). On `lookup_ready` two hold buffers that
-  the top's repair put at a page register's input take 223 ps of the top's
-  side, and the top's reset synchronizer is clocked 103 ps after the top's
-  mean. The top's ECO now moves such hold cells onto the short paths that
-  need them (it raised the worst path through `lookup_ready` from 28.2 to
-  60.1 ps in an unrouted trial); no routed top has been built with it yet.
-  The synchronizer's clock has not been moved. The top is closed only
-  across each slice pin, so nothing holds its own side to the budget;
-  budget views of the slice for the top's flow are prepared (`make
-  slice-budget-views`) but not used, since through them the top's checks
-  still read up to 26 ps from the budgets.
+- The port budgets are not yet kept by both levels (`budgets-9`, above).
+  On the routed top after its ECO, `lookup_ready` keeps 24.8 ps on the
+  top's side: the ECO moved the two hold cells (225 ps) that the flow had
+  put behind the ingress's header mux onto the port branch that needed
+  them (`runs/top-eco-18.rst`). The top's reset synchronizer is still
+  clocked about 100 ps after the top's mean. Budget views of the slice for
+  the top's flow are prepared (`make slice-budget-views`) but not used,
+  since through them the top's checks still read up to 26 ps from the
+  budgets.
 - Sign-off wants a driving cell on every input, and OpenSTA then ignores an
   input transition, so the slice's inputs get an `INVx1` driver. It gives
   `lookup0_hdr`, `lookup1_hdr` and `fill_data` a sharper edge on their
@@ -139,12 +145,20 @@ SRAM is an estimate.
   of the same commit (LOCK PASS).
 - The GDS files are not repeatable byte for byte between runs, while the
   databases are; the hand-off manifest ties each GDS to its run.
-- A fresh OpenROAD session on the ECO-written top database made detailed
-  route read 2.8 million violations and crash (R42). On the slice the same
-  pattern comes from extracting in a session before its first route, which
-  rewrites the wires without the router's patches, while the written
-  database reopens with no violation (`runs/slice-closure-1.rst`). This has
-  not been repeated on a top database.
+- R42: extraction in a session rewrites its routed wires without the
+  router's patches, and a route in that session then reads millions of
+  violations and can crash (`reopen-fault-1` on `top-route-7`). The top's
+  ECO no longer extracts in a session that routes. The reopen check has
+  passed on the flow's routed top (`reopen-base-1`); on `top-eco-18`'s
+  database it had not finished at landing.
+- The ECO's fallback route from the guides (about 40 minutes a round) has
+  run only by hand (`top-eco-17`), not inside `make top-eco`.
+- On the top after its ECO the top's side misses its budgets at setup on
+  `fill_control` (-141.4 ps), `rst_n` (-133.2 ps), `fill_data`
+  (-107.7 ps), `scan_in` (-72.8 ps) and `lookup0_hdr` (-44.0 ps), and at
+  hold on `xlat`, `error`, `miss` and `sweep_status` (`budgets-9`). The top
+  is closed only across each slice pin, against the slice's own views, so
+  nothing in its flow holds its side to a budget.
 - The slice's scan chains are cut again after the clock tree from the
   `scan_in` ports' own nets, which bypasses the ports' input buffers; the
   slice's ECO puts the buffer back.
