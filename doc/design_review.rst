@@ -743,12 +743,18 @@ an ECO's database were reviewed by working the cases below.
        after, on the slice). A router that has run in the session writes
        every net back, but one that first starts after the extraction reads
        the stripped wires. The stage that failed began with an extraction.
-       The written database itself reopens cleanly. The ECOs now route
-       after every in-session extraction and write their database before a
-       last one, and the channel ECO extracts in a process of its own.
+       The written database itself reopens cleanly. The top's ECO now runs
+       each round's edits, detailed route and extraction in sessions of
+       their own, so no session that routes has extracted; the slice's ECO
+       writes its database before its last extraction, and the channel ECO
+       extracts in a process of its own. ``make top-reopen-check`` reopens
+       a routed top database and routes one net again.
      - ``slice-closure-1``: a new session on the slice ECO's database, one
        net rerouted, reads 0 violations, and 1,074,702 after an extraction.
-       Not yet repeated on a top database.
+       ``top-eco-18``: on the top's routed database the check passes
+       (``reopen-base-1``), and with an extraction first it reads 2,650,327
+       violations and the router crashes (``reopen-fault-1``). The check on
+       the top ECO's own database had not finished at landing.
    * - R43
      - The channel select changes on the routed top: a page whose bits [9:8]
        are not zero must leave on another channel, while the header keeps
