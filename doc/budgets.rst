@@ -395,6 +395,31 @@ hold buffers onto the skid register's branch and clocking the synchronizer
 earlier would give the top its time back at the cause; neither has been
 done.
 
+The hold buffers have since been moved by the top's ECO. On the top rebuilt
+against the signed-off slice and after its ECO (``budgets-9``, run record
+*Top after its ECO against the signed-off slice*), ``lookup_ready`` keeps
+24.8 ps on the top's side and its range is 925.2 to 1000.5 ps; the top's
+ready path from ``u_slice_7`` no longer passes a hold cell. ``rst_n`` misses
+by 133.2 ps on the top's side at the budget of 480 ps, but its range over
+the eight copies is 613.2 to 690.8 ps, so it is a budget to move and not a
+path to mend; the synchronizer's clock has not been moved.
+
+Restated from the top after its ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``budgets-9`` read every slice-side slack at or above zero and every sum of
+the two sides above zero, and 283 top-side slacks below zero. ``make
+budget-file`` now reads its pin figures (``runs/budgets-9-pins.csv``) and
+writes 47 budgets in 20 groups, 43 of them changed, with the top's loads and
+edges of the same run; the table above still lists ``budgets-6``'s figures.
+Four groups have no single figure that every copy keeps, and are split by
+pin: ``fill_control`` (the top needs 781.4 ps on ``u_slice_4/fill_err``,
+where other pins of the group leave no more than 687.0 ps), ``fill_data``
+(952.7 against 921.7), ``lookup0_hdr`` (874.0 against 871.3) and
+``scan_in``, which is not split and takes its budget 10 ps inside the top's
+947.8 ps, 29 ps beyond what the slice of build D leaves. The slice has not
+yet been rebuilt against this file.
+
 Clock offsets across the boundary
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
