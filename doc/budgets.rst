@@ -416,8 +416,9 @@ Four groups have no single figure that every copy keeps, and are split by
 pin: ``fill_control`` (the top needs 781.4 ps on ``u_slice_4/fill_err``,
 where other pins of the group leave no more than 687.0 ps), ``fill_data``
 (952.7 against 921.7), ``lookup0_hdr`` (874.0 against 871.3) and
-``scan_in``, which is not split and takes its budget 10 ps inside the top's
-947.8 ps, 29 ps beyond what the slice of build D leaves. The slice has not
+``scan_in``, which is not split and takes 960 ps, at least 10 ps inside the
+top's 947.8 ps and 41 ps beyond the 918.7 ps that the slice of build D
+leaves. The slice has not
 yet been rebuilt against this file.
 
 Clock offsets across the boundary
