@@ -153,3 +153,5 @@ flat-timing-18,both,make flat-timing on top-eco-18 with slice-closure-v3: FLAT-T
 budgets-9,both,make budgets on top-eco-18 with slice-closure-v3: BUDGETS FAIL (283 slacks below zero; all on the top's side; every worst sum above zero),-141.4,,-25.0,,,,top-eco-18.rst
 reopen-base-1,ganymede_atu,make top-reopen-check on top-route-7's 6_final.odb: REOPEN PASS (0 violations),,,,,0,,top-eco-18.rst
 reopen-fault-1,ganymede_atu,make top-reopen-check-fault on top-route-7: 2650327 violations after extraction in the session then a segmentation fault (fault caught),,,,,,,top-eco-18.rst
+reopen-eco-1,ganymede_atu,make top-reopen-check on top-eco-18's 6_final.odb: REOPEN PASS (0 violations),,,,,0,,top-eco-18.rst
+signoff-top-18,ganymede_atu,signoff run (whole) on top-eco-18 with slice-closure-v3; stopped at landing before DRC ended: slack passes; electrical fails (slew 0.3457 ns at SS on 4 pins); clocks fail (clock slew 127.92 ps at TT on 3 pins),,,,,,,top-eco-18.rst

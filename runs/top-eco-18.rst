@@ -102,14 +102,16 @@ run                     database              result
                                               first iteration, then a
                                               segmentation fault (the fault
                                               target passes)
+``reopen-eco-1``        ``top-eco-18``        REOPEN PASS, 0 violations
 ======================  ====================  ===============================
 
 The fault reproduces R42 (2.8 million violations and a crash on the ECO's
 written database of release 1.0): extraction in a session rewrites the
 routed wires without the router's patches, and a later route in that
 session reads every net as broken. The ECO no longer extracts in a session
-that routes. The same check on ``top-eco-18``'s database had not finished
-when this record was written.
+that routes. On ``top-eco-18``'s own database the check passes too
+(``reopen-eco-1``: 4 violations after the router's first iteration, 0 at
+its end).
 
 Restating the budgets once more
 -------------------------------
@@ -132,3 +134,23 @@ and 225 ps in the two hold cells.
 20 groups, 43 changed, with the top's loads and edges from the same run.
 The slice of build D was closed against the file of ``budgets-6`` and is not
 rebuilt against this one yet; the next ``make signoff`` does so.
+
+Sign-off of the top after its ECO
+---------------------------------
+
+``signoff-top-18`` is sign-off's whole run on ``top-eco-18`` with build D
+(``-j 6``, started with ``--record``). At landing it had not ended: DRC and
+a few other groups were still running, and the session's end stops it, so
+nothing was recorded. Of the groups that had ended, slack passed (30 of 30
+items) and so did equivalence, LVS, IR, routing, structure, crossings,
+mutants and the rest, but two failed:
+
+* electrical: slew at SS on 4 pins, worst ``place25658/A`` 0.3457 ns and
+  ``hold38210/Y`` 0.3441 ns against 0.32 ns, in both modes;
+* clocks: clock slew at TT 127.92 ps on
+  ``u_fill_station.out_entry[2]$_DFF_P_/CLK`` (limit 60 ps), 3 of 8,668
+  pins over, in both modes.
+
+Neither has been traced yet. The first is a data net that the ECO's own
+extraction read under its 20% margin; the second is a clock pin that the
+ECO's clock-sink moves leave beyond the 55 ps at which they act.

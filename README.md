@@ -149,8 +149,12 @@ SRAM is an estimate.
   router's patches, and a route in that session then reads millions of
   violations and can crash (`reopen-fault-1` on `top-route-7`). The top's
   ECO no longer extracts in a session that routes. The reopen check has
-  passed on the flow's routed top (`reopen-base-1`); on `top-eco-18`'s
-  database it had not finished at landing.
+  passed on the flow's routed top (`reopen-base-1`) and on `top-eco-18`'s
+  database (`reopen-eco-1`).
+- Sign-off's whole run on `top-eco-18` (`signoff-top-18`) was stopped at
+  landing before DRC ended; it had failed electrical (slew 0.3457 ns at SS
+  on 4 pins, limit 0.32) and clocks (clock slew 127.92 ps at TT on 3 pins,
+  limit 60), and passed slack. Neither has been traced yet.
 - The ECO's fallback route from the guides (about 40 minutes a round) has
   run only by hand (`top-eco-17`), not inside `make top-eco`.
 - On the top after its ECO the top's side misses its budgets at setup on
