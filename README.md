@@ -28,7 +28,7 @@ wires are buffered every 30 um after the tree, SRAM clock buffers are
 `BUFx8`, slew and capacitance are repaired with the ECO's margins, and the
 ECO keeps each scan port on its own net and repairs hold on its own
 extraction. The top's ECO moves hold cells off the slices' ready paths
-(`TOP_ECO_HOLD_MOVES=1`) and routes after every extraction.
+(`TOP_ECO_HOLD_MOVES=1`) and runs each round's edits, route and extraction in sessions of their own.
 
 The slice built on main passed sign-off against the budget file of
 `budgets-6`: `signoff-slice-v3`, sign-off's whole run on the working build
