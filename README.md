@@ -18,10 +18,10 @@ progress on main, and main no longer builds the design of release 1.0.
 The slice's constraints and sign-off entries come from a generated budget
 file (`constraints/atu_slice_budgets.sdc`,
 `constraints/atu_slice_shift_budgets.sdc`, `signoff/atu_slice.budgets.toml`,
-written by `make budget-file` from `budgets-6`): the top's load on each
-output, a weak driver on each input, 52 budgets split from the ranges
-measured on release 1.0's top after its ECO, one budget for each scan
-group, and the functional hold budgets in shift mode too. Release 1.0
+written by `make budget-file` from `budgets-9`): the top's load on each
+output, a weak driver on each input, 47 budgets split from the ranges
+measured on main's top after its ECO (`top-eco-18`), one budget for each
+scan group, and the functional hold budgets in shift mode too. Release 1.0
 lacks that file and closed the slice against the planned budgets with 4 fF
 loads. Main's slice flow and ECO also differ from release 1.0's: clock
 wires are buffered every 30 um after the tree, SRAM clock buffers are
