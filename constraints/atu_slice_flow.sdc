@@ -1,13 +1,5 @@
-# atu_slice, the flow's constraints: the functional ones, with scan_en timed
-# as the shift mode times it
+# atu_slice, the flow's constraints: the functional ones with scan_en left
+# free and timed, so that scan paths get repaired. Sign-off's functional mode
+# holds scan_en low, as the system does.
 source $::env(PROJECT_FLOW)/../constraints/atu_slice.sdc
-
-# scan_en changes only while the tester runs the clocks at the 10 ns shift
-# rate; in functional operation it is held low, and sign-off's functional
-# mode holds it so. The flow leaves it free so that scan paths get repaired,
-# and times it as sign-off's shift mode does: eight core periods (10 ns) of
-# setup from the port, hold at the same edge as every other input. The scan
-# shift simulation asserts that scan_en never changes within 10 ns before a
-# rising clock edge.
-set_multicycle_path -setup 8 -from [get_ports scan_en]
-set_multicycle_path -hold 7 -from [get_ports scan_en]
+source $::env(PROJECT_FLOW)/../constraints/atu_slice_scan_en.sdc

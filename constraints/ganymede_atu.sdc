@@ -72,7 +72,7 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # Ring to core crossing
 # Writes cross by a four-phase handshake through two-flop synchronizers, with the
 # data held until acknowledged. One core period bounds the request, the held data,
-# the acknowledge and the Gray host state, so the data settles before the
+# the acknowledge and the host state codes, so the data settles before the
 # synchronized request can use it. Hold is cut because no common edge exists.
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -247,8 +247,13 @@ draining      2           new requests refused with DISABLED; older ones finish
   dropped in any other state. A control write that would not change the
   state as above is dropped.
 
-The state is Gray coded, so the ring node can read it through a plain
-synchronizer.
+The ring node reads each host's state through a plain synchronizer per bit,
+so the core keeps a three-bit code of it in which every change moves exactly
+one bit. The low two bits are the state, inverted while the top bit is set,
+so 000 and 111 both read as disabled. The normal transitions above change one
+state bit, and a core reset takes an enabled host from 011 to 111 or from 100
+to 000. A status read therefore returns either the state before a change or
+the state after it, never a third value.
 
 Resets
 ------

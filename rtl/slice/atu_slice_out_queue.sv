@@ -61,7 +61,7 @@ module atu_slice_out_queue #(
   always_comb begin
     host_busy = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      if (3'(2'(i - int'(read_pointer))) < count) begin
+      if ({1'b0, 2'(i) - read_pointer} < count) begin
         host_busy[entry[i][HOST_LSB +: 4]] = 1'b1;
       end
     end

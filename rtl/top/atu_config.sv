@@ -15,7 +15,7 @@ module atu_config
   input  logic [2:0]                 ring_field,
   input  logic [BASE_W-1:0]          ring_data,
 
-  output logic [15:0][1:0]           host_state,
+  output logic [15:0][2:0]           state_code,
   output logic [15:0]                host_enabled,
 
   output logic                       table_write_valid,
@@ -32,6 +32,8 @@ module atu_config
 
   output logic                       init_done
 );
+
+  logic [15:0][1:0] host_state;
 
   // Request synchronizer and the settling time after reset
   logic       request_seen;
@@ -237,6 +239,26 @@ module atu_config
 
   for (genvar host = 0; host < 16; host++) begin : g_enabled
     assign host_enabled[host] = host_state[host] == HOST_ENABLED;
+  end
+
+  // State code for the ring node, one cycle behind the state. The low bits
+  // are the state, inverted while the top bit is set. A core reset moves an
+  // enabled host from 011 to 111 or from 100 to 000 instead of clearing two
+  // bits, so every change the ring node can see moves one bit. Both 000 and
+  // 111 read as disabled, and the reset picks the one next to the old code.
+  always_ff @(posedge clk) begin
+    for (int host = 0; host < 16; host++) begin
+      if (!rst_n) begin
+        if ((state_code[host][2] && state_code[host][1]) || (state_code[host][2] && state_code[host][0])
+            || (state_code[host][1] && state_code[host][0])) begin
+          state_code[host] <= 3'b111;
+        end else begin
+          state_code[host] <= 3'b000;
+        end
+      end else begin
+        state_code[host] <= {state_code[host][2], host_state[host] ^ {2{state_code[host][2]}}};
+      end
+    end
   end
 
 endmodule

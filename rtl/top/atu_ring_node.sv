@@ -11,7 +11,7 @@ module atu_ring_node
   input  logic [7:0]           ring_in,
   output logic [7:0]           ring_out,
 
-  input  logic [15:0][1:0]     host_state,
+  input  logic [15:0][2:0]     state_code,
 
   output logic                 request,
   input  logic                 ack,
@@ -20,22 +20,25 @@ module atu_ring_node
   output logic [BASE_W-1:0]    write_data
 );
 
-  // Host states, Gray coded so that each bit can be synchronized on its own.
-  // These synchronizers and the acknowledge's are left out of the ring reset,
-  // so that they still follow the core when it ends. A status read right after
-  // the reset then sees the true state, and a new write waits for an
-  // acknowledge that is still high.
+  // Host state codes, one bit changing at a time, so each bit is synchronized
+  // on its own. These synchronizers and the acknowledge's are left out of the
+  // ring reset, so that they still follow the core when it ends. A status read
+  // right after the reset then sees the true state, and a new write waits for
+  // an acknowledge that is still high.
+  logic [15:0][2:0] code_seen;
   logic [15:0][1:0] state_seen;
 
   for (genvar host = 0; host < 16; host++) begin : g_state
-    for (genvar bit_index = 0; bit_index < 2; bit_index++) begin : g_bit
+    for (genvar bit_index = 0; bit_index < 3; bit_index++) begin : g_bit
       atu_sync u_sync (
         .clk(ring_clk),
         .rst_n(1'b1),
-        .async_in(host_state[host][bit_index]),
-        .sync_out(state_seen[host][bit_index])
+        .async_in(state_code[host][bit_index]),
+        .sync_out(code_seen[host][bit_index])
       );
     end
+
+    assign state_seen[host] = code_seen[host][1:0] ^ {2{code_seen[host][2]}};
   end
 
   logic ack_seen;

@@ -385,7 +385,7 @@ module ganymede_atu
   logic [HOST_W-1:0]     ring_write_host;
   logic [2:0]            ring_write_field;
   logic [BASE_W-1:0]     ring_write_data;
-  logic [15:0][1:0]      host_state;
+  logic [15:0][2:0]      state_code;
   logic [15:0]           host_enabled;
   logic                  table_write_valid;
   logic [HOST_W-1:0]     table_write_host;
@@ -403,7 +403,7 @@ module ganymede_atu
     .ring_rst_n(ring_sync_rst_n),
     .ring_in(ring_in),
     .ring_out(ring_out),
-    .host_state(host_state),
+    .state_code(state_code),
     .request(ring_request),
     .ack(ring_ack),
     .write_host(ring_write_host),
@@ -419,7 +419,7 @@ module ganymede_atu
     .ring_host(ring_write_host),
     .ring_field(ring_write_field),
     .ring_data(ring_write_data),
-    .host_state(host_state),
+    .state_code(state_code),
     .host_enabled(host_enabled),
     .table_write_valid(table_write_valid),
     .table_write_host(table_write_host),
