@@ -4,7 +4,8 @@
 #
 # Round 2 moves clock pins and then repairs hold on wire estimates, so a
 # clock move can still cost hold beyond its 14 ps margin. This round moves
-# no clock and repairs on the extracted parasitics of every net.
+# only the few clock pins that round 2's routed wires leave over the slew
+# limit, and repairs on the extracted parasitics of every other net.
 
 # Long two-pin nets whose load reads over 85% of the slew limit on this
 # extraction. After round 2 they are the pass-through's crossings, from the
@@ -97,9 +98,15 @@ foreach net [$block getNets] {
     [expr {double($best_distance) / $dbu}]]
 }
 
+# Round 2 judges its clock moves on wire estimates, and its hold cells can
+# drive long wires, so clock pins and data slew are checked again on its
+# routed wires.
+set sink_moves [eco_clock_sinks 3 55.0 0]
+repair_design -slew_margin 20 -cap_margin 10
+
 repair_timing -setup -setup_margin 10 -skip_last_gasp -skip_buffer_removal
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 6
 set_dont_use $delay_cells
 set changed [eco_changed]
-utl::info FLW 7112 "Top ECO round 3: $eco_repeated crossings repeated, $eco_left slow crossings left, $changed cells added or changed."
+utl::info FLW 7112 "Top ECO round 3: $eco_repeated crossings repeated, $eco_left slow crossings left, $sink_moves clock pins or cells moved for slew, $changed cells added or changed."
