@@ -472,12 +472,15 @@ are five edges long (*GANYMEDE-ATU design plan*, section Credits), and the
 column bus loop is two edges, because the credit is registered at the crossbar
 and counted at the merge.
 
-The rates come from the two translations a cycle that the unit must sustain
-with hits spread at random over the slices and channels. A slice then carries
-0.25 translations a cycle on average, and a column and a channel each carry
-0.5. A buffer needs a rate above its mean, or its queue grows without bound
-when requests bunch. A column can be offered up to 0.8 a cycle, which is the
-0.4 a cycle that each of its two slices can send on two credits.
+The rates come from two translations a cycle with hits spread at random over
+the slices and channels. A slice then carries 0.25 translations a cycle on
+average, and a column and a channel each carry 0.5. A buffer needs a rate
+above its mean, or its queue grows without bound when requests bunch. A
+column can be offered up to 0.8 a cycle, which is the 0.4 a cycle that each of
+its two slices can send on two credits. The throughput target holds for hits
+spread evenly (one per slice every four cycles). With hits spread at random,
+requests bunch now and then and a port refuses a request in a few cycles of
+every thousand, so the rate stays just under two.
 
 =============================  ====  ================  ======  ======  ======
 buffer                         *L*   rate needed       needed  before  after

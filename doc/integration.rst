@@ -121,17 +121,17 @@ clock arrival at the top's own port registers (699.4 ps at SS in
 ``make-signoff-3``). Our insertion delay is therefore inside the block's
 share, and the Liberty arcs from the ``clk`` pin include it.
 
-============================================  =======  =======  ===============
-ports                                         func     shift    load on outputs
-============================================  =======  =======  ===============
-``req0_*``, ``req1_*``, ``cpl_*``             500 ps   4 ns     4 fF
-``ch0_*`` to ``ch3_*``, ``walk_req_*``,       625 ps   4 ns     10 fF
+============================================  ============  =======  ===============
+ports                                         func          shift    load on outputs
+============================================  ============  =======  ===============
+``req0_*``, ``req1_*``, ``cpl_*``             500 ps        4 ns     4 fF
+``ch0_*`` to ``ch3_*``, ``walk_req_*``,       625 ps        4 ns     10 fF
 ``walk_rsp_*``
-``pt_in_*``, ``pt_out_*``                     550 ps   4 ns     4 fF
-``ring_in``, ``ring_out``                     4 ns     4 ns     4 fF
-``scan_en``, ``test_mode``, ``scan_in``,      500 ps   4 ns     4 fF
-``scan_out``
-============================================  =======  =======  ===============
+``pt_in_*``, ``pt_out_*``                     550 ps        4 ns     4 fF
+``ring_in``, ``ring_out``                     4 ns          4 ns     4 fF
+``scan_in``, ``scan_out``                     500 ps        4 ns     4 fF
+``scan_en``, ``test_mode``                    section Scan  4 ns
+============================================  ============  =======  ===============
 
 Inputs are assumed to be driven by a ``BUFx4_ASAP7_75t_R``. The ring ports
 are timed against ``ring_clk`` and all others against ``clk``. Each
@@ -198,7 +198,11 @@ drives each ``scan_out`` port.
 
 Shift runs at 100 MHz with ``scan_en`` and ``test_mode`` at 1, and both must
 be 0 in functional operation. The tester drives ``clk`` and ``ring_clk`` as
-one synchronous pair. The scan shift simulation on the routed chains of
+one synchronous pair. ``scan_en`` may change only while both clocks run at
+the 10 ns shift rate, and it must be settled 10 ns (eight core periods)
+before the next rising edge of ``clk`` and ``ring_clk``. The block is closed
+to this rule, which the ``scan_en`` views of the hand-off carry (section
+Hand-off views). The scan shift simulation on the routed chains of
 ``make-signoff-3`` passes with ``ring_clk`` offset from ``clk`` by -4.5, -0.3,
 0, +0.3 and +4.5 ns.
 
@@ -220,6 +224,8 @@ Liberty   ``<level>_<corner>.lib``                     timing, one corner a sess
 netlist   ``<level>.v``                                Verilog, scan chains stitched
 SPEF      ``<level>_<corner>.spef``                    the extracted parasitics
 SDC       ``<level>_func.sdc``, ``<level>_shift.sdc``  each mode on the routed clock tree
+SDC       ``<level>_scan_en.sdc``                      functional, with the ``scan_en``
+                                                       timing below
 bump map  ``ganymede_atu_bumps.toml``                  feed points of both rails
 pin map   ``atu_slice_pins.csv``                       the slice's pins
 manifest  ``build/handoff/MANIFEST.txt``               size and SHA-256 of each file,
@@ -228,6 +234,13 @@ manifest  ``build/handoff/MANIFEST.txt``               size and SHA-256 of each 
 
 The corners are ``slow``, ``typ`` and ``fast`` (SS, TT and FF). The kit has
 one set of extraction rules, so a level's three SPEF files are the same.
+
+A ``scan_en`` view takes the level's functional constraints with ``scan_en``
+left free and adds the exceptions in ``constraints/atu_slice_scan_en.sdc``
+or ``constraints/ganymede_atu_scan_en.sdc``. They are a multicycle setup of
+8 and hold of 7 from ``scan_en``, and at the top a 10 ns maximum delay from
+``scan_en`` to the ``ring_clk`` flops. ``make handoff`` checks that each
+view carries them.
 
 The release views were written by ``make handoff HANDOFF_RUN=make-signoff-3``
 on the clean clone that ``make-signoff-3`` built, at commit 88bf762. Their

@@ -151,7 +151,8 @@ The unit keeps two orders and no other:
   ordered at all. A hit can leave ahead of an older miss.
 
 Requests refused by the ingress (DISABLED or a page beyond 2^28) leave through
-``cpl`` in the order of their ports' acceptance, and are not ordered against
+``cpl`` in the order in which they were accepted over both ports, port 0's
+first where both are accepted in one cycle. They are not ordered against
 requests that passed the ingress.
 
 Where requests meet on one resource, the outcome is:
@@ -190,7 +191,9 @@ then five data bytes, least significant first. Data bytes may have bit 7 set.
 command bits       meaning
 =================  ======================================================
 [7]                1, frame start
-[6:4]              field: 0 control, 1 base, 2 limit, 7 status
+[6:4]              field: 0 control, 1 base, 2 limit, 7 status. Fields 3
+                   to 6 are reserved, and a frame with one of them passes
+                   unchanged and writes nothing.
 [3:0]              host
 =================  ======================================================
 
@@ -198,23 +201,26 @@ command bits       meaning
 field        meaning
 ===========  ====================================================================
 control      data bit 0: 1 enables the host, 0 disables it
-base         data [33:0]: table base, as a 64-byte line address in device DRAM
+base         data [33:0]: table base, as a 64-byte line address in device DRAM.
+             The walk for page P reads line base + P[27:4], modulo 2^34.
 limit        data [28:0]: number of pages in the table; page P is mapped
              only if P < limit
 status       read: the node replaces the first data byte on ``ring_out`` with
              ``{6'b0, state}`` of the host; nothing is written
 ===========  ====================================================================
 
+In a write, the data bits above those that its field names are ignored.
+
 The registers and host states live in the core domain. Base and limit reset
 to zero. A write crosses from the ring to the core through a four-phase
 request and acknowledge handshake, and takes up to 12 ``ring_clk`` cycles, so
-software leaves at least two idle frames (12 bytes) between write frames. The
-core judges each write once, at one ``clk`` edge no later than two
-``ring_clk`` cycles after the ``ring_clk`` edge that takes the last byte of its
-frame, and the host's state at that edge decides whether the write is applied
-or dropped. A write frame that arrives while the previous write is still
-crossing is dropped. A status read does not cross, so status frames need no
-idle bytes between them or after a write.
+software leaves at least 12 bytes between write frames, which may be idle
+bytes or status frames. The core judges each write once, at one ``clk`` edge
+no later than two ``ring_clk`` cycles after the ``ring_clk`` edge that takes
+the last byte of its frame, and the host's state at that edge decides whether
+the write is applied or dropped. A write frame that arrives while the
+previous write is still crossing is dropped. A status read does not cross, so
+status frames need no idle bytes between them or after a write.
 
 Host states
 -----------
@@ -232,10 +238,19 @@ draining      2           new requests refused with DISABLED; older ones finish
 
 * The enable is sampled when a request is accepted at the pins. A request
   accepted while its host is enabled completes normally, and one accepted in
-  any other state ends with DISABLED.
+  any other state ends with DISABLED. A request accepted at the ``clk`` edge
+  that judges a write sees the state before the write, and one accepted at
+  any later edge sees the state that the write leaves.
 * A control write with enable 0 moves an enabled host to draining. It becomes
   disabled once, for four consecutive cycles, no ingress register, no slice
-  and no walker reports a request, miss entry or walk of the host.
+  and no walker reports a request, miss entry or walk of the host. The
+  ingress reports only requests that passed the enable check. A host that
+  keeps sending while it drains therefore still becomes disabled, since its
+  new requests are refused with DISABLED and not counted. Results that have
+  left the slices are not counted either. Translations waiting in the column
+  merges, the crossbar or the channel ports, and completions waiting in the
+  ingress error queue or the error merge, can still leave after the host
+  reads disabled if they were decided before the disable.
 * A control write with enable 1 moves a disabled host to sweeping. Every slice
   clears the host's tag entries (256 rows in each bank) and line-buffer slots,
   and the host becomes enabled when all eight slices report done. A sweep
@@ -268,7 +283,8 @@ domain by a two-flop synchronizer. All registers reset synchronously.
   and ``cpl_valid`` stay low until every slice has finished the sweep, and
   ``walk_req_valid`` stays low until a slice misses after it. They fall at the
   third ``clk`` edge after ``rst_n`` is asserted (two synchronizer stages,
-  then the port register).
+  then the port register). ``walk_rsp_ready`` is high from the end of the
+  init sweep until the next core reset.
 * The DRAM controller must cancel every outstanding table-line read when
   ``rst_n`` is asserted, including a read that it takes in the two cycles
   before ``walk_req_valid`` falls, and must not return a line for any of
@@ -276,7 +292,9 @@ domain by a two-flop synchronizer. All registers reset synchronously.
   ``walk_rsp_id`` has no walk outstanding.
 * A ring reset clears the ring node and any write in flight in the ring
   domain. The core keeps its configuration. ``ring_out`` is zero while the
-  ring is in reset.
+  ring is in reset. The node takes its first byte from ``ring_in`` at the
+  third ``ring_clk`` edge after ``ring_rst_n`` rises (two synchronizer
+  stages).
 * A write that is crossing when either reset is asserted is applied at most
   once and never in part. After a core reset the core acknowledges, without
   applying it, any request that it finds raised.
@@ -323,7 +341,8 @@ port                 dir    width  meaning
 ``sweep_host``       in     4      the host
 ``sweep_done``       out    1      one-cycle pulse at the end of each sweep, and of
                                    the init sweep after reset
-``sweep_busy``       out    16     hosts with a request or miss entry in the slice
+``sweep_busy``       out    16     hosts that had a request or miss entry in the
+                                   slice in the previous ``clk`` cycle
 ``scan_en``          in     1      scan shift enable
 ``test_mode``        in     1      test mode
 ``scan_in``          in     4      scan chain inputs
@@ -352,4 +371,6 @@ A tag way holds valid (bit 0), host ([4:1]), page [6:4] ([7:5]), page [27:12]
 ([23:8]) and even parity over bits [24:0] (bit 24). Bits [26:25] of way 0 hold
 the set's replacement pointer, and bits [31:27] are zero. A tag way whose
 parity fails never hits. A fill writes the first invalid way, otherwise the
-way that the pointer names, and then advances the pointer.
+way that the pointer names. Every fill that writes the bank advances the
+pointer, whichever way it writes. An error line writes no way and leaves the
+pointer as it is.

@@ -85,7 +85,7 @@ channels between slices are 10 um.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| hit throughput | at least 2,000 translations per 1,000 cycles | 2,000 | `+test=workload` |
+| hit throughput | at least 2,000 translations per 1,000 cycles, with hits spread evenly (one per slice every four cycles) | 2,000 | `+test=workload` |
 | hit latency, west to east pins | at most 9 cycles | 8 | `+test=workload` |
 | pass-through latency | 2 cycles | 2 | `+test=workload` |
 | slice size | about 22,000 cells | 22,536 synthesized, 24,370 routed | `make-signoff-3` (88bf762) |
