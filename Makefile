@@ -70,7 +70,8 @@ signoff-utilization:
 
 # What CI runs on every landing: the function checks with mutants at both
 # levels beside the slice flow through global placement, then the early
-# constraint runs on the placed slice and the synthesized top
+# constraint runs on the placed slice and the synthesized top, coverage, and
+# the state crossing bench
 CI := $(BUILD)/ci
 CI_SIGNOFF_CORES := 4
 
@@ -91,3 +92,4 @@ ci:
 	$(SIGNOFF) run signoff/atu_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb --out $(CI)/slice_early
 	$(SIGNOFF) run signoff/ganymede_atu.toml --early $(TOP_RESULTS)/1_2_yosys.v -D slice=$(SLICE_RESULTS) --out $(CI)/top_early
 	$(MAKE) coverage COVERAGE_DIR=$(CI)/coverage
+	$(MAKE) state-crossing BENCH_DIR=$(CI)/bench BENCH_JOBS=4

@@ -10,8 +10,8 @@
     "inc": [],
     "instance": "dut.u_slice_0",
     "plusargs": ["+test=workload", "+test=misses", "+test=errors", "+test=config",
-                 "+test=core_reset", "+test=ring_reset", "+test=backpressure", "+test=replace",
-                 "+test=random +seed=1", "+test=random +seed=2"]
+                 "+test=core_reset", "+test=ring_reset", "+test=backpressure", "+test=drain",
+                 "+test=replace", "+test=random +seed=1", "+test=random +seed=2"]
   },
   "spec": "doc/plan.rst",
   "model": "model/atu_ref_pkg.sv",

@@ -13,8 +13,8 @@
     "files": ["model/atu_ref_pkg.sv", "tb/models/*.v", "tb/*.sv"],
     "inc": [],
     "plusargs": ["+test=workload", "+test=misses", "+test=errors", "+test=config",
-                 "+test=core_reset", "+test=ring_reset", "+test=backpressure", "+test=replace",
-                 "+test=random +seed=1", "+test=random +seed=2"]
+                 "+test=core_reset", "+test=ring_reset", "+test=backpressure", "+test=drain",
+                 "+test=replace", "+test=random +seed=1", "+test=random +seed=2"]
   },
   "spec": "doc/plan.rst",
   "model": "model/atu_ref_pkg.sv",

@@ -2197,8 +2197,90 @@ module ganymede_atu_tb;
     for (int reads = 0; reads < 3; reads++) begin
       read_state(host, state);
       if (state != HOST_DRAINING)
-        fail($sformatf("backpressure: host %0d reads as %s while %s", host, state_name(state), reason));
+        fail($sformatf("%s: host %0d reads as %s while %s", test_name, host, state_name(state), reason));
     end
+  endtask
+
+  // Run: drain behind held output queues
+  //
+  // Host 0 sends hits to one slice and channel while no channel is ready.
+  // They fill the egress and then the slice's xlat queue, and a hit of host 1
+  // queues behind them. Host 1 is disabled meanwhile and must read as
+  // draining until ready returns. The error queue gets the same test behind
+  // a held cpl.
+  localparam int DRAIN_SLICE = 2;
+
+  task automatic run_drain();
+    page_t pages [2];
+    page_t refused [2];
+    int channel;
+    entry_t entry;
+
+    bring_up(2);
+
+    // Pages of both hosts on one channel. Their device page bits [9:8] are
+    // not zero, so that the release 1.2 mapping moves them to another channel
+    // and make eco-bench-old catches the old mapping in this run too.
+    channel = -1;
+    for (int host = 0; host < 2; host++) begin
+      do begin
+        pages[host] = fresh_page(host, DRAIN_SLICE, 4 + host);
+        entry = table_entry(4'(host), pages[host], table_version[host]);
+      end while (entry[9:8] == 2'd0 || (channel >= 0 && channel_of(entry[DPAGE_W-1:0]) != channel));
+      channel = channel_of(entry[DPAGE_W-1:0]);
+    end
+    for (int host = 0; host < 2; host++) begin
+      refused[host] = fresh_page(host, DRAIN_SLICE, 9 + host);
+      force_entry(4'(host), refused[host], FAULT_OWNER);
+    end
+
+    // The egress holds six beats of one channel: two in the column's receive
+    // FIFO, two in its skid buffer, the channel port and its hold register.
+    // Eight or nine hits ahead leave host 1's two or three places behind the
+    // head of the slice's xlat queue.
+    drain_behind(1, pages[1], 0, pages[0], 8, 1'b0);
+    drain_behind(1, pages[1], 0, pages[0], 9, 1'b0);
+
+    // The error merge holds four beats of a slice: two in its receive FIFO,
+    // the cpl port and its hold register. So six or seven completions ahead
+    // do the same in the error queue.
+    drain_behind(1, refused[1], 0, refused[0], 6, 1'b1);
+    drain_behind(1, refused[1], 0, refused[0], 7, 1'b1);
+  endtask
+
+  task automatic drain_behind(input int host, input page_t page, input int other, input page_t other_page,
+                              input int ahead, input bit errors);
+    request last;
+    int draining_reads;
+    string what;
+
+    // Both pages cached, so that every request below hits
+    void'(send(other, other_page, 1'b0, 0));
+    void'(send(host, page, 1'b0, 0));
+    wait_quiet(1000);
+
+    if (errors)
+      completion_ready_percent = 0;
+    else
+      channel_ready_percent = 0;
+    for (int index = 0; index < ahead; index++)
+      void'(send(other, other_page, 1'(index % 2), 0));
+    last = send(host, page, 1'b1, 0);
+    wait_taken(last, 400);
+    wait_cycles(20);
+
+    begin_change(host, 1'b0);
+    u_ring.write_register(FIELD_CONTROL, host, 40'd0);
+    if (errors)
+      what = "completion";
+    else
+      what = "translation";
+    expect_draining(host, $sformatf("its %s waits behind %0d of host %0d", what, ahead, other));
+    completion_ready_percent = 100;
+    channel_ready_percent = 100;
+    await_disabled(host, draining_reads);
+    wait_quiet(1000);
+    enable_hosts(host, 1);
   endtask
 
   // Run: random ready everywhere
@@ -2478,6 +2560,7 @@ module ganymede_atu_tb;
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
       "backpressure": run_backpressure();
+      "drain": run_drain();
       "replace": run_replace();
       "random": run_random();
       default: fail($sformatf("unknown test %s", test_name));

@@ -181,7 +181,7 @@ Murphi models need Debian's `rumur`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: what CI runs on every landing (below) |
-| `make bench` | the ten testbench runs on the RTL, under Verilator |
+| `make bench` | the eleven testbench runs on the RTL and the host state crossing bench (`tests/state_crossing`), under Verilator |
 | `make coverage` | sign-off's coverage check at both levels (in CI) |
 | `make model` | the Murphi message and pipeline models (outside CI, a few minutes) |
 | `make checks` | the four-state reset check and the scan shift simulations (`SCAN_STAGE=6_final` for the routed netlists) |
