@@ -155,3 +155,8 @@ reopen-base-1,ganymede_atu,make top-reopen-check on top-route-7's 6_final.odb: R
 reopen-fault-1,ganymede_atu,make top-reopen-check-fault on top-route-7: 2650327 violations after extraction in the session then a segmentation fault (fault caught),,,,,,,top-eco-18.rst
 reopen-eco-1,ganymede_atu,make top-reopen-check on top-eco-18's 6_final.odb: REOPEN PASS (0 violations),,,,,0,,top-eco-18.rst
 signoff-top-18,ganymede_atu,signoff run (whole) on top-eco-18 with slice-closure-v3; stopped at landing before DRC ended: slack passes; electrical fails (slew 0.3457 ns at SS on 4 pins); clocks fail (clock slew 127.92 ps at TT on 3 pins),,,,,,,top-eco-18.rst
+drain-before-1,ganymede_atu,make bench test=drain on 109bdb0's RTL: BENCH FAIL (12 checks; a host reads disabled while its result waits behind 8 of another),,,,,,,repair-tests-1.rst
+drain-after-1,ganymede_atu,make bench test=drain on 745da79: BENCH PASS (0.37 s),,,,,,,repair-tests-1.rst
+state-crossing-before-1,ganymede_atu,make state-crossing on 109bdb0's RTL: BENCH FAIL (2 checks; host 1 reads sweeping around a core reset),,,,,,,repair-tests-1.rst
+state-crossing-after-1,ganymede_atu,make state-crossing on 745da79: BENCH PASS (1.5 s),,,,,,,repair-tests-1.rst
+handoff-sdc-fault-1,both,make handoff-sdc-check-fault: the view that holds scan_en constant is refused (fault caught),,,,,,,repair-tests-1.rst
