@@ -97,8 +97,8 @@ reason = "the core's acknowledge of a ring write, back into the ring node"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config.host_state"]
-reason = "the host states are Gray coded, so each bit is synchronized on its own for status reads"
+from = ["u_config.state_code"]
+reason = "every change of a host's state code moves one bit, a core reset included, so each bit is synchronized on its own for status reads"
 
 [[crossing]]
 scheme = "qualified"
