@@ -145,7 +145,7 @@ slice-budget-views:
 # budgets run: BUDGET_MODE=keep writes the measured environment with the
 # budgets that the run was timed against, split moves the budgets into the
 # ranges that both levels keep
-BUDGET_FIGURES ?= $(ANALYSIS_ROOT)/runs/budgets-9-pins.csv
+BUDGET_FIGURES ?= $(ANALYSIS_ROOT)/runs/budgets-6-pins.csv
 BUDGET_MODE ?= split
 
 .PHONY: budget-file
