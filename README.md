@@ -193,7 +193,7 @@ Murphi models need Debian's `rumur`.
 | `make budget-agreement` | the slice's slack in a budgets run against the slice's sign-off path lists, within 5 ps |
 | `make slice-budget-views` | views of the slice whose arcs are its budgets' promises, for a top closed against the budgets (not used by the flow yet) |
 | `make view-check` | the slice's timing view against the routed slice |
-| `make handoff` | the views for chip integration from the final databases, after `make signoff` |
+| `make handoff` | the views for chip integration from the final databases, after `make signoff`, with a check that each level's `scan_en` view carries the `scan_en` timing (`make handoff-sdc-check-fault` shows it refusing a bad view) |
 | `make signoff` | every level from a clean checkout to GDS, sign-off in full and the own checks, with each stage's times |
 | `make eco-sources`, `make eco-bench`, `make eco-bench-old` | release 1.2's channel ECO: the patches in `eco/` applied to a copy, the bench on the patched RTL, and the patched bench on the frozen RTL, which must fail |
 | `make eco-synth`, `make top-channel-eco` | the patched RTL's synthesis for equivalence, and the channel ECO on the routed top (`signoff/ganymede_atu_channel_eco.toml`) |
@@ -201,8 +201,8 @@ Murphi models need Debian's `rumur`.
 `make ci` runs, side by side, `signoff run --only lock,design,bench,mutants`
 at both levels and the slice flow through global placement with the
 project's own floorplan and scan check (`flow/check_floorplan.tcl`), then
-`signoff run --early` on the placed slice and on the synthesized top, and
-sign-off's coverage check at both levels.
+`signoff run --early` on the placed slice and on the synthesized top,
+sign-off's coverage check at both levels, and the host state crossing bench.
 
 ## Layout of the repository
 
@@ -211,7 +211,7 @@ sign-off's coverage check at both levels.
 | `rtl/` | SystemVerilog: `atu_pkg.sv`, wrappers in `common/`, the slice in `slice/`, the top in `top/` |
 | `tb/` | the top-level testbench, the project's SRAM and clock-gate models |
 | `model/` | the reference model and the Murphi models |
-| `constraints/` | SDC by level and mode (`func`, `shift`) |
+| `constraints/` | SDC by level and mode (`func`, `shift`), and each level's `scan_en` timing |
 | `flow/` | the Tcl flow by level and stage, driven by `flow/flow.mk` |
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `designs/` | the design descriptions that sign-off reads |
