@@ -312,6 +312,14 @@ estimate_parasitics -placement
 
 # As in the slice, hold repair may use the HB delay cells
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+# The crossings from the pt_in drivers to station 1 run over slice 0, which
+# has no rows. Hold buffers on them would land in the narrow margin north of
+# the slice or in the spine, and about 530 of them there leave global route
+# with overflow, so hold repair buffers these inputs on the pin side of the
+# driver, in the west margin, instead.
+set pt_in_crossings [get_nets u_pt_in_driver_*_net]
+set_dont_touch $pt_in_crossings
 repair_timing_helper
+unset_dont_touch $pt_in_crossings
 detailed_placement
 check_placement -verbose
