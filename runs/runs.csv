@@ -160,3 +160,5 @@ drain-after-1,ganymede_atu,make bench test=drain on 745da79: BENCH PASS (0.37 s)
 state-crossing-before-1,ganymede_atu,make state-crossing on 109bdb0's RTL: BENCH FAIL (2 checks; host 1 reads sweeping around a core reset),,,,,,,repair-tests-1.rst
 state-crossing-after-1,ganymede_atu,make state-crossing on 745da79: BENCH PASS (1.5 s),,,,,,,repair-tests-1.rst
 handoff-sdc-fault-1,both,make handoff-sdc-check-fault: the view that holds scan_en constant is refused (fault caught),,,,,,,repair-tests-1.rst
+make-signoff-5,both,make signoff on 89f916a (slice budgets from budgets-9): slice SIGNOFF FAIL (setup -43.3 ps; output hold -12.1 ps; port skew 78.5 ps); top global route GRT-0116 with 966 overflow,-43.3,,-12.1,966,,,make-signoff.rst
+exp-cts-1,ganymede_atu,clock tree stage and global route again on make-signoff-5's placed top with the pt_in crossings dont_touch during hold repair: 18 hold cells on the crossings (531 before); global route overflow 0,,,,0,,,make-signoff.rst
