@@ -3,17 +3,19 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 
-# The budget file may have changed since the clock tree stage read it, so
-# the ECO closes against the constraints as they are now
-set ::clock_tree_built 1
-read_sdc $::env(BLOCK_SDC)
-set_propagated_clock [all_clocks]
-set block [ord::get_db_block]
-
 # The routed parasitics; one set of RC rules serves both corners
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
+
+# The budget file may have changed since the clock tree stage read it, so
+# the ECO closes against the constraints as they are now. They are read on
+# the routed parasitics, since the budgets count from the register nearest
+# the mean clock arrival, and without wires another register is picked.
+set ::clock_tree_built 1
+read_sdc $::env(BLOCK_SDC)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
 
 source $::env(PROJECT_FLOW)/lib/eco.tcl
 eco_snapshot
