@@ -409,17 +409,19 @@ Restated from the top after its ECO
 
 ``budgets-9`` read every slice-side slack at or above zero and every sum of
 the two sides above zero, and 283 top-side slacks below zero. ``make
-budget-file`` now reads its pin figures (``runs/budgets-9-pins.csv``) and
-writes 47 budgets in 20 groups, 43 of them changed, with the top's loads and
-edges of the same run; the table above still lists ``budgets-6``'s figures.
-Four groups have no single figure that every copy keeps, and are split by
-pin: ``fill_control`` (the top needs 781.4 ps on ``u_slice_4/fill_err``,
-where other pins of the group leave no more than 687.0 ps), ``fill_data``
-(952.7 against 921.7), ``lookup0_hdr`` (874.0 against 871.3) and
-``scan_in``, which is not split and takes 960 ps, at least 10 ps inside the
-top's 947.8 ps and 41 ps beyond the 918.7 ps that the slice of build D
-leaves. The slice has not
-yet been rebuilt against this file.
+budget-file BUDGET_FIGURES=runs/budgets-9-pins.csv`` writes 47 budgets in 20
+groups from it, 43 of them changed, with the top's loads and edges of the
+same run. Four groups have no single figure that every copy keeps, and are
+split by pin: ``fill_control`` (the top needs 781.4 ps on
+``u_slice_4/fill_err``, where other pins of the group leave no more than
+687.0 ps), ``fill_data`` (952.7 against 921.7), ``lookup0_hdr`` (874.0
+against 871.3) and ``scan_in``, which is not split and takes 960 ps.
+
+The slice built against that file failed its sign-off (``make-signoff-5``):
+setup by 43.3 ps inside the slice, output hold by 12.1 ps on ``xlat_hdr``
+and port skew at 78.5 ps. The committed budget file is therefore still the
+one split from ``budgets-6``, against which the slice last passed, and the
+table above lists its figures.
 
 Clock offsets across the boundary
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
