@@ -131,6 +131,40 @@ set upsized [eco_upsize_slew_drivers]
 utl::info FLW 7091 "ECO round 2: $upsized drivers of slew misses upsized."
 repair_timing -setup -setup_margin 4 -skip_last_gasp
 repair_timing -hold -hold_margin 6
+
+# Hold repair inserts nothing on a path that ends at an output port (RSZ-0064
+# with no buffer on sweep_busy, whose registers the clock stage re-clocked),
+# so a delay cell goes in front of the port's own buffer, sized for the miss
+# and 6 ps to spare at FF.
+set output_hold_cells 0
+foreach port [get_ports -filter "direction == output"] {
+  set path [find_timing_paths -path_delay min -to $port]
+  if {$path eq "" || [get_property $path slack] >= 6.0} {
+    continue
+  }
+  set missing [expr {6.0 - [get_property $path slack]}]
+  set port_net [[$block findBTerm [get_full_name $port]] getNet]
+  set port_buffer [[$port_net getFirstOutput] getInst]
+  set input [$port_buffer findITerm A]
+  if {$input eq "NULL"} {
+    continue
+  }
+  set master [expr {$missing <= 12.0 ? "HB1xp67_ASAP7_75t_R" : ($missing <= 25.0 ? "HB2xp67_ASAP7_75t_R" : "HB4xp67_ASAP7_75t_R")}]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] eco_output_hold_$output_hold_cells]
+  set feed [$input getNet]
+  set delayed [odb::dbNet_create $block eco_output_hold_${output_hold_cells}_net]
+  $input disconnect
+  $input connect $delayed
+  [$cell findITerm A] connect $feed
+  [$cell findITerm Y] connect $delayed
+  lassign [$port_buffer getLocation] x y
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  lappend ::eco_touched_nets [$feed getName] [$delayed getName]
+  incr output_hold_cells
+  utl::info FLW 7165 [format "ECO round 2: %s has %.1f ps of output hold slack; %s goes in front of %s." \
+    [get_full_name $port] [get_property $path slack] $master [$port_buffer getName]]
+}
 eco_route 2
 
 proc eco_write { } {
