@@ -163,13 +163,6 @@ foreach plan $plans {
     $name [$buffer getName] [get_property [get_pins $name/clk] arrival_min_rise] \
     [worst_pin_slack $pins slack_min] [worst_pin_slack $pins slack_max]]
 }
-
-# Port registers far from the mean clock arrival are re-clocked toward it,
-# as at the top (flow/lib/port_clocks.tcl). Left to the tree alone, the
-# order buffer's port registers came out 71 ps after the mean at SS.
-source $::env(PROJECT_FLOW)/lib/port_registers.tcl
-set port_registers [top_port_registers 6]
-source $::env(PROJECT_FLOW)/lib/port_clocks.tcl
 global_connect
 estimate_parasitics -placement
 

@@ -132,10 +132,9 @@ utl::info FLW 7091 "ECO round 2: $upsized drivers of slew misses upsized."
 repair_timing -setup -setup_margin 4 -skip_last_gasp
 repair_timing -hold -hold_margin 6
 
-# Hold repair inserts nothing on a path that ends at an output port (RSZ-0064
-# with no buffer on sweep_busy, whose registers the clock stage re-clocked),
-# so a delay cell goes in front of the port's own buffer, sized for the miss
-# and 6 ps to spare at FF.
+# Hold repair inserts nothing on a path that ends at an output port
+# (RSZ-0064 with no buffer), so a delay cell goes in front of the port's own
+# buffer, sized for the miss and 6 ps to spare at FF.
 set output_hold_cells 0
 foreach port [get_ports -filter "direction == output"] {
   set path [find_timing_paths -path_delay min -to $port]
@@ -144,6 +143,9 @@ foreach port [get_ports -filter "direction == output"] {
   }
   set missing [expr {6.0 - [get_property $path slack]}]
   set port_net [[$block findBTerm [get_full_name $port]] getNet]
+  if {[$port_net getFirstOutput] eq "NULL"} {
+    continue
+  }
   set port_buffer [[$port_net getFirstOutput] getInst]
   set input [$port_buffer findITerm A]
   if {$input eq "NULL"} {
