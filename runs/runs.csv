@@ -162,3 +162,6 @@ state-crossing-after-1,ganymede_atu,make state-crossing on 745da79: BENCH PASS (
 handoff-sdc-fault-1,both,make handoff-sdc-check-fault: the view that holds scan_en constant is refused (fault caught),,,,,,,repair-tests-1.rst
 make-signoff-5,both,make signoff on 89f916a (slice budgets from budgets-9): slice SIGNOFF FAIL (setup -43.3 ps; output hold -12.1 ps; port skew 78.5 ps); top global route GRT-0116 with 966 overflow,-43.3,,-12.1,966,,,make-signoff.rst
 exp-cts-1,ganymede_atu,clock tree stage and global route again on make-signoff-5's placed top with the pt_in crossings dont_touch during hold repair: 18 hold cells on the crossings (531 before); global route overflow 0,,,,0,,,make-signoff.rst
+slice-repair-1,atu_slice,slice flow and ECO on 17db258 (budgets-6 file; 6 threads); signoff-slice-r1: SIGNOFF FAIL (setup -7.8 ps; output hold -1.7 ps; port skew 71.0 ps),-7.8,,-1.7,,,,slice-repair.rst
+slice-repair-2,atu_slice,slice ECO again on slice-repair-1's route with constraints read after the parasitics (1533138); signoff-slice-r2: SIGNOFF FAIL on clocks (port skew 71.1 ps) and record; slack passes,5.8,,6.2,,,,slice-repair.rst
+slice-repair-3,atu_slice,slice flow from the clock tree with port registers re-clocked (99f589e); signoff-slice-r3: SIGNOFF FAIL (output hold -9.3 ps on sweep_busy; port skew 93.7 ps; clock slew 67.7 ps at TT); re-clocking withdrawn,,,-9.3,,,,slice-repair.rst
