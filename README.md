@@ -12,73 +12,46 @@ is described in `doc/` (start with *GANYMEDE-ATU design plan*).
 
 ## Status
 
-The last signed-off commit is 9046cd8 (release 1.0). Release 1.1, which
-restates the slice's port budgets so that both levels keep them, is in
-progress on main, and main no longer builds the design of release 1.0.
-The slice's constraints and sign-off entries come from a generated budget
-file (`constraints/atu_slice_budgets.sdc`,
-`constraints/atu_slice_shift_budgets.sdc`, `signoff/atu_slice.budgets.toml`,
-written by `make budget-file` from `budgets-9`): the top's load on each
-output, a weak driver on each input, 47 budgets split from the ranges
-measured on main's top after its ECO (`top-eco-18`), one budget for each
-scan group, and the functional hold budgets in shift mode too. Release 1.0
-lacks that file and closed the slice against the planned budgets with 4 fF
-loads. Main's slice flow and ECO also differ from release 1.0's: clock
-wires are buffered every 30 um after the tree, SRAM clock buffers are
-`BUFx8`, slew and capacitance are repaired with the ECO's margins, and the
-ECO keeps each scan port on its own net and repairs hold on its own
-extraction. The top's ECO moves hold cells off the slices' ready paths
-(`TOP_ECO_HOLD_MOVES=1`) and runs each round's edits, route and extraction in sessions of their own.
+The last signed-off commit is 9046cd8 (release 1.0). No database built
+from main has passed sign-off at both levels since then, and main's RTL
+differs from that release by the three repairs below.
 
-The slice built on main passed sign-off against the budget file of
-`budgets-6`: `signoff-slice-v3`, sign-off's whole run on the working build
-of 4b815ce, gave SIGNOFF PASS with setup +12.2 ps, hold +6.6 ps and clock
-slew 41.5 ps at TT (`runs/slice-closure-1.rst`). A top built on main
-against that slice (`top-route-7`) and its ECO (`top-eco-18`) pass flat
-timing (`flat-timing-18`: setup +11.7 ps at SS, hold +3.6 ps at FF), but
-`make budgets` on the pair fails (`budgets-9`: 283 slacks below zero, all
-on the top's side, every sum of the two sides above zero;
-`runs/top-eco-18.rst`). The budget file has therefore been restated once
-more from `budgets-9` (47 budgets), and the slice on main is no longer the
-one that was closed against it: the committed constraints need a slice
-rebuild, which the next `make signoff` makes. No `make signoff` has run on
-main since `make-signoff-4`. Release 1.1 is therefore not ready.
+Main carries three repairs, each with a test that fails on the RTL before
+it (`runs/repair-tests-1.rst`):
 
-The top's ECO now runs each round's edits, detailed route and extraction
-in sessions of their own, and routes a round again from its guides where
-the incremental route stops with DRT-1231 (`top-eco-17`); on `top-eco-18`
-no round needed that. `make top-reopen-check` reopens a routed top
-database and routes one net again with no violation (`reopen-base-1`),
-and its fault, which extracts in the session first, reproduces R42's
-2.6 million violations and crash (`reopen-fault-1`).
+| repair | where | test |
+|---|---|---|
+| a slice's `sweep_busy` reports every host with a result in its xlat or error queue, not only the first two places behind the head | `rtl/slice/atu_slice_out_queue.sv` | `+test=drain` |
+| the ring node reads each host's state through a three-bit code in which every change, a core reset included, moves one bit | `rtl/top/atu_config.sv`, `rtl/top/atu_ring_node.sv` | `tests/state_crossing` (`make bench`, `make ci`) |
+| each level's hand-off has a `scan_en` view with the `scan_en` timing the flow closed it to, and `make handoff` checks it | `constraints/*_scan_en.sdc`, `flow/handoff.mk` | `make handoff-sdc-check-fault` |
 
-Release 1.2 (the channel of a translation becomes device page bits [1:0]
-XOR bits [9:8], as a functional ECO on the routed top) is prepared but not
-built: the patches in `eco/` pass the bench and are caught by the old
-mapping (`eco-bench-1`), and the ECO stage's logic edit passes sign-off's
-equivalence on the synthesized top (`eco-channel-logic-1`). It has not run
-on a routed top.
+The databases that carry the repairs are these (`runs/make-signoff.rst`,
+`runs/slice-repair.rst`); none is signed off:
 
-At release 1.0, both levels were signed off. `make signoff` ran to its end from a clean clone
-of commit 88bf762 (`make-signoff-3`, 4 hours 20 minutes on 8 threads): it
-rebuilt the slice and the top to GDS with their ECOs, and sign-off's whole
-run gave SIGNOFF PASS at both levels (the slice with 28 groups passing, the
-top with 29, DRC on the rules it judges, LVS, IR drop, slack, electrical and
-clocks among them). The project's own checks passed on the same databases:
-flat timing across both levels, scan shift through every chain of the routed
-netlists, the four-state reset check, and utilization with the SLVT share.
-Every sign-off figure equals the one recorded in `runs/signoff.csv` from the
-hand-built runs (`signoff-slice-8`, `signoff-top-14`). The hand-off views
-were written by `make handoff` on that clone (`handoff-2`, manifest in
-`runs/handoff-2.rst`). `signoff run --release` on the same databases passes at both
-levels (`release-slice-1`, `release-top-1`). Stage times and verdicts are in
-`runs/make-signoff.rst`. The commits after 88bf762 change only this file,
-`doc/` and `runs/`, so the RTL, constraints, flow and sign-off configuration
-of this release are the ones that run built.
+| database | built from | result |
+|---|---|---|
+| `make-signoff-5` | clean clone of 89f916a, slice against the budgets-9 file | slice SIGNOFF FAIL (setup -43.3 ps, output hold -12.1 ps, port skew 78.5 ps); top global route stopped with 966 overflow |
+| `slice-repair-1` | 17db258, slice against the budgets-6 file | SIGNOFF FAIL: setup -7.8 ps, output hold -1.7 ps, port skew 71.0 ps |
+| `slice-repair-2` | 1533138, the ECO again on `slice-repair-1`'s route | SIGNOFF FAIL on port skew alone (71.1 ps at SS against 62.5) and on record; setup +5.8 ps, hold +6.2 ps |
+| `slice-repair-3` | 99f589e, port registers re-clocked (withdrawn) | SIGNOFF FAIL: port skew 93.7 ps, output hold -9.3 ps, clock slew 67.7 ps |
+| `top-route-8` | d83c035, against `slice-repair-1`'s views | routed with no global route overflow and 0 detailed route violations in 1 hour 56 minutes; its ECO and sign-off did not run |
 
-**RTL freeze.** The RTL is frozen as it stands at the commit that declares
-the freeze ("RTL freeze" in its message); no RTL file has changed since
-173338c. The slice's outline of 140.4 x 129.6 um gives 54.4% utilization of
+The slice's remaining miss is the port skew of its own clock tree: 204
+port registers arrive up to 71 ps after the mean at SS, the worst being
+the order buffer's `free_select`. The top's flow now routes (`top-route-8`), and its ECO checks
+clock pins and data slew once more in round 3, which has not run yet. The
+next `make signoff` rebuilds both levels with every change above.
+
+The channel ECO of release 1.2 (`eco/`, `make eco-sources`, `eco-bench`,
+`eco-synth`, `top-channel-eco`, `signoff/ganymede_atu_channel_eco.toml`)
+stays outside `make signoff` and CI. Its patches apply to main's RTL, model
+and bench; on 745da79's tree `make eco-bench` passed and `make
+eco-bench-old` caught the old mapping, runs that are not recorded. It has not run on a
+routed top.
+
+**RTL freeze.** The RTL was frozen at the commit that declares the freeze
+("RTL freeze" in its message); since then only the two RTL repairs above
+(89f916a) have changed it. The slice's outline of 140.4 x 129.6 um gives 54.4% utilization of
 standard cells and SRAMs over the core after the clock tree (`slice-cts-7`)
 and 54.6% routed, and is now a goal in the slice's locked limits. The top's
 channels between slices are 10 um.
@@ -118,19 +91,29 @@ SRAM is an estimate.
 
 ## Open
 
+- The slice's port skew at SS is 71.1 ps against 62.5 (`slice-repair-2`).
+  Re-clocking port register groups by placement estimate, as the top does,
+  made it 93.7 ps on the routed slice and was withdrawn
+  (`runs/slice-repair.rst`).
+- The slice ECO's delay cells in front of output ports with too little hold
+  slack ran only as a trial on `slice-repair-3`'s database, not inside a
+  whole ECO.
+- The hand-off's `scan_en` view check has run on a view written from a
+  two-flop netlist and on its failing case, not yet on `make handoff` of a
+  routed database.
+- Station 1's clock leaves arrive 42 to 79 ps after the top's port
+  registers' mean at SS, so every `pt_in` bit takes about 150 ps of hold
+  delay, now all before its driver in the west margin (`exp-cts-1`).
 - Six pass-through crossings that round 3 of the top ECO found with no row
   within 30 um of their midpoint read 0.283 to 0.306 ns at SS against the
   0.32 ns limit (sign-off's worst is 0.306 ns, `make-signoff-3`). They meet
   the limit; a top route with a row for each crossing would leave more margin.
-- The port budgets are not yet kept by both levels (`budgets-9`, above).
-  On the routed top after its ECO, `lookup_ready` keeps 24.8 ps on the
-  top's side: the ECO moved the two hold cells (225 ps) that the flow had
-  put behind the ingress's header mux onto the port branch that needed
-  them (`runs/top-eco-18.rst`). The top's reset synchronizer is still
-  clocked about 100 ps after the top's mean. Budget views of the slice for
-  the top's flow are prepared (`make slice-budget-views`) but not used,
-  since through them the top's checks still read up to 26 ps from the
-  budgets.
+- The port budgets are not yet kept by both levels (`budgets-9`). The
+  budget file restated from `budgets-9` made the slice fail its sign-off
+  (`make-signoff-5`), so the committed file is the one split from
+  `budgets-6` again. The top's reset synchronizer is still clocked about
+  100 ps after the top's mean. Budget views of the slice for the top's flow
+  are prepared (`make slice-budget-views`) but not used.
 - Sign-off wants a driving cell on every input, and OpenSTA then ignores an
   input transition, so the slice's inputs get an `INVx1` driver. It gives
   `lookup0_hdr`, `lookup1_hdr` and `fill_data` a sharper edge on their
@@ -153,8 +136,10 @@ SRAM is an estimate.
   database (`reopen-eco-1`).
 - Sign-off's whole run on `top-eco-18` (`signoff-top-18`) was stopped at
   landing before DRC ended; it had failed electrical (slew 0.3457 ns at SS
-  on 4 pins, limit 0.32) and clocks (clock slew 127.92 ps at TT on 3 pins,
-  limit 60), and passed slack. Neither has been traced yet.
+  on 4 pins, a hold cell's wire) and clocks (clock slew 127.92 ps at TT on 3
+  register clock pins), and passed slack. Round 3 of the top ECO now checks
+  clock pins and data slew again on round 2's routed wires (fb068eb); it
+  has not run.
 - The ECO's fallback route from the guides (about 40 minutes a round) has
   run only by hand (`top-eco-17`), not inside `make top-eco`.
 - On the top after its ECO the top's side misses its budgets at setup on
