@@ -770,3 +770,22 @@ an ECO's database were reviewed by working the cases below.
        RTL on channel mismatches. ``eco-channel-logic-1``: sign-off's
        equivalence on the edited synthesized top, 8,666 of 8,666 registers;
        712 differ without the edit. Not yet run on a routed top.
+   * - R44
+     - A slice's ``sweep_busy`` left out a host whose only result sat two or
+       three places behind the head of the xlat or error queue, so a
+       draining host read disabled while its translation or completion was
+       still in the slice. The queue's distance from the read pointer was a
+       signed two-bit value extended to three bits.
+     - The distance is taken unsigned. No other size cast in the RTL widens
+       or compares a signed expression.
+     - ``+test=drain`` (``runs/repair-tests-1.rst``): fails 12 checks on the
+       RTL before the repair, passes after.
+   * - R45
+     - A core reset cleared an enabled host's two state bits at one edge,
+       and the ring node synchronizes each bit on its own, so a status read
+       around the reset could return sweeping or draining.
+     - The core sends a three-bit code in which every change moves one bit;
+       a reset takes an enabled host's code from 011 to 111 or from 100 to
+       000, both of which read as disabled.
+     - ``tests/state_crossing``, with one bit synchronized a ring cycle late:
+       fails on the RTL before the repair, passes after.

@@ -102,8 +102,9 @@ SRAM is an estimate.
   two-flop netlist and on its failing case, not yet on `make handoff` of a
   routed database.
 - Station 1's clock leaves arrive 42 to 79 ps after the top's port
-  registers' mean at SS, so every `pt_in` bit takes about 150 ps of hold
-  delay, now all before its driver in the west margin (`exp-cts-1`).
+  registers' mean at SS, so every `pt_in` bit takes hold delay (150 ps on
+  bit 398 in `make-signoff-5`), now all before its driver in the west
+  margin (`exp-cts-1`).
 - Six pass-through crossings that round 3 of the top ECO found with no row
   within 30 um of their midpoint read 0.283 to 0.306 ns at SS against the
   0.32 ns limit (sign-off's worst is 0.306 ns, `make-signoff-3`). They meet
