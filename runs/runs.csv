@@ -165,3 +165,4 @@ exp-cts-1,ganymede_atu,clock tree stage and global route again on make-signoff-5
 slice-repair-1,atu_slice,slice flow and ECO on 17db258 (budgets-6 file; 6 threads); signoff-slice-r1: SIGNOFF FAIL (setup -7.8 ps; output hold -1.7 ps; port skew 71.0 ps),-7.8,,-1.7,,,,slice-repair.rst
 slice-repair-2,atu_slice,slice ECO again on slice-repair-1's route with constraints read after the parasitics (1533138); signoff-slice-r2: SIGNOFF FAIL on clocks (port skew 71.1 ps) and record; slack passes,5.8,,6.2,,,,slice-repair.rst
 slice-repair-3,atu_slice,slice flow from the clock tree with port registers re-clocked (99f589e); signoff-slice-r3: SIGNOFF FAIL (output hold -9.3 ps on sweep_busy; port skew 93.7 ps; clock slew 67.7 ps at TT); re-clocking withdrawn,,,-9.3,,,,slice-repair.rst
+top-route-8,ganymede_atu,top flow on d83c035 against slice-repair-1's views (8 threads; 1 hour 56 minutes): global route overflow 0; detailed route 0 violations; ECO not finished,,,,0,0,,make-signoff.rst
