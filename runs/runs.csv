@@ -166,3 +166,4 @@ slice-repair-1,atu_slice,slice flow and ECO on 17db258 (budgets-6 file; 6 thread
 slice-repair-2,atu_slice,slice ECO again on slice-repair-1's route with constraints read after the parasitics (1533138); signoff-slice-r2: SIGNOFF FAIL on clocks (port skew 71.1 ps) and record; slack passes,5.8,,6.2,,,,slice-repair.rst
 slice-repair-3,atu_slice,slice flow from the clock tree with port registers re-clocked (99f589e); signoff-slice-r3: SIGNOFF FAIL (output hold -9.3 ps on sweep_busy; port skew 93.7 ps; clock slew 67.7 ps at TT); re-clocking withdrawn,,,-9.3,,,,slice-repair.rst
 top-route-8,ganymede_atu,top flow on d83c035 against slice-repair-1's views (8 threads; 1 hour 56 minutes): global route overflow 0; detailed route 0 violations; ECO not finished,,,,0,0,,make-signoff.rst
+slice-repair-4,atu_slice,trial (not committed): the top ECO's re-clocking in round 1 of the slice ECO on slice-repair-2's route; 22 of 25 port clock groups moved; the setup repair after it stopped with GRT-0703,,,,,,,slice-repair.rst

@@ -62,6 +62,20 @@ wire is not good enough at the slice, where the whole tree is about
 port skew of ``slice-repair-2`` (71.1 ps at SS, TT and FF within the limit)
 is open.
 
+A trial (``slice-repair-4``, not committed) ran the top ECO's own
+re-clocking, which measures the mean as sign-off does and works on the
+routed parasitics, in round 1 of the slice ECO on ``slice-repair-2``'s
+route. On the slice it counts 1,934 port registers against sign-off's
+2,368, finds 23 to 25 groups more than 40 ps from a mean of 295.1 ps, among
+them six input queue clock gates of 88 registers each at 63 to 65 ps, and
+moved 22 of them. The setup repair that follows then stopped twice, with
+the parasitics source set after and before the incremental global route::
+
+  [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+The same edits run in the top's ECO without this error, and the cause was
+not found before landing.
+
 The re-clocked ``sweep_busy`` registers also missed output hold by up to
 9.3 ps, which the ECO's hold repair read and left alone (``RSZ-0064``, no
 buffer inserted): it does not buffer a path that ends at a port. The ECO

@@ -93,8 +93,9 @@ SRAM is an estimate.
 
 - The slice's port skew at SS is 71.1 ps against 62.5 (`slice-repair-2`).
   Re-clocking port register groups by placement estimate, as the top does,
-  made it 93.7 ps on the routed slice and was withdrawn
-  (`runs/slice-repair.rst`).
+  made it 93.7 ps on the routed slice and was withdrawn, and the top ECO's
+  re-clocking on routed parasitics, tried in the slice ECO, stopped the
+  setup repair after it with GRT-0703 (`runs/slice-repair.rst`).
 - The slice ECO's delay cells in front of output ports with too little hold
   slack ran only as a trial on `slice-repair-3`'s database, not inside a
   whole ECO.
