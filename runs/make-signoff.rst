@@ -307,4 +307,5 @@ global route overflow         966         0
 ``top-route-8`` is the top's flow on d83c035 against ``slice-repair-1``'s
 views (8 threads, 01:13 to 03:09 UTC): no global route overflow and 0
 detailed route violations, 1 hour 56 minutes, picture in
-``runs/top_route_8.png``. Its ECO was still in round 1 at landing.
+``runs/top_route_8.png``. Its ECO was stopped in round 1, in its first
+detailed route, to free the cores for the slice trials.

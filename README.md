@@ -34,7 +34,7 @@ The databases that carry the repairs are these (`runs/make-signoff.rst`,
 | `slice-repair-1` | 17db258, slice against the budgets-6 file | SIGNOFF FAIL: setup -7.8 ps, output hold -1.7 ps, port skew 71.0 ps |
 | `slice-repair-2` | 1533138, the ECO again on `slice-repair-1`'s route | SIGNOFF FAIL on port skew alone (71.1 ps at SS against 62.5) and on record; setup +5.8 ps, hold +6.2 ps |
 | `slice-repair-3` | 99f589e, port registers re-clocked (withdrawn) | SIGNOFF FAIL: port skew 93.7 ps, output hold -9.3 ps, clock slew 67.7 ps |
-| `top-route-8` | d83c035, against `slice-repair-1`'s views | routed with no global route overflow and 0 detailed route violations in 1 hour 56 minutes; its ECO and sign-off did not run |
+| `top-route-8` | d83c035, against `slice-repair-1`'s views | routed with no global route overflow and 0 detailed route violations in 1 hour 56 minutes; its ECO was stopped in round 1 and sign-off did not run |
 
 The slice's remaining miss is the port skew of its own clock tree: 204
 port registers arrive up to 71 ps after the mean at SS, the worst being
