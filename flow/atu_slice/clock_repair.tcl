@@ -7,7 +7,73 @@
 # on M3. Routed, they reached 73 ps of slew at TT against sign-off's 60 ps,
 # while placement's estimate read under 50 ps. Clock wires are buffered
 # every 30 um before anything else is placed around them.
+#
+# The buffers that this repair puts on the tree's upper nets, which drive
+# only clock buffers, are taken out again. It put BUFx2 and BUFx4f cells
+# there between the tree's BUFx24 stages, and on one such net they made the
+# 695 registers below it 65 ps later than the rest, which failed sign-off's
+# port skew.
+set block [ord::get_db_block]
+set trunk_nets [dict create]
+set old_insts [dict create]
+foreach inst [$block getInsts] {
+  dict set old_insts [$inst getName] 1
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set loads 0
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    incr loads
+    if {[[[$iterm getInst] getMaster] isSequential]} {
+      incr registers
+    }
+  }
+  if {$loads > 0 && $registers == 0} {
+    dict set trunk_nets [$net getName] 1
+  }
+}
 repair_clock_nets -max_wire_length 30
+
+proc repair_origin_net { inst old_insts } {
+  set net [[$inst findITerm A] getNet]
+  while {[$net getFirstOutput] ne "NULL"} {
+    set driver [[$net getFirstOutput] getInst]
+    if {[dict exists $old_insts [$driver getName]]} {
+      return [$net getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+set trunk_buffers {}
+foreach inst [$block getInsts] {
+  if {[dict exists $old_insts [$inst getName]]} {
+    continue
+  }
+  if {[dict exists $trunk_nets [repair_origin_net $inst $old_insts]]} {
+    lappend trunk_buffers $inst
+  }
+}
+foreach inst $trunk_buffers {
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
+utl::info FLW 7166 "[llength $trunk_buffers] long-wire buffers taken off [dict size $trunk_nets] upper clock tree nets."
 
 # Scan chains again, now that the leaves are known
 source $::env(PROJECT_FLOW)/lib/scan_restitch.tcl
