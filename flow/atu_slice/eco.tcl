@@ -133,15 +133,34 @@ repair_timing -setup -setup_margin 4 -skip_last_gasp
 repair_timing -hold -hold_margin 6
 
 # Hold repair inserts nothing on a path that ends at an output port
-# (RSZ-0064 with no buffer), so a delay cell goes in front of the port's own
-# buffer, sized for the miss and 6 ps to spare at FF.
-set output_hold_cells 0
+# (RSZ-0064 with no buffer), and it left scan_in[2] into the first flop of
+# its chain at -7.4 ps at FF, with 116 ps of setup slack. On such port paths
+# a delay cell goes in front of the pin, sized for the miss and 6 ps to
+# spare at FF: the port buffer's input for an output, the register's pin for
+# an input.
+proc eco_delay_cell { iterm missing name } {
+  set block [ord::get_db_block]
+  set master [expr {$missing <= 12.0 ? "HB1xp67_ASAP7_75t_R" : ($missing <= 25.0 ? "HB2xp67_ASAP7_75t_R" : "HB4xp67_ASAP7_75t_R")}]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set feed [$iterm getNet]
+  set delayed [odb::dbNet_create $block ${name}_net]
+  $iterm disconnect
+  $iterm connect $delayed
+  [$cell findITerm A] connect $feed
+  [$cell findITerm Y] connect $delayed
+  lassign [[$iterm getInst] getLocation] x y
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  lappend ::eco_touched_nets [$feed getName] [$delayed getName]
+  return $master
+}
+
+set port_hold_cells 0
 foreach port [get_ports -filter "direction == output"] {
   set path [find_timing_paths -path_delay min -to $port]
   if {$path eq "" || [get_property $path slack] >= 6.0} {
     continue
   }
-  set missing [expr {6.0 - [get_property $path slack]}]
   set port_net [[$block findBTerm [get_full_name $port]] getNet]
   if {[$port_net getFirstOutput] eq "NULL"} {
     continue
@@ -151,21 +170,24 @@ foreach port [get_ports -filter "direction == output"] {
   if {$input eq "NULL"} {
     continue
   }
-  set master [expr {$missing <= 12.0 ? "HB1xp67_ASAP7_75t_R" : ($missing <= 25.0 ? "HB2xp67_ASAP7_75t_R" : "HB4xp67_ASAP7_75t_R")}]
-  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] eco_output_hold_$output_hold_cells]
-  set feed [$input getNet]
-  set delayed [odb::dbNet_create $block eco_output_hold_${output_hold_cells}_net]
-  $input disconnect
-  $input connect $delayed
-  [$cell findITerm A] connect $feed
-  [$cell findITerm Y] connect $delayed
-  lassign [$port_buffer getLocation] x y
-  $cell setLocation $x $y
-  $cell setPlacementStatus PLACED
-  lappend ::eco_touched_nets [$feed getName] [$delayed getName]
-  incr output_hold_cells
+  set master [eco_delay_cell $input [expr {6.0 - [get_property $path slack]}] eco_output_hold_$port_hold_cells]
+  incr port_hold_cells
   utl::info FLW 7165 [format "ECO round 2: %s has %.1f ps of output hold slack; %s goes in front of %s." \
     [get_full_name $port] [get_property $path slack] $master [$port_buffer getName]]
+}
+foreach port [get_ports -filter "direction == input"] {
+  if {[get_full_name $port] in {clk rst_n}} {
+    continue
+  }
+  foreach path [find_timing_paths -path_delay min -from $port -group_path_count 1000 -endpoint_path_count 1 -slack_max 6.0] {
+    set pin [get_property $path endpoint]
+    set name [get_full_name $pin]
+    set iterm [sta::sta_to_db_pin $pin]
+    set master [eco_delay_cell $iterm [expr {6.0 - [get_property $path slack]}] eco_input_hold_$port_hold_cells]
+    incr port_hold_cells
+    utl::info FLW 7167 [format "ECO round 2: %s to %s has %.1f ps of hold slack; %s goes in front of the pin." \
+      [get_full_name $port] $name [get_property $path slack] $master]
+  }
 }
 eco_route 2
 
