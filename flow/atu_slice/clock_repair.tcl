@@ -75,6 +75,21 @@ foreach inst $trunk_buffers {
 }
 utl::info FLW 7166 "[llength $trunk_buffers] long-wire buffers taken off [dict size $trunk_nets] upper clock tree nets."
 
+# The repair's own choice on the leaves is as small as BUFx2, and a
+# register behind a BUFx3 and a BUFx2 in a row read 66 ps of clock slew at
+# TT in sign-off (limit 60). Its buffers on the leaves are at least BUFx6f.
+set upsized 0
+foreach inst [$block getInsts] {
+  if {[dict exists $old_insts [$inst getName]]} {
+    continue
+  }
+  if {[regexp {^BUFx(2|3|4|4f|5)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive vt]} {
+    replace_cell [$inst getName] BUFx6f_ASAP7_75t_$vt
+    incr upsized
+  }
+}
+utl::info FLW 7170 "$upsized long-wire buffers on clock leaves upsized to BUFx6f."
+
 # Scan chains again, now that the leaves are known
 source $::env(PROJECT_FLOW)/lib/scan_restitch.tcl
 scan_restitch_by_leaf 4 8.0

@@ -15,6 +15,17 @@ foreach corner $::env(CORNERS) {
 set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC)
 set_propagated_clock [all_clocks]
+
+# Scan shift drives every input from a BUFx4, a faster edge than the
+# INVx1 of the functional budgets, and hold in shift at FF came out 10 ps
+# under func on lookup1_valid. Hold is closed here with the faster driver.
+set shift_driven {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ne "clk"} {
+    lappend shift_driven $port
+  }
+}
+set_driving_cell -min -lib_cell BUFx4_ASAP7_75t_R -pin Y $shift_driven
 set block [ord::get_db_block]
 
 source $::env(PROJECT_FLOW)/lib/eco.tcl
@@ -121,7 +132,15 @@ proc eco_read_extraction { round } {
   }
 }
 eco_read_extraction 1
-global_route -start_incremental
+
+# A round that starts from the global route left by the last one stopped
+# twice with RSZ-0074 (a net's global route reaching 3 of its 75 pins), so
+# each later round routes the whole block globally again before its edits.
+proc eco_restart_global_route { } {
+  global_route
+  global_route -start_incremental
+}
+eco_restart_global_route
 repair_design -slew_margin 20 -cap_margin 10
 
 # Drivers that still leave a load over its slew limit on these parasitics
@@ -215,7 +234,7 @@ set slew_misses [sta::max_slew_violation_count]
 utl::info FLW 7095 "ECO round 3: worst hold slack [format %.1f $hold_slack] ps, $slew_misses slew misses."
 if {$hold_slack < 5 || $slew_misses > 0} {
   remove_fillers
-  global_route -start_incremental
+  eco_restart_global_route
   repair_design -slew_margin 20 -cap_margin 10
   eco_upsize_slew_drivers
   repair_timing -hold -hold_margin 6
