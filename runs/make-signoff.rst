@@ -309,3 +309,29 @@ views (8 threads, 01:13 to 03:09 UTC): no global route overflow and 0
 detailed route violations, 1 hour 56 minutes, picture in
 ``runs/top_route_8.png``. Its ECO was stopped in round 1, in its first
 detailed route, to free the cores for the slice trials.
+
+Sixth run (``make-signoff-6``)
+------------------------------
+
+A first ``make signoff`` of this session, on a fresh clone of 0cc23e6, was
+stopped 19 minutes in, in the slice's clock stage, once the cause of the
+slice's port skew was found (``runs/slice-repair.rst``). ``make-signoff-6``
+then ran on a fresh clone of a565e60 with the clock stage's fix, in three
+calls on one stage log. The first call stopped in the slice ECO
+(``RSZ-0074`` in round 3, after a hold miss on ``scan_in[2]`` that round 2
+left), and the steps after it ran on nothing. The clone was brought to
+3aec0c2, which fixes that ECO step, and called again. The second call was
+stopped by hand 8 seconds in, by a command meant for another run, and the
+third went on from the same log::
+
+  slice-final        04:06 to 04:33   27 min   exit 0 (a565e60)
+  slice-eco          04:47 to 04:59   11 min   exit 0 (3aec0c2)
+  slice-views-final  04:59 to 05:00    1 min   exit 0
+  slice-signoff      05:00 to 05:11   12 min   exit 2 (SIGNOFF FAIL)
+  top-final          05:00 to ...
+
+The slice's sign-off passed port skew (49.3 ps) and failed hold in shift
+by 0.9 ps, clock slew at TT on one pin (66.1 ps) and record; the fixes are
+in abf8ed4 and ``slice-repair-6`` passed with them on this run's placement
+(``runs/slice-repair.rst``). The top's flow and ECO in this run are built
+against this run's slice, without abf8ed4.

@@ -167,3 +167,7 @@ slice-repair-2,atu_slice,slice ECO again on slice-repair-1's route with constrai
 slice-repair-3,atu_slice,slice flow from the clock tree with port registers re-clocked (99f589e); signoff-slice-r3: SIGNOFF FAIL (output hold -9.3 ps on sweep_busy; port skew 93.7 ps; clock slew 67.7 ps at TT); re-clocking withdrawn,,,-9.3,,,,slice-repair.rst
 top-route-8,ganymede_atu,top flow on d83c035 against slice-repair-1's views (8 threads; 1 hour 56 minutes): global route overflow 0; detailed route 0 violations; ECO not finished,,,,0,0,,make-signoff.rst
 slice-repair-4,atu_slice,trial (not committed): the top ECO's re-clocking in round 1 of the slice ECO on slice-repair-2's route; 22 of 25 port clock groups moved; the setup repair after it stopped with GRT-0703,,,,,,,slice-repair.rst
+slice-repair-5,atu_slice,clock stage with the long-wire repair's buffers taken off the upper clock nets (a565e60) on the same netlist (4 threads): estimated register clock arrival at SS 95th percentile 373 to 335 ps; a trial without one tree delay buffer stopped in its ECO round 2 with RSZ-0074,,,,,,,slice-repair.rst
+signoff-slice-m6,atu_slice,make-signoff-6's slice sign-off (3aec0c2): SIGNOFF FAIL on hold in shift at FF (-0.9 ps); clock slew 66.1 ps at TT; record; port skew 49.3 ps met,14.8,,-0.9,,0,4024,make-signoff.rst
+slice-repair-6,atu_slice,slice from the clock stage on make-signoff-6's placement with abf8ed4 (4 threads); signoff-slice-r6: SIGNOFF FAIL on record alone; port skew 40.5 ps; clock slew 49.0 ps at TT,6.2,,5.1,,0,4008,slice-repair.rst
+signoff-slice-r6-record,atu_slice,signoff run (whole) --record on slice-repair-6: SIGNOFF PASS; runs/signoff.csv's slice figures written from it,6.2,,5.1,,0,4008,slice-repair.rst

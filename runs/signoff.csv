@@ -2,18 +2,18 @@ name,figure,value
 atu_slice,bench_hit_latency_cycles,8
 atu_slice,bench_hit_translations_per_kcycle,2000
 atu_slice,bench_passthrough_latency_cycles,2
-atu_slice,cell_area_um2,4049.2
+atu_slice,cell_area_um2,4007.95
 atu_slice,core_area_um2,17617.3
 atu_slice,die_area_um2,18195.8
 atu_slice,excepted_endpoints,0
 atu_slice,exceptions,2
-atu_slice,hold_slack_ns,0.006607
+atu_slice,hold_slack_ns,0.005146
 atu_slice,period_ns,1.25
-atu_slice,power_mw,23.7672
-atu_slice,setup_slack_ns,0.012241
-atu_slice,synth_cells,22536
+atu_slice,power_mw,23.7506
+atu_slice,setup_slack_ns,0.006232
+atu_slice,synth_cells,22454
 atu_slice,timed_endpoints,22476
-atu_slice,wire_length_um,217827
+atu_slice,wire_length_um,230014
 ganymede_atu,bench_hit_latency_cycles,8
 ganymede_atu,bench_hit_translations_per_kcycle,2000
 ganymede_atu,bench_passthrough_latency_cycles,2

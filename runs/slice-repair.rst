@@ -97,3 +97,92 @@ clock slew at TT (ps)   met             met            67.7
 Record fails on all three, as it must until the recorded figures are
 taken again from a passing run: the wire length is 231,000 um against the
 217,827 um of ``runs/signoff.csv``.
+
+The cause of the port skew
+--------------------------
+
+The late registers of ``slice-repair-2`` all hang below one net of the
+tree's upper levels. ``repair_clock_nets -max_wire_length 30``, which the
+clock stage runs for the gated leaves' long wires, also buffered the nets
+between the tree's ``BUFx24`` stages, with cells as small as ``BUFx2``
+(``wire4310`` and ``max_length4312`` in series, under ``clkbuf_0_clk_regs``).
+On sign-off's SS figures of ``slice-repair-2``::
+
+  695 registers below wire4310 / max_length4312   mean 353 ps, 345 to 366
+  the other 4,553 registers                        mean 286 ps, 230 to 379
+
+The clock stage now takes the repair's buffers off every net that drives
+only clock buffers, and keeps those on leaves (a565e60). On the same
+netlist, the placement estimate at SS of every register's clock arrival
+after the clock stage went from a 95th percentile of 373 ps and a maximum
+of 407 ps to 335 and 386 ps (``slice-repair-5``, 4 threads).
+
+``slice-repair-5`` also tried taking out one of the tree builder's delay
+buffers (``delaybuf_3_clk``), which holds the 1,700 free registers back to
+meet the clock gates' tree; by estimate the free registers then came to
+22 ps after the gated ones instead of 57. Its ECO stopped in round 2 with
+``RSZ-0074`` (below), and the change was not kept, since the next run met
+port skew without it.
+
+``make-signoff-6``'s slice
+--------------------------
+
+``make-signoff-6`` (``runs/make-signoff.rst``) built the slice with the
+upper nets left alone. Its first call stopped in the slice ECO: round 2's
+hold repair left ``scan_in[2]`` into ``u_lookup.l2_hdr[85]/SI`` at -7.4 ps
+at FF (``RSZ-0064``; the path had 116 ps of setup slack), and round 3, which
+that miss set off, stopped in ``repair_design``::
+
+  [ERROR RSZ-0074] Failed to build tree from global routes for pin '_27698_/Y' and net '_20663_' at grid (35055, 29925): found route to 1 pins, expected 2
+
+Round 2 now puts a delay cell in front of the register pin of every input
+port path under 6 ps of hold slack, as it already did in front of the port
+buffer of output paths (3aec0c2). With it, ``HB2xp67`` went in front of
+``l2_hdr[85]/SI`` and round 3 read 6.2 ps. Sign-off on that database
+(``signoff-slice-m6``) met port skew for the first time since the repairs,
+at 49.3 ps, and failed three items::
+
+  fail hold/shift/FF: -0.000939 ns (at least 0), lookup1_valid to u_input_queue.write_select[3]$_SDFFE_PN0P_/D; 2 of 11078 endpoints miss
+  fail slew/func/TT: 66.099 ps (at most 60), u_miss_table.entry_line[96]$_DFFE_PP_/CLK; 1 of 5248 pins over
+  fail wire_length_um: 2.3124e+05, recorded as 2.1783e+05 (within 4.36e+03)
+
+The hold miss is in shift alone. The shift mode drives every input from a
+``BUFx4``, the functional budgets from an ``INVx1``, and the same path has
++8.9 ps in func at FF, which is all the ECO closed. The clock slew is that
+of a register behind a ``BUFx3`` and a ``BUFx2`` in series, which the
+long-wire repair put on its leaf. The fixes (abf8ed4):
+
+- the ECO sets the shift mode's ``BUFx4`` as the min driver of every input
+  but ``clk``, so its hold repair and the delay cells close both modes;
+- the clock stage upsizes the long-wire repair's buffers on the leaves to
+  at least ``BUFx6f`` (45 of them);
+- ECO rounds 2 and 3 route the whole block globally before their edits.
+  ``slice-repair-5``'s round 2 had stopped the same way as round 3 above,
+  on a net of 75 pins whose global route reached 3.
+
+``slice-repair-6`` ran those scripts from the clock stage on
+``make-signoff-6``'s placed slice, on 4 threads. Its ECO put ``HB2xp67`` in
+front of ``l2_hdr[85]/SI`` (-14.1 ps with the shift driver) and ended with
+6.0 ps of hold. Sign-off (``signoff-slice-r6``) failed only record, on the
+wire length.
+
+======================  ==============  ==============  ==============
+figure                  repair-2        make-signoff-6  repair-6
+======================  ==============  ==============  ==============
+setup at SS (ps)        +5.8            +14.8           +6.2
+hold, worst mode (ps)   +6.2            -0.9 (shift)    +5.1
+port skew at SS (ps)    71.1            49.3            40.5
+clock slew at TT (ps)   met             66.1            49.0
+wire length (um)        231,480         231,244         230,014
+======================  ==============  ==============  ==============
+
+Sign-off's whole run with ``--record`` on ``slice-repair-6``
+(``signoff-slice-r6-record``) gave::
+
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS atu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The slice's rows of ``runs/signoff.csv`` now hold that run's figures. It is
+a database built by hand on 4 threads, not by ``make signoff``, so the
+slice is not signed off until a ``make signoff`` run passes with these
+scripts.
