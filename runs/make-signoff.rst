@@ -335,3 +335,31 @@ by 0.9 ps, clock slew at TT on one pin (66.1 ps) and record; the fixes are
 in abf8ed4 and ``slice-repair-6`` passed with them on this run's placement
 (``runs/slice-repair.rst``). The top's flow and ECO in this run are built
 against this run's slice, without abf8ed4.
+
+Seventh run (``make-signoff-7``)
+--------------------------------
+
+``make-signoff-7`` runs on a fresh clone of a128964, with the defaults
+(``SIGNOFF_THREADS=8``, ``SIGNOFF_SIDE_THREADS=6``), from 06:53 UTC. CI
+(``.ci/run`` with an empty HOME) passed on another clone of the same commit
+in 13 minutes 36 seconds (``ci13``). The slice's steps::
+
+  slice-final        06:53 to 07:22   29 min   exit 0
+  slice-eco          07:22 to 07:35   13 min   exit 0
+  slice-views-final  07:35 to 07:36    1 min   exit 0
+  slice-signoff      07:36 to 07:48   12 min   exit 0 (SIGNOFF PASS)
+  top-final          07:36 to ...
+
+The slice's ECO matched ``slice-repair-6`` step for step (the same
+``HB2xp67`` at -14.1 ps on ``scan_in[2]``, 6.0 ps of hold in round 3), and
+its sign-off figures match that run's to the fourth digit::
+
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS atu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+  setup +6.2 ps (SS), hold +5.1 ps, port skew 40.5 ps (SS), clock slew
+  49.0 ps (TT), wire length 230,014 um, IR drop 0.35%, 24,300 placed cells
+
+This is the first ``make signoff`` run since release 1.0 whose slice passes
+sign-off, and it carries the three repairs. The top's steps were still
+running at landing.

@@ -171,3 +171,5 @@ slice-repair-5,atu_slice,clock stage with the long-wire repair's buffers taken o
 signoff-slice-m6,atu_slice,make-signoff-6's slice sign-off (3aec0c2): SIGNOFF FAIL on hold in shift at FF (-0.9 ps); clock slew 66.1 ps at TT; record; port skew 49.3 ps met,14.8,,-0.9,,0,4024,make-signoff.rst
 slice-repair-6,atu_slice,slice from the clock stage on make-signoff-6's placement with abf8ed4 (4 threads); signoff-slice-r6: SIGNOFF FAIL on record alone; port skew 40.5 ps; clock slew 49.0 ps at TT,6.2,,5.1,,0,4008,slice-repair.rst
 signoff-slice-r6-record,atu_slice,signoff run (whole) --record on slice-repair-6: SIGNOFF PASS; runs/signoff.csv's slice figures written from it,6.2,,5.1,,0,4008,slice-repair.rst
+ci13,both,.ci/run on a clean clone of a128964 with an empty HOME: passed in 13 min 36 s,,,,,,,make-signoff.rst
+make-signoff-7-slice,atu_slice,make signoff on a128964 (8 threads): slice SIGNOFF PASS with record; port skew 40.5 ps; clock slew 49.0 ps at TT,6.2,,5.1,,0,4008,make-signoff.rst
