@@ -246,17 +246,23 @@ module atu_config
   // enabled host from 011 to 111 or from 100 to 000 instead of clearing two
   // bits, so every change the ring node can see moves one bit. Both 000 and
   // 111 read as disabled, and the reset picks the one next to the old code.
+  function automatic logic [2:0] reset_code(input logic [2:0] code);
+    if ((code[2] && code[1]) || (code[2] && code[0]) || (code[1] && code[0])) begin
+      return 3'b111;
+    end
+    return 3'b000;
+  endfunction
+
+  function automatic logic [2:0] next_code(input logic [2:0] code, input logic [1:0] state);
+    return {code[2], state ^ {2{code[2]}}};
+  endfunction
+
   always_ff @(posedge clk) begin
     for (int host = 0; host < 16; host++) begin
       if (!rst_n) begin
-        if ((state_code[host][2] && state_code[host][1]) || (state_code[host][2] && state_code[host][0])
-            || (state_code[host][1] && state_code[host][0])) begin
-          state_code[host] <= 3'b111;
-        end else begin
-          state_code[host] <= 3'b000;
-        end
+        state_code[host] <= reset_code(state_code[host]);
       end else begin
-        state_code[host] <= {state_code[host][2], host_state[host] ^ {2{state_code[host][2]}}};
+        state_code[host] <= next_code(state_code[host], host_state[host]);
       end
     end
   end
