@@ -334,7 +334,49 @@ The slice's sign-off passed port skew (49.3 ps) and failed hold in shift
 by 0.9 ps, clock slew at TT on one pin (66.1 ps) and record; the fixes are
 in abf8ed4 and ``slice-repair-6`` passed with them on this run's placement
 (``runs/slice-repair.rst``). The top's flow and ECO in this run are built
-against this run's slice, without abf8ed4.
+against this run's slice, without abf8ed4::
+
+  top-final          05:00 to 06:41  101 min   exit 0
+  top-eco            06:41 to 08:30  109 min   exit 0
+  scan-shift-final   08:30             0 min   exit 2 (four-state did not compile)
+  flat-timing        08:30 to 08:38    8 min   exit 2 (func SS setup -11.2 ps)
+  top-signoff        08:30 to ...
+
+The top's global route ended with no overflow and its detailed route with
+0 violations (32 minutes). In the ECO, round 3's route stopped on a pin
+with no access point (``FLW-7157`` on ``u_walker.response_data[294]/SE``,
+net ``scan_en_tree_band0_6_leaf``) and was routed again from the guides, as
+``flow/lib/eco_rounds.sh`` provides. Round 3 left 10 pass-through crossings
+over the limit without a row within 30 um of their midpoint (up to 0.454 ns
+at ``u_pt_station_1.out_data[410]/D``), and every round read the slice
+clock pins at 118 to 232 ps of slew (``u_slice_4/clk`` the worst), which it
+leaves to the tree.
+
+The four-state check did not run: Icarus refused a bit select of a
+variable-indexed element of the packed ``state_code`` array in
+``atu_config.sv``, which the host state repair had added (19 elaboration
+errors). Verilator, Yosys and sign-off's own simulators had taken it. The
+logic now goes through two functions of the whole code (5282e50); ``make
+four-state`` passes on it and ``make four-state-fault`` still fails. The
+scan shift simulation, run by hand afterwards on this run's routed
+netlists (``make scan-shift SCAN_STAGE=6_final``), passed all 16 chains at
+``ring_clk`` offsets of -4.5, -0.3, 0, +0.3 and +4.5 ns.
+
+The top's sign-off (``signoff-top-m6``) had failed three groups when the
+session landed, with DRC, mutants and the rest still running::
+
+  fail slew/func/SS: 6 pins over; worst port_clock_buffer_44/A 0.9766 ns (at most 0.32), port_clock_buffer_4/A 0.6616 ns (at most 0.32)
+  fail setup/func/SS: -0.008601 ns (at least 0), walk_rsp_data[504] to u_walker.response_data[504]$_DFF_P_/D; 6 of 23245 endpoints miss, by 0.02913 ns in all
+  fail port_skew/func/SS/clk: 0.1304 ns (at most 0.0625), u_walker.response_id[1]$_DFF_P_/CLK at 0.7101, mean 0.8405; 4 of 2496 port registers over
+  fail slew/func/TT: 91.432 ps (at most 60), u_ingress.g_skid[0].skid_stored[37]$_DFF_P_/CLK; 12 of 8748 pins over
+
+Flat timing failed on the same kind of path (func SS setup -11.2 ps). The
+worst slews are at the inputs of the port clock buffers that the clock
+stage adds when it re-clocks port register groups (``FLW-7056``, in
+``flow/lib/port_clocks.tcl``). The walker's response registers arrive
+130 ps before the port registers' mean at SS; their cause was not traced.
+These are the top's open items for the next run; none of them was
+worked on in this session.
 
 Seventh run (``make-signoff-7``)
 --------------------------------
@@ -361,5 +403,12 @@ its sign-off figures match that run's to the fourth digit::
   49.0 ps (TT), wire length 230,014 um, IR drop 0.35%, 24,300 placed cells
 
 This is the first ``make signoff`` run since release 1.0 whose slice passes
-sign-off, and it carries the three repairs. The top's steps were still
-running at landing.
+sign-off, and it carries the three repairs. Its top was stopped at 08:42,
+in the detailed route, once ``make-signoff-6`` had shown that the
+four-state check did not compile on the top's RTL; the fix (5282e50)
+changes the top's RTL and not the slice's.
+
+``make-signoff-8`` was started on a fresh clone of 5282e50 at 08:54 UTC,
+with the defaults, and was running at landing. CI passed on another clone
+of 5282e50 in 12 minutes 48 seconds (``ci14``). Its stage log
+(``build/signoff_run/stages.txt``) lets the next call go on where it stops.

@@ -12,9 +12,10 @@ is described in `doc/` (start with *GANYMEDE-ATU design plan*).
 
 ## Status
 
-The last signed-off commit is 9046cd8 (release 1.0). No database built
-from main has passed sign-off at both levels since then, and main's RTL
-differs from that release by the three repairs below.
+The last commit signed off at both levels is 9046cd8 (release 1.0). Since
+then the slice has passed sign-off in a `make signoff` run again
+(`make-signoff-7`, a128964, SIGNOFF PASS with its record), with the three
+repairs below; the top has not, so the design is not signed off.
 
 Main carries three repairs, each with a test that fails on the RTL before
 it (`runs/repair-tests-1.rst`):
@@ -26,21 +27,21 @@ it (`runs/repair-tests-1.rst`):
 | each level's hand-off has a `scan_en` view with the `scan_en` timing the flow closed it to, and `make handoff` checks it | `constraints/*_scan_en.sdc`, `flow/handoff.mk` | `make handoff-sdc-check-fault` |
 
 The databases that carry the repairs are these (`runs/make-signoff.rst`,
-`runs/slice-repair.rst`); none is signed off:
+`runs/slice-repair.rst`):
 
 | database | built from | result |
 |---|---|---|
-| `make-signoff-5` | clean clone of 89f916a, slice against the budgets-9 file | slice SIGNOFF FAIL (setup -43.3 ps, output hold -12.1 ps, port skew 78.5 ps); top global route stopped with 966 overflow |
-| `slice-repair-1` | 17db258, slice against the budgets-6 file | SIGNOFF FAIL: setup -7.8 ps, output hold -1.7 ps, port skew 71.0 ps |
-| `slice-repair-2` | 1533138, the ECO again on `slice-repair-1`'s route | SIGNOFF FAIL on port skew alone (71.1 ps at SS against 62.5) and on record; setup +5.8 ps, hold +6.2 ps |
-| `slice-repair-3` | 99f589e, port registers re-clocked (withdrawn) | SIGNOFF FAIL: port skew 93.7 ps, output hold -9.3 ps, clock slew 67.7 ps |
-| `top-route-8` | d83c035, against `slice-repair-1`'s views | routed with no global route overflow and 0 detailed route violations in 1 hour 56 minutes; its ECO was stopped in round 1 and sign-off did not run |
+| `make-signoff-6` | clean clone of a565e60, slice ECO at 3aec0c2 | slice SIGNOFF FAIL: hold in shift at FF -0.9 ps, clock slew 66.1 ps at TT on one pin, record; port skew 49.3 ps met. Top (against that slice): routed with no overflow and 0 violations; sign-off failed slew (0.977 ns at a port clock buffer's input), setup (-8.6 ps, `walk_rsp_data[504]`), port skew (130.4 ps) and clock slew (91.4 ps at TT); flat timing -11.2 ps; scan shift on the routed netlists passed |
+| `slice-repair-6` | abf8ed4's slice scripts from the clock tree stage on `make-signoff-6`'s placed slice, 4 threads | slice SIGNOFF PASS (`signoff-slice-r6-record`, run with `--record`): setup +6.2 ps at SS, hold +5.1 ps, port skew 40.5 ps, clock slew 49.0 ps at TT |
+| `make-signoff-7` | clean clone of a128964, 8 threads | slice SIGNOFF PASS, record included: setup +6.2 ps at SS, hold +5.1 ps, port skew 40.5 ps, clock slew 49.0 ps at TT; its top was stopped in routing for the four-state fix (5282e50) |
+| `make-signoff-8` | clean clone of 5282e50, 8 threads | running at landing |
 
-The slice's remaining miss is the port skew of its own clock tree: 204
-port registers arrive up to 71 ps after the mean at SS, the worst being
-the order buffer's `free_select`. The top's flow now routes (`top-route-8`), and its ECO checks
-clock pins and data slew once more in round 3, which has not run yet. The
-next `make signoff` rebuilds both levels with every change above.
+The slice's port skew came from the clock tree stage's long-wire repair,
+which put `BUFx2` and `BUFx4f` cells between the tree's `BUFx24` stages
+and made 695 registers 65 ps late; the stage now keeps the repair to the
+leaves. `runs/signoff.csv` holds the slice's figures from `slice-repair-6`,
+which `make-signoff-7` repeated, and the top's from release 1.0, so the
+top's record check fails until a passing top run is recorded.
 
 The channel ECO of release 1.2 (`eco/`, `make eco-sources`, `eco-bench`,
 `eco-synth`, `top-channel-eco`, `signoff/ganymede_atu_channel_eco.toml`)
@@ -91,14 +92,22 @@ SRAM is an estimate.
 
 ## Open
 
-- The slice's port skew at SS is 71.1 ps against 62.5 (`slice-repair-2`).
-  Re-clocking port register groups by placement estimate, as the top does,
-  made it 93.7 ps on the routed slice and was withdrawn, and the top ECO's
-  re-clocking on routed parasitics, tried in the slice ECO, stopped the
-  setup repair after it with GRT-0703 (`runs/slice-repair.rst`).
-- The slice ECO's delay cells in front of output ports with too little hold
-  slack ran only as a trial on `slice-repair-3`'s database, not inside a
-  whole ECO.
+- The top fails sign-off in `make-signoff-6` on the input slew of the
+  clock stage's port clock buffers, port skew (the walker's response
+  registers 130 ps early), clock slew at TT on 12 register clock pins and
+  setup on `walk_rsp_data` (`runs/make-signoff.rst`). It was built against
+  a slice without abf8ed4, and these were not worked on.
+- The four-state check did not compile on the host state repair's RTL
+  until 5282e50, so `make signoff` had not run it on the repairs before;
+  `make ci` does not run it.
+- The slice ECO runs its rounds in one session. Two rounds stopped with
+  `RSZ-0074` on the global route left by the round before, and rounds 2
+  and 3 now route the whole block globally first (abf8ed4); the cause
+  inside the router was not found. The top's ECO runs each round's route
+  in a session of its own.
+- The slice ECO's delay cells in front of output ports found no output
+  under 6 ps of hold slack in `slice-repair-6` and `make-signoff-6`, so
+  that step has inserted nothing inside a whole ECO.
 - The hand-off's `scan_en` view check has run on a view written from a
   two-flop netlist and on its failing case, not yet on `make handoff` of a
   routed database.
