@@ -115,10 +115,12 @@ SRAM is an estimate.
   registers' mean at SS, so every `pt_in` bit takes hold delay (150 ps on
   bit 398 in `make-signoff-5`), now all before its driver in the west
   margin (`exp-cts-1`).
-- Six pass-through crossings that round 3 of the top ECO found with no row
-  within 30 um of their midpoint read 0.283 to 0.306 ns at SS against the
-  0.32 ns limit (sign-off's worst is 0.306 ns, `make-signoff-3`). They meet
-  the limit; a top route with a row for each crossing would leave more margin.
+- Pass-through crossings without a row within 30 um of their midpoint
+  stay slow after the top ECO. In `make-signoff-6` round 3 left 10 such
+  crossings (up to 0.454 ns on the ECO's extraction). Sign-off read four
+  pins over the 0.32 ns limit at SS besides the two port clock buffers'
+  inputs: two inputs of pass-through station 1 and two repeaters (0.327 to
+  0.395 ns).
 - The port budgets are not yet kept by both levels (`budgets-9`). The
   budget file restated from `budgets-9` made the slice fail its sign-off
   (`make-signoff-5`), so the committed file is the one split from
