@@ -370,6 +370,15 @@ session landed, with DRC, mutants and the rest still running::
   fail port_skew/func/SS/clk: 0.1304 ns (at most 0.0625), u_walker.response_id[1]$_DFF_P_/CLK at 0.7101, mean 0.8405; 4 of 2496 port registers over
   fail slew/func/TT: 91.432 ps (at most 60), u_ingress.g_skid[0].skid_stored[37]$_DFF_P_/CLK; 12 of 8748 pins over
 
+The two ``scan_en`` views of ``make handoff`` were written by hand from
+this run's routed databases, with the two ``handoff_sdc.tcl`` commands of
+``make -n handoff`` (40 seconds), and the hand-off's check passed on both::
+
+  HANDOFF-SDC PASS: .../atu_slice/atu_slice_scan_en.sdc carries the scan_en timing (2 commands)
+  HANDOFF-SDC PASS: .../ganymede_atu/ganymede_atu_scan_en.sdc carries the scan_en timing (3 commands)
+
+The rest of ``make handoff`` did not run.
+
 Flat timing failed on the same kind of path (func SS setup -11.2 ps). The
 worst slews are at the inputs of the port clock buffers that the clock
 stage adds when it re-clocks port register groups (``FLW-7056``, in

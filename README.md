@@ -108,9 +108,10 @@ SRAM is an estimate.
 - The slice ECO's delay cells in front of output ports found no output
   under 6 ps of hold slack in `slice-repair-6` and `make-signoff-6`, so
   that step has inserted nothing inside a whole ECO.
-- The hand-off's `scan_en` view check has run on a view written from a
-  two-flop netlist and on its failing case, not yet on `make handoff` of a
-  routed database.
+- The hand-off's `scan_en` view check has passed on both levels' views
+  written from `make-signoff-6`'s routed databases, by the two commands of
+  `make handoff` that write them; the whole `make handoff` has not run on
+  the repairs.
 - Station 1's clock leaves arrive 42 to 79 ps after the top's port
   registers' mean at SS, so every `pt_in` bit takes hold delay (150 ps on
   bit 398 in `make-signoff-5`), now all before its driver in the west
