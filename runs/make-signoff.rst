@@ -362,13 +362,21 @@ scan shift simulation, run by hand afterwards on this run's routed
 netlists (``make scan-shift SCAN_STAGE=6_final``), passed all 16 chains at
 ``ring_clk`` offsets of -4.5, -0.3, 0, +0.3 and +4.5 ns.
 
-The top's sign-off (``signoff-top-m6``) had failed three groups when the
-session landed, with DRC, mutants and the rest still running::
+The top's sign-off (``signoff-top-m6``, 08:30 to 09:25, DRC 42 minutes)
+ended in SIGNOFF FAIL on slack, clocks, electrical, levels (the slice's
+report says FAIL) and record; DRC, LVS, IR drop, mutants, gate-level
+simulation and equivalence passed::
 
   fail slew/func/SS: 6 pins over; worst port_clock_buffer_44/A 0.9766 ns (at most 0.32), port_clock_buffer_4/A 0.6616 ns (at most 0.32)
   fail setup/func/SS: -0.008601 ns (at least 0), walk_rsp_data[504] to u_walker.response_data[504]$_DFF_P_/D; 6 of 23245 endpoints miss, by 0.02913 ns in all
   fail port_skew/func/SS/clk: 0.1304 ns (at most 0.0625), u_walker.response_id[1]$_DFF_P_/CLK at 0.7101, mean 0.8405; 4 of 2496 port registers over
   fail slew/func/TT: 91.432 ps (at most 60), u_ingress.g_skid[0].skid_stored[37]$_DFF_P_/CLK; 12 of 8748 pins over
+  fail cell_area_um2: 8740.5, recorded as 8479.9 (within 170)
+  fail excepted_endpoints: 285, recorded as 237 (within 0.02)
+  SIGNOFF FAIL ganymede_atu (not signed off): 25 passed; failed: slack, clocks, electrical, levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+The record's excepted endpoints grew from 237 to 285; which exception
+covers the 48 more was not looked at.
 
 The two ``scan_en`` views of ``make handoff`` were written by hand from
 this run's routed databases, with the two ``handoff_sdc.tcl`` commands of

@@ -173,5 +173,5 @@ slice-repair-6,atu_slice,slice from the clock stage on make-signoff-6's placemen
 signoff-slice-r6-record,atu_slice,signoff run (whole) --record on slice-repair-6: SIGNOFF PASS; runs/signoff.csv's slice figures written from it,6.2,,5.1,,0,4008,slice-repair.rst
 ci13,both,.ci/run on a clean clone of a128964 with an empty HOME: passed in 13 min 36 s,,,,,,,make-signoff.rst
 make-signoff-7-slice,atu_slice,make signoff on a128964 (8 threads): slice SIGNOFF PASS with record; port skew 40.5 ps; clock slew 49.0 ps at TT; top stopped in routing for 5282e50,6.2,,5.1,,0,4008,make-signoff.rst
-make-signoff-6,both,make signoff on a565e60 then 3aec0c2: slice SIGNOFF FAIL (hold in shift -0.9 ps; clock slew 66.1 ps); top routed (overflow 0; 0 violations); top sign-off failing slew (0.977 ns); setup (-8.6 ps); port skew (130.4 ps); clock slew (91.4 ps) when the session landed; flat timing -11.2 ps; four-state did not compile; scan shift passed by hand,-8.6,,-0.9,0,,,make-signoff.rst
+make-signoff-6,both,make signoff on a565e60 then 3aec0c2: slice SIGNOFF FAIL (hold in shift -0.9 ps; clock slew 66.1 ps); top routed (overflow 0; 0 violations); top SIGNOFF FAIL (slew 0.977 ns; setup -8.6 ps; port skew 130.4 ps; clock slew 91.4 ps; levels; record); DRC and LVS passed; flat timing -11.2 ps; four-state did not compile; scan shift passed by hand,-8.6,,-0.9,0,,,make-signoff.rst
 ci14,both,.ci/run on a clean clone of 5282e50 with an empty HOME: passed in 12 min 48 s,,,,,,,make-signoff.rst

@@ -31,7 +31,7 @@ The databases that carry the repairs are these (`runs/make-signoff.rst`,
 
 | database | built from | result |
 |---|---|---|
-| `make-signoff-6` | clean clone of a565e60, slice ECO at 3aec0c2 | slice SIGNOFF FAIL: hold in shift at FF -0.9 ps, clock slew 66.1 ps at TT on one pin, record; port skew 49.3 ps met. Top (against that slice): routed with no overflow and 0 violations; sign-off failed slew (0.977 ns at a port clock buffer's input), setup (-8.6 ps, `walk_rsp_data[504]`), port skew (130.4 ps) and clock slew (91.4 ps at TT); flat timing -11.2 ps; scan shift on the routed netlists passed |
+| `make-signoff-6` | clean clone of a565e60, slice ECO at 3aec0c2 | slice SIGNOFF FAIL: hold in shift at FF -0.9 ps, clock slew 66.1 ps at TT on one pin, record; port skew 49.3 ps met. Top (against that slice): routed with no overflow and 0 violations; sign-off failed slew (0.977 ns at a port clock buffer's input), setup (-8.6 ps, `walk_rsp_data[504]`), port skew (130.4 ps) and clock slew (91.4 ps at TT), and record (cell area, 285 excepted endpoints against 237); DRC and LVS passed; flat timing -11.2 ps; scan shift on the routed netlists passed |
 | `slice-repair-6` | abf8ed4's slice scripts from the clock tree stage on `make-signoff-6`'s placed slice, 4 threads | slice SIGNOFF PASS (`signoff-slice-r6-record`, run with `--record`): setup +6.2 ps at SS, hold +5.1 ps, port skew 40.5 ps, clock slew 49.0 ps at TT |
 | `make-signoff-7` | clean clone of a128964, 8 threads | slice SIGNOFF PASS, record included: setup +6.2 ps at SS, hold +5.1 ps, port skew 40.5 ps, clock slew 49.0 ps at TT; its top was stopped in routing for the four-state fix (5282e50) |
 | `make-signoff-8` | clean clone of 5282e50, 8 threads | running at landing |
@@ -95,8 +95,9 @@ SRAM is an estimate.
 - The top fails sign-off in `make-signoff-6` on the input slew of the
   clock stage's port clock buffers, port skew (the walker's response
   registers 130 ps early), clock slew at TT on 12 register clock pins and
-  setup on `walk_rsp_data` (`runs/make-signoff.rst`). It was built against
-  a slice without abf8ed4, and these were not worked on.
+  setup on `walk_rsp_data`, and its record shows 285 excepted endpoints
+  against 237 (`runs/make-signoff.rst`). It was built against a slice
+  without abf8ed4, and these were not worked on.
 - The four-state check did not compile on the host state repair's RTL
   until 5282e50, so `make signoff` had not run it on the repairs before;
   `make ci` does not run it.
