@@ -38,7 +38,7 @@ function:
 SIGNOFF_RUN := $(BUILD)/signoff_run
 SIGNOFF_THREADS ?= 8
 SIGNOFF_SIDE_THREADS ?= 6
-SIGNOFF_STEPS := slice-final slice-eco slice-views-final top-final top-eco slice-signoff top-signoff \
+SIGNOFF_STEPS := slice-final slice-eco slice-views-final top-final top-eco top-eco-fix slice-signoff top-signoff \
                  flat-timing scan-shift-final utilization
 STEP_LOG = $(SIGNOFF_RUN)/stages.txt
 
@@ -57,6 +57,8 @@ signoff-top-final:
 	$(MAKE) top-final FLOW_THREADS=$(SIGNOFF_THREADS)
 signoff-top-eco:
 	$(MAKE) top-eco FLOW_THREADS=$(SIGNOFF_THREADS)
+signoff-top-eco-fix:
+	$(MAKE) top-eco-fix FLOW_THREADS=$(SIGNOFF_THREADS)
 signoff-slice-signoff:
 	$(SIGNOFF) run signoff/atu_slice.toml -j $(SIGNOFF_SIDE_THREADS) --out $(SIGNOFF_RUN)/atu_slice
 signoff-top-signoff:

@@ -203,7 +203,21 @@ top-eco-step:
 top-eco:
 	mkdir -p $(TOP_ECO_RESULTS)
 	flow/lib/eco_rounds.sh "$(MAKE) TOP_WORK=$(TOP_WORK) TOP_ECO_VARIANT=$(TOP_ECO_VARIANT) FLOW_THREADS=$(FLOW_THREADS)" \
-	  $(TOP_ECO_RESULTS) 3
+	  $(TOP_ECO_RESULTS) 1 3
+	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report
+	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-gds
+
+# Round 4 of the top ECO, on sign-off's own extraction of the database that
+# round 3 left: sign-off extracts it, the round mends what that reads over
+# the limits, and the variant's final database and GDS are written again
+TOP_FIX_PARASITICS := $(FLOW_ROOT)/build/top_eco_fix
+.PHONY: top-eco-fix
+top-eco-fix:
+	rm -rf $(TOP_FIX_PARASITICS)
+	$(SIGNOFF) run signoff/ganymede_atu.toml --only parasitics --out $(TOP_FIX_PARASITICS)
+	flow/lib/eco_rounds.sh "$(MAKE) TOP_WORK=$(TOP_WORK) TOP_ECO_VARIANT=$(TOP_ECO_VARIANT) FLOW_THREADS=$(FLOW_THREADS) \
+	  TOP_ECO_FIX_PARASITICS=$(TOP_FIX_PARASITICS)/parasitics" $(TOP_ECO_RESULTS) 4 4
 	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-gds

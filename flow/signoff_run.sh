@@ -50,12 +50,12 @@ done
 
 # The top's steps and the slice's sign-off each keep their own chain
 chain=$rerun
-( rc=0; step top-final || rc=1; step top-eco || rc=1; exit $rc ) &
+( rc=0; step top-final || rc=1; step top-eco || rc=1; step top-eco-fix || rc=1; exit $rc ) &
 top_flow=$!
 step slice-signoff || status=1
 wait $top_flow || status=1
 rerun=$chain
-if ran_now top-final || ran_now top-eco; then
+if ran_now top-final || ran_now top-eco || ran_now top-eco-fix; then
   rerun=1
 fi
 

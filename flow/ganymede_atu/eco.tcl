@@ -16,16 +16,26 @@ set round $::env(ECO_ROUND)
 set eco_folder [file join .. [file tail $::env(ECO_RESULTS)]]
 if {$round == 1} {
   load_design 6_final.odb 6_final.sdc
-  set spef $::env(RESULTS_DIR)/6_final.spef
+  set spefs [dict create slow $::env(RESULTS_DIR)/6_final.spef fast $::env(RESULTS_DIR)/6_final.spef]
+} elseif {$round == 4} {
+  # Round 4 mends what sign-off's own extraction of round 3's database
+  # still reads over the limits (make top-eco-fix)
+  load_design [file join $eco_folder 6_final.odb] [file join $eco_folder 6_final.sdc]
+  set parasitics $::env(TOP_ECO_FIX_PARASITICS)
+  set spefs [dict create slow $parasitics/SS.spef fast $parasitics/FF.spef]
 } else {
   set previous [file join $eco_folder eco_[expr {$round - 1}]]
   load_design $previous.odb $previous.sdc
   set spef $::env(ECO_RESULTS)/eco_round_[expr {$round - 1}].spef
+  set spefs [dict create slow $spef fast $spef]
 }
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 foreach corner $::env(CORNERS) {
+  set spef [dict get $spefs $corner]
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
   read_spef -corner $corner $spef
+  sta::set_path_divider /
 }
 # Nets that the repairs change or add are estimated from placement, and the
 # rest keep the extracted parasitics. With no source set the repairs read
@@ -36,7 +46,7 @@ est::set_parasitics_src placement
 source $::env(PROJECT_FLOW)/lib/eco.tcl
 eco_snapshot
 
-if {$round == 1} {
+if {$round == 1 || $round == 4} {
   remove_fillers
 }
 source $::env(PROJECT_FLOW)/ganymede_atu/margins.tcl
@@ -109,9 +119,14 @@ if {$round == 1} {
   set_dont_use $delay_cells
   set changed [eco_changed]
   utl::info FLW 7092 "Top ECO round 2: $clock_moves clock groups or pins moved, $upsized drivers of slew misses upsized, $changed cells added or changed."
-} else {
+} elseif {$round == 3} {
   # The crossings' slew, then setup and hold, on round 2's extraction
   # (flow/ganymede_atu/eco_round3.tcl)
+  source $::env(PROJECT_FLOW)/ganymede_atu/eco_round3.tcl
+} else {
+  # Port registers from 45 ps off the mean, against sign-off's 62.5, then
+  # round 3's steps, all on sign-off's extraction
+  set clock_moves [eco_port_clocks 4 45.0 0]
   source $::env(PROJECT_FLOW)/ganymede_atu/eco_round3.tcl
 }
 

@@ -1,6 +1,7 @@
 # Third round of the top ECO, sourced by flow/ganymede_atu/eco.tcl in the
 # session of round 3, which reads round 2's routed database and its
 # extraction: the long pass-through crossings' slew, then setup and hold.
+# Round 4 runs it again on sign-off's extraction of round 3's database.
 #
 # Round 2 moves clock pins and then repairs hold on wire estimates, so a
 # clock move can still cost hold beyond its 14 ps margin. This round moves
@@ -10,7 +11,7 @@
 # Long two-pin nets whose load reads over 85% of the slew limit on this
 # extraction. After round 2 they are the pass-through's crossings, from the
 # pt_in drivers over slice 0 to station 1 and from station 2's channel to
-# the pt_out repeaters. Where a row lies within 30 um of the net's midpoint
+# the pt_out repeaters. Where a row lies within 45 um of the net's midpoint
 # (the margin north of the outer columns, or the channel between the rows),
 # a repeater goes there and each half of the crossing is routed again. The
 # rest are listed and left.
@@ -18,7 +19,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set eco_slew_limit [expr {0.85 * 320.0}]
 set eco_long_net [expr {100 * $dbu}]
-set eco_row_reach [expr {30 * $dbu}]
+# The wire's delay grows with the square of its length, so even with the
+# detour a 150 um crossing split there becomes two of at most about 120 um
+set eco_row_reach [expr {45 * $dbu}]
 set rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -75,16 +78,16 @@ foreach net [$block getNets] {
   }
   set name [$net getName]
   if {$best_distance > $eco_row_reach} {
-    utl::info FLW 7111 [format "ECO round 3: %s (%.3f ns at %s) has no row within 30 um of its midpoint; left." \
-      $name [expr {$slew / 1000.0}] [get_full_name $load_pin]]
+    utl::info FLW 7111 [format "ECO round %d: %s (%.3f ns at %s) has no row within 45 um of its midpoint; left." \
+      $round $name [expr {$slew / 1000.0}] [get_full_name $load_pin]]
     incr eco_left
     continue
   }
   # The repeater is made as the clock ECO makes its buffers, since
   # insert_buffer can crash here while naming its cell
   lassign $best px py
-  set repeater [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] eco_crossing_$eco_repeated]
-  set out [odb::dbNet_create $block eco_crossing_${eco_repeated}_net]
+  set repeater [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] eco_crossing_${round}_$eco_repeated]
+  set out [odb::dbNet_create $block eco_crossing_${round}_${eco_repeated}_net]
   [$repeater findITerm A] connect $net
   [$repeater findITerm Y] connect $out
   $repeater setLocation $px $py
@@ -93,15 +96,15 @@ foreach net [$block getNets] {
   $load connect $out
   lappend ::eco_touched_nets $name
   incr eco_repeated
-  utl::info FLW 7110 [format "ECO round 3: %s (%.3f ns at %s) takes a repeater at (%.1f, %.1f), %.1f um from its midpoint." \
-    $name [expr {$slew / 1000.0}] [get_full_name $load_pin] [expr {double($px) / $dbu}] [expr {double($py) / $dbu}] \
+  utl::info FLW 7110 [format "ECO round %d: %s (%.3f ns at %s) takes a repeater at (%.1f, %.1f), %.1f um from its midpoint." \
+    $round $name [expr {$slew / 1000.0}] [get_full_name $load_pin] [expr {double($px) / $dbu}] [expr {double($py) / $dbu}] \
     [expr {double($best_distance) / $dbu}]]
 }
 
 # Round 2 judges its clock moves on wire estimates, and its hold cells can
 # drive long wires, so clock pins and data slew are checked again on its
 # routed wires.
-set sink_moves [eco_clock_sinks 3 55.0 0]
+set sink_moves [eco_clock_sinks $round 55.0 0]
 repair_design -slew_margin 20 -cap_margin 10
 
 repair_timing -setup -setup_margin 10 -skip_last_gasp -skip_buffer_removal
@@ -109,4 +112,4 @@ unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 6
 set_dont_use $delay_cells
 set changed [eco_changed]
-utl::info FLW 7112 "Top ECO round 3: $eco_repeated crossings repeated, $eco_left slow crossings left, $sink_moves clock pins or cells moved for slew, $changed cells added or changed."
+utl::info FLW 7112 "Top ECO round $round: $eco_repeated crossings repeated, $eco_left slow crossings left, $sink_moves clock pins or cells moved for slew, $changed cells added or changed."

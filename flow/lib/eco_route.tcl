@@ -7,9 +7,13 @@
 # point) at the start of its third iteration, on a net that the edits did
 # not touch: in top-eco-17 on a flop's D pin 0.54 um from a new buffer, and,
 # once that net was taken out too, on another flop's D pin. The script then
-# fails, naming the pin, and flow/lib/eco_rounds.sh routes the round again
-# with ECO_FULL_ROUTE = 1: every signal wire taken out, the router working
-# from the global route's guides alone, as the flow's own detailed route does.
+# fails, adding the pin's net to the round's list, and flow/lib/eco_rounds.sh
+# routes the round again in a new session with the listed nets taken out as
+# well. After three such attempts it routes with ECO_FULL_ROUTE = 1: every
+# signal wire taken out, the router working from the global route's guides
+# alone, as the flow's own detailed route does. That reroutes every net after
+# the last round's measurements, and in make-signoff-6 it left clock pins
+# and crossings that the round had judged under their limits over them.
 source $::env(SCRIPTS_DIR)/load.tcl
 set round $::env(ECO_ROUND)
 set eco_folder [file join .. [file tail $::env(ECO_RESULTS)]]
@@ -17,6 +21,25 @@ load_design [file join $eco_folder eco_${round}_grt.odb] [file join $eco_folder 
 set block [ord::get_db_block]
 if {![grt::have_routes]} {
   utl::error FLW 7150 "ECO round $round: the database has no global route."
+}
+
+# Nets whose pins had no access point in an earlier attempt of this round
+# lose their wires too, and are routed again from their guides
+set blocked_list $::env(ECO_RESULTS)/eco_route_${round}_blocked.txt
+if {[file exists $blocked_list]} {
+  set file [open $blocked_list]
+  set names [split [string trim [read $file]] "\n"]
+  close $file
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 7158 "ECO round $round: net $name of $blocked_list is not in the database."
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::info FLW 7159 "ECO round $round: [llength $names] nets without an access point in an earlier attempt taken out: [join $names { }]."
 }
 
 set full [expr {[info exists ::env(ECO_FULL_ROUTE)] && $::env(ECO_FULL_ROUTE)}]
@@ -52,7 +75,10 @@ if {[catch {detailed_route -output_drc $drc -droute_end_iter $::env(ECO_ROUTE_IT
     error $message
   }
   set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
-  utl::error FLW 7157 "ECO round $round: no access point on $pin_name (net [$net getName]); the round is routed again from its guides."
+  set file [open $blocked_list a]
+  puts $file [$net getName]
+  close $file
+  utl::error FLW 7157 "ECO round $round: no access point on $pin_name (net [$net getName]); the round is routed again without that net's wires."
 }
 
 # The router writes its last violations to the report; a route that leaves

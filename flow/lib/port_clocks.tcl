@@ -100,6 +100,7 @@ foreach inst [$block getInsts] {
   }
 }
 set plans [dict create]
+set feed_reach [expr {80 * $dbu}]
 dict for {key members} $anchors {
   set original_error [group_error [dict get $outliers $key] $mean]
   set original_net [[clock_input [lindex $members 0]] getNet]
@@ -133,6 +134,15 @@ dict for {key members} $anchors {
     lappend candidates [list [expr {abs($x - $center_x) + abs($y - $center_y)}] $branch]
   }
   set candidates [lsort -integer -index 0 $candidates]
+  # Feeds within reach only, the nearest always. An unbuffered feed of
+  # 330 to 370 um gave the new buffer's input 0.66 to 0.98 ns of slew.
+  set near [lrange $candidates 0 0]
+  foreach candidate [lrange $candidates 1 end] {
+    if {[lindex $candidate 0] <= $feed_reach} {
+      lappend near $candidate
+    }
+  }
+  set candidates $near
   [$buffer findITerm A] connect [lindex [lindex $candidates 0] 1 0]
   dict set plans $key [list $buffer $clock_net $original_net $original_error $candidates {} "" $original_error]
 }
@@ -162,15 +172,19 @@ dict for {key plan} $plans {
   dict set plans $key [lreplace $plan 5 5 $choices]
 }
 
+# A group with fewer feeds in reach than attempts stays on its first
 for {set attempt 0} {$attempt < 3} {incr attempt} {
   dict for {key plan} $plans {
     lassign $plan buffer clock_net original_net original_error candidates choices
     [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect [lindex [lindex $choices $attempt] 0]
+    [$buffer findITerm A] connect [lindex [lindex $choices [expr {min($attempt, [llength $choices] - 1)}]] 0]
   }
   estimate_parasitics -placement
   dict for {key plan} $plans {
     lassign $plan buffer clock_net original_net original_error candidates choices best best_error
+    if {$attempt >= [llength $choices]} {
+      continue
+    }
     set error [group_error [dict get $outliers $key] $mean]
     if {$error < $best_error - 5.0} {
       dict set plans $key [lreplace $plan 6 7 [lindex $choices $attempt] $error]
