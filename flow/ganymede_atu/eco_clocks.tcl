@@ -9,9 +9,9 @@
 #   25 um of every pin that moves, early or late;
 #   an early group may instead get a chain of BUFx2 in front of its clock
 #   gate, or between its leaf net and the registers;
-#   a leaf whose registers are all in the group may have its buffer's input
-#   moved to another buffered clock net of the same gate or port that passes
-#   within 80 um of the buffer.
+#   a leaf whose registers are all in the group may have its buffer's input,
+#   and a gate its clock input, moved to another buffered clock net of the
+#   same gate or port that passes within 80 um of the cell.
 # Each move is predicted from the measured arrivals (the other net's arrival
 # at its pin nearest the moved pins against the moved pins' own, or 20 ps a
 # BUFx2) and taken only where it brings the group's worst register at least
@@ -386,13 +386,19 @@ proc eco_port_clocks { round threshold dry_run } {
     # and the new wire against the buffer input's own. This serves a leaf
     # whose buffer hangs far from a repair buffer on a long clock wire, so
     # that all of its registers arrive late.
+    # A clock gate's input is one pin too, and moves the same way.
+    set leaf_buffer ""
     if {$kind eq "leaf" && [eco_whole_leaf $anchor $members]} {
       set leaf_buffer [[$anchor getFirstOutput] getInst]
+    } elseif {$kind eq "gate"} {
+      set leaf_buffer $anchor
+    }
+    if {$leaf_buffer ne ""} {
       set buffer_input [clock_input $leaf_buffer]
-      if {[string match BUF* [[$leaf_buffer getMaster] getName]] && $buffer_input ne ""} {
+      if {[regexp {^(BUF|ICG)} [[$leaf_buffer getMaster] getName]] && $buffer_input ne ""} {
         set input_net [$buffer_input getNet]
         set input_arrival [eco_pin_arrival "[$leaf_buffer getName]/[[$buffer_input getMTerm] getName]"]
-        set source [clock_root $anchor 1]
+        set source [clock_root $input_net 1]
         lassign [$leaf_buffer getLocation] bx by
         set feed_reach [expr {$::eco_feed_reach * [$block getDefUnits]}]
         foreach candidate $clock_nets {
@@ -413,7 +419,7 @@ proc eco_port_clocks { round threshold dry_run } {
           set predicted [eco_group_error $member_arrivals [expr {$target - $input_arrival}] $mean]
           if {$predicted < $best_error - 5.0} {
             set best_error $predicted
-            set best [list feed $net]
+            set best [list feed $net $leaf_buffer]
           }
         }
       }
@@ -447,8 +453,7 @@ proc eco_port_clocks { round threshold dry_run } {
     set tag ${round}_$index
     incr index
     if {[lindex $best 0] eq "feed"} {
-      set target [lindex $best 1]
-      set leaf_buffer [[$anchor getFirstOutput] getInst]
+      lassign $best - target leaf_buffer
       set buffer_input [clock_input $leaf_buffer]
       lappend ::eco_touched_nets [[$buffer_input getNet] getName] [$target getName]
       $buffer_input disconnect
