@@ -107,9 +107,16 @@ foreach net [$block getNets] {
 set sink_moves [eco_clock_sinks $round 55.0 0]
 repair_design -slew_margin 20 -cap_margin 10
 
+# On sign-off's extraction, hold cells that setup misses can spare go first
+# (flow/ganymede_atu/eco_hold_trim.tcl)
+set trimmed 0
+if {$round == 4} {
+  source $::env(PROJECT_FLOW)/ganymede_atu/eco_hold_trim.tcl
+  set trimmed [eco_trim_hold_cells 10.0 10.0]
+}
 repair_timing -setup -setup_margin 10 -skip_last_gasp -skip_buffer_removal
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 6
 set_dont_use $delay_cells
 set changed [eco_changed]
-utl::info FLW 7112 "Top ECO round $round: $eco_repeated crossings repeated, $eco_left slow crossings left, $sink_moves clock pins or cells moved for slew, $changed cells added or changed."
+utl::info FLW 7112 "Top ECO round $round: $eco_repeated crossings repeated, $eco_left slow crossings left, $sink_moves clock pins or cells moved for slew, $trimmed hold cells taken out, $changed cells added or changed."
