@@ -487,8 +487,8 @@ proc eco_port_clocks { round threshold dry_run } {
 #   same net as their buffer, so that the two buffers are one stage alike,
 #   where that net passes within reach of them, or else from another net of
 #   the same gate or port within 80 um that arrives, with the new buffer and
-#   its wire, within the window above; a lone pin with neither gets a BUFx4
-#   beside it on its own net; others are left.
+#   its wire, within the window above; up to eight pins with neither get a
+#   BUFx4 or BUFx8 beside them on their own net; others are left.
 # A clock gate that drives a pin over the limit becomes ICGx4 (ICGx5 from
 # ICGx4). Macro clock pins are left to the tree. Returns the number of pins
 # moved and cells added or resized.
@@ -642,29 +642,33 @@ proc eco_clock_sinks { round limit dry_run } {
         set feed $other
         set best_distance $distance
       }
-      if {$feed eq "" && [llength $left] == 1} {
-        # A lone register at the far end of a long clock wire gets a small
-        # buffer of its own beside it, on the same net: its pin's slew is
-        # then the buffer's, for about 15 ps more latency
-        utl::info FLW 7107 [format "ECO round %d: clock pin over %.0f ps of slew on %s, with no other clock net within reach, gets a BUFx4 of its own beside it." \
-          $round $limit $name]
+      if {$feed eq "" && [llength $left] <= 8} {
+        # A few registers at the far end of a long clock wire get a small
+        # buffer of their own beside them, on the same net: their pins' slew
+        # is then the buffer's, for about 15 ps more latency. The four
+        # registers of the fill station's line clock read 86 ps at TT
+        # without one, in a trial round 4 on make-signoff-6's database.
+        set local_master [expr {[llength $left] > 4 ? "BUFx8_ASAP7_75t_R" : "BUFx4_ASAP7_75t_R"}]
+        utl::info FLW 7107 [format "ECO round %d: %d clock pins over %.0f ps of slew on %s, with no other clock net within reach, get a %s of their own beside them." \
+          $round [llength $left] $limit $name [lindex [split $local_master _] 0]]
         incr changes
         if {$dry_run} {
           continue
         }
         set tag ${round}_$index
         incr index
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] eco_clock_local_$tag]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $local_master] eco_clock_local_$tag]
         set out [odb::dbNet_create $block eco_clock_local_${tag}_net]
         $out setSigType CLOCK
-        set iterm [lindex $left 0]
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $out
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         lappend ::eco_touched_nets $name
-        $iterm disconnect
-        $iterm connect $out
+        foreach iterm $left {
+          $iterm disconnect
+          $iterm connect $out
+        }
         continue
       }
       if {$feed eq ""} {
