@@ -35,22 +35,38 @@ proc eco_pin_arrival { name } {
   return [get_property [get_pins $name] arrival_max_rise]
 }
 
-# Register name to its clk latency at SS in ps, midway between early and late
-proc eco_register_latencies { } {
+# Register name to its clk latency at one corner in ps, midway between early
+# and late
+proc eco_register_latencies { corner } {
   set latencies [dict create]
   set all [::clock_arrival::latencies [::clock_arrival::macros]]
   dict for {pin corners} [dict get $all clk] {
     set name [get_full_name $pin]
     dict set latencies [string range $name 0 [expr {[string last / $name] - 1}]] \
-      [sta::time_sta_ui [dict get $corners slow]]
+      [sta::time_sta_ui [dict get $corners $corner]]
   }
   return $latencies
 }
 
+# Worst distance from the mean of a group's registers moved by shift at SS.
+# Where the group's offsets at FF are set, each register's move is taken
+# at FF as its move at SS scaled by the ratio of the two means, and the
+# worst at either corner counts: sign-off holds port skew at every corner,
+# and make-signoff-6's trial round 4 left 42 registers over at FF alone.
+set ::eco_group_base {}
+set ::eco_group_fast {}
+set ::eco_fast_ratio 1.0
 proc eco_group_error { arrivals shift mean } {
   set worst 0.0
+  set index 0
+  set both [expr {[llength $::eco_group_fast] == [llength $arrivals]}]
   foreach arrival $arrivals {
     set worst [expr {max($worst, abs($arrival + $shift - $mean))}]
+    if {$both} {
+      set moved [expr {$arrival + $shift - [lindex $::eco_group_base $index]}]
+      set worst [expr {max($worst, abs([lindex $::eco_group_fast $index] + $::eco_fast_ratio * $moved))}]
+    }
+    incr index
   }
   return $worst
 }
@@ -214,15 +230,20 @@ proc eco_port_clocks { round threshold dry_run } {
   # crashes OpenSTA
   report_worst_slack -max -digits 1
   set registers [top_port_registers 60]
-  set latencies [eco_register_latencies]
+  set latencies [eco_register_latencies slow]
+  set fast_latencies [eco_register_latencies fast]
   set mean [mean_clock_arrival clk slow]
+  set fast_mean [mean_clock_arrival clk fast]
+  set ::eco_fast_ratio [expr {$fast_mean / $mean}]
+  set fast_offsets [dict create]
   set arrivals [dict create]
   # The database escapes brackets in names, the timer does not
   set timed [dict create]
   dict for {name inst} $registers {
     set plain [string map {\\ {}} $name]
-    if {[dict exists $latencies $plain]} {
+    if {[dict exists $latencies $plain] && [dict exists $fast_latencies $plain]} {
       dict set arrivals $name [dict get $latencies $plain]
+      dict set fast_offsets $name [expr {[dict get $fast_latencies $plain] - $fast_mean}]
       dict set timed $name $inst
     } else {
       utl::warn FLW 7100 "Port register $name has no clk latency; left out."
@@ -235,7 +256,7 @@ proc eco_port_clocks { round threshold dry_run } {
   set groups [dict create]
   dict for {name inst} $registers {
     set arrival [dict get $arrivals $name]
-    if {abs($arrival - $mean) <= $threshold
+    if {abs($arrival - $mean) <= $threshold && abs([dict get $fast_offsets $name]) <= $threshold
         && !($arrival < $mean - $::eco_setup_early_threshold
              && [eco_register_setup_slack $inst] < $::eco_setup_margin)} {
       continue
@@ -270,8 +291,8 @@ proc eco_port_clocks { round threshold dry_run } {
       utl::warn FLW 7095 "Port register $name: its clock has no driver cell above a gate; left."
     }
   }
-  utl::info FLW 7096 [format "ECO round %d: %d port registers, mean clock latency %.1f ps at SS, %d groups more than %.0f ps off." \
-    $round [dict size $registers] $mean [dict size $groups] $threshold]
+  utl::info FLW 7096 [format "ECO round %d: %d port registers, mean clock latency %.1f ps at SS and %.1f at FF, %d groups more than %.0f ps off." \
+    $round [dict size $registers] $mean $fast_mean [dict size $groups] $threshold]
 
   set buffer_delay 20.0
   set moved 0
@@ -282,9 +303,12 @@ proc eco_port_clocks { round threshold dry_run } {
   dict for {key group} $groups {
     lassign $group kind anchor members
     set member_arrivals {}
+    set ::eco_group_fast {}
     foreach inst $members {
       lappend member_arrivals [dict get $arrivals [$inst getName]]
+      lappend ::eco_group_fast [dict get $fast_offsets [$inst getName]]
     }
+    set ::eco_group_base $member_arrivals
     if {[llength $member_arrivals] == 0} {
       continue
     }
@@ -472,6 +496,7 @@ proc eco_port_clocks { round threshold dry_run } {
       $pin connect $target
     }
   }
+  set ::eco_group_fast {}
   utl::info FLW 7099 "ECO round $round: port clock groups moved: $moved of [dict size $groups]."
   return $moved
 }
