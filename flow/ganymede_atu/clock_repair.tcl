@@ -25,8 +25,8 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 # The flops at the ends of the top's scan chains count as port registers
 # too, since sign-off's port skew takes them in. The walk goes through 6
-# cells, and the mean below is that of the port registers alone; the ECO
-# measures both as sign-off does (flow/ganymede_atu/eco_clocks.tcl).
+# cells; the ECO walks through 60 as sign-off does
+# (flow/ganymede_atu/eco_clocks.tcl).
 source $::env(PROJECT_FLOW)/lib/port_registers.tcl
 set port_registers [top_port_registers 6]
 source $::env(PROJECT_FLOW)/lib/port_clocks.tcl

@@ -1,4 +1,4 @@
-# Port registers far from the mean clock arrival of all port registers are
+# Port registers far from the mean clock arrival of all registers on clk are
 # re-clocked, a group at a time, from a buffer of their own on the ungated
 # leaf that brings them nearest the mean. A gated register moves with its
 # clock gate, so the gate is re-clocked instead. Only leaves are used, since
@@ -8,11 +8,17 @@
 proc clock_arrival { inst } {
   return [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
 }
+# Sign-off and the port budgets count from the mean of every register on
+# clk, not of the port registers alone. That mean stood 66 to 86 ps before
+# the port registers' own on make-signoff-6 and its rebuild, so the groups
+# steered to the latter came out late.
 set sum 0.0
-dict for {name inst} $port_registers {
-  set sum [expr {$sum + [clock_arrival $inst]}]
+set count 0
+foreach pin [get_pins -quiet [all_registers -clock clk -clock_pins]] {
+  set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  incr count
 }
-set mean [expr {$sum / [dict size $port_registers]}]
+set mean [expr {$sum / $count}]
 
 # Outliers by more than 40 ps, against the 62.5 ps limit, grouped by what
 # is moved: the register itself on an ungated leaf, or its clock gate
@@ -63,8 +69,8 @@ dict for {key members} $anchors {
     dict set outliers $key {}
   }
 }
-utl::info FLW 7055 [format "Port registers: %d, mean clock arrival %.1f ps at SS, %d groups more than 40 ps off." \
-  [dict size $port_registers] $mean [dict size $anchors]]
+utl::info FLW 7055 [format "Port registers: %d, mean clock arrival of %d registers %.1f ps at SS, %d groups more than 40 ps off." \
+  [dict size $port_registers] $count $mean [dict size $anchors]]
 
 set branches {}
 foreach net [$block getNets] {
