@@ -5,10 +5,11 @@
 # while they miss setup at SS. In make-signoff-6 walk_rsp_data[491] passed
 # four HB4 cells (0.50 ns at SS) into its register, held by 74.5 ps at FF
 # and missed setup by 15.0 ps. On every path that misses setup by less than
-# the setup margin, hold cells are taken out one at a time, the one on the
-# path nearest its end first, while the path's hold slack less the cell's
-# delay stays above the hold margin at both corners. Returns the number of
-# cells taken out.
+# the setup margin, the hold cell nearest its end is taken out where the
+# path's hold slack less the cell's delay stays above the hold margin at both
+# corners. One cell a path: the timer does not see a removal before the next
+# query, and in top-repair-1 the hold it reported left on a path rose from
+# one cell to the next. Returns the number of cells taken out.
 
 # Delay of a cell's arc on a path, and the path's slack, at one corner
 proc eco_hold_cell_delay { path inst_name } {
@@ -48,7 +49,7 @@ proc eco_trim_hold_cells { setup_margin hold_margin } {
         set cells [linsert $cells 0 [$inst getName]]
       }
     }
-    foreach cell $cells {
+    foreach cell [lrange $cells 0 0] {
       set slack_left 1e9
       foreach corner {slow fast} {
         set hold_path [lindex [find_timing_paths -path_delay min -through [get_pins $cell/A] -to [get_pins $end] \
