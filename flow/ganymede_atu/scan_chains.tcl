@@ -106,6 +106,23 @@ proc top_scan_path { flops band_um by_leaf } {
   return $path
 }
 
+# Each side of the ring domain's part of chain 4 is a lockup latch. A
+# synchronizer's first stage that feeds one feeds it as well as its second
+# stage, which sign-off's crossing check fails (top-repair-1, on
+# u_ring_reset_sync.first_stage), so the last flop that is not a first stage
+# moves to the end of the part before each latch.
+proc scan_end_off_first_stage { flops } {
+  for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
+    if {![string match *first_stage* [[lindex $flops $index] getName]]} {
+      break
+    }
+  }
+  if {$index < 0} {
+    utl::error FLW 7171 "A part of scan chain 4 holds only synchronizer first stages."
+  }
+  return [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
+}
+
 # Sixteen shares of the top's core flops, four to a column of slices from
 # west to east, two for the north slice's chains and two for the south's.
 # The ring domain's flops sit in the middle of chain 4, which runs through
@@ -135,6 +152,8 @@ proc top_scan_stitch { by_leaf } {
   set path [top_scan_path $core_flops 8.0 $by_leaf]
   set ring_path [top_scan_path $ring_flops 8.0 $by_leaf]
 
+  set ring_path [scan_end_off_first_stage $ring_path]
+
   set total [llength $path]
   for {set share 0} {$share < 16} {incr share} {
     set column [expr {$share / 4}]
@@ -143,7 +162,8 @@ proc top_scan_stitch { by_leaf } {
     set members [lrange $path [expr {$share * $total / 16}] [expr {($share + 1) * $total / 16 - 1}]]
     if {$chain == 4} {
       set half [expr {[llength $members] / 2}]
-      set members [concat [lrange $members 0 [expr {$half - 1}]] $ring_path [lrange $members $half end]]
+      set first [scan_end_off_first_stage [lrange $members 0 [expr {$half - 1}]]]
+      set members [concat $first $ring_path [lrange $members $half end]]
     }
 
     set buffer [top_port_buffer $chain]
