@@ -167,13 +167,23 @@ set ::eco_feed_wire_delay 0.4
 # A chain of count buffers from feed, whose last output is returned as a new
 # clock net: BUFx2, and a BUFx4 last where it drives more than four pins. The
 # cells stand at x y.
+# A cell name not yet taken in the block, with its net name NAME_net free
+# too; a round run again on its own result finds its earlier names taken
+proc eco_free_name { name } {
+  set block [ord::get_db_block]
+  while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
+    append name _
+  }
+  return $name
+}
+
 proc eco_delay_chain { feed count x y tag loads } {
   set block [ord::get_db_block]
   set net $feed
   for {set i 0} {$i < $count} {incr i} {
     set strong [expr {$i == $count - 1 && $loads > 4}]
     set master [[ord::get_db] findMaster [expr {$strong ? "BUFx4_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]]
-    set name eco_port_clock_${tag}_$i
+    set name [eco_free_name eco_port_clock_${tag}_$i]
     set inst [odb::dbInst_create $block $master $name]
     set out [odb::dbNet_create $block ${name}_net]
     $out setSigType CLOCK
@@ -682,8 +692,9 @@ proc eco_clock_sinks { round limit dry_run } {
         }
         set tag ${round}_$index
         incr index
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $local_master] eco_clock_local_$tag]
-        set out [odb::dbNet_create $block eco_clock_local_${tag}_net]
+        set cell_name [eco_free_name eco_clock_local_$tag]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $local_master] $cell_name]
+        set out [odb::dbNet_create $block ${cell_name}_net]
         $out setSigType CLOCK
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $out
@@ -710,8 +721,9 @@ proc eco_clock_sinks { round limit dry_run } {
     }
     set tag ${round}_$index
     incr index
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_R] eco_clock_split_$tag]
-    set out [odb::dbNet_create $block eco_clock_split_${tag}_net]
+    set cell_name [eco_free_name eco_clock_split_$tag]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_R] $cell_name]
+    set out [odb::dbNet_create $block ${cell_name}_net]
     $out setSigType CLOCK
     [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $out

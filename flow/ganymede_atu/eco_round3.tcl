@@ -86,8 +86,9 @@ foreach net [$block getNets] {
   # The repeater is made as the clock ECO makes its buffers, since
   # insert_buffer can crash here while naming its cell
   lassign $best px py
-  set repeater [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] eco_crossing_${round}_$eco_repeated]
-  set out [odb::dbNet_create $block eco_crossing_${round}_${eco_repeated}_net]
+  set cell_name [eco_free_name eco_crossing_${round}_$eco_repeated]
+  set repeater [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] $cell_name]
+  set out [odb::dbNet_create $block ${cell_name}_net]
   [$repeater findITerm A] connect $net
   [$repeater findITerm Y] connect $out
   $repeater setLocation $px $py
