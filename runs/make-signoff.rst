@@ -426,6 +426,9 @@ four-state check did not compile on the top's RTL; the fix (5282e50)
 changes the top's RTL and not the slice's.
 
 ``make-signoff-8`` was started on a fresh clone of 5282e50 at 08:54 UTC,
-with the defaults, and was running at landing. CI passed on another clone
-of 5282e50 in 12 minutes 48 seconds (``ci14``). Its stage log
-(``build/signoff_run/stages.txt``) lets the next call go on where it stops.
+with the defaults. CI passed on another clone of 5282e50 in 12 minutes 48
+seconds (``ci14``). Its ``slice-final`` step ended at 09:20 with exit 0, and
+the end of the session stopped it in ``slice-eco``. The next session began
+on a new checkout without that clone, so it was not resumed; the top was
+rebuilt by hand against ``make-signoff-7``'s slice instead (run record *Top
+rebuilt with the repairs*).

@@ -175,3 +175,15 @@ ci13,both,.ci/run on a clean clone of a128964 with an empty HOME: passed in 13 m
 make-signoff-7-slice,atu_slice,make signoff on a128964 (8 threads): slice SIGNOFF PASS with record; port skew 40.5 ps; clock slew 49.0 ps at TT; top stopped in routing for 5282e50,6.2,,5.1,,0,4008,make-signoff.rst
 make-signoff-6,both,make signoff on a565e60 then 3aec0c2: slice SIGNOFF FAIL (hold in shift -0.9 ps; clock slew 66.1 ps); top routed (overflow 0; 0 violations); top SIGNOFF FAIL (slew 0.977 ns; setup -8.6 ps; port skew 130.4 ps; clock slew 91.4 ps; levels; record); DRC and LVS passed; flat timing -11.2 ps; four-state did not compile; scan shift passed by hand,-8.6,,-0.9,0,,,make-signoff.rst
 ci14,both,.ci/run on a clean clone of 5282e50 with an empty HOME: passed in 12 min 48 s,,,,,,,make-signoff.rst
+eco-retry-1,ganymede_atu,make-signoff-6's ECO round 3 routed again (0db7ed1's eco_route.tcl; 6 threads) with the net of its DRT-1231 (scan_en_tree_band0_6_leaf8_net) taken out as well: 0 violations in 23 minutes,,,,,0,,top-repair.rst
+fix-round-1,ganymede_atu,round 4 on make-signoff-6's ECO database with its sign-off parasitics (0db7ed1; 4 threads): 22 crossings repeated and none left; 8 clock pins and 5 port clock groups moved; route 0 violations,,,,,0,,top-repair.rst
+signoff-fix-1,ganymede_atu,signoff run --only parasitics slack clocks electrical on fix-round-1: setup -15.0 ps (walk_rsp_data[491]); port skew passes at SS and is 64.2 ps at FF; clock slew 86.2 ps at TT on 4 fill station pins; slew fails only at the two port clock buffers of make-signoff-6's clock stage,-15.0,,4.0,,,,top-repair.rst
+slice-signoff-r10,atu_slice,signoff run (whole) on make-signoff-7's slice databases copied into the top-repair-1 clone (96aa817): SIGNOFF PASS with record,6.2,,5.1,,0,4008,top-repair.rst
+top-cts-mean-1,ganymede_atu,clock stage again on top-repair-1's placement with 7353080's port_clocks.tcl (6 threads): mean of 8562 registers 739.1 ps at SS; 70 port clock groups over 40 ps; 1386 ungated port registers at 781.9 ps mean,,,,,,,top-repair.rst
+top-cts-buf-1,ganymede_atu,clock stage again with -distance_between_buffers 80 added to CTS_ARGS (trial; not committed): the long-wire buffers on the station and ingress links remain; 702 port registers over 62.5 ps by placement estimate,,,,,,,top-repair.rst
+top-cts-scan-1,ganymede_atu,clock stage again on top-repair-1's placement with the scan chain 4 fix (3 threads): scan_lockup_1 launched from u_ring_reset_sync.sync_rst_n instead of its first stage,,,,,,,top-repair.rst
+fix-round-2,ganymede_atu,round 4 again on top-repair-1's final database with signoff-top-r1's parasitics: stopped on a taken cell name (eco_crossing_4_0); with free names (d17a534) its edits ran through (1 crossing repeated; 23 clock pins or cells moved; 7 hold cells out); not routed,,,,,,,top-repair.rst
+top-repair-1,ganymede_atu,top flow from the clock stage (0db7ed1's port_clocks.tcl) against make-signoff-7's slice; ECO rounds 1 to 3 (da4fdb3 then ec7cf80) and round 4 on sign-off's extraction (8 threads): global route overflow 0; every route 0 violations; 1 h 47 min from the clock stage to the routed top; 1 h 33 min of ECO and 32 min of round 4,-35.9,,2.9,0,0,8777.9,top-repair.rst
+signoff-top-r1,ganymede_atu,signoff run (whole; --record figures not kept) on top-repair-1: SIGNOFF FAIL on crossings (scan chain 4 from u_ring_reset_sync.first_stage into a lockup latch); setup -35.9 ps on 15 input ports; port skew 70.8 ps at SS (3 registers) to 76.4 ps at FF; slew 0.437 ns at eco_crossing_3_17/A; DRC; LVS; IR and the rest pass,-35.9,,2.9,,0,8777.9,top-repair.rst
+ci15,both,.ci/run on a clean clone of 877d7bf with an empty HOME: passed in 16 min 50 s beside the top's ECO,,,,,,,top-repair.rst
+ci16,both,.ci/run on a clean clone of ff5ef00 with an empty HOME: passed in 13 min 33 s,,,,,,,top-repair.rst

@@ -15,7 +15,10 @@ is described in `doc/` (start with *GANYMEDE-ATU design plan*).
 The last commit signed off at both levels is 9046cd8 (release 1.0). Since
 then the slice has passed sign-off in a `make signoff` run again
 (`make-signoff-7`, a128964, SIGNOFF PASS with its record), with the three
-repairs below; the top has not, so the design is not signed off.
+repairs below; the top has not, so the design is not signed off. The top
+rebuilt by hand against that slice (`top-repair-1`) failed on four checks,
+and the flow changes that followed it (7353080 to d17a534) have not run
+through a whole top.
 
 Main carries three repairs, each with a test that fails on the RTL before
 it (`runs/repair-tests-1.rst`):
@@ -27,14 +30,15 @@ it (`runs/repair-tests-1.rst`):
 | each level's hand-off has a `scan_en` view with the `scan_en` timing the flow closed it to, and `make handoff` checks it | `constraints/*_scan_en.sdc`, `flow/handoff.mk` | `make handoff-sdc-check-fault` |
 
 The databases that carry the repairs are these (`runs/make-signoff.rst`,
-`runs/slice-repair.rst`):
+`runs/slice-repair.rst`, `runs/top-repair.rst`):
 
 | database | built from | result |
 |---|---|---|
 | `make-signoff-6` | clean clone of a565e60, slice ECO at 3aec0c2 | slice SIGNOFF FAIL: hold in shift at FF -0.9 ps, clock slew 66.1 ps at TT on one pin, record; port skew 49.3 ps met. Top (against that slice): routed with no overflow and 0 violations; sign-off failed slew (0.977 ns at a port clock buffer's input), setup (-8.6 ps, `walk_rsp_data[504]`), port skew (130.4 ps) and clock slew (91.4 ps at TT), and record (cell area, 285 excepted endpoints against 237); DRC and LVS passed; flat timing -11.2 ps; scan shift on the routed netlists passed |
 | `slice-repair-6` | abf8ed4's slice scripts from the clock tree stage on `make-signoff-6`'s placed slice, 4 threads | slice SIGNOFF PASS (`signoff-slice-r6-record`, run with `--record`): setup +6.2 ps at SS, hold +5.1 ps, port skew 40.5 ps, clock slew 49.0 ps at TT |
 | `make-signoff-7` | clean clone of a128964, 8 threads | slice SIGNOFF PASS, record included: setup +6.2 ps at SS, hold +5.1 ps, port skew 40.5 ps, clock slew 49.0 ps at TT; its top was stopped in routing for the four-state fix (5282e50) |
-| `make-signoff-8` | clean clone of 5282e50, 8 threads | running at landing |
+| `make-signoff-8` | clean clone of 5282e50, 8 threads | stopped by the end of its session in the slice's ECO step; not resumed |
+| `top-repair-1` | the top's flow, ECO and round 4 by hand on 8 threads in a clone of 96aa817, clock stage from 0db7ed1, ECO scripts of da4fdb3 (round 1) and ec7cf80 (rounds 2 to 4), against `make-signoff-7`'s slice (SIGNOFF PASS again in that clone) | top SIGNOFF FAIL (`signoff-top-r1`): crossings (a scan chain launched a lockup latch from a reset synchronizer's first stage, mended in 6752555), setup -35.9 ps on 15 input ports, port skew 70.8 ps at SS on 3 registers (76.4 ps at FF), slew 0.437 ns on one crossing repeater's input; DRC, LVS, IR, hold (+2.9 ps), clock slew and the rest pass |
 
 The slice's port skew came from the clock tree stage's long-wire repair,
 which put `BUFx2` and `BUFx4f` cells between the tree's `BUFx24` stages
@@ -92,12 +96,29 @@ SRAM is an estimate.
 
 ## Open
 
-- The top fails sign-off in `make-signoff-6` on the input slew of the
-  clock stage's port clock buffers, port skew (the walker's response
-  registers 130 ps early), clock slew at TT on 12 register clock pins and
-  setup on `walk_rsp_data`, and its record shows 285 excepted endpoints
-  against 237 (`runs/make-signoff.rst`). It was built against a slice
-  without abf8ed4, and these were not worked on.
+- The top fails sign-off in `top-repair-1` (`runs/top-repair.rst`). The
+  main cause is its clock tree: the ungated port registers (the
+  pass-through stations and the ingress, 1,386 of the 2,493 port
+  registers) arrive 40 to 90 ps after the mean of all registers, behind
+  long-wire buffers that the tree builder adds to the links to the
+  stations' channels and the west end after it has balanced the tree. The
+  ECO finds no earlier net within reach of those leaves, and the hold that
+  their inputs then need cannot be placed over the slices. Taking the
+  buffers out, or building the tree with `-distance_between_buffers 80`,
+  made it worse (`top-cts-mean-1`, `top-cts-buf-1`). Those links need
+  buffers that the tree balances, which is the next work. The clock stage
+  now steers port register groups to the mean of every register on clk, as
+  sign-off counts it (7353080), which has not run through routing.
+- `make top-eco-fix` (the ECO's fourth round, on sign-off's extraction) is a
+  step of `make signoff`; it has run in `top-repair-1` and on
+  `make-signoff-6`'s database (`fix-round-1`), not yet inside `make
+  signoff`. Its hold cell step took every hold cell off four paths in
+  `top-repair-1`; it now takes one a path (ff5ef00), which has not run on a
+  routed top.
+- The top's record check compares with release 1.0's figures. Since then
+  the host state's three-bit code has added 16 synchronizer flops, and the
+  excepted endpoints read 285 against 237 in `make-signoff-6`; the
+  exceptions themselves were not traced endpoint by endpoint.
 - The four-state check did not compile on the host state repair's RTL
   until 5282e50, so `make signoff` had not run it on the repairs before;
   `make ci` does not run it.
@@ -113,16 +134,10 @@ SRAM is an estimate.
   written from `make-signoff-6`'s routed databases, by the two commands of
   `make handoff` that write them; the whole `make handoff` has not run on
   the repairs.
-- Station 1's clock leaves arrive 42 to 79 ps after the top's port
-  registers' mean at SS, so every `pt_in` bit takes hold delay (150 ps on
-  bit 398 in `make-signoff-5`), now all before its driver in the west
-  margin (`exp-cts-1`).
-- Pass-through crossings without a row within 30 um of their midpoint
-  stay slow after the top ECO. In `make-signoff-6` round 3 left 10 such
-  crossings (up to 0.454 ns on the ECO's extraction). Sign-off read four
-  pins over the 0.32 ns limit at SS besides the two port clock buffers'
-  inputs: two inputs of pass-through station 1 and two repeaters (0.327 to
-  0.395 ns).
+- Pass-through crossings whose midpoint has no row within 45 um stay as
+  routed. In `top-repair-1` round 3 repeated 50 crossings and left one,
+  and round 4 repeated 5 more on sign-off's extraction and left two (0.277
+  and 0.285 ns against the 0.32 ns limit).
 - The port budgets are not yet kept by both levels (`budgets-9`). The
   budget file restated from `budgets-9` made the slice fail its sign-off
   (`make-signoff-5`), so the committed file is the one split from
@@ -149,14 +164,12 @@ SRAM is an estimate.
   ECO no longer extracts in a session that routes. The reopen check has
   passed on the flow's routed top (`reopen-base-1`) and on `top-eco-18`'s
   database (`reopen-eco-1`).
-- Sign-off's whole run on `top-eco-18` (`signoff-top-18`) was stopped at
-  landing before DRC ended; it had failed electrical (slew 0.3457 ns at SS
-  on 4 pins, a hold cell's wire) and clocks (clock slew 127.92 ps at TT on 3
-  register clock pins), and passed slack. Round 3 of the top ECO now checks
-  clock pins and data slew again on round 2's routed wires (fb068eb); it
-  has not run.
-- The ECO's fallback route from the guides (about 40 minutes a round) has
-  run only by hand (`top-eco-17`), not inside `make top-eco`.
+- The ECO's route from the guides ran inside `make top-eco` once, in
+  `make-signoff-6`'s round 3 (31 minutes), and routed every net again
+  after the round's measurements. A route that stops with `DRT-1231` now
+  runs again first with the blocked net's wires taken out (`eco-retry-1`:
+  0 violations in 23 minutes on that round); in `top-repair-1` no route
+  stopped.
 - On the top after its ECO the top's side misses its budgets at setup on
   `fill_control` (-141.4 ps), `rst_n` (-133.2 ps), `fill_data`
   (-107.7 ps), `scan_in` (-72.8 ps) and `lookup0_hdr` (-44.0 ps), and at
@@ -187,6 +200,7 @@ Murphi models need Debian's `rumur`.
 | `make checks` | the four-state reset check and the scan shift simulations (`SCAN_STAGE=6_final` for the routed netlists) |
 | `make checks-fault` | the same checks on bad inputs, each of which must fail |
 | `make slice-final`, `make slice-eco`, `make top-final`, `make top-eco` | the flow of each level to GDS, and each level's ECO on its routed database |
+| `make top-eco-fix` | a fourth round of the top's ECO on sign-off's own extraction of the ECO's database (`signoff run --only parasitics`), a step of `make signoff` |
 | `make flat-timing`, `make clock-skew LEVEL=...` | flat timing across both levels, clock insertion at port registers |
 | `make bus-plan`, `make budgets`, `make slice-util`, `make top-util` | the bus plan table, the per-slice port budgets, utilization and SLVT share |
 | `make budget-file BUDGET_FIGURES=runs/NAME-pins.csv` | the slice's budget file and sign-off entries from a budgets run's pin figures: the top's environment, and budgets split from the measured ranges (`BUDGET_MODE=keep` keeps the run's budgets); refuses a pin that no budget suits |
