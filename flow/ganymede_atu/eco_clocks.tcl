@@ -26,9 +26,9 @@
 # registers hung on a trunk read several hundred ps of clock slew.
 # The registers' latencies and their mean are the SDC helper's (the mean of
 # all registers on clk at SS, each midway between early and late, as the
-# port budgets count them), not the mean of the port registers alone, which
-# the tree step takes. Port registers are found through up to 60 cells, as
-# sign-off finds them, where the tree step's walk stops at 6.
+# port budgets count them), which the tree step takes too by latest
+# arrival. Port registers are found through up to 60 cells, as sign-off
+# finds them, where the tree step's walk stops at 6.
 # Needs clock_branches.tcl, port_registers.tcl and the SDC helper.
 
 proc eco_pin_arrival { name } {

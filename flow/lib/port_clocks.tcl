@@ -9,9 +9,9 @@ proc clock_arrival { inst } {
   return [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
 }
 # Sign-off and the port budgets count from the mean of every register on
-# clk, not of the port registers alone. That mean stood 66 to 86 ps before
-# the port registers' own on make-signoff-6 and its rebuild, so the groups
-# steered to the latter came out late.
+# clk, not of the port registers alone. On the rebuilt top's tree the port
+# registers' own mean stood 21.5 ps after it, so groups steered to that one
+# came out late.
 set sum 0.0
 set count 0
 foreach pin [get_pins -quiet [all_registers -clock clk -clock_pins]] {
