@@ -187,3 +187,4 @@ top-repair-1,ganymede_atu,top flow from the clock stage (0db7ed1's port_clocks.t
 signoff-top-r1,ganymede_atu,signoff run (whole; --record figures not kept) on top-repair-1: SIGNOFF FAIL on crossings (scan chain 4 from u_ring_reset_sync.first_stage into a lockup latch); setup -35.9 ps on 15 input ports; port skew 70.8 ps at SS (3 registers) to 76.4 ps at FF; slew 0.437 ns at eco_crossing_3_17/A; DRC; LVS; IR and the rest pass,-35.9,,2.9,,0,8777.9,top-repair.rst
 ci15,both,.ci/run on a clean clone of 877d7bf with an empty HOME: passed in 16 min 50 s beside the top's ECO,,,,,,,top-repair.rst
 ci16,both,.ci/run on a clean clone of ff5ef00 with an empty HOME: passed in 13 min 33 s,,,,,,,top-repair.rst
+ci17,both,.ci/run on a clean clone of ff30d97 with an empty HOME: passed in 12 min 22 s,,,,,,,top-repair.rst
