@@ -182,9 +182,10 @@ slice-signoff-r10,atu_slice,signoff run (whole) on make-signoff-7's slice databa
 top-cts-mean-1,ganymede_atu,clock stage again on top-repair-1's placement with 7353080's port_clocks.tcl (6 threads): mean of 8562 registers 739.1 ps at SS; 70 port clock groups over 40 ps; 1386 ungated port registers at 781.9 ps mean,,,,,,,top-repair.rst
 top-cts-buf-1,ganymede_atu,clock stage again with -distance_between_buffers 80 added to CTS_ARGS (trial; not committed): the long-wire buffers on the station and ingress links remain; 702 port registers over 62.5 ps by placement estimate,,,,,,,top-repair.rst
 top-cts-scan-1,ganymede_atu,clock stage again on top-repair-1's placement with the scan chain 4 fix (3 threads): scan_lockup_1 launched from u_ring_reset_sync.sync_rst_n instead of its first stage,,,,,,,top-repair.rst
-fix-round-2,ganymede_atu,round 4 again on top-repair-1's final database with signoff-top-r1's parasitics: stopped on a taken cell name (eco_crossing_4_0); with free names (d17a534) its edits ran through (1 crossing repeated; 23 clock pins or cells moved; 7 hold cells out); not routed,,,,,,,top-repair.rst
+fix-round-2,ganymede_atu,round 4 again on top-repair-1's final database with signoff-top-r1's parasitics: stopped on a taken cell name (eco_crossing_4_0); with free names (d17a534) it ran through (1 crossing repeated; 23 clock pins or cells moved; 7 hold cells out) and routed with 0 violations,,,,,,,top-repair.rst
 top-repair-1,ganymede_atu,top flow from the clock stage (0db7ed1's port_clocks.tcl) against make-signoff-7's slice; ECO rounds 1 to 3 (da4fdb3 then ec7cf80) and round 4 on sign-off's extraction (8 threads): global route overflow 0; every route 0 violations; 1 h 47 min from the clock stage to the routed top; 1 h 33 min of ECO and 32 min of round 4,-35.9,,2.9,0,0,8777.9,top-repair.rst
 signoff-top-r1,ganymede_atu,signoff run (whole; --record figures not kept) on top-repair-1: SIGNOFF FAIL on crossings (scan chain 4 from u_ring_reset_sync.first_stage into a lockup latch); setup -35.9 ps on 15 input ports; port skew 70.8 ps at SS (3 registers) to 76.4 ps at FF; slew 0.437 ns at eco_crossing_3_17/A; DRC; LVS; IR and the rest pass,-35.9,,2.9,,0,8777.9,top-repair.rst
 ci15,both,.ci/run on a clean clone of 877d7bf with an empty HOME: passed in 16 min 50 s beside the top's ECO,,,,,,,top-repair.rst
 ci16,both,.ci/run on a clean clone of ff5ef00 with an empty HOME: passed in 13 min 33 s,,,,,,,top-repair.rst
 ci17,both,.ci/run on a clean clone of ff30d97 with an empty HOME: passed in 12 min 22 s,,,,,,,top-repair.rst
+signoff-fix2,ganymede_atu,signoff run --only parasitics slack clocks electrical on fix-round-2 routed (d17a534's round 4 on top-repair-1's final database with signoff-top-r1's parasitics; 6 threads; route 0 violations): setup -18.8 ps on 8 endpoints; port skew 71.6 ps at SS and 77.0 ps at FF on 7 registers; slew 0.351 ns at eco_crossing_3_17/A; hold +4.4 ps,-18.8,,4.4,,0,,top-repair.rst

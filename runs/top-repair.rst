@@ -204,8 +204,20 @@ its hold cells before the round was routed again.
 
 A second round 4 on this database (``fix-round-2``) stopped at its first
 crossing repeater, since the name ``eco_crossing_4_0`` was taken. The ECO's
-new cells now take free names (d17a534), and the round's edits then ran
-through on the same database. It was not routed.
+new cells now take free names (d17a534), and the round then ran through on
+the same database with ``signoff-top-r1``'s parasitics, routed with no
+violation. Sign-off's slack, clocks and electrical checks on it
+(``signoff-fix2``) read::
+
+  fail setup/func/SS: -0.018835 ns (at least 0), req0_hdr[86] to u_ingress.main_hdr[86]$_DFFE_PP_/D; 8 of 23245 endpoints miss
+  fail slew/func/SS: 1 pins over; worst eco_crossing_3_17/A 0.3514 ns (at most 0.32)
+  fail port_skew/func/SS/clk: 0.071614 ns (at most 0.0625), u_egress_xbar.g_channel[0].u_port.hold_valid$_SDFFE_PP0P_/CLK at 0.7656, mean 0.694; 7 of 2493 port registers over
+  fail port_skew/func/FF/clk: 0.077041 ns (at most 0.0625), ... 7 of 2493 port registers over
+
+A second round on sign-off's extraction thus halved the setup misses and
+took 86 ps off the slow crossing, without closing either, and left the
+port skew as it was: the egress channel 0 registers that it could not move
+are the latest. Hold held by 4.4 ps.
 
 What is open
 ------------

@@ -38,7 +38,7 @@ The databases that carry the repairs are these (`runs/make-signoff.rst`,
 | `slice-repair-6` | abf8ed4's slice scripts from the clock tree stage on `make-signoff-6`'s placed slice, 4 threads | slice SIGNOFF PASS (`signoff-slice-r6-record`, run with `--record`): setup +6.2 ps at SS, hold +5.1 ps, port skew 40.5 ps, clock slew 49.0 ps at TT |
 | `make-signoff-7` | clean clone of a128964, 8 threads | slice SIGNOFF PASS, record included: setup +6.2 ps at SS, hold +5.1 ps, port skew 40.5 ps, clock slew 49.0 ps at TT; its top was stopped in routing for the four-state fix (5282e50) |
 | `make-signoff-8` | clean clone of 5282e50, 8 threads | stopped by the end of its session in the slice's ECO step; not resumed |
-| `top-repair-1` | the top's flow, ECO and round 4 by hand on 8 threads in a clone of 96aa817, clock stage from 0db7ed1, ECO scripts of da4fdb3 (round 1) and ec7cf80 (rounds 2 to 4), against `make-signoff-7`'s slice (SIGNOFF PASS again in that clone) | top SIGNOFF FAIL (`signoff-top-r1`): crossings (a scan chain launched a lockup latch from a reset synchronizer's first stage, mended in 6752555), setup -35.9 ps on 15 input ports, port skew 70.8 ps at SS on 3 registers (76.4 ps at FF), slew 0.437 ns on one crossing repeater's input; DRC, LVS, IR, hold (+2.9 ps), clock slew and the rest pass |
+| `top-repair-1` | the top's flow, ECO and round 4 by hand on 8 threads in a clone of 96aa817, clock stage from 0db7ed1, ECO scripts of da4fdb3 (round 1) and ec7cf80 (rounds 2 to 4), against `make-signoff-7`'s slice (SIGNOFF PASS again in that clone) | top SIGNOFF FAIL (`signoff-top-r1`): crossings (a scan chain launched a lockup latch from a reset synchronizer's first stage, mended in 6752555), setup -35.9 ps on 15 input ports, port skew 70.8 ps at SS on 3 registers (76.4 ps at FF), slew 0.437 ns on one crossing repeater's input; DRC, LVS, IR, hold (+2.9 ps), clock slew and the rest pass. A second round 4 on that database (`fix-round-2`, d17a534) read setup -18.8 ps, port skew 71.6 ps and that slew 0.351 ns (`signoff-fix2`, slack, clocks and electrical only) |
 
 The slice's port skew came from the clock tree stage's long-wire repair,
 which put `BUFx2` and `BUFx4f` cells between the tree's `BUFx24` stages
