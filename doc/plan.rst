@@ -267,7 +267,11 @@ distributed east and west along the spine to the eight slice clock pins, the
 port registers at both ends and the other register groups of the top. Each
 slice builds its own tree, and the top's tree starts each slice's branch
 earlier by that slice's insertion delay, which the slice's timing model
-carries. Port budgets count from the mean clock arrival at the port registers,
+carries. The pass-through stations in the north-row channels and the
+table-line register in the east margin reach up to 130 um from the spine.
+Each such group hangs on a tap buffer at the spine's edge, so the tree is
+built over the spine alone, with each group's own tree below its tap. Port
+budgets count from the mean clock arrival at the port registers,
 so the west and east port registers are balanced against each other as well as
 within each group. ``ring_clk`` enters beside ``clk`` and needs only a small
 tree at the ring node.

@@ -21,3 +21,81 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::info FLW 7074 "Pass-through repeaters and drivers released: $released."
+
+# Clock taps for the registers outside the spine
+#
+# The pass-through stations stand in the north-row channels and the
+# table-line register in the east margin, up to 130 um from the spine. As
+# plain sinks they stretch the register tree's box from the spine's 50 um to
+# nearly the die's height, and the tree builder then splits it north and
+# south first: trunk nodes land in the south row's centre channel, 70 um
+# below the spine, and every spine leaf comes back up through them. Each
+# such group is hung on a buffer of its own at the spine's edge, so the
+# register tree spans the spine alone and the tree builder builds and
+# balances each group's tree below its tap.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set spine_south -1
+set spine_north -1
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box yMin] < [[$block getDieArea] yMax] / 2} {
+    set spine_south [expr {max($spine_south, [$box yMax])}]
+  } else {
+    set spine_north [expr {$spine_north < 0 ? [$box yMin] : min($spine_north, [$box yMin])}]
+  }
+}
+set remote [dict create]
+foreach iterm [[$block findNet clk] getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock] || ![$iterm isInputSignal]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {$y >= $spine_south && $y < $spine_north} {
+    continue
+  }
+  set side [expr {$y >= $spine_north ? "north" : "south"}]
+  dict lappend remote "$side [expr {$x / (20 * $dbu)}]" $iterm
+}
+
+# Neighbouring 20 um columns on one side form one group
+set groups {}
+foreach key [lsort -dictionary [dict keys $remote]] {
+  lassign $key side column
+  set last [lindex $groups end]
+  if {[llength $groups] > 0 && [lindex $last 0] eq $side && [lindex $last 1] == $column - 1} {
+    set groups [lreplace $groups end end [list $side $column [concat [lindex $last 2] [dict get $remote $key]]]]
+  } else {
+    lappend groups [list $side $column [dict get $remote $key]]
+  }
+}
+
+set tap_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set tap_index 0
+foreach group $groups {
+  lassign $group side column iterms
+  set sum_x 0
+  foreach iterm $iterms {
+    incr sum_x [lindex [[$iterm getInst] getLocation] 0]
+  }
+  set x [expr {$sum_x / [llength $iterms]}]
+  set y [expr {$side eq "north" ? $spine_north - 2 * $dbu : $spine_south + $dbu}]
+  set tap [odb::dbInst_create $block $tap_master clock_tap_$tap_index]
+  set tap_net [odb::dbNet_create $block clock_tap_${tap_index}_net]
+  $tap_net setSigType CLOCK
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+  [$tap findITerm A] connect [$block findNet clk]
+  [$tap findITerm Y] connect $tap_net
+  $tap setLocation $x $y
+  $tap setPlacementStatus PLACED
+  utl::info FLW 7075 [format "Clock tap %d: %d registers %s of the spine, at (%.1f, %.1f)." \
+    $tap_index [llength $iterms] $side [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  incr tap_index
+}
