@@ -27,13 +27,13 @@ back up from there. The ingress leaves took the same detour.
 Fix
 ---
 
-Before the tree is built, the clock stage now hangs every group of
-registers outside the spine on a tap buffer at the spine's edge
+Before the tree is built, the clock stage now hangs every group of registers
+outside the spine on a tap buffer at the spine's edge
 (``flow/ganymede_atu/clock.tcl``): one for each station's 577 registers at
-the mouth of its channel, and one for the nine table-line input registers south
-of the spine that no clock gate drives. The register tree then spans the spine alone, and the
-tree builder builds each tap's tree and balances it with delay buffers in
-front of the tap.
+the mouth of its channel, and one for the nine table-line input registers
+south of the spine that no clock gate drives. The register tree then spans
+the spine alone, and the tree builder builds each tap's tree and balances it
+with delay buffers in front of the tap.
 
 Results
 -------
