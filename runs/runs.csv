@@ -191,3 +191,4 @@ ci17,both,.ci/run on a clean clone of ff30d97 with an empty HOME: passed in 12 m
 signoff-fix2,ganymede_atu,signoff run --only parasitics slack clocks electrical on fix-round-2 routed (d17a534's round 4 on top-repair-1's final database with signoff-top-r1's parasitics; 6 threads; route 0 violations): setup -18.8 ps on 8 endpoints; port skew 71.6 ps at SS and 77.0 ps at FF on 7 registers; slew 0.351 ns at eco_crossing_3_17/A; hold +4.4 ps,-18.8,,4.4,,0,,top-repair.rst
 top-cts-tap-1,ganymede_atu,4_cts (577706d's clock stage with taps for the stations and the table-line register on top-cts-scan-1's placement; 4 threads): 14 port clock groups over 40 ps off the mean against 70; largest port register offset 42.3 ps at SS by the placement estimate; 4475 hold buffers,,,6.0,,,,top-clock-taps.rst
 top-grt-tap-1,ganymede_atu,5_1_grt after top-cts-tap-1 (6 threads): overflow 0; setup -36.7 ps at u_slice_0/scan_in[0] against -80.5 in top-repair-1; 792 hold buffers; largest port register offset 34.4 ps at SS,-36.7,-36.7,6.0,0,,,top-clock-taps.rst
+ci18,both,.ci/run on a clean clone of 73ad587 with an empty HOME: passed in 11 min 10 s beside make-signoff-9's top route,,,,,,,top-clock-taps.rst
