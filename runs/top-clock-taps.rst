@@ -71,3 +71,10 @@ These figures are the flow's own estimates at SS. Sign-off's port skew at
 TT and FF, and the input ports' setup behind their hold cells, are judged
 by the ``make signoff`` run that started on this commit
 (``make-signoff-9``).
+
+.. figure:: top_clock_taps.png
+
+   The core clock tree of ``make-signoff-9``'s routed top before its ECO
+   (the flow's clock picture of ``6_final``, reduced): the trunk rises from
+   the south edge to the spine and runs east and west along it, and the
+   stations' trees climb the north-row channels from their taps.
