@@ -69,7 +69,7 @@ What is open
 
 These figures are the flow's own estimates at SS. Sign-off's port skew at
 TT and FF, and the input ports' setup behind their hold cells, are judged
-by the ``make signoff`` run that started on this commit
+by the ``make signoff`` run on 577706d
 (``make-signoff-9``).
 
 .. figure:: top_clock_taps.png
