@@ -210,14 +210,21 @@ top-eco:
 
 # Round 4 of the top ECO, on sign-off's own extraction of the database that
 # round 3 left: sign-off extracts it, the round mends what that reads over
-# the limits, and the variant's final database and GDS are written again
+# the limits, and the variant's final database and GDS are written again.
+# It runs twice. In make-signoff-9 the first pass left three hold misses of
+# up to 2.5 ps at FF once routed again, so a second pass repairs on
+# sign-off's extraction of the first one's result, and moves no clock.
 TOP_FIX_PARASITICS := $(FLOW_ROOT)/build/top_eco_fix
+TOP_LOGS := $(TOP_WORK)/logs/asap7/ganymede_atu/base
 .PHONY: top-eco-fix
 top-eco-fix:
-	rm -rf $(TOP_FIX_PARASITICS)
-	$(SIGNOFF) run signoff/ganymede_atu.toml --only parasitics --out $(TOP_FIX_PARASITICS)
-	flow/lib/eco_rounds.sh "$(MAKE) TOP_WORK=$(TOP_WORK) TOP_ECO_VARIANT=$(TOP_ECO_VARIANT) FLOW_THREADS=$(FLOW_THREADS) \
-	  TOP_ECO_FIX_PARASITICS=$(TOP_FIX_PARASITICS)/parasitics" $(TOP_ECO_RESULTS) 4 4
-	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report
-	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
-	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-gds
+	for pass in 1 2; do \
+	  rm -rf $(TOP_FIX_PARASITICS)_$$pass && \
+	  $(SIGNOFF) run signoff/ganymede_atu.toml --only parasitics --out $(TOP_FIX_PARASITICS)_$$pass && \
+	  flow/lib/eco_rounds.sh "$(MAKE) TOP_WORK=$(TOP_WORK) TOP_ECO_VARIANT=$(TOP_ECO_VARIANT) FLOW_THREADS=$(FLOW_THREADS) \
+	    ECO_FIX_PASS=$$pass TOP_ECO_FIX_PARASITICS=$(TOP_FIX_PARASITICS)_$$pass/parasitics" $(TOP_ECO_RESULTS) 4 4 && \
+	  $(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report && \
+	  cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc && \
+	  $(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-gds || exit 1; \
+	  for log in $(TOP_LOGS)/$(TOP_ECO_VARIANT)_*_4*.log; do mv $$log $${log%.log}_pass$$pass.log; done; \
+	done

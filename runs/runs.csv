@@ -192,3 +192,6 @@ signoff-fix2,ganymede_atu,signoff run --only parasitics slack clocks electrical 
 top-cts-tap-1,ganymede_atu,4_cts (577706d's clock stage with taps for the stations and the table-line register on top-cts-scan-1's placement; 4 threads): 14 port clock groups over 40 ps off the mean against 70; largest port register offset 42.3 ps at SS by the placement estimate; 4475 hold buffers,,,6.0,,,,top-clock-taps.rst
 top-grt-tap-1,ganymede_atu,5_1_grt after top-cts-tap-1 (6 threads): overflow 0; setup -36.7 ps at u_slice_0/scan_in[0] against -80.5 in top-repair-1; 792 hold buffers; largest port register offset 34.4 ps at SS,-36.7,-36.7,6.0,0,,,top-clock-taps.rst
 ci18,both,.ci/run on a clean clone of 73ad587 with an empty HOME: passed in 11 min 10 s beside make-signoff-9's top route,,,,,,,top-clock-taps.rst
+make-signoff-9-slice,atu_slice,make signoff on a clean clone (first call at a5ada9b stopped in the slice's final report; second call at 577706d; 8 threads): slice SIGNOFF PASS with record 17 of 17; setup +6.2 ps at SS; hold +5.1 ps,6.2,,5.1,,0,4008,make-signoff.rst
+make-signoff-9-top,ganymede_atu,make signoff at 577706d (clock taps; 8 threads): top SIGNOFF FAIL on slack (hold -2.5 ps at FF on 3 endpoints: a scan hop in the ingress and pt_in_data[371] and [467]) and record (285 excepted endpoints against 237); port skew 50.3 ps at SS; clock slew 46.1 ps at TT; setup +17.5 ps; DRC; LVS; crossings; IR 1.29%; mutants pass,17.5,,-2.5,0,0,8628.3,make-signoff.rst
+make-signoff-9-flat,both,flat timing of make-signoff-9: FAIL on hold -2.5 ps at FF (func and shift) on the same scan hop; slice crossings hold +18.0 ps at FF; scan shift on the routed netlists PASS (16 chains),,,-2.5,,,,make-signoff.rst

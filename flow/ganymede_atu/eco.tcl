@@ -125,8 +125,15 @@ if {$round == 1} {
   source $::env(PROJECT_FLOW)/ganymede_atu/eco_round3.tcl
 } else {
   # Port registers from 45 ps off the mean, against sign-off's 62.5, then
-  # round 3's steps, all on sign-off's extraction
-  set clock_moves [eco_port_clocks 4 45.0 0]
+  # round 3's steps, all on sign-off's extraction. The second pass of make
+  # top-eco-fix moves no clock. Its hold repair then reads every clock on
+  # sign-off's wires, where in make-signoff-9 a second pass that moved 26
+  # clock pins for slew missed hold by 0.3 ps on one of them once routed.
+  set eco_moves_clocks [expr {![info exists ::env(ECO_FIX_PASS)] || $::env(ECO_FIX_PASS) == 1}]
+  set clock_moves 0
+  if {$eco_moves_clocks} {
+    set clock_moves [eco_port_clocks 4 45.0 0]
+  }
   source $::env(PROJECT_FLOW)/ganymede_atu/eco_round3.tcl
 }
 

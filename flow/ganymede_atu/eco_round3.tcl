@@ -105,7 +105,10 @@ foreach net [$block getNets] {
 # Round 2 judges its clock moves on wire estimates, and its hold cells can
 # drive long wires, so clock pins and data slew are checked again on its
 # routed wires.
-set sink_moves [eco_clock_sinks $round 55.0 0]
+set sink_moves 0
+if {$round < 4 || $eco_moves_clocks} {
+  set sink_moves [eco_clock_sinks $round 55.0 0]
+}
 repair_design -slew_margin 20 -cap_margin 10
 
 # On sign-off's extraction, hold cells that setup misses can spare go first
