@@ -432,3 +432,124 @@ the end of the session stopped it in ``slice-eco``. The next session began
 on a new checkout without that clone, so it was not resumed; the top was
 rebuilt by hand against ``make-signoff-7``'s slice instead (run record *Top
 rebuilt with the repairs*).
+
+Ninth run (``make-signoff-9``)
+------------------------------
+
+``make-signoff-9`` ran on a fresh clone with ``SIGNOFF_THREADS=8`` and
+``SIGNOFF_SIDE_THREADS=4``. Its first call started at a5ada9b at 16:10 UTC
+and was stopped 24 minutes later, in the slice's final report, once the clock
+taps had been judged at the clock stage; the second call, at 577706d (the
+clock taps), kept the slice's routed database and ran every later step::
+
+  slice-final        16:10 to 16:35   25 min   exit 0 (two calls)
+  slice-eco          16:35 to 16:47   13 min   exit 0
+  slice-views-final  16:47 to 16:48    1 min   exit 0
+  slice-signoff      16:48 to 17:07   19 min   exit 0 (SIGNOFF PASS)
+  top-final          16:48 to 18:25   97 min   exit 0
+  top-eco            18:25 to 19:46   81 min   exit 0
+  top-eco-fix        19:46 to 20:12   27 min   exit 0
+  scan-shift-final   20:12 to 20:14    2 min   exit 0 (four-state and scan shift PASS)
+  flat-timing        20:12 to 20:19    7 min   exit 2 (hold -2.5 ps at FF)
+  top-signoff        20:12 to 20:50   38 min   exit 2 (SIGNOFF FAIL: slack, record)
+  utilization        20:50 to 20:50    0 min   exit 0 (UTIL PASS at both levels)
+
+The slice's sign-off matched ``make-signoff-7`` to the fourth digit (setup
++6.2 ps, hold +5.1 ps, record 17 of 17). The top's clock stage and global
+route repeated ``top-cts-tap-1`` and ``top-grt-tap-1`` exactly (14 port
+clock groups over 40 ps, overflow 0, setup -36.7 ps on one endpoint, 792
+hold buffers), and detailed routing ended with no violation in 35 minutes.
+
+The ECO's rounds::
+
+  round 1  10 of 10 port clock groups moved (the station 1 leaves, 40 to 46 ps early); 114 hold cells; one DRT-1231 retry, then 0 violations
+  round 2  1 of 1 group moved; 2,359 hold cells; 0 violations
+  round 3  37 crossings repeated, 1 left (0.304 ns); 9 hold cells; 0 violations
+  round 4  on sign-off's extraction: setup +17.1 ps at the start; 4 of 4 groups over 45 ps moved; 1 crossing repeated; 8 clock pins moved for slew; 2 hold cells; 0 violations
+
+Sign-off of the top read::
+
+  FAIL  slack        28 of 30 items passed
+        fail hold/func/FF: -0.002518 ns (at least 0), u_ingress.g_check[0].page[30]$_DFFE_PP_/QN to u_ingress.g_check[0].page[33]$_DFFE_PP_/SI; 3 of 23192 endpoints miss, by 0.004824 ns in all
+        fail hold/shift/FF: (the same path)
+  PASS  clocks       16 of 16 items passed
+  FAIL  record       17 of 18 items passed
+        fail excepted_endpoints: 285, recorded as 237 (within 0.02)
+  SIGNOFF FAIL ganymede_atu (not signed off): 28 passed; failed: slack, record; not applicable: frozen, antenna, rebuilt, faults
+
+  setup +17.5 ps (SS, scan_in[1] into u_slice_0/scan_in[2]); port skew 50.3 ps
+  at SS, 37.7 at TT, 30.0 at FF; clock slew 46.1 ps at TT; worst slew 0.304 ns
+  (the crossing of pt_in_data[294]); IR drop 1.29% (VDD) and 1.20% (VSS);
+  cell area 8,628.3 um2; DRC (258 rules), LVS, crossings and mutants pass
+
+Every check that failed in ``top-repair-1`` now passes: crossings, port
+skew at all three corners, setup and slew. What is left is hold at FF on
+three endpoints, by 2.5 ps at most: the scan hop from
+``u_ingress.g_check[0].page[30]`` into ``page[33]`` and the ``pt_in_data``
+bits 371 and 467 into station 1. Flat timing failed on the same scan hop
+with the same figure (func and shift, FF), and held everywhere else, with
+18.0 ps of hold on the slice crossings at FF. The scripts beside them
+passed::
+
+  FOUR-STATE PASS: every control output known in 590 core and 70 ring cycles
+  SCAN-SHIFT PASS: 4 chains, 2688 shifts, 5504 output bits checked
+  SCAN-SHIFT PASS: 16 chains, 6768 shifts, 57558 output bits checked, ring_clk skew -4.500 ns
+  (and at -0.3, 0, +0.3 and +4.5 ns)
+  slice utilization 54.64%, SLVT 10.57%; top SLVT 6.87%; UTIL PASS at both levels
+
+This is the first ``make signoff`` run to run the four-state check on the
+repairs' RTL.
+
+The record's one miss was traced this time. Sign-off's list of the paths
+between ``clk`` and ``ring_clk`` (its timing audit, func at SS) holds 93
+endpoints, the same 93 in shift: 48 first stages of the host state
+synchronizers (16 hosts, three bits each), 41 ring write registers in the
+core (``write_data``, ``write_host``, ``write_field``), the request and
+acknowledge synchronizers and two scan hops. With the two reset
+synchronizers' first stages that is 95, and 285 is 3 x 95. With two bits a
+host the same count gives 3 x 79 = 237, the recorded figure, so the 48 more
+excepted endpoints are the third bit's 16 synchronizer first stages, and
+the 12 exceptions themselves are unchanged. The list of release 1.0 was not
+read, and which three counts the figure adds up was not looked into.
+
+Second pass of round 4 (``fix-round-3``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Round 4 judges hold on sign-off's extraction of round 3's database, and
+its own edits are then routed again, so what it repairs to 6 ps can end
+below zero. ``fix-round-3`` ran round 4 once more, by hand with
+577706d's scripts on 6 threads (variant ``fix2``), on the final database
+of ``make-signoff-9`` and the parasitics of its sign-off run. It moved 3
+port clock groups and 26 clock pins for slew (all in station 1, whose
+new leaf nets from the first pass read 57 ps of slew), added 7 hold cells
+and routed with no violation, in 33 minutes with its final report and
+GDS. Sign-off's whole run on it
+(``signoff-fix3``, with ``--record``) read::
+
+  FAIL  slack        28 of 30 items passed
+        fail hold/func/FF: -0.000341 ns (at least 0), pt_in_data[237] to u_pt_station_1.out_data[237]$_DFF_P_/D; 1 of 23192 endpoints miss, by 0.000341 ns in all
+        fail hold/shift/FF: (the same path)
+  FAIL  levels       0 of 1 items passed
+        fail atu_slice: no run of its own has judged this GDS; see 'signoff help levels'
+  SIGNOFF FAIL ganymede_atu (not signed off): 27 passed; failed: slack, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+  setup +17.3 ps; cell area 8,629.4 um2; DRC, LVS, clocks, electrical and
+  the rest pass
+
+The levels check failed because this run's folder was not the one beside
+the slice's own sign-off run, which it looks for; the slice's run of
+``make-signoff-9`` passed on the same GDS. The figures that ``--record``
+wrote were not kept.
+
+The three misses of the first pass were mended, and a new one appeared on
+``pt_in_data[237]``, whose station 1 clock pin the pass had moved for
+slew. Its hold repair had judged that pin on an estimated wire. The second
+pass of ``make top-eco-fix`` therefore moves no clock (f205d1e): it repairs
+slew, setup and hold only, on sign-off's extraction of the first pass's
+result, where every clock wire is the router's. Run on ``fix-round-3``'s
+database and parasitics, that round step (``fix-round-4``) moved no clock
+and added 8 hold cells; its route had not ended when these results were
+landed, so whether it closes hold is open.
+
+The pictures of the routed slice and top in ``runs/`` are now
+``make-signoff-9``'s (``make pictures-final``).

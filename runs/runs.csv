@@ -195,3 +195,6 @@ ci18,both,.ci/run on a clean clone of 73ad587 with an empty HOME: passed in 11 m
 make-signoff-9-slice,atu_slice,make signoff on a clean clone (first call at a5ada9b stopped in the slice's final report; second call at 577706d; 8 threads): slice SIGNOFF PASS with record 17 of 17; setup +6.2 ps at SS; hold +5.1 ps,6.2,,5.1,,0,4008,make-signoff.rst
 make-signoff-9-top,ganymede_atu,make signoff at 577706d (clock taps; 8 threads): top SIGNOFF FAIL on slack (hold -2.5 ps at FF on 3 endpoints: a scan hop in the ingress and pt_in_data[371] and [467]) and record (285 excepted endpoints against 237); port skew 50.3 ps at SS; clock slew 46.1 ps at TT; setup +17.5 ps; DRC; LVS; crossings; IR 1.29%; mutants pass,17.5,,-2.5,0,0,8628.3,make-signoff.rst
 make-signoff-9-flat,both,flat timing of make-signoff-9: FAIL on hold -2.5 ps at FF (func and shift) on the same scan hop; slice crossings hold +18.0 ps at FF; scan shift on the routed netlists PASS (16 chains),,,-2.5,,,,make-signoff.rst
+fix-round-3,ganymede_atu,a second round 4 by hand (577706d's scripts; 6 threads) on make-signoff-9's final database with its sign-off parasitics: 3 port clock groups and 26 clock pins moved; 7 hold cells; route 0 violations,,,,,0,,make-signoff.rst
+signoff-fix3,ganymede_atu,signoff run (whole; --record figures not kept) on fix-round-3: SIGNOFF FAIL on slack (hold -0.3 ps at FF on pt_in_data[237] into station 1; 1 endpoint) and levels (run folder not beside the slice's sign-off); setup +17.3 ps; DRC; LVS; clocks; electrical and the rest pass,17.3,,-0.3,,0,8629.4,make-signoff.rst
+fix-round-4,ganymede_atu,f205d1e's second pass of round 4 (no clock moves; 6 threads) on fix-round-3's database and signoff-fix3's parasitics: 0 clock pins moved; 8 hold cells; route not ended when landed,,,,,,,make-signoff.rst

@@ -64,13 +64,16 @@ its repair was -36.7 ps on one endpoint (``u_slice_0/scan_in[0]``), against
 buffers. On the global route the largest port register offset was 34.4 ps
 (``u_pt_station_2.out_valid``), with none over 40 ps.
 
-What is open
-------------
+Sign-off
+--------
 
-These figures are the flow's own estimates at SS. Sign-off's port skew at
-TT and FF, and the input ports' setup behind their hold cells, are judged
-by the ``make signoff`` run on 577706d
-(``make-signoff-9``).
+``make-signoff-9`` built the top with the taps from a clean clone of
+577706d, and sign-off's port skew on its routed database read 50.3 ps at
+SS, 37.7 at TT and 30.0 at FF (at most 62.5), against 70.8, 73.8 and 76.4
+in ``top-repair-1``. The input ports' setup misses and the slow crossing of
+that run are gone too: setup held by 17.5 ps and the worst slew was
+0.304 ns. What the top still missed is hold at FF by up to 2.5 ps (run
+record *make signoff from a clean checkout*, ninth run).
 
 .. figure:: top_clock_taps.png
 

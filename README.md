@@ -13,12 +13,18 @@ is described in `doc/` (start with *GANYMEDE-ATU design plan*).
 ## Status
 
 The last commit signed off at both levels is 9046cd8 (release 1.0). Since
-then the slice has passed sign-off in a `make signoff` run again
-(`make-signoff-7`, a128964, SIGNOFF PASS with its record), with the three
-repairs below; the top has not, so the design is not signed off. The top
-rebuilt by hand against that slice (`top-repair-1`) failed on four checks,
-and the flow changes that followed it (7353080 to d17a534) have not run
-through a whole top.
+then the slice has passed sign-off in `make signoff` runs again
+(`make-signoff-7`, a128964, and `make-signoff-9`, 577706d, SIGNOFF PASS with
+its record), with the three repairs below; the top has not, so the design is
+not signed off. In `make-signoff-9` the top, built on a clock tree with taps
+for the pass-through stations and the table-line register (577706d,
+`runs/top-clock-taps.rst`), failed only on hold at FF (-2.5 ps on three
+endpoints) and on its record; flat timing failed on the same hold path, and
+the four-state, scan shift and utilization scripts passed. A second round 4
+on that database (`fix-round-3`) mended those three and left one endpoint at
+-0.3 ps, whose clock pin it had moved. `make top-eco-fix` now runs round 4
+twice, the second pass without clock moves (f205d1e); that has not run
+through a `make signoff`.
 
 Main carries three repairs, each with a test that fails on the RTL before
 it (`runs/repair-tests-1.rst`):
@@ -38,6 +44,8 @@ The databases that carry the repairs are these (`runs/make-signoff.rst`,
 | `slice-repair-6` | abf8ed4's slice scripts from the clock tree stage on `make-signoff-6`'s placed slice, 4 threads | slice SIGNOFF PASS (`signoff-slice-r6-record`, run with `--record`): setup +6.2 ps at SS, hold +5.1 ps, port skew 40.5 ps, clock slew 49.0 ps at TT |
 | `make-signoff-7` | clean clone of a128964, 8 threads | slice SIGNOFF PASS, record included: setup +6.2 ps at SS, hold +5.1 ps, port skew 40.5 ps, clock slew 49.0 ps at TT; its top was stopped in routing for the four-state fix (5282e50) |
 | `make-signoff-8` | clean clone of 5282e50, 8 threads | stopped by the end of its session in the slice's ECO step; not resumed |
+| `make-signoff-9` | clean clone, first call at a5ada9b stopped in the slice's final report, second call at 577706d (the clock taps), 8 threads | slice SIGNOFF PASS, record included (the same figures as `make-signoff-7`). Top SIGNOFF FAIL on slack (hold -2.5 ps at FF on three endpoints: a scan hop in the ingress and two `pt_in_data` bits into station 1) and record (285 excepted endpoints against 237, the third state bit's synchronizers); port skew 50.3 ps at SS, 37.7 at TT, 30.0 at FF; setup +17.5 ps; clock slew 46.1 ps at TT; crossings, electrical, DRC, LVS, IR (1.29%) and mutants pass. Flat timing FAIL on the same hold path; four-state, scan shift and utilization PASS |
+| `fix-round-3` | a second round 4 by hand on `make-signoff-9`'s final database with its sign-off parasitics, 577706d's scripts, 6 threads | top SIGNOFF FAIL (`signoff-fix3`, whole run): hold -0.3 ps at FF on `pt_in_data[237]` into station 1 (one endpoint), and levels (the run's folder was not beside the slice's sign-off); setup +17.3 ps, DRC, LVS, clocks, electrical and the rest pass |
 | `top-repair-1` | the top's flow, ECO and round 4 by hand on 8 threads in a clone of 96aa817, clock stage from 0db7ed1, ECO scripts of da4fdb3 (round 1) and ec7cf80 (rounds 2 to 4), against `make-signoff-7`'s slice (SIGNOFF PASS again in that clone) | top SIGNOFF FAIL (`signoff-top-r1`): crossings (a scan chain launched a lockup latch from a reset synchronizer's first stage, mended in 6752555), setup -35.9 ps on 15 input ports, port skew 70.8 ps at SS on 3 registers (76.4 ps at FF), slew 0.437 ns on one crossing repeater's input; DRC, LVS, IR, hold (+2.9 ps), clock slew and the rest pass. A second round 4 on that database (`fix-round-2`, d17a534) read setup -18.8 ps, port skew 71.6 ps and that slew 0.351 ns (`signoff-fix2`, slack, clocks and electrical only) |
 
 The slice's port skew came from the clock tree stage's long-wire repair,
@@ -96,32 +104,18 @@ SRAM is an estimate.
 
 ## Open
 
-- The top fails sign-off in `top-repair-1` (`runs/top-repair.rst`). The
-  main cause is its clock tree: the ungated port registers (the
-  pass-through stations and the ingress, 1,386 of the 2,493 port
-  registers) arrive 40 to 90 ps after the mean of all registers, behind
-  long-wire buffers that the tree builder adds to the links to the
-  stations' channels and the west end after it has balanced the tree. The
-  ECO finds no earlier net within reach of those leaves, and the hold that
-  their inputs then need cannot be placed over the slices. Taking the
-  buffers out, or building the tree with `-distance_between_buffers 80`,
-  made it worse (`top-cts-mean-1`, `top-cts-buf-1`). Those links need
-  buffers that the tree balances, which is the next work. The clock stage
-  now steers port register groups to the mean of every register on clk, as
-  sign-off counts it (7353080), which has not run through routing.
-- `make top-eco-fix` (the ECO's fourth round, on sign-off's extraction) is a
-  step of `make signoff`; it has run in `top-repair-1` and on
-  `make-signoff-6`'s database (`fix-round-1`), not yet inside `make
-  signoff`. Its hold cell step took every hold cell off four paths in
-  `top-repair-1`; it now takes one a path (ff5ef00), which has not run on a
-  routed top.
-- The top's record check compares with release 1.0's figures. Since then
-  the host state's three-bit code has added 16 synchronizer flops, and the
-  excepted endpoints read 285 against 237 in `make-signoff-6`; the
-  exceptions themselves were not traced endpoint by endpoint.
-- The four-state check did not compile on the host state repair's RTL
-  until 5282e50, so `make signoff` had not run it on the repairs before;
-  `make ci` does not run it.
+- The top misses sign-off by hold at FF. In `make-signoff-9` its round 4
+  left three endpoints at up to -2.5 ps once routed again, and a second
+  round 4 (`fix-round-3`) left one at -0.3 ps on a station 1 input whose
+  clock pin that pass had moved for slew. The second pass of `make
+  top-eco-fix` now moves no clock (f205d1e), which has not run through a
+  whole `make signoff`.
+- The top's record check compares with release 1.0's figures, and its
+  excepted endpoints read 285 against 237. Sign-off's list of the
+  crossing endpoints shows that the 48 more are the 16 synchronizer first
+  stages of the host state code's third bit, each counted three times
+  (`runs/make-signoff.rst`, ninth run). The record is written again only
+  from a run that passes.
 - The slice ECO runs its rounds in one session. Two rounds stopped with
   `RSZ-0074` on the global route left by the round before, and rounds 2
   and 3 now route the whole block globally first (abf8ed4); the cause
@@ -135,9 +129,9 @@ SRAM is an estimate.
   `make handoff` that write them; the whole `make handoff` has not run on
   the repairs.
 - Pass-through crossings whose midpoint has no row within 45 um stay as
-  routed. In `top-repair-1` round 3 repeated 50 crossings and left one,
-  and round 4 repeated 5 more on sign-off's extraction and left two (0.277
-  and 0.285 ns against the 0.32 ns limit).
+  routed. In `make-signoff-9` round 3 repeated 37 crossings and left one
+  (`pt_in_data[294]`, 0.304 ns at SS against the 0.32 ns limit at
+  sign-off).
 - The port budgets are not yet kept by both levels (`budgets-9`). The
   budget file restated from `budgets-9` made the slice fail its sign-off
   (`make-signoff-5`), so the committed file is the one split from
