@@ -162,8 +162,9 @@ SRAM is an estimate.
   `make-signoff-6`'s round 3 (31 minutes), and routed every net again
   after the round's measurements. A route that stops with `DRT-1231` now
   runs again first with the blocked net's wires taken out (`eco-retry-1`:
-  0 violations in 23 minutes on that round); in `top-repair-1` no route
-  stopped.
+  0 violations in 23 minutes on that round). In `make-signoff-9` round 1
+  stopped so once (`u_fill_station.out_data[409]/SE`) and routed with no
+  violation on the retry.
 - On the top after its ECO the top's side misses its budgets at setup on
   `fill_control` (-141.4 ps), `rst_n` (-133.2 ps), `fill_data`
   (-107.7 ps), `scan_in` (-72.8 ps) and `lookup0_hdr` (-44.0 ps), and at
