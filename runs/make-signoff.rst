@@ -548,8 +548,12 @@ pass of ``make top-eco-fix`` therefore moves no clock (f205d1e): it repairs
 slew, setup and hold only, on sign-off's extraction of the first pass's
 result, where every clock wire is the router's. Run on ``fix-round-3``'s
 database and parasitics, that round step (``fix-round-4``) moved no clock
-and added 8 hold cells; its route had not ended when these results were
-landed, so whether it closes hold is open.
+and added 8 hold cells, and its route ended with no violation. Sign-off's
+slack check alone on the result (``signoff-fix4``, ``--only
+parasitics,slack``, with the final report's copy of the database) passed
+30 of 30 items: setup +17.3 ps, hold +4.7 ps. The whole sign-off run did
+not run on it, and the two-pass ``make top-eco-fix`` has not run inside a
+``make signoff``.
 
 The pictures of the routed slice and top in ``runs/`` are now
 ``make-signoff-9``'s (``make pictures-final``).

@@ -197,5 +197,5 @@ make-signoff-9-top,ganymede_atu,make signoff at 577706d (clock taps; 8 threads):
 make-signoff-9-flat,both,flat timing of make-signoff-9: FAIL on hold -2.5 ps at FF (func and shift) on the same scan hop; slice crossings hold +18.0 ps at FF; scan shift on the routed netlists PASS (16 chains),,,-2.5,,,,make-signoff.rst
 fix-round-3,ganymede_atu,a second round 4 by hand (577706d's scripts; 6 threads) on make-signoff-9's final database with its sign-off parasitics: 3 port clock groups and 26 clock pins moved; 7 hold cells; route 0 violations,,,,,0,,make-signoff.rst
 signoff-fix3,ganymede_atu,signoff run (whole; --record figures not kept) on fix-round-3: SIGNOFF FAIL on slack (hold -0.3 ps at FF on pt_in_data[237] into station 1; 1 endpoint) and levels (run folder not beside the slice's sign-off); setup +17.3 ps; DRC; LVS; clocks; electrical and the rest pass,17.3,,-0.3,,0,8629.4,make-signoff.rst
-fix-round-4,ganymede_atu,f205d1e's second pass of round 4 (no clock moves; 6 threads) on fix-round-3's database and signoff-fix3's parasitics: 0 clock pins moved; 8 hold cells; route not ended when landed,,,,,,,make-signoff.rst
+fix-round-4,ganymede_atu,f205d1e's second pass of round 4 (no clock moves; 6 threads) on fix-round-3's database and signoff-fix3's parasitics: 0 clock pins moved; 8 hold cells; route 0 violations; signoff-fix4 (--only parasitics and slack): slack 30 of 30 pass; setup +17.3 ps; hold +4.7 ps,17.3,,4.7,,0,,make-signoff.rst
 ci19,both,.ci/run on a clean clone of eabda4e with an empty HOME: passed in 11 min 2 s,,,,,,,make-signoff.rst

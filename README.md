@@ -108,8 +108,10 @@ SRAM is an estimate.
   left three endpoints at up to -2.5 ps once routed again, and a second
   round 4 (`fix-round-3`) left one at -0.3 ps on a station 1 input whose
   clock pin that pass had moved for slew. The second pass of `make
-  top-eco-fix` now moves no clock (f205d1e), which has not run through a
-  whole `make signoff`.
+  top-eco-fix` now moves no clock (f205d1e). Run by hand on
+  `fix-round-3`'s database (`fix-round-4`), it left sign-off's slack check
+  passing (hold +4.7 ps, setup +17.3 ps, `--only parasitics,slack`); it
+  has not run through a whole `make signoff`.
 - The top's record check compares with release 1.0's figures, and its
   excepted endpoints read 285 against 237. Sign-off's list of the
   crossing endpoints shows that the 48 more are the 16 synchronizer first
